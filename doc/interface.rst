@@ -1,0 +1,480 @@
+=============================================
+Ocelot-SRE Interface and Register Description
+=============================================
+
+1. Design
+=========
+
+Ocelot-SRE saves and restores the user state of one FPGA fabric die. A snapshot freezes
+the 64 clock regions of the fabric on one core cycle, reads their configuration frames
+through the frame port, corrects each beat with its SEC-DED code, keeps the bits that the
+user-state mask selects and writes them densely packed to DDR through the AXI4 master. A
+restore reads the packed image back, reads the current contents of every frame, replaces
+the selected bits, regenerates the check bits and writes each frame back. Software controls
+both jobs through the AXI4-Lite slave, and a debug trigger can start a snapshot.
+
+This document defines what is seen at the ports and in the registers. It is complete
+enough to write a testbench from.
+
+2. Ports
+========
+
+2.1 Clocks and resets
+---------------------
+
+The clock and reset ports are listed in the following table. Every reset is active low and
+may be asserted asynchronously.
+
+============== ====== ============================================================
+Port           Dir    Description
+============== ====== ============================================================
+clk_core       in     Core clock, 1.0625 GHz, fabric clock generator
+clk_cfg        in     Frame port clock, 800 MHz, asynchronous to clk_core
+clk_noc        in     AXI4 master clock, 1.0 GHz, asynchronous to clk_core
+scan_clk       in     Scan shift clock, 100 MHz
+clk_ctl_out    out    clk_core divided by two; the AXI4-Lite interface is timed to it
+rst_core_n     in     Core domain reset
+rst_ctl_n      in     Control (AXI4-Lite) domain reset
+rst_cfg_n      in     Frame port domain reset
+rst_noc_n      in     AXI4 master domain reset
+============== ====== ============================================================
+
+2.2 Frame port
+--------------
+
+The frame port connects to the configuration hub of the fabric. All signals are sampled
+and driven on the rising edge of clk_cfg. Each channel transfers when valid and ready are
+both high on an edge.
+
+=============== ====== ======= =====================================================
+Port            Dir    Width   Description
+=============== ====== ======= =====================================================
+frm_cmd_valid   out    1       Command valid
+frm_cmd_ready   in     1       Command accepted by the hub
+frm_cmd_write   out    1       0 reads the frame, 1 writes it
+frm_cmd_frame   out    16      Frame address
+frm_rd_valid    in     1       Read beat valid
+frm_rd_ready    out    1       Read beat accepted
+frm_rd_data     in     128     Read beat, one SEC-DED word
+frm_wr_valid    out    1       Write beat valid
+frm_wr_ready    in     1       Write beat accepted by the hub
+frm_wr_data     out    128     Write beat, one SEC-DED word
+frm_wr_last     out    1       Beat 23 of the frame
+frm_wr_discard  out    1       With frm_wr_last: do not commit this frame
+frm_wrsp_valid  in     1       Write response: a frame write has ended
+frm_wrsp_ready  out    1       Write response accepted
+=============== ====== ======= =====================================================
+
+2.3 AXI4 master
+---------------
+
+The AXI4 master connects to the NoC access unit. All signals are sampled and driven on
+the rising edge of clk_noc. Signals that AXI4 defines but that the block does not drive
+take their AXI4 default values: one ID of value 0, AxSIZE of 16 bytes, INCR bursts, normal
+non-secure data access, no cache or QoS hint. RLAST is not used, because the block counts
+the beats of each burst.
+
+=============== ====== ======= =====================================================
+Port            Dir    Width   Description
+=============== ====== ======= =====================================================
+noc_awvalid     out    1       Write address valid
+noc_awready     in     1       Write address ready
+noc_awaddr      out    40      Write burst byte address
+noc_awlen       out    8       Beats in the burst minus one, 0 to 15
+noc_wvalid      out    1       Write data valid
+noc_wready      in     1       Write data ready
+noc_wdata       out    128     Write data
+noc_wstrb       out    16      Byte strobes, all ones or all zeros
+noc_wlast       out    1       Last beat of the burst
+noc_bvalid      in     1       Write response valid
+noc_bready      out    1       Write response ready
+noc_bresp       in     2       Write response
+noc_arvalid     out    1       Read address valid
+noc_arready     in     1       Read address ready
+noc_araddr      out    40      Read burst byte address
+noc_arlen       out    8       Beats in the burst minus one, 0 to 15
+noc_rvalid      in     1       Read data valid
+noc_rready      out    1       Read data ready
+noc_rdata       in     128     Read data
+noc_rresp       in     2       Read response
+=============== ====== ======= =====================================================
+
+2.4 AXI4-Lite slave
+-------------------
+
+The AXI4-Lite slave is clocked by clk_ctl_out, which the block drives. The outside master
+samples and drives every signal on the rising edge of clk_ctl_out.
+
+=============== ====== ======= =====================================================
+Port            Dir    Width   Description
+=============== ====== ======= =====================================================
+csr_awvalid     in     1       Write address valid
+csr_awready     out    1       Write address ready
+csr_awaddr      in     12      Write byte address
+csr_wvalid      in     1       Write data valid
+csr_wready      out    1       Write data ready
+csr_wdata       in     32      Write data
+csr_wstrb       in     4       Byte strobes
+csr_bvalid      out    1       Write response valid
+csr_bready      in     1       Write response ready
+csr_bresp       out    2       OKAY (0) or SLVERR (2)
+csr_arvalid     in     1       Read address valid
+csr_arready     out    1       Read address ready
+csr_araddr      in     12      Read byte address
+csr_rvalid      out    1       Read data valid
+csr_rready      in     1       Read data ready
+csr_rdata       out    32      Read data
+csr_rresp       out    2       OKAY (0) or SLVERR (2)
+csr_irq         out    1       Interrupt, level, high while DONE and its enable are set
+=============== ====== ======= =====================================================
+
+2.5 Freeze, trigger and test
+----------------------------
+
+=============== ====== ======= =====================================================
+Port            Dir    Width   Description
+=============== ====== ======= =====================================================
+frz_clk_en      out    64      Clock enable of each fabric region, 1 runs the region
+frz_ack         in     64      Acknowledge of each region, asynchronous
+dbg_trig        in     1       Debug trigger, sampled on clk_core
+scan_mode       in     1       Test mode, 0 in functional operation
+scan_en         in     1       Scan shift enable, 0 in functional operation
+scan_in         in     16      Scan chain inputs
+scan_out        out    16      Scan chain outputs
+=============== ====== ======= =====================================================
+
+3. Clocks and resets
+====================
+
+3.1 Clocks
+----------
+
+clk_ctl_out is clk_core divided by two. It rises on a rising edge of clk_core, and every
+high and low phase lasts exactly one clk_core period. While rst_core_n is asserted, and
+for two clk_core edges after it is released, clk_ctl_out holds low. clk_cfg and clk_noc
+are independent of clk_core and of each other.
+
+3.2 Reset of each domain
+------------------------
+
+Each reset is synchronized inside the block to its own clock, so its effect starts within
+two edges of that clock after assertion and ends two edges after release. The effect of
+each reset asserted alone is given in the following table. "Owed transfers" are defined in
+section 3.3.
+
+============ ====================================================================
+Reset        Effect
+============ ====================================================================
+rst_core_n   Ends any job. All 64 freeze enables fall on one clk_core edge and stay
+             low. clk_ctl_out stops low, and the register bank keeps its contents.
+             The frame port and the AXI4 master accept no transfer. After release,
+             the ports complete their owed transfers, then the freeze enables rise in
+             ascending region order, one region per clk_core cycle. STATUS.CODE reads
+             0 (core reset) until the next job ends.
+rst_ctl_n    Resets the AXI4-Lite slave and the register bank to their reset values.
+             A running job continues, because its parameters were captured at its
+             start, and STATUS, IMAGE_BITS, ERR_FRAME and the counts stay readable.
+rst_cfg_n    Resets the frame port side and clears its owed transfers. The
+             configuration hub must be reset with it. A running job ends with code 2.
+rst_noc_n    Resets the AXI4 master side and clears its owed transfers. The NoC access
+             unit must be reset with it. A running job ends with code 3.
+============ ====================================================================
+
+No port accepts a transfer while its own domain or the core domain is in reset: every
+valid and ready output of that port is low. The AXI4-Lite slave also accepts nothing
+while rst_core_n is asserted, since its clock is stopped.
+
+An access in the first cycle after a reset ends is handled normally once the port's
+synchronized reset has been released (two edges of its clock after the reset port rises).
+Before that, the port's ready outputs stay low and the access waits.
+
+3.3 Owed transfers
+------------------
+
+Each port side counts what it owes the partner: read beats of frame read commands sent
+(24 each), write beats of frame write commands sent (24 each), frame write responses,
+AXI4 write beats of write bursts sent, AXI4 write responses and AXI4 read beats. These
+counts are cleared only by the port's own reset, which also resets the partner. When a
+job ends early, or after rst_core_n ends, the port side completes what it owes before
+status is posted or a new job can start:
+
+- owed AXI4 write beats are sent with WSTRB all zeros and data zero, with WLAST on the
+  burst's last beat;
+- owed AXI4 read beats and write responses are accepted and discarded;
+- an unfinished frame write is completed with zero beats, and its last beat carries
+  frm_wr_discard = 1, so the hub does not commit it;
+- owed frame read beats and frame write responses are accepted and discarded.
+
+Commands and bursts that were not yet sent are dropped.
+
+4. Frame port protocol
+======================
+
+4.1 Commands
+------------
+
+Each command names one frame. A read command is answered by exactly 24 read beats on the
+read channel, beat 0 first. A write command is followed by exactly 24 write beats on the
+write channel, beat 0 first, and the hub answers it with one write response after it has
+committed or discarded the frame. The hub executes read commands in order and write
+commands in order, but may overlap a read with a write. Read beats of successive read
+commands return in command order, and write beats are sent in write-command order. The
+block sends a write beat only after the write command of that frame has been accepted.
+
+The block never sends a read command for a frame while a write command for the same frame
+is outstanding (its response not yet received). At most eight frame writes are
+outstanding.
+
+4.2 Frame writes and discard
+----------------------------
+
+The hub commits a written frame only at its last beat (frm_wr_last = 1). If that beat
+carries frm_wr_discard = 1, the hub drops the whole frame and leaves the fabric unchanged.
+frm_wr_discard is 0 on every other beat.
+
+4.3 Beat format and check bits
+------------------------------
+
+Each beat is one extended Hamming (128,120) codeword. Data bits d[119:0] occupy beat bits
+119:0, check bits c[6:0] occupy bits 126:120, and bit 127 is the overall parity p, set so
+that the XOR of all 128 bits is 0.
+
+The code uses Hamming positions 1 to 127. Check bit c[k] stands at position 2^k. Data bit
+d[i] stands at the i-th position, in ascending order, of the positions from 3 to 127 that
+are not powers of two (d[0] at 3, d[1] at 5, d[2] at 6, d[3] at 7, d[4] at 9, and so on,
+d[119] at 127). c[k] is the XOR of the data bits whose position has bit k set.
+
+On reading a beat the block computes the syndrome s (recomputed check bits XOR received
+check bits) and the parity q (XOR of all 128 received bits):
+
+=========== ========== ===============================================================
+q           s          Outcome
+=========== ========== ===============================================================
+0           0          No error
+1           any        Single error at position s, corrected. s = 0 is bit 127, a
+                       power of two is a check bit, any other value a data bit
+0           not 0      Double error, not correctable
+=========== ========== ===============================================================
+
+The hub must compute the check bits of every read beat from the contents it captures at
+the time of the read, including user flip-flops that have changed since the frame was
+written. The block corrects single errors before it saves or merges the data, so check
+bits that did not follow live contents would turn a changed flip-flop back into its old
+value.
+
+5. Jobs
+=======
+
+5.1 Tables and masks
+--------------------
+
+The frame-order table has 256 entries of 32 bits. Software writes it through TABLE_INDEX
+and TABLE_DATA while no job runs. The entry format is given in the following table.
+
+======== ========== ===================================================================
+Bits     Field      Description
+======== ========== ===================================================================
+15:0     START      First frame address of the run
+21:16    RUN        Frames in the run, minus one (1 to 64 frames)
+25:22    CLASS      Mask class; classes 8 to 15 are block RAM frames
+31:26    REGION     Fabric region (0 to 63) that holds the frames
+======== ========== ===================================================================
+
+A job walks entries 0 to TABLE_LEN - 1 in order, and each entry's frames in ascending
+address order. An entry with START + RUN greater than 65535 ends the job with code 5
+before any of its frames is read, and ERR_FRAME holds its START.
+
+The mask cache holds 16 classes of 24 mask beats of 120 bits. Bit i of mask beat b of
+class c selects data bit i of beat b of every frame of that class. Software writes a mask
+beat through MASK_INDEX and MASK_DATA0 to MASK_DATA3 while no job runs. Check bits are
+never selected.
+
+5.2 Snapshot
+------------
+
+A snapshot starts from a write of CTRL with START = 1 and OP = 0, or from the debug trigger
+(section 6.2). The block freezes all regions, then walks the table. For each frame it
+reads the 24 beats, corrects single errors, and appends the data bits that the mask
+selects to the image, in ascending bit order, beat after beat and frame after frame.
+Frames of classes 8 to 15 are read only after their region's acknowledge shows it frozen
+(section 6.3).
+
+The image is a bit stream. Stream bit k is bit k mod 128 of image beat k / 128, and image
+beat j is written to byte address BASE + 16 j. After the last frame the final beat is
+padded with zeros. The image length in bits is reported in IMAGE_BITS. An image with no
+selected bit writes nothing.
+
+A double error in a snapshot is counted in DERR_COUNT and its frame address is kept in
+ERR_FRAME. The beat is saved as read, without correction, and the job continues.
+
+Image beats are written in INCR bursts of 16 beats, except the last burst of the image,
+which has 1 to 16 beats. At most eight write bursts are outstanding. BASE is 4 KB aligned,
+so no burst crosses a 4 KB boundary. The job ends after the write response of the last
+burst.
+
+5.3 Restore
+-----------
+
+A restore starts from a write of CTRL with START = 1 and OP = 1. It reads exactly
+ceil(RESTORE_BITS / 128) image beats from BASE in bursts as in section 5.2, with at most
+eight read bursts outstanding. It freezes all regions, walks the table exactly as the
+snapshot did, and for each frame reads the current 24 beats, corrects single errors, and
+replaces the selected bits with the next bits of the image:
+
+``new = (current AND NOT mask) OR (image bits expanded to the mask positions AND mask)``
+
+It then computes fresh check bits and writes the frame back. Bits that the mask does not
+select keep their current values. If any beat of a frame read back has a double error,
+the frame is written with frm_wr_discard = 1 on its last beat, so it is not committed,
+DERR_COUNT and ERR_FRAME are updated, and the job ends with code 7 after that frame.
+
+If the table needs more image bits than RESTORE_BITS gives, or leaves a whole image beat
+unused, the job ends with code 8. The job ends after the write response of the last frame.
+
+5.4 End of a job
+----------------
+
+Every job ends in the same order: the ports complete their owed transfers (section 3.3),
+then STATUS.BUSY falls, STATUS.CODE is set and STATUS.DONE rises, and then the freeze
+enables rise in ascending region order, one region per clk_core cycle. STATUS.RELEASED
+rises when all 64 enables are high.
+
+The status codes are listed in the following table.
+
+====== ============== ==================================================================
+Code   Name           Meaning
+====== ============== ==================================================================
+0      CORE_RESET     No job has ended since rst_core_n, or the job was ended by it
+1      DONE           The job completed
+2      CFG_RESET      Ended by rst_cfg_n
+3      NOC_RESET      Ended by rst_noc_n
+4      ACK_TIMEOUT    A region's acknowledge did not complete in ACK_TIMEOUT core cycles
+5      TABLE_ERROR    A table entry runs past frame 65535
+6      NOC_ERROR      An AXI4 response other than OKAY
+7      DOUBLE_ERROR   A restore read a frame with a double error
+8      LENGTH_ERROR   RESTORE_BITS does not match the table and masks
+====== ============== ==================================================================
+
+6. Freeze enables and acknowledges
+==================================
+
+6.1 Freeze and release
+----------------------
+
+A freeze drives all 64 frz_clk_en outputs low on one clk_core edge. A release raises them
+in ascending region order, region 0 first, one region per clk_core cycle. Outside a job
+and a release the enables are all high, except after rst_core_n, where they stay low until
+the release at the end of section 3.2.
+
+6.2 Debug trigger
+-----------------
+
+While TRIG_CTRL.ARM is set, a rising edge of dbg_trig freezes all regions. All 64 enables
+are low at most four clk_core cycles after the first clk_core edge that samples dbg_trig
+high; the design takes three. If no job runs, the trigger also starts a snapshot with the
+current register settings. A trigger during a release stops the release, freezes every
+region on one edge and starts the snapshot. A trigger while a job runs leaves the enables
+low and starts nothing. dbg_trig is synchronous to clk_core. A rising edge is an edge that
+samples it high after one that sampled it low.
+
+6.3 Acknowledge rule
+--------------------
+
+Each region drives frz_ack high once its memory ports are frozen and low while it runs.
+The block synchronizes each acknowledge with two clk_core flip-flops. A region counts as
+frozen only when, after its enable last rose, its acknowledge was seen low and then,
+with its enable low, seen high, in that order. Any low sample while its enable is low
+clears the frozen state. An acknowledge that is still high from an earlier freeze
+therefore never counts. The frame of a block RAM class waits for its region to count as
+frozen. If that takes longer than ACK_TIMEOUT clk_core cycles, the job ends with code 4 and
+ERR_FRAME holds the frame.
+
+7. Registers
+============
+
+7.1 Access rules
+----------------
+
+Registers are 32 bits wide at the byte offsets below. A write needs both its address and
+its data, which may arrive in either order. One write and one read are handled at a time.
+A write to an unmapped or unaligned offset gets SLVERR and changes nothing. A read of one
+returns zero with SLVERR. RW registers honour csr_wstrb byte by byte. Command registers act
+on any write, whatever the strobes, and their write response is returned only after the
+core has executed the command.
+
+7.2 Register map
+----------------
+
+The registers are listed in the following table.
+
+====== ============== ======= =============================================================
+Offset Name           Access  Fields
+====== ============== ======= =============================================================
+0x000  ID             RO      0x53520001
+0x004  CTRL           WO      [0] START, [1] OP (0 snapshot, 1 restore). Reads 0
+0x008  STATUS         RO      [0] BUSY, [1] DONE, [2] RELEASED, [7:4] CODE
+0x00C  IRQ_ENABLE     RW      [0] DONE interrupt enable, reset 0
+0x010  IRQ_STATUS     RW1C    [0] DONE. Writing 1 clears DONE
+0x014  TRIG_CTRL      RW      [0] ARM, reset 0
+0x018  TABLE_LEN      RW      [8:0] entries walked, 0 to 256, reset 0
+0x01C  BASE_LO        RW      [31:12] image base address bits 31:12. [11:0] read 0
+0x020  BASE_HI        RW      [7:0] image base address bits 39:32
+0x024  RESTORE_BITS   RW      [25:0] image length in bits that a restore reads
+0x028  ACK_TIMEOUT    RW      [15:0] acknowledge time-out in clk_core cycles, reset 4096
+0x02C  IMAGE_BITS     RO      [25:0] image length of the last snapshot that completed
+0x030  ERR_FRAME      RO      [15:0] frame of the last error
+0x034  DERR_COUNT     RO      [15:0] double errors in the current or last job, saturating
+0x038  CORR_COUNT     RO      [15:0] corrected beats in the current or last job, saturating
+0x040  TABLE_INDEX    RW      [7:0] table entry written next
+0x044  TABLE_DATA     WO      Writes the entry at TABLE_INDEX, then TABLE_INDEX increments
+0x048  MASK_INDEX     RW      [8:5] class, [4:0] beat (0 to 23)
+0x050  MASK_DATA0     RW      Mask bits 31:0
+0x054  MASK_DATA1     RW      Mask bits 63:32
+0x058  MASK_DATA2     RW      Mask bits 95:64
+0x05C  MASK_DATA3     RW      [23:0] mask bits 119:96. A write also stores the mask beat
+====== ============== ======= =============================================================
+
+Every reset value not given is 0. Unused bits read 0.
+
+CTRL with START = 1 while a job runs gets SLVERR and starts nothing. CTRL with START = 0
+does nothing. A write of MASK_DATA3 first updates the register, then stores the 120-bit
+beat of MASK_DATA0 to MASK_DATA3 at MASK_INDEX, then advances MASK_INDEX to the next beat:
+beat 23 of a class is followed by beat 0 of the next class, and class 15 by class 0. A
+write of TABLE_DATA stores the entry and increments TABLE_INDEX modulo 256. While a job
+runs, writes of TABLE_DATA and MASK_DATA3 get SLVERR and change nothing, neither the
+table, the mask cache, the data register nor the index. Software start and such writes are
+decided in the core, so a write that meets a job started by the trigger in the same cycle
+is refused in the same way.
+
+STATUS.DONE is set at the end of every job and stays set until IRQ_STATUS is written with
+bit 0 set. It is also cleared when a new job starts.
+
+8. Ordering where requests meet
+===============================
+
+The outcome where two requests meet on one resource is given in the following table.
+
+=================================================== ===========================================================
+Case                                                Outcome
+=================================================== ===========================================================
+Table or mask write while a job runs                SLVERR, nothing changes
+CTRL start while a job runs                         SLVERR, the running job is unaffected
+CTRL start and trigger in the same core cycle       The trigger's snapshot runs, the CTRL write gets SLVERR
+Trigger during a release                            The release stops, all enables fall on one edge, a snapshot starts
+Trigger during a job                                No effect on the job; the enables are already low
+Trigger before the previous release has finished    As "trigger during a release"
+Read of a frame whose write is outstanding          The read waits for the write response
+Register read during a job                          Returns the current value; counts may change between reads
+rst_ctl_n during a job                              The job continues; registers return to reset values
+rst_cfg_n or rst_noc_n during a job                 The job ends with code 2 or 3 after owed transfers complete
+rst_core_n during a job                             The job ends; enables stay low until owed transfers complete
+=================================================== ===========================================================
+
+9. Performance
+==============
+
+Both jobs sustain one beat per clk_cfg cycle at the frame port, a 24-beat frame every 24
+clk_cfg cycles, with a NoC first-beat and write-response latency of up to 150 ns. A full
+mask needs 0.75 image beats per ns at the AXI4 master, which eight bursts of 16 beats in
+flight sustain up to that latency. The debug trigger reaches all 64 enables in three
+clk_core cycles.
