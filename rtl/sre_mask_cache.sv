@@ -1,0 +1,122 @@
+// ============================================================================
+// sre_mask_cache.sv
+// Mask beat store for 16 classes in two SRAMs
+// ============================================================================
+
+module sre_mask_cache (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+
+  // Write port, used while no job runs
+  input  logic         mask_wr_en,
+  input  logic [8:0]   mask_wr_addr,
+  input  logic [119:0] mask_wr_data,
+
+  // Read port, data three cycles after the request
+  input  logic         mask_rd_en,
+  input  logic [8:0]   mask_rd_addr,
+  output logic [119:0] mask_rd_data
+);
+
+  // ---------------------------------------------------------------------------
+  // Reset
+  // ---------------------------------------------------------------------------
+  logic rst_q;
+
+  always_ff @(posedge clk) begin
+    rst_q <= rst_n;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Input registers
+  // ---------------------------------------------------------------------------
+  // Address bit 8 is class bit 3 and picks the macro. A write takes the port
+  // if both arrive together, which job control never allows.
+  logic [8:0]   access_addr;
+  logic [1:0]   ce_q;
+  logic         we_q;
+  logic [7:0]   addr_q;
+  logic [1:0]   read_q;
+
+  assign access_addr = mask_wr_en ? mask_wr_addr : mask_rd_addr;
+
+  always_ff @(posedge clk) begin
+    if (!rst_q) begin
+      ce_q   <= '0;
+      we_q   <= 1'b0;
+      read_q <= '0;
+    end else begin
+      ce_q[0] <= (mask_wr_en | mask_rd_en) & !access_addr[8];
+      ce_q[1] <= (mask_wr_en | mask_rd_en) & access_addr[8];
+      we_q    <= mask_wr_en;
+      read_q  <= ce_q & {2{!we_q}};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    addr_q <= access_addr[7:0];
+  end
+
+  logic         write_clk;
+  logic [119:0] write_data_q;
+
+  sre_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (mask_wr_en),
+    .test_enable (scan_en),
+    .gated_clk   (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    write_data_q <= mask_wr_data;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Macros
+  // ---------------------------------------------------------------------------
+  // Check-bit positions 127:120 are stored as zero.
+  logic [127:0] sram_wdata;
+  logic [127:0] sram_rdata0;
+  logic [127:0] sram_rdata1;
+
+  assign sram_wdata = {8'd0, write_data_q};
+
+  sre_sram_256x128 u_mask0 (
+    .clk   (clk),
+    .ce    (ce_q[0]),
+    .we    (we_q),
+    .addr  (addr_q),
+    .wdata (sram_wdata),
+    .rdata (sram_rdata0)
+  );
+
+  sre_sram_256x128 u_mask1 (
+    .clk   (clk),
+    .ce    (ce_q[1]),
+    .we    (we_q),
+    .addr  (addr_q),
+    .wdata (sram_wdata),
+    .rdata (sram_rdata1)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Output register
+  // ---------------------------------------------------------------------------
+  logic         read_clk;
+  logic [119:0] read_data_q;
+
+  sre_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (|read_q),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    read_data_q <= read_q[1] ? sram_rdata1[119:0] : sram_rdata0[119:0];
+  end
+
+  assign mask_rd_data = read_data_q;
+
+endmodule

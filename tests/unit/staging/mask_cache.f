@@ -1,0 +1,6 @@
+../../../rtl/sre_mask_cache.sv
+../../../rtl/sre_clock_gate.sv
+../../../rtl/sre_sram_256x128.sv
+../../models/fakeram_256x128.sv
+../../models/ICGx1_ASAP7_75t_R.sv
+tb_mask_cache.sv
