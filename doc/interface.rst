@@ -170,7 +170,8 @@ rst_core_n   Ends any job. All 64 freeze enables fall on one clk_core edge and s
              The frame port and the AXI4 master accept no transfer. After release,
              the ports complete their owed transfers, then the freeze enables rise in
              ascending region order, one region per clk_core cycle. STATUS.CODE reads
-             0 (core reset) until the next job ends.
+             0 (core reset) until the next job ends. A CTRL start written after the
+             reset is held, and answered, once that release has reached region 63.
 rst_ctl_n    Resets the AXI4-Lite slave and the register bank to their reset values.
              A running job continues, because its parameters were captured at its
              start, and STATUS, IMAGE_BITS, ERR_FRAME and the counts stay readable.
@@ -328,8 +329,10 @@ select keep their current values. If any beat of a frame read back has a double 
 the frame is written with frm_wr_discard = 1 on its last beat, so it is not committed,
 DERR_COUNT and ERR_FRAME are updated, and the job ends with code 7 after that frame.
 
-If the table needs more image bits than RESTORE_BITS gives, or leaves a whole image beat
-unused, the job ends with code 8. The job ends after the write response of the last frame.
+If the table needs more image beats than ceil(RESTORE_BITS / 128), or leaves a whole image
+beat unused, the job ends with code 8. The check works on whole beats, so a mismatch inside
+the last image beat is not detected. The job ends after the write response of the last
+frame.
 
 5.4 End of a job
 ----------------
@@ -366,6 +369,10 @@ in ascending region order, region 0 first, one region per clk_core cycle. Outsid
 and a release the enables are all high, except after rst_core_n, where they stay low until
 the release at the end of section 3.2.
 
+A freeze that meets a release can leave a region's enable high for as little as two
+clk_core cycles. The region must still answer with its acknowledge, or its next block RAM
+frame waits for the time-out.
+
 6.2 Debug trigger
 -----------------
 
@@ -374,7 +381,9 @@ are low at most four clk_core cycles after the first clk_core edge that samples 
 high; the design takes three. If no job runs, the trigger also starts a snapshot with the
 current register settings. A trigger during a release stops the release, freezes every
 region on one edge and starts the snapshot. A trigger while a job runs leaves the enables
-low and starts nothing. dbg_trig is synchronous to clk_core. A rising edge is an edge that
+low and starts nothing. A trigger after rst_core_n and before the release that follows it
+has finished starts a snapshot in which regions not yet released never count as frozen, so
+their block RAM frames end the job with code 4. dbg_trig is synchronous to clk_core. A rising edge is an edge that
 samples it high after one that sampled it low.
 
 6.3 Acknowledge rule
@@ -387,7 +396,7 @@ with its enable low, seen high, in that order. Any low sample while its enable i
 clears the frozen state. An acknowledge that is still high from an earlier freeze
 therefore never counts. The frame of a block RAM class waits for its region to count as
 frozen. If that takes longer than ACK_TIMEOUT clk_core cycles, the job ends with code 4 and
-ERR_FRAME holds the frame.
+ERR_FRAME holds the frame. The time-out is declared two cycles after the count expires.
 
 7. Registers
 ============
@@ -423,7 +432,7 @@ Offset Name           Access  Fields
 0x028  ACK_TIMEOUT    RW      [15:0] acknowledge time-out in clk_core cycles, reset 4096
 0x02C  IMAGE_BITS     RO      [25:0] image length of the last snapshot that completed
 0x030  ERR_FRAME      RO      [15:0] frame of the last error
-0x034  DERR_COUNT     RO      [15:0] double errors in the current or last job, saturating
+0x034  DERR_COUNT     RO      [15:0] double-error beats of a snapshot, or discarded frames of a restore
 0x038  CORR_COUNT     RO      [15:0] corrected beats in the current or last job, saturating
 0x040  TABLE_INDEX    RW      [7:0] table entry written next
 0x044  TABLE_DATA     WO      Writes the entry at TABLE_INDEX, then TABLE_INDEX increments
