@@ -1,0 +1,26 @@
+# ==============================================================================
+# tools.mk
+# Tool commands for synthesis and layout
+# ==============================================================================
+
+TOOLS_DIR ?= $(dir $(lastword $(MAKEFILE_LIST)))
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+SYNTH_EXE    ?= gatesyn
+SYNTH_SCRIPT := $(TOOLS_DIR)synth.tcl
+SYNTH_CMD     = $(SYNTH_EXE) $(SYNTH_SCRIPT)
+
+# ------------------------------------------------------------------------------
+# Place and route
+# ------------------------------------------------------------------------------
+# The layout tool takes OpenROAD's commands and the flow's stage scripts.
+LAYOUT_EXE   ?= $(shell command -v laypnr)
+
+# ------------------------------------------------------------------------------
+# Pictures
+# ------------------------------------------------------------------------------
+# The layout tool draws no picture, so images come from OpenROAD reading DEF.
+IMAGE_EXE    ?= $(shell command -v openroad)
+IMAGE_SCALE  ?= magick
