@@ -1,0 +1,99 @@
+# ==============================================================================
+# Makefile
+# Synthesis, floorplan and placement of ocelot_sre
+# ==============================================================================
+
+include tools/tools.mk
+
+.DELETE_ON_ERROR:
+
+DESIGN    := ocelot_sre
+THREADS   := 4
+BUILD     := build/flow
+WORK_HOME := $(abspath $(BUILD))
+RESULTS   := $(BUILD)/results/asap7/$(DESIGN)/base
+SYNTH_DIR := $(BUILD)/synth
+PICTURE   := runs/placement.png
+
+RTL_FILES := $(wildcard rtl/*_pkg.sv) $(filter-out %_pkg.sv,$(wildcard rtl/*.sv))
+SDC_FILES := constraints/func.sdc
+
+FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+         DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(WORK_HOME) \
+         OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(THREADS)
+
+.PHONY: synth floorplan place picture clean FORCE
+
+synth:     $(SYNTH_DIR)/$(DESIGN).v
+floorplan: $(RESULTS)/2_floorplan.odb
+place:     $(RESULTS)/3_place.odb
+picture:   $(PICTURE)
+
+# ------------------------------------------------------------------------------
+# Input checksums
+# ------------------------------------------------------------------------------
+# Each stage depends on a checksum file that is rewritten only when the content
+# of the stage's inputs or its command changes, so a touched but unchanged file
+# redoes nothing.
+define update_sum
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo "$(2)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+$(BUILD)/synth.sum: FORCE
+	$(call update_sum,$(RTL_FILES) $(SDC_FILES) $(SYNTH_SCRIPT),$(SYNTH_CMD))
+
+$(BUILD)/floorplan.sum: $(SYNTH_DIR)/$(DESIGN).v FORCE
+	$(call update_sum,$< $(SDC_FILES) flow/config.mk flow/outline.tcl flow/scan_swap.tcl \
+	  flow/floorplan.tcl flow/pdn.tcl flow/write_def.tcl,$(LAYOUT_EXE))
+
+$(BUILD)/place.sum: $(RESULTS)/2_floorplan.odb FORCE
+	$(call update_sum,$< $(RESULTS)/2_floorplan.sdc flow/config.mk flow/pins.tcl \
+	  flow/scan_stitch.tcl flow/write_def.tcl flow/report_place.tcl,$(LAYOUT_EXE))
+
+$(BUILD)/picture.sum: $(RESULTS)/3_place.odb FORCE
+	$(call update_sum,$(RESULTS)/3_place.def flow/picture.tcl,$(IMAGE_EXE) $(IMAGE_SCALE))
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+$(SYNTH_DIR)/$(DESIGN).v: $(BUILD)/synth.sum
+	mkdir -p $(SYNTH_DIR)
+	$(SYNTH_CMD) $(SYNTH_DIR) $(SDC_FILES) $(THREADS) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1
+	head -5 $(SYNTH_DIR)/results.rpt
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+# The flow's own steps are called directly, so that its time stamps never
+# redo a stage.
+$(RESULTS)/2_floorplan.odb: $(BUILD)/floorplan.sum
+	$(FLOW) do-yosys do-1_synth do-floorplan
+	DEF_STAGE=2_floorplan $(FLOW) run RUN_SCRIPT=$(abspath flow/write_def.tcl) RUN_LOG_NAME_STEM=2_floorplan_def
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+# Global placement without pins, pins, timing-driven global placement, scan
+# stitching, repair and detailed placement.
+$(RESULTS)/3_place.odb: $(BUILD)/place.sum
+	$(FLOW) do-place
+	for stage in 3_1_place_gp_skip_io 3_3_place_gp 3_place; do \
+	  DEF_STAGE=$$stage $(FLOW) run RUN_SCRIPT=$(abspath flow/write_def.tcl) RUN_LOG_NAME_STEM=$${stage}_def || exit 1; \
+	done
+	$(FLOW) run RUN_SCRIPT=$(abspath flow/report_place.tcl) RUN_LOG_NAME_STEM=3_place_report
+
+# ------------------------------------------------------------------------------
+# Picture
+# ------------------------------------------------------------------------------
+# Cells show only at about 0.2 um a pixel, so the picture is drawn large and
+# then scaled down.
+$(PICTURE): $(BUILD)/picture.sum
+	mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(abspath $(RESULTS)/3_place.def) PICTURE_PNG=$(WORK_HOME)/placement.png \
+	  $(FLOW) OPENROAD_EXE=$(IMAGE_EXE) run RUN_SCRIPT=$(abspath flow/picture.tcl) RUN_LOG_NAME_STEM=3_place_picture
+	$(IMAGE_SCALE) $(WORK_HOME)/placement.png -resize 640x640 -colors 32 $@
+
+clean:
+	rm -rf $(BUILD)

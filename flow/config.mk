@@ -1,0 +1,64 @@
+# ==============================================================================
+# config.mk
+# Layout flow settings for ocelot_sre on asap7
+# ==============================================================================
+
+export FLOW_DIR    := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+export PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+
+# ------------------------------------------------------------------------------
+# Design
+# ------------------------------------------------------------------------------
+export PLATFORM            = asap7
+export DESIGN_NAME         = ocelot_sre
+export DESIGN_NICKNAME     = ocelot_sre
+
+export VERILOG_FILES       = $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
+export SDC_FILE            = $(PROJECT_DIR)/constraints/func.sdc
+export SYNTH_NETLIST_FILES = $(WORK_HOME)/synth/ocelot_sre.v
+
+# ------------------------------------------------------------------------------
+# Libraries
+# ------------------------------------------------------------------------------
+# Timing at the slow corner. LVT comes first, so taps, ties and hold buffers
+# are LVT.
+export CORNER              = WC
+export ASAP7_USE_VT        = LVT RVT SLVT
+
+export ADDITIONAL_LEFS     = $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+                             $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
+export ADDITIONAL_LIBS     = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
+                             $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
+
+# The platform's list would bar the scan flip-flops and clock gates from sizing.
+# DFFHQx4 and DFFLQx4 have no scan twin.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQx4_ASAP7*
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+# The outline is derived from the netlist's area in the PRE_FLOORPLAN hook.
+export PRE_FLOORPLAN_TCL   = $(FLOW_DIR)/outline.tcl
+export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/floorplan.tcl
+export PDN_TCL             = $(FLOW_DIR)/pdn.tcl
+
+export MACRO_PLACE_HALO    = 2 2
+export MACRO_ROWS_HALO_X   = 2
+export MACRO_ROWS_HALO_Y   = 2
+
+export MIN_ROUTING_LAYER   = M2
+export MAX_ROUTING_LAYER   = M7
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+# Chains are stitched after the timing-driven global placement, so that the
+# order of a first placement without pins does not pull registers away from
+# their ports.
+export PRE_IO_PLACEMENT_TCL   = $(FLOW_DIR)/pins.tcl
+export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/scan_stitch.tcl
+
+export PLACE_DENSITY          = 0.60
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1

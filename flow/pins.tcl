@@ -1,0 +1,40 @@
+# ==============================================================================
+# pins.tcl
+# Pin edges by interface
+# ==============================================================================
+
+set block  [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+set die    [$block getDieArea]
+set die_x2 [expr {double([$die xMax]) / $micron}]
+set die_y2 [expr {double([$die yMax]) / $micron}]
+
+# East and north pins stay clear of the eFuse keep-out by 2 um
+set keepout_side 30.0
+set east_end  [expr {$die_y2 - $keepout_side - 2}]
+set north_end [expr {$die_x2 - $keepout_side - 2}]
+
+proc port_names {patterns} {
+  set names {}
+  foreach pattern $patterns {
+    foreach port [get_ports $pattern] {
+      lappend names [get_name $port]
+    }
+  }
+  return $names
+}
+
+# ------------------------------------------------------------------------------
+# Edges
+# ------------------------------------------------------------------------------
+set_io_pin_constraint -region left:* \
+  -pin_names [port_names {frm_* clk_cfg rst_cfg_n}]
+
+set_io_pin_constraint -region right:2-$east_end \
+  -pin_names [port_names {noc_* clk_noc rst_noc_n}]
+
+set_io_pin_constraint -region top:2-$north_end \
+  -pin_names [port_names {csr_* clk_core clk_ctl_out rst_ctl_n}]
+
+set_io_pin_constraint -region bottom:* \
+  -pin_names [port_names {frz_clk_en* frz_ack* dbg_trig scan_* rst_core_n}]
