@@ -182,8 +182,11 @@ rst_noc_n    Resets the AXI4 master side and clears its owed transfers. The NoC 
 ============ ====================================================================
 
 No port accepts a transfer while its own domain or the core domain is in reset: every
-valid and ready output of that port is low. The AXI4-Lite slave also accepts nothing
-while rst_core_n is asserted, since its clock is stopped.
+ready output of that port is low, and no new transfer is offered. A transfer that was
+already offered when rst_core_n was asserted stays offered until the partner takes it,
+because AXI4 and the frame port forbid withdrawing a valid. The AXI4-Lite slave also
+accepts nothing while rst_core_n is asserted, since its clock is stopped. Each reset must
+be held low for at least two cycles of the slowest clock of the block.
 
 An access in the first cycle after a reset ends is handled normally once the port's
 synchronized reset has been released (two edges of its clock after the reset port rises).
@@ -206,7 +209,8 @@ status is posted or a new job can start:
   frm_wr_discard = 1, so the hub does not commit it;
 - owed frame read beats and frame write responses are accepted and discarded.
 
-Commands and bursts that were not yet sent are dropped.
+Commands and bursts that were not yet offered are dropped. One already offered is held
+until the partner takes it, and then counts as owed like any other.
 
 4. Frame port protocol
 ======================
@@ -483,7 +487,8 @@ rst_core_n during a job                             The job ends; enables stay l
 ==============
 
 Both jobs sustain one beat per clk_cfg cycle at the frame port, a 24-beat frame every 24
-clk_cfg cycles, with a NoC first-beat and write-response latency of up to 150 ns. A full
+clk_cfg cycles, with a NoC first-beat and write-response latency of up to 145 ns. A full
 mask needs 0.75 image beats per ns at the AXI4 master, which eight bursts of 16 beats in
-flight sustain up to that latency. The debug trigger reaches all 64 enables in three
+flight sustain up to that latency. Eight bursts alone would reach 154 ns, and the crossing
+and port registers take the rest. The debug trigger reaches all 64 enables in three
 clk_core cycles.

@@ -63,18 +63,22 @@ module sre_frame_port_cfg (
   logic [4:0] write_beat;
   logic [3:0] response_owed;
   logic [3:0] write_frames_ahead;
+  logic       command_busy;
+  logic       write_busy;
 
   // ---------------------------------------------------------------------------
   // Flush control
   // ---------------------------------------------------------------------------
   // A link reset without a reset of this domain is a core reset, and what is
-  // owed to the hub is completed once it ends.
+  // owed to the hub is completed once it ends. A transfer still on offer from
+  // before the reset becomes owed only when it is taken, so the flush also
+  // waits for the output channels to empty.
   always_ff @(posedge clk) begin
     if (!port_rst_n) begin
       reset_flush <= 1'b0;
     end else if (!link_rst_n) begin
       reset_flush <= 1'b1;
-    end else if (!owed) begin
+    end else if (!owed && !command_busy && !write_busy) begin
       reset_flush <= 1'b0;
     end
   end
@@ -90,7 +94,6 @@ module sre_frame_port_cfg (
   logic command_allowed;
   logic command_skid_ready;
   logic command_sent;
-  logic command_busy;
   logic command_write_before;
 
   assign command_allowed = command_data[16] || (read_frames_owed <= READ_OWED_LIMIT);
@@ -153,7 +156,6 @@ module sre_frame_port_cfg (
   logic write_fill;
   logic write_fill_last;
   logic write_sent;
-  logic write_busy;
 
   // Beats leave only for frames whose command the hub has accepted
   assign write_allowed   = (write_frames_ahead != 4'd0);

@@ -74,18 +74,23 @@ module sre_noc_master_axi (
   logic       w_burst_closed;
   logic       b_accepted;
   logic       r_accepted;
+  logic       aw_busy;
+  logic       w_busy;
+  logic       ar_busy;
 
   // ---------------------------------------------------------------------------
   // Flush control
   // ---------------------------------------------------------------------------
   // A link reset without a reset of this domain is a core reset, and what is
-  // owed to the NoC is completed once it ends.
+  // owed to the NoC is completed once it ends. A transfer still on offer from
+  // before the reset becomes owed only when it is taken, so the flush also
+  // waits for the output channels to empty.
   always_ff @(posedge clk) begin
     if (!port_rst_n) begin
       reset_flush <= 1'b0;
     end else if (!link_rst_n) begin
       reset_flush <= 1'b1;
-    end else if (!owed) begin
+    end else if (!owed && !aw_busy && !w_busy && !ar_busy) begin
       reset_flush <= 1'b0;
     end
   end
@@ -106,7 +111,6 @@ module sre_noc_master_axi (
   logic        aw_allowed;
   logic        aw_skid_ready;
   logic        aw_sent;
-  logic        aw_busy;
   logic [35:0] aw_out;
   logic [3:0]  aw_length_before;
 
@@ -150,7 +154,6 @@ module sre_noc_master_axi (
   logic w_take;
   logic w_fill;
   logic w_fill_last;
-  logic w_busy;
   logic w_strobe;
 
   // Beats leave only for bursts whose address the NoC has accepted
@@ -216,7 +219,6 @@ module sre_noc_master_axi (
   logic        ar_allowed;
   logic        ar_skid_ready;
   logic        ar_sent;
-  logic        ar_busy;
   logic [35:0] ar_out;
   logic [3:0]  ar_length_before;
 

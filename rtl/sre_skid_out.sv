@@ -53,9 +53,15 @@ module sre_skid_out #(
   // ---------------------------------------------------------------------------
   // Valid flags
   // ---------------------------------------------------------------------------
+  // A link reset without a port reset leaves the partner running, and the
+  // protocol forbids withdrawing a valid. The beat on offer is therefore held
+  // until taken, and only the skid entry, not yet offered, is dropped.
   always_ff @(posedge clk) begin
-    if (!link_rst_n) begin
+    if (!port_rst_n) begin
       out_valid  <= 1'b0;
+      skid_valid <= 1'b0;
+    end else if (!link_rst_n) begin
+      out_valid  <= out_valid && !out_ready;
       skid_valid <= 1'b0;
     end else begin
       if (output_load) begin

@@ -11,6 +11,7 @@ module tb_frame_port;
   localparam realtime CFG_PERIOD  = 1.25;
   localparam realtime READ_DELAY  = 30.0;
   localparam realtime REPLY_DELAY = 20.0;
+  localparam int      NEVER       = 32'h7FFF_FFFF;
 
   // ---------------------------------------------------------------------------
   // Clocks and resets
@@ -170,13 +171,24 @@ module tb_frame_port;
     bit discard_seen;
     bit zero_seen;
     bit data_wrong;
+    int zero_beats;
   } write_t;
 
   read_t   read_pending [$];
   write_t  write_pending [$];
   realtime reply_pending [$];
+  write_t  discarded [$];
 
   int      hub_ready_percent = 100;
+  int      command_stall_at = NEVER;
+  int      write_stall_at = NEVER;
+  int      commands_taken = 0;
+  bit      command_recorded = 1'b1;
+  bit      write_recorded = 1'b1;
+  realtime command_take_time = 0.0;
+  realtime write_take_time = 0.0;
+  logic [129:0] command_taken;
+  logic [129:0] write_taken;
   int      read_beats_sent = 0;
   int      write_beats_taken = 0;
   int      frames_committed = 0;
@@ -222,8 +234,14 @@ module tb_frame_port;
           if (frm_wr_discard && !frm_wr_last) begin
             hub_errors++;
           end
+          if (!write_recorded) begin
+            write_recorded  = 1'b1;
+            write_take_time = $realtime;
+            write_taken     = {frm_wr_data, frm_wr_last, frm_wr_discard};
+          end
           if (frm_wr_data == '0) begin
             write_pending[0].zero_seen = 1'b1;
+            write_pending[0].zero_beats++;
           end else if (frm_wr_data !== write_word(write_pending[0].frame, write_pending[0].beat)) begin
             write_pending[0].data_wrong = 1'b1;
           end
@@ -236,6 +254,7 @@ module tb_frame_port;
           if (frm_wr_last) begin
             if (frm_wr_discard) begin
               frames_discarded++;
+              discarded.push_back(write_pending[0]);
             end else begin
               frames_committed++;
               if (write_pending[0].zero_seen || write_pending[0].data_wrong) begin
@@ -250,8 +269,14 @@ module tb_frame_port;
       end
 
       if (frm_cmd_valid && frm_cmd_ready) begin
+        commands_taken++;
+        if (!command_recorded) begin
+          command_recorded  = 1'b1;
+          command_take_time = $realtime;
+          command_taken     = 130'({frm_cmd_write, frm_cmd_frame});
+        end
         if (frm_cmd_write) begin
-          write_pending.push_back('{int'(frm_cmd_frame), 0, 1'b0, 1'b0, 1'b0});
+          write_pending.push_back('{int'(frm_cmd_frame), 0, 1'b0, 1'b0, 1'b0, 0});
         end else begin
           read_pending.push_back('{$realtime + READ_DELAY, int'(frm_cmd_frame), 0});
         end
@@ -276,8 +301,8 @@ module tb_frame_port;
       frm_rd_valid   <= (read_pending.size() > 0) && (read_pending[0].due <= $realtime);
       frm_rd_data    <= (read_pending.size() > 0) ? read_word(read_pending[0].frame, read_pending[0].beat) : '0;
       frm_wrsp_valid <= (reply_pending.size() > 0) && (reply_pending[0] <= $realtime);
-      frm_cmd_ready  <= (($urandom % 100) < hub_ready_percent);
-      frm_wr_ready   <= (($urandom % 100) < hub_ready_percent);
+      frm_cmd_ready  <= (($urandom % 100) < hub_ready_percent) && (commands_taken < command_stall_at);
+      frm_wr_ready   <= (($urandom % 100) < hub_ready_percent) && (write_beats_taken < write_stall_at);
     end
   end
 
@@ -297,6 +322,7 @@ module tb_frame_port;
   int writes_done = 0;
   int responses = 0;
   int core_ready_percent = 100;
+  int core_read_beats = 0;
 
   // Command k of a job: frame base + k / 2, read on even k and write on odd
   // k in the restore pattern, frame base + k and reads only otherwise
@@ -369,13 +395,23 @@ module tb_frame_port;
     if (fwr_done) begin
       responses++;
     end
+    if (frd_valid && frd_ready) begin
+      core_read_beats++;
+    end
   end
 
   // ---------------------------------------------------------------------------
   // Port monitors
   // ---------------------------------------------------------------------------
+  // Valid outputs hold until taken, except when the configuration reset
+  // drops them. From the second edge of a reset on, every ready output is
+  // low and no valid rises. In a configuration reset the valid outputs are
+  // low too, while in a core reset alone an offer made before it stays
+  // until taken.
   int           reset_recent = 0;
   int           reset_edges = 0;
+  int           core_reset_edges = 0;
+  int           held_in_reset = 0;
   int           stability_errors = 0;
   int           reset_errors = 0;
   int           quiet_errors = 0;
@@ -385,18 +421,33 @@ module tb_frame_port;
   logic [129:0] write_before;
 
   always @(posedge cfg_clk) begin
-    if (!rst_core_n || !rst_cfg_n) begin
+    if (!rst_cfg_n) begin
       reset_recent = 4;
       reset_edges++;
       if ((reset_edges > 2) && (frm_cmd_valid || frm_rd_ready || frm_wr_valid || frm_wrsp_ready)) begin
         reset_errors++;
-        $display("FAIL %0t: port active during a reset", $time);
+        $display("FAIL %0t: port active during a configuration reset", $time);
       end
     end else begin
       reset_edges = 0;
       if (reset_recent > 0) begin
         reset_recent--;
       end
+    end
+
+    if (!rst_core_n) begin
+      core_reset_edges++;
+      if (core_reset_edges > 2) begin
+        if (frm_rd_ready || frm_wrsp_ready || (frm_cmd_valid && !command_held) || (frm_wr_valid && !write_held)) begin
+          reset_errors++;
+          $display("FAIL %0t: ready or new valid during a core reset", $time);
+        end
+        if (frm_cmd_valid || frm_wr_valid) begin
+          held_in_reset++;
+        end
+      end
+    end else begin
+      core_reset_edges = 0;
     end
 
     if (reset_recent == 0) begin
@@ -481,6 +532,122 @@ module tb_frame_port;
     #(length);
     rst_core_n = 1'b1;
     rst_cfg_n  = 1'b1;
+  endtask
+
+  function automatic bit channel_held(input int channel);
+    case (channel)
+      0:       return frm_cmd_valid && !frm_cmd_ready && !frm_cmd_write;
+      1:       return frm_cmd_valid && !frm_cmd_ready && frm_cmd_write;
+      default: return frm_wr_valid && !frm_wr_ready;
+    endcase
+  endfunction
+
+  function automatic bit channel_offered(input int channel);
+    return (channel == 2) ? frm_wr_valid : frm_cmd_valid;
+  endfunction
+
+  function automatic logic [129:0] channel_value(input int channel);
+    return (channel == 2) ? {frm_wr_data, frm_wr_last, frm_wr_discard} : 130'({frm_cmd_write, frm_cmd_frame});
+  endfunction
+
+  // The discarded frame write of the given frame, with the beats that the
+  // flush sent as zeros
+  function automatic bit discarded_with(input int frame, input int zero_beats);
+    foreach (discarded[index]) begin
+      if ((discarded[index].frame == frame) && (discarded[index].zero_beats == zero_beats)
+          && !discarded[index].data_wrong) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // Core reset alone while the hub stalls an offer (0 read command, 1 write
+  // command, 2 write beat). The stall ends halfway through the reset, or
+  // 40 ns after it. The offer must stay unchanged until taken, what it makes
+  // owed must be completed, and quiet must rise only after that.
+  task automatic held_offer_reset(input int channel, input bit taken_in_reset, input int base);
+    string        name;
+    logic [129:0] offered;
+    int           held_edges;
+    int           frame;
+    int           beat;
+    int           reads_before;
+    int           errors_before;
+    int           held_before;
+    int           committed_before;
+    realtime      reset_time;
+    bit           completed;
+    bit           aborted;
+
+    name = $sformatf("%s held through a core reset, taken %s",
+                     (channel == 0) ? "read command" : (channel == 1) ? "write command" : "write beat",
+                     taken_in_reset ? "during it" : "after it");
+    errors_before = stability_errors + reset_errors + quiet_errors + hub_errors;
+    held_before   = held_in_reset;
+    case (channel)
+      0:       command_stall_at = commands_taken + int'(taken_in_reset);
+      1:       command_stall_at = commands_taken + 1;
+      default: write_stall_at   = write_beats_taken + 5;
+    endcase
+    start_job(channel != 0, (channel == 0) ? 4 : 2, base);
+
+    held_edges = 0;
+    while (held_edges < 3) begin
+      @(posedge cfg_clk);
+      held_edges = channel_held(channel) ? held_edges + 1 : 0;
+    end
+    offered          = channel_value(channel);
+    reads_before     = core_read_beats;
+    command_recorded = 1'b0;
+    write_recorded   = 1'b0;
+
+    #0.3;
+    reset_time = $realtime;
+    rst_core_n = 1'b0;
+    #15.0;
+    if (taken_in_reset) begin
+      command_stall_at = NEVER;
+      write_stall_at   = NEVER;
+    end
+    #15.0;
+    rst_core_n = 1'b1;
+    if (!taken_in_reset) begin
+      #40.0;
+      check(channel_offered(channel) && (channel_value(channel) == offered) && !quiet,
+            {name, ": still offered after the reset"});
+      command_stall_at = NEVER;
+      write_stall_at   = NEVER;
+    end
+    wait_quiet();
+
+    check(((channel == 2) ? write_recorded : command_recorded)
+          && (((channel == 2) ? write_take_time : command_take_time) > reset_time)
+          && (((channel == 2) ? write_taken : command_taken) == offered), {name, ": taken unchanged before quiet"});
+    check(held_in_reset > held_before, {name, ": offered during the reset"});
+    check(owed_total() == 0, {name, ": owed transfers completed"});
+    check(core_read_beats == reads_before, {name, ": no read beat reaches the core"});
+    case (channel)
+      1: begin
+        check(discarded_with(int'(offered[15:0]), BEATS), {name, ": frame sent as zeros and discarded"});
+      end
+      2: begin
+        frame = int'(offered[97:66]);
+        beat  = int'(offered[129:98] - 32'h1E57_0000);
+        check(!offered[1] && discarded_with(frame, BEATS - 1 - beat),
+              {name, ": beat written, rest of the frame sent as zeros and discarded"});
+      end
+      default: begin
+      end
+    endcase
+    check(stability_errors + reset_errors + quiet_errors + hub_errors == errors_before,
+          {name, ": port monitors clean"});
+
+    committed_before = frames_committed;
+    start_job(1'b1, 2, base + 10);
+    finish_job(completed, aborted);
+    check(completed && (read_errors == 0) && (responses == 2) && (frames_committed - committed_before == 2),
+          {name, ": clean restore after it"});
   endtask
 
   // ---------------------------------------------------------------------------
@@ -601,6 +768,12 @@ module tb_frame_port;
     end
     check((reads_done == 2) && (read_errors == 0), "job started in the first cycle after a configuration reset");
     wait_quiet();
+
+    // Offers held through a core reset while the hub stalls
+    for (int channel = 0; channel < 3; channel++) begin
+      held_offer_reset(channel, 1'b1, 2000 + 40 * channel);
+      held_offer_reset(channel, 1'b0, 2020 + 40 * channel);
+    end
 
     // Monitors
     check(hub_errors == 0, "write beats follow their command, with correct last, discard and data");

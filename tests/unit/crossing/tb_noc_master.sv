@@ -11,6 +11,7 @@ module tb_noc_master #(
   localparam realtime CORE_PERIOD = 0.941176;
   localparam realtime NOC_PERIOD  = 1.0;
   localparam real     RATE_GOAL   = 0.75;
+  localparam int      NEVER       = 32'h7FFF_FFFF;
 
   // ---------------------------------------------------------------------------
   // Clocks and resets
@@ -282,7 +283,11 @@ module tb_noc_master #(
   logic [127:0] memory [longint];
 
   int      ready_percent = 100;
+  int      aw_stall_at = NEVER;
+  int      w_stall_at = NEVER;
+  int      ar_stall_at = NEVER;
   int      aw_count = 0;
+  int      ar_count = 0;
   int      b_error_burst = -1;
   int      r_error_beat = -1;
   int      ar_beats = 0;
@@ -296,6 +301,15 @@ module tb_noc_master #(
   int      address_errors = 0;
   int      burst_limit_errors = 0;
   int      w_errors = 0;
+  bit      aw_recorded = 1'b1;
+  bit      w_recorded = 1'b1;
+  bit      ar_recorded = 1'b1;
+  realtime aw_take_time = 0.0;
+  realtime w_take_time = 0.0;
+  realtime ar_take_time = 0.0;
+  logic [47:0]  aw_taken;
+  logic [144:0] w_taken;
+  logic [47:0]  ar_taken;
 
   function automatic int owed_total();
     int total;
@@ -341,6 +355,11 @@ module tb_noc_master #(
             end
           end
           w_count++;
+          if (!w_recorded) begin
+            w_recorded  = 1'b1;
+            w_take_time = $realtime;
+            w_taken     = {noc_wdata, noc_wstrb, noc_wlast};
+          end
           if (w_count == 128) begin
             w_mark_time = $realtime;
           end
@@ -368,6 +387,11 @@ module tb_noc_master #(
         end
         aw_pending.push_back('{longint'(noc_awaddr), int'(noc_awlen) + 1, 0});
         aw_count++;
+        if (!aw_recorded) begin
+          aw_recorded  = 1'b1;
+          aw_take_time = $realtime;
+          aw_taken     = {noc_awaddr, noc_awlen};
+        end
       end
 
       if (noc_bvalid && noc_bready) begin
@@ -385,6 +409,12 @@ module tb_noc_master #(
                                 (ar_beats == r_error_beat) ? 2'b10 : 2'b00});
           ar_beats++;
         end
+        ar_count++;
+        if (!ar_recorded) begin
+          ar_recorded  = 1'b1;
+          ar_take_time = $realtime;
+          ar_taken     = {noc_araddr, noc_arlen};
+        end
       end
 
       if (noc_rvalid && noc_rready) begin
@@ -401,20 +431,23 @@ module tb_noc_master #(
       noc_rvalid <= (r_pending.size() > 0) && (r_pending[0].due <= $realtime);
       noc_rdata  <= (r_pending.size() > 0) ? r_pending[0].data : '0;
       noc_rresp  <= (r_pending.size() > 0) ? r_pending[0].response : 2'b00;
-      noc_awready <= (($urandom % 100) < ready_percent);
-      noc_wready  <= (($urandom % 100) < ready_percent);
-      noc_arready <= (($urandom % 100) < ready_percent);
+      noc_awready <= (($urandom % 100) < ready_percent) && (aw_count < aw_stall_at);
+      noc_wready  <= (($urandom % 100) < ready_percent) && (w_count < w_stall_at);
+      noc_arready <= (($urandom % 100) < ready_percent) && (ar_count < ar_stall_at);
     end
   end
 
   // ---------------------------------------------------------------------------
   // Port monitors
   // ---------------------------------------------------------------------------
-  // Valid outputs hold until taken, except when a reset drops them. While a
-  // reset is asserted, from its second edge on, every valid and ready output
-  // of the port is low.
+  // Valid outputs hold until taken, except when the NoC reset drops them.
+  // From the second edge of a reset on, every ready output is low and no
+  // valid rises. In a NoC reset the valid outputs are low too, while in a
+  // core reset alone an offer made before it stays until taken.
   int          reset_recent = 0;
   int          reset_edges = 0;
+  int          core_reset_edges = 0;
+  int          held_in_reset = 0;
   int          stability_errors = 0;
   int          reset_errors = 0;
   int          quiet_errors = 0;
@@ -426,18 +459,34 @@ module tb_noc_master #(
   logic [47:0] ar_before;
 
   always @(posedge noc_clk) begin
-    if (!rst_core_n || !rst_noc_n) begin
+    if (!rst_noc_n) begin
       reset_recent = 4;
       reset_edges++;
       if ((reset_edges > 2) && (noc_awvalid || noc_wvalid || noc_arvalid || noc_bready || noc_rready)) begin
         reset_errors++;
-        $display("FAIL %0t: port active during a reset", $time);
+        $display("FAIL %0t: port active during a NoC reset", $time);
       end
     end else begin
       reset_edges = 0;
       if (reset_recent > 0) begin
         reset_recent--;
       end
+    end
+
+    if (!rst_core_n) begin
+      core_reset_edges++;
+      if (core_reset_edges > 2) begin
+        if (noc_bready || noc_rready
+            || (noc_awvalid && !aw_held) || (noc_wvalid && !w_held) || (noc_arvalid && !ar_held)) begin
+          reset_errors++;
+          $display("FAIL %0t: ready or new valid during a core reset", $time);
+        end
+        if (noc_awvalid || noc_wvalid || noc_arvalid) begin
+          held_in_reset++;
+        end
+      end
+    end else begin
+      core_reset_edges = 0;
     end
 
     if (reset_recent == 0) begin
@@ -543,6 +592,154 @@ module tb_noc_master #(
     #(length);
     rst_core_n = 1'b1;
     rst_noc_n  = 1'b1;
+  endtask
+
+  function automatic bit channel_offered(input int channel);
+    case (channel)
+      0:       return noc_awvalid;
+      1:       return noc_wvalid;
+      default: return noc_arvalid;
+    endcase
+  endfunction
+
+  function automatic bit channel_ready(input int channel);
+    case (channel)
+      0:       return noc_awready;
+      1:       return noc_wready;
+      default: return noc_arready;
+    endcase
+  endfunction
+
+  function automatic logic [144:0] channel_value(input int channel);
+    case (channel)
+      0:       return 145'({noc_awaddr, noc_awlen});
+      1:       return {noc_wdata, noc_wstrb, noc_wlast};
+      default: return 145'({noc_araddr, noc_arlen});
+    endcase
+  endfunction
+
+  function automatic logic [144:0] channel_taken(input int channel);
+    case (channel)
+      0:       return 145'(aw_taken);
+      1:       return w_taken;
+      default: return 145'(ar_taken);
+    endcase
+  endfunction
+
+  function automatic bit channel_recorded(input int channel);
+    case (channel)
+      0:       return aw_recorded;
+      1:       return w_recorded;
+      default: return ar_recorded;
+    endcase
+  endfunction
+
+  function automatic realtime channel_take_time(input int channel);
+    case (channel)
+      0:       return aw_take_time;
+      1:       return w_take_time;
+      default: return ar_take_time;
+    endcase
+  endfunction
+
+  // Core reset alone while the NoC stalls an offer on one channel (0 AW,
+  // 1 W, 2 AR). The stall ends halfway through the reset, or 40 ns after it.
+  // The offer must stay unchanged until taken, what it makes owed must be
+  // completed, and quiet must rise only after that. A stall that outlasts
+  // the reset holds the job's first address, so that nothing else is owed
+  // while it waits.
+  task automatic held_offer_reset(input int channel, input bit taken_in_reset,
+                                  input logic [27:0] base, input int seed);
+    string        name;
+    logic [144:0] offered;
+    int           held_edges;
+    int           zero_before;
+    int           fill_before;
+    int           errors_before;
+    int           held_before;
+    realtime      reset_time;
+    bit           completed;
+    bit           aborted;
+
+    name = $sformatf("%s held through a core reset, taken %s", (channel == 0) ? "AW" : (channel == 1) ? "W" : "AR",
+                     taken_in_reset ? "during it" : "after it");
+    zero_before   = w_zero_count;
+    errors_before = stability_errors + reset_errors + quiet_errors + w_errors + address_errors;
+    held_before   = held_in_reset;
+    case (channel)
+      0:       aw_stall_at = aw_count + int'(taken_in_reset);
+      1:       w_stall_at  = w_count + 5;
+      default: ar_stall_at = ar_count + int'(taken_in_reset);
+    endcase
+    start_job(channel == 2, 300, base, seed);
+
+    held_edges = 0;
+    while (held_edges < 3) begin
+      @(posedge noc_clk);
+      held_edges = (channel_offered(channel) && !channel_ready(channel)) ? held_edges + 1 : 0;
+    end
+    offered     = channel_value(channel);
+    fill_before = fill_count;
+    aw_recorded = 1'b0;
+    w_recorded  = 1'b0;
+    ar_recorded = 1'b0;
+
+    #0.3;
+    reset_time = $realtime;
+    rst_core_n = 1'b0;
+    #15.0;
+    if (taken_in_reset) begin
+      aw_stall_at = NEVER;
+      w_stall_at  = NEVER;
+      ar_stall_at = NEVER;
+    end
+    #15.0;
+    rst_core_n = 1'b1;
+    if (!taken_in_reset) begin
+      #40.0;
+      check(channel_offered(channel) && (channel_value(channel) == offered) && !quiet,
+            {name, ": still offered after the reset"});
+      aw_stall_at = NEVER;
+      w_stall_at  = NEVER;
+      ar_stall_at = NEVER;
+    end
+    do begin
+      @(posedge core_clk);
+    end while (!quiet);
+
+    check(channel_recorded(channel) && (channel_take_time(channel) > reset_time) && (channel_take_time(channel) < $realtime)
+          && (channel_taken(channel) == offered), {name, ": taken unchanged before quiet"});
+    check(held_in_reset > held_before, {name, ": offered during the reset"});
+    check(owed_total() == 0, {name, ": owed transfers completed"});
+    check(fill_count == fill_before, {name, ": no read data reaches the staging banks"});
+    case (channel)
+      0: begin
+        bit written;
+        written = 1'b0;
+        for (int beat = 0; beat <= int'(offered[7:0]); beat++) begin
+          written |= memory.exists(offered[47:8] / 16 + beat);
+        end
+        check(!written && (w_zero_count - zero_before > int'(offered[7:0])),
+              {name, ": its burst sent with no byte enabled"});
+      end
+      1: begin
+        check((offered[16:1] == 16'hFFFF) && (w_zero_count > zero_before),
+              {name, ": beat written, rest of the burst sent with no byte enabled"});
+      end
+      default: begin
+      end
+    endcase
+    check(stability_errors + reset_errors + quiet_errors + w_errors + address_errors == errors_before,
+          {name, ": port monitors clean"});
+
+    start_job(1'b0, 40, base + 28'd1, seed + 1);
+    finish_job(completed, aborted);
+    check(completed && image_in_memory(base + 28'd1, 40, seed + 1), {name, ": clean snapshot after it"});
+    if (channel == 2) begin
+      start_job(1'b1, 40, base + 28'd1, seed + 1);
+      finish_job(completed, aborted);
+      check(completed && (fill_count == 40) && (fill_errors == 0), {name, ": clean restore after it"});
+    end
   endtask
 
   // ---------------------------------------------------------------------------
@@ -718,6 +915,12 @@ module tb_noc_master #(
     do begin
       @(posedge core_clk);
     end while (!quiet);
+
+    // Offers held through a core reset while the NoC stalls
+    for (int channel = 0; channel < 3; channel++) begin
+      held_offer_reset(channel, 1'b1, 28'h0000_A00 + 28'(16 * channel), 20 + channel);
+      held_offer_reset(channel, 1'b0, 28'h0000_A08 + 28'(16 * channel), 30 + channel);
+    end
 
     // Monitors
     check(w_errors == 0, "write beats follow their address, with correct WLAST and WSTRB");

@@ -1,0 +1,436 @@
+==============================
+Ocelot-SRE Block Specification
+==============================
+
+1. Design
+=========
+
+Ocelot-SRE is the user-state snapshot and restore engine of one FPGA fabric die. It is one
+flat ASAP7 block, ``ocelot_sre``, with eleven SRAM macros and about 50,000 placed standard
+cells, clocked at 1.0625 GHz in its core. A snapshot freezes the 64 clock regions of the
+fabric on one core cycle, reads every frame that the frame-order table lists, corrects each
+128-bit beat with its SEC-DED code, keeps the data bits that the user-state mask selects,
+packs them densely and writes the packed image to DDR. A restore reads the image back and
+writes the selected bits into the current frames without disturbing any other bit.
+
+What is seen at the ports and in the registers is defined in the Ocelot-SRE Interface and
+Register Description. This document gives the internal organization, the clocking, the
+memories, the floorplan and the budgets from which the implementation is built.
+
+2. Units
+========
+
+The block is divided into the units listed in the following table. The cell estimates are
+those of the plan and are replaced by measured figures in the run records.
+
+===================== ========= ============================================================ ==========
+Unit                  Domain    Function                                                     Est. cells
+===================== ========= ============================================================ ==========
+sre_frame_datapath    core      SEC-DED check and correct, mask, prefix popcount, compress   18,000
+                                and pack, unpack and expand, merge, SEC-DED encode
+sre_staging_banks     core      Two ping-pong banks of four SRAMs, registered write fan-out, 3,500
+                                registered read tree, 8-beat return queue
+sre_mask_cache        core      Two SRAMs, 16 mask classes of 24 beats                       600
+sre_frame_sequencer   core      Job control, frame-order table walk, frame commands          1,200
+sre_cut_sequencer     core      64 freeze enables, acknowledge synchronizers, trigger        1,500
+                                fan-out, release order
+sre_frame_port        cfg, core Frame command, read, write and response channels and their   5,500
+                                crossing FIFOs
+sre_noc_master        noc, core AXI4 master and its crossing FIFOs                           6,500
+sre_control_regs      ctl       AXI4-Lite slave and register bank                            3,000
+sre_clock_reset       all       Divider, scan clock multiplexers, reset synchronizers        100
+===================== ========= ============================================================ ==========
+
+Kit cells and macros appear only inside the wrappers sre_sram_256x128, sre_sram_256x32,
+sre_clock_gate, sre_clock_mux, sre_clock_buffer, sre_sync_cell and sre_reset_sync. The
+crossing FIFO is sre_async_fifo.
+
+2.1 Snapshot pipeline
+---------------------
+
+The snapshot path in the core domain has the following register stages.
+
+1. Read of the frame read FIFO, and the mask cache read request for the beat.
+2. Syndrome computation while the mask beat arrives from the mask cache.
+3. Correction, double-error flag and masking of the 120 data bits.
+4. Local prefix counts over sixteen 8-bit groups, and the group totals.
+5. Group offsets, formed as carry-save sums.
+6. The 7-bit prefix count of every bit.
+7. First half of the compress network.
+8. Second half of the compress network.
+9. Funnel shift into a 255-bit accumulator, and emission of every full 128-bit beat.
+10. Write into the staging bank.
+
+The prefix popcount follows the composition of counters and an adder tree in On-Chip
+Reconfigurable Hardware Accelerators for Popcount Computations (Section 4 and Figure 4).
+Small counters give the count of each 8-bit group, and an adder tree of full-adder
+compressors forms the offsets of the groups. The LUT counters of that design are replaced
+by full adders. The 16-operand offset sum is split over stages 5 and 6, because in one stage
+it needs about 750 ps against a budget of about 690 ps (section 8.1).
+
+At the end of the table walk the accumulator is padded with zeros to a whole beat, the
+part-filled staging bank is handed to the drain, and the image length in bits is reported.
+
+2.2 Restore pipeline
+--------------------
+
+The restore path reads packed beats from the staging return queue into a 256-bit stream
+buffer. The current frame beat passes through the same check and correct stages as in a
+snapshot, and its mask beat through the same prefix count. The unpacker takes as many bits
+from the stream buffer as the mask beat selects and expands them to their mask positions
+through the inverse of the compress network, controlled by the same prefix counts. The
+merge forms ``(current AND NOT mask) OR (expanded AND mask)``, which is the set mask
+``expanded AND mask`` and the reset mask ``NOT expanded AND mask`` applied together. The
+SEC-DED encoder then computes fresh check bits, and the beat enters the outbound FIFO.
+Snapshot and restore never run at once, so one prefix popcount and its control serve both.
+
+A frame in which any beat read back has a double error is not committed. Its last beat
+carries the discard flag, and the restore stops with that frame's address. Correcting the
+beat and encoding it again would turn an uncorrectable error into a valid codeword that the
+fabric could no longer detect.
+
+2.3 Staging banks and the NoC path
+----------------------------------
+
+Each staging bank holds 1024 beats in four SRAMs, beat i in SRAM i[9:8] at row i[7:0]. One
+bank is written while the other is read. In a snapshot the datapath writes and the drain
+reads. In a restore the AXI4 read data is written and the unpacker reads. A bank is handed
+to the reader when it is full, or at the end of the image with any number of beats.
+
+A staging read takes five to six core cycles: address register, SRAM, pair multiplexer,
+bank multiplexer and bank select. Reads are therefore issued ahead against the free entries
+of an 8-beat return queue, from which both the drain and the unpacker read. Neither the
+SRAM latency nor the depth of the crossing FIFOs sets the rate.
+
+The AXI4 master writes INCR bursts of 16 beats, with a final burst of 1 to 16 beats, and
+keeps at most eight bursts outstanding in each direction (section 8.5).
+
+2.4 Job control
+---------------
+
+The frame sequencer holds the job state. It executes the commands of the register bank,
+walks the frame-order table, issues one read command per frame (and in a restore one write
+command after it), and sends each frame's class and address to the datapath. A block RAM
+frame waits until its region counts as frozen under the ordered acknowledge rule. A restore
+read of a frame whose write is still outstanding waits for that write's response. At the
+end of every job the sequencer waits until both ports owe nothing, posts the status, and
+then starts the ordered release.
+
+The cut sequencer drives the freeze enables. The debug trigger passes through the input
+register, one decision register, eight replicated fan-out registers and the 64 output
+registers, so all 64 enables fall three core cycles after the trigger is first sampled.
+Pipelining cannot shorten this path below the fan-out, and the replicated registers keep
+each register's load to eight enables along the south edge.
+
+3. Clocks and modes
+===================
+
+3.1 Clocks
+----------
+
+The block has four functional clocks and one test clock, as listed in the following table.
+
+============ ============================================= ============ ===========================================
+Clock        Source                                        Period (ns)  Drives
+============ ============================================= ============ ===========================================
+clk_core     Port on the north edge                        0.941176     Sequencers, datapath, all SRAMs
+clk_ctl      clk_core divided by two, on the block          1.882353     AXI4-Lite slave and register bank
+clk_ctl_out  clk_ctl forwarded to its output port           1.882353     The outside AXI4-Lite master
+clk_cfg      Port on the west edge, asynchronous            1.25         Frame port side of its FIFOs
+clk_noc      Port on the east edge, asynchronous            1.0          AXI4 master side of its FIFOs
+scan_clk     Port on the south edge, test controller        10.0         Every register in shift mode
+============ ============================================= ============ ===========================================
+
+The divider is one flip-flop on clk_core followed by an instantiated clock buffer, and the
+generated clock clk_ctl is defined on the buffer's output. The divider stands beside the
+clk_core port and is clocked from the root of the clk_core tree, ahead of balancing, so that
+the clk_ctl insertion delay (root, divider, buffer, multiplexer and its own tree) stays
+within 420 ps. clk_ctl and clk_core are synchronous, and paths between them are timed in
+both directions without exceptions. The clk_core tree is therefore balanced to arrive within
+about 30 ps of the clk_ctl registers.
+
+The divider's reset is rst_core_n synchronized to clk_core in both directions and applied
+as a synchronous reset. A divided clock with an asynchronous clear could end a high phase
+after a few picoseconds, so that some clk_ctl registers see an edge and others do not. With
+the synchronous reset every phase of clk_ctl lasts one full clk_core period, and the clock
+stops low while the core is in reset.
+
+3.2 Modes
+---------
+
+In the functional mode (``func``) the four functional clocks run, and scan_mode and
+scan_en are 0. In the shift mode (``shift``) scan_mode and scan_en are 1, and scan_clk
+replaces every functional clock through a clock multiplexer at the root of each tree, after
+the divider for clk_ctl.
+
+4. Resets
+=========
+
+Each domain has its own reset port, asserted asynchronously and released through a
+two-stage reset synchronizer in its own domain. The synchronizer outputs are registered
+again in each unit and used as synchronous resets, because the kit has no scan flip-flop
+with an asynchronous reset. Only control state is reset. Data pipeline registers, FIFO
+storage and SRAM data registers have no reset.
+
+Every crossing FIFO is reset on both sides whenever either side's reset is asserted. The
+two resets are combined ahead of a synchronizer in each domain, so each side releases
+through its own synchronizer and a Gray pointer never moves on one side alone. A port side
+keeps its counts of owed transfers through such a link reset, and only its own domain's
+reset clears them, since that reset also resets the partner. The effect of each reset
+alone, and the rules for owed transfers, are given in the Interface and Register
+Description, sections 3.2 and 3.3.
+
+In shift mode each synchronized reset follows its reset port, so that the tester controls
+it. The reset synchronizers are the only registers outside the scan chains.
+
+5. Memories
+===========
+
+Every memory is a kit SRAM behind a wrapper, as listed in the following table. Both macros
+have a typical-only Liberty view, so every SRAM timing figure is an estimate and is timed
+with a 10% derate.
+
+=================== ================= ============= ==========================================
+Instance            Macro             Size (um)     Use
+=================== ================= ============= ==========================================
+u_table             fakeram7_256x32   8.36 x 42.0   Frame-order table, 256 entries
+u_mask0, u_mask1    fakeram_256x128   16.72 x 84.0  Mask cache, classes 0 to 7 and 8 to 15
+u_stage_a0 to a3    fakeram_256x128   16.72 x 84.0  Staging bank A, 1024 beats
+u_stage_b0 to b3    fakeram_256x128   16.72 x 84.0  Staging bank B, 1024 beats
+=================== ================= ============= ==========================================
+
+Mask beat b of class c is stored at word {c[2:0], b[4:0]} of u_mask0 (c < 8) or u_mask1
+(c >= 8), with bits 127:120 written as zero. Words with b of 24 to 31 are unused. The mask
+cache returns a beat three core cycles after the request: input register, SRAM and output
+register.
+
+Every SRAM input comes straight from a register and every SRAM output is registered before
+any logic. These registers stand in the pin channel of their macro.
+
+6. Clock-domain crossings
+=========================
+
+The crossings between clk_core and the two asynchronous port clocks use sre_async_fifo, as
+listed in the following table. clk_ctl crosses to clk_core without synchronizers, because
+the two are synchronous.
+
+=================== ============ ============================ ====================
+FIFO                Direction    Width                        Depth
+=================== ============ ============================ ====================
+Frame command       core to cfg  17 (write, frame)            4
+Frame read data     cfg to core  128                          CROSSING_FIFO_DEPTH
+Frame write data    core to cfg  130 (data, last, discard)    CROSSING_FIFO_DEPTH
+Frame response      cfg to core  1 entry per response         4
+AXI4 write address  core to noc  address and length           4
+AXI4 write data     core to noc  129 (data, last)             CROSSING_FIFO_DEPTH
+AXI4 response       noc to core  2 (response)                 4
+AXI4 read address   core to noc  address and length           4
+AXI4 read data      noc to core  130 (data, response)         CROSSING_FIFO_DEPTH
+=================== ============ ============================ ====================
+
+CROSSING_FIFO_DEPTH is 8 by plan, and any even value from 6 to 10 is legal. The depth
+changes only how long a NoC stall is absorbed, not the sustained rate. Each pointer counts
+modulo twice the depth in a symmetric Gray sequence, which takes the middle 2D codes of the
+reflected Gray code of the next power of two. The plain reflected code changes several bits
+at its wrap for depths 6 and 10, and a reader could then capture a pointer that was never
+written. Each pointer crosses through a two-stage synchronizer, and each FIFO entry is
+clocked through its own clock gate.
+
+The 64 acknowledges and the port status levels (quiet) cross through two-stage
+synchronizers.
+
+7. Floorplan
+============
+
+7.1 Outline
+-----------
+
+Utilization is defined as the standard-cell area (taps included, filler excluded) plus the
+macro area, over the core area less the eFuse keep-out, measured after global placement
+with scan flip-flops in. The macros take 14,396 um2 (ten of 1,404.5 um2 and one of
+351.1 um2). With about 8,600 um2 of standard cells at 54%, the core needs
+(14,396 + 8,600) / 0.54 + 900 = 43,485 um2, about 208.5 um on a side. The core starts at
+208 x 208 um, with a 2 um margin to the die, and is derived again from the measured area at
+trial placement and frozen at RTL freeze.
+
+7.2 Regions
+-----------
+
+Data flows from west to east, and the macros follow it, as listed in the following table.
+Every fakeram has its pins on one vertical edge, so the macros stand in facing pairs, one
+mirrored (MY), with a 12 um pin channel between them. The channel holds the pair's
+registered write fan-out and first read-multiplexer stage.
+
+=========================================== ==========================================================
+Region                                      Place
+=========================================== ==========================================================
+Frame port logic and cfg side of its FIFOs  Strip along the west edge, about 22 um wide
+Mask cache pair                             North-west, beside the datapath
+Frame datapath                              West-centre, between the west strip and the staging banks
+Staging bank A, two facing pairs            North row, east of centre, clear of the keep-out
+Staging bank B, two facing pairs            South row, under bank A, with an 8 um band between rows
+NoC master and noc side of its FIFOs        Strip along the east edge, below the keep-out
+Register bank, divider and clk_core root    North strip, west of the keep-out
+Frame-order table and frame sequencer       West-centre beside the datapath, or in the west strip
+Cut sequencer, trigger fan-out, ack sync    Strip along the south edge
+eFuse keep-out                              30 x 30 um at the north-east corner of the die
+=========================================== ==========================================================
+
+The eFuse keep-out is a hard placement blockage and a routing blockage on M1 to M7. The
+AXI4-Lite pins stand on the north edge west of it, and the AXI4 pins on the east edge below
+it. The datapath region is the densest, at about 65% local density by the plan's estimate.
+If placement shows congestion there, the table SRAM moves into the west strip or the outline
+widens to an aspect ratio of 1.1.
+
+7.3 Pins
+--------
+
+Each interface's pins stand on the edge of its partner, as listed in the following table.
+
+================================================== =====================================
+Pins                                               Edge
+================================================== =====================================
+frm_*, clk_cfg, rst_cfg_n                          West
+noc_*, clk_noc, rst_noc_n                          East, below the keep-out
+csr_*, clk_core, clk_ctl_out, rst_ctl_n            North, west of the keep-out
+frz_clk_en, frz_ack, dbg_trig, scan_*, rst_core_n  South
+================================================== =====================================
+
+7.4 Power grid
+--------------
+
+Signals route on M1 to M7, and M8 and M9 carry power. The grid has M1 and M2 followpin
+rails, M5 and M6 straps as sparse as the IR-drop limit allows, and an M8 and M9 mesh that
+carries the current, with the supply pins on M9. Macro grids connect each SRAM's M4 supply
+stripes. No rail or strap below M8 crosses the keep-out.
+
+7.5 Clock trees
+---------------
+
+Each functional clock has its own tree. The SRAM clock pins are taken off the clk_core net
+before the tree is built and hung back on leaf buffers of the register tree afterwards, so
+that macro and register arrivals match within the skew target. The clk_core tree serves
+about 10,000 registers and eleven macros from the north edge. The clk_cfg and clk_noc trees
+serve their strips, and clk_ctl starts at the divider beside the clk_core root. The
+scan_clk branches to the four tree multiplexers are delayed to match the functional
+latencies as far as they allow, and lockup latches cover the rest.
+
+8. Budgets and margins
+======================
+
+8.1 Core stage
+--------------
+
+The logic budget of one clk_core stage at the slow corner is derived in the following
+table.
+
+===================================================== ===========
+Item                                                  ps
+===================================================== ===========
+Period                                                941.2
+Setup uncertainty, 3% of the period                   -28.2
+Scan flip-flop clock-to-output and setup              -130
+Local skew between launch and capture                 -40
+Remaining, before derate                              743
+Logic budget after the 5% late derate                 about 690
+===================================================== ===========
+
+Before the clock tree is built, 30 ps of skew allowance are added to the setup uncertainty.
+The trial placement at the slow corner must show a worst slack no worse than -47 ps, 5% of
+the period.
+
+8.2 SRAM stage
+--------------
+
+The fakeram clock-to-output is 218 ps, or 240 ps with the 10% derate, so a stage that
+starts at an SRAM output has room for one multiplexer level and the route to a register in
+the pin channel.
+
+8.3 Ports
+---------
+
+The internal share of each port budget follows from the specification's external delays,
+as listed in the following table. Delays count from the mean clock arrival at the port
+registers.
+
+=================== ========= ============== ============ ==============================
+Interface           Clock     External (ps)  Period (ps)  Internal (ps)
+=================== ========= ============== ============ ==============================
+Frame port in       clk_cfg   625 (min 20)   1250         625 to the first register
+Frame port out      clk_cfg   560            1250         690 from the last register
+AXI4 in and out     clk_noc   550            1000         450
+Freeze enables out  clk_core  470            941          471
+Debug trigger in    clk_core  470            941          471
+AXI4-Lite in, out   clk_ctl   750            1882         1132, against clk_ctl_out
+=================== ========= ============== ============ ==============================
+
+The frame port allows only 20 ps of hold, so its input registers stand at the west edge
+with hold margin. Port loads are 3 fF at the abutting frame port, 8 fF across the NoC
+channel, 10 fF on the freeze enables and 4 fF elsewhere, each driven by BUFx4_ASAP7_75t_R.
+In shift mode every timed port is budgeted at 40% of the scan_clk period each way.
+
+8.4 Clocks
+----------
+
+Skew is at most 80 ps within each domain, and insertion delay at most 350 ps, or 420 ps for
+clk_ctl from the clk_core port through the divider. Hold buffers and delay cells stay under
+10% of the standard-cell area. About two such cells on every SRAM input bit are expected
+(about 3%), because the SRAM clock pins arrive earlier than the surrounding registers.
+
+8.5 Throughput
+--------------
+
+A full-mask restore needs 120 of every 128 image bits, so 22.5 image beats per 24-beat
+frame. At one frame every 24 clk_cfg cycles (30 ns) that is 0.75 beats per ns at the AXI4
+master. With n bursts of 16 beats in flight and a first-beat latency L, the AXI4 path
+delivers 16n / (L + 16 ns) beats per ns. Eight bursts sustain 0.75 beats per ns up to
+L = 154 ns. The crossing FIFOs, port registers and burst engine add about 9 ns to every
+round trip, so the interface states a latency of up to 145 ns. Writes are bounded in the
+same way by the write-response latency.
+
+8.6 Area and power
+------------------
+
+The plan's structures give about 14,500 registers and 8,600 um2 of standard cells. SLVT
+cells are at most 28% of all cells, with LVT and RVT used first. Static IR drop is at most
+3% of the supply on each rail at the typical corner, with 1.2 mW in every SRAM macro.
+
+9. Test
+=======
+
+Full scan uses 16 chains balanced to within one register. Each chain is ordered by domain,
+and a lockup latch (DLLx1) on the launching clock stands at every change of domain. No
+chain ends on a synchronizer's first stage. Scan flip-flops are swapped in after the
+floorplan and stitched by location after global placement. Clock gates (ICGx1, with their
+test enable on scan_en) sit on every FIFO entry, register bank and pipeline enable. The
+scan ports are declared in the RTL, with the outputs driven low until stitching.
+
+10. Hazards
+===========
+
+The hazards of the design, and how each is handled, are listed in the following table.
+
+=== ============================================== ===================================================
+No. Hazard                                         Handling
+=== ============================================== ===================================================
+1   SRAM clock pins arrive earlier than registers, Macro clock pins are balanced with their registers,
+    so the 128-bit buses at ten macros are         and every SRAM input and output is registered in
+    hold-critical at the fast corner               its pin channel
+2   The staging read multiplexer is                A registered tree of pair, bank and bank-select
+    setup-critical at the slow corner              stages
+3   The frame port allows 20 ps of hold            Input registers at the west edge with hold margin
+4   Shift paths cross trees balanced for           Lockup latches and shift-mode hold repair
+    different functional clocks
+5   One trigger fans out to 64 registered outputs  Input, decision, eight fan-out and 64 output
+    within four core cycles                        registers: three cycles
+6   A restore could read a frame while its write   The read waits for the write's response
+    is in flight
+7   A stale acknowledge from an earlier freeze     Ordered rule: low after the enable rose, then high
+                                                   with the enable low; time-out on either phase
+8   A double error in a restore would be           The frame is discarded at its last beat and the
+    re-encoded as a valid word                     job stops
+9   A job that ends early leaves owed transfers    The port side completes them before status or a
+                                                   new job
+10  The packed image rarely ends on a beat, bank   The tail is padded, drained and written with a
+    or burst boundary                              short final burst
+=== ============================================== ===================================================
