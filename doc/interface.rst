@@ -185,7 +185,10 @@ No port accepts a transfer while its own domain or the core domain is in reset: 
 ready output of that port is low, and no new transfer is offered. A transfer that was
 already offered when rst_core_n was asserted stays offered until the partner takes it,
 because AXI4 and the frame port forbid withdrawing a valid. The AXI4-Lite slave also
-accepts nothing while rst_core_n is asserted, since its clock is stopped. Each reset must
+accepts nothing while rst_core_n is asserted, since its clock is stopped. Its outputs then
+hold the values they had at the last clk_ctl_out edge, and no transfer can complete until
+the clock runs again. A command write that was waiting for the core gets SLVERR after the
+reset ends. Each reset must
 be held low for at least two cycles of the slowest clock of the block.
 
 An access in the first cycle after a reset ends is handled normally once the port's
