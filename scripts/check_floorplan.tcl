@@ -459,4 +459,42 @@ if {$unstitched == [llength $scan_inputs] && [llength $scan_inputs]} {
   }
 }
 
+# ----------------------------------------------------------------------------
+# Legality and supplies
+# ----------------------------------------------------------------------------
+# Macros inside the core and apart from each other
+set core_box [box_of [$block getCoreArea]]
+set macro_faults {}
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [box_of [$inst getBBox]]
+  if {![contains $core_box $box]} { lappend macro_faults "[$inst getName] outside the core" }
+  if {[$inst getPlacementStatus] ni {PLACED FIRM LOCKED COVER}} { lappend macro_faults "[$inst getName] [$inst getPlacementStatus]" }
+  foreach {other other_box} $macro_boxes {
+    if {[overlap $box $other_box] > 0} { lappend macro_faults "[$inst getName] overlaps $other" }
+  }
+  lappend macro_boxes [$inst getName] $box
+}
+verdict macro_legal [expr {![llength $macro_faults]}] \
+  [expr {[llength $macro_faults] ? [some $macro_faults] : "[expr {[llength $macro_boxes] / 2}] macros inside the core, none overlapping"}]
+
+# Standard cells on rows, legal and apart
+if {[catch {check_placement -verbose} message]} {
+  verdict cells_legal 0 [lindex [split $message "\n"] 0]
+} else {
+  verdict cells_legal 1 "check_placement is clean"
+}
+
+# Every supply net reaches every instance from its pins
+foreach supply {VDD VSS} {
+  if {[$block findNet $supply] eq "NULL"} {
+    verdict supply_$supply 0 "no net $supply"
+  } elseif {[catch {check_power_grid -net $supply} message]} {
+    verdict supply_$supply 0 [lindex [split $message "\n"] 0]
+  } else {
+    verdict supply_$supply 1 "check_power_grid is clean"
+  }
+}
+
 finish
