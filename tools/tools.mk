@@ -24,3 +24,10 @@ LAYOUT_EXE   ?= $(shell command -v laypnr)
 # The layout tool draws no picture, so images come from OpenROAD reading DEF.
 IMAGE_EXE    ?= $(shell command -v openroad)
 IMAGE_SCALE  ?= magick
+
+# ------------------------------------------------------------------------------
+# Simulation
+# ------------------------------------------------------------------------------
+# Four-state simulation of the unit testbenches, one thread each.
+SIM_EXE      ?= poppy
+SIM_RUN       = $(SIM_EXE) sim --threads 1
