@@ -97,3 +97,56 @@ $(PICTURE): $(BUILD)/picture.sum
 
 clean:
 	rm -rf $(BUILD)
+
+# ------------------------------------------------------------------------------
+# Checks
+# ------------------------------------------------------------------------------
+SIGNOFF_CONFIG := signoff/ocelot_sre.toml
+CHECK_JOBS     := 8
+SETTINGS       := $(BUILD)/objects/asap7/$(DESIGN)/base/vars.tcl
+
+UNIT_BENCHES := \
+  -f:tests/unit/control/clock_reset.f:tb_clock_reset \
+  -f:tests/unit/control/control_regs.f:tb_control_regs \
+  -F:tests/unit/crossing/fifo.f:tb_async_fifo \
+  -F:tests/unit/crossing/frame.f:tb_frame_port \
+  -F:tests/unit/crossing/noc.f:tb_noc_master \
+  -F:tests/unit/datapath/frame_datapath.f:tb_frame_datapath \
+  -f:tests/unit/sequencer/cut_sequencer.f:tb_cut_sequencer \
+  -f:tests/unit/sequencer/frame_sequencer.f:tb_frame_sequencer \
+  -F:tests/unit/staging/mask_cache.f:tb_mask_cache \
+  -F:tests/unit/staging/staging_banks.f:tb_staging_banks
+
+.PHONY: unit function early check-place settings ci
+
+unit:
+	SIM_RUN="$(SIM_RUN)" scripts/run_units.sh build/unit $(UNIT_BENCHES)
+
+# Bench, design rules and mutants of the sign-off command
+function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(CHECK_JOBS) --out build/signoff/ci-function
+
+# Constraints and taps on the placed design
+early: $(RESULTS)/3_place.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.def -j $(CHECK_JOBS) --out build/signoff/ci-early
+
+settings: $(SETTINGS)
+
+$(SETTINGS): flow/config.mk
+	$(FLOW) vars > /dev/null
+
+# Floorplan and scan targets, then the two fault cases, which must fail
+check-place: $(RESULTS)/3_place.odb $(SETTINGS)
+	CHECK_DEF=$(RESULTS)/3_place.def CHECK_SETTINGS=$(SETTINGS) \
+	  openroad -no_init -threads 4 -exit scripts/check_floorplan.tcl
+	openroad -no_init -threads 1 -exit tests/cases/floorplan_keepout.tcl > build/cases/floorplan_keepout.log 2>&1
+	SOURCE_DEF=$(RESULTS)/3_place.def openroad -no_init -threads 4 -exit tests/cases/placed_overlap.tcl > build/cases/placed_overlap.log 2>&1
+	@for case in floorplan_keepout placed_overlap; do \
+	  settings=$(SETTINGS); \
+	  if [ $$case = floorplan_keepout ]; then settings=tests/cases/floorplan_keepout.vars.tcl; fi; \
+	  if CHECK_DEF=build/cases/$$case.def CHECK_SETTINGS=$$settings \
+	       openroad -no_init -threads 4 -exit scripts/check_floorplan.tcl > build/cases/$$case.check 2>&1; then \
+	    echo "FAIL  fault case $$case passed the check"; exit 1; \
+	  fi; \
+	  grep '^FAIL' build/cases/$$case.check | sed "s/^/  $$case: /"; \
+	done

@@ -1,3 +1,4 @@
+--timescale 1ps/1ps
 rtl/sre_pkg.sv
 rtl/sre_clock_mux.sv
 rtl/sre_clock_buffer.sv

@@ -2,6 +2,7 @@
 // frame.f
 // Frame port testbench sources
 // ============================================================================
+--timescale 1ns/1ps
 ../../../rtl/sre_pkg.sv
 sync_cell_model.sv
 ../../../rtl/sre_clock_gate.sv

@@ -2,6 +2,7 @@
 // noc.f
 // NoC master testbench sources
 // ============================================================================
+--timescale 1ns/1ps
 sync_cell_model.sv
 ../../../rtl/sre_clock_gate.sv
 ../../models/ICGx1_ASAP7_75t_R.sv
