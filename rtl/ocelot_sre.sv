@@ -4,7 +4,7 @@
 // ============================================================================
 
 module ocelot_sre #(
-  parameter int CROSSING_FIFO_DEPTH = 8
+  parameter int CROSSING_FIFO_DEPTH = 6
 ) (
   // ---------------------------------------------------------------------------
   // Clocks and resets
