@@ -66,6 +66,28 @@ module sre_control_regs
 );
 
   // ---------------------------------------------------------------------------
+  // Handshake outputs
+  // ---------------------------------------------------------------------------
+  // The clock of this domain stops while the core is in reset, so a power-on
+  // reset of both domains never clocks these registers. Each valid, ready and
+  // the interrupt is therefore also held low by the synchronized reset itself,
+  // which asserts without a clock edge.
+  logic awready_q;
+  logic wready_q;
+  logic arready_q;
+  logic bvalid_q;
+  logic rvalid_q;
+  logic irq_q;
+
+  assign csr_awready = awready_q & rst_n;
+  assign csr_wready  = wready_q & rst_n;
+  assign csr_arready = arready_q & rst_n;
+  assign csr_bvalid  = bvalid_q & rst_n;
+  assign csr_rvalid  = rvalid_q & rst_n;
+  assign csr_irq     = irq_q & rst_n;
+
+
+  // ---------------------------------------------------------------------------
   // Register map
   // ---------------------------------------------------------------------------
   localparam int REG_ID           = 0;
@@ -137,28 +159,28 @@ module sre_control_regs
   logic        write_address_clk;
   logic        write_data_clk;
 
-  assign write_done = csr_bvalid & csr_bready;
+  assign write_done = bvalid_q & csr_bready;
 
   // Each ready is offered for one cycle and withdrawn for the next, so that the
   // ports feed registers only. A handshake in the offered cycle has set the
   // valid flag before the next offer is decided.
   always_ff @(posedge clk) begin
     if (!rst_q) begin
-      csr_awready         <= 1'b0;
-      csr_wready          <= 1'b0;
+      awready_q         <= 1'b0;
+      wready_q          <= 1'b0;
       write_address_valid <= 1'b0;
       write_data_valid    <= 1'b0;
     end else begin
-      csr_awready <= !csr_awready & !write_address_valid & core_ready_q;
-      csr_wready  <= !csr_wready & !write_data_valid & core_ready_q;
+      awready_q <= !awready_q & !write_address_valid & core_ready_q;
+      wready_q  <= !wready_q & !write_data_valid & core_ready_q;
 
-      if (csr_awready) begin
+      if (awready_q) begin
         write_address_valid <= csr_awvalid;
       end else if (write_done) begin
         write_address_valid <= 1'b0;
       end
 
-      if (csr_wready) begin
+      if (wready_q) begin
         write_data_valid <= csr_wvalid;
       end else if (write_done) begin
         write_data_valid <= 1'b0;
@@ -168,7 +190,7 @@ module sre_control_regs
 
   sre_clock_gate u_write_address_gate (
     .clk         (clk),
-    .enable      (csr_awready),
+    .enable      (awready_q),
     .test_enable (scan_en),
     .gated_clk   (write_address_clk)
   );
@@ -179,7 +201,7 @@ module sre_control_regs
 
   sre_clock_gate u_write_data_gate (
     .clk         (clk),
-    .enable      (csr_wready),
+    .enable      (wready_q),
     .test_enable (scan_en),
     .gated_clk   (write_data_clk)
   );
@@ -202,7 +224,7 @@ module sre_control_regs
   logic [2:0]           command_kind;
 
   assign write_select = decode(write_address);
-  assign write_start  = write_address_valid & write_data_valid & !cmd_req & !csr_bvalid;
+  assign write_start  = write_address_valid & write_data_valid & !cmd_req & !bvalid_q;
 
   assign start_command = write_select[REG_CTRL] & write_data[0];
   assign clear_command = write_select[REG_IRQ_STATUS] & write_data[0];
@@ -261,19 +283,19 @@ module sre_control_regs
   // may or may not have executed it.
   always_ff @(posedge clk) begin
     if (!rst_q) begin
-      csr_bvalid  <= 1'b0;
+      bvalid_q  <= 1'b0;
       write_error <= 1'b0;
     end else if (register_write) begin
-      csr_bvalid  <= 1'b1;
+      bvalid_q  <= 1'b1;
       write_error <= !(|write_select);
     end else if (command_refuse | command_drop) begin
-      csr_bvalid  <= 1'b1;
+      bvalid_q  <= 1'b1;
       write_error <= 1'b1;
     end else if (command_done) begin
-      csr_bvalid  <= 1'b1;
+      bvalid_q  <= 1'b1;
       write_error <= cmd_err;
     end else if (csr_bready) begin
-      csr_bvalid  <= 1'b0;
+      bvalid_q  <= 1'b0;
     end
   end
 
@@ -301,7 +323,7 @@ module sre_control_regs
       cfg_trig_arm <= 1'b0;
       table_index  <= '0;
       mask_index   <= '0;
-      csr_irq      <= 1'b0;
+      irq_q      <= 1'b0;
     end else begin
       if (register_write & write_select[REG_IRQ_ENABLE] & write_strb[0]) begin
         irq_enable <= write_data[0];
@@ -328,7 +350,7 @@ module sre_control_regs
         end
       end
 
-      csr_irq <= irq_enable & sts_done;
+      irq_q <= irq_enable & sts_done;
     end
   end
 
@@ -492,12 +514,12 @@ module sre_control_regs
 
   always_ff @(posedge clk) begin
     if (!rst_q) begin
-      csr_arready        <= 1'b0;
+      arready_q        <= 1'b0;
       read_address_valid <= 1'b0;
     end else begin
-      csr_arready <= !csr_arready & !read_address_valid & !csr_rvalid & core_ready_q;
+      arready_q <= !arready_q & !read_address_valid & !rvalid_q & core_ready_q;
 
-      if (csr_arready) begin
+      if (arready_q) begin
         read_address_valid <= csr_arvalid;
       end else begin
         read_address_valid <= 1'b0;
@@ -507,7 +529,7 @@ module sre_control_regs
 
   sre_clock_gate u_read_address_gate (
     .clk         (clk),
-    .enable      (csr_arready),
+    .enable      (arready_q),
     .test_enable (scan_en),
     .gated_clk   (read_address_clk)
   );
@@ -565,13 +587,13 @@ module sre_control_regs
 
   always_ff @(posedge clk) begin
     if (!rst_q) begin
-      csr_rvalid <= 1'b0;
+      rvalid_q <= 1'b0;
       read_error <= 1'b0;
     end else if (read_address_valid) begin
-      csr_rvalid <= 1'b1;
+      rvalid_q <= 1'b1;
       read_error <= !(|read_select);
     end else if (csr_rready) begin
-      csr_rvalid <= 1'b0;
+      rvalid_q <= 1'b0;
     end
   end
 
