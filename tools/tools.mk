@@ -31,3 +31,11 @@ IMAGE_SCALE  ?= magick
 # Four-state simulation of the unit testbenches, one thread each.
 SIM_EXE      ?= poppy
 SIM_RUN       = $(SIM_EXE) sim --threads 1
+
+# ------------------------------------------------------------------------------
+# Checks
+# ------------------------------------------------------------------------------
+# Equivalence of the placed netlist and the four-state reset check. Each takes
+# --mutant, which must fail.
+EQUIV_CMD    := $(TOOLS_DIR)equiv.sh
+XCHECK_CMD   := $(TOOLS_DIR)xcheck.sh
