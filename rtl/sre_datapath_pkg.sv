@@ -19,18 +19,17 @@ package sre_datapath_pkg;
   // Extended Hamming (128,120) positions
   // ---------------------------------------------------------------------------
   // Data bit i sits at the i-th position from 3 to 127 that is not a power of two.
+  // Counting up from i + 3 and stepping over each power of two on the way keeps the
+  // constant evaluation short, which elaboration of the whole block needs.
   function automatic logic [6:0] data_position(input int index);
-    int found;
-    data_position = '0;
-    found         = 0;
-    for (int position = 3; position < 128; position++) begin
-      if ((position & (position - 1)) != 0) begin
-        if (found == index) begin
-          data_position = 7'(position);
-        end
-        found++;
+    int position;
+    position = index + 3;
+    for (int power = 4; power < 128; power = power * 2) begin
+      if (position >= power) begin
+        position++;
       end
     end
+    data_position = 7'(position);
   endfunction
 
   // Data bits covered by check bit k
