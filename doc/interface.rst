@@ -157,20 +157,23 @@ are independent of clk_core and of each other.
 3.2 Reset of each domain
 ------------------------
 
-Each reset is synchronized inside the block to its own clock, so its effect starts within
-two edges of that clock after assertion and ends two edges after release. The effect of
+Each reset is synchronized inside the block to its own clock. Its effect reaches the
+ports of its domain within four edges of that clock after assertion, and ends two edges
+after release. The effect of
 each reset asserted alone is given in the following table. "Owed transfers" are defined in
 section 3.3.
 
 ============ ====================================================================
 Reset        Effect
 ============ ====================================================================
-rst_core_n   Ends any job. All 64 freeze enables fall on one clk_core edge and stay
-             low. clk_ctl_out stops low, and the register bank keeps its contents.
+rst_core_n   Ends any job. All 64 freeze enables fall on one clk_core edge, within
+             six edges of the assertion, and stay low. clk_ctl_out stops low, and the register bank keeps its contents.
              The frame port and the AXI4 master accept no transfer. After release,
              the ports complete their owed transfers, then the freeze enables rise in
              ascending region order, one region per clk_core cycle. STATUS.CODE reads
-             0 (core reset) until the next job ends. A CTRL start written after the
+             0 (core reset) until the next job ends, and IMAGE_BITS, ERR_FRAME and
+             the counts read 0. The table and the mask cache keep their contents.
+             A CTRL start written after the
              reset is held, and answered, once that release has reached region 63.
 rst_ctl_n    Resets the AXI4-Lite slave and the register bank to their reset values.
              A running job continues, because its parameters were captured at its

@@ -1,0 +1,66 @@
+# ------------------------------------------------------------------
+# ocelot_sre.toml
+# Sign-off configuration of the flat block
+# ------------------------------------------------------------------
+
+include  = "signoff/ocelot_sre.limits.toml"
+design   = "design.json"
+patience = 3
+
+[files]
+synth = "build/flow/synth/ocelot_sre.v"
+def   = "build/flow/results/asap7/ocelot_sre/base/6_final.def"
+gds   = "build/flow/results/asap7/ocelot_sre/base/6_final.gds"
+
+# ------------------------------------------------------------------
+# Modes and macros
+# ------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram7_256x32"
+
+# ------------------------------------------------------------------
+# Crossings
+# ------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["frz_ack"]
+reason = "region acknowledges are asynchronous, each bit through its own two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n", "rst_ctl_n", "rst_cfg_n", "rst_noc_n"]
+modes  = ["func"]
+reason = "each reset is asserted asynchronously and released through a reset synchronizer of its domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_frame_port.u_abort_sync.q", "u_frame_port.u_cfg.quiet", "u_frame_port.u_core.abort_q", "u_frame_port.u_*_fifo.u_control.read_gray", "u_frame_port.u_*_fifo.u_control.write_gray", "u_frame_port.u_response_crossing.read_gray", "u_frame_port.u_response_crossing.write_gray", "u_noc_master.u_abort_sync.q", "u_noc_master.u_axi.quiet", "u_noc_master.u_core.abort_q", "u_noc_master.u_*_fifo.u_control.read_gray", "u_noc_master.u_*_fifo.u_control.write_gray"]
+reason = "Gray-coded FIFO pointers and level status signals, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_frame_port.u_*_fifo.g_entry[*].value", "u_noc_master.u_*_fifo.g_entry[*].value"]
+reason = "a FIFO word is read only after the synchronized write pointer shows it written"
+
+# ------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flip-flops are swapped in after the floorplan and stitched after global placement"

@@ -1,0 +1,1654 @@
+// ============================================================================
+// sre_tb_runs.svh
+// Runs and checks of the top-level testbench
+// ============================================================================
+
+// Included inside the testbench module, so its methods reach the models and
+// ports by name while each method is compiled once.
+class sre_tb_runs;
+
+  function new();
+    for (int c = 0; c < CLASSES; c++) begin
+      for (int b = 0; b < FRAME_BEATS; b++) masks[c][b] = '0;
+    end
+    for (int i = 0; i < 256; i++) table_entries[i] = '0;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Register access
+  // --------------------------------------------------------------------------
+
+  bit vary_write_order = 1'b0;
+  bit irq_enabled      = 1'b0;
+
+  task reg_write(input logic [11:0] address, input logic [31:0] data,
+                 input logic [3:0] strobe = 4'hf, input logic [1:0] expected = OKAY);
+    logic [1:0] response;
+    if (vary_write_order) csr.write_order = $urandom_range(2);
+    csr.write(address, data, strobe, response);
+    if (response !== expected)
+      fail($sformatf("write of %h to %h answered %b, expected %b", data, address, response, expected));
+  endtask
+
+  task reg_read(input logic [11:0] address, output logic [31:0] data, input logic [1:0] expected = OKAY);
+    logic [1:0] response;
+    csr.read(address, data, response);
+    if (response !== expected)
+      fail($sformatf("read of %h answered %b, expected %b", address, response, expected));
+  endtask
+
+  task reg_expect(input logic [11:0] address, input logic [31:0] expected, input logic [1:0] response = OKAY);
+    logic [31:0] data;
+    reg_read(address, data, response);
+    if (data !== expected) fail($sformatf("register %h reads %h, expected %h", address, data, expected));
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Software view: table, masks and base
+  // --------------------------------------------------------------------------
+
+  logic [31:0] table_entries [256];
+  int          table_length = 0;
+  data_t       masks [CLASSES][FRAME_BEATS];
+  longint      image_base = 0;
+  int          last_image_bits = 0;
+
+  task load_table();
+    reg_write(REG_TABLE_INDEX, 32'd0);
+    for (int i = 0; i < table_length; i++) reg_write(REG_TABLE_DATA, table_entries[i]);
+    reg_write(REG_TABLE_LEN, 32'(table_length));
+    hub.forget_frames();
+    for (int i = 0; i < table_length; i++) begin
+      for (int f = 0; f < entry_frames(table_entries[i]); f++) begin
+        hub.describe_frame(entry_start(table_entries[i]) + f, entry_class(table_entries[i]), entry_region(table_entries[i]));
+      end
+    end
+  endtask
+
+  task load_masks(int first_class, int count);
+    reg_write(REG_MASK_INDEX, 32'(first_class) << 5);
+    for (int c = first_class; c < first_class + count; c++) begin
+      /* verilator unroll_disable */
+      for (int b = 0; b < FRAME_BEATS; b++) begin
+        reg_write(REG_MASK_DATA0, masks[c][b][31:0]);
+        reg_write(REG_MASK_DATA1, masks[c][b][63:32]);
+        reg_write(REG_MASK_DATA2, masks[c][b][95:64]);
+        reg_write(REG_MASK_DATA3, {8'h00, masks[c][b][119:96]});
+      end
+    end
+  endtask
+
+  task set_base(longint base);
+    image_base = base;
+    reg_write(REG_BASE_LO, base[31:0]);
+    reg_write(REG_BASE_HI, {24'h0, base[39:32]});
+  endtask
+
+  function data_t mask_with_bits(int count);
+    data_t mask;
+    int    other;
+    logic  held;
+    mask = '0;
+    for (int i = 0; i < count; i++) mask[i] = 1'b1;
+    for (int i = DATA_BITS - 1; i > 0; i--) begin
+      other       = $urandom_range(i);
+      held        = mask[i];
+      mask[i]     = mask[other];
+      mask[other] = held;
+    end
+    return mask;
+  endfunction
+
+  function data_t mask_with_density(int percent);
+    data_t mask;
+    for (int i = 0; i < DATA_BITS; i++) mask[i] = $urandom_range(99) < percent;
+    return mask;
+  endfunction
+
+  function void fill_class(int class_index, int percent);
+    /* verilator unroll_disable */
+    for (int b = 0; b < FRAME_BEATS; b++) masks[class_index][b] = mask_with_density(percent);
+  endfunction
+
+  function void fill_class_bits(int class_index, int bits_per_beat);
+    /* verilator unroll_disable */
+    for (int b = 0; b < FRAME_BEATS; b++) masks[class_index][b] = mask_with_bits(bits_per_beat);
+  endfunction
+
+  function void add_entry(int start, int frames, int class_index, int region);
+    table_entries[table_length] = table_entry(start, frames, class_index, region);
+    table_length++;
+  endfunction
+
+  // Frames of the table in walk order, up to the first entry that runs past frame 65535
+  function void walk_frames(ref int frames[$]);
+    frames.delete();
+    for (int i = 0; i < table_length; i++) begin
+      if (entry_start(table_entries[i]) + entry_frames(table_entries[i]) - 1 > 65535) return;
+      for (int f = 0; f < entry_frames(table_entries[i]); f++) frames.push_back(entry_start(table_entries[i]) + f);
+    end
+  endfunction
+
+  function int class_of_walk(int index);
+    int position;
+    position = 0;
+    for (int i = 0; i < table_length; i++) begin
+      if (index < position + entry_frames(table_entries[i])) return entry_class(table_entries[i]);
+      position += entry_frames(table_entries[i]);
+    end
+    return 0;
+  endfunction
+
+  // Flip a few bits of every beat of every frame in the table, as running user logic would
+  function void mutate_fabric(int flips);
+    int    frames[$];
+    data_t value;
+    int    flip;
+    walk_frames(frames);
+    foreach (frames[i]) begin
+      /* verilator unroll_disable */
+      for (int b = 0; b < FRAME_BEATS; b++) begin
+        value = hub.fabric_get(frames[i], b);
+        for (int k = 0; k < flips; k++) begin
+          flip        = $urandom_range(DATA_BITS - 1);
+          value[flip] = ~value[flip];
+        end
+        hub.fabric_set(frames[i], b, value);
+      end
+    end
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Snapshot prediction and check
+  // --------------------------------------------------------------------------
+
+  beat_t expected_image [$];
+  int    expected_bits;
+  int    expected_code;
+  int    expected_corrected;
+  int    expected_double;
+  int    expected_error_frame;
+  int    expected_reads [$];
+
+  function int saturate(int count);
+    return count > 65535 ? 65535 : count;
+  endfunction
+
+  function void predict_snapshot();
+    beat_t      beat;
+    data_t      data;
+    int         syndrome;
+    check_t     outcome;
+    int         start;
+    int         frames;
+    int         class_index;
+
+    expected_image.delete();
+    expected_reads.delete();
+    expected_bits        = 0;
+    expected_code        = CODE_DONE;
+    expected_corrected   = 0;
+    expected_double      = 0;
+    expected_error_frame = -1;
+    for (int i = 0; i < table_length; i++) begin
+      start       = entry_start(table_entries[i]);
+      frames      = entry_frames(table_entries[i]);
+      class_index = entry_class(table_entries[i]);
+      if (start + frames - 1 > 65535) begin
+        expected_code        = CODE_TABLE_ERROR;
+        expected_error_frame = start;
+        return;
+      end
+      for (int f = 0; f < frames; f++) begin
+        expected_reads.push_back(start + f);
+        /* verilator unroll_disable */
+        for (int b = 0; b < FRAME_BEATS; b++) begin
+          beat    = hub.read_value(start + f, b);
+          outcome = check(beat, data, syndrome);
+          if (outcome == CHECK_CORRECTED) expected_corrected++;
+          if (outcome == CHECK_DOUBLE) begin
+            expected_double++;
+            expected_error_frame = start + f;
+          end
+          pack(expected_image, expected_bits, data, masks[class_index][b]);
+        end
+      end
+    end
+  endfunction
+
+  function bit is_prefix(input int part[$], input int whole[$]);
+    if (part.size() > whole.size()) return 1'b0;
+    foreach (part[i]) if (part[i] != whole[i]) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function bit same_list(input int first[$], input int second[$]);
+    return first.size() == second.size() && is_prefix(first, second);
+  endfunction
+
+  function string list_text(input int values[$]);
+    string text;
+    text = "";
+    foreach (values[i]) begin
+      if (i == 12) begin
+        text = {text, " ..."};
+        break;
+      end
+      text = {text, $sformatf(" %0d", values[i])};
+    end
+    return text;
+  endfunction
+
+  function void check_read_order(bit whole);
+    if (whole && !same_list(hub.read_log, expected_reads)) begin
+      fail($sformatf("frames read in the wrong order: %0d reads (%s), expected %0d (%s)", hub.read_log.size(),
+                     list_text(hub.read_log), expected_reads.size(), list_text(expected_reads)));
+    end else if (!whole && !is_prefix(hub.read_log, expected_reads)) begin
+      fail($sformatf("frames read (%s) are not a prefix of the walk (%s)", list_text(hub.read_log), list_text(expected_reads)));
+    end
+  endfunction
+
+  // Every beat that an ended job wrote must still be the right image beat
+  function void check_image_prefix();
+    longint index;
+    foreach (ddr.written_address[i]) begin
+      index = (ddr.written_address[i] - image_base) / 16;
+      if (index < 0 || index >= expected_image.size()) begin
+        fail($sformatf("image beat written at %h, outside the image", ddr.written_address[i]));
+      end else if (ddr.written_data[i] !== expected_image[index]) begin
+        fail($sformatf("image beat %0d is %h, expected %h", index, ddr.written_data[i], expected_image[index]));
+      end
+    end
+  endfunction
+
+  task check_snapshot(logic [31:0] status);
+    int          beats;
+    int          wrong;
+    logic [31:0] value;
+
+    expect_value("snapshot status code", int'(status[7:4]), expected_code);
+    if (hub.write_log.size() != 0) fail($sformatf("snapshot sent %0d frame writes", hub.write_log.size()));
+    beats = (expected_bits + BEAT_BITS - 1) / BEAT_BITS;
+    if (int'(status[7:4]) == CODE_DONE && expected_code == CODE_DONE) begin
+      reg_expect(REG_IMAGE_BITS, 32'(expected_bits));
+      reg_expect(REG_CORR_COUNT, 32'(saturate(expected_corrected)));
+      reg_expect(REG_DERR_COUNT, 32'(saturate(expected_double)));
+      if (expected_double > 0) reg_expect(REG_ERR_FRAME, 32'(expected_error_frame));
+      last_image_bits = expected_bits;
+      check_read_order(1'b1);
+      expect_value("image beats written", ddr.data_beats, beats);
+      expect_value("write bursts", ddr.write_bursts, (beats + 15) / 16);
+      expect_value("write beats without strobes", ddr.empty_beats, 0);
+      wrong = 0;
+      for (int j = 0; j < beats; j++) begin
+        if (ddr.memory_get(image_base + 16 * j) !== expected_image[j]) begin
+          if (wrong < 4) fail($sformatf("image beat %0d of %0d is %h, expected %h", j, beats,
+                                        ddr.memory_get(image_base + 16 * j), expected_image[j]));
+          wrong++;
+        end
+      end
+      if (wrong > 0) fail($sformatf("%0d of %0d image beats wrong", wrong, beats));
+    end else begin
+      reg_expect(REG_IMAGE_BITS, 32'(last_image_bits));
+      if (expected_code == CODE_TABLE_ERROR) reg_expect(REG_ERR_FRAME, 32'(expected_error_frame));
+      check_read_order(1'b0);
+      check_image_prefix();
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Restore prediction and check
+  // --------------------------------------------------------------------------
+
+  data_t before_restore [int];
+  data_t after_restore  [int];
+  int    expected_commits  [$];
+  int    expected_discards [$];
+  int    restore_walk      [$];
+  int    restore_bits_used;
+
+  function data_t predicted(int frame, int beat);
+    if (after_restore.exists(hub.key(frame, beat))) return after_restore[hub.key(frame, beat)];
+    return hub.fabric_get(frame, beat);
+  endfunction
+
+  function void predict_restore(int restore_bits);
+    beat_t  image [$];
+    data_t  merged [FRAME_BEATS];
+    beat_t  beat;
+    data_t  data;
+    int     syndrome;
+    check_t outcome;
+    int     position;
+    int     beats;
+    int     start;
+    int     frames;
+    int     class_index;
+    bit     bad_frame;
+    bit     stopped;
+
+    beats = (restore_bits + BEAT_BITS - 1) / BEAT_BITS;
+    for (int j = 0; j < beats; j++) image.push_back(ddr.memory_get(image_base + 16 * j));
+
+    before_restore.delete();
+    after_restore.delete();
+    expected_commits.delete();
+    expected_discards.delete();
+    expected_reads.delete();
+    walk_frames(restore_walk);
+    foreach (restore_walk[i]) begin
+      /* verilator unroll_disable */
+      for (int b = 0; b < FRAME_BEATS; b++) before_restore[hub.key(restore_walk[i], b)] = hub.fabric_get(restore_walk[i], b);
+    end
+
+    expected_code        = CODE_DONE;
+    expected_corrected   = 0;
+    expected_double      = 0;
+    expected_error_frame = -1;
+    position             = 0;
+    stopped              = 1'b0;
+    for (int i = 0; i < table_length && !stopped; i++) begin
+      start       = entry_start(table_entries[i]);
+      frames      = entry_frames(table_entries[i]);
+      class_index = entry_class(table_entries[i]);
+      if (start + frames - 1 > 65535) begin
+        expected_code        = CODE_TABLE_ERROR;
+        expected_error_frame = start;
+        stopped              = 1'b1;
+      end
+      for (int f = 0; f < frames && !stopped; f++) begin
+        expected_reads.push_back(start + f);
+        bad_frame = 1'b0;
+        /* verilator unroll_disable */
+        for (int b = 0; b < FRAME_BEATS; b++) begin
+          beat    = encode(predicted(start + f, b)) ^ hub.inject_get(start + f, b);
+          outcome = check(beat, data, syndrome);
+          if (outcome == CHECK_CORRECTED) expected_corrected++;
+          if (outcome == CHECK_DOUBLE) bad_frame = 1'b1;
+          merged[b] = merge(data, unpack(image, position, masks[class_index][b]), masks[class_index][b]);
+        end
+        if (bad_frame) begin
+          expected_double++;
+          expected_code        = CODE_DOUBLE_ERROR;
+          expected_error_frame = start + f;
+          expected_discards.push_back(start + f);
+          stopped              = 1'b1;
+        end else begin
+          /* verilator unroll_disable */
+          for (int b = 0; b < FRAME_BEATS; b++) after_restore[hub.key(start + f, b)] = merged[b];
+          expected_commits.push_back(start + f);
+        end
+      end
+    end
+    // The length is checked in whole image beats
+    restore_bits_used = position;
+    if (expected_code == CODE_DONE && beats != (position + BEAT_BITS - 1) / BEAT_BITS) expected_code = CODE_LENGTH_ERROR;
+  endfunction
+
+  function bit discards_follow(int frame);
+    int first;
+    first = -1;
+    foreach (restore_walk[i]) if (first < 0 && restore_walk[i] == frame) first = i;
+    foreach (hub.discard_log[i]) begin
+      if (first < 0 || hub.discard_log[i] != restore_walk[first + i]) return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  function void check_frames(string when, bit committed_only);
+    int wrong;
+    int frame;
+    bit seen [int];
+    wrong = 0;
+    foreach (hub.commit_log[i]) seen[hub.commit_log[i]] = 1'b1;
+    foreach (restore_walk[i]) begin
+      frame = restore_walk[i];
+      /* verilator unroll_disable */
+      for (int b = 0; b < FRAME_BEATS; b++) begin
+        if (!committed_only || seen.exists(frame)) begin
+          if (hub.fabric_get(frame, b) !== predicted(frame, b)) begin
+            if (wrong < 4) fail($sformatf("%s: frame %0d beat %0d holds %h, expected %h", when, frame, b,
+                                          hub.fabric_get(frame, b), predicted(frame, b)));
+            wrong++;
+          end
+        end else if (hub.fabric_get(frame, b) !== before_restore[hub.key(frame, b)]) begin
+          if (wrong < 4) fail($sformatf("%s: uncommitted frame %0d beat %0d changed", when, frame, b));
+          wrong++;
+        end
+      end
+    end
+    if (wrong > 0) fail($sformatf("%s: %0d beats wrong", when, wrong));
+  endfunction
+
+  task check_restore(logic [31:0] status, int restore_bits);
+    int beats;
+    int code;
+
+    code  = int'(status[7:4]);
+    beats = (restore_bits + BEAT_BITS - 1) / BEAT_BITS;
+    expect_value("restore status code", code, expected_code);
+    expect_value("write bursts in a restore", ddr.write_bursts, 0);
+    if (code == CODE_DONE && expected_code == CODE_DONE) begin
+      reg_expect(REG_CORR_COUNT, 32'(saturate(expected_corrected)));
+      reg_expect(REG_DERR_COUNT, 32'(0));
+      check_read_order(1'b1);
+      if (!same_list(hub.commit_log, expected_commits))
+        fail($sformatf("frames committed (%s), expected (%s)", list_text(hub.commit_log), list_text(expected_commits)));
+      if (hub.discard_log.size() != 0) fail($sformatf("%0d frames discarded in a clean restore", hub.discard_log.size()));
+      expect_value("image beats read", ddr.read_beats, beats);
+      expect_value("read bursts", ddr.read_bursts, (beats + 15) / 16);
+      check_frames("restore", 1'b0);
+    end else if (code == CODE_DOUBLE_ERROR && expected_code == CODE_DOUBLE_ERROR) begin
+      reg_expect(REG_DERR_COUNT, 32'(saturate(expected_double)));
+      reg_expect(REG_ERR_FRAME, 32'(expected_error_frame));
+      if (!is_prefix(expected_reads, hub.read_log) || !is_prefix(hub.read_log, restore_walk))
+        fail($sformatf("frames read (%s) do not cover the walk up to frame %0d", list_text(hub.read_log), expected_error_frame));
+      if (!same_list(hub.commit_log, expected_commits))
+        fail($sformatf("frames committed (%s), expected (%s)", list_text(hub.commit_log), list_text(expected_commits)));
+      // Frame writes already sent after the bad one are owed, and may be completed with a discard
+      if (hub.discard_log.size() == 0 || hub.discard_log[0] != expected_error_frame || !discards_follow(expected_error_frame))
+        fail($sformatf("frames discarded (%s), expected frame %0d and only later frames", list_text(hub.discard_log), expected_error_frame));
+      check_frames("restore with a double error", 1'b0);
+    end else begin
+      // A job that ended early commits a prefix of the walk, each frame whole
+      if (!is_prefix(hub.commit_log, expected_commits) && !is_prefix(hub.commit_log, restore_walk))
+        fail($sformatf("frames committed (%s) are not a prefix of the walk", list_text(hub.commit_log)));
+      if (!is_prefix(hub.read_log, restore_walk)) fail($sformatf("frames read (%s) are not a prefix of the walk", list_text(hub.read_log)));
+      if (expected_code != CODE_LENGTH_ERROR) check_frames("restore that ended early", 1'b1);
+    end
+  endtask
+
+  // Selected bits carry the snapshot, unselected bits keep what the fabric held at the restore
+  data_t saved_fabric [int];
+
+  function void save_fabric();
+    saved_fabric.delete();
+    walk_frames(restore_walk);
+    foreach (restore_walk[i]) begin
+      /* verilator unroll_disable */
+      for (int b = 0; b < FRAME_BEATS; b++) saved_fabric[hub.key(restore_walk[i], b)] = hub.fabric_get(restore_walk[i], b);
+    end
+  endfunction
+
+  function void check_round_trip();
+    int    wrong;
+    int    position;
+    int    frame;
+    data_t mask;
+    data_t now;
+    wrong    = 0;
+    position = 0;
+    for (int i = 0; i < table_length; i++) begin
+      for (int f = 0; f < entry_frames(table_entries[i]); f++) begin
+        frame = entry_start(table_entries[i]) + f;
+        /* verilator unroll_disable */
+        for (int b = 0; b < FRAME_BEATS; b++) begin
+          mask = masks[entry_class(table_entries[i])][b];
+          now  = hub.fabric_get(frame, b);
+          if ((now & mask) !== (saved_fabric[hub.key(frame, b)] & mask)) wrong++;
+          if ((now & ~mask) !== (before_restore[hub.key(frame, b)] & ~mask)) wrong++;
+        end
+      end
+    end
+    if (wrong > 0) fail($sformatf("round trip: %0d beats differ from the snapshot or the unselected contents", wrong));
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Jobs
+  // --------------------------------------------------------------------------
+
+  function void note(string text);
+    $display("%0t %s", $time, text);
+  endfunction
+
+  task prepare_job();
+    hub.clear_logs();
+    ddr.new_job(image_base);
+  endtask
+
+  task start_job(int op, bit check_busy = 1'b1, logic [3:0] strobe = 4'hf);
+    logic [31:0] status;
+    prepare_job();
+    reg_write(REG_CTRL, (op == OP_RESTORE) ? 32'h3 : 32'h1, strobe);
+    if (check_busy) begin
+      // A job that fails at once may already be over
+      reg_read(REG_STATUS, status);
+      if (status[0] === 1'b1 && status[1] !== 1'b0) fail($sformatf("STATUS %h just after a start, DONE still set", status));
+      if (status[0] === 1'b1 && status[2] !== 1'b0) fail($sformatf("STATUS %h just after a start, RELEASED still set", status));
+      if (status[0] !== 1'b1 && status[1] !== 1'b1) fail($sformatf("STATUS %h just after a start, neither BUSY nor DONE", status));
+    end
+  endtask
+
+  task wait_job(output logic [31:0] status, input realtime limit_ns = 60000.0);
+    realtime deadline;
+    deadline = $realtime + limit_ns;
+    reg_read(REG_STATUS, status);
+    while ((status[0] !== 1'b0 || status[1] !== 1'b1) && $realtime < deadline) begin
+      #(20.0);
+      reg_read(REG_STATUS, status);
+    end
+    if (status[0] !== 1'b0 || status[1] !== 1'b1) fail($sformatf("job still running after %0.0f ns, STATUS %h", limit_ns, status));
+    // Owed transfers end before DONE rises, and nothing new starts after it
+    if (hub_busy || ddr_busy) fail($sformatf("STATUS %h while transfers are owed (hub %b, ddr %b)", status, hub_busy, ddr_busy));
+    repeat (3) @(negedge clk_ctl_out);
+    if (csr_irq !== irq_enabled) fail($sformatf("csr_irq is %b with DONE set and the enable %b", csr_irq, irq_enabled));
+  endtask
+
+  task wait_released(realtime limit_ns = 3000.0);
+    realtime     deadline;
+    logic [31:0] status;
+    deadline = $realtime + limit_ns;
+    while (frz_clk_en !== '1 && $realtime < deadline) @(negedge clk_core);
+    if (frz_clk_en !== '1) begin
+      fail($sformatf("enables %h, not released after %0.0f ns", frz_clk_en, limit_ns));
+    end else begin
+      reg_read(REG_STATUS, status);
+      if (status[2] !== 1'b1) fail($sformatf("STATUS %h with every enable high, RELEASED low", status));
+    end
+  endtask
+
+  task run_snapshot(int code = CODE_DONE);
+    logic [31:0] status;
+    predict_snapshot();
+    start_job(OP_SNAPSHOT);
+    wait_job(status);
+    check_snapshot(status);
+    expect_value("snapshot status code", int'(status[7:4]), code);
+    wait_released();
+  endtask
+
+  task run_restore(int restore_bits, int code = CODE_DONE);
+    logic [31:0] status;
+    reg_write(REG_RESTORE_BITS, 32'(restore_bits));
+    predict_restore(restore_bits);
+    start_job(OP_RESTORE);
+    wait_job(status);
+    check_restore(status, restore_bits);
+    expect_value("restore status code", int'(status[7:4]), code);
+    wait_released();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Trigger and resets
+  // --------------------------------------------------------------------------
+
+  task set_reset(int which, logic value);
+    reset_request[which] = value;
+    -> drive_inputs;
+  endtask
+
+  task set_trigger(logic value);
+    trigger_request = value;
+    -> drive_inputs;
+  endtask
+
+  // Called at a falling edge of clk_core, so the next rising edge samples the trigger high
+  task drive_trigger();
+    set_trigger(1'b1);
+    repeat (4) @(negedge clk_core);
+    set_trigger(1'b0);
+    repeat (8) @(negedge clk_core);
+  endtask
+
+  task pulse_trigger();
+    @(negedge clk_core);
+    drive_trigger();
+  endtask
+
+  task expect_freeze_latency(string when);
+    if (freeze_monitor.trigger_latency < 0 || freeze_monitor.trigger_latency > 4)
+      fail($sformatf("%s: enables %h, trigger to freeze %0d cycles", when, frz_clk_en, freeze_monitor.trigger_latency));
+    if (frz_clk_en !== '0) fail($sformatf("%s: enables %h after the trigger", when, frz_clk_en));
+  endtask
+
+  task power_on_reset();
+    set_reset(RESET_CORE, 1'b0);
+    set_reset(RESET_CTL, 1'b0);
+    set_reset(RESET_CFG, 1'b0);
+    set_reset(RESET_NOC, 1'b0);
+    #(6.0);
+    judge = 1'b1;
+    #(24.0);
+    set_reset(RESET_CORE, 1'b1);
+    set_reset(RESET_CFG, 1'b1);
+    set_reset(RESET_NOC, 1'b1);
+    repeat (24) @(posedge clk_core);
+    set_reset(RESET_CTL, 1'b1);
+    wait_released();
+  endtask
+
+  function realtime random_phase(realtime period);
+    return period * real'($urandom_range(999)) / 1000.0;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Run: workload
+  // --------------------------------------------------------------------------
+
+  function real mean_rate(string what, input longint starts[$]);
+    int first;
+    int last;
+    first = starts.size() / 8;
+    last  = starts.size() - 1 - starts.size() / 8;
+    if (last - first < 8) begin
+      fail($sformatf("%s: only %0d frames", what, starts.size()));
+      return 0.0;
+    end
+    return real'(starts[last] - starts[first]) / real'(last - first);
+  endfunction
+
+  task test_workload();
+    real         snapshot_mixed;
+    real         restore_mixed;
+    real         snapshot_full;
+    real         restore_full;
+    int          regions [64];
+    int          density [CLASSES] = '{100, 75, 50, 25, 10, 90, 60, 40, 100, 80, 50, 30, 5, 95, 70, 20};
+    int          other;
+    int          held;
+    int          latency;
+    logic [31:0] status;
+
+    watchdog_ns = 150000.0;
+    for (int r = 0; r < 64; r++) regions[r] = r;
+    for (int r = 63; r > 0; r--) begin
+      other          = $urandom_range(r);
+      held           = regions[r];
+      regions[r]     = regions[other];
+      regions[other] = held;
+    end
+
+    note("Every region, one to four frames each, every class");
+    table_length = 0;
+    /* verilator unroll_disable */
+    for (int i = 0; i < 64; i++) add_entry(regions[i] * 1000 + $urandom_range(900), 1 + $urandom_range(3), (i + regions[i]) % CLASSES, regions[i]);
+    for (int c = 0; c < CLASSES; c++) fill_class(c, density[c]);
+    /* verilator unroll_disable */
+    for (int r = 0; r < 64; r++) acks.set_region(r, 4.0 + real'($urandom_range(120)) / 10.0);
+    load_table();
+    load_masks(0, CLASSES);
+    set_base(40'h12_3456_7000);
+    reg_write(REG_IRQ_ENABLE, 32'h1);
+    irq_enabled = 1'b1;
+    reg_write(REG_TRIG_CTRL, 32'h1);
+
+    note("Snapshot started by the debug trigger");
+    save_fabric();
+    predict_snapshot();
+    prepare_job();
+    pulse_trigger();
+    latency = freeze_monitor.trigger_latency;
+    expect_freeze_latency("workload trigger");
+    $display("FIGURE trigger_to_freeze_cycles %0d", latency);
+    wait_job(status);
+    check_snapshot(status);
+    snapshot_mixed = mean_rate("snapshot", hub.read_start);
+    reg_write(REG_IRQ_STATUS, 32'h1);
+    repeat (3) @(negedge clk_ctl_out);
+    if (csr_irq !== 1'b0) fail("csr_irq still high after DONE was cleared");
+    wait_released();
+
+    note("User logic runs, then the snapshot goes back");
+    mutate_fabric(3);
+    reg_write(REG_RESTORE_BITS, 32'(last_image_bits));
+    predict_restore(last_image_bits);
+    start_job(OP_RESTORE);
+    wait_job(status);
+    check_restore(status, last_image_bits);
+    check_round_trip();
+    restore_mixed = mean_rate("restore", hub.write_start);
+    wait_released();
+
+    note("Flip-flops changed after the restore must come back changed");
+    mutate_fabric(2);
+    run_snapshot();
+    reg_write(REG_TRIG_CTRL, 32'h0);
+
+    // Full masks need the most image beats, 22.5 a frame, so both ports run
+    // at the NoC's rate limit with eight bursts in flight
+    note("Full masks over 48 frames, logic and block RAM");
+    table_length = 0;
+    for (int i = 0; i < 8; i++) add_entry(30000 + 100 * i, 6, (i % 2 == 0) ? 0 : 8, 8 * i + 3);
+    load_table();
+    run_snapshot();
+    snapshot_full = mean_rate("full-mask snapshot", hub.read_start);
+    note($sformatf("AXI4 bursts in flight at most: %0d writes in the full-mask snapshot", ddr.max_writes_out));
+    mutate_fabric(3);
+    run_restore(last_image_bits);
+    restore_full = mean_rate("full-mask restore", hub.write_start);
+    note($sformatf("AXI4 bursts in flight at most: %0d reads in the full-mask restore", ddr.max_reads_out));
+
+    note($sformatf("clk_cfg cycles a frame: snapshot %0.2f mixed, %0.2f full; restore %0.2f mixed, %0.2f full",
+                   snapshot_mixed, snapshot_full, restore_mixed, restore_full));
+    $display("FIGURE snapshot_cycles_per_frame %0.2f", snapshot_mixed > snapshot_full ? snapshot_mixed : snapshot_full);
+    $display("FIGURE restore_cycles_per_frame %0.2f", restore_mixed > restore_full ? restore_mixed : restore_full);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Run: image lengths
+  // --------------------------------------------------------------------------
+
+  task image_round_trip(string name);
+    $display("%0t image %s", $time, name);
+    load_table();
+    run_snapshot();
+    mutate_fabric(4);
+    run_restore(last_image_bits);
+  endtask
+
+  task test_images();
+    watchdog_ns = 80000.0;
+    fill_class_bits(0, 37);
+    /* verilator unroll_disable */
+    for (int b = 0; b < FRAME_BEATS; b++) masks[1][b] = mask_with_bits(b < 8 ? 86 : 85);
+    fill_class_bits(2, 90);
+    for (int b = 0; b < FRAME_BEATS; b++) masks[3][b] = '0;
+    fill_class_bits(9, 120);
+    load_masks(0, 4);
+    load_masks(9, 1);
+    set_base(40'h00_8000_0000);
+
+    note("888 bits: seven beats, the last one part filled");
+    table_length = 0;
+    add_entry(4000, 1, 0, 3);
+    image_round_trip("of seven beats");
+
+    note("2048 bits: exactly one burst");
+    table_length = 0;
+    add_entry(4100, 1, 1, 7);
+    image_round_trip("of one whole burst");
+
+    note("140,400 bits: bank A full, bank B with four bursts and eight beats, 112 bits in the last beat");
+    table_length = 0;
+    add_entry(5000, 40, 2, 12);
+    add_entry(6000, 25, 2, 13);
+    image_round_trip("ending mid-bank");
+
+    note("69 beats across block RAM and logic frames");
+    table_length = 0;
+    add_entry(7000, 2, 9, 20);
+    add_entry(7100, 1, 0, 21);
+    image_round_trip("with block RAM frames");
+
+    note("No bit selected: nothing written, nothing read, frames written back unchanged");
+    table_length = 0;
+    add_entry(8000, 2, 3, 30);
+    image_round_trip("with no selected bit");
+    expect_value("image bits of an empty image", last_image_bits, 0);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Run: trigger and acknowledges
+  // --------------------------------------------------------------------------
+
+  task wait_enables(logic [63:0] value, realtime limit_ns = 30000.0);
+    realtime deadline;
+    deadline = $realtime + limit_ns;
+    @(negedge clk_core);
+    while (frz_clk_en !== value && $realtime < deadline) @(negedge clk_core);
+    if (frz_clk_en !== value) fail($sformatf("enables never reached %h", value));
+  endtask
+
+  task triggered_snapshot(string when);
+    logic [31:0] status;
+    expect_freeze_latency(when);
+    wait_job(status);
+    check_snapshot(status);
+    wait_released();
+  endtask
+
+  function bit read_seen(int frame);
+    foreach (hub.read_log[i]) if (hub.read_log[i] == frame) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  task test_trigger();
+    logic [31:0] status;
+    int          stuck_frame;
+    int          silent_frame;
+
+    watchdog_ns = 80000.0;
+    fill_class(2, 50);
+    fill_class(9, 60);
+    load_masks(2, 1);
+    load_masks(9, 1);
+    set_base(40'h00_0040_0000);
+
+    note("Logic frames in low regions, block RAM frames in the last regions to be released");
+    table_length = 0;
+    for (int r = 0; r < 8; r++) add_entry(100 + 10 * r, 1, 2, r);
+    for (int r = 56; r < 64; r++) add_entry(1000 + 10 * r, 2, 9, r);
+    load_table();
+    acks.set_all(6.0);
+    for (int r = 56; r < 64; r++) acks.set_region(r, 40.0);
+    reg_write(REG_ACK_TIMEOUT, 32'd400);
+    stuck_frame  = 1000 + 10 * 60;
+    silent_frame = 1000 + 10 * 61;
+
+    note("Not armed: the trigger does nothing");
+    prepare_job();
+    pulse_trigger();
+    if (frz_clk_en !== '1) fail($sformatf("enables %h after a trigger that was not armed", frz_clk_en));
+    reg_read(REG_STATUS, status);
+    if (status[0] !== 1'b0) fail("trigger started a job while not armed");
+    if (hub.read_log.size() != 0) fail("trigger read frames while not armed");
+
+    note("Armed, from idle");
+    reg_write(REG_TRIG_CTRL, 32'h1);
+    predict_snapshot();
+    prepare_job();
+    pulse_trigger();
+    triggered_snapshot("trigger from idle");
+
+    note("During a release, just after the block RAM regions came up with slow acknowledges");
+    start_job(OP_SNAPSHOT);
+    wait_enables(64'h0fff_ffff_ffff_ffff);
+    prepare_job();
+    drive_trigger();
+    triggered_snapshot("trigger during a release");
+
+    note("One, two, three and five edges after the last region rose");
+    /* verilator unroll_disable */
+    for (int gap = 1; gap <= 5; gap++) begin
+      if (gap == 4) continue;
+      start_job(OP_SNAPSHOT);
+      wait_enables('1);
+      repeat (gap - 1) @(negedge clk_core);
+      prepare_job();
+      drive_trigger();
+      triggered_snapshot($sformatf("trigger %0d edges after the release", gap));
+    end
+
+    // During a running restore: no effect. Once its frames are read, region 60
+    // keeps its acknowledge high, so it never reads low after its enable rises.
+    mutate_fabric(2);
+    reg_write(REG_RESTORE_BITS, 32'(last_image_bits));
+    predict_restore(last_image_bits);
+    start_job(OP_RESTORE);
+    while (hub.commit_log.size() < 3) @(posedge clk_cfg);
+    pulse_trigger();
+    while (!read_seen(stuck_frame + 1)) @(posedge clk_cfg);
+    acks.set_stuck_high(60);
+    wait_job(status);
+    check_restore(status, last_image_bits);
+    wait_released();
+    repeat (100) @(negedge clk_core);
+    reg_read(REG_STATUS, status);
+    if (status[0] !== 1'b0 || frz_clk_en !== '1) fail($sformatf("trigger during a restore left STATUS %h, enables %h", status, frz_clk_en));
+    reg_write(REG_TRIG_CTRL, 32'h0);
+
+    note("Acknowledge stuck high, then one that never rises: time-out");
+    predict_snapshot();
+    expected_code = CODE_ACK_TIMEOUT;
+    start_job(OP_SNAPSHOT);
+    wait_job(status);
+    check_snapshot(status);
+    reg_expect(REG_ERR_FRAME, 32'(stuck_frame));
+    foreach (hub.read_log[i]) if (hub.read_log[i] == stuck_frame) fail("frame of the stuck region was read");
+    wait_released();
+    acks.set_region(60, 40.0);
+
+    acks.set_never_rises(61);
+    predict_snapshot();
+    expected_code = CODE_ACK_TIMEOUT;
+    start_job(OP_SNAPSHOT);
+    wait_job(status);
+    check_snapshot(status);
+    reg_expect(REG_ERR_FRAME, 32'(silent_frame));
+    foreach (hub.read_log[i]) if (hub.read_log[i] == silent_frame) fail("frame of the silent region was read");
+    wait_released();
+    acks.set_region(61, 40.0);
+
+    note("Both recover");
+    run_snapshot();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Run: SEC-DED errors
+  // --------------------------------------------------------------------------
+
+  function beat_t flips_at(int first, int second);
+    beat_t flips;
+    flips = '0;
+    flips[first] = 1'b1;
+    if (second >= 0) flips[second] = 1'b1;
+    return flips;
+  endfunction
+
+  // A beat bit that the mask of this beat leaves out, or selects
+  function int pick_bit(data_t mask, bit selected, int avoid);
+    int bit_index;
+    do bit_index = $urandom_range(DATA_BITS - 1);
+    while (mask[bit_index] != selected || bit_index == avoid);
+    return bit_index;
+  endfunction
+
+  task test_ecc();
+    int          frames [$];
+    int          frame;
+    int          beat;
+    int          first;
+    data_t       mask;
+    logic [31:0] status;
+
+    watchdog_ns = 60000.0;
+    fill_class(1, 50);
+    fill_class(4, 35);
+    fill_class(10, 70);
+    load_masks(1, 1);
+    load_masks(4, 1);
+    load_masks(10, 1);
+    set_base(40'h00_0100_0000);
+    table_length = 0;
+    for (int i = 0; i < 8; i++) add_entry(300 + 3 * i, 2, (i % 3 == 0) ? 1 : (i % 3 == 1) ? 4 : 10, 8 * i);
+    load_table();
+    walk_frames(frames);
+
+    note("Snapshot: single errors anywhere in the beat, double errors in and out of the mask");
+    for (int k = 0; k < 30; k++) hub.inject_set(frames[$urandom_range(frames.size() - 1)], $urandom_range(23), flips_at($urandom_range(127), -1));
+    mask = masks[class_of_walk(3)][5];
+    first = pick_bit(mask, 1'b1, -1);
+    hub.inject_set(frames[3], 5, flips_at(first, pick_bit(mask, 1'b1, first)));
+    mask = masks[class_of_walk(7)][0];
+    first = pick_bit(mask, 1'b0, -1);
+    hub.inject_set(frames[7], 0, flips_at(first, pick_bit(mask, 1'b0, first)));
+    hub.inject_set(frames[9], 23, flips_at(121, 127));
+    hub.inject_set(frames[9], 11, flips_at(pick_bit(masks[class_of_walk(9)][11], 1'b1, -1), 124));
+    hub.inject_set(frames[12], 17, flips_at(60, 125));
+    run_snapshot();
+    hub.inject_clear();
+
+    note("Restore with single errors on the frames read back");
+    mutate_fabric(3);
+    for (int k = 0; k < 20; k++) hub.inject_set(frames[$urandom_range(frames.size() - 1)], $urandom_range(23), flips_at($urandom_range(127), -1));
+    run_restore(last_image_bits);
+    hub.inject_clear();
+
+    note("Restore meets a double error in unselected bits: that frame is discarded and the job stops");
+    mutate_fabric(3);
+    frame = frames[10];
+    beat  = 6;
+    mask  = masks[class_of_walk(10)][beat];
+    first = pick_bit(mask, 1'b0, -1);
+    hub.inject_set(frame, beat, flips_at(first, pick_bit(mask, 1'b0, first)));
+    run_restore(last_image_bits, CODE_DOUBLE_ERROR);
+    hub.inject_clear();
+
+    note("Clean restore afterwards");
+    run_restore(last_image_bits);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Run: AXI4 error responses
+  // --------------------------------------------------------------------------
+
+  task test_noc_error();
+    logic [31:0] status;
+    int          bursts;
+
+    watchdog_ns = 60000.0;
+    fill_class(0, 100);
+    fill_class(5, 80);
+    load_masks(0, 1);
+    load_masks(5, 1);
+    set_base(40'h00_2000_0000);
+    table_length = 0;
+    add_entry(900, 24, 0, 1);
+    add_entry(1900, 16, 5, 2);
+    load_table();
+
+    note("SLVERR on the fifth write burst, with later bursts in flight");
+    predict_snapshot();
+    expected_code = CODE_NOC_ERROR;
+    start_job(OP_SNAPSHOT);
+    ddr.error_write_burst = 4;
+    wait_job(status);
+    check_snapshot(status);
+    wait_released();
+    ddr.error_write_burst = -1;
+
+    note("The next job counts only its own responses");
+    run_snapshot();
+    bursts = ddr.write_bursts;
+
+    note("SLVERR on the last write response of an image");
+    predict_snapshot();
+    expected_code = CODE_NOC_ERROR;
+    start_job(OP_SNAPSHOT);
+    ddr.error_write_burst = bursts - 1;
+    wait_job(status);
+    check_snapshot(status);
+    wait_released();
+    ddr.error_write_burst = -1;
+    run_snapshot();
+
+    note("SLVERR on the fourth read burst of a restore");
+    mutate_fabric(3);
+    reg_write(REG_RESTORE_BITS, 32'(last_image_bits));
+    predict_restore(last_image_bits);
+    expected_code = CODE_NOC_ERROR;
+    start_job(OP_RESTORE);
+    ddr.error_read_burst = 3;
+    wait_job(status);
+    check_restore(status, last_image_bits);
+    wait_released();
+    ddr.error_read_burst = -1;
+    run_restore(last_image_bits);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Run: register map
+  // --------------------------------------------------------------------------
+
+  task test_register_map();
+    logic [11:0] unmapped  [6] = '{12'h03C, 12'h04C, 12'h060, 12'h0FC, 12'h800, 12'hFFC};
+    logic [11:0] unaligned [6] = '{12'h001, 12'h002, 12'h00E, 12'h019, 12'h045, 12'h05F};
+    logic [31:0] value;
+    logic [31:0] id;
+
+    note("Reset values");
+    reg_expect(REG_ID, 32'h5352_0001);
+    reg_expect(REG_CTRL, 32'h0);
+    reg_expect(REG_STATUS, 32'h4);
+    reg_expect(REG_IRQ_ENABLE, 32'h0);
+    reg_expect(REG_IRQ_STATUS, 32'h0);
+    reg_expect(REG_TRIG_CTRL, 32'h0);
+    reg_expect(REG_TABLE_LEN, 32'h0);
+    reg_expect(REG_BASE_LO, 32'h0);
+    reg_expect(REG_BASE_HI, 32'h0);
+    reg_expect(REG_RESTORE_BITS, 32'h0);
+    reg_expect(REG_ACK_TIMEOUT, 32'd4096);
+    reg_expect(REG_IMAGE_BITS, 32'h0);
+    reg_expect(REG_ERR_FRAME, 32'h0);
+    reg_expect(REG_DERR_COUNT, 32'h0);
+    reg_expect(REG_CORR_COUNT, 32'h0);
+    reg_expect(REG_TABLE_INDEX, 32'h0);
+    reg_expect(REG_TABLE_DATA, 32'h0);
+    reg_expect(REG_MASK_INDEX, 32'h0);
+    reg_expect(REG_MASK_DATA0, 32'h0);
+    reg_expect(REG_MASK_DATA1, 32'h0);
+    reg_expect(REG_MASK_DATA2, 32'h0);
+    reg_expect(REG_MASK_DATA3, 32'h0);
+
+    note("Field widths");
+    reg_write(REG_IRQ_ENABLE, 32'hffff_ffff);
+    reg_expect(REG_IRQ_ENABLE, 32'h1);
+    reg_write(REG_IRQ_ENABLE, 32'h0);
+    reg_write(REG_TRIG_CTRL, 32'hffff_fffe);
+    reg_expect(REG_TRIG_CTRL, 32'h0);
+    reg_write(REG_TABLE_LEN, 32'h0000_0100);
+    reg_expect(REG_TABLE_LEN, 32'h100);
+    reg_write(REG_TABLE_LEN, 32'hffff_fe0b);
+    reg_expect(REG_TABLE_LEN, 32'h00b);
+    reg_write(REG_BASE_LO, 32'hffff_ffff);
+    reg_expect(REG_BASE_LO, 32'hffff_f000);
+    reg_write(REG_BASE_HI, 32'hffff_ffff);
+    reg_expect(REG_BASE_HI, 32'h0000_00ff);
+    reg_write(REG_RESTORE_BITS, 32'hffff_ffff);
+    reg_expect(REG_RESTORE_BITS, 32'h03ff_ffff);
+    reg_write(REG_ACK_TIMEOUT, 32'hffff_ffff);
+    reg_expect(REG_ACK_TIMEOUT, 32'h0000_ffff);
+    reg_write(REG_TABLE_INDEX, 32'hffff_ff3c);
+    reg_expect(REG_TABLE_INDEX, 32'h3c);
+    reg_write(REG_MASK_INDEX, 32'hffff_fff6);
+    reg_expect(REG_MASK_INDEX, 32'h1f6);
+    reg_write(REG_MASK_DATA0, 32'hffff_ffff);
+    reg_expect(REG_MASK_DATA0, 32'hffff_ffff);
+    reg_write(REG_MASK_DATA1, 32'h8765_4321);
+    reg_expect(REG_MASK_DATA1, 32'h8765_4321);
+    reg_write(REG_MASK_DATA2, 32'h0f0f_f0f0);
+    reg_expect(REG_MASK_DATA2, 32'h0f0f_f0f0);
+
+    note("Byte strobes");
+    reg_write(REG_RESTORE_BITS, 32'h0);
+    reg_write(REG_RESTORE_BITS, 32'h1234_5678, 4'b0101);
+    reg_expect(REG_RESTORE_BITS, 32'h0034_0078);
+    reg_write(REG_RESTORE_BITS, 32'haabb_ccdd, 4'b1010);
+    reg_expect(REG_RESTORE_BITS, 32'h0234_cc78);
+    reg_write(REG_ACK_TIMEOUT, 32'h0000_1234);
+    reg_write(REG_ACK_TIMEOUT, 32'hffff_ff56, 4'b0001);
+    reg_expect(REG_ACK_TIMEOUT, 32'h0000_1256);
+    reg_write(REG_BASE_LO, 32'h1234_5678, 4'b1000);
+    reg_expect(REG_BASE_LO, 32'h12ff_f000);
+    reg_write(REG_MASK_DATA1, 32'h0000_0000, 4'b0110);
+    reg_expect(REG_MASK_DATA1, 32'h8700_0021);
+
+    note("Unmapped and unaligned offsets");
+    reg_write(REG_TABLE_LEN, 32'h0000_0020);
+    reg_write(REG_TABLE_INDEX, 32'h0000_0010);
+    /* verilator unroll_disable */
+    foreach (unmapped[i]) begin
+      reg_write(unmapped[i], 32'hdead_beef, 4'hf, SLVERR);
+      reg_expect(unmapped[i], 32'h0, SLVERR);
+    end
+    /* verilator unroll_disable */
+    foreach (unaligned[i]) begin
+      reg_write(unaligned[i], 32'h0000_0055, 4'hf, SLVERR);
+      reg_expect(unaligned[i], 32'h0, SLVERR);
+    end
+    reg_expect(REG_TABLE_LEN, 32'h20);
+    reg_expect(REG_TABLE_INDEX, 32'h10);
+    reg_expect(REG_MASK_INDEX, 32'h1f6);
+    reg_expect(REG_RESTORE_BITS, 32'h0234_cc78);
+
+    note("Read-only registers ignore writes");
+    reg_write(REG_ID, 32'h0);
+    reg_expect(REG_ID, 32'h5352_0001);
+    reg_write(REG_IMAGE_BITS, 32'h1234);
+    reg_expect(REG_IMAGE_BITS, 32'h0);
+    reg_write(REG_STATUS, 32'hffff_ffff);
+    reg_expect(REG_STATUS, 32'h4);
+
+    note("A read and a write at once");
+    fork
+      reg_write(REG_BASE_HI, 32'h0000_0042);
+      reg_read(REG_ID, id);
+    join
+    if (id !== 32'h5352_0001) fail($sformatf("ID read beside a write returned %h", id));
+    reg_expect(REG_BASE_HI, 32'h42);
+  endtask
+
+  task test_windows();
+    data_t       stored;
+
+    note("TABLE_INDEX wraps after entry 255");
+    reg_write(REG_TABLE_INDEX, 32'd255);
+    reg_write(REG_TABLE_DATA, 32'h0012_3456);
+    reg_expect(REG_TABLE_INDEX, 32'd0);
+    reg_write(REG_TABLE_DATA, 32'h0000_0000, 4'b0000);
+    reg_expect(REG_TABLE_INDEX, 32'd1);
+
+    note("MASK_INDEX runs from beat 23 to the next class and from class 15 to class 0");
+    reg_write(REG_MASK_INDEX, {23'h0, 4'd3, 5'd22});
+    reg_write(REG_MASK_DATA3, 32'h00ab_cdef);
+    reg_expect(REG_MASK_INDEX, {23'h0, 4'd3, 5'd23});
+    reg_write(REG_MASK_DATA3, 32'h0000_0000, 4'b0001);
+    reg_expect(REG_MASK_INDEX, {23'h0, 4'd4, 5'd0});
+    reg_expect(REG_MASK_DATA3, 32'h00ab_cd00);
+    reg_write(REG_MASK_INDEX, {23'h0, 4'd15, 5'd23});
+    reg_write(REG_MASK_DATA3, 32'h0000_0001);
+    reg_expect(REG_MASK_INDEX, 32'h0);
+    reg_expect(REG_MASK_DATA3, 32'h0000_0001);
+  endtask
+
+  task test_registers();
+    logic [31:0] status;
+    logic [31:0] value;
+    int          stored_index;
+
+    watchdog_ns = 60000.0;
+    vary_write_order = 1'b1;
+    test_register_map();
+    test_windows();
+
+    note("Small jobs with the interrupt");
+    fill_class(2, 40);
+    fill_class(11, 65);
+    load_masks(2, 1);
+    load_masks(11, 1);
+    set_base(40'h03_0000_1000);
+    table_length = 0;
+    add_entry(10, 3, 2, 4);
+    add_entry(65533, 3, 11, 5);
+    add_entry(200, 2, 11, 6);
+    load_table();
+    reg_write(REG_IRQ_ENABLE, 32'h1);
+    irq_enabled = 1'b1;
+    run_snapshot();
+    reg_expect(REG_IRQ_STATUS, 32'h1);
+    reg_write(REG_IRQ_STATUS, 32'h0);
+    reg_expect(REG_IRQ_STATUS, 32'h1);
+    if (csr_irq !== 1'b1) fail("csr_irq low with DONE and its enable set");
+    reg_write(REG_IRQ_ENABLE, 32'h0);
+    repeat (3) @(negedge clk_ctl_out);
+    if (csr_irq !== 1'b0) fail("csr_irq high with its enable clear");
+    reg_write(REG_IRQ_ENABLE, 32'h1);
+    reg_write(REG_IRQ_STATUS, 32'h1);
+    reg_expect(REG_IRQ_STATUS, 32'h0);
+    reg_read(REG_STATUS, status);
+    if (status[1] !== 1'b0) fail($sformatf("STATUS %h after DONE was cleared", status));
+    repeat (3) @(negedge clk_ctl_out);
+    if (csr_irq !== 1'b0) fail("csr_irq high after DONE was cleared");
+
+    note("CTRL with START clear does nothing");
+    prepare_job();
+    reg_write(REG_CTRL, 32'h2);
+    repeat (40) @(negedge clk_ctl_out);
+    reg_expect(REG_STATUS, {24'h0, 4'(CODE_DONE), 4'h4});
+    if (hub.read_log.size() != 0) fail("CTRL without START read frames");
+
+    note("A start with no strobes still acts, and the windows refuse writes while it runs");
+    reg_write(REG_MASK_INDEX, {23'h0, 4'd2, 5'd4});
+    reg_write(REG_MASK_DATA3, 32'h0000_00aa);
+    masks[2][4] = {24'h0000aa, masks[11][23][95:0]};
+    stored_index = 1;
+    reg_write(REG_TABLE_INDEX, 32'(stored_index));
+    predict_snapshot();
+    start_job(OP_SNAPSHOT, 1'b1, 4'b0000);
+    reg_write(REG_CTRL, 32'h1, 4'hf, SLVERR);
+    reg_write(REG_CTRL, 32'h3, 4'hf, SLVERR);
+    reg_write(REG_TABLE_DATA, table_entry(0, 64, 3, 1), 4'hf, SLVERR);
+    reg_write(REG_MASK_DATA3, 32'h00ff_ffff, 4'hf, SLVERR);
+    reg_read(REG_STATUS, status);
+    if (status[0] !== 1'b1) fail($sformatf("STATUS %h while a job runs", status));
+    reg_expect(REG_TABLE_INDEX, 32'(stored_index));
+    reg_expect(REG_MASK_INDEX, {23'h0, 4'd2, 5'd5});
+    reg_expect(REG_MASK_DATA3, 32'h0000_00aa);
+    wait_job(status);
+    check_snapshot(status);
+    wait_released();
+    reg_write(REG_IRQ_ENABLE, 32'h0);
+    irq_enabled = 1'b0;
+    run_snapshot();
+
+    note("An entry that runs past frame 65535 ends the job before any of its frames");
+    table_length = 0;
+    add_entry(40, 2, 2, 9);
+    add_entry(65500, 64, 11, 10);
+    add_entry(50, 1, 2, 11);
+    load_table();
+    run_snapshot(CODE_TABLE_ERROR);
+    foreach (hub.read_log[i]) begin
+      if (hub.read_log[i] >= 65500 || hub.read_log[i] < 28) fail($sformatf("frame %0d of the wrapping entry was read", hub.read_log[i]));
+    end
+
+    note("Status of the last job stays until the next one");
+    reg_read(REG_STATUS, value);
+    expect_value("STATUS code after a table error", int'(value[7:4]), CODE_TABLE_ERROR);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Run: hazards and back-pressure
+  // --------------------------------------------------------------------------
+
+  task test_hazard();
+    watchdog_ns = 80000.0;
+    fill_class(1, 55);
+    fill_class(2, 100);
+    fill_class(3, 15);
+    fill_class(12, 45);
+    load_masks(1, 3);
+    load_masks(12, 1);
+    set_base(40'h00_0300_0000);
+
+    note("Frames that come back while their own write is still outstanding");
+    table_length = 0;
+    add_entry(100, 4, 1, 5);
+    add_entry(101, 2, 1, 5);
+    add_entry(200, 1, 2, 6);
+    add_entry(200, 1, 2, 6);
+    add_entry(200, 1, 3, 6);
+    add_entry(300, 6, 12, 7);
+    add_entry(303, 1, 12, 7);
+    load_table();
+    hub.response_latency = 90;
+    run_snapshot();
+    mutate_fabric(3);
+    run_restore(last_image_bits);
+
+    note("Random back-pressure on both ports");
+    hub.response_latency = 10;
+    hub.stall_percent = 25;
+    ddr.stall_percent = 25;
+    mutate_fabric(3);
+    run_snapshot();
+    mutate_fabric(3);
+    run_restore(last_image_bits);
+    hub.stall_percent = 0;
+    ddr.stall_percent = 0;
+
+    note("Image length against the table");
+    table_length = 0;
+    add_entry(500, 3, 1, 8);
+    add_entry(600, 2, 3, 9);
+    load_table();
+    run_snapshot();
+    run_restore(((last_image_bits + 127) / 128 - 1) * 128, CODE_LENGTH_ERROR);
+    run_restore(((last_image_bits + 127) / 128 + 1) * 128, CODE_LENGTH_ERROR);
+    if (last_image_bits % 128 != 1) run_restore(last_image_bits - 1);
+    if (last_image_bits % 128 != 0 && last_image_bits % 128 <= 124) run_restore(last_image_bits + 3);
+    run_restore(last_image_bits);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Runs: resets
+  // --------------------------------------------------------------------------
+
+  // A table large enough to keep both ports busy for a few microseconds
+  task setup_reset_job(longint base);
+    fill_class(0, 100);
+    fill_class(6, 60);
+    fill_class(13, 85);
+    load_masks(0, 1);
+    load_masks(6, 1);
+    load_masks(13, 1);
+    set_base(base);
+    table_length = 0;
+    add_entry(2000, 20, 0, 14);
+    add_entry(2100, 20, 6, 15);
+    add_entry(2200, 16, 13, 16);
+    load_table();
+  endtask
+
+  task wait_traffic(int reads, int bursts);
+    while (hub.read_log.size() < reads || ddr.write_bursts < bursts) @(posedge clk_cfg);
+  endtask
+
+  task wait_commits(int commits);
+    while (hub.commit_log.size() < commits) @(posedge clk_cfg);
+  endtask
+
+  task wait_end(output logic [31:0] status, input realtime limit_ns = 30000.0);
+    realtime deadline;
+    deadline = $realtime + limit_ns;
+    reg_read(REG_STATUS, status);
+    while (status[0] !== 1'b0 && $realtime < deadline) begin
+      #(20.0);
+      reg_read(REG_STATUS, status);
+    end
+    if (status[0] !== 1'b0) fail($sformatf("job still busy after %0.0f ns, STATUS %h", limit_ns, status));
+  endtask
+
+  // IMAGE_BITS is core state, outside the register bank, so it returns to zero
+  task pulse_core_reset(realtime offset, realtime width);
+    @(posedge clk_ctl_out);
+    #(offset);
+    set_reset(RESET_CORE, 1'b0);
+    #(width);
+    set_reset(RESET_CORE, 1'b1);
+    last_image_bits = 0;
+  endtask
+
+  // Registers that the core reset must leave alone
+  task write_bank_pattern();
+    reg_write(REG_IRQ_ENABLE, 32'h1);
+    reg_write(REG_TRIG_CTRL, 32'h0);
+    reg_write(REG_RESTORE_BITS, 32'h0155_5555);
+    reg_write(REG_ACK_TIMEOUT, 32'h0000_0777);
+    reg_write(REG_TABLE_INDEX, 32'h0000_0033);
+    reg_write(REG_MASK_INDEX, {23'h0, 4'd9, 5'd4});
+    reg_write(REG_MASK_DATA0, 32'h1357_9bdf);
+    reg_write(REG_MASK_DATA1, 32'h2468_ace0);
+    reg_write(REG_MASK_DATA2, 32'hfedc_ba98);
+  endtask
+
+  task check_bank_pattern(string when);
+    logic [31:0] status;
+    $display("%0t register bank after %s", $time, when);
+    reg_expect(REG_IRQ_ENABLE, 32'h1);
+    reg_expect(REG_TABLE_LEN, 32'(table_length));
+    reg_expect(REG_BASE_LO, {image_base[31:12], 12'h000});
+    reg_expect(REG_BASE_HI, {24'h0, image_base[39:32]});
+    reg_expect(REG_RESTORE_BITS, 32'h0155_5555);
+    reg_expect(REG_ACK_TIMEOUT, 32'h0000_0777);
+    reg_expect(REG_TABLE_INDEX, 32'h0000_0033);
+    reg_expect(REG_MASK_INDEX, {23'h0, 4'd9, 5'd4});
+    reg_expect(REG_MASK_DATA0, 32'h1357_9bdf);
+    reg_expect(REG_MASK_DATA1, 32'h2468_ace0);
+    reg_expect(REG_MASK_DATA2, 32'hfedc_ba98);
+    reg_read(REG_STATUS, status);
+    expect_value("STATUS code after a core reset", int'(status[7:4]), CODE_CORE_RESET);
+    if (status[0] !== 1'b0) fail($sformatf("STATUS %h after a core reset", status));
+  endtask
+
+  task test_reset_core();
+    logic [31:0] status;
+    logic [31:0] value;
+    logic [1:0]  response;
+    int          releases;
+
+    watchdog_ns = 80000.0;
+    setup_reset_job(40'h00_4000_0000);
+    irq_enabled = 1'b0;
+
+    note("Idle resets at eight phases of clk_ctl_out, with an access in the first cycle after");
+    write_bank_pattern();
+    /* verilator unroll_disable */
+    for (int k = 0; k < 8; k++) begin
+      pulse_core_reset(real'(k) * core_period / 4.0, RESET_NS + real'(k));
+      reg_read(REG_ID, value);
+      if (value !== 32'h5352_0001) fail($sformatf("ID reads %h in the first access after a core reset", value));
+      wait_released();
+      check_bank_pattern($sformatf("an idle core reset at phase %0d", k));
+    end
+
+    note("Mid-snapshot: owed transfers complete before any enable rises");
+    reg_write(REG_IRQ_ENABLE, 32'h0);
+    reg_write(REG_ACK_TIMEOUT, 32'd4096);
+    predict_snapshot();
+    expected_code = CODE_CORE_RESET;
+    start_job(OP_SNAPSHOT);
+    wait_traffic(20, 6);
+    #(random_phase(core_period));
+    set_reset(RESET_CORE, 1'b0);
+    #(RESET_NS);
+    set_reset(RESET_CORE, 1'b1);
+    last_image_bits = 0;
+    reg_read(REG_STATUS, status);
+    wait_released();
+    reg_read(REG_STATUS, status);
+    check_snapshot(status);
+    reg_expect(REG_TABLE_LEN, 32'(table_length));
+
+    note("Mid-release");
+    load_table();
+    load_masks(0, 1);
+    load_masks(6, 1);
+    load_masks(13, 1);
+    run_snapshot();
+    start_job(OP_SNAPSHOT);
+    wait_enables(64'h0000_0000_ffff_ffff);
+    #(random_phase(core_period));
+    set_reset(RESET_CORE, 1'b0);
+    #(RESET_NS);
+    set_reset(RESET_CORE, 1'b1);
+    last_image_bits = 0;
+    wait_released();
+
+    note("Mid-restore: whole frames only");
+    load_table();
+    load_masks(0, 1);
+    load_masks(6, 1);
+    load_masks(13, 1);
+    run_snapshot();
+    mutate_fabric(3);
+    reg_write(REG_RESTORE_BITS, 32'(last_image_bits));
+    predict_restore(last_image_bits);
+    expected_code = CODE_CORE_RESET;
+    start_job(OP_RESTORE);
+    wait_commits(12);
+    #(random_phase(core_period));
+    set_reset(RESET_CORE, 1'b0);
+    #(RESET_NS);
+    set_reset(RESET_CORE, 1'b1);
+    last_image_bits = 0;
+    reg_read(REG_STATUS, status);
+    wait_released();
+    reg_read(REG_STATUS, status);
+    check_restore(status, last_image_bits);
+
+    note("A start written just after a core reset is answered once the release reaches region 63");
+    load_table();
+    load_masks(0, 1);
+    load_masks(6, 1);
+    load_masks(13, 1);
+    releases = freeze_monitor.releases;
+    predict_snapshot();
+    set_reset(RESET_CORE, 1'b0);
+    #(RESET_NS);
+    set_reset(RESET_CORE, 1'b1);
+    last_image_bits = 0;
+    start_job(OP_SNAPSHOT, 1'b0);
+    if (freeze_monitor.releases == releases) fail("a start after a core reset was answered before the release finished");
+    wait_job(status);
+    check_snapshot(status);
+    wait_released();
+
+    note("A trigger during the release after a core reset: unreleased regions never count as frozen");
+    reg_write(REG_TRIG_CTRL, 32'h1);
+    reg_write(REG_ACK_TIMEOUT, 32'd300);
+    set_reset(RESET_CORE, 1'b0);
+    #(RESET_NS);
+    set_reset(RESET_CORE, 1'b1);
+    last_image_bits = 0;
+    predict_snapshot();
+    expected_code = CODE_ACK_TIMEOUT;
+    prepare_job();
+    wait_enables(64'h0000_0000_0000_00ff);
+    drive_trigger();
+    expect_freeze_latency("trigger during the release after a core reset");
+    wait_job(status);
+    check_snapshot(status);
+    reg_expect(REG_ERR_FRAME, 32'd2200);
+    wait_released();
+    reg_write(REG_TRIG_CTRL, 32'h0);
+    reg_write(REG_ACK_TIMEOUT, 32'd4096);
+
+    note("A start that waits for the core when a core reset lands gets OKAY or SLVERR, and nothing hangs");
+    reset_on_write = 1'b1;
+    prepare_job();
+    csr.write(REG_CTRL, 32'h1, 4'hf, response);
+    if (response !== OKAY && response !== SLVERR) fail($sformatf("start cut by a core reset answered %b", response));
+    note($sformatf("start cut by a core reset answered %s", response === SLVERR ? "SLVERR" : "OKAY"));
+    last_image_bits = 0;
+    wait_released();
+    reg_read(REG_STATUS, status);
+    if (status[0] !== 1'b0 || int'(status[7:4]) != CODE_CORE_RESET) fail($sformatf("STATUS %h after a start cut by a core reset", status));
+
+    note("Jobs run again afterwards");
+    load_table();
+    load_masks(0, 1);
+    load_masks(6, 1);
+    load_masks(13, 1);
+    run_snapshot();
+    mutate_fabric(3);
+    run_restore(last_image_bits);
+  endtask
+
+  task test_reset_ctl();
+    logic [31:0] status;
+    logic [31:0] value;
+    int          saved_length;
+
+    watchdog_ns = 60000.0;
+    setup_reset_job(40'h00_5000_0000);
+    reg_write(REG_IRQ_ENABLE, 32'h1);
+
+    note("Mid-snapshot: the job goes on, the registers return to their reset values");
+    predict_snapshot();
+    start_job(OP_SNAPSHOT);
+    wait_traffic(15, 4);
+    #(random_phase(2.0 * core_period));
+    set_reset(RESET_CTL, 1'b0);
+    #(RESET_NS);
+    set_reset(RESET_CTL, 1'b1);
+    reg_expect(REG_ID, 32'h5352_0001);
+    reg_expect(REG_TABLE_LEN, 32'h0);
+    reg_expect(REG_BASE_LO, 32'h0);
+    reg_expect(REG_IRQ_ENABLE, 32'h0);
+    reg_expect(REG_ACK_TIMEOUT, 32'd4096);
+    irq_enabled = 1'b0;
+    wait_job(status);
+    check_snapshot(status);
+    wait_released();
+
+    note("Idle, with a write in the first cycle after");
+    @(posedge clk_ctl_out);
+    #(random_phase(2.0 * core_period));
+    set_reset(RESET_CTL, 1'b0);
+    #(RESET_NS);
+    set_reset(RESET_CTL, 1'b1);
+    reg_write(REG_TABLE_LEN, 32'(table_length));
+    reg_expect(REG_TABLE_LEN, 32'(table_length));
+    reg_expect(REG_IMAGE_BITS, 32'(last_image_bits));
+    set_base(image_base);
+    run_snapshot();
+  endtask
+
+  task test_reset_port(bit noc_side);
+    logic [31:0] status;
+    int          code;
+
+    watchdog_ns = 60000.0;
+    setup_reset_job(noc_side ? 40'h00_6000_0000 : 40'h00_7000_0000);
+    code = noc_side ? CODE_NOC_RESET : CODE_CFG_RESET;
+
+    note("Mid-snapshot");
+    predict_snapshot();
+    expected_code = code;
+    start_job(OP_SNAPSHOT);
+    wait_traffic(20, 6);
+    if (noc_side) begin
+      @(posedge clk_noc);
+      #(random_phase(noc_period));
+      set_reset(RESET_NOC, 1'b0);
+      #(RESET_NS);
+      set_reset(RESET_NOC, 1'b1);
+    end else begin
+      @(posedge clk_cfg);
+      #(random_phase(cfg_period));
+      set_reset(RESET_CFG, 1'b0);
+      #(RESET_NS);
+      set_reset(RESET_CFG, 1'b1);
+    end
+    wait_job(status);
+    check_snapshot(status);
+    wait_released();
+    run_snapshot();
+
+    note("Mid-restore");
+    mutate_fabric(3);
+    reg_write(REG_RESTORE_BITS, 32'(last_image_bits));
+    predict_restore(last_image_bits);
+    expected_code = code;
+    start_job(OP_RESTORE);
+    wait_commits(10);
+    if (noc_side) begin
+      set_reset(RESET_NOC, 1'b0);
+      #(RESET_NS);
+      set_reset(RESET_NOC, 1'b1);
+    end else begin
+      set_reset(RESET_CFG, 1'b0);
+      #(RESET_NS);
+      set_reset(RESET_CFG, 1'b1);
+    end
+    wait_job(status);
+    check_restore(status, last_image_bits);
+    wait_released();
+
+    note("Idle, with a job started right at the release");
+    mutate_fabric(3);
+    predict_restore(last_image_bits);
+    if (noc_side) set_reset(RESET_NOC, 1'b0);
+    else set_reset(RESET_CFG, 1'b0);
+    #(RESET_NS);
+    if (noc_side) set_reset(RESET_NOC, 1'b1);
+    else set_reset(RESET_CFG, 1'b1);
+    start_job(OP_RESTORE, 1'b0);
+    wait_job(status);
+    check_restore(status, last_image_bits);
+    wait_released();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Run selection
+  // --------------------------------------------------------------------------
+
+  task run(string test);
+    case (test)
+      "workload":   test_workload();
+      "images":     test_images();
+      "trigger":    test_trigger();
+      "ecc":        test_ecc();
+      "noc_error":  test_noc_error();
+      "registers":  test_registers();
+      "hazard":     test_hazard();
+      "reset_core": test_reset_core();
+      "reset_ctl":  test_reset_ctl();
+      "reset_cfg":  test_reset_port(1'b0);
+      "reset_noc":  test_reset_port(1'b1);
+      default:      fail($sformatf("no run named %s", test));
+    endcase
+  endtask
+
+endclass
