@@ -124,7 +124,7 @@ unit:
 
 # Bench, design rules and mutants of the sign-off command
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(CHECK_JOBS) --out build/signoff/ci-function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(CHECK_JOBS) --out build/signoff/ci-function
 
 # Constraints and taps on the placed design
 early: $(RESULTS)/3_place.odb
@@ -150,3 +150,25 @@ check-place: $(RESULTS)/3_place.odb $(SETTINGS)
 	  fi; \
 	  grep '^FAIL' build/cases/$$case.check | sed "s/^/  $$case: /"; \
 	done
+
+.PHONY: equiv xcheck
+
+# Placed netlist against the RTL, then a copy with one gate changed, which must fail
+equiv: $(RESULTS)/3_place.odb
+	$(EQUIV_CMD)
+	@if $(EQUIV_CMD) --mutant > build/equiv/mutant.out 2>&1; then \
+	  echo "FAIL  mutant netlist passed the equivalence check"; exit 1; fi
+
+# Known control outputs after reset, then an RTL copy without one reset, which must fail
+xcheck:
+	$(XCHECK_CMD)
+	@if $(XCHECK_CMD) --mutant > build/xcheck/mutant.out 2>&1; then \
+	  echo "FAIL  mutant RTL passed the reset check"; exit 1; fi
+
+# ------------------------------------------------------------------------------
+# Continuous integration
+# ------------------------------------------------------------------------------
+CI_STEPS := unit xcheck function place check-place early equiv
+
+ci:
+	scripts/run_steps.sh build/ci $(CI_STEPS)

@@ -1,0 +1,157 @@
+=========================
+Ocelot-SRE Design Review
+=========================
+
+1. Scope
+========
+
+The plan was reviewed before any design work by reviewers who had only the requirements
+and the plan, and a second set of cases was raised later against the same plan. Each
+finding below names a failing case that was worked through the plan, the fix that the
+specification now carries, and the test or run that covers it. Bench runs are named by
+their plusargs (``test=workload`` and so on), unit runs by their testbench. Runs records
+are in ``runs/``.
+
+2. Findings
+===========
+
+The findings are listed in the following table. Severity is S (serious) or M (minor).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 4 30 30
+
+   * - No.
+     - Failing case
+     - Sev.
+     - Fix
+     - Covered by
+   * - R1
+     - With four 16-beat bursts outstanding, a full-mask restore at 100 ns NoC latency takes
+       about 33 clk_cfg cycles per frame against 24.
+     - S
+     - Eight bursts outstanding in each direction. The interface states the latency that
+       this sustains (145 ns, after the crossing and port registers).
+     - ``test=workload`` (100 ns latency model, both directions, FIGURE lines);
+       ``tb_noc_master`` rate at 100, 145 and 150 ns
+   * - R2
+     - A staging read takes five to six cycles, and the drain and unpacker waited on it,
+       so the rate depended on CROSSING_FIFO_DEPTH.
+     - S
+     - An 8-beat return queue after bank select, reads issued ahead against its free
+       entries, shared by drain and unpacker.
+     - ``test=workload`` at the chosen depth; ``tb_noc_master`` at depth 6 (0.99 beats per
+       ns); ``tb_staging_banks`` (2048 beats in 2048 cycles)
+   * - R3
+     - An image of 1,096 beats and 112 bits never reached DDR, because a part-filled bank
+       and a part-filled accumulator were never flushed.
+     - S
+     - Zero padding at the end of the walk, drain of the part-filled bank, a final burst of
+       1 to 16 beats, image length reported, restore reads exactly that length.
+     - ``test=images`` (images ending mid-beat, mid-burst, mid-bank, a 7-beat image);
+       ``tb_staging_banks`` lengths 0, 7, 1023 to 3000
+   * - R4
+     - A freeze two cycles after a release let regions 60 to 63 pass the block RAM check
+       on an acknowledge that had never gone low.
+     - S
+     - The four-phase acknowledge rule with a time-out, made ordered by case C3.
+     - ``test=trigger``; ``tb_cut_sequencer`` stale acknowledge case
+   * - R5
+     - rst_core_n alone moved a Gray pointer on one side only, the NoC side sent stale
+       storage, and late responses of an aborted job were counted by the next job.
+     - S
+     - Every crossing FIFO reset on both sides by either reset, no port accepting in reset,
+       owed transfers counted on the port side and completed before status or a new job.
+     - ``test=reset_core``, ``test=reset_ctl``, ``test=reset_cfg``, ``test=reset_noc``,
+       ``test=noc_error``; ``tb_noc_master`` and ``tb_frame_port`` reset and abort sweeps
+   * - R6
+     - A restore merged a beat with two flipped unselected bits and wrote it with fresh
+       check bits, hiding the corruption from the fabric.
+     - S
+     - Frames commit at their last beat, and a frame with any double error is discarded
+       and stops the restore with its address.
+     - ``test=ecc``; ``tb_frame_datapath`` restore double error
+   * - R7
+     - At depth 6 the reflected Gray pointer wraps from 1110 to 0000, and an empty reader
+       could see five entries and read four stale ones.
+     - S
+     - A symmetric Gray sequence of 2D codes, one bit changing at the wrap.
+     - ``tb_async_fifo`` at depths 6, 8 and 10 with wraps at full and empty (fails with the
+       plain code)
+   * - R8
+     - The stage budget of 780 ps ignored scan flop overhead, skew and derate, so a
+       16-operand 7-bit sum of about 750 ps missed.
+     - S
+     - Prefix count split over two stages, budget restated at about 690 ps, 30 ps of skew
+       allowance before the tree, LVT on the datapath.
+     - Trial placement at the slow corner (runs record 001)
+   * - R9
+     - With clk_core entering at the south, clk_ctl insertion reached about 635 ps against
+       420 ps, and every clk_core to clk_ctl path needed hold buffers.
+     - S
+     - clk_core enters on the north edge, the divider beside it clocked from the root
+       ahead of balancing, the clk_core tree balanced to the clk_ctl registers.
+     - Not yet run: clock tree report per domain and corner after clock tree synthesis
+   * - R10
+     - The plan's structures give about 14,500 registers and 8,600 um2, so a 200 um core
+       would sit at 59%.
+     - M
+     - Outline started at about 208 um and derived from the measured area.
+     - Floorplan check on the placed design (runs record 001: 212.2 um core, 54.7%)
+   * - R11
+     - A divider flop without reset stays unknown in four-state simulation.
+     - M
+     - The divider is reset by rst_core_n, and clk_ctl stops while that reset is
+       asserted. Refined by case C4.
+     - Four-state reset run; ``test=reset_core`` (register bank kept)
+   * - R12
+     - Start frame 65,500 with a run of 64 wrapped to frames 0 to 27.
+     - M
+     - Such an entry ends the job with a table error before any of its frames.
+     - ``test=ecc`` table case; ``tb_frame_sequencer`` wrap cases
+   * - C1
+     - After a restore, a user flop changes, and a hub that returned stored check bits
+       would make the next snapshot correct the flop back to its old value.
+     - S
+     - The interface requires the hub to compute check bits from the contents captured at
+       each read.
+     - ``test=workload`` (fabric model changes flops between jobs and encodes on read)
+   * - C2
+     - rst_noc_n alone mid-burst: whether the owed count survived was undefined, so the
+       next job's beats could complete the old burst.
+     - S
+     - Each port-domain reset clears its owed counts and resets the partner's transactions.
+     - ``test=reset_noc``, ``test=reset_cfg``
+   * - C3
+     - A freeze four cycles after region 63's release, with a stale high acknowledge, met
+       both phases of the unordered rule and counted the region as frozen while it ran.
+     - S
+     - The rule is ordered: low after the enable rose, then high with the enable low. Any
+       low sample clears frozen.
+     - ``test=trigger``; ``tb_cut_sequencer`` stale acknowledge case
+   * - C4
+     - rst_core_n falling 40 ps after a clk_ctl rising edge cut the high phase short, so
+       some registers saw the edge and others did not.
+     - S
+     - The divider's reset is synchronized to clk_core on both edges and applied as a
+       synchronous reset.
+     - ``test=reset_core`` clock monitor; ``tb_clock_reset`` reset at every offset
+   * - C5
+     - After a core reset, region 0 was released while its frame write was still
+       outstanding, and the late write overwrote running flops.
+     - S
+     - Enables stay low after a reset or any job end until both ports report that they
+       owe nothing, then release in order.
+     - ``test=reset_core``; ``tb_frame_sequencer`` core reset case
+   * - C6
+     - The AXI4 port withdrew an offered AWVALID or WVALID when rst_core_n was asserted
+       alone, which AXI4 forbids.
+     - S
+     - An offer in progress is held until taken and then counts as owed.
+     - ``tb_noc_master`` and ``tb_frame_port`` core reset during an offer
+   * - C7
+     - Eight bursts in flight reach 0.75 beats per ns only up to 154 ns, and the crossing
+       and port registers take about 9 ns of that, so 150 ns gave 0.748.
+     - M
+     - The interface states 145 ns.
+     - ``tb_noc_master`` rate at 145 and 150 ns
