@@ -139,6 +139,7 @@ $(SETTINGS): flow/config.mk
 check-place: $(RESULTS)/3_place.odb $(SETTINGS)
 	CHECK_DEF=$(RESULTS)/3_place.def CHECK_SETTINGS=$(SETTINGS) \
 	  openroad -no_init -threads 4 -exit scripts/check_floorplan.tcl
+	mkdir -p build/cases
 	openroad -no_init -threads 1 -exit tests/cases/floorplan_keepout.tcl > build/cases/floorplan_keepout.log 2>&1
 	SOURCE_DEF=$(RESULTS)/3_place.def openroad -no_init -threads 4 -exit tests/cases/placed_overlap.tcl > build/cases/placed_overlap.log 2>&1
 	@for case in floorplan_keepout placed_overlap; do \

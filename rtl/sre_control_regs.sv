@@ -71,7 +71,9 @@ module sre_control_regs
   // The clock of this domain stops while the core is in reset, so a power-on
   // reset of both domains never clocks these registers. Each valid, ready and
   // the interrupt is therefore also held low by the synchronized reset itself,
-  // which asserts without a clock edge.
+  // which asserts without a clock edge. The readies also fall with the core's
+  // synchronized reset, because clk_ctl can still give one edge after rst_core_n
+  // falls, and no transfer may be accepted while the core is in reset.
   logic awready_q;
   logic wready_q;
   logic arready_q;
@@ -79,9 +81,9 @@ module sre_control_regs
   logic rvalid_q;
   logic irq_q;
 
-  assign csr_awready = awready_q & rst_n;
-  assign csr_wready  = wready_q & rst_n;
-  assign csr_arready = arready_q & rst_n;
+  assign csr_awready = awready_q & rst_n & core_ready;
+  assign csr_wready  = wready_q & rst_n & core_ready;
+  assign csr_arready = arready_q & rst_n & core_ready;
   assign csr_bvalid  = bvalid_q & rst_n;
   assign csr_rvalid  = rvalid_q & rst_n;
   assign csr_irq     = irq_q & rst_n;

@@ -888,7 +888,8 @@ module tb_control_regs;
     check(executed.size() == previous_count + 1, "no command repeated after the core reset");
     check_all_registers("after a command met a core reset");
 
-    // A command accepted in the cycle the core falls is refused
+    // No address or data is accepted while the core is not ready, even on the
+    // edge where it falls; the write waits and completes once the core is back
     ack_delay = 2;
     previous_count = executed.size();
     do next_edge(); while (edge_awready !== 1'b0 || edge_wready !== 1'b0);
@@ -900,18 +901,23 @@ module tb_control_regs;
     csr_bready  <= 1'b1;
     #200;
     core_enable = 1'b0;
-    next_edge();
-    check(edge_awready && edge_wready, "address and data accepted as the core falls");
+    repeat (6) begin
+      next_edge();
+      check(!edge_awready && !edge_wready, "no address or data accepted while the core is not ready");
+    end
+    check(executed.size() == previous_count && cmd_req === 1'b0, "held write never reached the core in reset");
+    @(posedge clk_core);
+    core_enable <= 1'b1;
+    do next_edge(); while (edge_awready !== 1'b1);
     csr_awvalid <= 1'b0;
     csr_wvalid  <= 1'b0;
     do next_edge(); while (edge_bvalid !== 1'b1);
-    check(edge_bresp == SLVERR, "command refused while the core is not ready");
+    check(edge_bresp == OKAY, "held write completes once the core is ready");
     csr_bready <= 1'b0;
-    check(executed.size() == previous_count && cmd_req === 1'b0, "refused command never reached the core");
-    @(posedge clk_core);
-    core_enable <= 1'b1;
     wait_ctl(4);
-    check_all_registers("after a refused command");
+    check(executed.size() == previous_count + 1, "held write executed once");
+    shadow[12'h040 >> 2] = (shadow[12'h040 >> 2] + 32'h1) & 32'hFF;
+    check_all_registers("after a write held by the core reset");
   endtask
 
   // ---------------------------------------------------------------------------
