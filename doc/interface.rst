@@ -150,8 +150,10 @@ scan_out        out    16      Scan chain outputs
 ----------
 
 clk_ctl_out is clk_core divided by two. It rises on a rising edge of clk_core, and every
-high and low phase lasts exactly one clk_core period. While rst_core_n is asserted, and
-for two clk_core edges after it is released, clk_ctl_out holds low. clk_cfg and clk_noc
+high and low phase lasts exactly one clk_core period. From the third clk_core edge after
+rst_core_n is asserted until two clk_core edges after it is released, clk_ctl_out holds
+low. Before that third edge it may complete one more phase, and the AXI4-Lite readies are
+already low then. clk_cfg and clk_noc
 are independent of clk_core and of each other.
 
 3.2 Reset of each domain
@@ -191,7 +193,10 @@ because AXI4 and the frame port forbid withdrawing a valid. The AXI4-Lite slave 
 accepts nothing while rst_core_n is asserted, since its clock is stopped. Its outputs then
 hold the values they had at the last clk_ctl_out edge, and no transfer can complete until
 the clock runs again. A command write that was waiting for the core gets SLVERR after the
-reset ends. Each reset must
+reset ends. Its table entry or mask beat may have been stored, but TABLE_INDEX and
+MASK_INDEX do not advance, so writing it again is safe. The outside AXI4-Lite master must be
+reset with rst_ctl_n, because a transfer in progress is forgotten by the slave. A command
+that the core has not executed when rst_ctl_n is asserted is withdrawn. Each reset must
 be held low for at least two cycles of the slowest clock of the block.
 
 An access in the first cycle after a reset ends is handled normally once the port's
@@ -319,7 +324,8 @@ A double error in a snapshot is counted in DERR_COUNT and its frame address is k
 ERR_FRAME. The beat is saved as read, without correction, and the job continues.
 
 Image beats are written in INCR bursts of 16 beats, except the last burst of the image,
-which has 1 to 16 beats. At most eight write bursts are outstanding. BASE is 4 KB aligned,
+which has 1 to 16 beats. The first write beat of a burst is offered only after its write
+address has been accepted. At most eight write bursts are outstanding. BASE is 4 KB aligned,
 so no burst crosses a 4 KB boundary. The job ends after the write response of the last
 burst.
 
@@ -480,6 +486,7 @@ Table or mask write while a job runs                SLVERR, nothing changes
 CTRL start while a job runs                         SLVERR, the running job is unaffected
 CTRL start and trigger in the same core cycle       The trigger's snapshot runs, the CTRL write gets SLVERR
 Trigger during a release                            The release stops, all enables fall on one edge, a snapshot starts
+CTRL start during a release                         The release stops, all enables fall on one edge, the job starts
 Trigger during a job                                No effect on the job; the enables are already low
 Trigger before the previous release has finished    As "trigger during a release"
 Read of a frame whose write is outstanding          The read waits for the write response
@@ -487,6 +494,7 @@ Register read during a job                          Returns the current value; c
 rst_ctl_n during a job                              The job continues; registers return to reset values
 rst_cfg_n or rst_noc_n during a job                 The job ends with code 2 or 3 after owed transfers complete
 rst_core_n during a job                             The job ends; enables stay low until owed transfers complete
+Trigger or start before owed transfers complete     The freeze is immediate; the first frame waits for the owed transfers
 =================================================== ===========================================================
 
 9. Performance

@@ -228,8 +228,12 @@ AXI4 read address   core to noc  address and length           4
 AXI4 read data      noc to core  130 (data, response)         CROSSING_FIFO_DEPTH
 =================== ============ ============================ ====================
 
-CROSSING_FIFO_DEPTH is 8 by plan, and any even value from 6 to 10 is legal. The depth
-changes only how long a NoC stall is absorbed, not the sustained rate. Each pointer counts
+CROSSING_FIFO_DEPTH is 6. Any even value from 6 to 10 is legal, and the depth was chosen
+at trial synthesis to come nearest the planned 50,000 placed instances: depth 8 gave
+47,324 synthesized cells and 59,620 placed instances, depth 6 gave 45,571 and 57,476. The
+depth changes only how long a NoC stall is absorbed, not the sustained rate. At depth 6 the
+NoC path unit run sustains 0.77 beats per ns for writes and 0.78 for reads at a 145 ns
+latency, against the 0.75 needed. Each pointer counts
 modulo twice the depth in a symmetric Gray sequence, which takes the middle 2D codes of the
 reflected Gray code of the next power of two. The plain reflected code changes several bits
 at its wrap for depths 6 and 10, and a reader could then capture a pointer that was never
