@@ -169,10 +169,11 @@ section 3.3.
 Reset        Effect
 ============ ====================================================================
 rst_core_n   Ends any job. All 64 freeze enables fall on one clk_core edge, within
-             six edges of the assertion, and stay low. clk_ctl_out stops low, and the register bank keeps its contents.
-             The frame port and the AXI4 master accept no transfer. After release,
-             the ports complete their owed transfers, then the freeze enables rise in
-             ascending region order, one region per clk_core cycle. STATUS.CODE reads
+             six edges of the assertion, and stay low. clk_ctl_out stops low, and
+             the register bank keeps its contents. The frame port and the AXI4
+             master accept no transfer. After release, the ports complete their
+             owed transfers, then the freeze enables are released as section 6.1
+             describes. STATUS.CODE reads
              0 (core reset) until the next job ends, and IMAGE_BITS, ERR_FRAME and
              the counts read 0. The table and the mask cache keep their contents.
              A CTRL start written after the
@@ -345,17 +346,17 @@ select keep their current values. If any beat of a frame read back has a double 
 the frame is written with frm_wr_discard = 1 on its last beat, so it is not committed,
 DERR_COUNT and ERR_FRAME are updated, and the job ends with code 7 after that frame.
 
-If the table needs more image beats than ceil(RESTORE_BITS / 128), or leaves a whole image
-beat unused, the job ends with code 8. The check works on whole beats, so a mismatch inside
-the last image beat is not detected. The job ends after the write response of the last
-frame.
+If the table needs an image beat beyond ceil(RESTORE_BITS / 128), the job ends at once with
+code 8. If at the end of the walk the number of image bits used differs from RESTORE_BITS,
+the job also ends with code 8, and by then every frame has been written. The job ends after
+the write response of the last frame.
 
 5.4 End of a job
 ----------------
 
 Every job ends in the same order: the ports complete their owed transfers (section 3.3),
 then STATUS.BUSY falls, STATUS.CODE is set and STATUS.DONE rises, and then the freeze
-enables rise in ascending region order, one region per clk_core cycle. STATUS.RELEASED
+enables are released as section 6.1 describes. STATUS.RELEASED
 rises when all 64 enables are high.
 
 The status codes are listed in the following table.
@@ -380,8 +381,13 @@ Code   Name           Meaning
 6.1 Freeze and release
 ----------------------
 
-A freeze drives all 64 frz_clk_en outputs low on one clk_core edge. A release raises them
-in ascending region order, region 0 first, one region per clk_core cycle. Outside a job
+A freeze drives all 64 frz_clk_en outputs low on one clk_core edge. A release raises the
+enables in ascending region order, region 0 first. It raises a region's enable only once
+that region's synchronized acknowledge has been seen high since the enable last fell, or
+once the release has waited ACK_TIMEOUT clk_core cycles at that region, and the regions
+above it wait too. When every region has answered, the release raises one region per
+clk_core cycle. A freeze during a release, also while it waits, stops the release and drops
+all enables on one clk_core edge. Outside a job
 and a release the enables are all high, except after rst_core_n, where they stay low until
 the release at the end of section 3.2.
 
@@ -408,7 +414,11 @@ samples it high after one that sampled it low.
 Each region drives frz_ack high once its memory ports are frozen and low while it runs.
 The block synchronizes each acknowledge with two clk_core flip-flops. A region counts as
 frozen only when, after its enable last rose, its acknowledge was seen low and then,
-with its enable low, seen high, in that order. Any low sample while its enable is low
+with its enable low, seen high, in that order. Low samples count only from the third
+clk_core cycle after the enable rose, because the first two still show the acknowledge
+from before the rise. Each level of frz_ack must be held for at least two clk_core cycles.
+Because the release waits for each region's answer, a late acknowledge of one freeze is
+not taken as the answer to the next, unless the release timed out at that region. Any low sample while its enable is low
 clears the frozen state. An acknowledge that is still high from an earlier freeze
 therefore never counts. The frame of a block RAM class waits for its region to count as
 frozen. If that takes longer than ACK_TIMEOUT clk_core cycles, the job ends with code 4 and

@@ -224,6 +224,7 @@ module ocelot_sre #(
     .frz_ack       (frz_ack),
     .frz_clk_en    (frz_clk_en),
     .trig_arm      (cfg_trig_arm),
+    .ack_timeout   (cfg_ack_timeout),
     .freeze_req    (freeze_req),
     .release_req   (release_req),
     .trig_event    (trig_event),
@@ -244,6 +245,7 @@ module ocelot_sre #(
   logic         job_abort;
   logic [27:0]  job_base;
   logic [18:0]  job_image_beats;
+  logic [25:0]  job_restore_bits;
   logic         fcmd_valid;
   logic         fcmd_ready;
   logic         fcmd_write;
@@ -303,6 +305,7 @@ module ocelot_sre #(
     .job_abort        (job_abort),
     .job_base         (job_base),
     .job_image_beats  (job_image_beats),
+    .job_restore_bits (job_restore_bits),
     .fcmd_valid       (fcmd_valid),
     .fcmd_ready       (fcmd_ready),
     .fcmd_write       (fcmd_write),
@@ -375,6 +378,7 @@ module ocelot_sre #(
     .job_restore     (job_restore),
     .job_abort       (job_abort),
     .job_image_beats (job_image_beats),
+    .job_restore_bits(job_restore_bits),
     .desc_valid      (desc_valid),
     .desc_ready      (desc_ready),
     .desc_class      (desc_class),

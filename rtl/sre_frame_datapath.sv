@@ -17,6 +17,7 @@ module sre_frame_datapath
   input  logic                     job_restore,
   input  logic                     job_abort,
   input  logic [IMAGE_BEATS_W-1:0] job_image_beats,
+  input  logic [IMAGE_BITS_W-1:0]  job_restore_bits,
 
   // Frame descriptors
   input  logic                     desc_valid,
@@ -528,7 +529,7 @@ module sre_frame_datapath
   logic                 short_next;
   logic                 starved_next;
   logic [DATA_BITS-1:0] window;
-  logic                 leftover;
+  logic                 length_mismatch;
 
   sre_unpack_buffer u_unpack (
     .clk          (clk),
@@ -536,6 +537,7 @@ module sre_frame_datapath
     .clear        (clear),
     .enable       (restore_q & running),
     .image_beats  (job_image_beats),
+    .image_tail   (job_restore_bits[6:0]),
     .rq_valid     (rq_valid),
     .rq_data      (rq_data),
     .unpack_ready (unpack_ready),
@@ -545,7 +547,7 @@ module sre_frame_datapath
     .short_next   (short_next),
     .starved_next (starved_next),
     .window       (window),
-    .leftover     (leftover)
+    .mismatch     (length_mismatch)
   );
 
   // ---------------------------------------------------------------------------
@@ -663,8 +665,8 @@ module sre_frame_datapath
               length_error_q <= 1'b1;
               state_q        <= IDLE;
             end else if (input_done & restore_drained) begin
-              length_error_q <= leftover;
-              restore_done_q <= !leftover;
+              length_error_q <= length_mismatch;
+              restore_done_q <= !length_mismatch;
               state_q        <= IDLE;
             end
           end else if (input_done) begin

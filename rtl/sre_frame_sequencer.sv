@@ -52,6 +52,7 @@ module sre_frame_sequencer
   output logic                     job_abort,
   output logic [BASE_W-1:0]        job_base,
   output logic [IMAGE_BEATS_W-1:0] job_image_beats,
+  output logic [IMAGE_BITS_W-1:0]  job_restore_bits,
 
   // Frame commands
   output logic                     fcmd_valid,
@@ -164,7 +165,6 @@ module sre_frame_sequencer
   logic                       freeze_ready;
   logic                       reset_release;
   logic                       walk_begin;
-  logic                       round_up;
   logic [TABLE_LEN_W-1:0]     job_table_len;
   logic [TIMEOUT_W-1:0]       job_ack_timeout;
   logic [3:0]                 end_code;
@@ -299,10 +299,10 @@ module sre_frame_sequencer
   );
 
   always_ff @(posedge job_clk) begin
-    job_table_len   <= cfg_table_len;
-    job_ack_timeout <= cfg_ack_timeout;
-    job_base        <= cfg_base;
-    round_up        <= |cfg_restore_bits[6:0];
+    job_table_len    <= cfg_table_len;
+    job_ack_timeout  <= cfg_ack_timeout;
+    job_base         <= cfg_base;
+    job_restore_bits <= cfg_restore_bits;
   end
 
   // Beats of the restore image, rounded up in the cycle after the capture (while
@@ -319,7 +319,7 @@ module sre_frame_sequencer
     if (job_go) begin
       job_image_beats <= cfg_restore_bits[IMAGE_BITS_W-1:7];
     end else begin
-      job_image_beats <= job_image_beats + IMAGE_BEATS_W'(round_up & ~&job_image_beats);
+      job_image_beats <= job_image_beats + IMAGE_BEATS_W'(|job_restore_bits[6:0] & ~&job_image_beats);
     end
   end
 

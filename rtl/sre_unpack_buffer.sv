@@ -16,6 +16,7 @@ module sre_unpack_buffer
   input  logic                     clear,
   input  logic                     enable,
   input  logic [IMAGE_BEATS_W-1:0] image_beats,
+  input  logic [6:0]               image_tail,
 
   // Staging return queue
   input  logic                     rq_valid,
@@ -31,7 +32,7 @@ module sre_unpack_buffer
 
   // Extracted bits and end check
   output logic [DATA_BITS-1:0]     window,
-  output logic                     leftover
+  output logic                     mismatch
 );
 
   localparam int BUFFER_BITS = 2 * BEAT_BITS;
@@ -138,7 +139,13 @@ module sre_unpack_buffer
     .q       (window)
   );
 
-  // Checked once every beat has taken its bits, when no bits are in flight
-  assign leftover = (rest_q >= 9'd128) | !all_taken;
+  // Checked once every beat has taken its bits, when no bits are in flight.
+  // Every image beat must have been taken, and the bits left unread must be
+  // exactly those above the image's last bit in its last beat, so the bits
+  // taken add up to the restore length.
+  logic [6:0] padding;
+
+  assign padding  = 7'(0) - image_tail;
+  assign mismatch = (rest_q != {2'b00, padding}) | !all_taken;
 
 endmodule

@@ -24,6 +24,7 @@ module tb_frame_datapath;
   logic         job_restore;
   logic         job_abort;
   logic [18:0]  job_image_beats;
+  logic [25:0]  job_restore_bits;
   logic         desc_valid;
   logic         desc_ready;
   logic [3:0]   desc_class;
@@ -64,6 +65,7 @@ module tb_frame_datapath;
     .job_restore     (job_restore),
     .job_abort       (job_abort),
     .job_image_beats (job_image_beats),
+    .job_restore_bits(job_restore_bits),
     .desc_valid      (desc_valid),
     .desc_ready      (desc_ready),
     .desc_class      (desc_class),
@@ -470,12 +472,16 @@ module tb_frame_datapath;
     derr_frames.delete();
   endtask
 
-  task automatic start_job(input logic restore, input int image_beats);
+  // The image is read as whole beats, ceil(restore_bits / 128) of them
+  task automatic start_job(input logic restore, input int restore_bits);
+    int image_beats;
+    image_beats = (restore_bits + 127) / 128;
     @(negedge clk);
     clear_counts();
-    job_restore     = restore;
-    job_image_beats = 19'(image_beats);
-    rq_limit        = image_beats;
+    job_restore      = restore;
+    job_image_beats  = 19'(image_beats);
+    job_restore_bits = 26'(restore_bits);
+    rq_limit         = image_beats;
     job_start       = 1'b1;
     job_active      = 1'b1;
     @(negedge clk);
@@ -699,6 +705,7 @@ module tb_frame_datapath;
     job_active      = 1'b0;
     job_restore     = 1'b0;
     job_abort       = 1'b0;
+    job_restore_bits = '0;
     job_image_beats = '0;
     job_running     = 1'b0;
     job_active_q    = 1'b0;
@@ -787,7 +794,7 @@ module tb_frame_datapath;
     end
     build_image();
     build_frames(16, 10, 0);
-    start_job(1'b1, image_length);
+    start_job(1'b1, image_total_bits);
     wait_for_end(1'b1);
     check_restore(1'b0);
     check_round_trip();
@@ -802,7 +809,7 @@ module tb_frame_datapath;
     for (int i = 0; i < image_length; i++) begin
       image[i] = {random_data(), 8'($urandom())};
     end
-    start_job(1'b1, image_length);
+    start_job(1'b1, image_total_bits);
     wait_for_end(1'b1);
     check_restore(1'b0);
     end_job();
@@ -822,7 +829,7 @@ module tb_frame_datapath;
       read_data[index]      = read_beat[index][119:0];
     end
     build_image();
-    start_job(1'b1, image_length);
+    start_job(1'b1, image_total_bits);
     wait_for_end(1'b1);
     check_restore(1'b0);
     if (derr_count != 1 || derr_frames.size() != 1 || derr_frames[0] != frame_addr[2]) begin
@@ -845,7 +852,7 @@ module tb_frame_datapath;
     build_frames(6, 0, 0);
     uniform_class(6, RANDOM);
     build_image();
-    start_job(1'b1, image_length - 1);
+    start_job(1'b1, image_total_bits - 128);
     wait_for_end(1'b1);
     check_restore(1'b1);
     end_job();
@@ -854,11 +861,68 @@ module tb_frame_datapath;
     build_frames(6, 0, 0);
     uniform_class(6, RANDOM);
     build_image();
-    start_job(1'b1, image_length + 1);
+    start_job(1'b1, image_total_bits + 128);
     wait_for_end(1'b1);
     check_restore(1'b1);
     end_job();
     report("restore_image_long");
+
+    // Restore lengths a few bits off the walk within the image's last beat. One
+    // all-ones frame selects 2880 bits, 64 of them in the last beat; two select
+    // 5760 bits, whole beats.
+    set_rates(100, 100, 100, 100);
+    begin
+      int frame_count [2];
+      int offsets [5];
+      frame_count = '{1, 2};
+      offsets     = '{10, 1, -1, -3, -10};
+      foreach (frame_count[n]) begin
+        foreach (offsets[k]) begin
+          if (frame_count[n] == 2 && offsets[k] > 0) begin
+            continue;
+          end
+          build_frames(frame_count[n], 0, 0);
+          uniform_class(frame_count[n], ALL_ONES);
+          build_image();
+          start_job(1'b1, image_total_bits + offsets[k]);
+          if (job_image_beats != 19'(image_length)) begin
+            fail($sformatf("%0d image beats for %0d bits", job_image_beats, job_restore_bits));
+          end
+          wait_for_end(1'b1);
+          check_restore(1'b1);
+          end_job();
+          report($sformatf("restore_bits_%0d_frame%s_%0s%0d", frame_count[n], frame_count[n] > 1 ? "s" : "",
+                           offsets[k] > 0 ? "plus" : "minus", offsets[k] > 0 ? offsets[k] : -offsets[k]));
+        end
+      end
+    end
+
+    // The same walks with the exact length
+    for (int n = 1; n <= 2; n++) begin
+      build_frames(n, 0, 0);
+      uniform_class(n, ALL_ONES);
+      build_image();
+      start_job(1'b1, image_total_bits);
+      wait_for_end(1'b1);
+      check_restore(1'b0);
+      end_job();
+      report($sformatf("restore_bits_%0d_exact", image_total_bits));
+    end
+
+    // Random masks, the last beat part-filled, one bit more and one fewer
+    set_rates(80, 90, 70, 80);
+    for (int attempt = 0; attempt < 2; attempt++) begin
+      do begin
+        build_frames(5, 0, 0);
+        uniform_class(5, RANDOM);
+        build_image();
+      end while (image_total_bits % 128 < 2);
+      start_job(1'b1, image_total_bits + ((attempt == 0) ? -1 : 1) * (1 + image_total_bits % 2));
+      wait_for_end(1'b1);
+      check_restore(1'b1);
+      end_job();
+      report($sformatf("restore_bits_random_%0s", (attempt == 0) ? "short" : "long"));
+    end
 
     // Abort in mid-snapshot, then a clean job
     set_rates(100, 100, 100, 100);
@@ -893,7 +957,7 @@ module tb_frame_datapath;
 
     build_image();
     build_frames(40, 0, 0);
-    start_job(1'b1, image_length);
+    start_job(1'b1, image_total_bits);
     wait_for_end(1'b1);
     check_restore(1'b0);
     restore_read_rate  = real'(frd_next) / real'(last_pop_cycle - first_pop_cycle + 1);
@@ -914,7 +978,7 @@ module tb_frame_datapath;
     paced         = 1'b1;
     paced_arrived = 0;
     paced_queued  = 0;
-    start_job(1'b1, image_length);
+    start_job(1'b1, image_total_bits);
     wait_for_end(1'b1);
     check_restore(1'b0);
     paced_rate = real'(fwr_count) / real'(last_write_cycle - first_write_cycle + 1);

@@ -57,6 +57,7 @@ module tb_frame_sequencer;
   logic         job_abort;
   logic [27:0]  job_base;
   logic [18:0]  job_image_beats;
+  logic [25:0]  job_restore_bits;
   logic         fcmd_valid;
   logic         fcmd_ready;
   logic         fcmd_write;
@@ -92,6 +93,7 @@ module tb_frame_sequencer;
     .frz_ack       (frz_ack),
     .frz_clk_en    (frz_clk_en),
     .trig_arm      (cfg_trig_arm),
+    .ack_timeout   (cfg_ack_timeout),
     .freeze_req    (freeze_req),
     .release_req   (release_req),
     .trig_event    (trig_event),
@@ -135,6 +137,7 @@ module tb_frame_sequencer;
     .job_abort        (job_abort),
     .job_base         (job_base),
     .job_image_beats  (job_image_beats),
+    .job_restore_bits (job_restore_bits),
     .fcmd_valid       (fcmd_valid),
     .fcmd_ready       (fcmd_ready),
     .fcmd_write       (fcmd_write),
@@ -915,8 +918,10 @@ module tb_frame_sequencer;
         clear_done();
         cfg_restore_bits = 26'(lengths[i]);
         start_job(1'b1, error);
+        cfg_restore_bits = 26'(lengths[i] + 5);
         wait_done(5000, waited);
         check(job_image_beats == 19'(beats[i]) && sts_code == CODE_DONE, "restore image beats");
+        check(job_restore_bits == 26'(lengths[i]), "restore length captured at the start");
       end
     end
 
