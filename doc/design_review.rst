@@ -6,11 +6,12 @@ Ocelot-SRE Design Review
 ========
 
 The plan was reviewed before any design work by reviewers who had only the requirements
-and the plan, and a second set of cases was raised later against the same plan. Each
+and the plan, a second set of cases was raised later against the same plan, and the plan as changed
+during the design was reviewed again in the same way (rows V1 to V10). Each
 finding below names a failing case that was worked through the plan, the fix that the
 specification now carries, and the test or run that covers it. Bench runs are named by
 their plusargs (``test=workload`` and so on), unit runs by their testbench. Runs records
-are in ``runs/``.
+are kept with the run table.
 
 2. Findings
 ===========
@@ -155,3 +156,71 @@ The findings are listed in the following table. Severity is S (serious) or M (mi
      - M
      - The interface states 145 ns.
      - ``tb_noc_master`` rate at 145 and 150 ns
+   * - V1
+     - A W beat offered before its AW, then rst_core_n alone: the AW was never offered and
+       was dropped, and two address-less beats would join the next job's first burst.
+     - S
+     - Already handled by the design, which offers a burst's first W beat only after its AW
+       is accepted. The interface now states it.
+     - ``tb_noc_master`` protocol monitor (AW before W) and core reset during an offer
+   * - V2
+     - A slow region released before it had frozen raised its late acknowledge just after a
+       second trigger, counted as frozen, then ran its memory ports while its block RAM
+       frames were read.
+     - S
+     - The release raises a region only after its acknowledge was seen high since the
+       enable fell, or after ACK_TIMEOUT cycles there. Low samples count from the third
+       cycle after a rise.
+     - ``tb_cut_sequencer`` slow region, time-out, late acknowledge and sample-mask cases;
+       ``test=trigger``
+   * - V3
+     - A table write executed in the core as rst_core_n asserted got SLVERR, although the
+       entry may have been stored.
+     - M
+     - The interface states the outcome: the entry may be stored, the index does not
+       advance, a retry is safe.
+     - ``tb_control_regs`` command met by a core reset
+   * - V4
+     - rst_ctl_n alone between AW and W left a master that was not reset waiting for B.
+     - M
+     - The interface requires the outside AXI4-Lite master to be reset with rst_ctl_n.
+     - Integration requirement; ``test=reset_ctl`` resets the bench's master with it
+   * - V5
+     - clk_ctl can give one more edge after rst_core_n falls, and the slave could accept a
+       CTRL write while the core was in reset.
+     - M
+     - The AXI4-Lite readies are also gated by the core's synchronized reset; the interface
+       states when clk_ctl_out stops.
+     - ``tb_control_regs`` write held by a core reset; four-state reset check
+   * - V6
+     - A CTRL start during an ordinary release, a trigger before owed transfers complete and
+       a held command meeting rst_ctl_n had no stated outcome.
+     - M
+     - The interface states each: the start freezes like a trigger, the first frame waits
+       for owed transfers, rst_ctl_n withdraws a command not yet executed.
+     - ``test=trigger`` (trigger during a release); ``tb_frame_sequencer`` post-reset cases
+   * - V7
+     - A job ending while a read command sits in the command FIFO could see the port quiet
+       before the command was offered.
+     - M
+     - Already handled: the core's quiet needs the port side's echo of the abort and empty
+       FIFOs on two successive cycles.
+     - ``tb_frame_port`` abort swept over 96 offsets
+   * - V8
+     - A mask a few bits larger than the image passed the whole-beat length check and shifted
+       every later bit.
+     - M
+     - The restore compares the bits used with RESTORE_BITS exactly and ends with code 8.
+     - ``tb_frame_datapath`` length cases off by 1 to 10 bits; ``test=hazard``
+   * - V9
+     - The specification still gave depth 8, and the rate at depth 6 was not shown.
+     - M
+     - The specification gives depth 6 with the trial counts and the measured rate.
+     - ``tb_noc_master`` at depth 6 and 145 ns
+   * - V10
+     - A freeze that meets a release can leave an enable high for two cycles, and a short
+       acknowledge pulse could be missed by the synchronizer.
+     - M
+     - The interface requires each acknowledge level to last two core cycles, and the
+       release now waits for the answer.
+     - ``tb_cut_sequencer`` sample-mask case
