@@ -73,15 +73,28 @@ module ocelot_sre_tb;
   logic clk_noc  = 1'b0;
   logic scan_clk = 1'b0;
 
-  // Edges are placed from absolute time, so rounding to the precision never accumulates
+  // Edges are placed from absolute time, so rounding to the precision never accumulates.
+  // A new clk_core period takes effect after a falling edge, so no phase is cut short.
+  realtime core_period_request = 0.0;
+
   initial begin : core_clock
-    longint edges;
-    edges = 0;
+    longint  edges;
+    longint  origin_edges;
+    realtime origin;
+    edges        = 0;
+    origin_edges = 0;
+    origin       = 0.0;
     wait (clocks_on);
     forever begin
       edges++;
-      #(edges * core_period / 2.0 - $realtime);
+      #(origin + (edges - origin_edges) * core_period / 2.0 - $realtime);
       clk_core = ~clk_core;
+      if (!clk_core && core_period_request > 0.0) begin
+        origin              = $realtime;
+        origin_edges        = edges;
+        core_period         = core_period_request;
+        core_period_request = 0.0;
+      end
     end
   end
 
@@ -182,7 +195,9 @@ module ocelot_sre_tb;
 
   logic [63:0]  frz_clk_en;
   logic [63:0]  frz_ack;
-  logic         dbg_trig = 1'b0;
+  logic         dbg_trig  = 1'b0;
+  logic         scan_mode = 1'b0;
+  logic         scan_en   = 1'b0;
   logic [15:0]  scan_out;
 
   // Changes that a class method wrote straight to the design's resets were
@@ -194,11 +209,13 @@ module ocelot_sre_tb;
 
   logic [3:0]   reset_request   = 4'b0000;
   logic         trigger_request = 1'b0;
+  logic         scan_request    = 1'b0;
   event         drive_inputs;
 
   always @(drive_inputs) begin
     {rst_core_n, rst_ctl_n, rst_cfg_n, rst_noc_n} = reset_request;
-    dbg_trig = trigger_request;
+    dbg_trig  = trigger_request;
+    scan_mode = scan_request;
   end
 
   // A core reset that lands while an accepted command write waits for the core
@@ -281,8 +298,8 @@ module ocelot_sre_tb;
     .frz_clk_en     (frz_clk_en),
     .frz_ack        (frz_ack),
     .dbg_trig       (dbg_trig),
-    .scan_mode      (1'b0),
-    .scan_en        (1'b0),
+    .scan_mode      (scan_mode),
+    .scan_en        (scan_en),
     .scan_in        (16'h0000),
     .scan_out       (scan_out)
   );
@@ -384,6 +401,7 @@ module ocelot_sre_tb;
     .judge         (judge),
     .dbg_trig      (dbg_trig),
     .frz_clk_en    (frz_clk_en),
+    .frz_ack       (frz_ack),
     .hub_busy      (hub_busy),
     .ddr_busy      (ddr_busy),
     .core_in_reset (core_in_reset)

@@ -50,6 +50,10 @@ module sre_tb_ddr
   int      error_write_burst = -1;
   int      error_read_burst  = -1;
 
+  // Write responses held until this many are due, then returned back to back
+  int      response_batch    = 0;
+  realtime response_hold_ns  = 400.0;
+
   int      errors            = 0;
   longint  cycle             = 0;
 
@@ -107,6 +111,7 @@ module sre_tb_ddr
   realtime b_due      [$];
   int      b_number   [$];
   int      writes_out = 0;
+  bit      b_draining = 1'b0;
 
   longint  ar_address [$];
   int      ar_beats   [$];
@@ -139,6 +144,7 @@ module sre_tb_ddr
     b_due.delete();
     b_number.delete();
     writes_out = 0;
+    b_draining = 1'b0;
     ar_address.delete();
     ar_beats.delete();
     ar_number.delete();
@@ -148,6 +154,12 @@ module sre_tb_ddr
 
   function automatic bit stall();
     return stall_percent > 0 && $urandom_range(99) < stall_percent;
+  endfunction
+
+  function automatic bit response_released();
+    if (response_batch == 0 || b_draining) return 1'b1;
+    if (b_due.size() >= response_batch && $realtime >= b_due[response_batch - 1]) return 1'b1;
+    return $realtime >= b_due[0] + response_hold_ns;
   endfunction
 
   // --------------------------------------------------------------------------
@@ -333,6 +345,7 @@ module sre_tb_ddr
         void'(b_due.pop_front());
         void'(b_number.pop_front());
         writes_out--;
+        if (b_due.size() == 0) b_draining = 1'b0;
       end
 
       // Read address
@@ -371,8 +384,9 @@ module sre_tb_ddr
       next_arready = !stall();
       next_wready  = aw_address.size() > 0 && !stall();
       if (!(noc_bvalid && !b_fire)) begin
-        if (b_due.size() > 0 && $realtime >= b_due[0] && !stall()) begin
+        if (b_due.size() > 0 && $realtime >= b_due[0] && response_released() && !stall()) begin
           next_bvalid = 1'b1;
+          b_draining  = 1'b1;
           next_bresp  = (b_number[0] == error_write_burst) ? SLVERR : OKAY;
         end else begin
           next_bvalid = 1'b0;

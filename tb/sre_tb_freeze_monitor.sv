@@ -9,6 +9,7 @@ module sre_tb_freeze_monitor (
   input  logic        judge,
   input  logic        dbg_trig,
   input  logic [63:0] frz_clk_en,
+  input  logic [63:0] frz_ack,
   input  logic        hub_busy,
   input  logic        ddr_busy,
   output logic        core_in_reset
@@ -25,6 +26,9 @@ module sre_tb_freeze_monitor (
   longint trigger_edge    = 0;
 
   logic [63:0] previous      = '0;
+  logic [63:0] answered      = '0;
+  int          answered_wait = 0;
+  int          pause_cycles  = 0;
   logic        trigger_seen  = 1'b0;
   int          reset_edges   = 0;
   bit          reset_reported     = 1'b0;
@@ -103,13 +107,27 @@ module sre_tb_freeze_monitor (
             fail($sformatf("enables rose to %h while transfers are owed (hub %b, ddr %b)", current, hub_busy, ddr_busy));
           if (current == '1) releases++;
         end
-        // A trigger may hold a release for a cycle or two before the freeze lands
+        // The release waits at a region until its acknowledge has answered the
+        // freeze, at most the acknowledge time-out, and no longer once it has
         if (rose == '0 && fell == '0 && is_release_step(previous) && previous != '1 && rst_core_n === 1'b1
-            && cycle - trigger_edge > 5)
-          fail($sformatf("release paused at %h", previous));
+            && cycle - trigger_edge > 5) begin
+          pause_cycles++;
+          if (answered[$countones(previous)]) answered_wait++;
+          if (answered_wait > 6)
+            fail($sformatf("release paused at %h although region %0d has answered", previous, $countones(previous)));
+          if (pause_cycles > 70000)
+            fail($sformatf("release paused at %h past any time-out", previous));
+        end else begin
+          pause_cycles  = 0;
+          answered_wait = 0;
+        end
       end
     end
     previous = current;
+    for (int region = 0; region < 64; region++) begin
+      if (current[region] === 1'b1) answered[region] = 1'b0;
+      else if (frz_ack[region] === 1'b1) answered[region] = 1'b1;
+    end
   end
 
 endmodule

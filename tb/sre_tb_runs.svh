@@ -380,9 +380,9 @@ class sre_tb_runs;
         end
       end
     end
-    // The length is checked in whole image beats
+    // The bits used must equal RESTORE_BITS exactly
     restore_bits_used = position;
-    if (expected_code == CODE_DONE && beats != (position + BEAT_BITS - 1) / BEAT_BITS) expected_code = CODE_LENGTH_ERROR;
+    if (expected_code == CODE_DONE && restore_bits != position) expected_code = CODE_LENGTH_ERROR;
   endfunction
 
   function bit discards_follow(int frame);
@@ -1305,8 +1305,8 @@ class sre_tb_runs;
     run_snapshot();
     run_restore(((last_image_bits + 127) / 128 - 1) * 128, CODE_LENGTH_ERROR);
     run_restore(((last_image_bits + 127) / 128 + 1) * 128, CODE_LENGTH_ERROR);
-    if (last_image_bits % 128 != 1) run_restore(last_image_bits - 1);
-    if (last_image_bits % 128 != 0 && last_image_bits % 128 <= 124) run_restore(last_image_bits + 3);
+    if (last_image_bits % 128 != 1) run_restore(last_image_bits - 1, CODE_LENGTH_ERROR);
+    if (last_image_bits % 128 != 0 && last_image_bits % 128 <= 124) run_restore(last_image_bits + 3, CODE_LENGTH_ERROR);
     run_restore(last_image_bits);
   endtask
 
