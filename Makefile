@@ -173,3 +173,101 @@ CI_STEPS := unit xcheck function place check-place early equiv
 
 ci:
 	scripts/run_steps.sh build/ci $(CI_STEPS)
+
+# ==============================================================================
+# Clock tree, routing and final
+# ==============================================================================
+include tools/layout.mk
+
+# Repair from the tree on covers the slow and the fast corner. The clock report
+# and the timing views take each corner alone.
+STAGE_CORNERS := slow fast
+VIEW_CORNERS  := slow typical fast
+CLOCK_MODES   := func shift
+CLOCK_DIR     := $(BUILD)/clock
+CLOCK_LIMITS  := CLOCK_SKEW_LIMIT=80 CLOCK_INSERTION_LIMIT=350 CLOCK_CTL_INSERTION_LIMIT=420
+
+STAGE_FLOW = $(FLOW) CORNERS="$(STAGE_CORNERS)" CTS_ARGS="$(CTS_TOOL_ARGS)"
+STAGE_DEF  = DEF_STAGE=$(1) $(FLOW) run RUN_SCRIPT=$(abspath flow/write_def.tcl) RUN_LOG_NAME_STEM=$(1)_def
+
+CLOCK_STAMPS := $(foreach mode,$(CLOCK_MODES),$(foreach corner,$(VIEW_CORNERS),$(CLOCK_DIR)/$(mode)_$(corner).pass))
+
+.PHONY: cts route final views clock-report
+
+cts:          $(RESULTS)/4_cts.odb
+route:        $(RESULTS)/5_route.odb
+final:        $(RESULTS)/6_final.gds
+views:        $(foreach corner,$(VIEW_CORNERS),$(RESULTS)/$(DESIGN)_$(corner).lib)
+clock-report: $(CLOCK_STAMPS) $(CLOCK_DIR)/fault.pass
+	@for stamp in $(CLOCK_STAMPS); do sed -n '/^Clock trees/,$$p' $${stamp%.pass}.log; done
+
+$(BUILD)/cts.sum: $(RESULTS)/3_place.odb FORCE
+	$(call update_sum,$< $(RESULTS)/3_place.sdc $(SDC_FILES) flow/config.mk flow/cts.tcl flow/post_cts.tcl \
+	  flow/clock_balance.tcl tools/layout.mk,$(LAYOUT_EXE) $(CTS_TOOL_ARGS))
+
+$(BUILD)/route.sum: $(RESULTS)/4_cts.odb FORCE
+	$(call update_sum,$< flow/config.mk flow/route.tcl flow/clock_balance.tcl,$(LAYOUT_EXE))
+
+$(BUILD)/final.sum: $(RESULTS)/5_route.odb FORCE
+	$(call update_sum,$< flow/config.mk flow/final.tcl flow/final_report.tcl,$(LAYOUT_EXE))
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+# Roots and sinks before the tree, the tree, sinks back on it, branch balance,
+# the constraints again and repair at both corners.
+$(RESULTS)/4_cts.odb: $(BUILD)/cts.sum
+	$(STAGE_FLOW) do-cts
+	$(call STAGE_DEF,4_cts)
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+# Global routing with repair and branch balance, detailed routing with antenna
+# repair, and filler cells.
+$(RESULTS)/5_route.odb: $(BUILD)/route.sum
+	$(STAGE_FLOW) do-route
+	$(call STAGE_DEF,5_route)
+
+# ------------------------------------------------------------------------------
+# Final
+# ------------------------------------------------------------------------------
+# The final report writes 6_final.def ahead of extraction, then the GDS is
+# streamed from it.
+$(RESULTS)/6_final.def $(RESULTS)/6_final.spef: $(RESULTS)/6_final.gds
+
+$(RESULTS)/6_final.gds: $(BUILD)/final.sum
+	$(STAGE_FLOW) do-finish
+	$(STAGE_FLOW) do-gds
+
+# ------------------------------------------------------------------------------
+# Timing views
+# ------------------------------------------------------------------------------
+# One session a corner; the slow one also writes the abstract.
+$(RESULTS)/$(DESIGN)_%.lib: $(RESULTS)/6_final.gds flow/final_views.tcl
+	VIEW_CORNER=$* $(FLOW) CORNERS=$* run RUN_SCRIPT=$(abspath flow/final_views.tcl) RUN_LOG_NAME_STEM=6_views_$*
+	test -s $@
+
+# ------------------------------------------------------------------------------
+# Clock report
+# ------------------------------------------------------------------------------
+# One session for each mode and corner. A stamp stands for a report that
+# passed, and the log stays either way.
+define clock_report
+	@mkdir -p $(CLOCK_DIR)
+	CLOCK_SETTINGS=$(SETTINGS) CLOCK_MODE=$(1) CLOCK_CORNER=$(2) CLOCK_SDC=constraints/$(1).sdc \
+	  CLOCK_DEF=$(RESULTS)/6_final.def CLOCK_SPEF=$(RESULTS)/6_final.spef $(3) \
+	  $(TIMING_EXE) -no_init -threads $(THREADS) -exit flow/clock_report.tcl > $(4) 2>&1
+endef
+
+$(CLOCK_DIR)/%.pass: $(RESULTS)/6_final.gds $(SETTINGS) flow/clock_report.tcl
+	$(call clock_report,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)),$(CLOCK_LIMITS),$(CLOCK_DIR)/$*.log)
+	touch $@
+
+# The fault case is the slow functional report against a 5 ps skew limit,
+# which must fail.
+$(CLOCK_DIR)/fault.pass: $(RESULTS)/6_final.gds $(SETTINGS) flow/clock_report.tcl
+	@if $(call clock_report,func,slow,$(CLOCK_LIMITS) CLOCK_SKEW_LIMIT=5,$(CLOCK_DIR)/fault.log); then \
+	  echo "FAIL  fault case: the clock report passed a 5 ps skew limit"; exit 1; fi
+	grep '^FAIL' $(CLOCK_DIR)/fault.log
+	touch $@

@@ -62,3 +62,36 @@ export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/scan_stitch.tcl
 export PLACE_DENSITY          = 0.60
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+# From the tree on, repair runs at the slow and the fast corner; the make
+# targets of these stages set CORNERS. The typical corner serves the clock
+# report and the timing views. The SRAMs have a typical view only, and it
+# serves at every corner.
+export SLOW_LIB_FILES         = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export TYPICAL_LIB_FILES      = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES         = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Repair waits for the post-tree script, which reads the constraints again
+# once the tree exists, since the port budgets count from its arrivals.
+export PRE_CTS_TCL            = $(FLOW_DIR)/cts.tcl
+export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
+export FUNC_SDC_FILE          = $(PROJECT_DIR)/constraints/func.sdc
+export SKIP_CTS_REPAIR_TIMING = 1
+
+export HOLD_SLACK_MARGIN      = 10
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+# Signals route on M2 to M7 (set with the floorplan), and M8 and M9 carry
+# power. The hook balances the clock branches again on global routes.
+export POST_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/route.tcl
+
+# ------------------------------------------------------------------------------
+# Final
+# ------------------------------------------------------------------------------
+export PRE_FINAL_REPORT_TCL   = $(FLOW_DIR)/final.tcl
+export POST_FINAL_REPORT_TCL  = $(FLOW_DIR)/final_report.tcl

@@ -1,0 +1,177 @@
+# ==============================================================================
+# clock_report.tcl
+# Clock skew and insertion delay of one corner and mode
+# ==============================================================================
+
+# Settings come from the environment:
+#   CLOCK_SETTINGS                        the flow's settings in Tcl
+#   CLOCK_CORNER, CLOCK_MODE, CLOCK_SDC   corner, mode and its constraints
+#   CLOCK_DEF, CLOCK_SPEF                 final layout and its parasitics
+#   CLOCK_SKEW_LIMIT                      largest skew within a domain, ps
+#   CLOCK_INSERTION_LIMIT                 largest insertion delay, ps
+#   CLOCK_CTL_INSERTION_LIMIT             the same for clk_ctl from clk_core
+# The script exits 1 when a figure is over its limit or cannot be measured.
+
+proc fail {message} {
+  puts "FAIL  $message"
+  exit 1
+}
+
+# ------------------------------------------------------------------------------
+# Design and corner
+# ------------------------------------------------------------------------------
+set corner $::env(CLOCK_CORNER)
+set mode   $::env(CLOCK_MODE)
+
+foreach name {CLOCK_SETTINGS CLOCK_DEF CLOCK_SPEF CLOCK_SDC} {
+  if {![info exists ::env($name)] || ![file readable $::env($name)]} {
+    fail "$name does not name a readable file"
+  }
+}
+source $::env(CLOCK_SETTINGS)
+
+if {[info exists ::env(PLATFORM_TCL)] && [file exists $::env(PLATFORM_TCL)]} {
+  source $::env(PLATFORM_TCL)
+}
+foreach lib $::env([string toupper $corner]_LIB_FILES) {
+  read_liberty $lib
+}
+foreach lef [list $::env(TECH_LEF) $::env(SC_LEF) {*}$::env(ADDITIONAL_LEFS)] {
+  read_lef $lef
+}
+read_def $::env(CLOCK_DEF)
+
+set ::clock_tree_built 1
+source $::env(CLOCK_SDC)
+read_spef $::env(CLOCK_SPEF)
+set_propagated_clock [all_clocks]
+
+# ------------------------------------------------------------------------------
+# Sinks
+# ------------------------------------------------------------------------------
+# A sink is the clock pin of a register or an SRAM. Clock gates and dividers
+# pass the clock on and are no sinks. A divider is found from the source of its
+# generated clock, back through buffers and inverters. Each sink counts with
+# its late arrival of the rising clock edge, derates included.
+proc divider_registers {} {
+  set registers [dict create]
+  foreach cell [all_registers -cells] {
+    dict set registers [get_full_name $cell] 1
+  }
+  set found [dict create]
+  foreach clock [all_clocks] {
+    if {![get_property $clock is_generated]} continue
+    foreach source [get_property $clock sources] {
+      if {[get_property $source is_port]} continue
+      set cell [get_cells -of_objects $source]
+      for {set step 0} {$step < 8} {incr step} {
+        if {[dict exists $registers [get_full_name $cell]]} {
+          dict set found [get_full_name $cell] 1
+          break
+        }
+        set inputs [get_pins -of_objects $cell -filter "direction == input"]
+        if {[llength $inputs] != 1} break
+        set driver [get_pins -of_objects [get_nets -of_objects $inputs] -filter "direction == output"]
+        if {[llength $driver] != 1} break
+        set cell [get_cells -of_objects $driver]
+      }
+    }
+  }
+  return $found
+}
+
+proc passes_clock {inst} {
+  if {[dict exists $::dividers [get_full_name $inst]]} { return 1 }
+  foreach pin [get_pins -of_objects $inst -filter "direction == output"] {
+    if {[llength [get_property $pin clocks]]} { return 1 }
+  }
+  return 0
+}
+
+# A negative level latch, such as a lockup latch, is timed from the falling
+# edge alone, so its arrival counts from that edge.
+proc sink_arrival {pin clock} {
+  set rise [get_property $pin arrival_max_rise]
+  if {[string is double -strict $rise] && $rise > -1e20} {
+    return $rise
+  }
+  set fall [get_property $pin arrival_max_fall]
+  if {[string is double -strict $fall] && $fall > -1e20} {
+    return [expr {$fall - [get_property [get_clocks $clock] period] / 2}]
+  }
+  fail "$clock: no arrival at [get_full_name $pin]"
+}
+
+proc sink_arrivals {clock} {
+  set arrivals {}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    if {[passes_clock [get_cells -of_objects $pin]]} continue
+    lappend arrivals [get_full_name $pin] [sink_arrival $pin $clock]
+  }
+  foreach inst [get_cells -filter "is_memory || is_macro"] {
+    foreach pin [get_pins -of_objects $inst -filter "direction == input"] {
+      if {[lsearch -exact [lmap found [get_property $pin clocks] { get_name $found }] $clock] >= 0} {
+        lappend arrivals [get_full_name $pin] [sink_arrival $pin $clock]
+      }
+    }
+  }
+  return $arrivals
+}
+
+# ------------------------------------------------------------------------------
+# Report
+# ------------------------------------------------------------------------------
+set skew_limit [expr {double($::env(CLOCK_SKEW_LIMIT))}]
+if {$mode eq "shift"} {
+  set domains [list scan_clk $::env(CLOCK_INSERTION_LIMIT)]
+} else {
+  set domains [list clk_core $::env(CLOCK_INSERTION_LIMIT) \
+                    clk_ctl  $::env(CLOCK_CTL_INSERTION_LIMIT) \
+                    clk_cfg  $::env(CLOCK_INSERTION_LIMIT) \
+                    clk_noc  $::env(CLOCK_INSERTION_LIMIT)]
+}
+
+set ::dividers [divider_registers]
+
+puts "Clock trees at the $corner corner in $mode mode, late arrivals in ps"
+puts ""
+puts [format "%-10s %6s %9s %7s %7s %7s %7s %9s  %s" \
+  Domain Sinks Earliest Mean Latest Skew "Skew" Insertion Result]
+puts [format "%-10s %6s %9s %7s %7s %7s %7s %9s" "" "" "" "" "" "" limit limit]
+
+set failed 0
+set extremes {}
+foreach {clock insertion_limit} $domains {
+  set arrivals [sink_arrivals $clock]
+  set count [expr {[llength $arrivals] / 2}]
+  if {!$count} {
+    fail "$clock: no sink is reached at the $corner corner"
+  }
+  set ranked   [lsort -real -stride 2 -index 1 $arrivals]
+  set earliest [lindex $ranked 1]
+  set latest   [lindex $ranked end]
+  set mean     [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / $count}]
+  set skew     [expr {$latest - $earliest}]
+  lappend extremes $clock [lindex $ranked 0] [lindex $ranked end-1]
+
+  set result PASS
+  if {$skew > $skew_limit || $latest > $insertion_limit} {
+    set result FAIL
+    set failed 1
+  }
+  puts [format "%-10s %6d %9.1f %7.1f %7.1f %7.1f %7.0f %9.0f  %s" \
+    $clock $count $earliest $mean $latest $skew $skew_limit $insertion_limit $result]
+}
+
+puts ""
+foreach {clock first last} $extremes {
+  puts [format "%-10s earliest %s" $clock $first]
+  puts [format "%-10s latest   %s" "" $last]
+}
+puts ""
+
+if {$failed} {
+  puts "FAIL  clock trees at the $corner corner in $mode mode"
+  exit 1
+}
+puts "PASS  clock trees at the $corner corner in $mode mode"

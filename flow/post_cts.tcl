@@ -1,0 +1,249 @@
+# ==============================================================================
+# post_cts.tcl
+# Sinks back on the tree, branches balanced, repair
+# ==============================================================================
+
+source $::env(FLOW_DIR)/clock_balance.tcl
+
+set block  [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+
+# ------------------------------------------------------------------------------
+# Divider on the root
+# ------------------------------------------------------------------------------
+set root_mux [$block findInst $::clock_root_mux]
+set root_net [clock_output_net $root_mux]
+lassign $::clock_root_divider divider_name divider_pin
+[[$block findInst $divider_name] findITerm $divider_pin] connect $root_net
+
+# ------------------------------------------------------------------------------
+# SRAM clock pins on register leaves
+# ------------------------------------------------------------------------------
+# From the net that an SRAM was on, the tree is followed through buffers and
+# an even number of inverters, never through a clock gate. A leaf is a net that
+# drives register clock pins. Each SRAM gets a leaf buffer of its own, a copy of
+# the leaf driver that stands nearest its clock pin, placed halfway to the pin
+# on the same parent net. The SRAM then sees about the arrival of the registers
+# on that leaf, and its 25 fF and its wire stay off their nets.
+proc tree_leaves {net} {
+  set leaves {}
+  set queue [list [list $net 0]]
+  set seen [dict create]
+  while {[llength $queue]} {
+    set queue [lassign $queue entry]
+    lassign $entry net parity
+    if {[dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    set registers 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      switch [clock_repeater $inst] {
+        buffer   { lappend queue [list [clock_output_net $inst] $parity] }
+        inverter { lappend queue [list [clock_output_net $inst] [expr {!$parity}]] }
+        default  { if {[clock_is_register $inst]} { incr registers } }
+      }
+    }
+    if {$registers && !$parity} {
+      lappend leaves $net
+    }
+  }
+  return $leaves
+}
+
+set sram_index  0
+set sram_leaves {}
+foreach entry $::clock_sram_pins {
+  lassign $entry inst_name pin_name net_name
+  set iterm [[$block findInst $inst_name] findITerm $pin_name]
+  lassign [clock_centre [$iterm getBBox]] pin_x pin_y
+
+  set best ""
+  foreach leaf [tree_leaves [$block findNet $net_name]] {
+    set driver [clock_driver $leaf]
+    if {$driver eq "NULL" || [clock_repeater $driver] ne "buffer"} continue
+    lassign [clock_centre [$driver getBBox]] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance $leaf $driver]
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 911 "Clock tree: no register leaf found for $inst_name"
+  }
+  lassign $best distance leaf driver
+
+  set name   clkbuf_sram_$sram_index
+  set buffer [odb::dbInst_create $block [$driver getMaster] $name]
+  set branch [odb::dbNet_create $block $name]
+  foreach pin [$driver getITerms] {
+    set copy [$buffer findITerm [[$pin getMTerm] getName]]
+    if {[$pin isInputSignal]} {
+      $copy connect [$pin getNet]
+    } elseif {[$pin isOutputSignal]} {
+      $copy connect $branch
+    }
+  }
+  $iterm connect $branch
+  lassign [clock_centre [$driver getBBox]] driver_x driver_y
+  $buffer setLocation [expr {($driver_x + $pin_x) / 2}] [expr {($driver_y + $pin_y) / 2}]
+  $buffer setPlacementStatus PLACED
+  lappend sram_leaves [list $buffer $iterm $leaf]
+  puts [format "Clock tree: %-40s on %s, beside %s, %.1f um away" $inst_name $name \
+    [$driver getName] [expr {double($distance) / $micron}]]
+  incr sram_index
+}
+detailed_placement
+estimate_parasitics -placement
+
+# The SRAM's load differs from the registers' on the leaf, so the copy takes
+# the drive whose arrival at the SRAM comes nearest to theirs.
+set sram_drives {BUFx4f BUFx6f BUFx8 BUFx12f BUFx16f BUFx24}
+foreach entry $sram_leaves {
+  lassign $entry buffer iterm leaf
+  set registers {}
+  foreach load [$leaf getITerms] {
+    if {[$load isInputSignal] && [clock_is_register [$load getInst]]} {
+      lappend registers [clock_sta_pin $load]
+    }
+  }
+  set target   [clock_mean_arrival $registers]
+  set sram_pin [clock_sta_pin $iterm]
+  set vt [regsub {^.*_75t_} [[$buffer getMaster] getName] {}]
+  set best ""
+  foreach drive $sram_drives {
+    $buffer swapMaster [[ord::get_db] findMaster ${drive}_ASAP7_75t_$vt]
+    set gap [expr {abs([get_property $sram_pin arrival_max_rise] - $target)}]
+    if {$best eq "" || $gap < [lindex $best 0]} {
+      set best [list $gap $drive]
+    }
+  }
+  $buffer swapMaster [[ord::get_db] findMaster [lindex $best 1]_ASAP7_75t_$vt]
+  $buffer setDoNotTouch 1
+  puts [format "Clock tree: %-40s %s, %.1f ps from its leaf registers" [[$iterm getInst] getName] \
+    [[$buffer getMaster] getName] [lindex $best 0]]
+}
+detailed_placement
+estimate_parasitics -placement
+
+# ------------------------------------------------------------------------------
+# clk_core against clk_ctl
+# ------------------------------------------------------------------------------
+# clk_core and clk_ctl are timed against each other both ways, so their
+# registers must see the same mean arrival. Delay buffers go in at the root of
+# the earlier tree. The divider stays ahead of those of clk_core.
+set update_placed {
+  detailed_placement
+  estimate_parasitics -placement
+}
+set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_SL]
+
+set multiplexers [clock_multiplexers]
+set tree_branches {}
+set tree_domains  {}
+foreach clock {clk_core clk_ctl} {
+  set root [clock_output_net [dict get $multiplexers $clock]]
+  dict set tree_branches $clock [clock_tree_branch $root clock_delay_$clock]
+  dict set tree_domains  $clock [clock_register_pins $clock]
+}
+clock_balance clock_delay cts $tree_branches $tree_domains $delay_master 10.0 $update_placed
+
+# ------------------------------------------------------------------------------
+# Scan clock branches
+# ------------------------------------------------------------------------------
+# In shift mode scan_clk enters every tree at its multiplexer, and the trees
+# differ in length. The buffers that placement put on scan_clk give way to one
+# chain of buffers from the port to each multiplexer, about 45 um a stage, and
+# the chains of the shorter trees take delay buffers until every domain's
+# registers see scan_clk at about the same time.
+proc path_points {from to step} {
+  lassign $from x1 y1
+  lassign $to x2 y2
+  set across [expr {abs($x2 - $x1)}]
+  set length [expr {$across + abs($y2 - $y1)}]
+  set count  [expr {max(int(ceil(double($length) / $step)) - 1, 0)}]
+  set points {}
+  for {set index 0} {$index <= $count} {incr index} {
+    set along [expr {$length * $index / ($count + 1)}]
+    if {$along <= $across} {
+      lappend points [list [expr {$x1 + ($x2 > $x1 ? $along : -$along)}] $y1]
+    } else {
+      set rest [expr {$along - $across}]
+      lappend points [list $x2 [expr {$y1 + ($y2 > $y1 ? $rest : -$rest)}]]
+    }
+  }
+  return $points
+}
+
+set scan_branches [clock_scan_branches]
+set scan_domains  {}
+dict for {clock iterm} $scan_branches {
+  dict set scan_domains $clock [clock_register_pins $clock]
+}
+
+# Placement's buffers out
+set scan_port [$block findBTerm scan_clk]
+set scan_net  [$scan_port getNet]
+set queue [list $scan_net]
+set scan_repeaters {}
+while {[llength $queue]} {
+  set queue [lassign $queue net]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [clock_repeater [$iterm getInst]] eq "buffer"} {
+      lappend queue [clock_output_net [$iterm getInst]]
+      lappend scan_repeaters [$iterm getInst]
+    }
+  }
+}
+dict for {clock iterm} $scan_branches {
+  clock_reconnect $iterm $scan_net
+}
+foreach inst $scan_repeaters {
+  set net [clock_output_net $inst]
+  odb::dbInst_destroy $inst
+  if {$net ne "NULL" && [llength [$net getITerms]] == 0} {
+    odb::dbNet_destroy $net
+  }
+}
+
+# One chain a branch
+set chain_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
+set port_point   [clock_centre [[lindex [$scan_port getBPins] 0] getBBox]]
+dict for {clock iterm} $scan_branches {
+  set stage 0
+  foreach point [path_points $port_point [clock_centre [[$iterm getInst] getBBox]] [expr {45 * $micron}]] {
+    set buffer [clock_insert_before $iterm $chain_master scan_clk_chain_${clock}_$stage]
+    $buffer setLocation {*}$point
+    incr stage
+  }
+}
+detailed_placement
+
+clock_scan_view 1
+estimate_parasitics -placement
+clock_balance scan_delay cts $scan_branches $scan_domains $delay_master 10.0 $update_placed
+clock_scan_view 0
+
+# ------------------------------------------------------------------------------
+# Constraints behind the tree
+# ------------------------------------------------------------------------------
+# Port budgets count from the mean register arrival, which exists only now.
+# scan_en is left free, so that hold repair also covers the shift paths.
+set ::clock_tree_built 1
+source $::env(FUNC_SDC_FILE)
+set_propagated_clock [all_clocks]
+unset_case_analysis [get_ports scan_en]
+
+# ------------------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------------------
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_clock_latency
