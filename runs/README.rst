@@ -1,0 +1,22 @@
+====
+Runs
+====
+
+The runs that decided something are listed in the following table. Figures are at the
+slow corner in the functional mode.
+
+=== ============ ============================ ========= ========= ======= ======== ===== =========
+No. Commit       Stage reached                WNS (ps)  TNS (ps)  Hold    Overflow DRC   Cell area
+=== ============ ============================ ========= ========= ======= ======== ===== =========
+001 8737382      Placement, depth 8           0 (+16.6) 0         n/a     n/a      n/a   9822 um2
+002 660485e      Placement, depth 6           0 (+47.5) 0         n/a     n/a      n/a   9340 um2
+003 abdaa80      GDS, flow report             -136.8    -409.7    +7.6    1 track  0     9986 um2
+004 abdaa80      Whole sign-off of run 003    -133.7    n/a       -93.6   n/a      fail  9986 um2
+=== ============ ============================ ========= ========= ======= ======== ===== =========
+
+Run 001 and 002 are recorded in the trial placement record. Run 004 is the first whole
+sign-off. Its bench and coverage items failed because the bench description then named a
+run that the testbench did not yet hold, so those two lines do not describe the design.
+Its failing groups were: bench, coverage, gatesim, equiv, rtl, structure, crossings, power,
+ir, drc, parasitics, slack, electrical and record, with mutants open. Setup missed by 134 ps
+and hold by 94 ps in sign-off's own extraction. None of these was diagnosed in this run.
