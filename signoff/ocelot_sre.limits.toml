@@ -142,3 +142,8 @@ max    = 24.0
 [[goal]]
 figure = "bench_trigger_to_freeze_cycles"
 max    = 4
+
+# Outline at RTL freeze: 54% utilization, 215.19 um square die
+[[goal]]
+figure = "die_area_um2"
+max    = 46307.0
