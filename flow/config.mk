@@ -31,8 +31,13 @@ export ADDITIONAL_LIBS     = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
                              $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
 
 # The platform's list would bar the scan flip-flops and clock gates from sizing.
-# DFFHQx4 and DFFLQx4 have no scan twin.
-override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQx4_ASAP7*
+# DFFHQx4 and DFFLQx4 have no scan twin. The weak xp gates stay barred, but
+# the HB delay cells are free to every hold repair, because one delay cell
+# takes the place of several buffers in less area.
+override export DONT_USE_CELLS = *x1p*_ASAP7* A2O1A1*xp*_ASAP7* AOI*xp*_ASAP7* HAxp*_ASAP7* \
+                                 INVxp*_ASAP7* MAJIxp*_ASAP7* NAND*xp*_ASAP7* NOR*xp*_ASAP7* \
+                                 O2A1O1*xp*_ASAP7* OAI*xp*_ASAP7* XNOR2xp*_ASAP7* XOR2xp*_ASAP7* \
+                                 DFFHQx4_ASAP7* DFFLQx4_ASAP7*
 
 # ------------------------------------------------------------------------------
 # Floorplan
