@@ -138,7 +138,7 @@ clk_ctl      clk_core divided by two, on the block          1.882353     AXI4-Li
 clk_ctl_out  clk_ctl forwarded to its output port           1.882353     The outside AXI4-Lite master
 clk_cfg      Port on the west edge, asynchronous            1.25         Frame port side of its FIFOs
 clk_noc      Port on the east edge, asynchronous            1.0          AXI4 master side of its FIFOs
-scan_clk     Port on the south edge, test controller        10.0         Every register in shift mode
+scan_clk     Port on the north edge, test controller        10.0         Every register in shift mode
 ============ ============================================= ============ ===========================================
 
 The divider is one flip-flop on clk_core followed by an instantiated clock buffer, and the
@@ -291,14 +291,23 @@ widens to an aspect ratio of 1.1.
 
 Each interface's pins stand on the edge of its partner, as listed in the following table.
 
-================================================== =====================================
-Pins                                               Edge
-================================================== =====================================
-frm_*, clk_cfg, rst_cfg_n                          West
-noc_*, clk_noc, rst_noc_n                          East, below the keep-out
-csr_*, clk_core, clk_ctl_out, rst_ctl_n            North, west of the keep-out
-frz_clk_en, frz_ack, dbg_trig, scan_*, rst_core_n  South
-================================================== =====================================
+======================================================== =====================================
+Pins                                                     Edge
+======================================================== =====================================
+frm_*, clk_cfg, rst_cfg_n                                West
+noc_*, clk_noc, rst_noc_n                                East, below the keep-out
+csr_*, rst_ctl_n                                         North, west of the keep-out
+clk_ctl_out, clk_core, scan_clk                          North, 94 to 114 um from the west corner
+frz_clk_en, frz_ack, dbg_trig, rst_core_n                South
+scan_mode, scan_en, scan_in, scan_out                    South
+======================================================== =====================================
+
+The three clock pins stand near the middle of the north edge in the order clk_ctl_out
+(94 to 98 um), clk_core (102 to 106 um) and scan_clk (110 to 114 um), at least 4 um apart.
+The clk_core tree root stands beside its port, and scan_clk must reach that root within
+about 60 ps (section 8.4). The scan control and data pins stay on the south edge, so the
+test controller must deliver scan_clk to the north edge with the skew that the shift
+budgets allow.
 
 7.4 Power grid
 --------------
@@ -330,9 +339,29 @@ Each functional clock has its own tree. The SRAM clock pins are taken off the cl
 before the tree is built and hung back on leaf buffers of the register tree afterwards, so
 that macro and register arrivals match within the skew target. The clk_core tree serves
 about 10,000 registers and eleven macros from the north edge. The clk_cfg and clk_noc trees
-serve their strips, and clk_ctl starts at the divider beside the clk_core root. The
-scan_clk branches to the four tree multiplexers are delayed to match the functional
-latencies as far as they allow, and lockup latches cover the rest.
+serve their strips, and clk_ctl starts at the divider beside the clk_core root.
+
+scan_clk is one domain in shift mode and reaches every register through the four tree
+multiplexers. Its distribution is built from the tree roots, as listed in the following
+table. The port drives the clk_core and clk_ctl multiplexers directly. Each farther branch
+is a chain of INVx8_ASAP7_75t_SL inverter pairs about 45 um apart, which runs along the
+north edge, turns south 38 um short of the east die edge to stay clear of the keep-out,
+and ends at its multiplexer. Delay buffers (BUFx2_ASAP7_75t_SL) in front of the earlier
+branches bring every tree's mean register arrival within 10 ps of the reference, the
+latest branch without a delay buffer, which never gets one.
+
+============= ================================= =========== ===================================
+Multiplexer   Position                          Feed (um)   Balance
+============= ================================= =========== ===================================
+clk_core      North edge, beside its port       under 10    Direct from the port
+clk_ctl       North edge, after the divider     under 10    Direct from the port
+clk_cfg       West edge, beside clk_cfg         about 190   Six inverters
+clk_noc       East edge, beside clk_noc         about 200   Six inverters
+============= ================================= =========== ===================================
+
+The delay buffers are placed on placement estimates after the tree and adjusted once more
+on global routes, each mode measured alone. Lockup latches stay at every change of domain
+in the scan chains.
 
 8. Budgets and margins
 ======================
@@ -398,10 +427,18 @@ clk_ctl from the clk_core port through the divider. Hold buffers and delay cells
 Shift-mode hold repair at the scan, frame port, acknowledge and reset inputs takes more, and
 the routed layout reaches 9.25% (run 008).
 
-These limits belong to the functional clocks. In shift mode the skew limit holds within
-each functional tree that scan_clk reaches through its multiplexer, and lockup latches
-cover the trees' differences. scan_clk's insertion from its south-edge port, about 570 ps
-at SS, is not bounded, because the shift budgets count from its mean arrival at 100 MHz.
+In shift mode scan_clk is the clock of every register, so the same limits hold for it as
+one domain: every scan_clk sink lies within 80 ps of every other and within 350 ps of the
+port, at every corner. A lockup latch counts with its falling-edge arrival less half a
+period. The divider is the source of clk_ctl and no sink. The sign-off command's clock
+checks bound no insertion delay for scan_clk, so the project's clock report judges it.
+
+The budget follows from the clk_core tree, which reaches its latest register about 290 ps
+after its port at SS (run 008). A feed from the south edge crosses 212 um and added about
+150 ps in run 008, so scan_clk enters beside the clk_core root. The clk_cfg and clk_noc
+trees (190 and 170 ps at SS) then leave 110 to 130 ps for feeds of about 200 um, which a
+chain of six SLVT inverters covers. The trees arrive within 10 ps of one another on
+average, and each tree spreads by at most 45 ps, so the domain's skew stays under 80 ps.
 
 8.5 Throughput
 --------------

@@ -123,38 +123,56 @@ proc clock_remove_ahead {iterm prefix} {
 # Balance
 # ------------------------------------------------------------------------------
 # Branches and the register pins that they serve are given by name, and the
-# stage goes into the names of new buffers. Each round
-# measures the means. Where the latest branch stands out from all others by
-# more than the tolerance and has a delay buffer, that buffer comes out, or
-# else one goes in front of every branch that is early by more than the
-# tolerance. The update script runs after each round and brings placement and
-# parasitics up to date. The count of buffers moved is returned.
+# stage goes into the names of new buffers. The reference is the latest branch
+# that has no delay buffer of its own, and it never gets one. Each round
+# measures the means, takes a delay buffer out of every branch that is later
+# than the reference by more than the tolerance, and puts one in front of every
+# branch that is earlier by more than the tolerance. A buffer's delay is larger
+# than the tolerance, so a branch is never moved back and forth: the loop ends
+# when a round changes nothing. The update script runs after each round and
+# brings placement and parasitics up to date. The count of buffers moved is
+# returned.
 proc clock_balance {label stage branches domains master tolerance update} {
+  set prefix_of [dict map {name iterm} $branches { string cat $label _ $name }]
   set counter 0
   set changes 0
+  set reference ""
+  set moved [dict create]
   for {set round 0} {$round < 40} {incr round} {
     set means [dict map {name pins} $domains { clock_mean_arrival $pins }]
-    set order [lsort -real -stride 2 -index 1 $means]
-    lassign [lrange $order end-1 end] latest_name latest
-    set earliest [lindex $order 1]
-    set next     [lindex $order end-2]
-    puts "$label: [join [lmap {name mean} $means { format "%s %.1f ps" $name $mean }] {, }]"
-    if {$latest - $earliest <= $tolerance} break
-
-    set prefix_of [dict map {name iterm} $branches { string cat $label _ $name }]
-    set latest_branch [dict get $branches $latest_name]
-    if {$latest - $next > $tolerance &&
-        [clock_delay_ahead $latest_branch [dict get $prefix_of $latest_name]] ne "NULL"} {
-      clock_remove_ahead $latest_branch [dict get $prefix_of $latest_name]
-      incr changes
-    } else {
+    if {$reference eq ""} {
       dict for {name mean} $means {
-        if {$latest - $mean > $tolerance} {
-          clock_insert_before [dict get $branches $name] $master [dict get $prefix_of $name]_$stage[incr counter]
-          incr changes
+        set ahead [clock_delay_ahead [dict get $branches $name] [dict get $prefix_of $name]]
+        if {$ahead eq "NULL" && ($reference eq "" || $mean > [dict get $means $reference])} {
+          set reference $name
         }
       }
+      if {$reference eq ""} {
+        utl::error FLW 913 "$label: every branch has a delay buffer, so no reference is left"
+      }
     }
+    set target [dict get $means $reference]
+    puts "$label: [join [lmap {name mean} $means { format "%s %.1f ps" $name $mean }] {, }], reference $reference"
+
+    set changed 0
+    dict for {name mean} $means {
+      if {$name eq $reference} continue
+      set iterm [dict get $branches $name]
+      set last [expr {[dict exists $moved $name] ? [dict get $moved $name] : 0}]
+      if {$mean - $target > $tolerance && [clock_delay_ahead $iterm [dict get $prefix_of $name]] ne "NULL"} {
+        if {$last > 0} continue
+        clock_remove_ahead $iterm [dict get $prefix_of $name]
+        dict set moved $name -1
+        incr changed
+      } elseif {$target - $mean > $tolerance} {
+        if {$last < 0} continue
+        clock_insert_before $iterm $master [dict get $prefix_of $name]_$stage[incr counter]
+        dict set moved $name 1
+        incr changed
+      }
+    }
+    if {!$changed} break
+    incr changes $changed
     uplevel #0 $update
   }
   return $changes
@@ -194,7 +212,7 @@ proc clock_scan_branches {} {
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} continue
       set inst [$iterm getInst]
-      if {[clock_repeater $inst] eq "buffer"} {
+      if {[clock_repeater $inst] ne ""} {
         lappend queue [clock_output_net $inst]
         continue
       }
@@ -219,6 +237,17 @@ proc clock_multiplexers {} {
 # ------------------------------------------------------------------------------
 # Scan view
 # ------------------------------------------------------------------------------
+# With both modes loaded, an arrival is the latest over their scenes. For a
+# functional measurement the shift mode's multiplexers select the functional
+# clocks, which that mode does not define, so only the functional arrivals
+# are left. The shift measurement uses the scan view in the functional mode.
+proc clock_functional_view {on} {
+  if {![info exists ::timing_modes_loaded]} return
+  set_mode shift
+  set_case_analysis [expr {$on ? 0 : 1}] [get_ports scan_mode]
+  set_mode func
+}
+
 # In shift mode scan_clk reaches every register through the multiplexers. The
 # timer is switched to that view and back with case analysis on scan_mode.
 proc clock_scan_view {on} {

@@ -142,10 +142,9 @@ proc sink_arrivals {clock} {
   return $arrivals
 }
 
-# In shift mode scan_clk reaches each functional tree through its multiplexer,
-# and each tree is a domain of its own, as lockup latches join the chains
-# between them. A sink's tree is found by walking back through buffers,
-# inverters and clock gates to the multiplexer, found here by its name.
+# In shift mode scan_clk reaches each functional tree through its multiplexer.
+# A sink's tree is found by walking back through buffers, inverters and clock
+# gates to the multiplexer, found here by its name.
 proc tree_of {pin} {
   set net [get_nets -of_objects $pin]
   set name [get_full_name $net]
@@ -174,9 +173,9 @@ proc tree_of {pin} {
 # ------------------------------------------------------------------------------
 # Report
 # ------------------------------------------------------------------------------
-# The insertion limits are those of the functional clocks. In shift mode
-# scan_clk enters at the south edge and crosses the die to the multiplexers,
-# so its insertion is reported and not judged, and skew is judged per tree.
+# In shift mode scan_clk is one domain and is judged against the limits of a
+# functional clock. Its rows for each tree are information. The divider is
+# the clock source of clk_ctl and no sink in either mode.
 set skew_limit [expr {double($::env(CLOCK_SKEW_LIMIT))}]
 
 set domain_arrivals [dict create]
@@ -196,21 +195,30 @@ if {$mode eq "shift"} {
     if {$tree eq ""} {
       fail "scan_clk: no tree multiplexer ahead of $pin"
     }
-    dict lappend domain_arrivals $tree $pin $arrival
+    dict lappend domain_arrivals scan_clk $pin $arrival
+    dict lappend domain_arrivals "  $tree" $pin $arrival
   }
-  set domains {}
+  set domains [list scan_clk $::env(CLOCK_INSERTION_LIMIT) judged]
   foreach tree [lsort [dict keys $domain_arrivals]] {
-    lappend domains $tree none
+    if {$tree ne "scan_clk"} {
+      lappend domains $tree none info
+    }
+  }
+  if {[llength $domains] != 15} {
+    fail "scan_clk: sinks on [expr {[llength $domains] / 3 - 1}] trees, not 4"
   }
 } else {
   set ::dividers [divider_registers [tree_multiplexers]]
-  set domains [list clk_core $::env(CLOCK_INSERTION_LIMIT) \
-                    clk_ctl  $::env(CLOCK_CTL_INSERTION_LIMIT) \
-                    clk_cfg  $::env(CLOCK_INSERTION_LIMIT) \
-                    clk_noc  $::env(CLOCK_INSERTION_LIMIT)]
-  foreach {clock limit} $domains {
+  set domains [list clk_core $::env(CLOCK_INSERTION_LIMIT) judged \
+                    clk_ctl  $::env(CLOCK_CTL_INSERTION_LIMIT) judged \
+                    clk_cfg  $::env(CLOCK_INSERTION_LIMIT) judged \
+                    clk_noc  $::env(CLOCK_INSERTION_LIMIT) judged]
+  foreach {clock limit judged} $domains {
     dict set domain_arrivals $clock [sink_arrivals $clock]
   }
+}
+if {![dict size $::dividers]} {
+  fail "no clk_ctl divider found ahead of a tree multiplexer"
 }
 
 puts "Clock trees at the $corner corner in $mode mode, late arrivals in ps"
@@ -221,7 +229,7 @@ puts [format "%-10s %6s %9s %7s %7s %7s %7s %9s" "" "" "" "" "" "" limit limit]
 
 set failed 0
 set extremes {}
-foreach {clock insertion_limit} $domains {
+foreach {clock insertion_limit judged} $domains {
   set arrivals [dict get $domain_arrivals $clock]
   set count [expr {[llength $arrivals] / 2}]
   if {!$count} {
@@ -234,13 +242,25 @@ foreach {clock insertion_limit} $domains {
   set skew     [expr {$latest - $earliest}]
   lappend extremes $clock [lindex $ranked 0] [lindex $ranked end-1]
 
+  if {$judged eq "info"} {
+    puts [format "%-10s %6d %9.1f %7.1f %7.1f %7.1f %7s %9s  %s" \
+      $clock $count $earliest $mean $latest $skew none none info]
+    continue
+  }
   set result PASS
-  if {$skew > $skew_limit || ($insertion_limit ne "none" && $latest > $insertion_limit)} {
+  if {$skew > $skew_limit || $latest > $insertion_limit} {
     set result FAIL
     set failed 1
   }
   puts [format "%-10s %6d %9.1f %7.1f %7.1f %7.1f %7.0f %9s  %s" \
     $clock $count $earliest $mean $latest $skew $skew_limit $insertion_limit $result]
+}
+
+# The divider's own clock arrival, which no limit covers
+foreach divider [dict keys $::dividers] {
+  set clock_pin [get_pins -of_objects [get_cells $divider] -filter "is_clock"]
+  puts [format "%-10s %6d %9.1f %7s %7s %7s %7s %9s  %s" divider 1 \
+    [get_property $clock_pin arrival_max_rise] "" "" "" "" "" "clock source, not a sink"]
 }
 
 puts ""

@@ -22,4 +22,5 @@ proc timing_modes {} {
 
   set_mode func
   set_propagated_clock [all_clocks]
+  set ::timing_modes_loaded 1
 }

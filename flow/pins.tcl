@@ -34,7 +34,16 @@ set_io_pin_constraint -region right:2-$east_end \
   -pin_names [port_names {noc_* clk_noc rst_noc_n}]
 
 set_io_pin_constraint -region top:2-$north_end \
-  -pin_names [port_names {csr_* clk_core clk_ctl_out rst_ctl_n}]
+  -pin_names [port_names {csr_* rst_ctl_n}]
 
 set_io_pin_constraint -region bottom:* \
-  -pin_names [port_names {frz_clk_en* frz_ack* dbg_trig scan_* rst_core_n}]
+  -pin_names [port_names {frz_clk_en* frz_ack* dbg_trig scan_mode scan_en scan_in* scan_out* rst_core_n}]
+
+# Clock roots at the middle of the north edge
+# scan_clk must reach the clk_core tree root within about 60 ps, and clk_cfg
+# and clk_noc roots at mid-height on their edges, so the clk_core root, the
+# scan_clk port and the clk_ctl_out port stand together near the middle of the
+# north edge, 4 um or more apart.
+set_io_pin_constraint -region top:94-98   -pin_names clk_ctl_out
+set_io_pin_constraint -region top:102-106 -pin_names clk_core
+set_io_pin_constraint -region top:110-114 -pin_names scan_clk

@@ -151,26 +151,35 @@ clock_balance clock_delay cts $tree_branches $tree_domains $delay_master 10.0 $u
 # ------------------------------------------------------------------------------
 # Scan clock branches
 # ------------------------------------------------------------------------------
-# In shift mode scan_clk enters every tree at its multiplexer, and the trees
-# differ in length. The buffers that placement put on scan_clk give way to one
-# chain of buffers from the port to each multiplexer, about 45 um a stage, and
-# the chains of the shorter trees take delay buffers until every domain's
-# registers see scan_clk at about the same time.
-proc path_points {from to step} {
-  lassign $from x1 y1
-  lassign $to x2 y2
-  set across [expr {abs($x2 - $x1)}]
-  set length [expr {$across + abs($y2 - $y1)}]
-  set count  [expr {max(int(ceil(double($length) / $step)) - 1, 0)}]
+# In shift mode scan_clk enters every tree at its multiplexer. The port stands
+# beside the clk_core and clk_ctl multiplexers and drives them directly. The
+# buffers that placement put on scan_clk give way to a chain of inverter pairs
+# from the port to each farther multiplexer, about 45 um a stage, which is
+# faster than a buffer chain. The chains run along the north edge and then
+# down, and turn south short of the eFuse keep-out. Delay buffers then go in
+# front of the earlier branches until every tree's registers see scan_clk
+# within 10 ps of the latest tree's mean.
+proc path_points {corners step} {
+  set legs {}
+  set length 0.0
+  foreach from [lrange $corners 0 end-1] to [lrange $corners 1 end] {
+    set leg [expr {abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
+    lappend legs [list $from $to $leg]
+    set length [expr {$length + $leg}]
+  }
+  set count [expr {int(ceil($length / $step))}]
+  if {$count % 2} { incr count }
   set points {}
-  for {set index 0} {$index <= $count} {incr index} {
-    set along [expr {$length * $index / ($count + 1)}]
-    if {$along <= $across} {
-      lappend points [list [expr {$x1 + ($x2 > $x1 ? $along : -$along)}] $y1]
-    } else {
-      set rest [expr {$along - $across}]
-      lappend points [list $x2 [expr {$y1 + ($y2 > $y1 ? $rest : -$rest)}]]
+  for {set index 0} {$index < $count} {incr index} {
+    set along [expr {$length * $index / $count}]
+    foreach leg $legs {
+      lassign $leg from to span
+      if {$along <= $span} break
+      set along [expr {$along - $span}]
     }
+    set share [expr {$span > 0 ? $along / $span : 0.0}]
+    lappend points [list [expr {round([lindex $from 0] + $share * ([lindex $to 0] - [lindex $from 0]))}] \
+                         [expr {round([lindex $from 1] + $share * ([lindex $to 1] - [lindex $from 1]))}]]
   }
   return $points
 }
@@ -189,7 +198,7 @@ set scan_repeaters {}
 while {[llength $queue]} {
   set queue [lassign $queue net]
   foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [clock_repeater [$iterm getInst]] eq "buffer"} {
+    if {[$iterm isInputSignal] && [clock_repeater [$iterm getInst]] ne ""} {
       lappend queue [clock_output_net [$iterm getInst]]
       lappend scan_repeaters [$iterm getInst]
     }
@@ -206,16 +215,26 @@ foreach inst $scan_repeaters {
   }
 }
 
-# One chain a branch
-set chain_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
+# One chain a far branch
+set chain_master [[ord::get_db] findMaster INVx8_ASAP7_75t_SL]
+set chain_step   [expr {45 * $micron}]
 set port_point   [clock_centre [[lindex [$scan_port getBPins] 0] getBBox]]
+set turn_x       [expr {[[$block getDieArea] xMax] - round(38 * $micron)}]
 dict for {clock iterm} $scan_branches {
+  set target [clock_centre [[$iterm getInst] getBBox]]
+  lassign $port_point x1 y1
+  lassign $target x2 y2
+  if {abs($x2 - $x1) + abs($y2 - $y1) < $chain_step} continue
+  set corner_x [expr {min($x2, $turn_x)}]
+  set corners [list $port_point [list $corner_x $y1] [list $corner_x $y2] $target]
   set stage 0
-  foreach point [path_points $port_point [clock_centre [[$iterm getInst] getBBox]] [expr {45 * $micron}]] {
-    set buffer [clock_insert_before $iterm $chain_master scan_clk_chain_${clock}_$stage]
-    $buffer setLocation {*}$point
+  foreach point [lreverse [path_points $corners $chain_step]] {
+    set inverter [clock_insert_before $iterm $chain_master scan_clk_chain_${clock}_$stage]
+    $inverter setLocation {*}$point
     incr stage
+    set iterm [$inverter findITerm A]
   }
+  puts "Clock tree: scan_clk to the $clock multiplexer through $stage inverters"
 }
 detailed_placement
 
@@ -244,7 +263,7 @@ set ctl_out_margin 25.0
 set ctl_out_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 set ctl_out_input  [[clock_driver [[$block findBTerm clk_ctl_out] getNet]] findITerm A]
 set_mode shift
-for {set stage 0} {$stage < 16} {incr stage} {
+for {set stage 0} {$stage < 25} {incr stage} {
   estimate_parasitics -placement
   set path [find_timing_paths -to [get_ports clk_ctl_out] -path_delay min]
   if {![llength $path]} {
@@ -252,6 +271,9 @@ for {set stage 0} {$stage < 16} {incr stage} {
   }
   puts [format "Clock tree: clk_ctl_out shift hold slack %.1f ps" [get_property $path slack]]
   if {[get_property $path slack] >= $ctl_out_margin} break
+  if {$stage == 24} {
+    utl::error FLW 914 "Clock tree: clk_ctl_out shift hold below $ctl_out_margin ps after 24 delay buffers"
+  }
   clock_insert_before $ctl_out_input $ctl_out_master ctl_out_delay_$stage
 }
 set_mode func

@@ -35,7 +35,10 @@ dict for {clock iterm} $scan_branches {
 }
 
 global_route -start_incremental
+clock_functional_view 1
+estimate_parasitics -global_routing
 set changes [clock_balance clock_delay grt $tree_branches $tree_domains $delay_master 10.0 $update_routed]
+clock_functional_view 0
 
 clock_scan_view 1
 estimate_parasitics -global_routing

@@ -389,8 +389,8 @@ if {$stage eq "final"} {
 set sides {
   west  {frm_* clk_cfg rst_cfg_n}
   east  {noc_* clk_noc rst_noc_n}
-  north {csr_* clk_core clk_ctl_out rst_ctl_n}
-  south {frz_* dbg_trig scan_* rst_core_n}
+  north {csr_* clk_core clk_ctl_out rst_ctl_n scan_clk}
+  south {frz_* dbg_trig scan_mode scan_en scan_in* scan_out* rst_core_n}
 }
 set misplaced {}
 set pin_count 0
@@ -428,6 +428,35 @@ foreach bterm [$block getBTerms] {
 }
 verdict pin_sides [expr {$pin_count && ![llength $misplaced]}] \
   [expr {[llength $misplaced] ? "[llength $misplaced] of $pin_count pins misplaced: [some $misplaced]" : "$pin_count pins on their edges"}]
+
+# ----------------------------------------------------------------------------
+# Clock pins at the middle of the north edge
+# ----------------------------------------------------------------------------
+set windows {clk_ctl_out {94 98} clk_core {102 106} scan_clk {110 114}}
+set wrong {}
+set centres {}
+dict for {name window} $windows {
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL" || ![llength [$bterm getBPins]]} {
+    lappend wrong "$name (no pin)"
+    continue
+  }
+  lassign [box_of [$bterm getBBox]] x1 y1 x2 y2
+  set centre [expr {double($x1 + $x2) / 2 / $micron - double($die_x1) / $micron}]
+  lassign $window low high
+  if {$die_y2 - $y2 > $micron || $centre < $low || $centre > $high} {
+    lappend wrong [format "%s at %.2f um, not on the north edge from %g to %g um" $name $centre $low $high]
+  }
+  lappend centres $centre
+}
+set centres [lsort -real $centres]
+foreach left [lrange $centres 0 end-1] right [lrange $centres 1 end] {
+  if {$right - $left < 4.0} {
+    lappend wrong [format "clock pins %.2f um apart" [expr {$right - $left}]]
+  }
+}
+verdict clock_pins [expr {![llength $wrong]}] [expr {[llength $wrong] ? [join $wrong {, }] : \
+  [format "clk_ctl_out, clk_core and scan_clk at %s um on the north edge" [join [lmap c $centres { format %.2f $c }] {, }]]}]
 
 # ----------------------------------------------------------------------------
 # Macros

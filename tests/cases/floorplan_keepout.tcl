@@ -91,7 +91,8 @@ foreach {name master_name x y orient} $macros {
 # ----------------------------------------------------------------------------
 # Pins
 # ----------------------------------------------------------------------------
-# csr_irq is placed on the east edge on purpose.
+# csr_irq on the east edge and scan_clk on the south edge are placed there
+# on purpose, and the clock pins stand outside their windows.
 set pins {
   frm_cmd_valid   OUTPUT west   60
   frm_rd_data[0]  INPUT  west   64
