@@ -33,6 +33,7 @@ clk_cfg        in     Frame port clock, 800 MHz, asynchronous to clk_core
 clk_noc        in     AXI4 master clock, 1.0 GHz, asynchronous to clk_core
 scan_clk       in     Scan shift clock, 100 MHz
 clk_ctl_out    out    clk_core divided by two; the AXI4-Lite interface is timed to it
+                      outside scan mode (section 3.4)
 rst_core_n     in     Core domain reset
 rst_ctl_n      in     Control (AXI4-Lite) domain reset
 rst_cfg_n      in     Frame port domain reset
@@ -103,7 +104,8 @@ noc_rresp       in     2       Read response
 -------------------
 
 The AXI4-Lite slave is clocked by clk_ctl_out, which the block drives. The outside master
-samples and drives every signal on the rising edge of clk_ctl_out.
+samples and drives every signal on the rising edge of clk_ctl_out. Scan mode is the
+exception, and section 3.4 gives the slave's clock there.
 
 =============== ====== ======= =====================================================
 Port            Dir    Width   Description
@@ -225,6 +227,55 @@ status is posted or a new job can start:
 
 Commands and bursts that were not yet offered are dropped. One already offered is held
 until the partner takes it, and then counts as owed like any other.
+
+After rst_core_n the release waits until both port sides owe nothing. The AXI4 master
+side reports this on the third clk_noc edge after the edge of its last owed transfer, and
+the report passes a two-stage synchronizer and four clk_core registers before it reaches
+the enables. The enable of region 0 therefore rises no earlier than three clk_noc periods
+plus five clk_core periods after the clk_noc edge of the last AXI4 transfer, which is
+7.71 ns at the nominal clocks. A trigger before that release makes the next release the end
+of a job, to which this bound does not apply.
+
+3.4 Scan mode
+-------------
+
+When scan_mode is 1, scan_clk replaces clk_core, clk_cfg and clk_noc, and also the clock of
+the AXI4-Lite slave and the register bank. Every register of the block, those of the
+AXI4-Lite slave included, is then clocked on the rising edge of scan_clk, and each
+synchronized reset follows its reset port directly.
+
+clk_ctl_out is not switched. It stays the output of the clock divider, which then runs on
+scan_clk, so it is not the clock of the AXI4-Lite slave in this mode. What it carries is
+given in the following table.
+
+============================== ===================================================================
+Condition                      clk_ctl_out
+============================== ===================================================================
+scan_en = 0 (capture)          scan_clk divided by two, changing only on rising edges of scan_clk
+scan_en = 1 (shift)            The scan data that passes through the divider register, which
+                               stands in a scan chain, changing only on rising edges of scan_clk
+rst_core_n asserted            Low, as in functional mode
+============================== ===================================================================
+
+The slave offers each ready for one scan_clk cycle and withdraws it for the next, so its
+ports change twice in every clk_ctl_out period. The accesses that an outside AXI4-Lite master
+can make in scan mode are listed in the following table.
+
+======================================= ===========================================================
+Access                                  Outcome
+======================================= ===========================================================
+Master timed to scan_clk                With scan_en = 0 and rst_ctl_n and rst_core_n released,
+                                        reads and writes of the registers complete as in
+                                        functional mode, every handshake on a rising edge of
+                                        scan_clk
+Master timed to clk_ctl_out             Not supported. The slave can take an address on an edge
+                                        that such a master never samples, and the access then
+                                        waits forever
+Any access with scan_en = 1             Not supported. The slave's registers shift scan data
+======================================= ===========================================================
+
+A master that must reach the registers in scan mode is therefore timed to scan_clk, and it
+is reset with rst_ctl_n when it changes clocks. Jobs are not defined in scan mode.
 
 4. Frame port protocol
 ======================

@@ -372,8 +372,14 @@ module ocelot_sre_tb;
     .busy          (ddr_busy)
   );
 
+  // In scan mode the slave runs on scan_clk, and clk_ctl_out is only scan_clk
+  // divided by two, so the master follows scan_clk there.
+  logic csr_clock;
+
+  assign csr_clock = scan_mode ? scan_clk : clk_ctl_out;
+
   sre_tb_csr_master csr (
-    .clk_ctl_out (clk_ctl_out),
+    .clk         (csr_clock),
     .rst_ctl_n   (rst_ctl_n),
     .judge       (judge),
     .csr_awvalid (csr_awvalid),
@@ -413,6 +419,34 @@ module ocelot_sre_tb;
     .rst_core_n  (rst_core_n),
     .judge       (judge)
   );
+
+  // --------------------------------------------------------------------------
+  // Release after a core reset
+  // --------------------------------------------------------------------------
+
+  // The AXI4 side reports quiet on the third clk_noc edge after its last owed
+  // transfer, and region 0 rises five to six clk_core edges after that report.
+  // A trigger before the release makes the next release the end of a job.
+  localparam int      RELEASE_NOC_EDGES  = 3;
+  localparam int      RELEASE_CORE_EDGES = 5;
+  localparam realtime RELEASE_SLACK_NS   = 0.002;
+
+  bit core_release_open = 1'b0;
+
+  always @(negedge rst_core_n) core_release_open = 1'b1;
+  always @(posedge dbg_trig) core_release_open = 1'b0;
+
+  always @(posedge frz_clk_en[0]) begin
+    realtime gap;
+    realtime least;
+    if (judge && core_release_open && rst_core_n === 1'b1) begin
+      gap   = $realtime - ddr.last_transfer_ns;
+      least = RELEASE_NOC_EDGES * noc_period + RELEASE_CORE_EDGES * core_period;
+      if (gap < least - RELEASE_SLACK_NS)
+        fail($sformatf("region 0 released %0.3f ns after the last AXI4 transfer, less than %0.3f ns", gap, least));
+    end
+    core_release_open = 1'b0;
+  end
 
   // --------------------------------------------------------------------------
   // Verdict

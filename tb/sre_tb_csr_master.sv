@@ -1,10 +1,10 @@
 // ============================================================================
 // sre_tb_csr_master.sv
-// AXI4-Lite master on the forwarded control clock
+// AXI4-Lite master on the slave's clock
 // ============================================================================
 
 module sre_tb_csr_master (
-  input  logic        clk_ctl_out,
+  input  logic        clk,
   input  logic        rst_ctl_n,
   input  logic        judge,
 
@@ -30,15 +30,15 @@ module sre_tb_csr_master (
   timeunit 1ns;
   timeprecision 1ps;
 
-  localparam int LIMIT_CYCLES = 4000;
   localparam int LAG_CYCLES   = 3;
 
   localparam int ORDER_TOGETHER     = 0;
   localparam int ORDER_ADDRESS_LEAD = 1;
   localparam int ORDER_DATA_LEAD    = 2;
 
-  int   write_order = ORDER_TOGETHER;
-  int   errors      = 0;
+  int   write_order  = ORDER_TOGETHER;
+  int   limit_cycles = 4000;
+  int   errors       = 0;
   event write_taken_event;
 
   initial begin
@@ -106,9 +106,10 @@ module sre_tb_csr_master (
   // Slave outputs as sampled at the edge
   // --------------------------------------------------------------------------
 
-  // The design drives clk_ctl_out, so its registers may update before this
-  // model wakes at the same edge. Transfers are judged on the values sampled
-  // before the edge, and the model drives its own outputs at the falling edge.
+  // The slave's registers may update before this model wakes at the same
+  // edge, above all on clk_ctl_out, which the design drives. Transfers are
+  // judged on the values sampled before the edge, and the model drives its own
+  // outputs at the falling edge.
   logic        awready;
   logic        wready;
   logic        bvalid;
@@ -144,7 +145,7 @@ module sre_tb_csr_master (
       cycles         = 0;
       write_response = 2'b11;
 
-      @(negedge clk_ctl_out);
+      @(negedge clk);
       csr_awaddr = write_address;
       csr_wdata  = write_data;
       csr_wstrb  = write_strobe;
@@ -153,7 +154,7 @@ module sre_tb_csr_master (
       if (write_order != ORDER_ADDRESS_LEAD) csr_wvalid = 1'b1;
 
       while (!response_done) begin
-        @(posedge clk_ctl_out);
+        @(posedge clk);
         sample();
         cycles++;
         if (csr_awvalid && awready === 1'b1) address_done = 1'b1;
@@ -164,12 +165,12 @@ module sre_tb_csr_master (
           write_response = bresp;
           response_done  = 1'b1;
         end
-        if (!response_done && cycles > LIMIT_CYCLES) begin
+        if (!response_done && cycles > limit_cycles) begin
           fail($sformatf("write at %h not answered", write_address));
           response_done = 1'b1;
         end
 
-        @(negedge clk_ctl_out);
+        @(negedge clk);
         if (address_done || response_done) csr_awvalid = 1'b0;
         if (data_done || response_done) csr_wvalid = 1'b0;
         if (response_done) csr_bready = 1'b0;
@@ -198,13 +199,13 @@ module sre_tb_csr_master (
       read_data     = '0;
       read_response = 2'b11;
 
-      @(negedge clk_ctl_out);
+      @(negedge clk);
       csr_araddr  = read_address;
       csr_arvalid = 1'b1;
       csr_rready  = 1'b1;
 
       while (!data_done) begin
-        @(posedge clk_ctl_out);
+        @(posedge clk);
         sample();
         cycles++;
         if (csr_arvalid && arready === 1'b1) address_done = 1'b1;
@@ -215,12 +216,12 @@ module sre_tb_csr_master (
           read_response = rresp;
           data_done     = 1'b1;
         end
-        if (!data_done && cycles > LIMIT_CYCLES) begin
+        if (!data_done && cycles > limit_cycles) begin
           fail($sformatf("read at %h not answered", read_address));
           data_done = 1'b1;
         end
 
-        @(negedge clk_ctl_out);
+        @(negedge clk);
         if (address_done || data_done) csr_arvalid = 1'b0;
         if (data_done) csr_rready = 1'b0;
       end
@@ -236,7 +237,7 @@ module sre_tb_csr_master (
   int release_edges  = 0;
   bit reset_reported = 1'b0;
 
-  always @(posedge clk_ctl_out) begin
+  always @(posedge clk) begin
     logic [40:0] outputs;
     logic [4:0]  handshakes;
     outputs    = u_sampler.at_edge();

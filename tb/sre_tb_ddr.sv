@@ -67,6 +67,7 @@ module sre_tb_ddr
   int      read_beats         = 0;
   int      max_writes_out     = 0;
   int      max_reads_out      = 0;
+  realtime last_transfer_ns   = -1.0e6;
   longint  written_address [$];
   beat_t   written_data    [$];
 
@@ -294,6 +295,7 @@ module sre_tb_ddr
       r_fire  = noc_rvalid && rready === 1'b1;
 
       hold_offers(aw_fire, w_fire, ar_fire);
+      if (aw_fire || w_fire || b_fire || ar_fire || r_fire) last_transfer_ns = $realtime;
 
       // Write address
       if (aw_fire) begin

@@ -1856,6 +1856,37 @@ class sre_tb_runs;
     return {frm_cmd_valid, frm_wr_valid, noc_awvalid, noc_wvalid, noc_arvalid} === 5'b00000;
   endfunction
 
+  // Sampled in the low phase of scan_clk, a quarter period apart
+  task check_scan_ctl_out();
+    logic previous;
+    logic early;
+    logic late;
+    @(negedge scan_clk);
+    previous = clk_ctl_out;
+    repeat (16) begin
+      #(scan_period / 4.0);
+      early = clk_ctl_out;
+      @(negedge scan_clk);
+      late = clk_ctl_out;
+      if (early !== previous) fail("clk_ctl_out moved on a falling edge of scan_clk");
+      if (late === previous || $isunknown(late)) fail($sformatf("clk_ctl_out %b on two scan_clk rising edges in a row", late));
+      previous = late;
+    end
+  endtask
+
+  task scan_register_access();
+    logic [31:0] status;
+    /* verilator unroll_disable */
+    for (int k = 0; k < 4; k++) begin
+      repeat (k) @(negedge scan_clk);
+      reg_expect(REG_ID, 32'h5352_0001);
+      reg_write(REG_ACK_TIMEOUT, 32'h0000_0100 + 32'(k));
+      reg_expect(REG_ACK_TIMEOUT, 32'h0000_0100 + 32'(k));
+      reg_read(REG_STATUS, status);
+      if (status !== 32'h0000_0004) fail($sformatf("STATUS %h in scan mode after the release, expected 00000004", status));
+    end
+  endtask
+
   task test_scan();
     int edges;
 
@@ -1883,6 +1914,27 @@ class sre_tb_runs;
     set_reset(RESET_NOC, 1'b1);
     scan_release("release in scan mode");
     if (!port_offers_low()) fail("frame port or AXI4 valid high in scan mode with no job");
+
+    note("clk_ctl_out in scan mode: scan_clk divided by two, moving on its rising edges");
+    check_scan_ctl_out();
+
+    note("Registers in scan mode, with the master on scan_clk at each phase of clk_ctl_out");
+    csr.limit_cycles = 64;
+    scan_register_access();
+
+    // The slave's readies alternate on scan_clk from the control reset release,
+    // so releases with clk_ctl_out high and low give both phases against it
+    /* verilator unroll_disable */
+    for (int level = 0; level < 2; level++) begin
+      note($sformatf("The same after a control reset released with clk_ctl_out at %0d", level));
+      set_reset(RESET_CTL, 1'b0);
+      repeat (3) @(negedge scan_clk);
+      while (clk_ctl_out !== 1'(level)) @(negedge scan_clk);
+      set_reset(RESET_CTL, 1'b1);
+      reg_expect(REG_ACK_TIMEOUT, 32'd4096);
+      scan_register_access();
+    end
+    csr.limit_cycles = 4000;
 
     note("rst_core_n in scan mode: every enable falls on one scan_clk edge within six");
     repeat (5) @(negedge scan_clk);
