@@ -7,20 +7,24 @@
 set -u
 cd "$(dirname "$0")/.."
 
-runs="workload images trigger ecc noc_error registers hazard reset_core reset_ctl reset_cfg reset_noc"
+runs="workload images trigger ecc noc_error registers hazard reset_core reset_ctl reset_cfg reset_noc scan"
 [ $# -gt 0 ] && runs="$*"
 logs=build/bench/poppy
 mkdir -p "$logs"
 failed=0
 
-# File list from the design description, so that it follows the sources
+# File list from the design description, so that it follows the sources, and
+# the cell and SRAM models that the sign-off command brings for itself
 python3 - > build/bench/bench.f <<'LIST'
+import glob
 import json
 design = json.load(open("design.json"))
 bench = design["bench"]
 for folder in design["inc"] + bench["inc"]:
     print("+incdir+" + folder)
 for name in design["files"] + bench["files"]:
+    print(name)
+for name in sorted(glob.glob("tests/models/*.sv")):
     print(name)
 LIST
 
