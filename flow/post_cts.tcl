@@ -243,6 +243,8 @@ estimate_parasitics -placement
 clock_balance scan_delay cts $scan_branches $scan_domains $delay_master 10.0 $update_placed
 clock_scan_view 0
 
+source $::env(FLOW_DIR)/scan_reorder.tcl
+
 # ------------------------------------------------------------------------------
 # Constraints behind the tree
 # ------------------------------------------------------------------------------
