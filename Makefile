@@ -209,12 +209,12 @@ cts:          $(RESULTS)/4_cts.odb
 route:        $(RESULTS)/5_route.odb
 final:        $(RESULTS)/6_final.gds
 views:        $(foreach corner,$(VIEW_CORNERS),$(RESULTS)/$(DESIGN)_$(corner).lib)
-clock-report: $(CLOCK_STAMPS) $(CLOCK_DIR)/fault.pass
+clock-report: $(CLOCK_STAMPS) $(CLOCK_DIR)/fault.pass $(CLOCK_DIR)/fault_shift.pass
 	@for stamp in $(CLOCK_STAMPS); do sed -n '/^Clock trees/,$$p' $${stamp%.pass}.log; done
 
 $(BUILD)/cts.sum: $(RESULTS)/3_place.odb FORCE
 	$(call update_sum,$< $(RESULTS)/3_place.sdc $(SDC_FILES) flow/config.mk flow/cts.tcl flow/post_cts.tcl \
-	  flow/clock_balance.tcl flow/modes.tcl constraints/shift.sdc tools/layout.mk,$(LAYOUT_EXE) $(CTS_TOOL_ARGS))
+	  flow/scan_reorder.tcl flow/clock_balance.tcl flow/modes.tcl constraints/shift.sdc tools/layout.mk,$(LAYOUT_EXE) $(CTS_TOOL_ARGS))
 
 $(BUILD)/route.sum: $(RESULTS)/4_cts.odb FORCE
 	$(call update_sum,$< flow/config.mk flow/global_route.tcl flow/modes.tcl flow/route.tcl flow/clock_balance.tcl \
@@ -283,6 +283,15 @@ $(CLOCK_DIR)/fault.pass: $(RESULTS)/6_final.gds $(SETTINGS) flow/clock_report.tc
 	grep '^FAIL' $(CLOCK_DIR)/fault.log
 	touch $@
 
+# The shift-mode fault case judges scan_clk against a 150 ps insertion limit,
+# which its scan_clk line must fail.
+$(CLOCK_DIR)/fault_shift.pass: $(RESULTS)/6_final.gds $(SETTINGS) flow/clock_report.tcl
+	@mkdir -p $(@D)
+	@if $(call CLOCK_REPORT,shift,slow,$(CLOCK_LIMITS) CLOCK_INSERTION_LIMIT=150,$(CLOCK_DIR)/fault_shift.log); then \
+	  echo "FAIL  fault case: the clock report passed a 150 ps scan_clk insertion limit"; exit 1; fi
+	grep -E '^scan_clk .* FAIL$$' $(CLOCK_DIR)/fault_shift.log
+	touch $@
+
 # ------------------------------------------------------------------------------
 # Scan shift
 # ------------------------------------------------------------------------------
@@ -323,6 +332,97 @@ check-final: $(RESULTS)/6_final.gds $(SETTINGS)
 	  fi; \
 	  grep "^FAIL  $$check " build/cases-final/routed_$$fault.check | sed "s/^/  routed_$$fault: /"; \
 	done
+
+# ==============================================================================
+# Analysis of the final layout
+# ==============================================================================
+# Hold cells by cause and the worst path of each class, both with the sign-off
+# command's extraction and Liberty copy from its last run, and the size of each
+# unit. Each has fault cases that must fail with their own message.
+ANALYSIS_DIR     := $(BUILD)/analysis
+ANALYSIS_THREADS := 2
+SIGNOFF_RC        = $(SIGNOFF_OUT)/parasitics/$(1).spef
+SIGNOFF_LIBERTY   = $(SIGNOFF_OUT)/liberty
+HOLD_TABLES := $(foreach m,func shift,$(foreach c,FF TT SS,$(ANALYSIS_DIR)/hold_$(m)_$(c).tsv))
+PATH_TABLES := $(foreach m,func shift,$(foreach k,find_$(m)_SS find_$(m)_FF follow_$(m)_TT follow_$(m)_SS follow_$(m)_FF,$(ANALYSIS_DIR)/path_$(k).tsv))
+
+HOLD_RUN = HOLD_SETTINGS=$(SETTINGS) HOLD_MODE=$(1) HOLD_CORNER=$(2) HOLD_SDC=constraints/$(1).sdc \
+  HOLD_DEF=$(RESULTS)/6_final.def HOLD_SPEF=$(call SIGNOFF_RC,$(2)) HOLD_LIBERTY_ROOT=$(SIGNOFF_LIBERTY) \
+  HOLD_TABLE=$(3) $(4) $(TIMING_EXE) -no_init -threads $(ANALYSIS_THREADS) -exit flow/hold_classes.tcl
+PATH_RUN = PATH_SETTINGS=$(SETTINGS) PATH_MODE=$(1) PATH_CORNER=$(2) PATH_SDC=constraints/$(1).sdc \
+  PATH_DEF=$(RESULTS)/6_final.def PATH_SPEF=$(call SIGNOFF_RC,$(2)) PATH_LIBERTY_ROOT=$(SIGNOFF_LIBERTY) \
+  PATH_FIND="$(3)" PATH_FOLLOW="$(4)" PATH_TABLE=$(5) $(6) \
+  $(TIMING_EXE) -no_init -threads $(ANALYSIS_THREADS) -exit flow/path_classes.tcl
+
+.PHONY: hold-classes path-classes unit-sizes
+hold-classes: $(ANALYSIS_DIR)/hold_classes.txt $(ANALYSIS_DIR)/hold_fault.pass
+	cat $<
+path-classes: $(ANALYSIS_DIR)/path_classes.txt $(ANALYSIS_DIR)/path_fault.pass
+	cat $<
+unit-sizes:   $(ANALYSIS_DIR)/unit_sizes.txt $(ANALYSIS_DIR)/unit_fault.pass
+	cat $<
+
+$(ANALYSIS_DIR)/hold_%.tsv: $(RESULTS)/6_final.def $(SETTINGS) flow/hold_classes.tcl
+	@mkdir -p $(@D)
+	$(call HOLD_RUN,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)),$@) > $(@:.tsv=.log) 2>&1
+$(ANALYSIS_DIR)/hold_classes.txt: $(HOLD_TABLES) flow/hold_table.tcl
+	HOLD_TABLES="$(HOLD_TABLES)" tclsh flow/hold_table.tcl > $@
+
+# An unknown corner, the placed layout with no hold cells, and a class table
+# that does not add up
+$(ANALYSIS_DIR)/hold_fault.pass: $(RESULTS)/3_place.def flow/hold_classes.tcl flow/hold_table.tcl tests/cases/hold_table_short.tsv
+	@mkdir -p $(@D)
+	@if $(call HOLD_RUN,func,WC,$(@D)/fault_corner.tsv,HOLD_SPEF=$(call SIGNOFF_RC,FF)) > $(@D)/fault_corner.log 2>&1; then \
+	  echo "FAIL  fault case: an unknown corner passed"; exit 1; fi
+	grep '^FAIL  corner WC' $(@D)/fault_corner.log
+	@if $(call HOLD_RUN,func,FF,$(@D)/fault_placed.tsv,HOLD_DEF=$(RESULTS)/3_place.def) > $(@D)/fault_placed.log 2>&1; then \
+	  echo "FAIL  fault case: a layout without hold cells passed"; exit 1; fi
+	grep '^FAIL  no hold buffers' $(@D)/fault_placed.log
+	@if HOLD_TABLES=tests/cases/hold_table_short.tsv tclsh flow/hold_table.tcl > $(@D)/fault_table.log 2>&1; then \
+	  echo "FAIL  fault case: a short class table passed"; exit 1; fi
+	grep '^FAIL  .*the classes hold' $(@D)/fault_table.log
+	touch $@
+
+PATH_DEPS := $(RESULTS)/6_final.def $(SETTINGS) flow/path_classes.tcl
+$(ANALYSIS_DIR)/path_find_%_SS.tsv: $(PATH_DEPS)
+	@mkdir -p $(@D)
+	$(call PATH_RUN,$*,SS,setup,,$@) > $(@:.tsv=.log) 2>&1
+$(ANALYSIS_DIR)/path_find_%_FF.tsv: $(PATH_DEPS)
+	@mkdir -p $(@D)
+	$(call PATH_RUN,$*,FF,hold,,$@) > $(@:.tsv=.log) 2>&1
+$(ANALYSIS_DIR)/path_follow_%_TT.tsv: $(ANALYSIS_DIR)/path_find_%_SS.tsv $(ANALYSIS_DIR)/path_find_%_FF.tsv
+	$(call PATH_RUN,$*,TT,,$^,$@) > $(@:.tsv=.log) 2>&1
+$(ANALYSIS_DIR)/path_follow_%_SS.tsv: $(ANALYSIS_DIR)/path_find_%_FF.tsv
+	$(call PATH_RUN,$*,SS,,$<,$@) > $(@:.tsv=.log) 2>&1
+$(ANALYSIS_DIR)/path_follow_%_FF.tsv: $(ANALYSIS_DIR)/path_find_%_SS.tsv
+	$(call PATH_RUN,$*,FF,,$<,$@) > $(@:.tsv=.log) 2>&1
+$(ANALYSIS_DIR)/path_classes.txt: $(PATH_TABLES) flow/path_table.tcl
+	PATH_TABLES="$(PATH_TABLES)" tclsh flow/path_table.tcl > $@
+
+# A path whose start point is not in the layout, and tables without TT
+$(ANALYSIS_DIR)/path_fault.pass: $(PATH_TABLES) flow/path_table.tcl tests/cases/path_follow_missing.tsv
+	@if $(call PATH_RUN,func,TT,,tests/cases/path_follow_missing.tsv,$(@D)/fault_follow.tsv) > $(@D)/fault_follow.log 2>&1; then \
+	  echo "FAIL  fault case: a missing start point passed"; exit 1; fi
+	grep '^FAIL  no single pin or port' $(@D)/fault_follow.log
+	@if PATH_TABLES="$(filter-out %_TT.tsv,$(PATH_TABLES))" tclsh flow/path_table.tcl > $(@D)/fault_table.log 2>&1; then \
+	  echo "FAIL  fault case: tables without TT passed"; exit 1; fi
+	grep '^FAIL  .*no slack at the TT corner' $(@D)/fault_table.log
+	touch $@
+
+UNIT_LIBERTY = $(shell echo 'source $(SETTINGS); puts $$::env(SLOW_LIB_FILES)' | tclsh)
+$(ANALYSIS_DIR)/unit_sizes.txt: $(RESULTS)/1_2_yosys.v $(RESULTS)/6_final.v $(RESULTS)/6_final.def scripts/unit_sizes.py
+	@mkdir -p $(@D)
+	python3 scripts/unit_sizes.py --synthesized $(RESULTS)/1_2_yosys.v --routed $(RESULTS)/6_final.v \
+	  --def $(RESULTS)/6_final.def --liberty $(UNIT_LIBERTY) > $@
+
+# A Liberty set that lacks the SRAM views
+$(ANALYSIS_DIR)/unit_fault.pass: $(RESULTS)/1_2_yosys.v $(RESULTS)/6_final.v $(RESULTS)/6_final.def scripts/unit_sizes.py
+	@mkdir -p $(@D)
+	@if python3 scripts/unit_sizes.py --synthesized $(RESULTS)/1_2_yosys.v --routed $(RESULTS)/6_final.v \
+	  --def $(RESULTS)/6_final.def --liberty $(filter %SEQ_RVT_SS_nldm_220123.lib,$(UNIT_LIBERTY)) > $(@D)/fault_units.log 2>&1; then \
+	  echo "FAIL  fault case: an incomplete Liberty set passed"; exit 1; fi
+	grep '^FAIL  .*no Liberty view' $(@D)/fault_units.log
+	touch $@
 
 # ==============================================================================
 # Sign-off and hand-off
