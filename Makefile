@@ -208,7 +208,6 @@ CLOCK_STAMPS := $(foreach mode,$(CLOCK_MODES),$(foreach corner,$(VIEW_CORNERS),$
 cts:          $(RESULTS)/4_cts.odb
 route:        $(RESULTS)/5_route.odb
 final:        $(RESULTS)/6_final.gds
-views:        $(foreach corner,$(VIEW_CORNERS),$(RESULTS)/$(DESIGN)_$(corner).lib)
 clock-report: $(CLOCK_STAMPS) $(CLOCK_DIR)/fault.pass $(CLOCK_DIR)/fault_shift.pass
 	@for stamp in $(CLOCK_STAMPS); do sed -n '/^Clock trees/,$$p' $${stamp%.pass}.log; done
 
@@ -251,14 +250,6 @@ $(RESULTS)/6_final.def $(RESULTS)/6_final.spef: $(RESULTS)/6_final.gds
 $(RESULTS)/6_final.gds: $(BUILD)/final.sum
 	$(STAGE_FLOW) do-finish
 	$(STAGE_FLOW) do-gds
-
-# ------------------------------------------------------------------------------
-# Timing views
-# ------------------------------------------------------------------------------
-# One session a corner; the slow one also writes the abstract.
-$(RESULTS)/$(DESIGN)_%.lib: $(RESULTS)/6_final.gds flow/final_views.tcl
-	VIEW_CORNER=$* $(FLOW) CORNERS=$* run RUN_SCRIPT=$(abspath flow/final_views.tcl) RUN_LOG_NAME_STEM=6_views_$*
-	test -s $@
 
 # ------------------------------------------------------------------------------
 # Clock report
@@ -443,21 +434,144 @@ signoff: $(RESULTS)/6_final.gds $(SETTINGS)
 	done; \
 	exit $$status
 
-# Views for chip integration: GDS, abstract, Liberty of each corner, netlist,
-# parasitics, constraints of both modes, and the hold report of each corner
-# from the last sign-off run.
-HANDOFF := build/handoff
 
-handoff: views
-	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)/hold
-	cp $(RESULTS)/6_final.gds $(HANDOFF)/$(DESIGN).gds
-	cp $(RESULTS)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).lef
-	cp $(foreach corner,$(VIEW_CORNERS),$(RESULTS)/$(DESIGN)_$(corner).lib) $(HANDOFF)/
-	cp $(RESULTS)/6_final.v $(HANDOFF)/$(DESIGN).v
-	cp $(RESULTS)/6_final.spef $(HANDOFF)/$(DESIGN).spef
-	cp constraints/func.sdc constraints/shift.sdc $(HANDOFF)/
-	for mode in func shift; do for corner in SS TT FF; do \
-	  cp $(SIGNOFF_OUT)/timing/$$mode/$$corner/hold.rpt $(HANDOFF)/hold/$${mode}_$$corner.rpt || exit 1; \
-	done; done
-	ls -l $(HANDOFF) $(HANDOFF)/hold
+# Views for chip integration: GDS, abstract, Liberty of each mode and corner,
+# netlist, sign-off's parasitics, standalone constraints of each mode and
+# corner, and sign-off's hold reports, then the read-back of the views.
+HANDOFF          := build/handoff
+HANDOFF_LAYOUT   := $(RESULTS)
+HANDOFF_SIGNOFF  := $(SIGNOFF_OUT)
+HANDOFF_SETTINGS := $(SETTINGS)
+HANDOFF_WORK     := $(BUILD)/handoff
+HANDOFF_MODES    := func shift
+HANDOFF_CORNERS  := SS TT FF
+HANDOFF_VIEWS    := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode)_$(corner)))
+VIEW_TIMING_EXE  ?= sta
+
+HANDOFF_FILES := $(HANDOFF)/$(DESIGN).gds $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).v \
+  $(foreach view,$(HANDOFF_VIEWS),$(HANDOFF)/$(DESIGN)_$(view).lib $(HANDOFF)/sdc/$(view).sdc $(HANDOFF)/hold/$(view).rpt) \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).spef)
+
+# Mode and corner of a stem such as func_SS
+view_mode   = $(word 1,$(subst _, ,$(1)))
+view_corner = $(word 2,$(subst _, ,$(1)))
+
+HANDOFF_ENV = HANDOFF_SETTINGS=$(HANDOFF_SETTINGS) HANDOFF_DEF=$(HANDOFF_LAYOUT)/6_final.def \
+  HANDOFF_WORK=$(abspath $(HANDOFF_WORK))/$(1) HANDOFF_MODE=$(call view_mode,$(1)) \
+  HANDOFF_CORNER=$(call view_corner,$(1)) HANDOFF_SPEF=$(HANDOFF_SIGNOFF)/parasitics/$(call view_corner,$(1)).spef
+
+.PHONY: views views-readback
+
+views:   $(HANDOFF)/$(DESIGN).lef $(foreach view,$(HANDOFF_VIEWS),$(HANDOFF)/$(DESIGN)_$(view).lib)
+handoff: $(HANDOFF_FILES)
+	$(MAKE) --no-print-directory views-readback
+	ls -l $(HANDOFF) $(HANDOFF)/sdc $(HANDOFF)/hold
+
+# The parasitics and hold reports come from the sign-off run on this layout.
+$(HANDOFF_SIGNOFF)/report.json: $(HANDOFF_LAYOUT)/6_final.gds
+	$(MAKE) --no-print-directory signoff
+
+# ------------------------------------------------------------------------------
+# Layout, netlist and parasitics
+# ------------------------------------------------------------------------------
+$(HANDOFF)/$(DESIGN).gds: $(HANDOFF_LAYOUT)/6_final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/$(DESIGN).v: $(HANDOFF_LAYOUT)/6_final.gds
+	@mkdir -p $(@D)
+	cp $(HANDOFF_LAYOUT)/6_final.v $@
+
+$(HANDOFF)/$(DESIGN)_%.spef: $(HANDOFF_SIGNOFF)/report.json
+	@mkdir -p $(@D)
+	cp $(HANDOFF_SIGNOFF)/parasitics/$*.spef $@
+
+$(HANDOFF)/hold/%.rpt: $(HANDOFF_SIGNOFF)/report.json
+	@mkdir -p $(@D)
+	cp $(HANDOFF_SIGNOFF)/timing/$(call view_mode,$*)/$(call view_corner,$*)/hold.rpt $@
+
+# ------------------------------------------------------------------------------
+# Constraints, timing views and abstract
+# ------------------------------------------------------------------------------
+# Each in a session of its own. The constraints resolve the port budgets at
+# one corner, and the timing view of that mode and corner is written from
+# them without the input drivers.
+HANDOFF_SCRIPTS := flow/handoff_load.tcl $(HANDOFF_SETTINGS) $(HANDOFF_SIGNOFF)/report.json
+
+$(HANDOFF)/sdc/%.sdc: $(HANDOFF_LAYOUT)/6_final.gds flow/handoff_sdc.tcl $(HANDOFF_SCRIPTS) constraints/func.sdc constraints/shift.sdc
+	@mkdir -p $(@D) $(HANDOFF_WORK)
+	$(call HANDOFF_ENV,$*) HANDOFF_SDC=constraints/$(call view_mode,$*).sdc HANDOFF_SDC_OUT=$@ \
+	  $(TIMING_EXE) -no_init -threads $(THREADS) -exit flow/handoff_sdc.tcl > $(HANDOFF_WORK)/sdc_$*.log 2>&1 \
+	  || { tail -3 $(HANDOFF_WORK)/sdc_$*.log; rm -f $@; exit 1; }
+	grep '^PASS' $(HANDOFF_WORK)/sdc_$*.log
+
+$(HANDOFF)/$(DESIGN)_%.lib: $(HANDOFF)/sdc/%.sdc flow/final_views.tcl $(HANDOFF_SCRIPTS)
+	$(call HANDOFF_ENV,$*) HANDOFF_SDC=$< HANDOFF_LIB_OUT=$@ \
+	  $(LAYOUT_EXE) -no_init -threads $(THREADS) -exit flow/final_views.tcl > $(HANDOFF_WORK)/lib_$*.log 2>&1 \
+	  || { tail -3 $(HANDOFF_WORK)/lib_$*.log; rm -f $@; exit 1; }
+	grep '^PASS' $(HANDOFF_WORK)/lib_$*.log
+
+$(HANDOFF)/$(DESIGN).lef: $(HANDOFF_LAYOUT)/6_final.gds flow/final_views.tcl $(HANDOFF_SCRIPTS)
+	@mkdir -p $(@D) $(HANDOFF_WORK)
+	$(call HANDOFF_ENV,func_SS) HANDOFF_LEF_OUT=$@ \
+	  $(LAYOUT_EXE) -no_init -threads $(THREADS) -exit flow/final_views.tcl > $(HANDOFF_WORK)/lef.log 2>&1 \
+	  || { tail -3 $(HANDOFF_WORK)/lef.log; rm -f $@; exit 1; }
+	grep '^PASS' $(HANDOFF_WORK)/lef.log
+
+# ------------------------------------------------------------------------------
+# Read-back
+# ------------------------------------------------------------------------------
+# Flat timing of the routed block with the standalone constraints, then the
+# timing view of the same mode and corner in a top of its own, and the
+# abstract against the layout. The fault cases, each of which must fail on
+# its own line: the slow view given as the fast one, a view written with the
+# input drivers counted in, and a missing view.
+READBACK := $(HANDOFF_WORK)/readback
+
+READBACK_FLAT = $(call HANDOFF_ENV,$(1)) READBACK_STEP=flat READBACK_FLAT=$(READBACK)/$(1).flat \
+  HANDOFF_SDC=$(HANDOFF)/sdc/$(1).sdc $(2) $(TIMING_EXE) -no_init -threads $(THREADS) -exit scripts/views_readback.tcl
+READBACK_VIEW = HANDOFF_SETTINGS=$(HANDOFF_SETTINGS) HANDOFF_MODE=$(call view_mode,$(1)) HANDOFF_CORNER=$(call view_corner,$(1)) READBACK_STEP=view \
+  READBACK_FLAT=$(READBACK)/$(1).flat READBACK_WORK=$(READBACK) HANDOFF_SDC=$(HANDOFF)/sdc/$(1).sdc HANDOFF_LIB=$(2) \
+  $(VIEW_TIMING_EXE) -no_init -threads 1 -exit scripts/views_readback.tcl
+
+READBACK_FAULTS := slow_as_fast:func_FF:$(HANDOFF)/$(DESIGN)_func_SS.lib:differs \
+  driving_cell:func_SS:$(READBACK)/driving_cell_func_SS.lib:differs \
+  missing:func_SS:$(READBACK)/missing.lib:missing
+
+views-readback: $(foreach view,$(HANDOFF_VIEWS),$(READBACK)/$(view).pass) $(READBACK)/faults.pass
+
+.PRECIOUS: $(READBACK)/%.flat
+
+$(READBACK)/%.flat: $(HANDOFF)/sdc/%.sdc $(HANDOFF)/$(DESIGN).lef scripts/views_readback.tcl $(HANDOFF_SCRIPTS)
+	@mkdir -p $(@D)
+	$(call READBACK_FLAT,$*,$(if $(filter func_SS,$*),READBACK_LEF=$(HANDOFF)/$(DESIGN).lef)) > $(READBACK)/$*.flat.log 2>&1 \
+	  || { grep '^FAIL' $(READBACK)/$*.flat.log || tail -3 $(READBACK)/$*.flat.log; rm -f $@; exit 1; }
+	sed -n '/^PASS\|^Abstract\|^  /p' $(READBACK)/$*.flat.log
+
+$(READBACK)/%.pass: $(READBACK)/%.flat $(HANDOFF)/$(DESIGN)_%.lib
+	$(call READBACK_VIEW,$*,$(HANDOFF)/$(DESIGN)_$*.lib) > $(READBACK)/$*.log 2>&1; \
+	  status=$$?; sed -n '/ against flat/,$$p' $(READBACK)/$*.log; \
+	  if [ $$status -ne 0 ]; then grep '^FAIL' $(READBACK)/$*.log || tail -3 $(READBACK)/$*.log; exit 1; fi
+	touch $@
+
+# The layout tool's model leaves the drivers out even when the constraints
+# set them, so the fault view comes from OpenROAD, which counts them in.
+$(READBACK)/driving_cell_func_SS.lib: tests/cases/view_driving_cell.tcl constraints/func.sdc $(HANDOFF_SCRIPTS)
+	@mkdir -p $(@D)
+	$(call HANDOFF_ENV,func_SS) HANDOFF_SDC=constraints/func.sdc HANDOFF_LIB_OUT=$@ \
+	  $(TIMING_EXE) -no_init -threads $(THREADS) -exit tests/cases/view_driving_cell.tcl > $(READBACK)/driving_cell.log 2>&1 \
+	  || { tail -3 $(READBACK)/driving_cell.log; rm -f $@; exit 1; }
+
+$(READBACK)/faults.pass: $(READBACK)/func_SS.flat $(READBACK)/func_FF.flat $(READBACK)/driving_cell_func_SS.lib
+	@for fault in $(READBACK_FAULTS); do \
+	  name=$${fault%%:*}; rest=$${fault#*:}; view=$${rest%%:*}; rest=$${rest#*:}; lib=$${rest%%:*}; line=$${rest#*:}; \
+	  mode=$${view%_*}; corner=$${view#*_}; \
+	  if HANDOFF_SETTINGS=$(HANDOFF_SETTINGS) HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner READBACK_STEP=view READBACK_FLAT=$(READBACK)/$$view.flat \
+	       READBACK_WORK=$(READBACK)/$$name HANDOFF_SDC=$(HANDOFF)/sdc/$$view.sdc HANDOFF_LIB=$$lib \
+	       $(VIEW_TIMING_EXE) -no_init -threads 1 -exit scripts/views_readback.tcl > $(READBACK)/fault_$$name.log 2>&1 \
+	     || ! grep -q "^FAIL .*$$line" $(READBACK)/fault_$$name.log; then \
+	    echo "FAIL  fault case $$name passed the read-back"; exit 1; \
+	  fi; \
+	  grep "^FAIL" $(READBACK)/fault_$$name.log | sed "s/^/  $$name: /"; \
+	done
+	touch $@

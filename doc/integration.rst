@@ -1,0 +1,367 @@
+==============================
+Ocelot-SRE Integration Notes
+==============================
+
+1. Design
+=========
+
+``ocelot_sre`` is one flat ASAP7 block on a 215.19 um square die, with eleven SRAM macros
+and signal routing on M2 to M7. M8 and M9 carry its power grid, and M9 holds its supply
+pins. It has four functional clocks and one scan clock, and every interface stands on the
+edge of its partner: the frame port on the west, the AXI4 master on the east, the AXI4-Lite
+slave on the north and the freeze enables, trigger and test ports on the south.
+
+The behaviour at the ports is defined in the Ocelot-SRE Interface and Register
+Description, and the block's organization in the Ocelot-SRE Block Specification. This
+document gives what the top level needs to place, connect, power and time the block. Every
+layout figure below is that of run 008 and will change with the next layout.
+
+2. Hand-off views
+=================
+
+2.1 Contents
+------------
+
+``make handoff`` builds the views listed in the following table into ``build/handoff``.
+Nothing built is kept in the repository.
+
+============================== ==============================================================
+File                           Content
+============================== ==============================================================
+ocelot_sre.gds                 The routed layout
+ocelot_sre.lef                 Abstract with pins, supply pins and obstructions (section 3)
+ocelot_sre.v                   Routed netlist
+ocelot_sre_MODE_CORNER.lib     Timing view of each mode (func, shift) and corner (SS, TT, FF)
+ocelot_sre_CORNER.spef         The sign-off extraction of each corner
+sdc/MODE_CORNER.sdc            Standalone constraints of each mode at each corner
+hold/MODE_CORNER.rpt           Hold report of each mode and corner from the sign-off run
+============================== ==============================================================
+
+The parasitics are those that the sign-off command extracted for its own timing. ASAP7 has
+one set of extraction rules, so the three files are identical. Both modes have their own
+timing views, because the shift mode times every register on scan_clk through the clock
+multiplexers and holds every clock gate open.
+
+2.2 Timing views
+----------------
+
+Each view is written in a session that reads only its corner's libraries, the routed
+layout and that corner's parasitics, so that no corner's delays leak into another's. The
+constraints are those of section 2.3 without their set_driving_cell lines, because the view
+would otherwise count the driving cell into every arc from an input, the clock ports
+included, and the top level adds its own drivers. Clocks are propagated with zero source
+latency, so every arc holds the block's own clock insertion delay.
+
+The kit's sequential libraries state that an ICG passes the clock only when ENA or SE is
+1, which the timer reads as no clock edge once either pin is held at 1. Every session
+therefore reads a run-time copy of these libraries without that condition, as the sign-off
+timing does, so that the registers behind clock gates are timed in shift mode.
+
+The setup and hold arcs of a view carry the block's 5% derates. Its clock-to-output arcs do
+not, and take the top's own derates like any cell's (section 2.5).
+
+2.3 Constraints
+---------------
+
+The standalone constraints are those that the sign-off timing read, written out after the
+clock tree measurements were taken, with no path of the build machine and no procedure of
+the sign-off command. Each port budget counts from the mean arrival of its clock at the
+registers of the interface. In these files it is resolved at one corner to a delay against
+the clock port: the late arrival of the reference register is added for a maximum input
+delay, the early one for a minimum, and the same arrivals are taken off output delays. A
+comment above each clock's first delay names the reference register and both arrivals. The
+files are in ps and fF.
+
+The read-back times every port path endpoint with these files and compares it with the
+slacks that the sign-off constraints give in the same session. In run 008 the 1,805
+endpoints of each functional file and the 1,940 of each shift file agreed within 0.01 ps.
+
+2.4 Read-back
+-------------
+
+``make views-readback`` reads every view back, and ``make handoff`` runs it last. For one
+input and one output of each interface it times the routed block flat, with the standalone
+constraints, and then the timing view alone in a top of its own, with the same clocks,
+drivers, loads and port delays, and compares the slacks. The abstract is read back against
+the routed layout, pin by pin, with the checks of section 3.
+
+A view passes when its slacks lie within 3 ps of flat timing. The AXI4-Lite slacks may read
+up to 25 ps more pessimistic, because flat timing credits the clock path that clk_core,
+clk_ctl and clk_ctl_out share, which the view cannot show. The scan ports are held to
+10 ps, because their nets cross the die and the view lumps each net's capacitance into its
+pin (13.6 fF on scan_in[0], 10.2 fF on scan_clk), where flat timing also sees the net's
+resistance. In run 008 this put scan_in[0] about 6 ps apart at SS, pessimistic for setup
+and optimistic for hold. The following excerpt is the
+functional view at SS in run 008 (slack in ps).
+
+::
+
+   Port                      Check  View arc      Flat      View    Diff  Result
+   frame    frm_rd_data[0]   setup      73.1     326.3     326.2    -0.2  PASS
+   frame    frm_rd_data[0]   hold       14.0     155.3     156.8     1.5  PASS
+   frame    frm_wr_data[0]   max       438.9     399.8     400.8     1.0  PASS
+   noc      noc_rdata[0]     setup      92.9     165.1     164.8    -0.3  PASS
+   noc      noc_wdata[0]     min       354.2     212.9     212.8    -0.1  PASS
+   control  csr_wdata[0]     setup      24.6     614.5     597.1   -17.4  PASS
+   control  csr_rdata[0]     min       513.1      69.8      52.4   -17.4  PASS
+   freeze   dbg_trig         hold      102.6     120.1     121.4     1.3  PASS
+   freeze   frz_clk_en[0]    max       492.9     219.5     220.4     0.9  PASS
+
+Three fault cases must fail on their own lines: the SS view given as the FF view, a view
+written with the input drivers counted in, and a missing view.
+
+2.5 Use at the top level
+------------------------
+
+The views need the following at the top level.
+
+- Apply the top's 5% early and late derates to the block instance as to any cell, and no
+  derate on its setup and hold arcs.
+- The view has no arc from clk_core to clk_ctl_out, and relates the AXI4-Lite arcs to
+  clk_core. Define clk_ctl_out as a clock generated from clk_core, divided by two, on the
+  block's clk_ctl_out pin, with the insertion of section 5 as its early and late source
+  latency. Give the AXI4-Lite paths two clk_core cycles for setup (a multicycle of 2 at the
+  end from clk_ctl_out to clk_core and at the start from clk_core to clk_ctl_out, with hold
+  at 1), and the clk_ctl setup uncertainty of 56.48 ps on the inputs.
+- The views leave out path exceptions with ``-through`` or ``-to``. In the functional mode
+  these are the bounds on scan_out and on the internal clock crossings, which touch no
+  functional port path.
+
+3. Pins and abstract
+====================
+
+3.1 Pin map
+-----------
+
+The pins stand on the edges listed in the following table, as placed in run 008. Positions run from the south-west corner of the die, along the edge, in um. Every
+signal pin is 0.024 um wide and 0.084 um deep, at the die edge.
+
+=========================================== ====== ===== ===== ==================
+Pins                                        Edge   Layer Count Position (um)
+=========================================== ====== ===== ===== ==================
+frm_wr_data, frm_wr_last, frm_wr_discard    West   M4    130   0.8 to 13.2
+frm_rd_data                                 West   M4    128   18.3 to 62.1
+frm_rd_*, frm_wr_*, frm_wrsp_* handshakes   West   M4    6     64.8 to 69.9
+frm_cmd_*                                   West   M4    19    75.7 to 93.4
+rst_cfg_n, clk_cfg                          West   M4    2     119.7, 119.9
+noc_wdata                                   East   M4    128   2.0 to 160.9
+noc_awaddr, noc_araddr, noc_rdata           East   M4    208   104.5 to 181.6
+Other noc_* (handshakes, lengths, strobes)  East   M4    47    106.4 to 183.2
+clk_noc, rst_noc_n                          East   M4    2     120.9, 122.3
+clk_core, clk_ctl_out                       North  M5    2     2.4, 2.5
+csr_*, rst_ctl_n                            North  M5    106   2.0 to 12.3
+csr_bresp[0], csr_rresp[0] (constant 0)     North  M5    2     183.1, 183.2
+scan_clk                                    South  M5    1     0.8
+frz_ack, frz_clk_en                         South  M5    128   0.9 to 17.3
+rst_core_n, scan_mode, dbg_trig             South  M5    3     8.8 to 10.6
+scan_en                                     South  M5    1     77.5
+scan_in, scan_out                           South  M5    32    211.0 to 214.4
+=========================================== ====== ===== ===== ==================
+
+The east pins end below the eFuse keep-out and the north pins west of it. scan_clk moves to
+the north edge beside clk_core in the next layout, because its path to the clk_core tree
+root must be short. Its row in this table changes then.
+
+3.2 Supply pins
+---------------
+
+VDD and VSS are pins on M9 only, as vertical straps 1.6 um wide from y = 2.151 um to
+213.039 um, listed in the following table. Pitch and offset follow the block's power grid
+(Block Specification, section 7.4).
+
+===== ====== ======================== ====================
+Net   Straps x of the west edge (um)   Pitch (um)
+===== ====== ======================== ====================
+VDD   9      20.26 to 193.06          21.6
+VSS   10     9.46 to 203.86           21.6
+===== ====== ======================== ====================
+
+Below them, a horizontal M8 mesh of 1.6 um straps at 21.6 um pitch joins M9 through V8
+arrays and reaches the M7, M6 and M5 straps and the M1 and M2 rails. The top level feeds
+the block on its M9 straps only. Its own M9 supply straps over the block must lie on the
+block's straps, at the same x and the same net, and it may add bumps or supply vias
+anywhere on them. The top may not route on M8 over the block.
+
+3.3 Obstructions
+----------------
+
+The abstract obstructs M1 to M7 over the whole die, and M8 over the whole die for the
+block's mesh. M9 carries no obstruction, so the top can lay its straps on the supply pins.
+On M1 to M7 the die is written as three rectangles, of which one is exactly the eFuse
+keep-out.
+
+4. eFuse keep-out
+=================
+
+The eFuse keep-out is a 30 x 30 um square at the north-east corner of the die, from
+(185.19, 185.19) to (215.19, 215.19) um. It holds no cell of the block and no block wire or
+via below M8. The block's M8 and M9 supply straps cross it. The top level must keep its own
+cells out of it and route nothing there below M8.
+
+5. Clocks
+=========
+
+5.1 Sources and periods
+-----------------------
+
+The clocks are listed in the following table.
+
+============ ========================================= ============ =====================
+Clock        Source                                    Period (ns)  Mode
+============ ========================================= ============ =====================
+clk_core     Port, north edge                          0.941176     Functional
+clk_ctl      clk_core divided by two inside the block  1.882353     Functional
+clk_ctl_out  clk_ctl forwarded to its output port      1.882353     Functional
+clk_cfg      Port, west edge, asynchronous             1.25         Functional
+clk_noc      Port, east edge, asynchronous             1.0          Functional
+scan_clk     Port, south edge (run 008)                10.0         Shift
+============ ========================================= ============ =====================
+
+5.2 Insertion delay and skew
+----------------------------
+
+For balancing at the top level, the insertion delay from each clock port to the block's
+registers is given in the following table, as late arrivals with derates from the clock
+report of run 008 (``make clock-report``). clk_ctl counts from the clk_core port through
+the divider. The clk_ctl_out row is the clock's arrival at its own output port, early and
+late, from the read-back of run 008 with the sign-off extraction.
+
+============ ======== ======== ======== ======== ======== ======== ======== ======== ========
+Clock        SS mean  SS max   SS skew  TT mean  TT max   TT skew  FF mean  FF max   FF skew
+============ ======== ======== ======== ======== ======== ======== ======== ======== ========
+clk_core     268.9    292.1    45.3     206.5    225.9    36.2     174.0    191.4    31.6
+clk_ctl      279.7    282.3    4.2      207.0    209.3    4.0      167.5    169.7    4.3
+clk_cfg      185.4    190.7    23.4     140.4    144.6    17.2     116.2    120.4    14.4
+clk_noc      159.9    168.3    16.9     121.9    129.2    14.8     101.9    109.6    15.7
+============ ======== ======== ======== ======== ======== ======== ======== ======== ========
+
+The arrival of clk_ctl_out at its port, in ps, is given in the following table.
+
+=========== ========== ========== ==========
+Arrival     SS         TT         FF
+=========== ========== ========== ==========
+Early       394.5      286.6      223.9
+Late        452.6      327.3      254.5
+=========== ========== ========== ==========
+
+In shift mode scan_clk reaches every register through the tree multiplexers. Its latest
+arrivals in run 008 were 569.6 ps at SS, 425.5 ps at TT and 351.4 ps at FF, with a skew of
+at most 62.7 ps within each tree.
+
+6. Resets
+=========
+
+Each domain has its own active-low reset port, which may be asserted asynchronously and
+is released through a two-stage synchronizer on its own clock, as listed in the following
+table. Each reset must be held low for at least two cycles of the slowest clock of the
+block, 3.8 ns of clk_ctl in functional operation. Its effect reaches the ports of its domain
+within four edges of its clock after assertion and ends two edges after release.
+
+============ =========== ============================================================
+Reset        Clock       Reset with it at the top level
+============ =========== ============================================================
+rst_core_n   clk_core    No partner. clk_ctl_out stops low while it is asserted
+rst_ctl_n    clk_ctl     The outside AXI4-Lite master
+rst_cfg_n    clk_cfg     The configuration hub
+rst_noc_n    clk_noc     The NoC access unit
+============ =========== ============================================================
+
+clk_core must run while rst_core_n is released, because clk_ctl_out starts two clk_core
+edges after that release, and the AXI4-Lite readies rise on the second clk_ctl_out edge
+after it. The effect of each reset alone is
+given in the Interface and Register Description, sections 3.2 and 3.3. In shift mode each
+synchronized reset follows its port, and the reset synchronizers are the only registers
+outside the scan chains.
+
+7. Port budgets
+===============
+
+The top level must meet the external delays listed in the following table, with each
+port driven by BUFx4_ASAP7_75t_R. Delays count from the mean clock arrival at the port
+registers (section 2.3), and the AXI4-Lite delays from clk_ctl_out at its pin.
+
+=================== =========== ============ ============ ============ ============ =========
+Interface           Clock       In max (ps)  In min (ps)  Out max (ps) Out min (ps) Load (fF)
+=================== =========== ============ ============ ============ ============ =========
+Frame port          clk_cfg     625          20           560          0            3
+AXI4 master         clk_noc     550          0            550          0            8
+AXI4-Lite           clk_ctl_out 750          0            750          0            4
+Freeze enables      clk_core                              470          0            10
+Debug trigger       clk_core    470          0
+=================== =========== ============ ============ ============ ============ =========
+
+frz_ack and the four resets are asynchronous and bounded to one clk_core period inside the
+block. In shift mode every timed port has 4000 ps each way, 40% of the scan_clk period, and
+a load of 4 fF except the AXI4 and freeze ports.
+
+8. Scan
+=======
+
+The block has 16 scan chains, from scan_in[i] to scan_out[i], shifted on scan_clk with
+scan_mode and scan_en at 1. Each chain is ordered by clock domain, and a lockup latch on the
+launching clock stands at each change of domain. The chains of run 008 are listed in the
+following table, from the scan trace of ``make scan-shift``.
+
+============= ========== ============= ==============================================
+Chains        Length     Lockup latch  Output
+============= ========== ============= ==============================================
+0, 2, 3       1048       none          The value shifted in
+1             1048       1             The value shifted in
+4 to 6, 9     1047       none          Inverted
+to 13, 15
+7, 8, 14      1047       1 each        Inverted
+============= ========== ============= ==============================================
+
+The four lockup latches are DLLx1, DLLx2 and DLLx3 cells named scan_lockup_0 to
+scan_lockup_3. The shift budgets are those of section 7 for the shift mode, with 300 ps of
+setup and 8 ps of hold uncertainty on scan_clk, at a 10 ns period.
+
+9. Static IR drop
+=================
+
+The sign-off IR check of run 008 fed each rail from the whole length of its M9 straps at
+0.70 V and found the following worst drops inside the block.
+
+===== ============= ==========
+Rail  Drop (mV)     Drop (%)
+===== ============= ==========
+VDD   12.6          1.79
+VSS   12.6          1.80
+===== ============= ==========
+
+The limit is 3% of the supply on each rail, 21.0 mV, for the block and the top together.
+The drops add, so the top level may lose at most 8.4 mV (1.20%) on each rail between its
+supply and the block's M9 straps. The block's figure rests on a total power of 60.8 mW and
+on the SRAM power estimate of 1.2 mW in every macro.
+
+10. Typical-only SRAM views
+===========================
+
+Both SRAM macros have a typical-only timing view, which serves at every corner with a 10%
+derate on the macro's delays. Every timing figure of a path through an SRAM is therefore an
+estimate, and so is the block's power and IR drop. No port path passes through an SRAM,
+because every SRAM input and output is registered inside the block, so the port arcs of the
+timing views do not rest on these views.
+
+11. Limits and open items
+=========================
+
+The following limits and open items apply to the hand-off of run 008.
+
+- Every figure of this document is that of run 008. The next layout changes the clock
+  network, the scan_clk pin and the views.
+- The AXI4-Lite arcs need the clock definitions of section 2.5 and read up to 25 ps more
+  pessimistic than flat timing. The views leave out exceptions with ``-through`` or
+  ``-to``.
+- Hold at the scan inputs reads up to about 6 ps optimistic in the shift views (section
+  2.4). Flat hold slack at scan_in[0] was 130.6, 89.5 and 65.5 ps at SS, TT and FF in
+  run 008.
+- Only one input and one output of each interface are compared with flat timing. The
+  standalone constraints are compared at every port path endpoint.
+- The hold reports are those of the sign-off run and are not read back.
+- The sign-off rule deck ran on 97 of the die's 484 windows, as the sign-off command samples
+  them, and ASAP7 has no LVS deck, so LVS traced metal to cell pins only.
+- The AXI4-Lite port is not specified in scan mode. A restore length error is known only
+  after every frame was written.
+- The hold-buffer share of the cell area is 9.25%, close to its 10% limit.
+- scan_clk's insertion in run 008 is reported and not judged against a limit.
