@@ -2,16 +2,16 @@ name,figure,value
 ocelot_sre,bench_restore_cycles_per_frame,24
 ocelot_sre,bench_snapshot_cycles_per_frame,24
 ocelot_sre,bench_trigger_to_freeze_cycles,3
-ocelot_sre,cell_area_um2,10463.2
+ocelot_sre,cell_area_um2,9797.37
 ocelot_sre,core_area_um2,44466.2
 ocelot_sre,die_area_um2,46306.7
 ocelot_sre,excepted_endpoints,3142
 ocelot_sre,exceptions,18
-ocelot_sre,hold_slack_ns,0.011771
+ocelot_sre,hold_slack_ns,0.01188
 ocelot_sre,max_delays_ns,0.941176
 ocelot_sre,period_ns,0.941176
-ocelot_sre,power_mw,60.815
-ocelot_sre,setup_slack_ns,0.010204
+ocelot_sre,power_mw,59.999
+ocelot_sre,setup_slack_ns,0.02509
 ocelot_sre,synth_cells,46407
 ocelot_sre,timed_endpoints,70938
-ocelot_sre,wire_length_um,508164
+ocelot_sre,wire_length_um,486491
