@@ -359,14 +359,14 @@ $(ANALYSIS_DIR)/hold_%.tsv: $(RESULTS)/6_final.def $(SETTINGS) flow/hold_classes
 $(ANALYSIS_DIR)/hold_classes.txt: $(HOLD_TABLES) flow/hold_table.tcl
 	HOLD_TABLES="$(HOLD_TABLES)" tclsh flow/hold_table.tcl > $@
 
-# An unknown corner, the placed layout with no hold cells, and a class table
-# that does not add up
-$(ANALYSIS_DIR)/hold_fault.pass: $(RESULTS)/3_place.def flow/hold_classes.tcl flow/hold_table.tcl tests/cases/hold_table_short.tsv
+# An unknown corner, the floorplan with no hold cells, and a class table that
+# does not add up
+$(ANALYSIS_DIR)/hold_fault.pass: $(RESULTS)/2_floorplan.def flow/hold_classes.tcl flow/hold_table.tcl tests/cases/hold_table_short.tsv
 	@mkdir -p $(@D)
 	@if $(call HOLD_RUN,func,WC,$(@D)/fault_corner.tsv,HOLD_SPEF=$(call SIGNOFF_RC,FF)) > $(@D)/fault_corner.log 2>&1; then \
 	  echo "FAIL  fault case: an unknown corner passed"; exit 1; fi
 	grep '^FAIL  corner WC' $(@D)/fault_corner.log
-	@if $(call HOLD_RUN,func,FF,$(@D)/fault_placed.tsv,HOLD_DEF=$(RESULTS)/3_place.def) > $(@D)/fault_placed.log 2>&1; then \
+	@if $(call HOLD_RUN,func,FF,$(@D)/fault_placed.tsv,HOLD_DEF=$(RESULTS)/2_floorplan.def) > $(@D)/fault_placed.log 2>&1; then \
 	  echo "FAIL  fault case: a layout without hold cells passed"; exit 1; fi
 	grep '^FAIL  no hold buffers' $(@D)/fault_placed.log
 	@if HOLD_TABLES=tests/cases/hold_table_short.tsv tclsh flow/hold_table.tcl > $(@D)/fault_table.log 2>&1; then \

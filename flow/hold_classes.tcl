@@ -253,6 +253,8 @@ proc sinks {net} {
       lappend found sram
     } elseif {[regexp $::lockup_pattern [$inst getName]]} {
       if {$pin ne "CLK"} { lappend found lockup }
+    } elseif {[string match ICG* [[$inst getMaster] getName]]} {
+      if {$pin in {ENA SE}} { lappend found [list data [tree_of $inst]] }
     } elseif {[register $inst]} {
       if {$pin eq "CLK"} continue
       set tree [tree_of $inst]
@@ -304,7 +306,7 @@ set classes {
   sync       "Synchronizer first stages"
   crossing   "Shift and capture between trees, lockup latches"
   scan       "Scan shift hops within one tree"
-  register   "Other register to register paths"
+  register   "Other register to register paths, clock-gate enables included"
 }
 
 proc classify {inst} {
