@@ -9,7 +9,9 @@ The plan was reviewed before any design work by reviewers who had only the requi
 and the plan, a second set of cases was raised later against the same plan, and the plan as changed
 during the design was reviewed again in the same way (rows V1 to V10). The changes
 after the first routed sign-off (power grid, AXI4-Lite readies, clk_ctl_out in shift mode
-and repair in both modes) were reviewed in the same way (rows L1 to L6). Each
+and repair in both modes) were reviewed in the same way (rows L1 to L6), and so was the scan clock as one domain
+(rows C1 to C10). A clock lead at the SRAMs was reviewed the same way before its trial
+(rows S1 to S4), and the change was withdrawn after it. Each
 finding below names a failing case that was worked through the plan, the fix that the
 specification now carries, and the test or run that covers it. Bench runs are named by
 their plusargs (``test=workload`` and so on), unit runs by their testbench. Runs records
@@ -267,3 +269,101 @@ The findings are listed in the following table. Severity is S (serious) or M (mi
      - M
      - No change needed: the deck found no marker of a class that stock blocks lack.
      - Sign-off drc
+   * - C1
+     - A scan_clk port beside the clk_core root still left the clk_noc feed of about 300 um
+       on a buffer chain, so clk_noc set the latest mean (385 ps on placement estimates) and
+       the latest sinks would stand near 400 ps at SS.
+     - S
+     - The clock pins moved to the middle of the north edge, the port drives the clk_core
+       and clk_ctl multiplexers directly, and the clk_cfg and clk_noc feeds are chains of
+       SLVT inverter pairs. The routed layout reaches every scan_clk sink within 320 ps at
+       SS (run 010).
+     - Clock report in shift mode at SS, TT and FF
+   * - C2
+     - The balance loop could move the reference branch too, so every branch climbed with
+       16 ps delay buffers against a 10 ps tolerance.
+     - S
+     - The reference is the latest branch without a delay buffer and never gets one, and
+       no branch has a buffer added after one was taken out, or the reverse.
+     - Tree-stage and global-route logs name the reference and show it without delay
+       buffers (run 010)
+   * - C3
+     - The 80 ps skew of one domain was not budgeted across four trees, and the balance
+       reads SS alone, so the trees could drift apart at TT and FF.
+     - S
+     - The specification derives the budget (means within 10 ps, each tree at most 45 ps).
+       The report judges all three corners.
+     - Clock report in shift mode: 36.6, 31.5 and 33.8 ps at SS, TT and FF (run 010)
+   * - C4
+     - With both modes loaded, the global-route balance read shift arrivals for the
+       functional clk_core against clk_ctl balance.
+     - M
+     - Each balance on global routes measures one mode, with the other mode's
+       multiplexers switched away from its clocks.
+     - Global-route log against the routed clock report (run 010)
+   * - C5
+     - The clk_ctl_out delay chain could stop at its buffer cap short of its 25 ps margin
+       without an error.
+     - M
+     - The cap is 24 buffers, and the tree stage stops with an error when the margin is
+       not met.
+     - Tree-stage log; sign-off slack output_hold/shift at SS, TT and FF
+   * - C6
+     - scan_clk on the north edge while the scan data pins stay south makes the test
+       controller deliver the clock and data at opposite edges.
+     - M
+     - The integration notes give the shift budgets and the scan_clk position, so the top
+       routes both within them.
+     - Shift-mode timing views of the hand-off
+   * - C7
+     - A feed along the north edge would cross the eFuse keep-out on its way east.
+     - M
+     - The chains turn south 38 um short of the east die edge.
+     - Final-layout checks keepout_cells and keepout_wires
+   * - C8
+     - The specification gave the clock pins no positions, and a switching clock output
+       sat 0.4 um from the scan_clk input in the first trial.
+     - M
+     - The specification gives a window to each of clk_ctl_out, clk_core and scan_clk, 4 um
+       or more apart, and the placed check holds the pins to them.
+     - Placed check clock_pins, with its fault case
+   * - C9
+     - Lockup latches are the earliest sinks, and whether they count in the domain's skew
+       was not stated.
+     - M
+     - They count, with their falling-edge arrival less half a period.
+     - Clock report in shift mode
+   * - C10
+     - The shift-mode clock report had no fault case, and the sign-off clock checks hold no
+       insertion limit for scan_clk.
+     - M
+     - A shift-mode fault case must fail on the scan_clk line, and the specification names
+       the clock report as the judge of scan_clk.
+     - ``make clock-report`` fault case fault_shift
+   * - S1
+     - An SRAM clock 30 ps ahead of its input registers becomes the earliest sink of clk_core
+       and of scan_clk, and nothing in the flow kept the lead inside the 80 ps skew limit.
+     - S
+     - Withdrawn. The trial left scan_clk with 67.8 ps of skew at SS, against 36.2 ps
+       without the lead, for 500 fewer hold cells.
+     - Clock report in both modes at SS, TT and FF (run 011)
+   * - S2
+     - The lead was set on SS arrivals, while its hold benefit is wanted at FF, and hold is
+       set by the earliest launching register rather than their mean.
+     - S
+     - Withdrawn with S1. The SRAM input class keeps its delay cells, and its worst path
+       is reported at every corner.
+     - ``make path-classes``, SRAM inputs (run 012)
+   * - S3
+     - Hanging the SRAM buffer higher in the tree loads that net and moves every register
+       below it, and a weak drive over a long wire could break the clock slew limit.
+     - M
+     - Withdrawn with S1. The trial raised the scan_clk insertion from 319.7 to 332.5 ps.
+     - Clock report (run 011); sign-off clock slew (run 013)
+   * - S4
+     - The hazard table named earlier SRAM clocks as the cause of the hold risk, while the
+       cause is the SRAM's 50 ps hold time against short pin-channel paths.
+     - M
+     - The hazard keeps the wording of the requirements, and the run records give the
+       mechanism.
+     - Hold classes (run 011)

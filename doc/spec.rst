@@ -6,8 +6,8 @@ Ocelot-SRE Block Specification
 =========
 
 Ocelot-SRE is the user-state snapshot and restore engine of one FPGA fabric die. It is one
-flat ASAP7 block, ``ocelot_sre``, with eleven SRAM macros and about 50,000 placed standard
-cells, clocked at 1.0625 GHz in its core. A snapshot freezes the 64 clock regions of the
+flat ASAP7 block, ``ocelot_sre``, with eleven SRAM macros and 64,847 placed standard cells
+(taps included, filler excluded), clocked at 1.0625 GHz in its core. A snapshot freezes the 64 clock regions of the
 fabric on one core cycle, reads every frame that the frame-order table lists, corrects each
 128-bit beat with its SEC-DED code, keeps the data bits that the user-state mask selects,
 packs them densely and writes the packed image to DDR. A restore reads the image back and
@@ -20,26 +20,54 @@ memories, the floorplan and the budgets from which the implementation is built.
 2. Units
 ========
 
-The block is divided into the units listed in the following table. The cell estimates are
-those of the plan and are replaced by measured figures in the run records.
+The block is divided into the units listed in the following table, with the plan's
+estimate and the cells measured on the closing layout (run 012). Synthesis flattens the
+design and names about a third of its cells by unit, so the others are counted with the
+unit that their fan-out reaches, or else their fan-in.
 
-===================== ========= ============================================================ ==========
-Unit                  Domain    Function                                                     Est. cells
-===================== ========= ============================================================ ==========
-sre_frame_datapath    core      SEC-DED check and correct, mask, prefix popcount, compress   18,000
+===================== ========= ============================================================ ========== =========== ========
+Unit                  Domain    Function                                                     Estimate   Synthesized Placed
+===================== ========= ============================================================ ========== =========== ========
+sre_frame_datapath    core      SEC-DED check and correct, mask, prefix popcount, compress   18,000     23,921      23,629
                                 and pack, unpack and expand, merge, SEC-DED encode
-sre_staging_banks     core      Two ping-pong banks of four SRAMs, registered write fan-out, 3,500
+sre_staging_banks     core      Two ping-pong banks of four SRAMs, registered write fan-out, 3,500      5,634       5,345
                                 registered read tree, 8-beat return queue
-sre_mask_cache        core      Two SRAMs, 16 mask classes of 24 beats                       600
-sre_frame_sequencer   core      Job control, frame-order table walk, frame commands          1,200
-sre_cut_sequencer     core      64 freeze enables, acknowledge synchronizers, trigger        1,500
+sre_mask_cache        core      Two SRAMs, 16 mask classes of 24 beats                       600        650         643
+sre_frame_sequencer   core      Job control, frame-order table walk, frame commands          1,200      2,055       2,002
+sre_cut_sequencer     core      64 freeze enables, acknowledge synchronizers, trigger        1,500      1,769       1,763
                                 fan-out, release order
-sre_frame_port        cfg, core Frame command, read, write and response channels and their   5,500
+sre_frame_port        cfg, core Frame command, read, write and response channels and their   5,500      4,749       5,128
                                 crossing FIFOs
-sre_noc_master        noc, core AXI4 master and its crossing FIFOs                           6,500
-sre_control_regs      ctl       AXI4-Lite slave and register bank                            3,000
-sre_clock_reset       all       Divider, scan clock multiplexers, reset synchronizers        100
-===================== ========= ============================================================ ==========
+sre_noc_master        noc, core AXI4 master and its crossing FIFOs                           6,500      6,447       6,556
+sre_control_regs      ctl       AXI4-Lite slave and register bank                            3,000      1,105       1,141
+sre_clock_reset       all       Divider, scan clock multiplexers, reset synchronizers        100        46          59
+Top level             all       Port ties and glue                                           none       42          128
+Total of the units                                                                           40,000     46,418      46,394
+===================== ========= ============================================================ ========== =========== ========
+
+The layout adds the cells listed in the following table (run 012).
+
+================================= ========
+Cells added by the layout         Count
+================================= ========
+Hold buffers and delay cells      6,429
+Setup and design repair buffers   1,735
+Clock trees                       946
+scan_en tree                      765
+Port and scan port buffers        296
+Lockup latches and tie cells      30
+Taps and end caps                 8,252
+Total placed, filler excluded     64,847
+================================= ========
+
+The plan estimated about 40,000 synthesized and 50,000 placed cells, and the block has
+46,418 and 64,847. Synthesis maps every register to a flip-flop with only a QN output,
+whose scan twin has only QN too, so 10,420 of the synthesized cells are single inverters,
+most of which restore Q. The datapath's
+popcount, compress and expand networks came to 30% over their estimate, and the staging
+banks' registered fan-out and read tree to 60%. Taps at the kit's spacing (8,252) and the
+hold cells (6,429) make up most of the rest. The sign-off size check counts 46,346 cells,
+buffers and ties aside, against its bar of 150,000.
 
 Kit cells and macros appear only inside the wrappers sre_sram_256x128, sre_sram_256x32,
 sre_clock_gate, sre_clock_mux, sre_clock_buffer, sre_sync_cell and sre_reset_sync. The
@@ -422,10 +450,15 @@ In shift mode every timed port is budgeted at 40% of the scan_clk period each wa
 
 Skew is at most 80 ps within each domain, and insertion delay at most 350 ps, or 420 ps for
 clk_ctl from the clk_core port through the divider. Hold buffers and delay cells stay under
-10% of the standard-cell area. About two such cells on every SRAM input bit are expected
-(about 3%), because the SRAM clock pins arrive earlier than the surrounding registers.
-Shift-mode hold repair at the scan, frame port, acknowledge and reset inputs takes more, and
-the routed layout reaches 9.25% (run 008).
+10% of the standard-cell area.
+
+Every hold repair, from the tree stage to the repair on routed parasitics, uses the kit's
+HB delay cells beside buffers, and the other weak xp gates stay barred. At FF a HB1xp67
+gives about 18 ps into 1.44 fF where a BUFx2 gives 14 ps, in 20% less area, so one delay
+cell does the work of more than one buffer. The causes of hold cells are handled where they
+arise: scan chains are reordered by clock leaf after the tree (section 9), and scan_clk is
+balanced as one domain. The SRAM input buses keep their hold cells, because a clock lead at
+the SRAMs spent more of the skew limit than the cells it saved (run 011).
 
 In shift mode scan_clk is the clock of every register, so the same limits hold for it as
 one domain: every scan_clk sink lies within 80 ps of every other and within 350 ps of the
@@ -464,7 +497,10 @@ cells are at most 28% of all cells, with LVT and RVT used first. Static IR drop 
 Full scan uses 16 chains balanced to within one register. Each chain is ordered by domain,
 and a lockup latch (DLLx1) on the launching clock stands at every change of domain. No
 chain ends on a synchronizer's first stage. Scan flip-flops are swapped in after the
-floorplan and stitched by location after global placement. Clock gates (ICGx1, with their
+floorplan and stitched by location after global placement. After the clock tree, the
+registers of each run between lockup latches are taken one clock leaf at a time, nearest
+first, so that a hop rarely crosses from one leaf to another. The first and last register
+of each run keep their places. Clock gates (ICGx1, with their
 test enable on scan_en) sit on every FIFO entry, register bank and pipeline enable. The
 scan ports are declared in the RTL, with the outputs driven low until stitching.
 
@@ -482,8 +518,8 @@ No. Hazard                                         Handling
 2   The staging read multiplexer is                A registered tree of pair, bank and bank-select
     setup-critical at the slow corner              stages
 3   The frame port allows 20 ps of hold            Input registers at the west edge with hold margin
-4   Shift paths cross trees balanced for           Lockup latches and shift-mode hold repair
-    different functional clocks
+4   Shift paths cross trees balanced for           scan_clk balanced as one domain over the four
+    different functional clocks                    trees, lockup latches and shift-mode hold repair
 5   One trigger fans out to 64 registered outputs  Input, decision, eight fan-out and 64 output
     within four core cycles                        registers: three cycles
 6   A restore could read a frame while its write   The read waits for the write's response

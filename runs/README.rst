@@ -16,6 +16,11 @@ No. Commit       Stage reached                WNS (ps)  TNS (ps)  Hold    Overfl
 006 50d867d      GDS and whole sign-off       +28.3     0         +4.6    n/a      0     10248 um2
 007 2d13525      GDS and whole sign-off       +10.2     0         +11.8   1 track  0     10463 um2
 008 f52fa86      make signoff, RTL freeze     +10.2     0         +11.8   1 track  0     10463 um2
+009 a5706e6      make signoff, clean clone    +10.2     0         +11.8   1 track  0     10463 um2
+010 f1becdb      GDS and whole sign-off       +28.7     0         +10.5   n/a      0     10006 um2
+011 c55939d      GDS, flow report (trials)    +19.3     0         +13.4   n/a      n/a   9760 um2
+012 7fa4cce      make signoff, clean clone    +25.1     0         +11.9   1 track  0     9797 um2
+013 a0089d5      Release sign-off of run 012  +25.1     0         +11.9   1 track  0     9797 um2
 === ============ ============================ ========= ========= ======= ======== ===== =========
 
 Run 001 and 002 are recorded in the trial placement record. Run 004 is the first whole
@@ -28,7 +33,12 @@ and hold by 94 ps in sign-off's own extraction. None of these was diagnosed in t
 Run 005 repeated that sign-off with a working bench and is recorded with its diagnosis
 (first routed sign-off). Runs 006 and 007 are recorded with their fixes, and run 007 was the
 first SIGNOFF PASS. Run 008 is ``make signoff`` at RTL freeze, on a layout identical to that
-of run 007. From run 005 on, WNS, TNS and hold are the sign-off command's worst figures over
+of run 007. Run 009 rebuilt it from a clean clone, identical again. Run 010 made scan_clk one
+domain, and run 011 covers the hold-cell trials (chain reorder, kept, and an SRAM clock lead,
+withdrawn), with flow figures of the withdrawn trial in its row. Run 012 is the closing run
+from a clean clone, whose only failed check was the record of the moved figures, and run 013
+the release run on the same layout after the record was renewed. From run 005 on, WNS, TNS and hold are the sign-off command's worst figures over
 both modes and all three corners, the DRC count is the rule deck's markers of classes that
-stock blocks lack, and overflow is the global router's. runs/signoff.csv holds the main
-figures of run 007, as the sign-off command's record option wrote them.
+stock blocks lack, and overflow is the global router's (n/a where its log was not kept).
+runs/signoff.csv holds the main figures of run 012, as the sign-off command's record option
+wrote them.
