@@ -9,12 +9,16 @@ Ocelot-SRE Integration Notes
 and signal routing on M2 to M7. M8 and M9 carry its power grid, and M9 holds its supply
 pins. It has four functional clocks and one scan clock, and every interface stands on the
 edge of its partner: the frame port on the west, the AXI4 master on the east, the AXI4-Lite
-slave on the north and the freeze enables, trigger and test ports on the south.
+slave on the north and the freeze enables, trigger and test ports on the south. The clock
+pins, scan_clk included, stand together near the middle of the north edge.
 
 The behaviour at the ports is defined in the Ocelot-SRE Interface and Register
 Description, and the block's organization in the Ocelot-SRE Block Specification. This
 document gives what the top level needs to place, connect, power and time the block. Every
-layout figure below is that of run 008 and will change with the next layout.
+layout figure below is that of the closing layout, built from a clean checkout by ``make
+signoff`` in run 012. The sign-off of run 012 failed only its record check, because the
+recorded figures had moved, and the release run of the sign-off command on the same layout
+(run 013) passed every check.
 
 2. Hand-off views
 =================
@@ -23,7 +27,8 @@ layout figure below is that of run 008 and will change with the next layout.
 ------------
 
 ``make handoff`` builds the views listed in the following table into ``build/handoff``.
-Nothing built is kept in the repository.
+Nothing built is kept in the repository. In run 012 every view was written, and the
+read-back that ends ``make handoff`` then failed on the shift-mode views (section 2.4).
 
 ============================== ==============================================================
 File                           Content
@@ -70,10 +75,11 @@ registers of the interface. In these files it is resolved at one corner to a del
 the clock port: the late arrival of the reference register is added for a maximum input
 delay, the early one for a minimum, and the same arrivals are taken off output delays. A
 comment above each clock's first delay names the reference register and both arrivals. The
-files are in ps and fF.
+clk_ctl_out budgets need no reference register, because they count from that clock's own
+port. The files are in ps and fF.
 
 The read-back times every port path endpoint with these files and compares it with the
-slacks that the sign-off constraints give in the same session. In run 008 the 1,805
+slacks that the sign-off constraints give in the same session. In run 012 the 1,805
 endpoints of each functional file and the 1,940 of each shift file agreed within 0.01 ps.
 
 2.4 Read-back
@@ -88,27 +94,51 @@ the routed layout, pin by pin, with the checks of section 3.
 A view passes when its slacks lie within 3 ps of flat timing. The AXI4-Lite slacks may read
 up to 25 ps more pessimistic, because flat timing credits the clock path that clk_core,
 clk_ctl and clk_ctl_out share, which the view cannot show. The scan ports are held to
-10 ps, because their nets cross the die and the view lumps each net's capacitance into its
-pin (13.6 fF on scan_in[0], 10.2 fF on scan_clk), where flat timing also sees the net's
-resistance. In run 008 this put scan_in[0] about 6 ps apart at SS, pessimistic for setup
-and optimistic for hold. The following excerpt is the
-functional view at SS in run 008 (slack in ps).
+10 ps, because the view lumps each port's net into its pin capacitance, where flat timing
+also sees the net's resistance. The following excerpt is the functional view at SS in
+run 012 (slack in ps).
 
 ::
 
    Port                      Check  View arc      Flat      View    Diff  Result
-   frame    frm_rd_data[0]   setup      73.1     326.3     326.2    -0.2  PASS
-   frame    frm_rd_data[0]   hold       14.0     155.3     156.8     1.5  PASS
-   frame    frm_wr_data[0]   max       438.9     399.8     400.8     1.0  PASS
-   noc      noc_rdata[0]     setup      92.9     165.1     164.8    -0.3  PASS
-   noc      noc_wdata[0]     min       354.2     212.9     212.8    -0.1  PASS
-   control  csr_wdata[0]     setup      24.6     614.5     597.1   -17.4  PASS
-   control  csr_rdata[0]     min       513.1      69.8      52.4   -17.4  PASS
-   freeze   dbg_trig         hold      102.6     120.1     121.4     1.3  PASS
-   freeze   frz_clk_en[0]    max       492.9     219.5     220.4     0.9  PASS
+   frame    frm_rd_data[0]   setup      62.9     358.7     358.6    -0.1  PASS
+   frame    frm_rd_data[0]   hold       23.7     126.5     128.2     1.7  PASS
+   frame    frm_wr_data[0]   max       380.9     435.8     437.3     1.5  PASS
+   noc      noc_rdata[0]     setup      64.0     195.3     195.0    -0.3  PASS
+   noc      noc_wdata[0]     min       347.8     206.4     206.3    -0.1  PASS
+   control  csr_wdata[0]     setup     -56.4     686.5     669.9   -16.6  PASS
+   control  csr_rdata[0]     min       564.0     111.3      94.3   -17.0  PASS
+   freeze   dbg_trig         hold      113.1     107.2     108.8     1.6  PASS
+   freeze   frz_clk_en[0]    max       551.8     160.7     161.7     1.0  PASS
+
+The functional views passed at every corner in run 012. The shift-mode views failed at
+every corner on scan_in[0], whose pin at the south-east corner reaches its first buffer
+over about 106 um of wire along the south edge. The view lumps that net into a pin
+capacitance of 22.8 fF, of which 22.3 fF is wire, so the view's setup slack reads
+pessimistic and its hold slack optimistic. scan_out[0], whose paths start at scan_clk,
+agreed within 1 ps at every corner. The scan_clk net is short, because its pin drives the
+clk_core multiplexer and the branch feeds beside it, and its 11.0 fF pin capacitance is
+nearly all gate load. The scan_in[0] rows of run 012 are given in the following table
+(slack in ps).
+
+====== ====== ========== ========== ============ ======
+Corner Check  Flat       View       Difference   Result
+====== ====== ========== ========== ============ ======
+SS     setup  5386.4     5366.1     -20.3        FAIL
+SS     hold   137.3      155.6      +18.4        FAIL
+TT     setup  5477.6     5462.8     -14.9        FAIL
+TT     hold   99.6       113.1      +13.5        FAIL
+FF     setup  5525.3     5514.9     -10.4        FAIL
+FF     hold   71.8       81.8       +10.0        PASS
+====== ====== ========== ========== ============ ======
+
+At FF the hold difference lies at the 10 ps limit and passes, while the setup difference
+fails. ``make handoff`` therefore ends with a failing read-back after every view has been
+written. The top level must account for the difference as section 2.5 states.
 
 Three fault cases must fail on their own lines: the SS view given as the FF view, a view
-written with the input drivers counted in, and a missing view.
+written with the input drivers counted in, and a missing view. Each failed as required in
+run 012.
 
 2.5 Use at the top level
 ------------------------
@@ -126,6 +156,9 @@ The views need the following at the top level.
 - The views leave out path exceptions with ``-through`` or ``-to``. In the functional mode
   these are the bounds on scan_out and on the internal clock crossings, which touch no
   functional port path.
+- Time the scan inputs flat, with the routed netlist and the sign-off extraction, or take
+  the scan_in differences of section 2.4 off the setup and hold slacks that the shift-mode
+  views give at each corner.
 
 3. Pins and abstract
 ====================
@@ -133,8 +166,9 @@ The views need the following at the top level.
 3.1 Pin map
 -----------
 
-The pins stand on the edges listed in the following table, as placed in run 008. Positions run from the south-west corner of the die, along the edge, in um. Every
-signal pin is 0.024 um wide and 0.084 um deep, at the die edge.
+The pins stand on the edges listed in the following table, as placed in run 012. Positions
+run from the south-west corner of the die, along the edge, in um. Every signal pin is
+0.024 um wide and 0.084 um deep, at the die edge.
 
 =========================================== ====== ===== ===== ==================
 Pins                                        Edge   Layer Count Position (um)
@@ -148,19 +182,21 @@ noc_wdata                                   East   M4    128   2.0 to 160.9
 noc_awaddr, noc_araddr, noc_rdata           East   M4    208   104.5 to 181.6
 Other noc_* (handshakes, lengths, strobes)  East   M4    47    106.4 to 183.2
 clk_noc, rst_noc_n                          East   M4    2     120.9, 122.3
-clk_core, clk_ctl_out                       North  M5    2     2.4, 2.5
-csr_*, rst_ctl_n                            North  M5    106   2.0 to 12.3
+clk_ctl_out, clk_core, scan_clk             North  M5    3     94.09, 102.06, 110.03
+csr_*, rst_ctl_n                            North  M5    106   2.0 to 12.1
 csr_bresp[0], csr_rresp[0] (constant 0)     North  M5    2     183.1, 183.2
-scan_clk                                    South  M5    1     0.8
-frz_ack, frz_clk_en                         South  M5    128   0.9 to 17.3
-rst_core_n, scan_mode, dbg_trig             South  M5    3     8.8 to 10.6
+frz_ack, frz_clk_en                         South  M5    128   0.8 to 17.3
+rst_core_n, scan_mode, dbg_trig             South  M5    3     8.3 to 10.6
 scan_en                                     South  M5    1     77.5
 scan_in, scan_out                           South  M5    32    211.0 to 214.4
 =========================================== ====== ===== ===== ==================
 
-The east pins end below the eFuse keep-out and the north pins west of it. scan_clk moves to
-the north edge beside clk_core in the next layout, because its path to the clk_core tree
-root must be short. Its row in this table changes then.
+The east pins end below the eFuse keep-out and the north pins west of it. The clk_core tree
+root, the clk_ctl divider and the clock multiplexers of clk_core and clk_ctl stand inside
+the north edge beside the three clock pins. scan_clk enters there, apart from the other
+scan ports, because its path to the clk_core multiplexer must be short (Block
+Specification, section 7.3). The top level must bring scan_clk from its test controller to
+the north edge within the shift budgets of section 7.
 
 3.2 Supply pins
 ---------------
@@ -214,7 +250,7 @@ clk_ctl      clk_core divided by two inside the block  1.882353     Functional
 clk_ctl_out  clk_ctl forwarded to its output port      1.882353     Functional
 clk_cfg      Port, west edge, asynchronous             1.25         Functional
 clk_noc      Port, east edge, asynchronous             1.0          Functional
-scan_clk     Port, south edge (run 008)                10.0         Shift
+scan_clk     Port, north edge                          10.0         Shift
 ============ ========================================= ============ =====================
 
 5.2 Insertion delay and skew
@@ -222,31 +258,34 @@ scan_clk     Port, south edge (run 008)                10.0         Shift
 
 For balancing at the top level, the insertion delay from each clock port to the block's
 registers is given in the following table, as late arrivals with derates from the clock
-report of run 008 (``make clock-report``). clk_ctl counts from the clk_core port through
-the divider. The clk_ctl_out row is the clock's arrival at its own output port, early and
-late, from the read-back of run 008 with the sign-off extraction.
+report of run 012 (``make clock-report``). clk_ctl counts from the clk_core port through
+the divider. The scan_clk row is that of shift mode, in which scan_clk reaches every
+register through the four tree multiplexers and is judged as one domain over all 16,799
+registers, with each tree's share listed only as information.
 
 ============ ======== ======== ======== ======== ======== ======== ======== ======== ========
 Clock        SS mean  SS max   SS skew  TT mean  TT max   TT skew  FF mean  FF max   FF skew
 ============ ======== ======== ======== ======== ======== ======== ======== ======== ========
-clk_core     268.9    292.1    45.3     206.5    225.9    36.2     174.0    191.4    31.6
-clk_ctl      279.7    282.3    4.2      207.0    209.3    4.0      167.5    169.7    4.3
-clk_cfg      185.4    190.7    23.4     140.4    144.6    17.2     116.2    120.4    14.4
-clk_noc      159.9    168.3    16.9     121.9    129.2    14.8     101.9    109.6    15.7
+clk_core     268.1    291.5    45.2     206.0    218.3    28.1     173.1    184.4    25.5
+clk_ctl      262.3    265.7    11.8     196.6    199.4    9.2      161.4    163.9    7.9
+clk_cfg      164.7    167.9    14.6     126.2    129.3    12.7     106.2    109.6    12.2
+clk_noc      159.0    168.8    20.0     120.1    127.6    15.0     99.5     106.3    12.8
+scan_clk     305.0    319.7    36.2     233.0    246.7    32.5     194.7    209.6    35.2
 ============ ======== ======== ======== ======== ======== ======== ======== ======== ========
 
-The arrival of clk_ctl_out at its port, in ps, is given in the following table.
+Every row lies within the skew and insertion limits of the Block Specification, section
+8.4, and the clock report passed in both modes at every corner in run 012. The clk_core
+tree sets the latest scan_clk arrival at every corner.
+
+The arrival of clk_ctl_out at its own output port, early and late, is given in the
+following table in ps, from the read-back of run 012 with the sign-off extraction.
 
 =========== ========== ========== ==========
 Arrival     SS         TT         FF
 =========== ========== ========== ==========
-Early       394.5      286.6      223.9
-Late        452.6      327.3      254.5
+Early       402.4      292.6      228.9
+Late        461.6      334.1      260.1
 =========== ========== ========== ==========
-
-In shift mode scan_clk reaches every register through the tree multiplexers. Its latest
-arrivals in run 008 were 569.6 ps at SS, 425.5 ps at TT and 351.4 ps at FF, with a skew of
-at most 62.7 ps within each tree.
 
 6. Resets
 =========
@@ -299,8 +338,9 @@ a load of 4 fF except the AXI4 and freeze ports.
 
 The block has 16 scan chains, from scan_in[i] to scan_out[i], shifted on scan_clk with
 scan_mode and scan_en at 1. Each chain is ordered by clock domain, and a lockup latch on the
-launching clock stands at each change of domain. The chains of run 008 are listed in the
-following table, from the scan trace of ``make scan-shift``.
+launching clock stands at each change of domain. Within each run between lockup latches the
+registers are ordered by clock leaf (Block Specification, section 9). The chains of run 012
+are listed in the following table, from the scan trace of ``make scan-shift``.
 
 ============= ========== ============= ==============================================
 Chains        Length     Lockup latch  Output
@@ -312,27 +352,28 @@ to 13, 15
 7, 8, 14      1047       1 each        Inverted
 ============= ========== ============= ==============================================
 
-The four lockup latches are DLLx1, DLLx2 and DLLx3 cells named scan_lockup_0 to
-scan_lockup_3. The shift budgets are those of section 7 for the shift mode, with 300 ps of
-setup and 8 ps of hold uncertainty on scan_clk, at a 10 ns period.
+The four lockup latches are DLLx1 and DLLx2 cells named scan_lockup_0 to scan_lockup_3.
+The shift budgets are those of section 7 for the shift mode, with 300 ps of setup and 8 ps
+of hold uncertainty on scan_clk, at a 10 ns period.
 
 9. Static IR drop
 =================
 
-The sign-off IR check of run 008 fed each rail from the whole length of its M9 straps at
-0.70 V and found the following worst drops inside the block.
+The sign-off IR check of run 012 fed each rail from the whole length of its M9 straps at
+0.70 V and found the worst drops inside the block that are listed in the following table,
+with what is left to the top level of each rail.
 
-===== ============= ==========
-Rail  Drop (mV)     Drop (%)
-===== ============= ==========
-VDD   12.6          1.79
-VSS   12.6          1.80
-===== ============= ==========
+===== ========== ========= ======================================= ====================
+Rail  Drop (mV)  Drop (%)  Worst point, at (x, y) in um            Left for top (mV)
+===== ========== ========= ======================================= ====================
+VDD   10.3       1.48      u_table SRAM at (28.3, 81.6)            10.6 (1.52%)
+VSS   8.8        1.25      clk_core leaf buffer at (89.6, 131.8)   12.2 (1.74%)
+===== ========== ========= ======================================= ====================
 
 The limit is 3% of the supply on each rail, 21.0 mV, for the block and the top together.
-The drops add, so the top level may lose at most 8.4 mV (1.20%) on each rail between its
-supply and the block's M9 straps. The block's figure rests on a total power of 60.8 mW and
-on the SRAM power estimate of 1.2 mW in every macro.
+The drops add, so the top level may lose no more than the last column between its supply
+and the block's M9 straps. The block's figure rests on a total power of 60.0 mW and on the
+SRAM power estimate of 1.2 mW in every macro.
 
 10. Typical-only SRAM views
 ===========================
@@ -346,22 +387,19 @@ timing views do not rest on these views.
 11. Limits and open items
 =========================
 
-The following limits and open items apply to the hand-off of run 008.
+The following limits and open items apply to the hand-off of run 012.
 
-- Every figure of this document is that of run 008. The next layout changes the clock
-  network, the scan_clk pin and the views.
+- The shift-mode views fail their read-back on scan_in[0] at every corner, because the long
+  scan input net is lumped into the view (section 2.4). The top level must time the scan
+  inputs flat or take the differences of section 2.4 off the view's slacks (section 2.5).
+  The functional views pass at every corner.
 - The AXI4-Lite arcs need the clock definitions of section 2.5 and read up to 25 ps more
   pessimistic than flat timing. The views leave out exceptions with ``-through`` or
   ``-to``.
-- Hold at the scan inputs reads up to about 6 ps optimistic in the shift views (section
-  2.4). Flat hold slack at scan_in[0] was 130.6, 89.5 and 65.5 ps at SS, TT and FF in
-  run 008.
 - Only one input and one output of each interface are compared with flat timing. The
   standalone constraints are compared at every port path endpoint.
 - The hold reports are those of the sign-off run and are not read back.
-- The sign-off rule deck ran on 97 of the die's 484 windows, as the sign-off command samples
-  them, and ASAP7 has no LVS deck, so LVS traced metal to cell pins only.
+- The sign-off rule deck of run 013 ran on 97 of the die's 484 windows, as the sign-off
+  command samples them, and ASAP7 has no LVS deck, so LVS traced metal to cell pins only.
 - The AXI4-Lite port is not specified in scan mode. A restore length error is known only
   after every frame was written.
-- The hold-buffer share of the cell area is 9.25%, close to its 10% limit.
-- scan_clk's insertion in run 008 is reported and not judged against a limit.

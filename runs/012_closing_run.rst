@@ -22,7 +22,11 @@ option (runs/signoff.csv, commit a0089d5), and the release run of the same check
 checks, the clock report in both modes at three corners, the scan shift of all 16 chains,
 and each of their fault cases failed its own line. ``make hold-classes``, ``make
 path-classes`` and ``make unit-sizes`` then ran on the layout with the sign-off
-extraction (run 011 gives the hold classes).
+extraction (run 011 gives the hold classes). Their first run failed twice: a delay cell on
+a clock-gate enable had no class, and the fault case meant to have no hold cells passed,
+because placement repair now uses delay cells too. Commit 1375ff3 counts clock-gate
+enables as register endpoints and gives the fault case the floorplan, and the rerun passed
+with every fault case failing its own line.
 
 The worst slack of each mode and corner, in ps, is given in the following table.
 
