@@ -12,7 +12,7 @@ integration in `doc/integration.rst`, and the review findings in `doc/design_rev
 
 ## Status
 
-This is **release 1.0**. The release commit is the one tagged `v1.0`, which changes only
+This is **release 1.0**. The release commit is e6780b9, tagged `v1.0`, which changes only
 documents and records after the runs below. The layout was built from a clean checkout at
 commit 7fa4cce by `make signoff` (run 012 in `runs/`), and every project script passed
 on it. The sign-off command then ran on that same layout with its release bars at commit
