@@ -195,8 +195,13 @@ include tools/layout.mk
 STAGE_CORNERS := slow fast
 VIEW_CORNERS  := slow typical fast
 CLOCK_MODES   := func shift
-CLOCK_DIR     := $(BUILD)/clock
+CLOCK_DIR      = $(BUILD)/clock/$(LAYOUT_VARIANT)
 CLOCK_LIMITS  := CLOCK_SKEW_LIMIT=80 CLOCK_INSERTION_LIMIT=350 CLOCK_CTL_INSERTION_LIMIT=420
+
+# The project checks read the released layout (base) or its ECO (eco).
+LAYOUT_VARIANT ?= base
+LAYOUT_DIR      = $(BUILD)/results/asap7/$(DESIGN)/$(LAYOUT_VARIANT)
+CHECK_DIR       = build/checks/$(LAYOUT_VARIANT)
 
 STAGE_FLOW = $(FLOW) CORNERS="$(STAGE_CORNERS)" CTS_ARGS="$(CTS_TOOL_ARGS)"
 STAGE_DEF  = DEF_STAGE=$(1) $(FLOW) run RUN_SCRIPT=$(abspath flow/write_def.tcl) RUN_LOG_NAME_STEM=$(1)_def
@@ -251,23 +256,57 @@ $(RESULTS)/6_final.gds: $(BUILD)/final.sum
 	$(STAGE_FLOW) do-finish
 	$(STAGE_FLOW) do-gds
 
+# ==============================================================================
+# ECO on the released layout
+# ==============================================================================
+# The ECO starts from the final database of the flow above, which stays as
+# released, and writes a layout of its own as a second flow variant: port
+# buffers at the scan input pins, the changed nets routed again, then the
+# final report and the GDS merge of that variant.
+ECO_RESULTS := $(BUILD)/results/asap7/$(DESIGN)/eco
+ECO_THREADS := 8
+ECO_FLOW     = $(FLOW) FLOW_VARIANT=eco NUM_CORES=$(ECO_THREADS) CORNERS="$(STAGE_CORNERS)"
+
+.PHONY: eco
+eco: $(ECO_RESULTS)/6_final.gds
+
+$(BUILD)/eco.sum: $(RESULTS)/6_final.gds FORCE
+	$(call update_sum,$(RESULTS)/6_final.odb $(RESULTS)/6_final.sdc flow/config.mk flow/eco_scan_inputs.tcl \
+	  flow/modes.tcl flow/final.tcl flow/final_report.tcl,$(LAYOUT_EXE) $(ECO_THREADS))
+
+# The stage script's own errors end the run, and its last line marks a
+# database that was written in full.
+$(ECO_RESULTS)/6_1_fill.odb: $(BUILD)/eco.sum
+	@mkdir -p $(@D)
+	rm -f $@
+	ECO_START_ODB=../base/6_final.odb ECO_START_SDC=../base/6_final.sdc \
+	  $(ECO_FLOW) run RUN_SCRIPT=$(abspath flow/eco_scan_inputs.tcl) RUN_LOG_NAME_STEM=6_eco
+	grep -q '^ECO: database written' $(BUILD)/logs/asap7/$(DESIGN)/eco/6_eco.log
+	test -s $@
+
+$(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/6_final.spef: $(ECO_RESULTS)/6_final.gds
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
+	$(ECO_FLOW) do-6_report
+	$(ECO_FLOW) do-gds
+
 # ------------------------------------------------------------------------------
 # Clock report
 # ------------------------------------------------------------------------------
 # One session for each mode and corner. A stamp stands for a report that
 # passed, and the log stays either way.
 CLOCK_REPORT = CLOCK_SETTINGS=$(SETTINGS) CLOCK_MODE=$(1) CLOCK_CORNER=$(2) CLOCK_SDC=constraints/$(1).sdc \
-  CLOCK_DEF=$(RESULTS)/6_final.def CLOCK_SPEF=$(RESULTS)/6_final.spef $(3) \
+  CLOCK_DEF=$(LAYOUT_DIR)/6_final.def CLOCK_SPEF=$(LAYOUT_DIR)/6_final.spef $(3) \
   $(TIMING_EXE) -no_init -threads $(THREADS) -exit flow/clock_report.tcl > $(4) 2>&1
 
-$(CLOCK_DIR)/%.pass: $(RESULTS)/6_final.gds $(SETTINGS) flow/clock_report.tcl
+$(CLOCK_DIR)/%.pass: $(LAYOUT_DIR)/6_final.gds $(SETTINGS) flow/clock_report.tcl
 	@mkdir -p $(@D)
 	$(call CLOCK_REPORT,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)),$(CLOCK_LIMITS),$(CLOCK_DIR)/$*.log)
 	touch $@
 
 # The fault case is the slow functional report against a 5 ps skew limit,
 # which must fail.
-$(CLOCK_DIR)/fault.pass: $(RESULTS)/6_final.gds $(SETTINGS) flow/clock_report.tcl
+$(CLOCK_DIR)/fault.pass: $(LAYOUT_DIR)/6_final.gds $(SETTINGS) flow/clock_report.tcl
 	@mkdir -p $(@D)
 	@if $(call CLOCK_REPORT,func,slow,$(CLOCK_LIMITS) CLOCK_SKEW_LIMIT=5,$(CLOCK_DIR)/fault.log); then \
 	  echo "FAIL  fault case: the clock report passed a 5 ps skew limit"; exit 1; fi
@@ -276,7 +315,7 @@ $(CLOCK_DIR)/fault.pass: $(RESULTS)/6_final.gds $(SETTINGS) flow/clock_report.tc
 
 # The shift-mode fault case judges scan_clk against a 150 ps insertion limit,
 # which its scan_clk line must fail.
-$(CLOCK_DIR)/fault_shift.pass: $(RESULTS)/6_final.gds $(SETTINGS) flow/clock_report.tcl
+$(CLOCK_DIR)/fault_shift.pass: $(LAYOUT_DIR)/6_final.gds $(SETTINGS) flow/clock_report.tcl
 	@mkdir -p $(@D)
 	@if $(call CLOCK_REPORT,shift,slow,$(CLOCK_LIMITS) CLOCK_INSERTION_LIMIT=150,$(CLOCK_DIR)/fault_shift.log); then \
 	  echo "FAIL  fault case: the clock report passed a 150 ps scan_clk insertion limit"; exit 1; fi
@@ -289,13 +328,13 @@ $(CLOCK_DIR)/fault_shift.pass: $(RESULTS)/6_final.gds $(SETTINGS) flow/clock_rep
 # Trace and shift of every chain, then the fault case, which must fail
 .PHONY: scan-shift scan-shift-timed
 
-scan-shift: $(RESULTS)/6_final.gds
-	$(SCAN_SHIFT_CMD)
-	$(SCAN_SHIFT_CMD) --fault
+scan-shift: $(LAYOUT_DIR)/6_final.gds
+	SCAN_VARIANT=$(LAYOUT_VARIANT) $(SCAN_SHIFT_CMD)
+	SCAN_VARIANT=$(LAYOUT_VARIANT) $(SCAN_SHIFT_CMD) --fault
 
 # The same shift with the delays of the fast corner
-scan-shift-timed: $(RESULTS)/6_final.gds $(SETTINGS)
-	$(SCAN_SHIFT_CMD) --timed
+scan-shift-timed: $(LAYOUT_DIR)/6_final.gds $(SETTINGS)
+	SCAN_VARIANT=$(LAYOUT_VARIANT) $(SCAN_SHIFT_CMD) --timed
 
 # ------------------------------------------------------------------------------
 # Final layout targets
@@ -307,22 +346,39 @@ ROUTED_FAULTS := slvt:slvt_share delay:hold_share keepout:keepout_wires
 
 .PHONY: check-final
 
-check-final: $(RESULTS)/6_final.gds $(SETTINGS)
-	mkdir -p build/check-final build/cases-final
-	CHECK_STAGE=final CHECK_DEF=$(RESULTS)/6_final.def CHECK_SETTINGS=$(SETTINGS) \
-	  openroad -no_init -threads 4 -exit scripts/check_floorplan.tcl > build/check-final/final.log 2>&1; \
-	  status=$$?; grep -E '^(PASS|FAIL)' build/check-final/final.log; exit $$status
+check-final: $(LAYOUT_DIR)/6_final.gds $(SETTINGS)
+	mkdir -p $(CHECK_DIR)/final $(CHECK_DIR)/cases-final
+	CHECK_STAGE=final CHECK_DEF=$(LAYOUT_DIR)/6_final.def CHECK_SETTINGS=$(SETTINGS) \
+	  openroad -no_init -threads 4 -exit scripts/check_floorplan.tcl > $(CHECK_DIR)/final/final.log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL)' $(CHECK_DIR)/final/final.log; exit $$status
 	@for pair in $(ROUTED_FAULTS); do \
 	  fault=$${pair%%:*}; check=$${pair#*:}; \
-	  CASE_FAULT=$$fault SOURCE_SETTINGS=$(SETTINGS) SOURCE_DEF=$(RESULTS)/6_final.def \
-	    openroad -no_init -threads 1 -exit tests/cases/routed_faults.tcl > build/cases-final/routed_$$fault.log 2>&1 || exit 1; \
-	  if CHECK_STAGE=final CHECK_DEF=build/cases-final/routed_$$fault.def CHECK_SETTINGS=$(SETTINGS) \
-	       openroad -no_init -threads 4 -exit scripts/check_floorplan.tcl > build/cases-final/routed_$$fault.check 2>&1 \
-	     || ! grep -q "^FAIL  $$check " build/cases-final/routed_$$fault.check; then \
+	  CASE_FAULT=$$fault CASE_DEF=$(CHECK_DIR)/cases-final/routed_$$fault.def SOURCE_SETTINGS=$(SETTINGS) SOURCE_DEF=$(LAYOUT_DIR)/6_final.def \
+	    openroad -no_init -threads 1 -exit tests/cases/routed_faults.tcl > $(CHECK_DIR)/cases-final/routed_$$fault.log 2>&1 || exit 1; \
+	  if CHECK_STAGE=final CHECK_DEF=$(CHECK_DIR)/cases-final/routed_$$fault.def CHECK_SETTINGS=$(SETTINGS) \
+	       openroad -no_init -threads 4 -exit scripts/check_floorplan.tcl > $(CHECK_DIR)/cases-final/routed_$$fault.check 2>&1 \
+	     || ! grep -q "^FAIL  $$check " $(CHECK_DIR)/cases-final/routed_$$fault.check; then \
 	    echo "FAIL  fault case routed_$$fault passed $$check"; exit 1; \
 	  fi; \
-	  grep "^FAIL  $$check " build/cases-final/routed_$$fault.check | sed "s/^/  routed_$$fault: /"; \
+	  grep "^FAIL  $$check " $(CHECK_DIR)/cases-final/routed_$$fault.check | sed "s/^/  routed_$$fault: /"; \
 	done
+
+# ------------------------------------------------------------------------------
+# Port buffers
+# ------------------------------------------------------------------------------
+# Each scan input drives one buffer within 10 um of its pin. The fault case is
+# the released layout, whose three long scan input nets must fail on scan_in[0].
+PORT_BUFFER_CHECK = python3 scripts/port_buffers.py --ports 'scan_in[' --limit 10
+
+.PHONY: port-buffers
+
+port-buffers: $(LAYOUT_DIR)/6_final.gds $(RESULTS)/6_final.gds
+	@mkdir -p $(CHECK_DIR)
+	$(PORT_BUFFER_CHECK) --def $(LAYOUT_DIR)/6_final.def > $(CHECK_DIR)/port_buffers.txt; \
+	  status=$$?; grep -E '^(PASS|FAIL)' $(CHECK_DIR)/port_buffers.txt; exit $$status
+	@if $(PORT_BUFFER_CHECK) --def $(RESULTS)/6_final.def > $(CHECK_DIR)/port_buffers_fault.txt; then \
+	  echo "FAIL  fault case: the released layout passed the port buffer check"; exit 1; fi
+	grep '^FAIL  port_buffer scan_in\[0\]' $(CHECK_DIR)/port_buffers_fault.txt | sed 's/^/  released layout: /'
 
 # ==============================================================================
 # Analysis of the final layout
@@ -424,13 +480,22 @@ $(ANALYSIS_DIR)/unit_fault.pass: $(RESULTS)/1_2_yosys.v $(RESULTS)/6_final.v $(R
 SIGNOFF_OUT    := build/signoff/signoff
 PROJECT_CHECKS := check-place check-final clock-report scan-shift
 
+# The ECO layout gets its own configuration and the checks of a final layout.
+ECO_CONFIG      := signoff/ocelot_sre_eco.toml
+ECO_SIGNOFF_OUT := build/signoff/eco
+ECO_CHECKS      := check-final clock-report scan-shift port-buffers
+
 .PHONY: signoff handoff
 
-signoff: $(RESULTS)/6_final.gds $(SETTINGS)
+signoff: $(RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.gds $(SETTINGS)
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(CHECK_JOBS) --out $(SIGNOFF_OUT) || status=1; \
 	for check in $(PROJECT_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check || { echo "FAIL  $$check"; status=1; }; \
+	  $(MAKE) --no-print-directory $$check LAYOUT_VARIANT=base || { echo "FAIL  $$check"; status=1; }; \
+	done; \
+	signoff run $(ECO_CONFIG) -j $(CHECK_JOBS) --out $(ECO_SIGNOFF_OUT) || status=1; \
+	for check in $(ECO_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check LAYOUT_VARIANT=eco || { echo "FAIL  $$check on the ECO layout"; status=1; }; \
 	done; \
 	exit $$status
 
