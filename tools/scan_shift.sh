@@ -12,8 +12,9 @@ if [[ -z ${FLOW_HOME:-} ]]; then
   echo "FAIL  scan shift: FLOW_HOME is not set"
   exit 2
 fi
-results=$root/build/flow/results/asap7/ocelot_sre/base
-work=$(readlink -f build)/scan
+variant=${SCAN_VARIANT:-base}
+results=$root/build/flow/results/asap7/ocelot_sre/$variant
+work=$(readlink -f build)/scan/$variant
 settings=$root/build/flow/objects/asap7/ocelot_sre/base/vars.tcl
 seed=${SEED:-1}
 
