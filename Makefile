@@ -529,7 +529,7 @@ HANDOFF_ENV = HANDOFF_SETTINGS=$(HANDOFF_SETTINGS) HANDOFF_DEF=$(HANDOFF_LAYOUT)
 
 views:   $(HANDOFF)/$(DESIGN).lef $(foreach view,$(HANDOFF_VIEWS),$(HANDOFF)/$(DESIGN)_$(view).lib)
 handoff: $(HANDOFF_FILES)
-	$(MAKE) --no-print-directory views-readback
+	$(MAKE) --no-print-directory -k views-readback
 	ls -l $(HANDOFF) $(HANDOFF)/sdc $(HANDOFF)/hold
 
 # The parasitics and hold reports come from the sign-off run on this layout.
@@ -570,11 +570,18 @@ $(HANDOFF)/sdc/%.sdc: $(HANDOFF_LAYOUT)/6_final.gds flow/handoff_sdc.tcl $(HANDO
 	  || { tail -3 $(HANDOFF_WORK)/sdc_$*.log; rm -f $@; exit 1; }
 	grep '^PASS' $(HANDOFF_WORK)/sdc_$*.log
 
-$(HANDOFF)/$(DESIGN)_%.lib: $(HANDOFF)/sdc/%.sdc flow/final_views.tcl $(HANDOFF_SCRIPTS)
-	$(call HANDOFF_ENV,$*) HANDOFF_SDC=$< HANDOFF_LIB_OUT=$@ \
+# The layout tool writes the model and times the forwarded clocks' arcs, and
+# liberty_arcs.py then derates the model's delay arcs and adds those arcs.
+VIEW_MODEL = $(HANDOFF_WORK)/$(1)/model_$(1).lib
+VIEW_ARCS  = $(HANDOFF_WORK)/$(1)/arcs_$(1).tsv
+
+$(HANDOFF)/$(DESIGN)_%.lib: $(HANDOFF)/sdc/%.sdc flow/final_views.tcl scripts/liberty_arcs.py $(VIEW_TOOL_TCL) $(HANDOFF_SCRIPTS)
+	$(call HANDOFF_ENV,$*) HANDOFF_SDC=$< HANDOFF_MODEL_OUT=$(call VIEW_MODEL,$*) HANDOFF_ARCS_OUT=$(call VIEW_ARCS,$*) \
+	  HANDOFF_TOOL_TCL=$(VIEW_TOOL_TCL) \
 	  $(LAYOUT_EXE) -no_init -threads $(THREADS) -exit flow/final_views.tcl > $(HANDOFF_WORK)/lib_$*.log 2>&1 \
 	  || { tail -3 $(HANDOFF_WORK)/lib_$*.log; rm -f $@; exit 1; }
-	grep '^PASS' $(HANDOFF_WORK)/lib_$*.log
+	grep '^PASS\|^Forwarded' $(HANDOFF_WORK)/lib_$*.log
+	python3 scripts/liberty_arcs.py --model $(call VIEW_MODEL,$*) --sdc $< --arcs $(call VIEW_ARCS,$*) --out $@
 
 $(HANDOFF)/$(DESIGN).lef: $(HANDOFF_LAYOUT)/6_final.gds flow/final_views.tcl $(HANDOFF_SCRIPTS)
 	@mkdir -p $(@D) $(HANDOFF_WORK)
@@ -587,23 +594,39 @@ $(HANDOFF)/$(DESIGN).lef: $(HANDOFF_LAYOUT)/6_final.gds flow/final_views.tcl $(H
 # Read-back
 # ------------------------------------------------------------------------------
 # Flat timing of the routed block with the standalone constraints, then the
-# timing view of the same mode and corner in a top of its own, and the
-# abstract against the layout. The fault cases, each of which must fail on
-# its own line: the slow view given as the fast one, a view written with the
-# input drivers counted in, and a missing view.
+# timing view of the same mode and corner in a top of its own, the abstract
+# against the layout, and each hold report against the sign-off run's worst
+# hold slack of its mode and corner. The fault cases, each of which must fail
+# on its own line: the slow view given as the fast one, a view written with
+# the input drivers counted in, a missing view, a view whose delay arcs are
+# left underated, a view without the clk_ctl_out arc, a hold report from the
+# wrong corner and one from the wrong mode, and for the view edit, a view
+# edited twice and a model that does not mark its early timing groups.
 READBACK := $(HANDOFF_WORK)/readback
 
 READBACK_FLAT = $(call HANDOFF_ENV,$(1)) READBACK_STEP=flat READBACK_FLAT=$(READBACK)/$(1).flat \
   HANDOFF_SDC=$(HANDOFF)/sdc/$(1).sdc $(2) $(TIMING_EXE) -no_init -threads $(THREADS) -exit scripts/views_readback.tcl
-READBACK_VIEW = HANDOFF_SETTINGS=$(HANDOFF_SETTINGS) HANDOFF_MODE=$(call view_mode,$(1)) HANDOFF_CORNER=$(call view_corner,$(1)) READBACK_STEP=view \
-  READBACK_FLAT=$(READBACK)/$(1).flat READBACK_WORK=$(READBACK) HANDOFF_SDC=$(HANDOFF)/sdc/$(1).sdc HANDOFF_LIB=$(2) \
+READBACK_VIEW = HANDOFF_SETTINGS=$(HANDOFF_SETTINGS) HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) READBACK_STEP=view \
+  READBACK_FLAT=$(READBACK)/$(1)_$(2).flat READBACK_WORK=$(4) HANDOFF_SDC=$(HANDOFF)/sdc/$(1)_$(2).sdc HANDOFF_LIB=$(3) \
   $(VIEW_TIMING_EXE) -no_init -threads 1 -exit scripts/views_readback.tcl
+READBACK_HOLD = python3 scripts/hold_readback.py --report $(3) --signoff $(HANDOFF_SIGNOFF)/report.json \
+  --sdc $(HANDOFF)/sdc/$(1)_$(2).sdc --mode $(1) --corner $(2)
+READBACK_EDIT = python3 scripts/liberty_arcs.py --model $(3) --sdc $(HANDOFF)/sdc/$(1)_$(2).sdc \
+  --arcs $(call VIEW_ARCS,$(1)_$(2)) --out $(4)
 
-READBACK_FAULTS := slow_as_fast:func_FF:$(HANDOFF)/$(DESIGN)_func_SS.lib:differs \
-  driving_cell:func_SS:$(READBACK)/driving_cell_func_SS.lib:differs \
-  missing:func_SS:$(READBACK)/missing.lib:missing
+# Name, check, mode and corner, file under test, and a word of the FAIL line
+# that the case must give (a dot stands for a space)
+READBACK_FAULTS := slow_as_fast:view:func_FF:$(HANDOFF)/$(DESIGN)_func_SS.lib:differs \
+  driving_cell:view:func_SS:$(READBACK)/driving_cell_func_SS.lib:differs \
+  missing:view:func_SS:$(READBACK)/missing.lib:missing \
+  underated:view:func_SS:$(READBACK)/underated_func_SS.lib:clock-to-output.arc \
+  unforwarded:view:func_SS:$(READBACK)/unforwarded_func_SS.lib:does.not.forward \
+  hold_corner:hold:func_SS:$(HANDOFF)/hold/func_FF.rpt:worst.hold.slack \
+  hold_mode:hold:func_SS:$(HANDOFF)/hold/shift_SS.rpt:do.not.define \
+  edited_twice:edit:func_SS:$(HANDOFF)/$(DESIGN)_func_SS.lib:edited.already \
+  unmarked_groups:edit:func_SS:$(READBACK)/driving_cell_func_SS.lib:which.timing.groups
 
-views-readback: $(foreach view,$(HANDOFF_VIEWS),$(READBACK)/$(view).pass) $(READBACK)/faults.pass
+views-readback: $(foreach view,$(HANDOFF_VIEWS),$(READBACK)/$(view).pass $(READBACK)/hold_$(view).pass) $(READBACK)/faults.pass
 
 .PRECIOUS: $(READBACK)/%.flat
 
@@ -614,9 +637,15 @@ $(READBACK)/%.flat: $(HANDOFF)/sdc/%.sdc $(HANDOFF)/$(DESIGN).lef scripts/views_
 	sed -n '/^PASS\|^Abstract\|^  /p' $(READBACK)/$*.flat.log
 
 $(READBACK)/%.pass: $(READBACK)/%.flat $(HANDOFF)/$(DESIGN)_%.lib
-	$(call READBACK_VIEW,$*,$(HANDOFF)/$(DESIGN)_$*.lib) > $(READBACK)/$*.log 2>&1; \
+	$(call READBACK_VIEW,$(call view_mode,$*),$(call view_corner,$*),$(HANDOFF)/$(DESIGN)_$*.lib,$(READBACK)) > $(READBACK)/$*.log 2>&1; \
 	  status=$$?; sed -n '/ against flat/,$$p' $(READBACK)/$*.log; \
-	  if [ $$status -ne 0 ]; then grep '^FAIL' $(READBACK)/$*.log || tail -3 $(READBACK)/$*.log; exit 1; fi
+	  if [ $$status -ne 0 ]; then grep -q ' against flat' $(READBACK)/$*.log || grep '^FAIL' $(READBACK)/$*.log \
+	    || tail -3 $(READBACK)/$*.log; exit 1; fi
+	touch $@
+
+$(READBACK)/hold_%.pass: $(HANDOFF)/hold/%.rpt $(HANDOFF)/sdc/%.sdc scripts/hold_readback.py
+	@mkdir -p $(@D)
+	$(call READBACK_HOLD,$(call view_mode,$*),$(call view_corner,$*),$<)
 	touch $@
 
 # The layout tool's model leaves the drivers out even when the constraints
@@ -627,16 +656,28 @@ $(READBACK)/driving_cell_func_SS.lib: tests/cases/view_driving_cell.tcl constrai
 	  $(TIMING_EXE) -no_init -threads $(THREADS) -exit tests/cases/view_driving_cell.tcl > $(READBACK)/driving_cell.log 2>&1 \
 	  || { tail -3 $(READBACK)/driving_cell.log; rm -f $@; exit 1; }
 
-$(READBACK)/faults.pass: $(READBACK)/func_SS.flat $(READBACK)/func_FF.flat $(READBACK)/driving_cell_func_SS.lib
+# The same model as the hand-off view, with one of the two edits left out
+$(READBACK)/underated_%.lib $(READBACK)/unforwarded_%.lib: $(HANDOFF)/$(DESIGN)_%.lib scripts/liberty_arcs.py
+	@mkdir -p $(@D)
+	python3 scripts/liberty_arcs.py --model $(call VIEW_MODEL,$*) --sdc $(HANDOFF)/sdc/$*.sdc --arcs $(call VIEW_ARCS,$*) \
+	  --leave-out derate --out $(READBACK)/underated_$*.lib
+	python3 scripts/liberty_arcs.py --model $(call VIEW_MODEL,$*) --sdc $(HANDOFF)/sdc/$*.sdc --arcs $(call VIEW_ARCS,$*) \
+	  --leave-out arcs --out $(READBACK)/unforwarded_$*.lib
+
+$(READBACK)/faults.pass: $(READBACK)/func_SS.flat $(READBACK)/func_FF.flat $(READBACK)/driving_cell_func_SS.lib \
+  $(READBACK)/underated_func_SS.lib $(READBACK)/unforwarded_func_SS.lib \
+  $(foreach view,$(HANDOFF_VIEWS),$(HANDOFF)/hold/$(view).rpt $(HANDOFF)/sdc/$(view).sdc) scripts/hold_readback.py
 	@for fault in $(READBACK_FAULTS); do \
-	  name=$${fault%%:*}; rest=$${fault#*:}; view=$${rest%%:*}; rest=$${rest#*:}; lib=$${rest%%:*}; line=$${rest#*:}; \
-	  mode=$${view%_*}; corner=$${view#*_}; \
-	  if HANDOFF_SETTINGS=$(HANDOFF_SETTINGS) HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner READBACK_STEP=view READBACK_FLAT=$(READBACK)/$$view.flat \
-	       READBACK_WORK=$(READBACK)/$$name HANDOFF_SDC=$(HANDOFF)/sdc/$$view.sdc HANDOFF_LIB=$$lib \
-	       $(VIEW_TIMING_EXE) -no_init -threads 1 -exit scripts/views_readback.tcl > $(READBACK)/fault_$$name.log 2>&1 \
-	     || ! grep -q "^FAIL .*$$line" $(READBACK)/fault_$$name.log; then \
+	  name=$${fault%%:*}; rest=$${fault#*:}; check=$${rest%%:*}; rest=$${rest#*:}; view=$${rest%%:*}; rest=$${rest#*:}; \
+	  file=$${rest%%:*}; line=$${rest#*:}; mode=$${view%_*}; corner=$${view#*_}; log=$(READBACK)/fault_$$name.log; \
+	  case $$check in \
+	    view) $(call READBACK_VIEW,$${mode},$${corner},$$file,$(READBACK)/$$name) > $$log 2>&1 ;; \
+	    hold) $(call READBACK_HOLD,$${mode},$${corner},$$file) > $$log 2>&1 ;; \
+	    edit) $(call READBACK_EDIT,$${mode},$${corner},$$file,$(READBACK)/$$name.lib) > $$log 2>&1 ;; \
+	  esac; \
+	  if [ $$? -eq 0 ] || ! grep -q "^FAIL .*$$line" $$log; then \
 	    echo "FAIL  fault case $$name passed the read-back"; exit 1; \
 	  fi; \
-	  grep "^FAIL" $(READBACK)/fault_$$name.log | sed "s/^/  $$name: /"; \
+	  grep "^FAIL .*$$line" $$log | head -1 | sed "s/^/  $$name: /"; \
 	done
 	touch $@

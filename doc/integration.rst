@@ -55,15 +55,36 @@ layout and that corner's parasitics, so that no corner's delays leak into anothe
 constraints are those of section 2.3 without their set_driving_cell lines, because the view
 would otherwise count the driving cell into every arc from an input, the clock ports
 included, and the top level adds its own drivers. Clocks are propagated with zero source
-latency, so every arc holds the block's own clock insertion delay.
+latency, so every arc holds the block's own clock insertion delay. The layout tool would by
+default time the inputs of a gate that carry one signal as switching together, which the
+sign-off timer does not do, so the views are written with every input timed alone.
 
 The kit's sequential libraries state that an ICG passes the clock only when ENA or SE is
 1, which the timer reads as no clock edge once either pin is held at 1. Every session
 therefore reads a run-time copy of these libraries without that condition, as the sign-off
 timing does, so that the registers behind clock gates are timed in shift mode.
 
-The setup and hold arcs of a view carry the block's 5% derates. Its clock-to-output arcs do
-not, and take the top's own derates like any cell's (section 2.5).
+Every arc of a view carries the block's 5% derates, late 1.05 and early 0.95, as the
+constraints apply them in flat timing. The model that the layout tool writes derates its
+setup and hold arcs itself but leaves its delay arcs underated. These are the arcs from a
+clock to an output and the combinational arcs from rst_core_n and rst_ctl_n to the
+AXI4-Lite outputs, and each is written as an early and a late timing group, the early one
+marked by an sdf_cond. ``make handoff`` edits every view after it is written and scales the
+early group of each delay arc by the early derate and the late group by the late derate.
+The timer derates every cell and net delay of a path by the same factor, and no port path
+passes through an SRAM (section 10), so the scaled arc equals the derated path. Slews and
+the clock tree path arcs, which give the insertion delay for balancing, stay underated.
+
+In the functional mode the constraints define clk_ctl_out as a clock on its own port, so the
+model gives that pin no arc. The edit adds an arc from clk_core, on which both edges of
+clk_ctl_out follow a rising edge of clk_core. The arc is timed on the routed layout in the
+session that writes the view, with the derates on, at the model's slews of clk_core and at
+loads that double up to the pin's load limit. In the shift mode the divider runs on
+scan_clk and clk_ctl_out carries data (Interface and Register Description, section 3.4),
+so the shift views hold an arc from scan_clk to clk_ctl_out. No path runs from clk_core to
+clk_ctl_out in that mode, and the views have no such arc. The only load of the clk_core pin
+is the clk_core input of the clock multiplexer, an AO22 whose clk_core term is enabled by
+the inverse of scan_mode, and scan_mode at 1 holds that term off.
 
 2.3 Constraints
 ---------------
@@ -85,41 +106,53 @@ endpoints of each functional file and the 1,940 of each shift file agreed within
 2.4 Read-back
 -------------
 
-``make views-readback`` reads every view back, and ``make handoff`` runs it last. For one
-input and one output of each interface it times the routed block flat, with the standalone
-constraints, and then the timing view alone in a top of its own, with the same clocks,
-drivers, loads and port delays, and compares the slacks. The abstract is read back against
-the routed layout, pin by pin, with the checks of section 3.
+``make views-readback`` reads every view back, and ``make handoff`` runs it last. It goes on
+past a failed view, so that every view, hold report and fault case is reported. For one
+input and one output of each interface, and for the sign-off's tightest output path at SS
+in each mode, which runs from a reset through a combinational arc (rst_ctl_n to
+csr_bvalid in the functional mode, rst_core_n to csr_awready in the shift mode), it times
+the routed block flat with the standalone constraints. It then times the view alone in a
+top of its own, with the same clocks, drivers, loads, port delays and port bounds, and
+compares the slacks. In the functional mode it also compares the early and late arrivals
+of both edges of clk_ctl_out at the block's pin, through the view's arc, with those of flat
+timing. The top applies the block's derates to everything but the block, whose library cell
+takes a derate of 1.0 as section 2.5 asks. The abstract is read back against the routed
+layout, pin by pin, with the checks of section 3.
 
-A view passes when its slacks lie within 3 ps of flat timing. The AXI4-Lite slacks may read
-up to 25 ps more pessimistic, because flat timing credits the clock path that clk_core,
-clk_ctl and clk_ctl_out share, which the view cannot show. The scan ports are held to
-10 ps, because the view lumps each port's net into its pin capacitance, where flat timing
-also sees the net's resistance. The following excerpt is the functional view at SS in
-run 012 (slack in ps).
+A view passes when every slack and arrival lies within 3 ps of flat timing. The scan ports
+are held to 10 ps, because the view lumps each port's net into its pin capacitance, where
+flat timing also sees the net's resistance. Flat timing credits the clock path that launch
+and capture share inside the block, which the view cannot show. On the AXI4-Lite paths that
+shared path runs from the clk_core pin through the divider to the point where clk_ctl_out
+leaves the clk_ctl tree, so the view reads these slacks pessimistic by the credit. Each flat
+path's credit, less the credit that the top still gives, is therefore taken off its flat
+slack before the comparison (column Credit, and Diff is View less Flat plus Credit). The
+following excerpt is the functional view at SS in a development run on the release 1.0
+layout (slack and arrival in ps).
 
 ::
 
-   Port                      Check  View arc      Flat      View    Diff  Result
-   frame    frm_rd_data[0]   setup      62.9     358.7     358.6    -0.1  PASS
-   frame    frm_rd_data[0]   hold       23.7     126.5     128.2     1.7  PASS
-   frame    frm_wr_data[0]   max       380.9     435.8     437.3     1.5  PASS
-   noc      noc_rdata[0]     setup      64.0     195.3     195.0    -0.3  PASS
-   noc      noc_wdata[0]     min       347.8     206.4     206.3    -0.1  PASS
-   control  csr_wdata[0]     setup     -56.4     686.5     669.9   -16.6  PASS
-   control  csr_rdata[0]     min       564.0     111.3      94.3   -17.0  PASS
-   freeze   dbg_trig         hold      113.1     107.2     108.8     1.6  PASS
-   freeze   frz_clk_en[0]    max       551.8     160.7     161.7     1.0  PASS
+   Port                             Check       View arc      Flat  Credit      View    Diff  Result
+   frame    frm_rd_data[0]          setup           62.9     358.7     0.0     358.6    -0.1  PASS
+   frame    frm_wr_data[0]          max            380.9     435.8     0.0     437.3     1.5  PASS
+   noc      noc_rdata[0]            hold            19.2     106.5     0.0     107.8     1.3  PASS
+   control  csr_wdata[0]            setup          -56.4     686.5    16.1     671.9     1.5  PASS
+   control  csr_wdata[0]            hold           145.6     262.8    16.1     249.1     2.3  PASS
+   control  csr_rdata[0]            max            682.3     810.5    16.1     796.2     1.8  PASS
+   freeze   frz_clk_en[0]           max            551.8     160.7     0.0     161.7     1.0  PASS
+   reset    rst_ctl_n>csr_bvalid    max            163.4      25.1     0.0      24.8    -0.3  PASS
+   clock    clk_ctl_out             rise late      460.0     461.6     0.0     460.0    -1.6  PASS
 
-The functional views passed at every corner in run 012. The shift-mode views failed at
-every corner on scan_in[0], whose pin at the south-east corner reaches its first buffer
-over about 106 um of wire along the south edge. The view lumps that net into a pin
-capacitance of 22.8 fF, of which 22.3 fF is wire, so the view's setup slack reads
-pessimistic and its hold slack optimistic. scan_out[0], whose paths start at scan_clk,
-agreed within 1 ps at every corner. The scan_clk net is short, because its pin drives the
-clk_core multiplexer and the branch feeds beside it, and its 11.0 fF pin capacitance is
-nearly all gate load. The scan_in[0] rows of run 012 are given in the following table
-(slack in ps).
+Every row of the functional views passed at every corner in that run, as the functional
+views did in run 012. The shift-mode views failed at every corner on scan_in[0] in both
+runs, and their other rows passed. The pin of scan_in[0] at the south-east corner reaches
+its first buffer over about 106 um of wire along the south edge. The view lumps that net
+into a pin capacitance of 22.8 fF, of which 22.3 fF is wire, so the view's setup slack
+reads pessimistic and its hold slack optimistic. scan_out[0], whose paths start at
+scan_clk, agreed within 1 ps at every corner. The scan_clk net is short, because its pin
+drives the clk_core multiplexer and the branch feeds beside it, and its 11.0 fF pin
+capacitance is nearly all gate load. The scan_in[0] rows of run 012 are given in the
+following table (slack in ps), and the development run gave the same rows.
 
 ====== ====== ========== ========== ============ ======
 Corner Check  Flat       View       Difference   Result
@@ -136,26 +169,43 @@ At FF the hold difference lies at the 10 ps limit and passes, while the setup di
 fails. ``make handoff`` therefore ends with a failing read-back after every view has been
 written. The top level must account for the difference as section 2.5 states.
 
-Three fault cases must fail on their own lines: the SS view given as the FF view, a view
-written with the input drivers counted in, and a missing view. Each failed as required in
-run 012.
+Each hold report of the hand-off is read back against the worst hold slack of its mode and
+corner that the sign-off run records. The report's worst slack, removal checks left out,
+must equal that figure as the report rounds it, and every clock that the report times
+must be defined in the standalone constraints of its mode. In the development run on the
+release 1.0 layout all six reports agreed, at 27.8, 18.5 and 11.9 ps at SS, TT and FF in
+both modes.
+
+Nine fault cases must each fail on their own line: the SS view given as the FF view, a view
+written with the input drivers counted in, a missing view, a view whose delay arcs are left
+underated, a view without the clk_ctl_out arc, the FF hold report given as the SS one, the
+shift-mode hold report given as the functional one, and for the edit of section 2.2, a
+view edited twice and a model that does not mark its early timing groups. The first three
+failed as required in run 012, and all nine in the development run on the release 1.0
+layout.
 
 2.5 Use at the top level
 ------------------------
 
 The views need the following at the top level.
 
-- Apply the top's 5% early and late derates to the block instance as to any cell, and no
-  derate on its setup and hold arcs.
-- The view has no arc from clk_core to clk_ctl_out, and relates the AXI4-Lite arcs to
-  clk_core. Define clk_ctl_out as a clock generated from clk_core, divided by two, on the
-  block's clk_ctl_out pin, with the insertion of section 5 as its early and late source
-  latency. Give the AXI4-Lite paths two clk_core cycles for setup (a multicycle of 2 at the
+- Do not derate the block again. Every arc of the views carries the block's 5% derates, so
+  the top's own derates must leave the block's cell out, for example with a derate of 1.0
+  on its library cell (``set_timing_derate -cell_delay -early 1.0`` and ``-late 1.0`` on
+  ``ocelot_sre``), as the read-back's top does.
+- Define clk_ctl_out as a clock generated from clk_core, divided by two, on the block's
+  clk_ctl_out pin, and propagate it. Its insertion comes from the view's arc and needs no
+  source latency, but a timing view cannot define the clock itself.
+- The views relate the AXI4-Lite arcs to clk_core, because clk_ctl exists only inside the
+  block. Give the AXI4-Lite paths two clk_core cycles for setup (a multicycle of 2 at the
   end from clk_ctl_out to clk_core and at the start from clk_core to clk_ctl_out, with hold
   at 1), and the clk_ctl setup uncertainty of 56.48 ps on the inputs.
-- The views leave out path exceptions with ``-through`` or ``-to``. In the functional mode
-  these are the bounds on scan_out and on the internal clock crossings, which touch no
-  functional port path.
+- The AXI4-Lite slacks read pessimistic by the block's clock reconvergence credit, which
+  only flat timing gives (16.1 ps at SS in the development run on the release 1.0 layout).
+- The views leave out path exceptions with ``-through`` or ``-to``, and no view holds a
+  bound. The top level must give again the bounds that start or end at the block's ports
+  (the resets, the freeze acknowledges and the scan ports in the functional mode), as the
+  read-back's top does. The bounds on the internal clock crossings touch no port path.
 - Time the scan inputs flat, with the routed netlist and the sign-off extraction, or take
   the scan_in differences of section 2.4 off the setup and hold slacks that the shift-mode
   views give at each corner.
@@ -393,13 +443,14 @@ The following limits and open items apply to the hand-off of run 012.
   scan input net is lumped into the view (section 2.4). The top level must time the scan
   inputs flat or take the differences of section 2.4 off the view's slacks (section 2.5).
   The functional views pass at every corner.
-- The AXI4-Lite arcs need the clock definitions of section 2.5 and read up to 25 ps more
-  pessimistic than flat timing. The views leave out exceptions with ``-through`` or
-  ``-to``.
-- Only one input and one output of each interface are compared with flat timing. The
-  standalone constraints are compared at every port path endpoint.
-- The hold reports are those of the sign-off run and are not read back.
+- The AXI4-Lite arcs need the clock definition, multicycles and uncertainty of section 2.5,
+  and read pessimistic by the block's clock reconvergence credit. The views leave out
+  exceptions with ``-through`` or ``-to``, and the port bounds of section 2.5.
+- Only one input and one output of each interface, one combinational path of each mode and
+  the clk_ctl_out arrivals are compared with flat timing. The standalone constraints are
+  compared at every port path endpoint.
+- The hold reports are those of the sign-off run, read back against its worst hold slack of
+  each mode and corner only.
 - The sign-off rule deck of run 013 ran on 97 of the die's 484 windows, as the sign-off
   command samples them, and ASAP7 has no LVS deck, so LVS traced metal to cell pins only.
-- The AXI4-Lite port is not specified in scan mode. A restore length error is known only
-  after every frame was written.
+- A restore length error is known only after every frame was written.

@@ -39,16 +39,135 @@ if {!$abstract_only} {
   }
   read_sdc $view_sdc
 
+  # The layout tool's own timing settings, where it needs any to time as the
+  # sign-off timer does
+  if {[info exists ::env(HANDOFF_TOOL_TCL)] && $::env(HANDOFF_TOOL_TCL) ne ""} {
+    source $::env(HANDOFF_TOOL_TCL)
+  }
+
   # ----------------------------------------------------------------------------
   # Liberty
   # ----------------------------------------------------------------------------
-  set view_lib $::env(HANDOFF_LIB_OUT)
-  write_timing_model -library_name $::env(DESIGN_NAME)_${mode}_$corner $view_lib
-  if {![file exists $view_lib] || [file size $view_lib] == 0} {
-    puts "FAIL  no timing model written to $view_lib"
+  # The model is edited afterwards by liberty_arcs.py, which derates its delay
+  # arcs and adds the arcs timed below.
+  set model $::env(HANDOFF_MODEL_OUT)
+  write_timing_model -library_name $::env(DESIGN_NAME)_${mode}_$corner $model
+  if {![file exists $model] || [file size $model] == 0} {
+    puts "FAIL  no timing model written to $model"
     exit 1
   }
-  puts "PASS  $view_lib"
+
+  # ----------------------------------------------------------------------------
+  # Forwarded clocks
+  # ----------------------------------------------------------------------------
+  # A clock that the block forwards to an output port is a clock source in the
+  # constraints, so the model gives that port no arc. Its arc from the clock
+  # port at the root of its masters is timed here with the derates on, over
+  # the slews of the model's other arcs from that port and over loads that
+  # double up to the pin's limit.
+  set source [open $view_sdc]
+  set lines [split [read $source] "\n"]
+  close $source
+  set clock_port [dict create]
+  set generated [dict create]
+  foreach line $lines {
+    if {[regexp {^create_clock -name (\S+) .*\[get_ports \{([^\}]+)\}\]\s*$} $line -> clock port]} {
+      dict set clock_port $clock $port
+    } elseif {[regexp {^create_generated_clock -name (\S+) } $line -> clock]} {
+      if {![regexp {\[get_(ports|pins) \{([^\}]+)\}\]\s*$} $line -> kind target]
+          || ![regexp { -source \[get_(ports|pins) \{([^\}]+)\}\]} $line -> origin_kind origin]} {
+        puts "FAIL  unparsed clock definition: $line"
+        exit 1
+      }
+      set master ""
+      regexp { -master_clock \[get_clocks \{([^\}]+)\}\]} $line -> master
+      dict set generated $clock [list $kind $target $origin_kind $origin $master]
+    }
+  }
+
+  proc root_port {clock} {
+    if {[dict exists $::clock_port $clock]} {
+      return [dict get $::clock_port $clock]
+    }
+    lassign [dict get $::generated $clock] kind target origin_kind origin master
+    if {$origin_kind eq "ports"} {
+      return $origin
+    }
+    if {$master eq "" || ![dict exists $::generated $master] && ![dict exists $::clock_port $master]} {
+      puts "FAIL  no clock port found at the root of $clock"
+      exit 1
+    }
+    return [root_port $master]
+  }
+
+  set source [open $model]
+  set model_text [read $source]
+  close $source
+  set arcs [open $::env(HANDOFF_ARCS_OUT) w]
+  puts $arcs "# Forwarded clock arcs of the $mode mode at $corner, timed on the routed layout"
+  puts $arcs "# pin, related pin, timing type, group, table, slew (ps), total load (fF), value (ps)"
+  set timed 0
+  dict for {clock definition} $generated {
+    lassign $definition kind port
+    if {$kind ne "ports" || [get_property [get_ports $port] direction] ne "output"} continue
+    set root [root_port $clock]
+
+    # Slews of the model's arcs from the root port, and the pin's own load
+    set pattern "related_pin : \"$root\";\\s*timing_type : rising_edge;\\s*(?:sdf_cond : \[^;\]*;\\s*)?cell_rise\\((\\w+)\\)"
+    if {![regexp $pattern $model_text -> template]
+        || ![regexp "lu_table_template\\($template\\) \\{\\s*variable_1 : input_net_transition;\[^\\}\]*?index_1\\(\"(\[^\"\]+)\"\\)" \
+               $model_text -> slews]} {
+      puts "FAIL  no rising-edge arc from $root in the model to take slews from"
+      exit 1
+    }
+    if {![regexp "pin\\(\"$port\"\\) \\{(\[^\\}\]*)" $model_text -> pin_text]
+        || ![regexp {\n\s*capacitance : ([0-9.]+);} $pin_text -> pin_load]
+        || ![regexp {\n\s*max_capacitance : ([0-9.]+);} $pin_text -> max_load]} {
+      puts "FAIL  no capacitance or load limit of $port in the model"
+      exit 1
+    }
+    set loads [list $pin_load]
+    foreach step {64 32 16 8 4 2 1} {
+      set load [expr {$max_load / $step}]
+      if {$load > $pin_load} {
+        lappend loads [format %.4f $load]
+      }
+    }
+
+    # Edge times of the forwarded clock, which its arrivals count from
+    lassign [[get_clocks $clock] waveform] rise_edge fall_edge
+    set rise_edge [sta::time_sta_ui $rise_edge]
+    set fall_edge [sta::time_sta_ui $fall_edge]
+
+    foreach slew [split $slews ,] {
+      set_input_transition $slew [get_ports $root]
+      foreach load $loads {
+        set_load [expr {$load - $pin_load}] [get_ports $port]
+        with_output_to_variable text [list report_arrival -digits 3 [get_ports $port]]
+        if {![regexp "\\($clock \\^\\) r (\[0-9.\]+):(\[0-9.\]+)" $text -> rise_early rise_late]
+            || ![regexp "\\($clock v\\) r \\S+ f (\[0-9.\]+):(\[0-9.\]+)" $text -> fall_early fall_late]} {
+          puts "FAIL  no rising and falling arrival of $clock at $port: $text"
+          exit 1
+        }
+        set figures [dict create \
+          early,cell_rise [expr {$rise_early - $rise_edge}] late,cell_rise [expr {$rise_late - $rise_edge}] \
+          early,cell_fall [expr {$fall_early - $fall_edge}] late,cell_fall [expr {$fall_late - $fall_edge}]]
+        foreach side {early late} limit {min max} {
+          dict set figures $side,rise_transition [get_property [get_ports $port] slew_${limit}_rise]
+          dict set figures $side,fall_transition [get_property [get_ports $port] slew_${limit}_fall]
+        }
+        dict for {key value} $figures {
+          lassign [split $key ,] side table
+          puts $arcs [join [list $port $root rising_edge $side $table $slew $load [format %.3f $value]] "\t"]
+        }
+      }
+    }
+    puts [format "Forwarded clock %s: arc from %s at %d slews and %d loads" $clock $root \
+      [llength [split $slews ,]] [llength $loads]]
+    incr timed
+  }
+  close $arcs
+  puts "PASS  $model, $timed forwarded clock arcs timed"
   exit 0
 }
 

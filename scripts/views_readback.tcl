@@ -20,22 +20,30 @@ set step   $::env(READBACK_STEP)
 set mode   $::env(HANDOFF_MODE)
 set corner $::env(HANDOFF_CORNER)
 
-# One input and one output of each interface
+# One input and one output of each interface, and the sign-off's tightest
+# output path, which runs from a reset through a combinational arc
 set samples [dict create \
   func [list \
-    frame    clk_cfg     frm_rd_data\[0\] frm_wr_data\[0\] \
-    noc      clk_noc     noc_rdata\[0\]   noc_wdata\[0\] \
-    control  clk_ctl_out csr_wdata\[0\]   csr_rdata\[0\] \
-    freeze   clk_core    dbg_trig         frz_clk_en\[0\]] \
+    frame    in  frm_rd_data\[0\] {max min} \
+    frame    out frm_wr_data\[0\] {max min} \
+    noc      in  noc_rdata\[0\]   {max min} \
+    noc      out noc_wdata\[0\]   {max min} \
+    control  in  csr_wdata\[0\]   {max min} \
+    control  out csr_rdata\[0\]   {max min} \
+    freeze   in  dbg_trig         {max min} \
+    freeze   out frz_clk_en\[0\]  {max min} \
+    reset    through {rst_ctl_n csr_bvalid} {max}] \
   shift [list \
-    scan     scan_clk    scan_in\[0\]     scan_out\[0\]]]
+    scan     in  scan_in\[0\]     {max min} \
+    scan     out scan_out\[0\]    {max min} \
+    reset    through {rst_core_n csr_awready} {max min}]]
 
-# Largest difference between the view and flat timing, ps. The AXI4-Lite
-# paths may read pessimistic by up to 25 ps more, because flat timing credits
-# the clock path that clk_core, clk_ctl and clk_ctl_out share, which the view
-# cannot show.
+# Clocks that the block forwards to an output port, with the clock port that
+# they come from
+set forwarded [dict create func {clk_ctl_out clk_core} shift {}]
+
+# Largest difference between the view and flat timing, ps
 set tolerance 3.0
-set shared_path_credit 25.0
 
 # The scan ports' nets cross the die. The view lumps each net's capacitance
 # into its pin, where flat timing sees the net's resistance too, so the
@@ -43,42 +51,75 @@ set shared_path_credit 25.0
 # are held to 10 ps.
 set lumped_net_tolerance 10.0
 
-# Worst slack of each check at one port. A port with no timed path fails the
-# flat step at once, and is a failed row of the comparison.
-proc port_slacks {port direction} {
-  set found {}
-  foreach side {max min} {
-    if {$direction eq "in"} {
-      set paths [find_timing_paths -from [get_ports $port] -path_delay $side]
-    } else {
-      set paths [find_timing_paths -to [get_ports $port] -path_delay $side]
+# Worst path of one sample and side: slack, arc, endpoint and the clock
+# reconvergence credit. The arc of an input is its setup or hold margin, that
+# of an output its arrival after the launching clock edge, and that of a path
+# through the block its delay from the input. A sample without a timed path
+# fails the flat step at once, and is a failed row of the comparison.
+proc path_figures {kind ports side} {
+  switch $kind {
+    in      { set selection [list -from [get_ports [lindex $ports 0]]] }
+    out     { set selection [list -to [get_ports [lindex $ports 0]]] }
+    through { set selection [list -from [get_ports [lindex $ports 0]] -to [get_ports [lindex $ports 1]]] }
+  }
+  set paths [find_timing_paths {*}$selection -path_delay $side]
+  if {![llength $paths]} {
+    if {$::step eq "flat"} {
+      fail "[join $ports { to }]: no timed $side path in $::mode mode at $::corner"
     }
-    if {![llength $paths]} {
-      if {$::step eq "flat"} {
-        fail "$port: no timed $side path in $::mode mode at $::corner"
-      }
-      dict set found $side {}
-      continue
+    return {}
+  }
+
+  # A report_checks call frees the path, so its figures are read first.
+  set path [lindex $paths 0]
+  set slack [get_property $path slack]
+  set endpoint [get_full_name [get_property $path endpoint]]
+  set arrival [sta::time_sta_ui [$path data_arrival_time]]
+  set margin [sta::time_sta_ui [$path margin]]
+  with_output_to_variable report [list report_checks {*}$selection -path_delay $side -digits 3]
+
+  # The credit for the clock path that launch and capture share
+  set credit 0.0
+  if {[regexp {\n\s*(-?[0-9.]+)\s+-?[0-9.]+\s+clock reconvergence pessimism} $report -> credit]} {
+    set credit [expr {abs($credit)}]
+  }
+
+  switch $kind {
+    in {
+      set arc $margin
     }
-    # The arc of an input is its setup or hold margin, and that of an output
-    # its arrival after the launching clock edge.
-    # A report_checks call frees the path, so its figures are read first.
-    set path [lindex $paths 0]
-    set slack [get_property $path slack]
-    set endpoint [get_full_name [get_property $path endpoint]]
-    set arrival [sta::time_sta_ui [$path data_arrival_time]]
-    if {$direction eq "in"} {
-      set arc [sta::time_sta_ui [$path margin]]
-    } else {
-      with_output_to_variable report [list report_checks -to [get_ports $port] -path_delay $side -digits 3]
+    out {
       if {![regexp {\n\s*\S+\s+(\S+)\s+clock \S+ \((?:rise|fall) edge\)} $report -> launch]} {
-        fail "$port: no launching clock edge in its $side path"
+        fail "[lindex $ports 0]: no launching clock edge in its $side path"
       }
       set arc [expr {$arrival - $launch}]
     }
-    dict set found $side [list $slack $arc $endpoint]
+    through {
+      set start ""
+      foreach line [split $report "\n"] {
+        if {[regexp {^\s*\S+\s+(\S+)\s+[v^]\s+(\S+) \(in\)\s*$} $line -> time name]
+            && $name eq [lindex $ports 0]} {
+          set start $time
+          break
+        }
+      }
+      if {![string is double -strict $start]} {
+        fail "[lindex $ports 0]: no arrival at the input in its $side path"
+      }
+      set arc [expr {$arrival - $start}]
+    }
   }
-  return $found
+  return [list $slack $arc $endpoint $credit]
+}
+
+# Early and late arrivals of a forwarded clock's rising and falling edges
+proc clock_arrivals {clock pin} {
+  with_output_to_variable text [list report_arrival -digits 3 $pin]
+  if {![regexp "\\($clock \\^\\) r (\[0-9.\]+):(\[0-9.\]+)" $text -> rise_early rise_late]
+      || ![regexp "\\($clock v\\) r \\S+ f (\[0-9.\]+):(\[0-9.\]+)" $text -> fall_early fall_late]} {
+    return {}
+  }
+  return [list "rise early" $rise_early "rise late" $rise_late "fall early" $fall_early "fall late" $fall_late]
 }
 
 # ==============================================================================
@@ -139,22 +180,21 @@ if {$step eq "flat"} {
     [file tail $::env(HANDOFF_SDC)] $compared $worst]
 
   set out [open $::env(READBACK_FLAT) w]
-  foreach {interface clock input output} [dict get $samples $mode] {
-    foreach port [list $input $output] direction {in out} {
-      dict for {side figures} [port_slacks $port $direction] {
-        puts $out [join [list $interface $port $direction $side {*}$figures] "\t"]
-      }
+  foreach {interface kind ports sides} [dict get $samples $mode] {
+    foreach side $sides {
+      puts $out [join [list $interface [join $ports >] $side {*}[path_figures $kind $ports $side]] "\t"]
     }
   }
 
-  # The forwarded clock's arrival at its own port, which the view leaves out
-  if {$mode eq "func"} {
-    with_output_to_variable text [list report_arrival -digits 3 [get_ports clk_ctl_out]]
-    if {![regexp {\(clk_ctl_out \^\) r (\S+):(\S+)} $text -> early late]} {
-      fail "no clk_ctl_out arrival at its port"
+  # The forwarded clocks at their own ports
+  foreach {clock root} [dict get $forwarded $mode] {
+    set arrivals [clock_arrivals $clock [get_ports $clock]]
+    if {![llength $arrivals]} {
+      fail "no rising and falling arrival of $clock at its port"
     }
-    puts $out [join [list clock clk_ctl_out latency early $early] "\t"]
-    puts $out [join [list clock clk_ctl_out latency late $late] "\t"]
+    dict for {edge arrival} $arrivals {
+      puts $out [join [list clock $clock $edge $arrival $arrival {} 0.0] "\t"]
+    }
   }
   close $out
 
@@ -387,8 +427,9 @@ link_design view_top
 # Constraints at the view's boundary
 # ------------------------------------------------------------------------------
 # The block's own clock, drive, load, derate and port budget lines apply as
-# they are. The view's setup and hold arcs carry the derates already, and its
-# delay arcs take them from the top like any cell's. Inner pins and SRAM
+# they are, and so do its path exceptions that name ports only. The view's
+# arcs carry the block's derates, so the top's derates must leave the block's
+# cell out, as a derate of 1.0 on its library cell does. Inner pins and SRAM
 # cells are not in the view.
 set source [open $::env(HANDOFF_SDC)]
 set text [string map [list "\\\n" " "] [read $source]]
@@ -404,37 +445,34 @@ foreach line [split $text "\n"] {
     lappend kept $line
   } elseif {$command eq "set_timing_derate" && ![string match *get_lib_cells* $line]} {
     lappend kept $line
+  } elseif {$command in {set_max_delay set_min_delay set_false_path}
+            && [string match *get_ports* $line] && ![regexp {get_(clocks|pins|cells)|-through} $line]} {
+    lappend kept $line
   }
 }
+lappend kept \
+  "set_timing_derate -cell_delay -early 1.0 \[get_lib_cells */ocelot_sre\]" \
+  "set_timing_derate -cell_delay -late 1.0 \[get_lib_cells */ocelot_sre\]"
+
 set source [open $::env(READBACK_FLAT)]
 set flat [dict create]
-set latency [dict create]
 foreach line [split [string trim [read $source]] "\n"] {
   set fields [split $line "\t"]
-  if {[lindex $fields 0] eq "clock"} {
-    dict set latency [lindex $fields 3] [lindex $fields 4]
-  } else {
-    dict set flat [lindex $fields 1],[lindex $fields 3] [lrange $fields 4 end]
-  }
+  dict set flat [lindex $fields 1],[lindex $fields 2] [lrange $fields 3 end]
 }
 close $source
 
-# The view has no arc from clk_core to clk_ctl_out and relates the AXI4-Lite
-# arcs to clk_core. The top therefore gives the forwarded clock its measured
-# insertion as source latency, lets the AXI4-Lite paths take one clk_ctl
-# period, two clk_core cycles, as they do in the block, and keeps the clk_ctl
-# setup uncertainty on the inputs.
+# Each forwarded clock is defined again on the block's pin, generated from
+# its clock port, which a Liberty view cannot do. The view relates the
+# AXI4-Lite arcs to clk_core, so these paths get their clk_ctl period, two
+# clk_core cycles, back as multicycles, and the inputs keep the clk_ctl setup
+# uncertainty.
 if {$mode eq "func"} {
-  if {![dict exists $latency early] || ![dict exists $latency late]} {
-    fail "no clk_ctl_out insertion in $::env(READBACK_FLAT)"
-  }
   if {![regexp {set_clock_uncertainty -setup (\S+) clk_ctl_out} $text -> ctl_uncertainty]} {
     fail "no clk_ctl_out setup uncertainty in $::env(HANDOFF_SDC)"
   }
   lappend clocks \
-    "create_generated_clock -name clk_ctl_out -source \[get_ports clk_core\] -divide_by 2 \[get_ports clk_ctl_out\]" \
-    "set_clock_latency -source -early [dict get $latency early] \[get_clocks clk_ctl_out\]" \
-    "set_clock_latency -source -late [dict get $latency late] \[get_clocks clk_ctl_out\]"
+    "create_generated_clock -name clk_ctl_out -source \[get_ports clk_core\] -divide_by 2 \[get_pins u_block/clk_ctl_out\]"
   lappend kept \
     "set_clock_uncertainty -setup $ctl_uncertainty -from \[get_clocks clk_ctl_out\] -to \[get_clocks clk_core\]" \
     "set_multicycle_path 2 -setup -end -from \[get_clocks clk_ctl_out\] -to \[get_clocks clk_core\]" \
@@ -452,36 +490,69 @@ set_propagated_clock [all_clocks]
 # ------------------------------------------------------------------------------
 # Comparison
 # ------------------------------------------------------------------------------
+# The view cannot show the clock path that launch and capture share inside
+# the block, so a path's credit for it in flat timing, less any credit that
+# the top still gives, is taken off the flat slack before the two are
+# compared.
 puts "[file tail $::env(HANDOFF_LIB)] against flat timing at $corner in $mode mode, ps"
 puts ""
-puts [format "%-8s %-16s %-5s %9s %9s %9s %7s  %s" Port "" Check "View arc" "Flat" "View" "Diff" Result]
-set failed 0
-foreach {interface clock input output} [dict get $samples $mode] {
-  foreach port [list $input $output] direction {in out} {
-    dict for {side figures} [port_slacks $port $direction] {
-      set check [expr {$direction eq "in" ? ($side eq "max" ? "setup" : "hold") : ($side eq "max" ? "max" : "min")}]
-      if {![dict exists $flat $port,$side]} {
-        fail "no flat figure for $port $side"
-      }
-      set flat_slack [lindex [dict get $flat $port,$side] 0]
-      if {![llength $figures]} {
-        puts [format "%-8s %-16s %-5s %9s %9.1f %9s %7s  %s" $interface $port $check none $flat_slack none "" FAIL]
-        set failed 1
-        continue
-      }
-      lassign $figures slack arc
-      set gap [expr {$slack - $flat_slack}]
-      set limit [expr {$interface eq "scan" ? $lumped_net_tolerance : $tolerance}]
-      set lowest [expr {$clock eq "clk_ctl_out" ? -$limit - $shared_path_credit : -$limit}]
-      set result [expr {$gap >= $lowest && $gap <= $limit ? "PASS" : "FAIL"}]
-      if {$result eq "FAIL"} { set failed 1 }
-      puts [format "%-8s %-16s %-5s %9.1f %9.1f %9.1f %7.1f  %s" \
-        $interface $port $check $arc $flat_slack $slack $gap $result]
+puts [format "%-8s %-23s %-10s %9s %9s %7s %9s %7s  %s" Port "" Check "View arc" Flat Credit View Diff Result]
+set failures {}
+proc compare {interface label check kind flat_figures view_figures} {
+  lassign $flat_figures flat_slack flat_arc flat_endpoint flat_credit
+  set limit [expr {$interface eq "scan" ? $::lumped_net_tolerance : $::tolerance}]
+  if {![llength $view_figures]} {
+    puts [format "%-8s %-23s %-10s %9s %9.1f %7s %9s %7s  %s" $interface $label $check none $flat_slack "" none "" FAIL]
+    lappend ::failures "$label $check: no $kind arc in the view"
+    return
+  }
+  lassign $view_figures slack arc endpoint view_credit
+  if {$view_credit eq ""} {
+    set view_credit 0.0
+  }
+  set credit [expr {$flat_credit - $view_credit}]
+  set gap [expr {$slack - $flat_slack + $credit}]
+  set result [expr {abs($gap) <= $limit ? "PASS" : "FAIL"}]
+  puts [format "%-8s %-23s %-10s %9.1f %9.1f %7.1f %9.1f %7.1f  %s" \
+    $interface $label $check $arc $flat_slack $credit $slack $gap $result]
+  if {$result eq "FAIL"} {
+    lappend ::failures [format "%s %s: %s arc %.1f ps from flat timing, beyond %g ps" $label $check $kind $gap $limit]
+  }
+}
+
+foreach {interface kind ports sides} [dict get $samples $mode] {
+  set label [join $ports >]
+  foreach side $sides {
+    set check [dict get {in {max setup min hold} out {max max min min} through {max max min min}} $kind $side]
+    set arc_kind [dict get {in {max setup min hold} out {max clock-to-output min clock-to-output}
+                            through {max combinational min combinational}} $kind $side]
+    if {![dict exists $flat $label,$side]} {
+      fail "no flat figure for $label $side"
     }
+    compare $interface $label $check $arc_kind [dict get $flat $label,$side] [path_figures $kind $ports $side]
+  }
+}
+
+# The forwarded clocks through the view's arcs
+foreach {clock root} [dict get $forwarded $mode] {
+  set pin [get_pins u_block/$clock]
+  if {![llength [get_timing_edges -from [get_pins u_block/$root] -to $pin]]} {
+    lappend failures "the view does not forward $root to $clock"
+  }
+  set arrivals [clock_arrivals $clock $pin]
+  foreach edge {"rise early" "rise late" "fall early" "fall late"} {
+    if {![dict exists $flat $clock,$edge]} {
+      fail "no flat arrival of $clock, $edge"
+    }
+    set view_figures [expr {[dict exists $arrivals $edge] ? [list [dict get $arrivals $edge] [dict get $arrivals $edge] {} 0.0] : {}}]
+    compare clock $clock $edge "forwarded clock" [dict get $flat $clock,$edge] $view_figures
   }
 }
 puts ""
-if {$failed} {
+foreach failure $failures {
+  puts "FAIL  $failure"
+}
+if {[llength $failures]} {
   fail "the view of $mode mode at $corner differs from flat timing beyond its tolerance"
 }
 puts "PASS  [file tail $::env(HANDOFF_LIB)] agrees with flat timing at $corner in $mode mode"
