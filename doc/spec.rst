@@ -60,6 +60,9 @@ Taps and end caps                 8,252
 Total placed, filler excluded     64,847
 ================================= ========
 
+The ECO of release 1.1 adds three scan input buffers to this layout (section 9), so the
+released block has 64,850 placed cells.
+
 The plan estimated about 40,000 synthesized and 50,000 placed cells, and the block has
 46,418 and 64,847. Synthesis maps every register to a flip-flop with only a QN output,
 whose scan twin has only QN too, so 10,420 of the synthesized cells are single inverters,
@@ -503,6 +506,12 @@ first, so that a hop rarely crosses from one leaf to another. The first and last
 of each run keep their places. Clock gates (ICGx1, with their
 test enable on scan_en) sit on every FIFO entry, register bank and pipeline enable. The
 scan ports are declared in the RTL, with the outputs driven low until stitching.
+
+Every scan input pin drives a port buffer (BUFx4) that stands within 10 um of the pin, so
+that a timing view of the block sees one buffer input and a short net at each scan input.
+Stitching places these buffers. In the layout of release 1.0 the repair after the clock
+tree removed three of them, and release 1.1 places them again by an ECO on the released
+database. The same limit is checked on the final layout.
 
 10. Hazards
 ===========
