@@ -502,10 +502,11 @@ signoff: $(RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.gds $(SETTINGS)
 
 # Views for chip integration: GDS, abstract, Liberty of each mode and corner,
 # netlist, sign-off's parasitics, standalone constraints of each mode and
-# corner, and sign-off's hold reports, then the read-back of the views.
+# corner, and sign-off's hold reports, then the read-back of the views. They
+# are taken from the ECO layout and its sign-off run.
 HANDOFF          := build/handoff
-HANDOFF_LAYOUT   := $(RESULTS)
-HANDOFF_SIGNOFF  := $(SIGNOFF_OUT)
+HANDOFF_LAYOUT   := $(ECO_RESULTS)
+HANDOFF_SIGNOFF  := $(ECO_SIGNOFF_OUT)
 HANDOFF_SETTINGS := $(SETTINGS)
 HANDOFF_WORK     := $(BUILD)/handoff
 HANDOFF_MODES    := func shift
