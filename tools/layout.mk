@@ -21,9 +21,3 @@ CTS_TOOL_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 50 -no_tree
 # The clock report reads the final DEF and SPEF in OpenROAD, the engine of
 # sign-off, since OpenROAD cannot read laypnr's database.
 TIMING_EXE ?= $(shell command -v openroad)
-
-# ------------------------------------------------------------------------------
-# Timing views
-# ------------------------------------------------------------------------------
-# Settings under which laypnr's timing models agree with the sign-off timer
-VIEW_TOOL_TCL := $(TOOLS_DIR)view_timing.tcl

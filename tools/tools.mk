@@ -43,3 +43,10 @@ XCHECK_CMD   := $(TOOLS_DIR)xcheck.sh
 # Trace and shift of every scan chain of the routed netlist. --fault runs the
 # swapped-input case, which must fail, and --timed adds fast-corner delays.
 SCAN_SHIFT_CMD := $(TOOLS_DIR)scan_shift.sh
+
+# ------------------------------------------------------------------------------
+# Timing views
+# ------------------------------------------------------------------------------
+# Settings under which laypnr's timing models agree with the sign-off timer.
+# They stay out of layout.mk, whose content the released flow's stages check.
+VIEW_TOOL_TCL := $(TOOLS_DIR)view_timing.tcl
