@@ -15,12 +15,19 @@ ocelot_sre,setup_slack_ns,0.02509
 ocelot_sre,synth_cells,46407
 ocelot_sre,timed_endpoints,70938
 ocelot_sre,wire_length_um,486491
+ocelot_sre_eco,bench_restore_cycles_per_frame,24
+ocelot_sre_eco,bench_snapshot_cycles_per_frame,24
+ocelot_sre_eco,bench_trigger_to_freeze_cycles,3
 ocelot_sre_eco,cell_area_um2,9797.67
 ocelot_sre_eco,core_area_um2,44466.2
 ocelot_sre_eco,die_area_um2,46306.7
+ocelot_sre_eco,excepted_endpoints,3142
+ocelot_sre_eco,exceptions,18
 ocelot_sre_eco,hold_slack_ns,0.01188
+ocelot_sre_eco,max_delays_ns,0.941176
 ocelot_sre_eco,period_ns,0.941176
 ocelot_sre_eco,power_mw,59.9989
 ocelot_sre_eco,setup_slack_ns,0.02509
 ocelot_sre_eco,synth_cells,46407
+ocelot_sre_eco,timed_endpoints,70938
 ocelot_sre_eco,wire_length_um,486501
