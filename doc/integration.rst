@@ -15,10 +15,10 @@ pins, scan_clk included, stand together near the middle of the north edge.
 The behaviour at the ports is defined in the Ocelot-SRE Interface and Register
 Description, and the block's organization in the Ocelot-SRE Block Specification. This
 document gives what the top level needs to place, connect, power and time the block. Every
-layout figure below is that of the closing layout, built from a clean checkout by ``make
-signoff`` in run 012. The sign-off of run 012 failed only its record check, because the
-recorded figures had moved, and the release run of the sign-off command on the same layout
-(run 013) passed every check.
+layout figure below is that of release 1.1, built from a clean checkout by ``make signoff``
+in run 016. That layout is the closing layout of release 1.0 (run 012), rebuilt byte for
+byte, with three scan input buffers added by an ECO (Block Specification, section 9). The
+ECO moved no cell, pin or clock, and every timing and clock figure equals that of run 012.
 
 2. Hand-off views
 =================
@@ -27,8 +27,9 @@ recorded figures had moved, and the release run of the sign-off command on the s
 ------------
 
 ``make handoff`` builds the views listed in the following table into ``build/handoff``.
-Nothing built is kept in the repository. In run 012 every view was written, and the
-read-back that ends ``make handoff`` then failed on the shift-mode views (section 2.4).
+Nothing built is kept in the repository. They are taken from the ECO layout and its
+sign-off run. In run 016 every view was written and read back, and ``make handoff`` ended
+with exit status 0.
 
 ============================== ==============================================================
 File                           Content
@@ -100,7 +101,7 @@ clk_ctl_out budgets need no reference register, because they count from that clo
 port. The files are in ps and fF.
 
 The read-back times every port path endpoint with these files and compares it with the
-slacks that the sign-off constraints give in the same session. In run 012 the 1,805
+slacks that the sign-off constraints give in the same session. In run 016 the 1,805
 endpoints of each functional file and the 1,940 of each shift file agreed within 0.01 ps.
 
 2.4 Read-back
@@ -127,8 +128,7 @@ shared path runs from the clk_core pin through the divider to the point where cl
 leaves the clk_ctl tree, so the view reads these slacks pessimistic by the credit. Each flat
 path's credit, less the credit that the top still gives, is therefore taken off its flat
 slack before the comparison (column Credit, and Diff is View less Flat plus Credit). The
-following excerpt is the functional view at SS in a development run on the release 1.0
-layout (slack and arrival in ps).
+following excerpt is the functional view at SS in run 016 (slack and arrival in ps).
 
 ::
 
@@ -143,46 +143,39 @@ layout (slack and arrival in ps).
    reset    rst_ctl_n>csr_bvalid    max            163.4      25.1     0.0      24.8    -0.3  PASS
    clock    clk_ctl_out             rise late      460.0     461.6     0.0     460.0    -1.6  PASS
 
-Every row of the functional views passed at every corner in that run, as the functional
-views did in run 012. The shift-mode views failed at every corner on scan_in[0] in both
-runs, and their other rows passed. The pin of scan_in[0] at the south-east corner reaches
-its first buffer over about 106 um of wire along the south edge. The view lumps that net
-into a pin capacitance of 22.8 fF, of which 22.3 fF is wire, so the view's setup slack
-reads pessimistic and its hold slack optimistic. scan_out[0], whose paths start at
-scan_clk, agreed within 1 ps at every corner. The scan_clk net is short, because its pin
-drives the clk_core multiplexer and the branch feeds beside it, and its 11.0 fF pin
-capacitance is nearly all gate load. The scan_in[0] rows of run 012 are given in the
-following table (slack in ps), and the development run gave the same rows.
+Every row of every view passed at every corner in run 016. In the layout of release 1.0
+the shift-mode views failed on scan_in[0], whose pin reached its first cell over about
+106 um of wire along the south edge. The view lumped that net into its pin capacitance, so
+its setup slack read pessimistic and its hold slack optimistic. The ECO of release 1.1
+puts a buffer beside the pin, and the rows now agree. The scan_in[0] rows of run 012 and
+run 016 are given in the following table (slack in ps, Diff is View less Flat).
 
-====== ====== ========== ========== ============ ======
-Corner Check  Flat       View       Difference   Result
-====== ====== ========== ========== ============ ======
-SS     setup  5386.4     5366.1     -20.3        FAIL
-SS     hold   137.3      155.6      +18.4        FAIL
-TT     setup  5477.6     5462.8     -14.9        FAIL
-TT     hold   99.6       113.1      +13.5        FAIL
-FF     setup  5525.3     5514.9     -10.4        FAIL
-FF     hold   71.8       81.8       +10.0        PASS
-====== ====== ========== ========== ============ ======
+====== ====== ============ ============ ========== ============ ============ ==========
+Corner Check  Flat, 1.0    View, 1.0    Diff, 1.0  Flat, 1.1    View, 1.1    Diff, 1.1
+====== ====== ============ ============ ========== ============ ============ ==========
+SS     setup  5386.4       5366.1       -20.3      5414.8       5414.7       -0.0
+SS     hold   137.3        155.6        +18.4      117.8        119.4        +1.5
+TT     setup  5477.6       5462.8       -14.9      5496.3       5496.4       +0.0
+TT     hold   99.6         113.1        +13.5      78.2         79.1         +0.8
+FF     setup  5525.3       5514.9       -10.4      5544.0       5544.1       +0.1
+FF     hold   71.8         81.8         +10.0      54.7         55.3         +0.6
+====== ====== ============ ============ ========== ============ ============ ==========
 
-At FF the hold difference lies at the 10 ps limit and passes, while the setup difference
-fails. ``make handoff`` therefore ends with a failing read-back after every view has been
-written. The top level must account for the difference as section 2.5 states.
+The buffer drives the long net in place of the top's driver, so the path became faster:
+setup gained 18 to 28 ps and hold lost 17 to 21 ps, with 54.7 ps left at FF.
 
 Each hold report of the hand-off is read back against the worst hold slack of its mode and
 corner that the sign-off run records. The report's worst slack, removal checks left out,
 must equal that figure as the report rounds it, and every clock that the report times
-must be defined in the standalone constraints of its mode. In the development run on the
-release 1.0 layout all six reports agreed, at 27.8, 18.5 and 11.9 ps at SS, TT and FF in
-both modes.
+must be defined in the standalone constraints of its mode. In run 016 all six reports
+agreed, at 27.8, 18.5 and 11.9 ps at SS, TT and FF in both modes.
 
 Nine fault cases must each fail on their own line: the SS view given as the FF view, a view
 written with the input drivers counted in, a missing view, a view whose delay arcs are left
 underated, a view without the clk_ctl_out arc, the FF hold report given as the SS one, the
 shift-mode hold report given as the functional one, and for the edit of section 2.2, a
-view edited twice and a model that does not mark its early timing groups. The first three
-failed as required in run 012, and all nine in the development run on the release 1.0
-layout.
+view edited twice and a model that does not mark its early timing groups. All nine failed
+as required in run 016.
 
 2.5 Use at the top level
 ------------------------
@@ -201,14 +194,11 @@ The views need the following at the top level.
   end from clk_ctl_out to clk_core and at the start from clk_core to clk_ctl_out, with hold
   at 1), and the clk_ctl setup uncertainty of 56.48 ps on the inputs.
 - The AXI4-Lite slacks read pessimistic by the block's clock reconvergence credit, which
-  only flat timing gives (16.1 ps at SS in the development run on the release 1.0 layout).
+  only flat timing gives (16.1, 11.2 and 8.6 ps at SS, TT and FF in run 016).
 - The views leave out path exceptions with ``-through`` or ``-to``, and no view holds a
   bound. The top level must give again the bounds that start or end at the block's ports
   (the resets, the freeze acknowledges and the scan ports in the functional mode), as the
   read-back's top does. The bounds on the internal clock crossings touch no port path.
-- Time the scan inputs flat, with the routed netlist and the sign-off extraction, or take
-  the scan_in differences of section 2.4 off the setup and hold slacks that the shift-mode
-  views give at each corner.
 
 3. Pins and abstract
 ====================
@@ -216,7 +206,8 @@ The views need the following at the top level.
 3.1 Pin map
 -----------
 
-The pins stand on the edges listed in the following table, as placed in run 012. Positions
+The pins stand on the edges listed in the following table, as placed in run 012 and kept by
+the ECO. Positions
 run from the south-west corner of the die, along the edge, in um. Every signal pin is
 0.024 um wide and 0.084 um deep, at the die edge.
 
@@ -308,7 +299,8 @@ scan_clk     Port, north edge                          10.0         Shift
 
 For balancing at the top level, the insertion delay from each clock port to the block's
 registers is given in the following table, as late arrivals with derates from the clock
-report of run 012 (``make clock-report``). clk_ctl counts from the clk_core port through
+report of run 016 (``make clock-report`` on the ECO layout), equal to those of run 012.
+clk_ctl counts from the clk_core port through
 the divider. The scan_clk row is that of shift mode, in which scan_clk reaches every
 register through the four tree multiplexers and is judged as one domain over all 16,799
 registers, with each tree's share listed only as information.
@@ -324,11 +316,12 @@ scan_clk     305.0    319.7    36.2     233.0    246.7    32.5     194.7    209.
 ============ ======== ======== ======== ======== ======== ======== ======== ======== ========
 
 Every row lies within the skew and insertion limits of the Block Specification, section
-8.4, and the clock report passed in both modes at every corner in run 012. The clk_core
+8.4, and the clock report passed in both modes at every corner in run 016. The clk_core
 tree sets the latest scan_clk arrival at every corner.
 
 The arrival of clk_ctl_out at its own output port, early and late, is given in the
-following table in ps, from the read-back of run 012 with the sign-off extraction.
+following table in ps, from the read-back of run 016 with the sign-off extraction. The
+functional views carry the same arrivals in their clk_ctl_out arc, within 1.6 ps.
 
 =========== ========== ========== ==========
 Arrival     SS         TT         FF
@@ -389,7 +382,7 @@ a load of 4 fF except the AXI4 and freeze ports.
 The block has 16 scan chains, from scan_in[i] to scan_out[i], shifted on scan_clk with
 scan_mode and scan_en at 1. Each chain is ordered by clock domain, and a lockup latch on the
 launching clock stands at each change of domain. Within each run between lockup latches the
-registers are ordered by clock leaf (Block Specification, section 9). The chains of run 012
+registers are ordered by clock leaf (Block Specification, section 9). The chains of run 016
 are listed in the following table, from the scan trace of ``make scan-shift``.
 
 ============= ========== ============= ==============================================
@@ -409,7 +402,7 @@ of hold uncertainty on scan_clk, at a 10 ns period.
 9. Static IR drop
 =================
 
-The sign-off IR check of run 012 fed each rail from the whole length of its M9 straps at
+The sign-off IR check of run 016 fed each rail from the whole length of its M9 straps at
 0.70 V and found the worst drops inside the block that are listed in the following table,
 with what is left to the top level of each rail.
 
@@ -437,20 +430,22 @@ timing views do not rest on these views.
 11. Limits and open items
 =========================
 
-The following limits and open items apply to the hand-off of run 012.
+The following limits and open items apply to the hand-off of run 016.
 
-- The shift-mode views fail their read-back on scan_in[0] at every corner, because the long
-  scan input net is lumped into the view (section 2.4). The top level must time the scan
-  inputs flat or take the differences of section 2.4 off the view's slacks (section 2.5).
-  The functional views pass at every corner.
-- The AXI4-Lite arcs need the clock definition, multicycles and uncertainty of section 2.5,
-  and read pessimistic by the block's clock reconvergence credit. The views leave out
-  exceptions with ``-through`` or ``-to``, and the port bounds of section 2.5.
+- The views keep three constraints for the top level that a timing view cannot carry: the
+  clk_ctl_out clock definition, the AXI4-Lite multicycles and the clk_ctl setup
+  uncertainty (section 2.5). The AXI4-Lite arcs read pessimistic by the block's clock
+  reconvergence credit. The views leave out exceptions with ``-through`` or ``-to``, and
+  the port bounds of section 2.5.
+- The clock tree path arcs of the views (the insertion delay of each clock port) carry no
+  derate, unlike every delay, setup and hold arc.
 - Only one input and one output of each interface, one combinational path of each mode and
   the clk_ctl_out arrivals are compared with flat timing. The standalone constraints are
   compared at every port path endpoint.
 - The hold reports are those of the sign-off run, read back against its worst hold slack of
   each mode and corner only.
-- The sign-off rule deck of run 013 ran on 97 of the die's 484 windows, as the sign-off
-  command samples them, and ASAP7 has no LVS deck, so LVS traced metal to cell pins only.
+- The sign-off rule deck ran on 97 of the die's 484 windows in each draw, as the sign-off
+  command samples them. No draw on the ECO layout took a window at the south-east corner,
+  where the three ECO buffers stand, so they rest on the router's own check. ASAP7 has no
+  LVS deck, so LVS traced metal to cell pins only.
 - A restore length error is known only after every frame was written.

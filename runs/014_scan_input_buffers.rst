@@ -66,8 +66,10 @@ The largest are the AXI4 outputs on the east edge (noc_arlen[3] at 65.7 um) and 
 frame outputs at the south-west corner (45 to 57 um). The functional views sample
 frm_rd_data[0], frm_wr_data[0], noc_rdata[0], noc_wdata[0], csr_wdata[0], csr_rdata[0],
 dbg_trig and frz_clk_en[0], and each agreed with flat timing within 3 ps in run 012.
-rst_core_n is not sampled by the read-back, and its view lumps the 51.4 um in the same way
-as the scan inputs. This was not measured and stays open.
+rst_core_n was not sampled by the read-back of release 1.0. The read-back of release 1.1
+times its combinational path to csr_awready in shift mode, and the view agreed with flat
+timing within 1.0 ps at every corner (run 016), so its 51.4 um net did not upset the view
+on that path. Its paths in the functional mode are not read back.
 
 scan_en reaches the root of its buffer tree 74.4 um from its pin. It is held by case
 analysis in both modes, so the views carry no arc from it.

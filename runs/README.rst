@@ -21,6 +21,9 @@ No. Commit       Stage reached                WNS (ps)  TNS (ps)  Hold    Overfl
 011 c55939d      GDS, flow report (trials)    +19.3     0         +13.4   n/a      n/a   9760 um2
 012 7fa4cce      make signoff, clean clone    +25.1     0         +11.9   1 track  0     9797 um2
 013 a0089d5      Release sign-off of run 012  +25.1     0         +11.9   1 track  0     9797 um2
+014 9c5388f      Port buffer check of run 012 +25.1     0         +11.9   1 track  0     9797 um2
+015 9c5388f      ECO and whole sign-off       +25.1     0         +11.9   n/a      0     9798 um2
+016 RELEASE      make signoff, ECO release    +25.1     0         +11.9   n/a      0     9798 um2
 === ============ ============================ ========= ========= ======= ======== ===== =========
 
 Run 001 and 002 are recorded in the trial placement record. Run 004 is the first whole
@@ -37,8 +40,15 @@ of run 007. Run 009 rebuilt it from a clean clone, identical again. Run 010 made
 domain, and run 011 covers the hold-cell trials (chain reorder, kept, and an SRAM clock lead,
 withdrawn), with flow figures of the withdrawn trial in its row. Run 012 is the closing run
 from a clean clone, whose only failed check was the record of the moved figures, and run 013
-the release run on the same layout after the record was renewed. From run 005 on, WNS, TNS and hold are the sign-off command's worst figures over
+the release run on the same layout after the record was renewed. Run 014 traced the
+scan input buffers that the repair after the tree had removed, run 015 is the first ECO on
+the released database with its own sign-off, and run 016 is release 1.1 from a clean clone:
+the 1.0 database rebuilt byte for byte, the ECO, both sign-offs, the release sign-off of the
+ECO layout and the hand-off. The ECO routes only its changed nets, and its log gives no
+overflow figure.
+
+From run 005 on, WNS, TNS and hold are the sign-off command's worst figures over
 both modes and all three corners, the DRC count is the rule deck's markers of classes that
 stock blocks lack, and overflow is the global router's (n/a where its log was not kept).
-runs/signoff.csv holds the main figures of run 012, as the sign-off command's record option
-wrote them.
+runs/signoff.csv holds the main figures of run 012 and of the ECO layout of run 015, as the
+sign-off command's record option wrote them.

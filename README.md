@@ -1,32 +1,37 @@
 # Ocelot-SRE
 
 Ocelot-SRE is the user-state snapshot and restore engine of an FPGA fabric die: one flat
-ASAP7 block at a 1.0625 GHz core clock with eleven SRAM macros and 64,847 placed cells
+ASAP7 block at a 1.0625 GHz core clock with eleven SRAM macros and 64,850 placed cells
 (taps included, filler excluded). It freezes 64 clock regions on one core cycle, reads their
 configuration frames, corrects each SEC-DED beat, packs the bits that the user-state mask
 selects and writes them to DDR over AXI4, and restores them without disturbing any other
 bit. The specification is in `doc/spec.rst` and `doc/interface.rst`, the notes for chip
 integration in `doc/integration.rst`, and the review findings in `doc/design_review.rst`.
 
-![Routed layout of run 012](runs/layout.png)
+![Routed layout of run 012, to which the ECO of release 1.1 adds three buffers at the south-east corner](runs/layout.png)
 
 ## Status
 
-This is **release 1.0**. The release commit is e6780b9, tagged `v1.0`, which changes only
-documents and records after the runs below. The layout was built from a clean checkout at
-commit 7fa4cce by `make signoff` (run 012 in `runs/`), and every project script passed
-on it. The sign-off command then ran on that same layout with its release bars at commit
-a0089d5, after its record of the main figures had been renewed, and gave
-**SIGNOFF PASS** (run 013): 29 checks passed in both modes at SS, TT and FF, and frozen,
-antenna, rebuilt, levels and faults are not applicable. The figures below come from runs
-012 and 013. The level is flat, so the sign-off command's timing is the flat timing itself.
+This is **release 1.1**, named by its commit alone. Release 1.0 is commit e6780b9. A fresh
+clone of the project carries no tag, so neither release is named by one.
+
+Release 1.1 is the layout of release 1.0 with three scan input buffers put back by an ECO,
+and complete timing views. A clean clone at commit fc406c5 ran `make signoff` (run 016):
+it rebuilt the 1.0 database byte for byte against run 012, ran the ECO on it, ran the
+sign-off command on both layouts and every project script on both. The released layout
+passed every check, and the ECO layout every check but the record of its main figures,
+which then lacked its bench and constraint figures. After they were recorded (commit
+5ab3132), `make handoff` ended with exit status 0 with every view read back, and the
+sign-off command ran on the ECO layout with its release bars and gave **SIGNOFF PASS**, its
+frozen check included. The level is flat, so the sign-off command's timing is the flat
+timing itself.
 
 RTL freeze is declared at commit 499adc3, and the RTL has not changed since commit 3f30fb8.
 The outline is fixed from the frozen netlist: a 210.87 um square core in a 215.19 um square
-die (46,307 um2), 54.6% utilized after placement. The flow repeats exactly: a clean clone
-rebuilt the layout of run 008 byte for byte (run 009).
+die (46,307 um2), 54.6% utilized after placement.
 
-The following table gives each target of the specification against its measured figure.
+The following table gives each target of the specification against its measured figure
+on the ECO layout of run 016. Every timing and clock figure equals that of release 1.0.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -43,61 +48,69 @@ The following table gives each target of the specification against its measured 
 | Round trip of all 64 regions | bit-exact | bit-exact | bench workload |
 | Coverage | 90% lines and branches | 98.8% and 98.3% | sign-off coverage |
 | Mutants | 85% of 30, 70% of 20 | 93.3% and 95% | sign-off mutants |
-| Size | about 50,000 placed cells | 64,847 placed, 46,418 synthesized | unit sizes, sign-off size |
+| Size | about 50,000 placed cells | 64,850 placed, 46,418 synthesized | unit sizes, sign-off size |
+| Scan input buffers | within 10 um of the pin | 2.5 to 5.7 um, all 16 | port buffer check |
+| ECO size | no more than the change needs | 3 cells added; none moved, resized or removed; 6 nets rerouted | sign-off frozen and goals |
+| Timing views | within 3 ps of flat timing, 10 ps on scan ports | every sampled row of 6 views, 1.5 ps on scan_in[0] | view read-back |
 
 Power (60.0 mW at TT on the workload) and IR drop rest on the SRAMs' typical-only views and
 are estimates, as is every timing figure of a path through an SRAM (10% derate). The run
 records and the sign-off report excerpts are in `runs/`.
 
-### Closed in this release
+### Changed since release 1.0
 
-- scan_clk is judged as one clock domain in shift mode. Its port stands beside clk_core at
-  the middle of the north edge and feeds the far trees through SLVT inverter chains, so
-  every scan_clk sink lies within 319.7 ps of the port and 36.2 ps of every other at SS
-  (run 010, reviewed in rows C1 to C10 of the design review).
-- Hold cells were classified by cause and fixed where they arise (run 011): the scan chains
-  are reordered by clock leaf after the tree, scan_clk is balanced as one domain, and the
-  kit's delay cells serve every repair stage. They fell from 12,748 cells and 9.25% of the
-  cell area to 6,429 and 4.17%, and the placed count from 72,138 to 64,847.
-- Mutants 8 and 27 are caught by bench checks, and the AXI4-Lite port is specified in scan
-  mode (interface description, section 3.4).
-- The worst setup path at SS and hold path at FF of each path class are in run 012.
+- The repair after the clock tree had removed the port buffers of scan_in[0], [11] and
+  [13] and left up to 108 um of wire ahead of their first cells (run 014). The ECO stage
+  (`make eco`) reads the released database, puts a buffer beside each such pin, routes
+  only the changed nets and writes a layout of its own (run 015). The released flow is
+  unchanged, so `make final` still rebuilds the 1.0 database. The fix for the next full
+  build, a do-not-touch mark on the scan port buffers at stitching, is written in run 014
+  and not applied.
+- The ECO has its own sign-off configuration, `signoff/ocelot_sre_eco.toml`, with the same
+  locked limits, a frozen table against the 1.0 layout (logic, pins, pin order, outline,
+  clock tree and placement kept) and goals on the size of the change.
+- The delay arcs of every timing view carry the block's 5% derate, the functional views
+  carry the clk_ctl_out arc from clk_core, and the hand-off hold reports are read back
+  against the sign-off run. The integration notes no longer ask the top for a forwarded
+  clock latency, and the top must not derate the block's arcs again.
 
 ### Open items and limits
 
-- The read-back of the shift-mode Liberty views fails on `scan_in[0]`: against flat timing
-  the view's setup arc is 20.3 ps more pessimistic and its hold arc 18.4 ps more optimistic
-  at SS (14.9 and 13.5 ps at TT, 10.4 ps of setup at FF), beyond the 10 ps tolerance for
-  scan ports, because the
-  long scan input nets are lumped into the view. The functional views and every other port
-  agree. `make handoff` writes every view and then ends with this failed read-back. The
-  integration notes tell the top to time the scan inputs flat.
-- Mutant survivors: 9 (the fill level after the final pad), whose equivalence proof in
-  `tests/proofs` stayed undecided after 15 minutes; 12 (a shorter settle count after a core
-  reset), which the wait for all regions released hides at the ports, shown by a simulation
-  probe over 38 releases and not proven; and 96 (flush states after an abort), which
-  differs at the datapath's outputs, so that only a proof over the whole block could show
-  it invisible at the ports, and none was attempted.
+- Mutant survivors 9 (the fill level after the final pad), 12 (a shorter settle count after
+  a core reset) and 96 (flush states after an abort) stay as in release 1.0: the release
+  sign-off of run 016 ran the bench of release 1.0. Their reasons are in the mutant notes of
+  run 016.
 - The worst hold path (+11.9 ps at FF) is an SRAM address input, bound by the SRAM's 50 ps
   hold time in its typical-only view. A clock lead at the SRAMs was tried and withdrawn,
   because it spent 31 ps of the scan_clk skew limit for 500 cells (run 011).
 - The locked limits plan 100,000 cells where the requirements plan about 50,000 placed
   cells, so the sign-off size bar (150,000) is twice as loose as the requirements imply.
   The design meets either reading: 46,346 cells by the sign-off count.
-- The sign-off rule deck samples the die in 97 of its 484 windows a draw. The release run
-  and two further draws covered at least 173 distinct windows, all clean (run 013). ASAP7
-  has no LVS deck, so LVS traced metal to cell pins and extracted no device. The flow's own
+- The sign-off rule deck samples the die in 97 of its 484 windows a draw. On the ECO layout
+  three draws covered parts of the rerouted scan input nets but no window at the
+  south-east corner where the three new buffers stand, so those cells and their first
+  wires rest on the router's own check, which found no violation (run 015). ASAP7 has no
+  LVS deck, so LVS traced metal to cell pins and extracted no device. The flow's own
   `make lvs` is not used.
+- The flow's fix for the removed port buffers (a do-not-touch mark at stitching) is written
+  in run 014 and waits for the next full build. Until then the port buffer check covers the
+  scan inputs only. Other port buffers stand where global placement put them, up to 66 um
+  from their pins, and rst_core_n drives a repair buffer 51 um away. The read-back times
+  one port of each interface and rst_core_n in shift mode, and all agree with flat timing.
+- The views keep three top-level constraints that a Liberty file cannot carry: the
+  clk_ctl_out clock definition, the AXI4-Lite multicycles and the clk_ctl setup
+  uncertainty. The AXI4-Lite arcs read pessimistic by the block's clock reconvergence
+  credit (16.1 ps at SS). The views' clock tree path arcs carry no derate.
 - The RTL check rests on random simulation for 22 of its 52,262 compare points, and the
   crossings check does not search shift mode, as the sign-off command notes.
 - A restore length error is known only after every frame has been written.
-- The Liberty views carry no derate on their clock-to-output arcs, and clk_ctl_out has no
-  arc from clk_core. The integration notes give the top's constraints for both.
 
 ## Hand-off
 
-`make handoff` builds the hand-off set into `build/handoff` from the final layout and the
-last sign-off run, and reads it back. None of it is committed.
+`make handoff` builds the hand-off set into `build/handoff` from the ECO layout and its
+sign-off run, and reads it back. None of it is committed. The delay arcs of every view
+carry the block's 5% derate, edited in by `scripts/liberty_arcs.py`, and the top must not
+derate the block again (integration notes, section 2.5).
 
 | File | Contents |
 |---|---|
@@ -119,9 +132,10 @@ machine.
 | Command | Does |
 |---|---|
 | `make ci` | The test command: unit tests, reset check, sign-off function checks, flow to placement, placed-design check, early sign-off and equivalence |
-| `make place`, `make final` | Flow to placement, and on to GDS |
-| `make signoff` | The whole sign-off on the final layout, then the placed and final-layout checks, the clock report and the scan shift |
-| `make check-final`, `make clock-report`, `make scan-shift` | Each project script alone, with its fault cases |
+| `make place`, `make final` | Flow to placement, and on to the GDS of release 1.0 |
+| `make eco` | The scan input ECO on the final database, as a layout of its own |
+| `make signoff` | The whole sign-off on the released layout and on the ECO layout, with the placed and final-layout checks, the clock report, the scan shift and the port buffer check |
+| `make check-final`, `make clock-report`, `make scan-shift`, `make port-buffers` | Each project script alone, with its fault cases, on the layout that `LAYOUT_VARIANT` names (`base` or `eco`) |
 | `make hold-classes`, `make path-classes`, `make unit-sizes` | Hold cells by cause, the worst path of each class and the cells of each unit, read with the last sign-off run's extraction |
 | `make views`, `make handoff`, `make views-readback` | Timing views and abstract, the hand-off set in `build/handoff`, and its read-back |
 | `make picture` | The placed and routed pictures in `runs/` |
