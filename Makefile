@@ -177,6 +177,31 @@ xcheck:
 	@if $(XCHECK_CMD) --mutant > build/xcheck/mutant.out 2>&1; then \
 	  echo "FAIL  mutant RTL passed the reset check"; exit 1; fi
 
+# RTL faults that only a named case of the top-level bench catches
+bench-faults:
+	scripts/bench_faults.sh build/bench_faults
+
+.PHONY: bench-faults
+
+# Proofs about mutants that the benches do not catch (tests/proofs/cases.txt).
+# Each case runs alone, so that make -j runs them side by side, and the target
+# fails when any case ends otherwise than its expected outcome.
+PROOF_DIR     := build/proofs
+PROOF_SECONDS := 600
+PROOF_CASES   := $(shell grep -vE '^[[:space:]]*(\#|$$)' tests/proofs/cases.txt | cut -d'|' -f1 | tr -d ' ')
+PROOF_INPUTS  := design.json $(wildcard rtl/*.sv tests/proofs/* tests/models/*.sv)
+
+$(PROOF_DIR)/results/%.txt: $(PROOF_INPUTS)
+	mkdir -p $(@D)
+	PROOF_WORK=$(PROOF_DIR) PROOF_SECONDS=$(PROOF_SECONDS) tests/proofs/prove.sh $* > $@.tmp 2>&1 || true
+	mv $@.tmp $@
+
+proofs: $(foreach case,$(PROOF_CASES),$(PROOF_DIR)/results/$(case).txt)
+	@cat $^ | grep -E '^(PASS|FAIL) '
+	@test $$(cat $^ | grep -cE '^PASS ') -eq $(words $(PROOF_CASES))
+
+.PHONY: proofs
+
 # ------------------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------------------

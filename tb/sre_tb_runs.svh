@@ -737,7 +737,7 @@ class sre_tb_runs;
   endtask
 
   task test_images();
-    watchdog_ns = 80000.0;
+    watchdog_ns = 120000.0;
     fill_class_bits(0, 37);
     /* verilator unroll_disable */
     for (int b = 0; b < FRAME_BEATS; b++) masks[1][b] = mask_with_bits(b < 8 ? 86 : 85);
@@ -775,6 +775,63 @@ class sre_tb_runs;
     add_entry(8000, 2, 3, 30);
     image_round_trip("with no selected bit");
     expect_value("image bits of an empty image", last_image_bits, 0);
+
+    pad_levels();
+  endtask
+
+  // Frames of classes 4 to 7 select 128, 64, 8 and 1 bits, so a table of them
+  // ends its image at any chosen level of the last beat
+  function data_t mask_from_bits(int first, int count);
+    data_t mask;
+    mask = '0;
+    for (int i = 0; i < count; i++) mask[(first + 37 * i) % DATA_BITS] = 1'b1;
+    return mask;
+  endfunction
+
+  function void fill_class_total(int class_index, int total);
+    int left;
+    int here;
+    left = total;
+    /* verilator unroll_disable */
+    for (int b = 0; b < FRAME_BEATS; b++) begin
+      here = (b % 3 == 1) ? 0 : (left > 16 ? 16 : left);
+      if (b == FRAME_BEATS - 1) here = left;
+      masks[class_index][b] = mask_from_bits($urandom_range(DATA_BITS - 1), here);
+      left -= here;
+    end
+  endfunction
+
+  task pad_levels();
+    int counts [4];
+    int bits   [4] = '{128, 64, 8, 1};
+    int first;
+    int frame;
+    int level;
+
+    for (int c = 0; c < 4; c++) fill_class_total(4 + c, bits[c]);
+    load_masks(4, 4);
+
+    note("The final pad of a snapshot at every level of the last beat, 1 to 127 bits");
+    /* verilator unroll_disable */
+    for (level = 1; level < BEAT_BITS; level++) begin
+      counts[0] = level % 3;
+      counts[1] = level / 64;
+      counts[2] = (level % 64) / 8;
+      counts[3] = level % 8;
+      table_length = 0;
+      frame = 9000;
+      first = level % 4;
+      for (int k = 0; k < 4; k++) begin
+        if (counts[(first + k) % 4] > 0) begin
+          add_entry(frame, counts[(first + k) % 4], 4 + (first + k) % 4, 40 + k);
+          frame += 16;
+        end
+      end
+      load_table();
+      run_snapshot();
+      if (last_image_bits % BEAT_BITS != level)
+        fail($sformatf("pad level %0d: the image holds %0d bits", level, last_image_bits));
+    end
   endtask
 
   // --------------------------------------------------------------------------
@@ -1821,6 +1878,57 @@ class sre_tb_runs;
     wait_job(status);
     check_restore(status, last_image_bits);
     wait_released();
+
+    abort_then_trigger(noc_side);
+  endtask
+
+  // The port's reset lands at each core cycle from the last frame read beat
+  // on, so the job ends anywhere from the tail of the walk, through the
+  // datapath's flush, to the drain of the image. The trigger then starts the
+  // next snapshot on the first enable that the release raises.
+  localparam int ABORT_STEPS = 28;
+
+  task abort_then_trigger(bit noc_side);
+    logic [31:0] status;
+    int          frames [$];
+    int          port;
+    int          code;
+
+    port = noc_side ? RESET_NOC : RESET_CFG;
+    code = noc_side ? CODE_NOC_RESET : CODE_CFG_RESET;
+    fill_class(7, 45);
+    load_masks(7, 1);
+    table_length = 0;
+    add_entry(2600, 3, 7, 0);
+    add_entry(2700, 2, 6, 1);
+    load_table();
+    walk_frames(frames);
+    reg_write(REG_TRIG_CTRL, 32'h1);
+
+    note("The port's reset at each core cycle after the last frame read, and a snapshot triggered as the release begins");
+    /* verilator unroll_disable */
+    for (int step = 0; step < ABORT_STEPS; step++) begin
+      start_job(OP_SNAPSHOT, 1'b0);
+      while (hub.read_log.size() < frames.size() || hub_busy) @(posedge clk_cfg);
+      repeat (step) @(posedge clk_core);
+      #(core_period / 4.0);
+      set_reset(port, 1'b0);
+      #(RESET_NS);
+      set_reset(port, 1'b1);
+
+      while (frz_clk_en[0] !== 1'b1) @(negedge clk_core);
+      mutate_fabric(2);
+      predict_snapshot();
+      prepare_job();
+      drive_trigger();
+      expect_freeze_latency($sformatf("trigger as the release began, reset at step %0d", step));
+      reg_read(REG_STATUS, status);
+      expect_value($sformatf("code of the job ended by the reset at step %0d", step), int'(status[7:4]), code);
+      wait_job(status);
+      check_snapshot(status);
+      wait_released();
+    end
+    reg_write(REG_TRIG_CTRL, 32'h0);
   endtask
 
   // --------------------------------------------------------------------------

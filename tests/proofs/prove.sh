@@ -1,7 +1,7 @@
 #!/bin/bash
 # ==============================================================================
 # prove.sh
-# Sequential equivalence of RTL mutants against the RTL
+# Proofs about RTL mutants: equivalence and properties
 # ==============================================================================
 
 set -uo pipefail
@@ -28,10 +28,10 @@ mapfile -t names < <(grep -vE '^\s*(#|$)' "$cases_file" | cut -d'|' -f1 | tr -d 
 # Sources for every scope, with the kit cells taken from the simulation models
 mapfile -t rtl < <(python3 -c '
 import json
-skip = {"rtl/ocelot_sre.sv", "rtl/sre_clock_mux.sv", "rtl/sre_clock_buffer.sv",
-        "rtl/sre_sram_256x128.sv", "rtl/sre_sram_256x32.sv"}
+skip = {"rtl/ocelot_sre.sv", "rtl/sre_clock_mux.sv", "rtl/sre_clock_buffer.sv"}
 print("\n".join(f for f in json.load(open("design.json"))["files"] if f not in skip))')
-models=(tests/models/ICGx1_ASAP7_75t_R.sv)
+models=(tests/models/ICGx1_ASAP7_75t_R.sv tests/models/fakeram_256x128.sv tests/models/fakeram7_256x32.sv)
+harness=(tests/proofs/*.sv)
 
 failed=0
 
@@ -42,20 +42,40 @@ for name in "${names[@]}"; do
     failed=$((failed + 1))
     continue
   fi
-  IFS='|' read -r _ expected scope file line original mutated <<< "$row"
+  IFS='|' read -r _ expected scope file line original mutated register <<< "$row"
   expected=$(echo $expected)
   scope=$(echo $scope)
   file=$(echo $file)
   line=$(echo $line)
+  register=$(echo ${register:-})
   dir=$work/$name
   rm -rf "$dir"
   mkdir -p "$dir"
 
+  case "$expected" in
+    equal|differ)  mode=miter ;;
+    diverges)      mode=shadow ;;
+    holds|fails)   mode=property ;;
+    *)
+      echo "FAIL  $name: unknown outcome '$expected'"
+      failed=$((failed + 1))
+      continue
+      ;;
+  esac
+  [ "$expected" = equal ] && [ -n "$register" ] && mode=shadow
+  if [ "$mode" = shadow ] && [ -z "$register" ]; then
+    echo "FAIL  $name: a shadow proof needs the mutated register"
+    failed=$((failed + 1))
+    continue
+  fi
+
   # ----------------------------------------------------------------------------
   # Mutated copy
   # ----------------------------------------------------------------------------
-  mutant=$dir/$(basename "$file")
-  if ! ORIGINAL="$original" MUTATED="$mutated" python3 - "$file" "$line" "$mutant" <<'EDIT'
+  gate_rtl=("${rtl[@]}")
+  if [ "$file" != "-" ]; then
+    mutant=$dir/$(basename "$file")
+    if ! ORIGINAL="$original" MUTATED="$mutated" python3 - "$file" "$line" "$mutant" <<'EDIT'
 import os, sys
 source, line, target = sys.argv[1], int(sys.argv[2]), sys.argv[3]
 original = os.environ["ORIGINAL"].strip()
@@ -66,46 +86,130 @@ if original not in lines[line - 1]:
 lines[line - 1] = lines[line - 1].replace(original, mutated, 1)
 open(target, "w").write("\n".join(lines))
 EDIT
-  then
-    echo "FAIL  $name: the mutation does not apply"
+    then
+      echo "FAIL  $name: the mutation does not apply"
+      failed=$((failed + 1))
+      continue
+    fi
+    gate_rtl=("${rtl[@]/#$file/$mutant}")
+  elif [ "$mode" != property ]; then
+    echo "FAIL  $name: an equivalence case needs a mutation"
     failed=$((failed + 1))
     continue
   fi
-  gate_rtl=("${rtl[@]/#$file/$mutant}")
 
   # ----------------------------------------------------------------------------
-  # Miter
+  # Flat copies
   # ----------------------------------------------------------------------------
-  # Clock gates make a second clock, so every register is sampled on one
-  # global step, and both copies start from zeros.
+  # Every copy starts from zeros. An SRAM macro is cut out: its pins become
+  # outputs and its read data an input. Registers behind clock gates are cut
+  # out in the same way (cut_registers.py), so the rest runs on clk alone.
+  # Where two copies are compared, the outputs of a cut are compared like any
+  # other and its inputs are shared, which holds both copies' contents alike
+  # for as long as their outputs agree. A single copy sees every value that a
+  # cut can give.
   read_options="--top $scope --single-unit --ignore-timing --ignore-assertions --unroll-limit 100000 -Irtl"
-  cat > "$dir/miter.ys" <<EOF
-read_slang $read_options ${models[*]} ${rtl[*]}
+  read_options+=" --blackboxed-module fakeram_256x128 --blackboxed-module fakeram7_256x32"
+  read_options+=" --blackboxed-module ICGx1_ASAP7_75t_R"
+  copies=(gate)
+  [ "$mode" != property ] && copies=(gold gate)
+  built=1
+  for copy in "${copies[@]}"; do
+    sources=("${gate_rtl[@]}")
+    [ "$copy" = gold ] && sources=("${rtl[@]}")
+    cut_options=()
+    [ "$mode" = shadow ] && cut_options=(--state)
+    if [ "$mode" = shadow ] && [ "$copy" = gate ]; then
+      for kept in $register; do
+        cut_options+=(--keep "$kept")
+      done
+    fi
+    cat > "$dir/$copy.ys" <<EOF
+read_slang $read_options ${models[*]} ${sources[*]} ${harness[*]}
 proc
 flatten
+expose -evert t:fakeram* t:ICGx1*
+delete =fakeram_256x128 =fakeram7_256x32 =ICGx1_ASAP7_75t_R
+memory -nomap
+memory_map
+opt_clean -purge
+write_rtlil $dir/$copy.il
+EOF
+    if ! TMPDIR=/tmp yosys -q -l "$dir/$copy.log" -s "$dir/$copy.ys" > /dev/null 2>&1 \
+       || ! python3 tests/proofs/cut_registers.py "$dir/$copy.il" "$dir/$copy.cut.il" "${cut_options[@]}" \
+            >> "$dir/$copy.log" 2>&1; then
+      built=0
+    fi
+  done
+
+  # ----------------------------------------------------------------------------
+  # Design to prove
+  # ----------------------------------------------------------------------------
+  # A miter compares the two copies from zeros. The shadow wrapper
+  # (shadow_top.py) runs the mutant on the RTL's registers, all but the
+  # mutated one, and compares their next values too. A check module's single
+  # output 'bad' is its property's failure.
+  case "$mode" in
+    miter)
+      cat > "$dir/design.ys" <<EOF
+read_rtlil $dir/gold.cut.il
+select -assert-none t:\$dff i:clk %co1:+[CLK] %d
 rename $scope gold
 design -stash gold
-read_slang $read_options ${models[*]} ${gate_rtl[*]}
-proc
-flatten
+read_rtlil $dir/gate.cut.il
+select -assert-none t:\$dff i:clk %co1:+[CLK] %d
 rename $scope gate
 design -stash gate
 design -copy-from gold -as gold gold
 design -copy-from gate -as gate gate
 miter -equiv -flatten gold gate miter
 hierarchy -top miter
-clk2fflogic
+EOF
+      ;;
+    shadow)
+      if [ "$built" -eq 1 ] && ! python3 tests/proofs/shadow_top.py "$dir/gold.cut.il" "$dir/gate.cut.il" \
+           > "$dir/shadow.v" 2> "$dir/shadow.log"; then
+        built=0
+      fi
+      cat > "$dir/design.ys" <<EOF
+read_rtlil $dir/gold.cut.il
+select -assert-none t:\$dff
+rename $scope gold
+read_rtlil $dir/gate.cut.il
+select -assert-none t:\$dff i:clk %co1:+[CLK] %d
+rename $scope gate
+read_verilog $dir/shadow.v
+hierarchy -top shadow_top
+proc
+flatten
+EOF
+      ;;
+    property)
+      cat > "$dir/design.ys" <<EOF
+read_rtlil $dir/gate.cut.il
+select -assert-none t:\$dff i:clk %co1:+[CLK] %d
+hierarchy -top $scope
+select -assert-count 1 o:bad
+delete -output o:* o:bad %d
+EOF
+      ;;
+  esac
+  cat >> "$dir/design.ys" <<EOF
 setundef -init -zero
 setundef -undriven -zero
 opt -fast
 techmap
 opt -fast
+dffunmap
+setundef -zero
 aigmap
 opt_clean
-write_aiger -zinit $dir/miter.aig
+select -assert-count 1 o:*
+write_aiger -zinit $dir/design.aig
 EOF
-  if ! TMPDIR=/tmp yosys -q -l "$dir/miter.log" -s "$dir/miter.ys" > /dev/null 2>&1 || [ ! -s "$dir/miter.aig" ]; then
-    echo "FAIL  $name: no miter, see $dir/miter.log"
+  if [ "$built" -eq 0 ] || ! TMPDIR=/tmp yosys -q -l "$dir/design.log" -s "$dir/design.ys" > /dev/null 2>&1 \
+     || [ ! -s "$dir/design.aig" ]; then
+    echo "FAIL  $name: no design to prove, see the logs in $dir"
     failed=$((failed + 1))
     continue
   fi
@@ -113,19 +217,48 @@ EOF
   # ----------------------------------------------------------------------------
   # Proof
   # ----------------------------------------------------------------------------
-  timeout $((seconds + 60)) yosys-abc -c "read_aiger $dir/miter.aig; strash; dprove -T $seconds -v" > "$dir/proof.log" 2>&1
-  if grep -q 'Networks are equivalent' "$dir/proof.log"; then
-    result=equal
-  elif grep -q 'Networks are not equivalent' "$dir/proof.log"; then
-    result=differ
+  # A miter goes to the combined engine, the others to a bounded search and
+  # then to property-directed reachability after equivalent registers are
+  # merged. ABC runs in the case's folder, where it may leave files of its own.
+  if [ "$mode" = miter ]; then
+    (cd "$dir" && timeout $((seconds + 60)) yosys-abc -c "read_aiger design.aig; strash; dprove -T $seconds -v") > "$dir/proof.log" 2>&1
+    if grep -qi 'Networks are equivalent' "$dir/proof.log"; then
+      result=equal
+    elif grep -qi 'Networks are not equivalent' "$dir/proof.log"; then
+      result=differ
+    else
+      result=undecided
+    fi
   else
-    result=undecided
+    # Bounded search first, since a failure often lies deeper than
+    # reachability finds it in the same time
+    (cd "$dir" && timeout $((seconds + 60)) yosys-abc -c "read_aiger design.aig; strash; bmc3 -F 120 -T $((seconds / 4)) -v") > "$dir/search.log" 2>&1
+    if grep -q 'was asserted in frame' "$dir/search.log"; then
+      result=fails
+    else
+      (cd "$dir" && timeout $((seconds + 60)) yosys-abc -c "read_aiger design.aig; strash; scorr; dc2; pdr -T $seconds -v") > "$dir/proof.log" 2>&1
+      if grep -q 'Property proved' "$dir/proof.log"; then
+        result=holds
+      elif grep -q 'was asserted in frame' "$dir/proof.log"; then
+        result=fails
+      else
+        result=undecided
+      fi
+    fi
+    # The shadow wrapper proves equality; a failure there only shows that the
+    # mutant leaves the RTL's registers, not that an output differs.
+    if [ "$mode" = shadow ]; then
+      case "$result" in
+        holds) result=equal ;;
+        fails) result=diverges ;;
+      esac
+    fi
   fi
 
   if [ "$result" = "$expected" ]; then
-    echo "PASS  $name: $result at the outputs of $scope, as expected"
+    echo "PASS  $name: $result at $scope, as expected"
   else
-    echo "FAIL  $name: $result at the outputs of $scope, expected $expected, see $dir/proof.log"
+    echo "FAIL  $name: $result at $scope, expected $expected, see $dir/proof.log"
     failed=$((failed + 1))
   fi
 done

@@ -1,0 +1,166 @@
+// ==============================================================================
+// sre_release_pair.sv
+// Frame and cut sequencers joined as at the top
+// ==============================================================================
+
+module sre_release_pair
+  import sre_pkg::*;
+(
+  input  logic                     clk,
+  input  logic                     rst_n,
+
+  // Register bank
+  input  logic                     cfg_trig_arm,
+  input  logic [TABLE_LEN_W-1:0]   cfg_table_len,
+  input  logic [BASE_W-1:0]        cfg_base,
+  input  logic [IMAGE_BITS_W-1:0]  cfg_restore_bits,
+  input  logic [TIMEOUT_W-1:0]     cfg_ack_timeout,
+  input  logic                     cmd_req,
+  input  logic [2:0]               cmd_kind,
+  input  logic [MASK_ADDR_W-1:0]   cmd_addr,
+  input  logic [DATA_BITS-1:0]     cmd_data,
+  output logic                     cmd_ack,
+  output logic                     cmd_err,
+  output logic                     sts_busy,
+  output logic                     sts_done,
+  output logic [3:0]               sts_code,
+  output logic                     sts_released,
+  output logic [FRAME_ADDR_W-1:0]  sts_err_frame,
+  output logic [COUNT_W-1:0]       sts_derr_count,
+  output logic [COUNT_W-1:0]       sts_corr_count,
+  output logic [IMAGE_BITS_W-1:0]  sts_image_bits,
+
+  // Fabric
+  input  logic                     dbg_trig,
+  input  logic [REGIONS-1:0]       frz_ack,
+  output logic [REGIONS-1:0]       frz_clk_en,
+
+  // Mask cache
+  output logic                     mask_wr_en,
+  output logic [MASK_ADDR_W-1:0]   mask_wr_addr,
+  output logic [DATA_BITS-1:0]     mask_wr_data,
+
+  // Datapath, staging banks and ports
+  output logic                     job_start,
+  output logic                     job_active,
+  output logic                     job_restore,
+  output logic                     job_abort,
+  output logic [BASE_W-1:0]        job_base,
+  output logic [IMAGE_BEATS_W-1:0] job_image_beats,
+  output logic [IMAGE_BITS_W-1:0]  job_restore_bits,
+  output logic                     fcmd_valid,
+  input  logic                     fcmd_ready,
+  output logic                     fcmd_write,
+  output logic [FRAME_ADDR_W-1:0]  fcmd_frame,
+  input  logic                     fwr_done,
+  output logic                     desc_valid,
+  input  logic                     desc_ready,
+  output logic [CLASS_W-1:0]       desc_class,
+  output logic [FRAME_ADDR_W-1:0]  desc_frame,
+  output logic                     walk_done,
+  input  logic                     dp_corr_event,
+  input  logic                     dp_derr_event,
+  input  logic [FRAME_ADDR_W-1:0]  dp_derr_frame,
+  input  logic                     dp_flush_done,
+  input  logic                     dp_restore_done,
+  input  logic [IMAGE_BITS_W-1:0]  dp_image_bits,
+  input  logic                     dp_length_error,
+  input  logic                     noc_done,
+  input  logic                     noc_error,
+  input  logic                     frame_quiet,
+  input  logic                     frame_link_reset,
+  input  logic                     noc_quiet,
+  input  logic                     noc_link_reset
+);
+
+  // Functional operation, as the sign-off command holds it for its mutants
+  logic scan_en;
+
+  assign scan_en = 1'b0;
+
+  logic               freeze_req;
+  logic               release_req;
+  logic               trig_event;
+  logic               all_frozen;
+  logic [REGIONS-1:0] region_frozen;
+
+  sre_cut_sequencer u_cut_sequencer (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .scan_en       (scan_en),
+    .dbg_trig      (dbg_trig),
+    .frz_ack       (frz_ack),
+    .frz_clk_en    (frz_clk_en),
+    .trig_arm      (cfg_trig_arm),
+    .ack_timeout   (cfg_ack_timeout),
+    .freeze_req    (freeze_req),
+    .release_req   (release_req),
+    .trig_event    (trig_event),
+    .all_frozen    (all_frozen),
+    .all_released  (sts_released),
+    .region_frozen (region_frozen)
+  );
+
+  sre_frame_sequencer u_frame_sequencer (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .scan_en          (scan_en),
+    .cfg_table_len    (cfg_table_len),
+    .cfg_base         (cfg_base),
+    .cfg_restore_bits (cfg_restore_bits),
+    .cfg_ack_timeout  (cfg_ack_timeout),
+    .cmd_req          (cmd_req),
+    .cmd_kind         (cmd_kind),
+    .cmd_addr         (cmd_addr),
+    .cmd_data         (cmd_data),
+    .cmd_ack          (cmd_ack),
+    .cmd_err          (cmd_err),
+    .sts_busy         (sts_busy),
+    .sts_done         (sts_done),
+    .sts_code         (sts_code),
+    .sts_err_frame    (sts_err_frame),
+    .sts_derr_count   (sts_derr_count),
+    .sts_corr_count   (sts_corr_count),
+    .sts_image_bits   (sts_image_bits),
+    .trig_event       (trig_event),
+    .all_frozen       (all_frozen),
+    .all_released     (sts_released),
+    .region_frozen    (region_frozen),
+    .freeze_req       (freeze_req),
+    .release_req      (release_req),
+    .mask_wr_en       (mask_wr_en),
+    .mask_wr_addr     (mask_wr_addr),
+    .mask_wr_data     (mask_wr_data),
+    .job_start        (job_start),
+    .job_active       (job_active),
+    .job_restore      (job_restore),
+    .job_abort        (job_abort),
+    .job_base         (job_base),
+    .job_image_beats  (job_image_beats),
+    .job_restore_bits (job_restore_bits),
+    .fcmd_valid       (fcmd_valid),
+    .fcmd_ready       (fcmd_ready),
+    .fcmd_write       (fcmd_write),
+    .fcmd_frame       (fcmd_frame),
+    .fwr_done         (fwr_done),
+    .desc_valid       (desc_valid),
+    .desc_ready       (desc_ready),
+    .desc_class       (desc_class),
+    .desc_frame       (desc_frame),
+    .walk_done        (walk_done),
+    .dp_corr_event    (dp_corr_event),
+    .dp_derr_event    (dp_derr_event),
+    .dp_derr_frame    (dp_derr_frame),
+    .dp_flush_done    (dp_flush_done),
+    .dp_restore_done  (dp_restore_done),
+    .dp_image_bits    (dp_image_bits),
+    .dp_length_error  (dp_length_error),
+    .noc_done         (noc_done),
+    .noc_error        (noc_error),
+    .frame_quiet      (frame_quiet),
+    .frame_link_reset (frame_link_reset),
+    .noc_quiet        (noc_quiet),
+    .noc_link_reset   (noc_link_reset)
+  );
+
+endmodule

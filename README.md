@@ -77,9 +77,14 @@ records and the sign-off report excerpts are in `runs/`.
 ### Open items and limits
 
 - Mutant survivors 9 (the fill level after the final pad), 12 (a shorter settle count after
-  a core reset) and 96 (flush states after an abort) stay as in release 1.0: the release
-  sign-off of run 016 ran the bench of release 1.0. Their reasons are in the mutant notes of
-  run 016.
+  a core reset) and 96 (flush states after an abort) stay survivors of the sign-off draw
+  (run 017). Bench cases that end a snapshot on the final pad at every level, and that
+  reset a port at each of 28 cycles after the last frame read and trigger the next job as
+  the release begins, catch none of them. The proofs in `tests/proofs` show 9 and 12 equal
+  to the RTL at the outputs of their units under every input in the functional mode, so
+  no test can catch them there. The proof of 96 over the core domain's job logic ended
+  undecided after 600 s, so `make proofs` fails on that case. The proofs do not cover
+  shift mode.
 - The worst hold path (+11.9 ps at FF) is an SRAM address input, bound by the SRAM's 50 ps
   hold time in its typical-only view. A clock lead at the SRAMs was tried and withdrawn,
   because it spent 31 ps of the scan_clk skew limit for 500 cells (run 011).
@@ -139,3 +144,4 @@ machine.
 | `make hold-classes`, `make path-classes`, `make unit-sizes` | Hold cells by cause, the worst path of each class and the cells of each unit, read with the last sign-off run's extraction |
 | `make views`, `make handoff`, `make views-readback` | Timing views and abstract, the hand-off set in `build/handoff`, and its read-back |
 | `make picture` | The placed and routed pictures in `runs/` |
+| `make proofs`, `make bench-faults` | Proofs about the mutant survivors (`make -j` runs them side by side), and the RTL faults that each new bench case must catch |
