@@ -16,9 +16,11 @@ The behaviour at the ports is defined in the Ocelot-SRE Interface and Register
 Description, and the block's organization in the Ocelot-SRE Block Specification. This
 document gives what the top level needs to place, connect, power and time the block. Every
 layout figure below is that of release 1.1, built from a clean checkout by ``make signoff``
-in run 016. That layout is the closing layout of release 1.0 (run 012), rebuilt byte for
-byte, with three scan input buffers added by an ECO (Block Specification, section 9). The
-ECO moved no cell, pin or clock, and every timing and clock figure equals that of run 012.
+in run 016, and built again in the same way for the release run 018, whose sign-off
+figures are the same. That layout is the closing layout of release 1.0 (run 012), rebuilt
+byte for byte, with three scan input buffers added by an ECO (Block Specification,
+section 9). The ECO moved no cell, pin or clock, and every timing and clock figure equals
+that of run 012.
 
 2. Hand-off views
 =================
@@ -143,7 +145,8 @@ following excerpt is the functional view at SS in run 016 (slack and arrival in 
    reset    rst_ctl_n>csr_bvalid    max            163.4      25.1     0.0      24.8    -0.3  PASS
    clock    clk_ctl_out             rise late      460.0     461.6     0.0     460.0    -1.6  PASS
 
-Every row of every view passed at every corner in run 016. In the layout of release 1.0
+Every row of every view passed at every corner in run 016, and again in run 018, the
+release run on the same layout, which gave the same excerpt and scan_in[0] rows. In the layout of release 1.0
 the shift-mode views failed on scan_in[0], whose pin reached its first cell over about
 106 um of wire along the south edge. The view lumped that net into its pin capacitance, so
 its setup slack read pessimistic and its hold slack optimistic. The ECO of release 1.1

@@ -108,10 +108,17 @@ settle_shadow  diverges  frame and cut sequencers  diverges
 settle_long    fails     frame and cut sequencers  fails      50 s
 state_abort    differ    frame datapath            differ
 abort_flush    equal     job logic of core domain  undecided  600 s
+abort_shadow   equal     job logic of core domain  undecided  600 s
 ============== ========= ========================= ========== ========
 
 Times are those of the proof engine where it printed one. ``make proofs`` fails, because
-abort_flush ended undecided.
+abort_flush and abort_shadow ended undecided. abort_shadow keeps 18 registers of the
+mutant apart from the RTL's: the datapath's state, end pulses and image length, the staging
+banks' end and drain registers and free count, and the NoC master's bank, burst count and
+room registers, which the end pulses reach before the next job start. One of them, the
+NoC master's issued beat count, was added after the bounded search found it differing in
+frame 16. The bounded search then found no difference in 49 frames, and the reachability
+proof was still undecided after 3,000 s in a separate try.
 
 Verdict on each survivor
 ========================
@@ -126,7 +133,8 @@ Verdict on each survivor
   functional mode: region 63 is never released while the count still runs, so the release
   itself ends the wait. It stays a survivor in the command's count for the same reason.
 - Mutant 96 stays undecided. The new reset case ran it at 28 steps on both ports, and it
-  passed. The reason below is reasoning about the RTL and is not proved. The frame
+  passed. Both proofs over the core domain's job logic, the miter and the shadow, ended
+  undecided. The reason below is reasoning about the RTL and is not proved. The frame
   sequencer holds job_abort high from the failure to the end of the release wait, and the
   mutant's datapath stays in its flush state until then. In the next three cycles it
   passes its close and finish states and pulses its end-of-image outputs. The image

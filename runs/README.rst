@@ -23,7 +23,9 @@ No. Commit       Stage reached                WNS (ps)  TNS (ps)  Hold    Overfl
 013 a0089d5      Release sign-off of run 012  +25.1     0         +11.9   1 track  0     9797 um2
 014 9c5388f      Port buffer check of run 012 +25.1     0         +11.9   1 track  0     9797 um2
 015 9c5388f      ECO and whole sign-off       +25.1     0         +11.9   n/a      0     9798 um2
-016 RELEASE      make signoff, ECO release    +25.1     0         +11.9   n/a      0     9798 um2
+016 fc406c5      make signoff, ECO release    +25.1     0         +11.9   n/a      0     9798 um2
+017 c74710f      Bench, coverage, mutants     n/a       n/a       n/a     n/a      n/a   n/a
+018 6ad41f0      make signoff, release 1.1    +25.1     0         +11.9   n/a      0     9798 um2
 === ============ ============================ ========= ========= ======= ======== ===== =========
 
 Run 001 and 002 are recorded in the trial placement record. Run 004 is the first whole
@@ -44,7 +46,9 @@ the release run on the same layout after the record was renewed. Run 014 traced 
 scan input buffers that the repair after the tree had removed, run 015 is the first ECO on
 the released database with its own sign-off, and run 016 is release 1.1 from a clean clone:
 the 1.0 database rebuilt byte for byte, the ECO, both sign-offs, the release sign-off of the
-ECO layout and the hand-off. The ECO routes only its changed nets, and its log gives no
+ECO layout and the hand-off, with the bench of release 1.0 (its release sign-off ran at
+commit 5ab3132). Run 017 added bench cases and proofs for the three mutant survivors, and
+run 018 repeated the release from a clean clone with them. The ECO routes only its changed nets, and its log gives no
 overflow figure.
 
 From run 005 on, WNS, TNS and hold are the sign-off command's worst figures over

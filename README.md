@@ -16,22 +16,25 @@ This is **release 1.1**, named by its commit alone. Release 1.0 is commit e6780b
 clone of the project carries no tag, so neither release is named by one.
 
 Release 1.1 is the layout of release 1.0 with three scan input buffers put back by an ECO,
-and complete timing views. A clean clone at commit fc406c5 ran `make signoff` (run 016):
-it rebuilt the 1.0 database byte for byte against run 012, ran the ECO on it, ran the
-sign-off command on both layouts and every project script on both. The released layout
-passed every check, and the ECO layout every check but the record of its main figures,
-which then lacked its bench and constraint figures. After they were recorded (commit
-5ab3132), `make handoff` ended with exit status 0 with every view read back, and the
-sign-off command ran on the ECO layout with its release bars and gave **SIGNOFF PASS**, its
-frozen check included. The level is flat, so the sign-off command's timing is the flat
-timing itself.
+complete timing views, and bench cases and proofs for the three mutant survivors. A clean
+clone at commit 6ad41f0 ran `make final eco` and `make signoff` (run 018): it rebuilt the
+1.0 database byte for byte against run 012, ran the ECO on it, and the sign-off command
+gave SIGNOFF PASS on both layouts, with every project script passing on both. The
+sign-off command then ran on the ECO layout with its release bars and gave **SIGNOFF
+PASS**, its frozen check included, and `make handoff` ended with exit status 0 with every
+view read back. The release commit adds to commit 6ad41f0 only documents, run records, a
+further proof case and a row of the project's own in the sign-off pending list, and the
+release sign-off ran again on it (run 018). An earlier release run of the same layout (run 016, commit 5ab3132) had the bench
+of release 1.0. The level is flat, so the sign-off command's timing is the flat timing
+itself.
 
 RTL freeze is declared at commit 499adc3, and the RTL has not changed since commit 3f30fb8.
 The outline is fixed from the frozen netlist: a 210.87 um square core in a 215.19 um square
 die (46,307 um2), 54.6% utilized after placement.
 
 The following table gives each target of the specification against its measured figure
-on the ECO layout of run 016. Every timing and clock figure equals that of release 1.0.
+on the ECO layout of run 018 (commit 6ad41f0). Every timing and clock figure equals that
+of release 1.0.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -69,6 +72,11 @@ records and the sign-off report excerpts are in `runs/`.
 - The ECO has its own sign-off configuration, `signoff/ocelot_sre_eco.toml`, with the same
   locked limits, a frozen table against the 1.0 layout (logic, pins, pin order, outline,
   clock tree and placement kept) and goals on the size of the change.
+- The images run ends a snapshot on the final pad at every level of the last beat, and
+  the port reset runs reset at each of 28 cycles after the last frame read and trigger
+  the next snapshot as the release begins (run 017). `make bench-faults` shows each case
+  failing on an RTL fault that only it catches, and `make proofs` holds the proofs about
+  the survivors.
 - The delay arcs of every timing view carry the block's 5% derate, the functional views
   carry the clk_ctl_out arc from clk_core, and the hand-off hold reports are read back
   against the sign-off run. The integration notes no longer ask the top for a forwarded
@@ -82,15 +90,17 @@ records and the sign-off report excerpts are in `runs/`.
   reset a port at each of 28 cycles after the last frame read and trigger the next job as
   the release begins, catch none of them. The proofs in `tests/proofs` show 9 and 12 equal
   to the RTL at the outputs of their units under every input in the functional mode, so
-  no test can catch them there. The proof of 96 over the core domain's job logic ended
-  undecided after 600 s, so `make proofs` fails on that case. The proofs do not cover
+  no test can catch them there. Both proofs of 96 over the core domain's job logic, a
+  miter and a run on the RTL's registers, ended undecided after 600 s, so `make proofs`
+  fails on those two cases. The proofs do not cover
   shift mode.
 - The worst hold path (+11.9 ps at FF) is an SRAM address input, bound by the SRAM's 50 ps
   hold time in its typical-only view. A clock lead at the SRAMs was tried and withdrawn,
   because it spent 31 ps of the scan_clk skew limit for 500 cells (run 011).
 - The locked limits plan 100,000 cells where the requirements plan about 50,000 placed
   cells, so the sign-off size bar (150,000) is twice as loose as the requirements imply.
-  The design meets either reading: 46,346 cells by the sign-off count.
+  The design meets either reading: 46,346 cells by the sign-off count. The item stands in
+  `signoff/pending` as a row of the project's own, which no check reads.
 - The sign-off rule deck samples the die in 97 of its 484 windows a draw. On the ECO layout
   three draws covered parts of the rerouted scan input nets but no window at the
   south-east corner where the three new buffers stand, so those cells and their first
