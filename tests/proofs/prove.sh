@@ -75,17 +75,7 @@ for name in "${names[@]}"; do
   gate_rtl=("${rtl[@]}")
   if [ "$file" != "-" ]; then
     mutant=$dir/$(basename "$file")
-    if ! ORIGINAL="$original" MUTATED="$mutated" python3 - "$file" "$line" "$mutant" <<'EDIT'
-import os, sys
-source, line, target = sys.argv[1], int(sys.argv[2]), sys.argv[3]
-original = os.environ["ORIGINAL"].strip()
-mutated = os.environ["MUTATED"].strip()
-lines = open(source).read().split("\n")
-if original not in lines[line - 1]:
-    sys.exit(f"{source}:{line} no longer holds '{original}'")
-lines[line - 1] = lines[line - 1].replace(original, mutated, 1)
-open(target, "w").write("\n".join(lines))
-EDIT
+    if ! ORIGINAL="$original" MUTATED="$mutated" python3 scripts/edit_line.py "$file" "$line" "$mutant"
     then
       echo "FAIL  $name: the mutation does not apply"
       failed=$((failed + 1))
