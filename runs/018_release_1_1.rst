@@ -46,6 +46,16 @@ Verdicts
    PASS  record      18 of 18
    SIGNOFF PASS ocelot_sre_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
+The release commit, 418f2a4, adds to commit 6ad41f0 only documents, run records, the
+undecided proof case abort_shadow and a row of the project's own in the sign-off pending
+list. The same clone took that commit and ran the release sign-off again on the same
+layout:
+
+::
+
+   signoff run signoff/ocelot_sre_eco.toml --release -j 8 --out build/signoff/eco-release-2
+   SIGNOFF PASS ocelot_sre_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
 Every project script passed on both layouts, and every fault case failed its own line:
 the placed-design check, the final-layout check, the clock report in both modes at three
 corners, the scan shift of all 16 chains, and the port buffer check. Gate-level simulation

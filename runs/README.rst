@@ -48,7 +48,8 @@ the released database with its own sign-off, and run 016 is release 1.1 from a c
 the 1.0 database rebuilt byte for byte, the ECO, both sign-offs, the release sign-off of the
 ECO layout and the hand-off, with the bench of release 1.0 (its release sign-off ran at
 commit 5ab3132). Run 017 added bench cases and proofs for the three mutant survivors, and
-run 018 repeated the release from a clean clone with them. The ECO routes only its changed nets, and its log gives no
+run 018 repeated the release from a clean clone with them, at commit 6ad41f0 and, for the
+release sign-off, again at the release commit 418f2a4. The ECO routes only its changed nets, and its log gives no
 overflow figure.
 
 From run 005 on, WNS, TNS and hold are the sign-off command's worst figures over

@@ -12,7 +12,7 @@ integration in `doc/integration.rst`, and the review findings in `doc/design_rev
 
 ## Status
 
-This is **release 1.1**, named by its commit alone. Release 1.0 is commit e6780b9. A fresh
+This is **release 1.1**, commit 418f2a4, named by its commit alone. Release 1.0 is commit e6780b9. A fresh
 clone of the project carries no tag, so neither release is named by one.
 
 Release 1.1 is the layout of release 1.0 with three scan input buffers put back by an ECO,
@@ -24,7 +24,8 @@ sign-off command then ran on the ECO layout with its release bars and gave **SIG
 PASS**, its frozen check included, and `make handoff` ended with exit status 0 with every
 view read back. The release commit adds to commit 6ad41f0 only documents, run records, a
 further proof case and a row of the project's own in the sign-off pending list, and the
-release sign-off ran again on it (run 018). An earlier release run of the same layout (run 016, commit 5ab3132) had the bench
+release sign-off ran again on it and gave SIGNOFF PASS (run 018). Later commits change
+only the scripts of the project's own checks and the documents. An earlier release run of the same layout (run 016, commit 5ab3132) had the bench
 of release 1.0. The level is flat, so the sign-off command's timing is the flat timing
 itself.
 
