@@ -12,22 +12,22 @@ integration in `doc/integration.rst`, and the review findings in `doc/design_rev
 
 ## Status
 
-This is **release 1.1**, commit 418f2a4, named by its commit alone. Release 1.0 is commit e6780b9. A fresh
-clone of the project carries no tag, so neither release is named by one.
+This is **release 1.1**, commit 418f2a4, named by its commit alone. Release 1.0 is commit
+e6780b9. A fresh clone of the project carries no tag, so neither release is named by one.
 
 Release 1.1 is the layout of release 1.0 with three scan input buffers put back by an ECO,
 complete timing views, and bench cases and proofs for the three mutant survivors. A clean
 clone at commit 6ad41f0 ran `make final eco` and `make signoff` (run 018): it rebuilt the
 1.0 database byte for byte against run 012, ran the ECO on it, and the sign-off command
-gave SIGNOFF PASS on both layouts, with every project script passing on both. The
-sign-off command then ran on the ECO layout with its release bars and gave **SIGNOFF
-PASS**, its frozen check included, and `make handoff` ended with exit status 0 with every
-view read back. The release commit adds to commit 6ad41f0 only documents, run records, a
-further proof case and a row of the project's own in the sign-off pending list, and the
-release sign-off ran again on it and gave SIGNOFF PASS (run 018). Later commits change
-only the scripts of the project's own checks and the documents. An earlier release run of the same layout (run 016, commit 5ab3132) had the bench
-of release 1.0. The level is flat, so the sign-off command's timing is the flat timing
-itself.
+gave SIGNOFF PASS on both layouts, with every project script passing on both. The sign-off
+command then ran on the ECO layout with its release bars and gave **SIGNOFF PASS**, its
+frozen check included, and `make handoff` ended with exit status 0 with every view read
+back. The release commit adds to commit 6ad41f0 only documents, run records, a further
+proof case and a row of the project's own in the sign-off pending list, and the release
+sign-off ran again on it and gave SIGNOFF PASS (run 018). Later commits change only the
+scripts of the project's own checks and the documents. An earlier release run of the same
+layout (run 016, commit 5ab3132) had the bench of release 1.0. The level is flat, so the
+sign-off command's timing is the flat timing itself.
 
 RTL freeze is declared at commit 499adc3, and the RTL has not changed since commit 3f30fb8.
 The outline is fixed from the frozen netlist: a 210.87 um square core in a 215.19 um square
@@ -85,16 +85,15 @@ records and the sign-off report excerpts are in `runs/`.
 
 ### Open items and limits
 
-- Mutant survivors 9 (the fill level after the final pad), 12 (a shorter settle count after
-  a core reset) and 96 (flush states after an abort) stay survivors of the sign-off draw
-  (run 017). Bench cases that end a snapshot on the final pad at every level, and that
-  reset a port at each of 28 cycles after the last frame read and trigger the next job as
-  the release begins, catch none of them. The proofs in `tests/proofs` show 9 and 12 equal
-  to the RTL at the outputs of their units under every input in the functional mode, so
-  no test can catch them there. Both proofs of 96 over the core domain's job logic, a
-  miter and a run on the RTL's registers, ended undecided after 600 s, so `make proofs`
-  fails on those two cases. The proofs do not cover
-  shift mode.
+- Mutant survivors 9 (the fill level after the final pad), 12 (a shorter settle count
+  after a core reset) and 96 (flush states after an abort) stay survivors of the sign-off
+  draw (run 017). Bench cases that end a snapshot on the final pad at every level, and
+  that reset a port at each of 28 cycles after the last frame read and trigger the next
+  job as the release begins, catch none of them. The proofs in `tests/proofs` show 9 and
+  12 equal to the RTL at the outputs of their units under every input in the functional
+  mode, so no test can catch them there. Both proofs of 96 over the core domain's job
+  logic, a miter and a run on the RTL's registers, ended undecided after 600 s, so `make
+  proofs` fails on those two cases. The proofs do not cover shift mode.
 - The worst hold path (+11.9 ps at FF) is an SRAM address input, bound by the SRAM's 50 ps
   hold time in its typical-only view. A clock lead at the SRAMs was tried and withdrawn,
   because it spent 31 ps of the scan_clk skew limit for 500 cells (run 011).
