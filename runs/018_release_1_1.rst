@@ -85,6 +85,13 @@ the scan_in[0] rows at all three corners that the integration notes give from ru
 came out the same to 0.1 ps; the other rows were not compared with run 016, whose
 read-back files were not kept.
 
+Continuous integration
+======================
+
+``.ci/run`` ran in a fresh clone at commit 6ee0abe with an empty HOME and passed its seven
+steps (unit tests, reset check, sign-off function checks, flow to placement, placed-design
+check, early sign-off and equivalence) in 18 minutes.
+
 Not checked
 ===========
 
