@@ -315,6 +315,76 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
 	$(ECO_FLOW) do-6_report
 	$(ECO_FLOW) do-gds
 
+# ==============================================================================
+# Release 1.2: restore check by a functional ECO on the release 1.1 layout
+# ==============================================================================
+# The changed RTL and bench are patches in eco/release_1_2, applied to copies
+# of rtl/ and tb/, so that rtl/ still builds the released databases. The
+# changed RTL is synthesized with the released settings, its changed register
+# cones are carried into the release 1.1 database, and the result is a third
+# flow variant.
+R12         := build/release_1_2
+R12_SOURCES := $(R12)/src
+R12_PATCHES := $(sort $(wildcard eco/release_1_2/*.patch))
+R12_RTL      = $(patsubst rtl/%,$(R12_SOURCES)/rtl/%,$(RTL_FILES))
+R12_SYNTH   := $(R12)/synth
+R12_RESULTS := $(BUILD)/results/asap7/$(DESIGN)/eco_restore
+R12_FLOW     = $(FLOW) FLOW_VARIANT=eco_restore NUM_CORES=$(ECO_THREADS) CORNERS="$(STAGE_CORNERS)"
+R12_LEFS    := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7sc7p5t_28_R_1x_220121a.lef \
+  asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x128.lef fakeram7_256x32.lef)
+R12_LIBERTY := $(sort $(foreach family,AO INVBUF OA SIMPLE,$(foreach vt,RVT LVT SLVT, \
+  $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(family)_$(vt)_SS_nldm_*.lib*))))
+
+.PHONY: sources-1.2 synth-1.2 eco-restore
+sources-1.2:  $(R12_SOURCES)/applied
+synth-1.2:    $(R12_SYNTH)/$(DESIGN).v
+eco-restore:  $(R12_RESULTS)/6_final.gds
+
+# A patch that does not apply exactly fails the target.
+$(R12_SOURCES)/applied: $(R12_PATCHES) $(wildcard rtl/*.sv tb/*)
+	rm -rf $(R12_SOURCES)
+	mkdir -p $(R12_SOURCES)
+	cp -r rtl tb $(R12_SOURCES)
+	for patch in $(R12_PATCHES); do patch -p1 --fuzz=0 --no-backup-if-mismatch -d $(R12_SOURCES) < $$patch || exit 1; done
+	touch $@
+
+$(R12)/synth.sum: $(R12_SOURCES)/applied FORCE
+	$(call update_sum,$(R12_RTL) $(SDC_FILES) $(SYNTH_SCRIPT),$(SYNTH_CMD))
+
+$(R12_SYNTH)/$(DESIGN).v: $(R12)/synth.sum
+	mkdir -p $(R12_SYNTH)
+	$(SYNTH_CMD) $(R12_SYNTH) $(SDC_FILES) $(THREADS) $(R12_RTL) > $(R12_SYNTH)/synth.log 2>&1
+	head -5 $(R12_SYNTH)/results.rpt
+
+# Changed cones against the released synthesized netlist, as edits of the
+# release 1.1 layout
+$(R12)/patch.sum: $(R12_SYNTH)/$(DESIGN).v $(ECO_RESULTS)/6_final.gds FORCE
+	$(call update_sum,$(SYNTH_DIR)/$(DESIGN).v $(R12_SYNTH)/$(DESIGN).v $(ECO_RESULTS)/6_final.v scripts/eco_patch.py,)
+
+$(R12)/patch.tcl: $(R12)/patch.sum
+	python3 scripts/eco_patch.py --before $(SYNTH_DIR)/$(DESIGN).v --after $(R12_SYNTH)/$(DESIGN).v \
+	  --layout $(ECO_RESULTS)/6_final.v --lef $(R12_LEFS) --liberty $(R12_LIBERTY) --tcl $@.tmp --report $(R12)/patch.txt
+	mv $@.tmp $@
+
+$(R12)/eco.sum: $(R12)/patch.tcl FORCE
+	$(call update_sum,$(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_1_fill.sdc $(R12)/patch.tcl flow/config.mk \
+	  flow/eco_restore_check.tcl flow/modes.tcl tools/eco_repair.tcl flow/final.tcl flow/final_report.tcl,$(LAYOUT_EXE) $(ECO_THREADS))
+
+$(R12_RESULTS)/6_1_fill.odb: $(R12)/eco.sum
+	@mkdir -p $(@D)
+	rm -f $@
+	ECO_START_ODB=../eco/6_final.odb ECO_START_SDC=../eco/6_1_fill.sdc ECO_PATCH=$(abspath $(R12)/patch.tcl) \
+	  ECO_REPAIR_TCL=$(abspath tools/eco_repair.tcl) \
+	  $(R12_FLOW) run RUN_SCRIPT=$(abspath flow/eco_restore_check.tcl) RUN_LOG_NAME_STEM=6_eco_restore
+	grep -q '^ECO: database written' $(BUILD)/logs/asap7/$(DESIGN)/eco_restore/6_eco_restore.log
+	test -s $@
+
+$(R12_RESULTS)/6_final.def $(R12_RESULTS)/6_final.v $(R12_RESULTS)/6_final.spef: $(R12_RESULTS)/6_final.gds
+
+$(R12_RESULTS)/6_final.gds: $(R12_RESULTS)/6_1_fill.odb
+	$(R12_FLOW) do-6_report
+	$(R12_FLOW) do-gds
+
 # ------------------------------------------------------------------------------
 # Clock report
 # ------------------------------------------------------------------------------
@@ -499,39 +569,62 @@ $(ANALYSIS_DIR)/unit_fault.pass: $(RESULTS)/1_2_yosys.v $(RESULTS)/6_final.v $(R
 # ==============================================================================
 # Sign-off and hand-off
 # ==============================================================================
-# The sign-off command on the final layout, then every project script that
-# covers a target the command does not measure. Each runs even when an
-# earlier one fails, and any failure fails the target.
+# make signoff rebuilds release 1.0 and its ECO 1.1, compares their files with
+# those of the release 1.1 run (signoff/released.sha256), builds release 1.2,
+# and runs the sign-off command on release 1.2 and every project script that
+# covers a target the command does not measure. Each runs even when an earlier
+# one fails, and any failure fails the target.
 SIGNOFF_OUT    := build/signoff/signoff
 PROJECT_CHECKS := check-place check-final clock-report scan-shift
 
-# The ECO layout gets its own configuration and the checks of a final layout.
+# The 1.1 ECO layout has its own configuration and the checks of a final layout.
 ECO_CONFIG      := signoff/ocelot_sre_eco.toml
 ECO_SIGNOFF_OUT := build/signoff/eco
 ECO_CHECKS      := check-final clock-report scan-shift port-buffers
 
-.PHONY: signoff handoff
+# So has release 1.2, whose sources are patched copies.
+R12_CONFIG      := signoff/ocelot_sre_1_2.toml
+R12_SIGNOFF_OUT := build/signoff/release_1_2
+R12_CHECKS      := check-place check-final clock-report scan-shift port-buffers
 
-signoff: $(RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.gds $(SETTINGS)
+.PHONY: signoff signoff-1.0 signoff-1.1 released-files handoff
+
+released-files: $(RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.gds
+	sha256sum -c signoff/released.sha256
+
+signoff: $(RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.gds $(R12_RESULTS)/6_final.gds $(R12_SOURCES)/applied $(SETTINGS)
+	@status=0; \
+	$(MAKE) --no-print-directory released-files || { echo "FAIL  released files differ from the release 1.1 run"; status=1; }; \
+	signoff run $(R12_CONFIG) -j $(CHECK_JOBS) --out $(R12_SIGNOFF_OUT) || status=1; \
+	for check in $(R12_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check LAYOUT_VARIANT=eco_restore || { echo "FAIL  $$check on the release 1.2 layout"; status=1; }; \
+	done; \
+	exit $$status
+
+# The earlier releases with their own configurations, RTL and bench
+signoff-1.0: $(RESULTS)/6_final.gds $(SETTINGS)
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(CHECK_JOBS) --out $(SIGNOFF_OUT) || status=1; \
 	for check in $(PROJECT_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check LAYOUT_VARIANT=base || { echo "FAIL  $$check"; status=1; }; \
 	done; \
+	exit $$status
+
+signoff-1.1: $(ECO_RESULTS)/6_final.gds $(SETTINGS)
+	@status=0; \
 	signoff run $(ECO_CONFIG) -j $(CHECK_JOBS) --out $(ECO_SIGNOFF_OUT) || status=1; \
 	for check in $(ECO_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check LAYOUT_VARIANT=eco || { echo "FAIL  $$check on the ECO layout"; status=1; }; \
 	done; \
 	exit $$status
 
-
 # Views for chip integration: GDS, abstract, Liberty of each mode and corner,
 # netlist, sign-off's parasitics, standalone constraints of each mode and
 # corner, and sign-off's hold reports, then the read-back of the views. They
-# are taken from the ECO layout and its sign-off run.
+# are taken from the release 1.2 layout and its sign-off run.
 HANDOFF          := build/handoff
-HANDOFF_LAYOUT   := $(ECO_RESULTS)
-HANDOFF_SIGNOFF  := $(ECO_SIGNOFF_OUT)
+HANDOFF_LAYOUT   := $(R12_RESULTS)
+HANDOFF_SIGNOFF  := $(R12_SIGNOFF_OUT)
 HANDOFF_SETTINGS := $(SETTINGS)
 HANDOFF_WORK     := $(BUILD)/handoff
 HANDOFF_MODES    := func shift

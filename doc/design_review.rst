@@ -11,7 +11,8 @@ during the design was reviewed again in the same way (rows V1 to V10). The chang
 after the first routed sign-off (power grid, AXI4-Lite readies, clk_ctl_out in shift mode
 and repair in both modes) were reviewed in the same way (rows L1 to L6), and so was the scan clock as one domain
 (rows C1 to C10). A clock lead at the SRAMs was reviewed the same way before its trial
-(rows S1 to S4), and the change was withdrawn after it. Each
+(rows S1 to S4), and the change was withdrawn after it. The restore check of release 1.2
+was reviewed the same way before its RTL was frozen (rows E1 to E10). Each
 finding below names a failing case that was worked through the plan, the fix that the
 specification now carries, and the test or run that covers it. Bench runs are named by
 their plusargs (``test=workload`` and so on), unit runs by their testbench. Runs records
@@ -367,3 +368,77 @@ The findings are listed in the following table. Severity is S (serious) or M (mi
      - The hazard keeps the wording of the requirements, and the run records give the
        mechanism.
      - Hold classes (run 011)
+   * - E1
+     - With the valid flags and the sum behind their own clock gates, a gate that closes
+       after the last count leaves the valid flag set, so the sum keeps adding and a correct
+       image ends with code 8. A sum behind a shut gate is also never cleared.
+     - S
+     - No new register sits behind a clock gate. Valid flags load every cycle with a
+       synchronous reset, and the sum is cleared at the start of every job.
+     - ``test=restore_check`` (back-to-back restores, empty table after a full one);
+       ``test=hazard``
+   * - E2
+     - A 120-bit count in one core stage needs about 11 full-adder levels, about 0.9 to
+       1.1 ns at SS against 690 ps of logic.
+     - S
+     - The count takes two stages (eight 15-bit groups, then their sum), the count is
+       registered again beside the sequencer, and the multiply is split in two parts.
+     - Sign-off setup at SS, TT and FF on the release 1.2 layout
+   * - E3
+     - Entries taken one after another, 30 cycles each, leave no margin in the 8,224-cycle
+       bound once the count is pipelined.
+     - M
+     - The next entry is taken with the last read of the current one, and RUN is kept
+       from that read, so each entry takes 24 cycles (6,158 for 256 entries).
+     - ``test=restore_check`` case e (FIGURE restore_check_cycles)
+   * - E4
+     - A trigger after the check has failed but before BUSY falls leaves every region
+       frozen, because only regions frozen during the check were to be released.
+     - S
+     - The end of the job releases when the job's freeze or a trigger froze the regions at
+       any time up to and including the cycle that posts the status.
+     - RTL check of a trigger at each of 24 cycles around the end of a failed check
+   * - E5
+     - A trigger during a check that overlaps a release falls under two rules: the
+       release rows start a snapshot, the job rows start nothing.
+     - M
+     - While a job runs, its check included, a trigger only freezes. The release rows apply
+       only while no job runs.
+     - RTL check of a trigger during a failing and a passing check
+   * - E6
+     - The walk's own code 8 hides a broken check, since the earlier length cases accept
+       any prefix of the walk. After a passed check the walk's length checks cannot be
+       reached.
+     - S
+     - The bench predicts the check up front, and a restore that ends in it must show no
+       enable fall, no AXI4 read and no frame command. The walk's checks stay as a
+       backstop, listed where coverage or mutants find them unreached.
+     - ``test=restore_check``, ``test=hazard``; bench faults of the check
+   * - E7
+     - The released netlist keeps only bits 6:0 of the captured RESTORE_BITS, so a compare
+       with all 26 bits adds 19 registers that the plan did not count.
+     - M
+     - The compare reads bits 25:7 from job_image_beats, which holds them until
+       freeze_req rounds it up after the check.
+     - ``test=restore_check`` (lengths that are not multiples of 128); equivalence of the
+       release 1.2 layout
+   * - E8
+     - A TABLE_LEN above 364 can overflow a 26-bit sum, so a wrapped sum could pass.
+     - M
+     - The sum has 27 bits, which a TABLE_LEN of up to 511 cannot overflow.
+     - ``test=restore_check`` case i (largest sum)
+   * - E9
+     - The plan did not say how the ECO adds its cells, registers and gates to the frozen
+       layout, and a new clock gate on a leaf would put its registers about 97 ps after
+       the earliest sink.
+     - S
+     - No new clock gate. Section 9 of the specification describes the patch, the clock
+       leaves, the chain stitching, the repair and the frozen table.
+     - Clock report in both modes at SS, TT and FF, scan shift of all 16 chains and the
+       frozen check on the release 1.2 layout
+   * - E10
+     - The plan left unstated when the bound starts and ends, what RELEASED shows during a
+       check, what writes of the job parameters do during it, and port resets during it.
+     - M
+     - The interface description states each.
+     - ``test=restore_check``; RTL check of rst_cfg_n during the check

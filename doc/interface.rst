@@ -386,11 +386,42 @@ burst.
 5.3 Restore
 -----------
 
-A restore starts from a write of CTRL with START = 1 and OP = 1. It reads exactly
+A restore starts from a write of CTRL with START = 1 and OP = 1. It first checks the table
+and the masks against RESTORE_BITS, then freezes all regions and rewrites the frames.
+
+The check walks entries 0 to TABLE_LEN - 1 in order. An entry with START + RUN greater than
+65535 ends the job at once with code 5, and ERR_FRAME holds its START. For every other
+entry the check adds (RUN + 1) times the number of bits that the 24 mask beats of the
+entry's class select. If the sum over all entries differs from RESTORE_BITS, the job ends
+with code 8 and ERR_FRAME keeps its value. The range of an entry is thus checked before the
+length, and a table with both faults ends with code 5. A TABLE_LEN above 256 walks the
+table modulo 256, as the walk does, and the check counts every entry walked, so a sum that
+exceeds the 26 bits of RESTORE_BITS always ends with code 8.
+
+While the check runs, no freeze enable falls (a release in progress goes on raising them,
+and STATUS.RELEASED follows the enables), no AXI4 read is issued and no frame command is
+sent. A job that ends in the check has frozen no region, read no image
+beat and read or written no frame, and ends as section 5.4 states with CORR_COUNT and
+DERR_COUNT at 0. The job's parameters are captured at its start, so writes of TABLE_LEN,
+BASE or RESTORE_BITS during the check do not affect it. rst_cfg_n or rst_noc_n during the
+check ends the job with code 2 or 3, as during any job.
+
+A passing check takes at most 32 x TABLE_LEN + 32 clk_core cycles, counted from the first
+clk_core rising edge after the clk_ctl_out rising edge that presents the CTRL write
+response (csr_bvalid high) to the clk_core edge at which the freeze enables fall. For a
+full table of 256 entries that is 8,224 cycles (7.74 us). A failing check ends within the
+same bound and the end of the job (section 5.4).
+
+With TABLE_LEN = 0 the sum is 0. The check then passes only with RESTORE_BITS = 0, and the
+restore freezes all regions, reads no image beat, writes no frame and ends with code 1. A
+table whose masks select no bit also needs RESTORE_BITS = 0, and each of its frames is then
+read and written back with its current contents and fresh check bits.
+
+Once the check has passed, the restore freezes all regions and reads exactly
 ceil(RESTORE_BITS / 128) image beats from BASE in bursts as in section 5.2, with at most
-eight read bursts outstanding. It freezes all regions, walks the table exactly as the
-snapshot did, and for each frame reads the current 24 beats, corrects single errors, and
-replaces the selected bits with the next bits of the image:
+eight read bursts outstanding. It walks the table exactly as the snapshot did, and for
+each frame reads the current 24 beats, corrects single errors, and replaces the selected
+bits with the next bits of the image:
 
 ``new = (current AND NOT mask) OR (image bits expanded to the mask positions AND mask)``
 
@@ -399,10 +430,12 @@ select keep their current values. If any beat of a frame read back has a double 
 the frame is written with frm_wr_discard = 1 on its last beat, so it is not committed,
 DERR_COUNT and ERR_FRAME are updated, and the job ends with code 7 after that frame.
 
-If the table needs an image beat beyond ceil(RESTORE_BITS / 128), the job ends at once with
-code 8. If at the end of the walk the number of image bits used differs from RESTORE_BITS,
-the job also ends with code 8, and by then every frame has been written. The job ends after
-the write response of the last frame.
+The walk keeps its own checks. If the table needs an image beat beyond
+ceil(RESTORE_BITS / 128), the job ends at once with code 8, and if at the end of the walk
+the number of image bits used differs from RESTORE_BITS, it also ends with code 8. An entry
+out of range ends the walk with code 5 as in section 5.1. Because the table and the mask
+cache cannot change while a job runs, none of these can occur after a passed check. The job
+ends after the write response of the last frame.
 
 5.4 End of a job
 ----------------
@@ -410,7 +443,12 @@ the write response of the last frame.
 Every job ends in the same order: the ports complete their owed transfers (section 3.3),
 then STATUS.BUSY falls, STATUS.CODE is set and STATUS.DONE rises, and then the freeze
 enables are released as section 6.1 describes. STATUS.RELEASED
-rises when all 64 enables are high.
+rises when all 64 enables are high. A restore that ends in its check owes no transfer and
+starts no release, because it froze nothing. If a debug trigger froze the regions at any
+time from the start of that job until its status is posted (section 6.2), the end of the
+job releases them as for any other job. A release that was in progress when the restore
+started runs on to region 63 during the check, and no second release follows a failed
+check.
 
 The status codes are listed in the following table.
 
@@ -460,6 +498,12 @@ low and starts nothing. A trigger after rst_core_n and before the release that f
 has finished starts a snapshot in which regions not yet released never count as frozen, so
 their block RAM frames end the job with code 4. dbg_trig is synchronous to clk_core. A rising edge is an edge that
 samples it high after one that sampled it low.
+
+While a job runs, its check included, a trigger only freezes. A trigger during the check of
+a restore (section 5.3) freezes all regions in the same three cycles, also when a release
+is in progress, which it stops, and starts nothing. If the check then passes, the restore
+runs on the frozen regions. The rows on triggers during a release in section 8 apply only
+while no job runs.
 
 6.3 Acknowledge rule
 --------------------
@@ -548,16 +592,20 @@ Case                                                Outcome
 Table or mask write while a job runs                SLVERR, nothing changes
 CTRL start while a job runs                         SLVERR, the running job is unaffected
 CTRL start and trigger in the same core cycle       The trigger's snapshot runs, the CTRL write gets SLVERR
-Trigger during a release                            The release stops, all enables fall on one edge, a snapshot starts
-CTRL start during a release                         The release stops, all enables fall on one edge, the job starts
-Trigger during a job                                No effect on the job; the enables are already low
+Trigger during a release, no job running           The release stops, all enables fall on one edge, a snapshot starts
+CTRL start during a release                         A snapshot: the release stops, all enables fall on one edge, the job starts.
+                                                    A restore: the release goes on during the check, and the enables fall when
+                                                    the check has passed
+Trigger during a job                                No effect on the job; the enables are already low, or during the check of
+                                                    a restore they fall on one edge, and the end of the job releases them
+TABLE_LEN, BASE or RESTORE_BITS write during a job  Takes effect at the next job; the running job uses the values of its start
 Trigger before the previous release has finished    As "trigger during a release"
 Read of a frame whose write is outstanding          The read waits for the write response
 Register read during a job                          Returns the current value; counts may change between reads
 rst_ctl_n during a job                              The job continues; registers return to reset values
 rst_cfg_n or rst_noc_n during a job                 The job ends with code 2 or 3 after owed transfers complete
 rst_core_n during a job                             The job ends; enables stay low until owed transfers complete
-Trigger or start before owed transfers complete     The freeze is immediate, except that a start after rst_core_n is held as section 3.2 states; the first frame waits for the owed transfers
+Trigger or start before owed transfers complete     The freeze is immediate, or follows the check of a restore, except that a start after rst_core_n is held as section 3.2 states; the first frame waits for the owed transfers
 =================================================== ===========================================================
 
 9. Performance

@@ -153,6 +153,93 @@ registers, so all 64 enables fall three core cycles after the trigger is first s
 Pipelining cannot shorten this path below the fan-out, and the replicated registers keep
 each register's load to eight enables along the south edge.
 
+2.5 Restore check
+-----------------
+
+Release 1.2 checks a restore before it freezes anything (section 5.3 of the interface
+description). The check is a job state of its own in the frame sequencer, entered from a
+CTRL restore start in place of the freeze, and the mask cache gains a count read for it. No
+other unit changes, and the datapath, the staging banks and both ports are idle throughout.
+
+The check reads u_table through the sequencer's table address register and entry register,
+one entry at a time, exactly as the walk fetches them. The entry is taken into the frame,
+run, class and wrap registers of the walk, so an entry out of range ends the job from the
+wrap flag, one cycle after the take, with ERR_FRAME loaded from the frame register as in the
+walk. For an entry in range the sequencer issues 24 count reads, one a cycle, at
+{class, beat}, and takes the next entry with the last of them, so the reads of a whole table
+follow each other without a gap. The reads pass through the mask cache's write-or-read
+multiplexer into its input registers (ce_q and addr_q), so the SRAM pins are still driven
+only from those registers. The mask cache counts the set bits of each returned beat in two
+stages, eight groups of 15 bits and then their sum, and returns the 7-bit count with a
+valid flag five cycles after the read. The sequencer registers the count, adds the 24
+counts of an entry into a 12-bit total, and multiplies the total by RUN + 1 in two parts
+(RUN[2:0] + 1 and RUN[5:3]), which a 27-bit sum then adds. RUN is kept from the entry's last
+read, since the next entry has replaced it in the frame registers by the time the total is
+complete. The largest sum of 256 entries, 256 x 64 x 2,880 = 47,185,920, fits in
+RESTORE_BITS, and the extra sum bit keeps a TABLE_LEN of up to 511 from wrapping. After the
+last entry the sum is compared with the captured RESTORE_BITS, read from job_image_beats and
+job_restore_bits[6:0], which hold it unchanged until freeze_req rounds the beat count up.
+Only a pass raises freeze_req.
+
+Each entry takes 24 cycles, and the first fetch, the read latency, the two multiply and sum
+stages and the compare add 14 cycles, so a full table takes 6,158 core cycles, well within
+the interface's bound of 32 x TABLE_LEN + 32 cycles.
+
+The end of a restore needs no release when its check fails, because no enable fell. A flag
+set by freeze_req or by a trigger event during the job, or a trigger event in the cycle
+that posts the status, decides whether the end of the job raises release_req. A restore
+start therefore lets a release in progress run on during the check.
+
+Every stage of the check meets the core stage budget (section 8.1) with its inputs taken
+from registers in the same unit: the 15-bit group counts and their sum in the mask cache,
+and the multiply parts, the 27-bit three-input add and the compare in the sequencer. Only
+the registered count crosses from the mask cache to the sequencer.
+
+The new registers are listed in the following table. Every register is a scan flip-flop of
+the core domain, clocked from a leaf of the clk_core tree beside it, and stitched into the
+nearest chain at a point between two core-domain registers, so that no lockup latch is
+needed. No new register sits behind a clock gate. The count and multiply registers load
+every cycle, and a valid flag marks their content. The total, RUN and sum registers hold
+their value through an enable multiplexer. A new gate would be a node of the released clock
+tree, and its insertion delay could only be balanced by changing the tree, which the ECO
+keeps as it is.
+
+=============================== ================ ====== ================================
+Register                        Unit             Bits   Load
+=============================== ================ ====== ================================
+Read flag and beat counter      Frame sequencer  6      Every cycle
+Reads in flight                 Frame sequencer  3      Every cycle
+Returned count and valid flag   Frame sequencer  8      Every cycle
+Return counter                  Frame sequencer  5      Every cycle
+Entry total and valid flag      Frame sequencer  13     Enable from the count valid flag
+RUN of the entry                Frame sequencer  6      Enable from the last read
+Multiply parts and valid flag   Frame sequencer  31     Every cycle
+Sum, valid flag and compare     Frame sequencer  29     Enable from the parts' valid flag
+Frozen-by-job flag              Frame sequencer  1      Every cycle
+Count read flags                Mask cache       5      Every cycle
+Group counts                    Mask cache       32     Every cycle
+Beat count                      Mask cache       7      Every cycle
+Total                                            146
+=============================== ================ ====== ================================
+
+The size of the change is planned in the following table, in synthesized cells. The
+QN-only flip-flops need an inverter each, and a full adder maps to about three cells.
+
+=============================================== ==========
+Part                                            Cells
+=============================================== ==========
+146 registers and their inverters               300
+Counts of 15 bits and their sum (about 110 FA)  330
+Entry total and the two multiply parts          250
+Sum adder and compare, 27 bits                  150
+Check control and enable multiplexers           120
+Changed cones of existing sequencer registers   150
+Total                                           1,300
+=============================================== ==========
+
+The two units have about 2,700 synthesized cells. The ECO that adds the change to the
+release 1.1 layout is described in section 9.
+
 3. Clocks and modes
 ===================
 
