@@ -128,7 +128,7 @@ UNIT_BENCHES := \
   -F:tests/unit/staging/mask_cache.f:tb_mask_cache \
   -F:tests/unit/staging/staging_banks.f:tb_staging_banks
 
-.PHONY: unit function early check-place settings ci
+.PHONY: unit function function-1.2 early check-place settings ci
 
 unit:
 	SIM_RUN="$(SIM_RUN)" scripts/run_units.sh build/unit $(UNIT_BENCHES)
@@ -136,6 +136,10 @@ unit:
 # Bench, design rules and mutants of the sign-off command
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(CHECK_JOBS) --out build/signoff/ci-function
+
+# The same on release 1.2, whose RTL and bench are patched copies
+function-1.2: sources-1.2
+	signoff run signoff/ocelot_sre_1_2.toml --only lock,design,bench,coverage,mutants -j $(CHECK_JOBS) --out build/signoff/ci-function-1.2
 
 # Constraints and taps on the placed design
 early: $(RESULTS)/3_place.odb
@@ -181,7 +185,12 @@ xcheck:
 bench-faults:
 	scripts/bench_faults.sh build/bench_faults
 
-.PHONY: bench-faults
+# The same for the restore check cases of release 1.2
+bench-faults-1.2: sources-1.2
+	BENCH_DESIGN=eco/release_1_2/design.json BENCH_CASES=tests/cases/bench_faults_1_2.txt \
+	  scripts/bench_faults.sh build/bench_faults_1_2
+
+.PHONY: bench-faults bench-faults-1.2
 
 # Proofs about mutants that the benches do not catch (tests/proofs/cases.txt).
 # Each case runs alone, so that make -j runs them side by side, and the target
@@ -205,7 +214,7 @@ proofs: $(foreach case,$(PROOF_CASES),$(PROOF_DIR)/results/$(case).txt)
 # ------------------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------------------
-CI_STEPS := unit xcheck function place check-place early equiv
+CI_STEPS := unit xcheck function function-1.2 place check-place early equiv
 
 ci:
 	scripts/run_steps.sh build/ci $(CI_STEPS)
@@ -592,9 +601,15 @@ R12_CHECKS      := check-place check-final clock-report scan-shift port-buffers
 released-files: $(RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.gds
 	sha256sum -c signoff/released.sha256
 
+# The frozen exceptions of release 1.2 name every cell that the patch removes.
+.PHONY: frozen-list
+frozen-list: $(R12)/patch.tcl
+	python3 scripts/frozen_except.py --patch $(R12)/patch.txt --config $(R12_CONFIG) --check
+
 signoff: $(RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.gds $(R12_RESULTS)/6_final.gds $(R12_SOURCES)/applied $(SETTINGS)
 	@status=0; \
 	$(MAKE) --no-print-directory released-files || { echo "FAIL  released files differ from the release 1.1 run"; status=1; }; \
+	$(MAKE) --no-print-directory frozen-list || status=1; \
 	signoff run $(R12_CONFIG) -j $(CHECK_JOBS) --out $(R12_SIGNOFF_OUT) || status=1; \
 	for check in $(R12_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check LAYOUT_VARIANT=eco_restore || { echo "FAIL  $$check on the release 1.2 layout"; status=1; }; \

@@ -14,13 +14,14 @@ pins, scan_clk included, stand together near the middle of the north edge.
 
 The behaviour at the ports is defined in the Ocelot-SRE Interface and Register
 Description, and the block's organization in the Ocelot-SRE Block Specification. This
-document gives what the top level needs to place, connect, power and time the block. Every
-layout figure below is that of release 1.1, built from a clean checkout by ``make signoff``
-in run 016, and built again in the same way for the release run 018, whose sign-off
-figures are the same. That layout is the closing layout of release 1.0 (run 012), rebuilt
-byte for byte, with three scan input buffers added by an ECO (Block Specification,
-section 9). The ECO moved no cell, pin or clock, and every timing and clock figure equals
-that of run 012.
+document gives what the top level needs to place, connect, power and time the block.
+
+The hand-off is that of release 1.2, the release 1.1 layout with the restore check added by
+a functional ECO (Block Specification, section 9), signed off in run 019. The ECO kept
+pins, outline, clock trees and every start cell in place, so the pin map, supply pins,
+obstructions and keep-out of sections 3 and 4 are unchanged. Where a figure below names run
+016 or 018 it is that of release 1.1 and was not measured again on release 1.2. The figures
+of release 1.2 that the sign-off run gives stand in its run record.
 
 2. Hand-off views
 =================
@@ -75,7 +76,7 @@ AXI4-Lite outputs, and each is written as an early and a late timing group, the 
 marked by an sdf_cond. ``make handoff`` edits every view after it is written and scales the
 early group of each delay arc by the early derate and the late group by the late derate.
 The timer derates every cell and net delay of a path by the same factor, and no port path
-passes through an SRAM (section 10), so the scaled arc equals the derated path. Slews and
+passes through an SRAM (section 11), so the scaled arc equals the derated path. Slews and
 the clock tree path arcs, which give the insertion delay for balancing, stay underated.
 
 In the functional mode the constraints define clk_ctl_out as a clock on its own port, so the
@@ -421,7 +422,21 @@ The drops add, so the top level may lose no more than the last column between it
 and the block's M9 straps. The block's figure rests on a total power of 60.0 mW and on the
 SRAM power estimate of 1.2 mW in every macro.
 
-10. Typical-only SRAM views
+10. Restore check
+=================
+
+A restore first checks the table and masks against RESTORE_BITS (Interface and Register
+Description, section 5.3), and freezes the fabric only when the check passes. The check
+takes 24 clk_core cycles for each table entry, and a full table of 256 entries took 6,158
+cycles (6.5 us at the nominal clock) from the CTRL write response to the fall of the freeze
+enables in the bench of release 1.2. The bound is 32 x TABLE_LEN + 32 cycles. A restore
+that fails the check raises csr_irq, if enabled, after the same time and the end of the job,
+14 cycles later for a full table, with STATUS.CODE 5 or 8, no region frozen, no image beat
+read and no frame read or written. The fabric therefore keeps its state, and software can
+correct the table, masks or length and start the restore again. A top that times a restore
+must allow for the check ahead of the first AXI4 read.
+
+11. Typical-only SRAM views
 ===========================
 
 Both SRAM macros have a typical-only timing view, which serves at every corner with a 10%
@@ -430,10 +445,10 @@ estimate, and so is the block's power and IR drop. No port path passes through a
 because every SRAM input and output is registered inside the block, so the port arcs of the
 timing views do not rest on these views.
 
-11. Limits and open items
+12. Limits and open items
 =========================
 
-The following limits and open items apply to the hand-off of run 016.
+The following limits and open items apply to the hand-off of release 1.2.
 
 - The views keep three constraints for the top level that a timing view cannot carry: the
   clk_ctl_out clock definition, the AXI4-Lite multicycles and the clk_ctl setup
@@ -451,4 +466,3 @@ The following limits and open items apply to the hand-off of run 016.
   command samples them. No draw on the ECO layout took a window at the south-east corner,
   where the three ECO buffers stand, so they rest on the router's own check. ASAP7 has no
   LVS deck, so LVS traced metal to cell pins only.
-- A restore length error is known only after every frame was written.

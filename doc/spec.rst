@@ -600,6 +600,35 @@ Stitching places these buffers. In the layout of release 1.0 the repair after th
 tree removed three of them, and release 1.1 places them again by an ECO on the released
 database. The same limit is checked on the final layout.
 
+Release 1.2 adds the restore check (section 2.5) by a functional ECO on the release 1.1
+database, which keeps its floorplan, pins, clock trees and every start cell in place. The
+changed RTL is synthesized with the released settings. Every register input, clock gate
+input, macro input and output port of the new netlist is simulated on random words from
+the register outputs, ports and macro outputs, with the cells' functions from Liberty, and
+compared with the released synthesized netlist. Each sink that differs, or is new, gets
+its whole cone from the new netlist as new cells, and the cells of the released layout
+that then drive nothing are removed. Registers keep their names. The new registers become
+scan flip-flops of the released kind (SDFHx1), each on the clk_core leaf net whose nearest
+register stands closest to it and on the nearest scan_en tree net. Each is stitched into
+the chain, between two core-domain registers, that lengthens the chain least, with the
+number of new registers per chain set so that all 16 chains stay within one register of
+each other. A chain with no two neighbouring core-domain registers takes its share as one
+run between two lockup latches. New cells are placed at the mean of the cells they connect
+to and legalized with every start cell locked. Repair on placement estimates and on the
+extracted routes sizes and buffers only new cells and the nets that the patch joined,
+because every start cell and untouched net is marked do not touch, at the slow and the
+fast corner in both modes. The touched nets are routed again incrementally, and fill
+follows.
+
+The size of the change is set from the patch list before the layout is changed: the new
+and removed cells of the patch, up to four lockup latches, and a quarter of the new cells
+again for repair buffers and hold cells. The sign-off configuration of release 1.2 holds
+these as goals, and its frozen check keeps pins, pin order, outline, clock tree and
+placement against the release 1.1 layout, with the new registers, the new lockup latches
+and the removed cells as the only exceptions. Logic is not kept, because new registers
+and cones are what the change adds, and equivalence with the resynthesized netlist covers
+it instead.
+
 10. Hazards
 ===========
 

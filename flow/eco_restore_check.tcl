@@ -53,7 +53,22 @@ proc touch {net} {
   }
 }
 
+# The database keeps the brackets of a register's name escaped, as read from
+# the netlist, so new names are escaped the same way.
+proc db_name {name} {
+  string map {[ \\[ ] \\]} $name
+}
+
+proc find_inst {name} {
+  set inst [$::block findInst [db_name $name]]
+  if {$inst eq "NULL"} {
+    set inst [$::block findInst $name]
+  }
+  return $inst
+}
+
 proc eco_create {name master_name} {
+  set name [db_name $name]
   set master [$::db findMaster $master_name]
   if {$master eq "NULL"} {
     utl::error FLW 930 "ECO: no cell $master_name for $name"
@@ -72,7 +87,7 @@ proc eco_net {name} {
 }
 
 proc eco_iterm {inst_name pin} {
-  set inst [$::block findInst $inst_name]
+  set inst [find_inst $inst_name]
   if {$inst eq "NULL"} {
     utl::error FLW 933 "ECO: no instance $inst_name"
   }
@@ -106,7 +121,7 @@ proc eco_special {inst_name pin kind argument} {
 }
 
 proc eco_remove {inst_name} {
-  set inst [$::block findInst $inst_name]
+  set inst [find_inst $inst_name]
   if {$inst eq "NULL"} {
     utl::error FLW 936 "ECO: no instance $inst_name to remove"
   }
@@ -231,7 +246,10 @@ proc tree_leaves {root} {
   return $leaves
 }
 
+# A leaf takes at most three new registers, so that its clock slew stays
+# within the limit.
 set leaves_of [dict create]
+set added_sinks [dict create]
 set joined_clocks 0
 foreach special $specials {
   lassign $special iterm kind argument
@@ -247,6 +265,7 @@ foreach special $specials {
   set best {}
   foreach leaf [dict get $leaves_of $argument] {
     lassign $leaf net sinks
+    if {[dict exists $added_sinks [$net getName]] && [dict get $added_sinks [$net getName]] >= 3} continue
     foreach sink $sinks {
       set gap [distance $here $sink]
       if {![llength $best] || $gap < [lindex $best 0]} {
@@ -259,9 +278,10 @@ foreach special $specials {
   }
   $iterm connect [lindex $best 1]
   touch [lindex $best 1]
+  dict incr added_sinks [[lindex $best 1] getName]
   incr joined_clocks
 }
-puts "ECO: $joined_clocks new registers joined to clock leaves"
+puts "ECO: $joined_clocks new registers joined to [dict size $added_sinks] clock leaves"
 
 # ------------------------------------------------------------------------------
 # Scan enables
@@ -525,19 +545,14 @@ puts "ECO: [dict size $placed_flops] new registers stitched into chains"
 # ------------------------------------------------------------------------------
 # Legal places
 # ------------------------------------------------------------------------------
-# Start cells are locked, so that only new cells move.
+# Start cells are locked from here until the database is written, so that
+# legalizing, repair and fill move only new cells.
 foreach inst [$block getInsts] {
   if {[dict exists $start_insts [$inst getName]]} {
     $inst setPlacementStatus LOCKED
   }
 }
 detailed_placement
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $start_insts $name]} {
-    $inst setPlacementStatus [dict get $start_insts $name]
-  }
-}
 global_connect
 check_placement -verbose
 
@@ -577,19 +592,11 @@ foreach mode {func shift} {
 set_mode func
 source $::env(ECO_REPAIR_TCL)
 eco_repair_placed
-foreach inst [$block getInsts] {
-  if {[dict exists $start_insts [$inst getName]]} {
-    $inst setPlacementStatus LOCKED
-  }
-}
 detailed_placement
 # Repair may replace new cells, so the list of new cells is taken again.
 set new_insts {}
 foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $start_insts $name]} {
-    $inst setPlacementStatus [dict get $start_insts $name]
-  } else {
+  if {![dict exists $start_insts [$inst getName]]} {
     lappend new_insts $inst
   }
 }
@@ -643,6 +650,12 @@ foreach net [$block getNets] {
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $start_insts $name]} {
+    $inst setPlacementStatus [dict get $start_insts $name]
+  }
+}
 
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 file copy -force $::env(RESULTS_DIR)/$::env(ECO_START_SDC) $::env(RESULTS_DIR)/6_1_fill.sdc

@@ -6,6 +6,9 @@
 #
 # Usage: bench_faults.sh OUT_DIR [NAME ...]
 #
+# BENCH_DESIGN names the design description (design.json by default) and
+# BENCH_CASES the list of faults (tests/cases/bench_faults.txt by default).
+#
 # Each row of tests/cases/bench_faults.txt edits one RTL line in a copy of the
 # sources, builds the top-level bench in Verilator and runs one bench run. A
 # fault passes when that run ends with BENCH FAIL and its first error comes
@@ -19,7 +22,8 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 out_dir=$(readlink -f "$1")
 shift
-cases_file=tests/cases/bench_faults.txt
+cases_file=${BENCH_CASES:-tests/cases/bench_faults.txt}
+design=${BENCH_DESIGN:-design.json}
 mkdir -p "$out_dir"
 
 for tool in verilator python3; do
@@ -36,8 +40,10 @@ if [ ${#names[@]} -eq 0 ]; then
   exit 2
 fi
 
-mapfile -t rtl < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
-mapfile -t bench < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["files"]))')
+mapfile -t rtl < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design")
+mapfile -t bench < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["files"]))' "$design")
+rtl_dir=$(dirname "${rtl[0]}")
+bench_dir=$(dirname "${bench[0]}")
 models=(tests/models/*.sv)
 
 failed=0
@@ -48,7 +54,11 @@ for name in "${names[@]}"; do
     failed=$((failed + 1))
     continue
   fi
-  IFS='|' read -r _ run file line original mutated text <<< "$row"
+  # Fields are split at each | that no backslash escapes
+  IFS=$'\x1f' read -r _ run file line original mutated text < <(python3 -c '
+import re, sys
+fields = [field.replace("\\|", "|") for field in re.split(r"(?<!\\)\|", sys.argv[1])]
+print("\x1f".join(fields))' "$row")
   run=$(echo $run)
   file=$(echo $file)
   line=$(echo $line)
@@ -70,7 +80,7 @@ for name in "${names[@]}"; do
   if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
        -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -j 4 \
        --x-initial unique --x-assign unique --top-module ocelot_sre_tb -o bench \
-       --Mdir "$dir/obj" -Itb -Irtl "${models[@]}" "${sources[@]}" "${bench[@]}" \
+       --Mdir "$dir/obj" -I"$bench_dir" -I"$rtl_dir" "${models[@]}" "${sources[@]}" "${bench[@]}" \
        > "$dir/build.log" 2>&1; then
     echo "FAIL  $name: the bench does not build, see $dir/build.log"
     failed=$((failed + 1))

@@ -10,11 +10,12 @@ Every register input, clock gate input, macro input and output port is a
 sink. Each net is simulated on random words at the register outputs, ports
 and macro outputs, which keep their names in all three netlists, with the
 cells' functions from Liberty. A sink whose word differs between the two
-synthesized netlists, or that is new, gets the cone of the new netlist. A net
-of that cone whose word the routed netlist already carries is taken from it,
-and only the rest becomes new cells. Cells of the routed netlist that then
-drive nothing are removed. Equal words are not a proof, so the patched layout
-must still be proved equal to the new netlist.
+synthesized netlists, or that is new, gets the whole cone of the new netlist
+as new cells, down to register outputs, ports and macro outputs. Inner nets
+of the routed netlist are not taken over even where their words match, since
+functions that differ in rare cases give equal words. Cells of the routed
+netlist that then drive nothing are removed. Equal words are not a proof, so
+the patched layout must still be proved equal to the new netlist.
 
 The edits are written as a Tcl file of database commands for the layout tool,
 and the patch list as a text report.
@@ -313,7 +314,7 @@ class Netlist:
 # ------------------------------------------------------------------------------
 # Simulation words
 # ------------------------------------------------------------------------------
-WIDTH = 2048
+WIDTH = 32768
 MASK = (1 << WIDTH) - 1
 
 
@@ -436,7 +437,6 @@ class Patch:
         self.layout = layout
         self.after_words = after_words
         self.layout_nets = layout_nets
-        self.reused = 0
         self.scan_pins = scan_pins
         self.created = {}        # after instance -> layout instance name
         self.nets = {}           # after net -> layout net
@@ -485,13 +485,8 @@ class Patch:
             if result is None:
                 raise SystemExit("FAIL  layout instance %s has no net on %s" % (name, pin))
         else:
-            word = self.after_words.net(net)
-            if not rare(word) and word in self.layout_nets:
-                result = self.layout_nets[word]
-                self.reused += 1
-            else:
-                self.create(name)
-                result = self.nets[net]
+            self.create(name)
+            result = self.nets[net]
         self.nets[net] = result
         return result
 
@@ -567,6 +562,47 @@ class Patch:
         self.commands.append("eco_connect %s %s %s" % (tcl_word(layout_name), pin, tcl_word(layout_net)))
 
 
+def cone_reads(netlist, leaves):
+    """Test of whether a sink's cone reaches one of the given register outputs."""
+    memo = {}
+
+    def net_reads(net):
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in memo:
+                stack.pop()
+                continue
+            driver = netlist.driver.get(current)
+            if driver is None or driver[0] == "port" or current.startswith("const:"):
+                memo[current] = False
+                stack.pop()
+                continue
+            name = driver[0]
+            if netlist.is_boundary(name):
+                memo[current] = name in leaves
+                stack.pop()
+                continue
+            inputs = [netlist.pins[name][pin] for pin in netlist.inputs(name) if pin in netlist.pins[name]]
+            pending = [n for n in inputs if n not in memo]
+            if pending:
+                stack.extend(pending)
+                continue
+            memo[current] = any(memo[n] for n in inputs)
+            stack.pop()
+        return memo[net]
+
+    def sink_reads(key):
+        name, pin = key
+        if name == "port":
+            return net_reads(netlist.resolve(pin))
+        if pin in CLOCK_PINS:
+            return False
+        return net_reads(netlist.pins[name][pin])
+
+    return sink_reads
+
+
 def sweep(layout, reconnected, created_loads):
     """Cells of the layout that drive nothing once the changed pins are moved."""
     loads = {net: set(load) for net, load in layout.loads.items()}
@@ -625,7 +661,12 @@ def main():
     sinks_after = after_words.sinks()
     layout_nets = Words(layout, functions).nets_by_word()
 
-    changed = sorted(key for key, value in sinks_after.items() if sinks_before.get(key) != value)
+    # A sink whose cone reads a new register has changed too, even where the
+    # words agree, since it differs only in states that random words rarely reach.
+    new_leaves = {name for name in after.cells if after.is_boundary(name) and name not in before.cells}
+    reads_new = cone_reads(after, new_leaves)
+    changed = sorted(key for key, value in sinks_after.items()
+                     if sinks_before.get(key) != value or reads_new(key))
     dropped = sorted(key for key in sinks_before if key not in sinks_after)
     new_registers = sorted({name for name, pin in changed if name != "port" and name not in before.cells})
     if dropped:
@@ -670,7 +711,6 @@ def main():
         out.write("cells added %d (%s)\n" % (len(patch.new_cells), ", ".join("%s %d" % item for item in sorted(kinds.items()))))
         out.write("cells removed %d\n" % len(removed))
         out.write("pins reconnected %d\n" % len(patch.reconnected))
-        out.write("layout nets reused %d\n" % patch.reused)
         out.write("\n# changed sinks\n")
         for name, pin in changed:
             out.write("changed %s %s%s\n" % (name, pin, " (new)" if name in new_registers else ""))
@@ -683,8 +723,8 @@ def main():
         out.write("\n# reconnected pins\n")
         for name, pin, old, new in patch.reconnected:
             out.write("reconnected %s %s from %s to %s\n" % (name, pin, old, new))
-    print("ECO patch: %d changed sinks, %d new registers, %d cells added, %d removed, %d pins reconnected, %d nets reused"
-          % (len(changed), len(new_registers), len(patch.new_cells), len(removed), len(patch.reconnected), patch.reused))
+    print("ECO patch: %d changed sinks, %d new registers, %d cells added, %d removed, %d pins reconnected"
+          % (len(changed), len(new_registers), len(patch.new_cells), len(removed), len(patch.reconnected)))
 
 
 if __name__ == "__main__":

@@ -31,48 +31,150 @@ except = [
   # Lockup latches where a chain enters and leaves a run of new registers
   "scan_lockup_restore_*",
   # Removed cells, written by scripts/frozen_except.py from the patch list
+  "_049191_",
+  "_049194_",
+  "_049195_",
+  "_049196_",
+  "_049197_",
+  "_049199_",
+  "_049200_",
+  "_049201_",
   "_049203_",
+  "_049316_",
+  "_049342_",
   "_049343_",
+  "_049344_",
+  "_049345_",
+  "_049346_",
+  "_049347_",
+  "_049348_",
+  "_049349_",
+  "_049350_",
+  "_049351_",
+  "_049352_",
+  "_049353_",
+  "_049354_",
+  "_049355_",
+  "_049356_",
+  "_049357_",
+  "_049358_",
+  "_049359_",
+  "_049360_",
+  "_049361_",
+  "_049362_",
+  "_049363_",
+  "_049364_",
+  "_049365_",
+  "_049366_",
+  "_049367_",
+  "_049368_",
+  "_049370_",
+  "_049371_",
+  "_049373_",
   "_049374_",
+  "_049669_",
+  "_049670_",
+  "_049671_",
   "_049682_",
+  "_049957_",
   "_049959_",
+  "_050399_",
+  "_050400_",
+  "_050401_",
+  "_050402_",
+  "_050403_",
+  "_050405_",
+  "_050406_",
   "_050407_",
+  "_050412_",
+  "_050413_",
+  "_050414_",
   "_050415_",
   "_050416_",
+  "_050417_",
+  "_050418_",
   "_050419_",
   "_050421_",
   "_050424_",
   "_050425_",
+  "_050426_",
+  "_050427_",
   "_050429_",
   "_050430_",
   "_050431_",
   "_050433_",
   "_050434_",
+  "_050435_",
   "_050437_",
+  "_050440_",
   "_050441_",
   "_050442_",
+  "_050444_",
+  "_050445_",
   "_050447_",
+  "_050448_",
   "_050449_",
   "_050451_",
+  "_050452_",
+  "_050453_",
   "_050455_",
+  "_050456_",
+  "_050457_",
   "_050459_",
+  "_050460_",
+  "_050461_",
   "_050463_",
   "_050467_",
   "_050468_",
   "_050470_",
+  "_050471_",
   "_050473_",
+  "_050474_",
+  "_050475_",
   "_050477_",
+  "_050478_",
+  "_050479_",
   "_050481_",
+  "_050482_",
+  "_050483_",
   "_050485_",
+  "_050486_",
+  "_050487_",
   "_050489_",
+  "_050490_",
   "_050492_",
   "_051362_",
+  "_051363_",
+  "_051364_",
+  "_051365_",
+  "_051366_",
+  "_051367_",
+  "_051368_",
+  "_051369_",
+  "_051370_",
   "_051371_",
+  "_051372_",
+  "_051373_",
+  "_051374_",
+  "_051375_",
+  "_051376_",
+  "_051377_",
+  "_051378_",
+  "_051379_",
   "_051380_",
+  "_051381_",
   "_051382_",
+  "_051383_",
+  "_051384_",
   "_051385_",
+  "_051386_",
+  "_051387_",
+  "_051388_",
   "_051389_",
+  "_051390_",
+  "_051391_",
   "_051392_",
+  "_051393_",
   "_051394_",
   "_051395_",
   "_051396_",
@@ -87,6 +189,8 @@ except = [
   "_051405_",
   "_051406_",
   "_051407_",
+  "_051408_",
+  "_051409_",
   "_051410_",
   "_051411_",
   "_051412_",
@@ -97,25 +201,37 @@ except = [
   "_051417_",
   "_051418_",
   "_051419_",
+  "_051420_",
+  "_051421_",
+  "_051422_",
+  "_051423_",
+  "_051424_",
   "_051425_",
   "_051426_",
   "_051427_",
   "_051428_",
   "_051429_",
   "_051430_",
+  "_051431_",
   "_051432_",
   "_051433_",
   "_051434_",
+  "_051435_",
   "_051436_",
   "_051437_",
   "_051438_",
+  "_051439_",
   "_051440_",
+  "_051441_",
   "_051442_",
   "_051443_",
   "_051444_",
   "_051445_",
+  "_051446_",
   "_051447_",
+  "_051448_",
   "_051449_",
+  "_051450_",
   "_051451_",
   "_051452_",
   "_051453_",
@@ -132,6 +248,7 @@ except = [
   "_051464_",
   "_051465_",
   "_051466_",
+  "_051467_",
   "_051468_",
   "_051469_",
   "_051470_",
@@ -140,8 +257,12 @@ except = [
   "_051473_",
   "_051474_",
   "_051475_",
+  "_051476_",
   "_051477_",
+  "_051557_",
   "_051558_",
+  "_051560_",
+  "_051561_",
   "_051562_",
   "_051565_",
   "_051566_",
@@ -192,11 +313,17 @@ except = [
   "_051611_",
   "_051612_",
   "_051613_",
+  "_051615_",
+  "_051616_",
+  "_051617_",
+  "_051618_",
   "_051619_",
   "_051620_",
   "_051621_",
   "_051622_",
+  "_051623_",
   "_051624_",
+  "_051625_",
   "_051626_",
   "_051627_",
   "_051628_",
@@ -209,34 +336,59 @@ except = [
   "_051635_",
   "_051636_",
   "_051637_",
+  "_051664_",
+  "_051665_",
+  "_051666_",
   "_051667_",
+  "_051668_",
+  "_051669_",
+  "_051670_",
+  "_051671_",
+  "_051672_",
   "_051673_",
   "_051674_",
+  "_051675_",
+  "_051676_",
   "_051677_",
   "_051678_",
+  "_051679_",
   "_051680_",
   "_051681_",
+  "_051682_",
   "_051683_",
+  "_051684_",
   "_051685_",
   "_051686_",
+  "_051687_",
   "_051688_",
   "_051689_",
   "_051690_",
   "_051691_",
+  "_051692_",
+  "_051693_",
+  "_051694_",
   "_051695_",
   "_051696_",
+  "_051697_",
   "_051698_",
   "_051699_",
   "_051700_",
   "_051703_",
+  "_051704_",
   "_051705_",
   "_051706_",
+  "_051707_",
   "_051708_",
+  "_051710_",
+  "_051711_",
   "_051712_",
   "_051713_",
   "_051714_",
+  "_051715_",
+  "_051716_",
   "_051717_",
   "_051718_",
+  "_051719_",
   "_051720_",
   "_051721_",
   "_051722_",
@@ -245,12 +397,15 @@ except = [
   "_051726_",
   "_051727_",
   "_051729_",
+  "_051730_",
   "_051731_",
   "_051732_",
   "_051733_",
   "_051734_",
+  "_051735_",
   "_051736_",
   "_051737_",
+  "_051738_",
   "_051739_",
   "_051741_",
   "_051742_",
@@ -259,6 +414,7 @@ except = [
   "_051745_",
   "_051746_",
   "_051747_",
+  "_052364_",
   "_052365_",
   "_052367_",
   "_052369_",
@@ -269,23 +425,39 @@ except = [
   "_052379_",
   "_052916_",
   "_052918_",
+  "_052919_",
   "_052920_",
+  "_052921_",
+  "_052922_",
+  "_052923_",
   "_052924_",
+  "_052925_",
   "_052926_",
+  "_052927_",
+  "_052928_",
   "_052929_",
+  "_052930_",
+  "_052931_",
   "_052932_",
+  "_052933_",
+  "_052934_",
   "_052935_",
   "_052936_",
   "_052937_",
   "_052938_",
+  "_052939_",
   "_052940_",
   "_052945_",
   "_052946_",
   "_052947_",
   "_052948_",
+  "_053247_",
   "_053248_",
+  "_053249_",
   "_053250_",
+  "_053251_",
   "_053252_",
+  "_053253_",
   "_053254_",
   "_067750_",
   "_067751_",
@@ -301,22 +473,27 @@ except = [
   "_067761_",
   "_067762_",
   "_072777_",
+  "_072780_",
   "_072783_",
   "_072786_",
   "_072787_",
   "_072788_",
+  "_072789_",
   "_072790_",
   "_072791_",
   "_072792_",
   "_072793_",
+  "_072794_",
   "_072795_",
   "_072796_",
   "_072797_",
   "_072798_",
   "_072799_",
   "_072800_",
+  "_072801_",
   "_072802_",
   "_072803_",
+  "_072804_",
   "_072805_",
   "_072806_",
   "_072807_",
@@ -339,6 +516,7 @@ except = [
   "_075426_",
   "_075427_",
   "_075428_",
+  "_075429_",
   "_075430_",
   "_075431_",
   "_075432_",
@@ -347,9 +525,11 @@ except = [
   "_075435_",
   "_075436_",
   "_075437_",
+  "_075438_",
   "_075439_",
   "_075440_",
   "_075441_",
+  "_075935_",
   "_075936_",
   "_075937_",
   "_075938_",
@@ -360,22 +540,50 @@ except = [
   "_075943_",
   "_075944_",
   "_075945_",
+  "_075946_",
+  "_075947_",
+  "_075948_",
   "_075949_",
   "_075950_",
+  "_075951_",
+  "_075952_",
+  "_075953_",
   "_075954_",
+  "_075955_",
+  "_075956_",
+  "_075957_",
+  "_075958_",
+  "_075959_",
+  "_075960_",
   "_075961_",
   "_075962_",
   "_075963_",
   "_075964_",
   "_075965_",
   "_075966_",
+  "_075967_",
   "_075968_",
+  "_075975_",
+  "_075976_",
+  "_075977_",
+  "_075978_",
+  "_075979_",
+  "_075980_",
+  "_075981_",
+  "_075982_",
+  "_075983_",
+  "_075984_",
+  "_075985_",
+  "_075986_",
+  "_075987_",
   "_075988_",
   "_075989_",
   "_075990_",
   "_075991_",
+  "_075992_",
   "_075993_",
   "_075994_",
+  "_075995_",
   "_075996_",
   "_075997_",
   "_075998_",
@@ -395,7 +603,13 @@ except = [
   "_076342_",
   "_076343_",
   "_076344_",
+  "_076379_",
+  "_076380_",
+  "_076381_",
+  "_076382_",
+  "_076383_",
   "_076384_",
+  "_076385_",
   "_076386_",
   "_076387_",
   "_076388_",
@@ -406,12 +620,14 @@ except = [
   "_076498_",
   "_076499_",
   "_076500_",
+  "_076501_",
   "_076502_",
   "_076503_",
   "_076504_",
   "_076505_",
   "_076506_",
   "_076507_",
+  "_076508_",
   "_076509_",
   "_076510_",
   "_076511_",
@@ -420,16 +636,24 @@ except = [
   "_076514_",
   "_076516_",
   "_076530_",
+  "_076538_",
   "_076539_",
+  "_076565_",
   "_076566_",
   "_076567_",
   "_076568_",
   "_076572_",
+  "_076573_",
   "_076574_",
+  "_076661_",
   "_076664_",
+  "_076670_",
+  "_076671_",
+  "_076672_",
   "_076674_",
   "_076803_",
   "_076804_",
+  "_076805_",
   "_076806_",
   "hold10241",
   "hold10246",
@@ -437,32 +661,55 @@ except = [
   "hold10290",
   "hold5584",
   "hold5605",
+  "rebuffer1164",
+  "rebuffer1282",
   "rebuffer1330",
+  "rebuffer1404",
+  "rebuffer1448",
+  "rebuffer1495",
   "rebuffer1513",
   "rebuffer1934",
+  "rebuffer2090",
+  "rebuffer2264",
+  "rebuffer2280",
   "rebuffer2618",
   "rebuffer2645",
   "rebuffer2750",
   "rebuffer2752",
   "rebuffer2753",
+  "rebuffer2755",
   "rebuffer2758",
   "rebuffer2763",
   "rebuffer2783",
   "rebuffer2837",
   "rebuffer3546",
+  "rebuffer3948",
   "rebuffer3949",
   "rebuffer4329",
   "rebuffer4352",
   "rebuffer4355",
+  "rebuffer4405",
+  "rebuffer4582",
+  "rebuffer4583",
+  "rebuffer4584",
+  "rebuffer4585",
+  "rebuffer4586",
+  "rebuffer4664",
+  "rebuffer4712",
   "rebuffer4713",
+  "rebuffer4720",
   "rebuffer4721",
+  "rebuffer4722",
   "rebuffer4741",
   "rebuffer4805",
   "rebuffer4807",
   "rebuffer5035",
   "remap4882",
+  "remap4883",
   "remap4889",
   "remap4890",
+  "remap4891",
+  "remap4892",
   "remap4931",
   "remap4932",
   # End of the removed cells
@@ -472,8 +719,8 @@ reason = "the new registers of the restore check and their lockup latches are ne
 # ------------------------------------------------------------------
 # Size of the change
 # ------------------------------------------------------------------
-# From the patch list: 1,369 new cells (1,223 gates and 146 registers) and
-# 434 removed, up to four lockup latches for chains without two neighbouring
+# From the patch list: 1,950 new cells (1,804 gates and 146 registers) and
+# 681 removed, up to four lockup latches for chains without two neighbouring
 # core registers, and a quarter of the new cells again for repair buffers and
 # hold cells. No start cell is resized or moved. The nets routed again are the
 # new cells' nets and the start nets that the patch joins, with a tenth more
@@ -481,11 +728,11 @@ reason = "the new registers of the restore check and their lockup latches are ne
 
 [[goal]]
 figure = "cells_added"
-max    = 1715
+max    = 2442
 
 [[goal]]
 figure = "cells_removed"
-max    = 434
+max    = 681
 
 [[goal]]
 figure = "cells_resized"
@@ -497,4 +744,4 @@ max    = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 3300
+max    = 3900

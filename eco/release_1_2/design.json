@@ -119,8 +119,7 @@
       "+test=reset_ctl",
       "+test=reset_cfg",
       "+test=reset_noc",
-      "+test=scan",
-      "+test=restore_check"
+      "+test=scan"
     ],
     "timescale": "1ns/1ps"
   },

@@ -286,7 +286,7 @@ Applied by make to copies of rtl/ and tb/ under build/release_1_2/src (make sour
        if (status[0] !== 1'b1 && status[1] !== 1'b1) fail($sformatf("STATUS %h just after a start, neither BUSY nor DONE", status));
      end
    endtask
-@@ -2085,24 +2168,263 @@
+@@ -2085,24 +2168,268 @@
    endtask
  
    // --------------------------------------------------------------------------
@@ -552,7 +552,12 @@ Applied by make to copies of rtl/ and tb/ under build/release_1_2/src (make sour
 +      "ecc":           test_ecc();
 +      "noc_error":     test_noc_error();
 +      "registers":     test_registers();
-+      "hazard":        test_hazard();
++      // The sign-off bench holds at most 12 runs, so the restore check runs
++      // after the hazards, beside the image length cases. It also runs alone.
++      "hazard": begin
++        test_hazard();
++        test_restore_check();
++      end
 +      "reset_core":    test_reset_core();
 +      "reset_ctl":     test_reset_ctl();
 +      "reset_cfg":     test_reset_port(1'b0);
