@@ -56,8 +56,11 @@ $(BUILD)/place.sum: $(RESULTS)/2_floorplan.odb FORCE
 $(BUILD)/picture.sum: $(RESULTS)/3_place.odb FORCE
 	$(call update_sum,$(RESULTS)/3_place.def flow/picture.tcl,$(IMAGE_EXE) $(IMAGE_SCALE))
 
-$(BUILD)/layout_picture.sum: $(RESULTS)/6_final.gds FORCE
-	$(call update_sum,$(RESULTS)/6_final.def flow/picture.tcl,$(IMAGE_EXE) $(IMAGE_SCALE))
+# The routed picture shows the layout of release 1.2.
+PICTURE_LAYOUT := $(BUILD)/results/asap7/$(DESIGN)/eco_restore
+
+$(BUILD)/layout_picture.sum: $(PICTURE_LAYOUT)/6_final.gds FORCE
+	$(call update_sum,$(PICTURE_LAYOUT)/6_final.def flow/picture.tcl,$(IMAGE_EXE) $(IMAGE_SCALE))
 
 # ------------------------------------------------------------------------------
 # Synthesis
@@ -102,7 +105,7 @@ $(PICTURE): $(BUILD)/picture.sum
 # The routed layout, for the README
 $(LAYOUT_PICTURE): $(BUILD)/layout_picture.sum
 	mkdir -p $(@D)
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(abspath $(RESULTS)/6_final.def) PICTURE_PNG=$(WORK_HOME)/layout.png \
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(abspath $(PICTURE_LAYOUT)/6_final.def) PICTURE_PNG=$(WORK_HOME)/layout.png \
 	  $(FLOW) OPENROAD_EXE=$(IMAGE_EXE) run RUN_SCRIPT=$(abspath flow/picture.tcl) RUN_LOG_NAME_STEM=6_final_picture
 	$(IMAGE_SCALE) $(WORK_HOME)/layout.png -resize 640x640 -colors 32 $@
 

@@ -386,20 +386,25 @@ a load of 4 fF except the AXI4 and freeze ports.
 The block has 16 scan chains, from scan_in[i] to scan_out[i], shifted on scan_clk with
 scan_mode and scan_en at 1. Each chain is ordered by clock domain, and a lockup latch on the
 launching clock stands at each change of domain. Within each run between lockup latches the
-registers are ordered by clock leaf (Block Specification, section 9). The chains of run 016
-are listed in the following table, from the scan trace of ``make scan-shift``.
+registers are ordered by clock leaf (Block Specification, section 9). The ECO of release
+1.2 added its 146 registers between registers of the core domain, and chains 0 and 15, which
+hold no two neighbouring core registers, took theirs as one run between two lockup latches
+each. The chains of release 1.2 are listed in the following table, from the scan trace of
+``make scan-shift`` in run 019.
 
 ============= ========== ============= ==============================================
 Chains        Length     Lockup latch  Output
 ============= ========== ============= ==============================================
-0, 2, 3       1048       none          The value shifted in
-1             1048       1             The value shifted in
-4 to 6, 9     1047       none          Inverted
-to 13, 15
-7, 8, 14      1047       1 each        Inverted
+0             1057       2             Inverted
+1             1057       1             Inverted
+2 to 5        1057       none          Inverted
+6, 9 to 13    1056       none          The value shifted in
+7, 8, 14      1056       1 each        The value shifted in
+15            1056       2             The value shifted in
 ============= ========== ============= ==============================================
 
-The four lockup latches are DLLx1 and DLLx2 cells named scan_lockup_0 to scan_lockup_3.
+The eight lockup latches are DLLx1 and DLLx2 cells named scan_lockup_0 to scan_lockup_3 and
+scan_lockup_restore_0 to scan_lockup_restore_3.
 The shift budgets are those of section 7 for the shift mode, with 300 ps of setup and 8 ps
 of hold uncertainty on scan_clk, at a 10 ns period.
 

@@ -196,13 +196,12 @@ and the multiply parts, the 27-bit three-input add and the compare in the sequen
 the registered count crosses from the mask cache to the sequencer.
 
 The new registers are listed in the following table. Every register is a scan flip-flop of
-the core domain, clocked from a leaf of the clk_core tree beside it, and stitched into the
-nearest chain at a point between two core-domain registers, so that no lockup latch is
-needed. No new register sits behind a clock gate. The count and multiply registers load
+the core domain, clocked from a new leaf buffer of the clk_core tree beside it, and stitched
+into a chain between two core-domain registers, or between lockup latches where a chain
+has no two such registers next to each other. No new register sits behind a clock gate. The count and multiply registers load
 every cycle, and a valid flag marks their content. The total, RUN and sum registers hold
-their value through an enable multiplexer. A new gate would be a node of the released clock
-tree, and its insertion delay could only be balanced by changing the tree, which the ECO
-keeps as it is.
+their value through an enable multiplexer. A new gate would add its own insertion delay below a
+leaf, which the tree could only balance by changes higher up, which the ECO avoids.
 
 =============================== ================ ====== ================================
 Register                        Unit             Bits   Load
@@ -608,8 +607,10 @@ the register outputs, ports and macro outputs, with the cells' functions from Li
 compared with the released synthesized netlist. Each sink that differs, or is new, gets
 its whole cone from the new netlist as new cells, and the cells of the released layout
 that then drive nothing are removed. Registers keep their names. The new registers become
-scan flip-flops of the released kind (SDFHx1), each on the clk_core leaf net whose nearest
-register stands closest to it and on the nearest scan_en tree net. Each is stitched into
+scan flip-flops of the released kind (SDFHx1) on the nearest scan_en tree net. They are
+grouped by place, up to eight in each 8 um square, and each group gets a leaf buffer of its
+own, the same cell as the nearest leaf buffer of clk_core and driven from that buffer's
+input net, so that the group arrives with that leaf and no start leaf takes more load. Each is stitched into
 the chain, between two core-domain registers, that lengthens the chain least, with the
 number of new registers per chain set so that all 16 chains stay within one register of
 each other. A chain with no two neighbouring core-domain registers takes its share as one
@@ -624,8 +625,8 @@ The size of the change is set from the patch list before the layout is changed: 
 and removed cells of the patch, up to four lockup latches, and a quarter of the new cells
 again for repair buffers and hold cells. The sign-off configuration of release 1.2 holds
 these as goals, and its frozen check keeps pins, pin order, outline, clock tree and
-placement against the release 1.1 layout, with the new registers, the new lockup latches
-and the removed cells as the only exceptions. Logic is not kept, because new registers
+placement against the release 1.1 layout, with the new registers, their lockup latches and
+leaf buffers, and the removed cells as the only exceptions. Logic is not kept, because new registers
 and cones are what the change adds, and equivalence with the resynthesized netlist covers
 it instead.
 

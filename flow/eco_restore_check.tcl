@@ -218,7 +218,8 @@ proc clock_root {iterm} {
 # Clocks of new registers
 # ------------------------------------------------------------------------------
 # A new register takes the leaf net of its clock's tree whose nearest register
-# stands closest, so that it arrives with its neighbours.
+# stands closest, so that it arrives with its neighbours. A leaf is a net that
+# drives registers only, since a net higher in the tree arrives far earlier.
 proc tree_leaves {root} {
   set leaves {}
   set queue [list $root]
@@ -226,34 +227,54 @@ proc tree_leaves {root} {
     set net [lindex $queue 0]
     set queue [lrange $queue 1 end]
     set sinks {}
+    set other 0
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} continue
       set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
       if {[regexp {^(BUF|CKBUF|HB)} $master]} {
+        incr other
         foreach out [$inst getITerms] {
           if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend queue [$out getNet] }
         }
-      } elseif {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "CLK"
-                && [[$inst getMaster] isSequential] && ![string match ICG* $master]} {
+      } elseif {[string match SDF* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
         lappend sinks [centre $inst]
+      } else {
+        incr other
       }
     }
-    if {[llength $sinks]} {
+    if {[llength $sinks] >= 4 && !$other} {
       lappend leaves [list $net $sinks]
     }
   }
   return $leaves
 }
 
-# A leaf takes at most three new registers, so that its clock slew stays
-# within the limit.
-set leaves_of [dict create]
-set added_sinks [dict create]
-set joined_clocks 0
+# New registers get leaf buffers of their own, eight registers at most each,
+# grouped by place. Each buffer is the same cell as the nearest leaf buffer
+# and hangs on that buffer's input net, so that its registers arrive with
+# the leaf's, and no start leaf takes more load.
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+  }
+  return NULL
+}
+
+set groups [dict create]
 foreach special $specials {
   lassign $special iterm kind argument
   if {$kind ne "clock_leaf"} continue
+  lassign [centre [$iterm getInst]] x y
+  set cell [expr {round(8.0 * $micron)}]
+  dict lappend groups [list $argument [expr {$x / $cell}] [expr {$y / $cell}]] $iterm
+}
+
+set leaf_buffers 0
+set joined_clocks 0
+set leaves_of [dict create]
+dict for {key iterms} $groups {
+  set argument [lindex $key 0]
   set root [$block findNet $argument]
   if {$root eq "NULL"} {
     utl::error FLW 938 "ECO: no clock net $argument"
@@ -261,27 +282,49 @@ foreach special $specials {
   if {![dict exists $leaves_of $argument]} {
     dict set leaves_of $argument [tree_leaves $root]
   }
-  set here [centre [$iterm getInst]]
-  set best {}
-  foreach leaf [dict get $leaves_of $argument] {
-    lassign $leaf net sinks
-    if {[dict exists $added_sinks [$net getName]] && [dict get $added_sinks [$net getName]] >= 3} continue
-    foreach sink $sinks {
-      set gap [distance $here $sink]
+  for {set first 0} {$first < [llength $iterms]} {incr first 8} {
+    set members [lrange $iterms $first [expr {$first + 7}]]
+    set xs {}
+    set ys {}
+    foreach iterm $members {
+      lassign [centre [$iterm getInst]] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set here [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+    set best {}
+    foreach leaf [dict get $leaves_of $argument] {
+      set leaf_driver [driver_of [lindex $leaf 0]]
+      if {$leaf_driver eq "NULL"} continue
+      set gap [distance $here [centre $leaf_driver]]
       if {![llength $best] || $gap < [lindex $best 0]} {
-        set best [list $gap $net]
+        set best [list $gap $leaf_driver]
       }
     }
+    if {![llength $best]} {
+      utl::error FLW 939 "ECO: the tree of $argument has no register leaf"
+    }
+    set leaf_driver [lindex $best 1]
+    set parent [[$leaf_driver findITerm A] getNet]
+    set name clkbuf_restore_$leaf_buffers
+    set buffer [odb::dbInst_create $block [$leaf_driver getMaster] $name]
+    set net [odb::dbNet_create $block clknet_restore_$leaf_buffers]
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm Y] connect $net
+    foreach iterm $members {
+      $iterm connect $net
+      incr joined_clocks
+    }
+    $buffer setLocation {*}$here
+    $buffer setPlacementStatus PLACED
+    dict set place_of $name $here
+    lappend new_insts $buffer
+    touch $parent
+    touch $net
+    incr leaf_buffers
   }
-  if {![llength $best]} {
-    utl::error FLW 939 "ECO: the tree of $argument has no register leaf"
-  }
-  $iterm connect [lindex $best 1]
-  touch [lindex $best 1]
-  dict incr added_sinks [[lindex $best 1] getName]
-  incr joined_clocks
 }
-puts "ECO: $joined_clocks new registers joined to [dict size $added_sinks] clock leaves"
+puts "ECO: $joined_clocks new registers on $leaf_buffers new leaf buffers"
 
 # ------------------------------------------------------------------------------
 # Scan enables
@@ -614,7 +657,7 @@ foreach inst $new_insts {
 set rerouted 0
 dict for {name net} $touched_nets {
   if {[$block findNet $name] eq "NULL"} continue
-  if {[$net getSigType] ne "SIGNAL"} continue
+  if {[$net getSigType] in {POWER GROUND}} continue
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire

@@ -30,6 +30,8 @@ except = [
   "u_mask_cache.count_*",
   # Lockup latches where a chain enters and leaves a run of new registers
   "scan_lockup_restore_*",
+  # Leaf buffers of the new registers, on the input nets of start leaf buffers
+  "clkbuf_restore_*",
   # Removed cells, written by scripts/frozen_except.py from the patch list
   "_049191_",
   "_049194_",
@@ -714,15 +716,16 @@ except = [
   "remap4932",
   # End of the removed cells
 ]
-reason = "the new registers of the restore check and their lockup latches are new clock sinks, and the patch removes the old cones of the changed registers"
+reason = "the new registers of the restore check, their lockup latches and their leaf buffers are new clock tree cells and sinks, and the patch removes the old cones of the changed registers"
 
 # ------------------------------------------------------------------
 # Size of the change
 # ------------------------------------------------------------------
 # From the patch list: 1,950 new cells (1,804 gates and 146 registers) and
 # 681 removed, up to four lockup latches for chains without two neighbouring
-# core registers, and a quarter of the new cells again for repair buffers and
-# hold cells. No start cell is resized or moved. The nets routed again are the
+# core registers, and a quarter of the new cells again for the clock leaf
+# buffers of the new registers (one for each group of up to eight that share
+# an 8 um square), repair buffers and hold cells. No start cell is resized or moved. The nets routed again are the
 # new cells' nets and the start nets that the patch joins, with a tenth more
 # for nets that the router moves around congestion.
 
