@@ -375,8 +375,8 @@ The findings are listed in the following table. Severity is S (serious) or M (mi
      - S
      - No new register sits behind a clock gate. Valid flags load every cycle with a
        synchronous reset, and the sum is cleared at the start of every job.
-     - ``test=restore_check`` (back-to-back restores, empty table after a full one);
-       ``test=hazard``
+     - ``test=hazard``, whose restore check cases run restores one after another and an
+       empty table after full ones
    * - E2
      - A 120-bit count in one core stage needs about 11 full-adder levels, about 0.9 to
        1.1 ns at SS against 690 ps of logic.
@@ -390,21 +390,23 @@ The findings are listed in the following table. Severity is S (serious) or M (mi
      - M
      - The next entry is taken with the last read of the current one, and RUN is kept
        from that read, so each entry takes 24 cycles (6,158 for 256 entries).
-     - ``test=restore_check`` case e (FIGURE restore_check_cycles)
+     - ``test=hazard``, restore check case e (FIGURE restore_check_cycles)
    * - E4
      - A trigger after the check has failed but before BUSY falls leaves every region
        frozen, because only regions frozen during the check were to be released.
      - S
      - The end of the job releases when the job's freeze or a trigger froze the regions at
        any time up to and including the cycle that posts the status.
-     - RTL check of a trigger at each of 24 cycles around the end of a failed check
+     - A directed RTL check, outside the bench, of a trigger at each of 24 cycles around the
+       end of a failed check. No bench case covers it yet.
    * - E5
      - A trigger during a check that overlaps a release falls under two rules: the
        release rows start a snapshot, the job rows start nothing.
      - M
      - While a job runs, its check included, a trigger only freezes. The release rows apply
        only while no job runs.
-     - RTL check of a trigger during a failing and a passing check
+     - A directed RTL check, outside the bench, of a trigger during a failing and a passing
+       check. No bench case covers it yet.
    * - E6
      - The walk's own code 8 hides a broken check, since the earlier length cases accept
        any prefix of the walk. After a passed check the walk's length checks cannot be
@@ -413,20 +415,20 @@ The findings are listed in the following table. Severity is S (serious) or M (mi
      - The bench predicts the check up front, and a restore that ends in it must show no
        enable fall, no AXI4 read and no frame command. The walk's checks stay as a
        backstop, listed where coverage or mutants find them unreached.
-     - ``test=restore_check``, ``test=hazard``; bench faults of the check
+     - ``test=hazard`` with its restore check cases; ``make bench-faults-1.2``
    * - E7
      - The released netlist keeps only bits 6:0 of the captured RESTORE_BITS, so a compare
        with all 26 bits adds 19 registers that the plan did not count.
      - M
      - The compare reads bits 25:7 from job_image_beats, which holds them until
        freeze_req rounds it up after the check.
-     - ``test=restore_check`` (lengths that are not multiples of 128); equivalence of the
-       release 1.2 layout
+     - ``test=hazard`` restore check cases (lengths that are not multiples of 128);
+       equivalence of the release 1.2 layout (run 019)
    * - E8
      - A TABLE_LEN above 364 can overflow a 26-bit sum, so a wrapped sum could pass.
      - M
      - The sum has 27 bits, which a TABLE_LEN of up to 511 cannot overflow.
-     - ``test=restore_check`` case i (largest sum)
+     - ``test=hazard`` restore check case i (largest sum)
    * - E9
      - The plan did not say how the ECO adds its cells, registers and gates to the frozen
        layout, and a new clock gate on a leaf would put its registers about 97 ps after
@@ -441,4 +443,5 @@ The findings are listed in the following table. Severity is S (serious) or M (mi
        check, what writes of the job parameters do during it, and port resets during it.
      - M
      - The interface description states each.
-     - ``test=restore_check``; RTL check of rst_cfg_n during the check
+     - ``test=restore_check`` for the bound and RELEASED; rst_cfg_n during the check only in
+       a directed RTL check outside the bench

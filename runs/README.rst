@@ -26,6 +26,7 @@ No. Commit       Stage reached                WNS (ps)  TNS (ps)  Hold    Overfl
 016 fc406c5      make signoff, ECO release    +25.1     0         +11.9   n/a      0     9798 um2
 017 c74710f      Bench, coverage, mutants     n/a       n/a       n/a     n/a      n/a   n/a
 018 6ad41f0      make signoff, release 1.1    +25.1     0         +11.9   n/a      0     9798 um2
+019 d0e4cb7      Restore check ECO, sign-off  +25.1     0         +6.5    n/a      0     9981 um2
 === ============ ============================ ========= ========= ======= ======== ===== =========
 
 Run 001 and 002 are recorded in the trial placement record. Run 004 is the first whole
@@ -49,8 +50,10 @@ the 1.0 database rebuilt byte for byte, the ECO, both sign-offs, the release sig
 ECO layout and the hand-off, with the bench of release 1.0 (its release sign-off ran at
 commit 5ab3132). Run 017 added bench cases and proofs for the three mutant survivors, and
 run 018 repeated the release from a clean clone with them, at commit 6ad41f0 and, for the
-release sign-off, again at the release commit 418f2a4. The ECO routes only its changed nets, and its log gives no
-overflow figure.
+release sign-off, again at the release commit 418f2a4. Run 019 is the functional ECO of
+release 1.2 on the release 1.1 database, with its trials, whose last sign-off passed every
+check of the design and missed one goal on the change's size. The ECOs route only their
+changed nets, and their logs give no overflow figure.
 
 From run 005 on, WNS, TNS and hold are the sign-off command's worst figures over
 both modes and all three corners, the DRC count is the rule deck's markers of classes that

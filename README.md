@@ -8,122 +8,132 @@ selects and writes them to DDR over AXI4, and restores them without disturbing a
 bit. The specification is in `doc/spec.rst` and `doc/interface.rst`, the notes for chip
 integration in `doc/integration.rst`, and the review findings in `doc/design_review.rst`.
 
-![Routed layout of run 012, to which the ECO of release 1.1 adds three buffers at the south-east corner](runs/layout.png)
+![Routed layout of release 1.2, run 019](runs/layout.png)
 
 ## Status
 
-This is **release 1.1**, commit 418f2a4, named by its commit alone. Release 1.0 is commit
-e6780b9. A fresh clone of the project carries no tag, so neither release is named by one.
+This is **release 1.2**: the release 1.1 layout with a restore check added by a
+functional ECO, so that a restore with a wrong RESTORE_BITS or a table entry out of range
+ends before it freezes any region, reads any image beat or touches any frame. Its figures
+come from commit d0e4cb7 (run 019). Release 1.1 is commit 418f2a4 and release 1.0
+commit e6780b9, named by commit alone, since a fresh clone carries no tag.
 
-Release 1.1 is the layout of release 1.0 with three scan input buffers put back by an ECO,
-complete timing views, and bench cases and proofs for the three mutant survivors. A clean
-clone at commit 6ad41f0 ran `make final eco` and `make signoff` (run 018): it rebuilt the
-1.0 database byte for byte against run 012, ran the ECO on it, and the sign-off command
-gave SIGNOFF PASS on both layouts, with every project script passing on both. The sign-off
-command then ran on the ECO layout with its release bars and gave **SIGNOFF PASS**, its
-frozen check included, and `make handoff` ended with exit status 0 with every view read
-back. The release commit adds to commit 6ad41f0 only documents, run records, a further
-proof case and a row of the project's own in the sign-off pending list, and the release
-sign-off ran again on it and gave SIGNOFF PASS (run 018). Later commits change only the
-scripts of the project's own checks and the documents. An earlier release run of the same
-layout (run 016, commit 5ab3132) had the bench of release 1.0. The level is flat, so the
-sign-off command's timing is the flat timing itself.
+The release 1.2 layout is **not signed off**. Its last whole sign-off run (run 019) gave
+`SIGNOFF FAIL ocelot_sre_1_2 (not signed off): 28 passed; failed: goals, record`. Every
+check of the design passed, the frozen check against the release 1.1 layout included:
+timing in both modes at SS, TT and FF, clocks, equivalence with the resynthesized netlist
+and with the RTL, bench on the RTL and gate-level netlists, coverage, mutants, crossings,
+power, IR drop, routing, DRC and LVS. The goal on nets routed again missed its planned 3,900
+with 3,963, which stands in `signoff/pending`, and the record of the main figures has no
+row yet for the release 1.2 configuration. Every project script passed on the layout: the
+final-layout check, the clock report in both modes at three corners, the scan shift of all
+16 chains and the port buffer check. The release sign-off (`--release`) and `make handoff`
+from a clean checkout have not been run on release 1.2.
 
-RTL freeze is declared at commit 499adc3, and the RTL has not changed since commit 3f30fb8.
-The outline is fixed from the frozen netlist: a 210.87 um square core in a 215.19 um square
-die (46,307 um2), 54.6% utilized after placement.
+Releases 1.0 and 1.1 still rebuild from `rtl/` and `tb/`, which are unchanged, and
+`make released-files` compares their synthesized netlist, final DEFs and routed netlists
+with run 018 and found them identical. The RTL and bench of release 1.2 are the patches in
+`eco/release_1_2`, which make applies to copies under `build/release_1_2/src`. The 1.0 and
+1.1 configurations stay in `signoff/`, runnable by `make signoff-1.0` and `make
+signoff-1.1` with the bench they were released with.
 
 The following table gives each target of the specification against its measured figure
-on the ECO layout of run 018 (commit 6ad41f0). Every timing and clock figure equals that
-of release 1.0.
+on the release 1.2 layout of run 019 (commit d0e4cb7).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup, both modes, SS, TT, FF | 0 ps | +25.1 ps (func SS), shift +1369 ps | sign-off slack |
-| Hold, both modes, SS, TT, FF | 0 ps | +11.9 ps (FF), +18.5 (TT), +27.8 (SS) | sign-off slack |
-| Clock skew per domain | 80 ps | 45.2 ps clk_core (func SS); scan_clk as one domain 36.2, 32.5, 35.2 ps (SS, TT, FF) | clock report |
-| Insertion delay | 350 ps, clk_ctl 420 ps | 291.5 ps clk_core, 265.7 ps clk_ctl, 319.7 ps scan_clk (SS) | clock report |
-| Hold buffers and delay cells | under 10% of cell area | 4.17% (6,429 cells) | final-layout check |
-| SLVT cells | at most 28% | 2.93% | final-layout check |
-| Outline at RTL freeze | 46,307 um2, near-square | 46,306.7 um2, square, 54.6% | sign-off goals, placed-design check |
-| Static IR drop per rail | 3% | 1.48% VDD (10.3 mV), 1.25% VSS, estimate | sign-off ir |
-| Snapshot and restore rate | 24 clk_cfg cycles per frame | 24.00 and 24.00 | bench workload |
+| Setup, both modes, SS, TT, FF | 0 ps | +25.1 ps (func SS, rst_ctl_n to csr_bvalid), +35.5 ps on the new sum path; shift +1370 ps | sign-off slack |
+| Hold, both modes, SS, TT, FF | 0 ps | +6.5 ps (FF, a scan input of the mask cache), +17.8 (TT), +28.2 (SS) | sign-off slack |
+| Clock skew per domain | 80 ps | 55.0 ps clk_core (func SS); scan_clk as one domain 46.9, 37.2, 35.2 ps (SS, TT, FF) | clock report |
+| Insertion delay | 350 ps, clk_ctl 420 ps | 302.0 ps clk_core, 265.7 ps clk_ctl, 330.4 ps scan_clk (SS) | clock report |
+| Clock slew | 60 ps | 33.6 ps (TT) | sign-off clocks |
+| Hold buffers and delay cells | under 10% of cell area | 4.11% | final-layout check |
+| SLVT cells | at most 28% | 3.37% | final-layout check |
+| Outline | 46,307 um2, square | unchanged from release 1.1 | sign-off frozen and goals |
+| Static IR drop per rail | 3% | 1.48% VDD (10.3 mV), 1.30% VSS, estimate | sign-off ir |
+| Snapshot and restore rate | 24 clk_cfg cycles per frame | 24 and 24 | bench workload |
 | Trigger to freeze | 4 core cycles | 3 | bench workload |
-| Round trip of all 64 regions | bit-exact | bit-exact | bench workload |
-| Coverage | 90% lines and branches | 98.8% and 98.3% | sign-off coverage |
+| Restore check, full table | 32 x 256 + 32 = 8,224 core cycles | 6,158 | bench hazard (restore check cases) |
+| Coverage | 90% lines and branches | 98.7% and 98.2% | sign-off coverage |
 | Mutants | 85% of 30, 70% of 20 | 93.3% and 95% | sign-off mutants |
-| Size | about 50,000 placed cells | 64,850 placed, 46,418 synthesized | unit sizes, sign-off size |
-| Scan input buffers | within 10 um of the pin | 2.5 to 5.7 um, all 16 | port buffer check |
-| ECO size | no more than the change needs | 3 cells added; none moved, resized or removed; 6 nets rerouted | sign-off frozen and goals |
-| Timing views | within 3 ps of flat timing, 10 ps on scan ports | every sampled row of 6 views, 1.5 ps on scan_in[0] | view read-back |
+| Size | about 50,000 placed cells | 46,958 by the sign-off count, 47,061 synthesized | sign-off size |
+| Scan | 16 chains within one register | 1056 to 1057, 8 lockup latches | scan shift |
+| Scan input buffers | within 10 um of the pin | all 16 | port buffer check |
+| ECO size | set from the patch list | 2,148 cells added (at most 2,442), 681 removed (681), none resized or moved, 3,963 nets routed again (3,900, missed) | sign-off frozen and goals |
+| Power | none | 60.2 mW at TT on the workload, estimate | sign-off power |
 
-Power (60.0 mW at TT on the workload) and IR drop rest on the SRAMs' typical-only views and
-are estimates, as is every timing figure of a path through an SRAM (10% derate). The run
-records and the sign-off report excerpts are in `runs/`.
+Power and IR drop rest on the SRAMs' typical-only views and are estimates, as is every
+timing figure of a path through an SRAM (10% derate). The run records and the sign-off
+report excerpts are in `runs/`.
 
-### Changed since release 1.0
+### Changed since release 1.1
 
-- The repair after the clock tree had removed the port buffers of scan_in[0], [11] and
-  [13] and left up to 108 um of wire ahead of their first cells (run 014). The ECO stage
-  (`make eco`) reads the released database, puts a buffer beside each such pin, routes
-  only the changed nets and writes a layout of its own (run 015). The released flow is
-  unchanged, so `make final` still rebuilds the 1.0 database. The fix for the next full
-  build, a do-not-touch mark on the scan port buffers at stitching, is written in run 014
-  and not applied.
-- The ECO has its own sign-off configuration, `signoff/ocelot_sre_eco.toml`, with the same
-  locked limits, a frozen table against the 1.0 layout (logic, pins, pin order, outline,
-  clock tree and placement kept) and goals on the size of the change.
-- The images run ends a snapshot on the final pad at every level of the last beat, and
-  the port reset runs reset at each of 28 cycles after the last frame read and trigger
-  the next snapshot as the release begins (run 017). `make bench-faults` shows each case
-  failing on an RTL fault that only it catches, and `make proofs` holds the proofs about
-  the survivors.
-- The delay arcs of every timing view carry the block's 5% derate, the functional views
-  carry the clk_ctl_out arc from clk_core, and the hand-off hold reports are read back
-  against the sign-off run. The integration notes no longer ask the top for a forwarded
-  clock latency, and the top must not derate the block's arcs again.
+- A restore first walks the table and the mask cache: each entry's range, then the image
+  length that the entries' classes select, against RESTORE_BITS (interface description,
+  section 5.3; block specification, section 2.5). A failing check ends with code 5 or 8
+  and freezes nothing. A full table takes 6,158 core cycles, within the bound of 32 x
+  TABLE_LEN + 32. Before, the walk found these faults only after writing frames.
+- The change was reviewed before its RTL (design review rows E1 to E10): the count is
+  pipelined in two stages, the entries overlap, the sum has 27 bits, and a trigger up to the
+  posting of the status still releases the regions.
+- `make eco-restore` synthesizes the changed RTL with the released settings, computes the
+  changed register cones against the released synthesized netlist by simulation
+  (`scripts/eco_patch.py`), copies them into the release 1.1 database, removes the dead
+  cells, stitches the 146 new registers into the 16 chains (1056 to 1057 registers), gives
+  them leaf buffers of their own, repairs only the patch's cells and nets, and routes the
+  touched nets incrementally.
+- `signoff/ocelot_sre_1_2.toml` has the same locked limits, a frozen table against the
+  release 1.1 layout (pins, pin order, outline, clock tree and placement kept) and goals on
+  the change's size set from the patch list. `make signoff` rebuilds 1.0 and 1.1, compares
+  them with run 018, builds 1.2 and runs the sign-off command and the project scripts on it.
+- The bench predicts the check, counts port activity, and runs the restore check cases
+  after the hazards (the sign-off bench holds at most 12 runs). `make bench-faults-1.2`
+  shows seven RTL faults, each caught first by its own case.
 
 ### Open items and limits
 
-- Mutant survivors 9 (the fill level after the final pad), 12 (a shorter settle count
-  after a core reset) and 96 (flush states after an abort) stay survivors of the sign-off
-  draw (run 017). Bench cases that end a snapshot on the final pad at every level, and
-  that reset a port at each of 28 cycles after the last frame read and trigger the next
-  job as the release begins, catch none of them. The proofs in `tests/proofs` show 9 and
-  12 equal to the RTL at the outputs of their units under every input in the functional
-  mode, so no test can catch them there. Both proofs of 96 over the core domain's job
-  logic, a miter and a run on the RTL's registers, ended undecided after 600 s, so `make
-  proofs` fails on those two cases. The proofs do not cover shift mode.
-- The worst hold path (+11.9 ps at FF) is an SRAM address input, bound by the SRAM's 50 ps
-  hold time in its typical-only view. A clock lead at the SRAMs was tried and withdrawn,
-  because it spent 31 ps of the scan_clk skew limit for 500 cells (run 011).
+- The release 1.2 layout is not signed off: the goal on nets routed again missed (3,963
+  against 3,900), the sign-off record has no row for its configuration yet, and neither the
+  release sign-off nor `make handoff` nor a build from a clean checkout was run on it. The
+  hand-off views in `build/handoff` were last read back on the release 1.1 layout.
+- The first trials of the ECO showed that simulation words of 2,048 bits matched functions
+  that differ only in rare states. The patch now copies each changed cone whole and counts
+  a sink that reads a new register as changed, with words of 32,768 bits. Equal words are no
+  proof, and the equivalence check of the sign-off command is what showed the final patch
+  right.
+- Bench cases with a trigger around the end of a failed check, a trigger during a check
+  that overlaps a release, and rst_cfg_n during a check (review rows E4, E5 and E10) ran in
+  a directed RTL check that is not part of the bench, so the bench does not cover them.
+  `make bench-faults-1.2` has no fault for the case of both faults at once.
+- The walk's own length and range checks can no longer fire after a passed check. They are
+  kept as a backstop. Coverage lists 19 lines and 11 branches as not reached, which were not
+  traced to those checks in this session.
+- Mutant survivors 9, 12 and 96 of release 1.1 (run 017) stand as they were. The proofs of 9
+  and 12 do not cover shift mode, and both proofs of 96 are undecided, so `make proofs`
+  fails on those two cases.
+- The worst hold path is now +6.5 ps at FF, a scan input of the mask cache, against +11.9 ps
+  on an SRAM address input in release 1.1.
 - The locked limits plan 100,000 cells where the requirements plan about 50,000 placed
   cells, so the sign-off size bar (150,000) is twice as loose as the requirements imply.
-  The design meets either reading: 46,346 cells by the sign-off count. The item stands in
-  `signoff/pending` as a row of the project's own, which no check reads.
-- The sign-off rule deck samples the die in 97 of its 484 windows a draw. On the ECO layout
-  three draws covered parts of the rerouted scan input nets but no window at the
-  south-east corner where the three new buffers stand, so those cells and their first
-  wires rest on the router's own check, which found no violation (run 015). ASAP7 has no
-  LVS deck, so LVS traced metal to cell pins and extracted no device. The flow's own
-  `make lvs` is not used.
-- The flow's fix for the removed port buffers (a do-not-touch mark at stitching) is written
-  in run 014 and waits for the next full build. Until then the port buffer check covers the
-  scan inputs only. Other port buffers stand where global placement put them, up to 66 um
-  from their pins, and rst_core_n drives a repair buffer 51 um away. The read-back times
-  one port of each interface and rst_core_n in shift mode, and all agree with flat timing.
+  The design meets either reading. The item stands in `signoff/pending` as a row of the
+  project's own.
+- The sign-off rule deck samples the die in 97 of its 484 windows a draw. ASAP7 has no LVS
+  deck, so LVS traced metal to cell pins and extracted no device. The flow's own `make lvs`
+  is not used.
+- The flow's fix for the removed port buffers (a do-not-touch mark at stitching) waits for
+  the next full build. Other port buffers stand up to 66 um from their pins, and rst_core_n
+  drives a repair buffer 51 um away.
 - The views keep three top-level constraints that a Liberty file cannot carry: the
   clk_ctl_out clock definition, the AXI4-Lite multicycles and the clk_ctl setup
   uncertainty. The AXI4-Lite arcs read pessimistic by the block's clock reconvergence
-  credit (16.1 ps at SS). The views' clock tree path arcs carry no derate.
-- The RTL check rests on random simulation for 22 of its 52,262 compare points, and the
+  credit. The views' clock tree path arcs carry no derate.
+- The RTL check rests on random simulation for part of its compare points, and the
   crossings check does not search shift mode, as the sign-off command notes.
-- A restore length error is known only after every frame has been written.
 
 ## Hand-off
 
-`make handoff` builds the hand-off set into `build/handoff` from the ECO layout and its
-sign-off run, and reads it back. None of it is committed. The delay arcs of every view
+`make handoff` builds the hand-off set into `build/handoff` from the release 1.2 layout and
+its sign-off run, and reads it back. None of it is committed. The delay arcs of every view
 carry the block's 5% derate, edited in by `scripts/liberty_arcs.py`, and the top must not
 derate the block again (integration notes, section 2.5).
 
@@ -146,12 +156,14 @@ machine.
 
 | Command | Does |
 |---|---|
-| `make ci` | The test command: unit tests, reset check, sign-off function checks, flow to placement, placed-design check, early sign-off and equivalence |
+| `make ci` | The test command: unit tests, reset check, sign-off function checks of releases 1.0 and 1.2, flow to placement, placed-design check, early sign-off and equivalence |
 | `make place`, `make final` | Flow to placement, and on to the GDS of release 1.0 |
-| `make eco` | The scan input ECO on the final database, as a layout of its own |
-| `make signoff` | The whole sign-off on the released layout and on the ECO layout, with the placed and final-layout checks, the clock report, the scan shift and the port buffer check |
+| `make eco` | The scan input ECO of release 1.1 on the final database, as a layout of its own |
+| `make sources-1.2`, `make synth-1.2`, `make eco-restore` | The patched RTL and bench of release 1.2, its synthesis, and the restore check ECO on the release 1.1 database |
+| `make signoff` | The compare of releases 1.0 and 1.1 with run 018, the frozen exception list, the whole sign-off of release 1.2, and the placed and final-layout checks, the clock report, the scan shift and the port buffer check on its layout |
+| `make signoff-1.0`, `make signoff-1.1` | The sign-off and project scripts of the earlier releases, with their own RTL and bench |
 | `make check-final`, `make clock-report`, `make scan-shift`, `make port-buffers` | Each project script alone, with its fault cases, on the layout that `LAYOUT_VARIANT` names (`base` or `eco`) |
 | `make hold-classes`, `make path-classes`, `make unit-sizes` | Hold cells by cause, the worst path of each class and the cells of each unit, read with the last sign-off run's extraction |
 | `make views`, `make handoff`, `make views-readback` | Timing views and abstract, the hand-off set in `build/handoff`, and its read-back |
 | `make picture` | The placed and routed pictures in `runs/` |
-| `make proofs`, `make bench-faults` | Proofs about the mutant survivors (`make -j` runs them side by side), and the RTL faults that each new bench case must catch |
+| `make proofs`, `make bench-faults`, `make bench-faults-1.2` | Proofs about the mutant survivors (`make -j` runs them side by side), and the RTL faults that each new bench case must catch |
