@@ -152,5 +152,8 @@ Mutants                      93.3, 95%    93.3, 95%
 The worst setup path of the new logic is the multiply part into the sum, +35.5 ps at SS,
 and the worst hold path is a scan input of the mask cache from the table data register,
 +6.5 ps at FF. The rule deck's windows of the draws were not compared with the area that
-the ECO touched in this run. The release sign-off, the record run, the hand-off and a build
-from a clean checkout of release 1.2 were not complete when this record was written.
+the ECO touched in this run. ``make handoff`` ended with exit status 0 in the same checkout: every view of both modes at
+SS, TT and FF agreed with flat timing, every hold report matched the sign-off run (func FF
+6.5 ps, TT 17.8 ps, SS 28.2 ps), and all nine fault cases failed their own lines. A record
+run (``--record``) followed to write the main figures into ``runs/signoff.csv``. The release
+sign-off and a build from a clean checkout of release 1.2 were not run.

@@ -27,8 +27,10 @@ power, IR drop, routing, DRC and LVS. The goal on nets routed again missed its p
 with 3,963, which stands in `signoff/pending`, and the record of the main figures has no
 row yet for the release 1.2 configuration. Every project script passed on the layout: the
 final-layout check, the clock report in both modes at three corners, the scan shift of all
-16 chains and the port buffer check. The release sign-off (`--release`) and `make handoff`
-from a clean checkout have not been run on release 1.2.
+16 chains and the port buffer check. `make handoff` then ended with exit status 0 in the
+same checkout, with every view of both modes at SS, TT and FF read back against flat timing
+and the sign-off hold reports, and all nine fault cases failing their own lines. The release
+sign-off (`--release`) and a build from a clean checkout have not been run on release 1.2.
 
 Releases 1.0 and 1.1 still rebuild from `rtl/` and `tb/`, which are unchanged, and
 `make released-files` compares their synthesized netlist, final DEFs and routed netlists
@@ -93,9 +95,8 @@ report excerpts are in `runs/`.
 ### Open items and limits
 
 - The release 1.2 layout is not signed off: the goal on nets routed again missed (3,963
-  against 3,900), the sign-off record has no row for its configuration yet, and neither the
-  release sign-off nor `make handoff` nor a build from a clean checkout was run on it. The
-  hand-off views in `build/handoff` were last read back on the release 1.1 layout.
+  against 3,900), and neither the release sign-off nor a build from a clean checkout was
+  run on it. `make handoff` passed in the working checkout only.
 - The first trials of the ECO showed that simulation words of 2,048 bits matched functions
   that differ only in rare states. The patch now copies each changed cone whole and counts
   a sink that reads a new register as changed, with words of 32,768 bits. Equal words are no
