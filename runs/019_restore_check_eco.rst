@@ -155,5 +155,6 @@ and the worst hold path is a scan input of the mask cache from the table data re
 the ECO touched in this run. ``make handoff`` ended with exit status 0 in the same checkout: every view of both modes at
 SS, TT and FF agreed with flat timing, every hold report matched the sign-off run (func FF
 6.5 ps, TT 17.8 ps, SS 28.2 ps), and all nine fault cases failed their own lines. A record
-run (``--record``) followed to write the main figures into ``runs/signoff.csv``. The release
+run (``--record``) on the same layout then wrote the main figures into ``runs/signoff.csv``
+and gave ``SIGNOFF OPEN ocelot_sre_1_2 (not signed off): 28 passed; open: goals``. The release
 sign-off and a build from a clean checkout of release 1.2 were not run.

@@ -15,6 +15,23 @@ ocelot_sre,setup_slack_ns,0.02509
 ocelot_sre,synth_cells,46407
 ocelot_sre,timed_endpoints,70938
 ocelot_sre,wire_length_um,486491
+ocelot_sre_1_2,bench_restore_check_cycles,6158
+ocelot_sre_1_2,bench_restore_cycles_per_frame,24
+ocelot_sre_1_2,bench_snapshot_cycles_per_frame,24
+ocelot_sre_1_2,bench_trigger_to_freeze_cycles,3
+ocelot_sre_1_2,cell_area_um2,9980.93
+ocelot_sre_1_2,core_area_um2,44466.2
+ocelot_sre_1_2,die_area_um2,46306.7
+ocelot_sre_1_2,excepted_endpoints,3150
+ocelot_sre_1_2,exceptions,18
+ocelot_sre_1_2,hold_slack_ns,0.006532
+ocelot_sre_1_2,max_delays_ns,0.941176
+ocelot_sre_1_2,period_ns,0.941176
+ocelot_sre_1_2,power_mw,60.185
+ocelot_sre_1_2,setup_slack_ns,0.02509
+ocelot_sre_1_2,synth_cells,47061
+ocelot_sre_1_2,timed_endpoints,71530
+ocelot_sre_1_2,wire_length_um,513969
 ocelot_sre_eco,bench_restore_cycles_per_frame,24
 ocelot_sre_eco,bench_snapshot_cycles_per_frame,24
 ocelot_sre_eco,bench_trigger_to_freeze_cycles,3

@@ -25,7 +25,9 @@ timing in both modes at SS, TT and FF, clocks, equivalence with the resynthesize
 and with the RTL, bench on the RTL and gate-level netlists, coverage, mutants, crossings,
 power, IR drop, routing, DRC and LVS. The goal on nets routed again missed its planned 3,900
 with 3,963, which stands in `signoff/pending`, and the record of the main figures has no
-row yet for the release 1.2 configuration. Every project script passed on the layout: the
+row yet for the release 1.2 configuration. A second whole run with `--record` wrote that
+row into `runs/signoff.csv` and gave `SIGNOFF OPEN ocelot_sre_1_2 (not signed off): 28
+passed; open: goals`, the goal miss being the only item open. Every project script passed on the layout: the
 final-layout check, the clock report in both modes at three corners, the scan shift of all
 16 chains and the port buffer check. `make handoff` then ended with exit status 0 in the
 same checkout, with every view of both modes at SS, TT and FF read back against flat timing
