@@ -120,6 +120,24 @@ proc eco_special {inst_name pin kind argument} {
   lappend ::specials [list [eco_iterm $inst_name $pin] $kind $argument]
 }
 
+# A net that the patch or the repair leaves with no pin at all, such as the
+# output net of a removed cell, is deleted with its cells rather than kept as
+# a dead wire in the database, the DEF and the netlist. Nets that the ECO did
+# not touch are left as they are.
+proc sweep_dead_nets {step} {
+  set swept 0
+  dict for {name net} $::touched_nets {
+    set net [$::block findNet $name]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    if {[llength [$net getITerms]] || [llength [$net getBTerms]]} continue
+    odb::dbNet_destroy $net
+    dict unset ::touched_nets $name
+    incr swept
+  }
+  puts "ECO: $swept nets without pins deleted $step"
+  return $swept
+}
+
 proc eco_remove {inst_name} {
   set inst [find_inst $inst_name]
   if {$inst eq "NULL"} {
@@ -654,6 +672,7 @@ foreach inst $new_insts {
     touch [$iterm getNet]
   }
 }
+sweep_dead_nets "before routing"
 set rerouted 0
 dict for {name net} $touched_nets {
   if {[$block findNet $name] eq "NULL"} continue
@@ -680,6 +699,7 @@ if {![design_is_routed]} {
 # Repair on extracted wires
 # ------------------------------------------------------------------------------
 eco_repair_routed
+sweep_dead_nets "after the routed repair"
 
 # ------------------------------------------------------------------------------
 # Fill and database

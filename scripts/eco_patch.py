@@ -704,6 +704,19 @@ def main():
         for name in sorted(removed):
             out.write("eco_remove %s\n" % tcl_word(name))
 
+    # Nets that the patch list changes: its own new nets, and every start net
+    # that gains or loses a pin or belongs to a removed cell
+    start_nets = set()
+    for command in patch.commands:
+        words = command.split()
+        if words[0] == "eco_connect" and words[3].strip("{}") not in patch.new_nets:
+            start_nets.add(words[3].strip("{}"))
+    for name, pin, old, new in patch.reconnected:
+        if old is not None:
+            start_nets.add(old)
+    for name in removed:
+        start_nets.update(net for net in layout.pins[name].values() if net is not None)
+
     kinds = collections.Counter(kind for name, master, kind in patch.new_cells)
     with open(args.report, "w") as out:
         out.write("changed sinks %d\n" % len(changed))
@@ -711,6 +724,10 @@ def main():
         out.write("cells added %d (%s)\n" % (len(patch.new_cells), ", ".join("%s %d" % item for item in sorted(kinds.items()))))
         out.write("cells removed %d\n" % len(removed))
         out.write("pins reconnected %d\n" % len(patch.reconnected))
+        out.write("new nets %d\n" % len(patch.new_nets))
+        out.write("start nets changed %d\n" % len(start_nets))
+        out.write("pins joined by the flow %d (%s)\n" % (len(patch.specials), ", ".join(
+            "%s %d" % item for item in sorted(collections.Counter(kind for _, _, kind, _ in patch.specials).items()))))
         out.write("\n# changed sinks\n")
         for name, pin in changed:
             out.write("changed %s %s%s\n" % (name, pin, " (new)" if name in new_registers else ""))
