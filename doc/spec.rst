@@ -623,7 +623,11 @@ follows.
 
 The size of the change is set from the patch list before the layout is changed: the new
 and removed cells of the patch, up to four lockup latches, and a quarter of the new cells
-again for repair buffers and hold cells. The sign-off configuration of release 1.2 holds
+again for leaf buffers, repair buffers and hold cells. The nets routed again are the nets
+that the patch list adds or changes (every start net that gains or loses a pin, and the
+nets of removed cells), one start net for each pin that the flow joins on a new register
+(clock, scan enable and chain), two nets for each cell of the margin (its own and the net
+that it splits or joins), and a tenth more for nets that the router moves. The sign-off configuration of release 1.2 holds
 these as goals, and its frozen check keeps pins, pin order, outline, clock tree and
 placement against the release 1.1 layout, with the new registers, their lockup latches and
 leaf buffers, and the removed cells as the only exceptions. Logic is not kept, because new registers

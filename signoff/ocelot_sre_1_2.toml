@@ -723,11 +723,13 @@ reason = "the new registers of the restore check, their lockup latches and their
 # ------------------------------------------------------------------
 # From the patch list: 1,950 new cells (1,804 gates and 146 registers) and
 # 681 removed, up to four lockup latches for chains without two neighbouring
-# core registers, and a quarter of the new cells again for the clock leaf
+# core registers, and a quarter of the new cells again (488) for the clock leaf
 # buffers of the new registers (one for each group of up to eight that share
-# an 8 um square), repair buffers and hold cells. No start cell is resized or moved. The nets routed again are the
-# new cells' nets and the start nets that the patch joins, with a tenth more
-# for nets that the router moves around congestion.
+# an 8 um square), repair buffers and hold cells. No start cell is resized or
+# moved. The nets routed again are the patch list's 2,141 new nets and 1,438
+# changed start nets, one start net for each of the 438 pins that the flow
+# joins on the new registers, two nets for each of the 492 cells of the margin,
+# and a tenth more for nets that the router moves around congestion.
 
 [[goal]]
 figure = "cells_added"
@@ -747,4 +749,4 @@ max    = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 3900
+max    = 5501
