@@ -1,9 +1,9 @@
-Release 1.2 restore check: prediction of the check, port activity counts and the restore_check run of the top-level testbench
+Release 1.2 restore check: prediction of the check, port activity counts and the restore_check run of the top-level testbench, with triggers and port resets that meet the check
 Applied by make to copies of rtl/ and tb/ under build/release_1_2/src (make sources-1.2).
 
 --- a/tb/ocelot_sre_tb.sv
 +++ b/tb/ocelot_sre_tb.sv
-@@ -449,6 +449,47 @@
+@@ -449,6 +449,53 @@
    end
  
    // --------------------------------------------------------------------------
@@ -15,8 +15,10 @@ Applied by make to copies of rtl/ and tb/ under build/release_1_2/src (make sour
 +  int          command_offers       = 0;
 +  int          write_beat_offers    = 0;
 +  int          read_address_offers  = 0;
++  int          write_address_offers = 0;
 +  int          enable_falls         = 0;
 +  realtime     first_fall_ns        = -1.0;
++  realtime     first_rise_ns        = -1.0;
 +  realtime     irq_rise_ns          = -1.0;
 +  realtime     enables_left_high_ns = -1.0;
 +  logic [63:0] enables_before       = '1;
@@ -24,6 +26,7 @@ Applied by make to copies of rtl/ and tb/ under build/release_1_2/src (make sour
 +  always @(posedge frm_cmd_valid) command_offers++;
 +  always @(posedge frm_wr_valid) write_beat_offers++;
 +  always @(posedge noc_arvalid) read_address_offers++;
++  always @(posedge noc_awvalid) write_address_offers++;
 +  always @(posedge csr_irq) irq_rise_ns = $realtime;
 +
 +  always @(frz_clk_en) begin
@@ -31,16 +34,19 @@ Applied by make to copies of rtl/ and tb/ under build/release_1_2/src (make sour
 +      enable_falls++;
 +      if (first_fall_ns < 0.0) first_fall_ns = $realtime;
 +    end
++    if ((~enables_before & frz_clk_en) != '0 && first_rise_ns < 0.0) first_rise_ns = $realtime;
 +    if (enables_before === '1 && frz_clk_en !== '1) enables_left_high_ns = $realtime;
 +    enables_before = frz_clk_en;
 +  end
 +
 +  function automatic void clear_activity();
-+    command_offers      = 0;
-+    write_beat_offers   = 0;
-+    read_address_offers = 0;
-+    enable_falls        = 0;
-+    first_fall_ns       = -1.0;
++    command_offers       = 0;
++    write_beat_offers    = 0;
++    read_address_offers  = 0;
++    write_address_offers = 0;
++    enable_falls         = 0;
++    first_fall_ns        = -1.0;
++    first_rise_ns        = -1.0;
 +  endfunction
 +
 +  function automatic bit enables_high_since(realtime since);
@@ -286,22 +292,23 @@ Applied by make to copies of rtl/ and tb/ under build/release_1_2/src (make sour
        if (status[0] !== 1'b1 && status[1] !== 1'b1) fail($sformatf("STATUS %h just after a start, neither BUSY nor DONE", status));
      end
    endtask
-@@ -2085,24 +2168,268 @@
+@@ -2085,24 +2168,495 @@
    endtask
  
    // --------------------------------------------------------------------------
 +  // Run: restore check
 +  // --------------------------------------------------------------------------
 +
-+  localparam longint CHECK_BASE_ONE = 40'h00_0a00_0000;
-+  localparam longint CHECK_BASE_TWO = 40'h00_0b00_0000;
++  localparam longint CHECK_BASE_ONE   = 40'h00_0a00_0000;
++  localparam longint CHECK_BASE_TWO   = 40'h00_0b00_0000;
++  localparam longint CHECK_BASE_THREE = 40'h00_0c00_0000;
 +
 +  // csr_irq is driven on clk_ctl_out, so it may follow DONE by one of its periods
 +  localparam int IRQ_LAG_CYCLES = 2;
 +
 +  int    check_cycles = -1;
 +  int    image_table  = -1;
-+  string check_cases  = "abcdefghi";
++  string check_cases  = "abcdefghijkl";
 +
 +  function bit case_selected(byte letter);
 +    for (int i = 0; i < check_cases.len(); i++) if (check_cases[i] == letter) return 1'b1;
@@ -340,11 +347,19 @@ Applied by make to copies of rtl/ and tb/ under build/release_1_2/src (make sour
 +    end
 +  endfunction
 +
++  // Two frames, logic and block RAM, for restores repeated many times
++  function void table_three();
++    table_length = 0;
++    add_entry(30000, 1, 1, 21);
++    add_entry(30100, 1, 9, 45);
++  endfunction
++
 +  // The image and the saved fabric follow the table of the last snapshot taken here
 +  task use_table(int which);
 +    if (which == 1) table_one();
-+    else table_two();
-+    set_base(which == 1 ? CHECK_BASE_ONE : CHECK_BASE_TWO);
++    else if (which == 2) table_two();
++    else table_three();
++    set_base(which == 1 ? CHECK_BASE_ONE : which == 2 ? CHECK_BASE_TWO : CHECK_BASE_THREE);
 +    load_table();
 +    if (image_table != which) begin
 +      save_fabric();
@@ -412,10 +427,177 @@ Applied by make to copies of rtl/ and tb/ under build/release_1_2/src (make sour
 +    check_round_trip();
 +  endtask
 +
++  // A trigger sampled FREEZE_LAG_CYCLES + IRQ_LAG_CYCLES or more before
++  // csr_irq has frozen the regions before DONE, and one sampled once csr_irq
++  // is high meets no job. Either outcome is taken in between.
++  localparam int FREEZE_LAG_CYCLES = 4;
++  localparam int POST_STEPS        = 24;
++  localparam int POST_LEAD         = 21;
++  localparam int TRIGGER_CYCLES    = 20;
++  localparam int RESET_CYCLES      = 8;
++
++  // Region 62 holds no frame of table three. Its acknowledge is held low, so
++  // that each release waits there while the next restore starts.
++  localparam int          SLOW_REGION  = 62;
++  localparam logic [63:0] HELD_RELEASE = 64'h3fff_ffff_ffff_ffff;
++
++  // Falling edge before a cycle after the CTRL response
++  task wait_start_cycles(int cycles, string what);
++    realtime due;
++    due = ctrl_response_ns + (real'(cycles) - 0.5) * core_period;
++    if ($realtime > due + core_period / 4.0) fail($sformatf("%s: cycle %0d after the CTRL response already passed", what, cycles));
++    while ($realtime < due - core_period / 4.0) @(negedge clk_core);
++  endtask
++
++  function int port_offers();
++    return command_offers + write_beat_offers + read_address_offers + write_address_offers;
++  endfunction
++
++  // End of a restore in its check
++  task check_ended_in_check(logic [31:0] status, int code, int error_frame, int falls, string what);
++    expect_value($sformatf("status code of %s", what), int'(status[7:4]), code);
++    reg_expect(REG_ERR_FRAME, 32'(error_frame));
++    reg_expect(REG_CORR_COUNT, 32'd0);
++    reg_expect(REG_DERR_COUNT, 32'd0);
++    reg_expect(REG_IMAGE_BITS, 32'(last_image_bits));
++    expect_value($sformatf("freeze enable falls in %s", what), enable_falls, falls);
++    expect_value($sformatf("rises of noc_arvalid in %s", what), read_address_offers, 0);
++    expect_value($sformatf("AXI4 read beats in %s", what), ddr.read_beats, 0);
++    expect_value($sformatf("rises of noc_awvalid in %s", what), write_address_offers, 0);
++    expect_value($sformatf("AXI4 write bursts in %s", what), ddr.write_bursts, 0);
++    expect_value($sformatf("rises of frm_cmd_valid in %s", what), command_offers, 0);
++    expect_value($sformatf("rises of frm_wr_valid in %s", what), write_beat_offers, 0);
++    if (hub.read_log.size() != 0 || hub.write_log.size() != 0)
++      fail($sformatf("%s: frames read (%s) and written (%s)", what, list_text(hub.read_log), list_text(hub.write_log)));
++  endtask
++
++  // Release after DONE
++  task check_release_after_done(string what);
++    if (first_rise_ns >= 0.0 && first_rise_ns < irq_rise_ns - (real'(IRQ_LAG_CYCLES) + 0.25) * core_period)
++      fail($sformatf("%s: region 0 rose %0.1f ns before csr_irq, before DONE", what, irq_rise_ns - first_rise_ns));
++  endtask
++
++  // Nothing after the release
++  task check_quiet_after(string what);
++    logic [31:0] status;
++    int          seen;
++    seen = activity() + write_address_offers;
++    repeat (16) @(negedge clk_core);
++    reg_read(REG_STATUS, status);
++    if (status[1:0] !== 2'b10 || frz_clk_en !== '1 || activity() + write_address_offers != seen)
++      fail($sformatf("%s: STATUS %h, enables %h, or port traffic after the release", what, status, frz_clk_en));
++  endtask
++
++  // Trigger near the end of a failed check, counted from csr_irq without one
++  task trigger_near_end(int restore_bits, int offset, int reference);
++    logic [31:0] first;
++    logic [31:0] status;
++    string       what;
++    bit          started;
++
++    what = $sformatf("trigger %0d cycles from csr_irq of a failed check", offset);
++    reg_write(REG_RESTORE_BITS, 32'(restore_bits));
++    reg_write(REG_IRQ_STATUS, 32'h1);
++    predict_snapshot();
++    start_job(OP_RESTORE, 1'b0);
++    wait_start_cycles(reference + offset, what);
++    drive_trigger();
++    reg_read(REG_STATUS, first);
++    wait_job(status);
++
++    started = command_offers != 0 || write_address_offers != 0;
++    if (started) note($sformatf("%s: a snapshot started after DONE", what));
++    else note($sformatf("%s: taken by the running job", what));
++    if (freeze_monitor.trigger_latency < 0 || freeze_monitor.trigger_latency > FREEZE_LAG_CYCLES)
++      fail($sformatf("%s: trigger to freeze %0d cycles", what, freeze_monitor.trigger_latency));
++    if (started && offset <= -(IRQ_LAG_CYCLES + FREEZE_LAG_CYCLES))
++      fail($sformatf("%s: a snapshot started, although the trigger froze the regions before DONE", what));
++    if (!started && offset >= 0)
++      fail($sformatf("%s: no snapshot started, although csr_irq was already high", what));
++
++    if (started) begin
++      if (first[0] !== 1'b1 || int'(first[7:4]) != CODE_LENGTH_ERROR)
++        fail($sformatf("%s: STATUS %h while its snapshot ran, expected BUSY and the check's code", what, first));
++      check_snapshot(status);
++      expect_value($sformatf("freeze enable falls in %s", what), enable_falls, 1);
++      expect_value($sformatf("rises of noc_arvalid in %s", what), read_address_offers, 0);
++      // The snapshot rewrote the image at the table's base, so the next round trip takes a new one
++      image_table = -1;
++    end else begin
++      check_ended_in_check(status, CODE_LENGTH_ERROR, error_frame_before, 1, what);
++      check_release_after_done(what);
++    end
++    wait_released();
++    check_quiet_after(what);
++  endtask
++
++  // Trigger during a check. A failed check returns with its release held at the slow region.
++  task triggered_check(int restore_bits, int code, bit in_release, string what);
++    logic [31:0] status;
++    int          reference;
++
++    reference = check_cycles;
++    mutate_fabric(3);
++    reg_write(REG_RESTORE_BITS, 32'(restore_bits));
++    reg_write(REG_IRQ_STATUS, 32'h1);
++    predict_restore(restore_bits);
++    expect_value($sformatf("predicted code of %s", what), expected_code, code);
++    start_job(OP_RESTORE);
++    wait_start_cycles(TRIGGER_CYCLES, what);
++    if (in_release ? (frz_clk_en === '0 || frz_clk_en === '1) : (frz_clk_en !== '1))
++      fail($sformatf("%s: enables %h at the trigger", what, frz_clk_en));
++    note($sformatf("%s: enables %h at the trigger", what, frz_clk_en));
++    drive_trigger();
++    expect_freeze_latency(what);
++    wait_job(status);
++
++    if (ends_in_check(code)) begin
++      check_ended_in_check(status, code, (code == CODE_TABLE_ERROR) ? expected_error_frame : error_frame_before, 1, what);
++      check_release_after_done(what);
++      wait_enables(HELD_RELEASE);
++      expect_value($sformatf("port offers after %s", what), port_offers(), 0);
++      expect_value($sformatf("freeze enable falls after %s", what), enable_falls, 1);
++    end else begin
++      if (TRIGGER_CYCLES + FREEZE_LAG_CYCLES >= reference)
++        fail($sformatf("%s: trigger at cycle %0d, not ahead of the check's freeze at %0d", what, TRIGGER_CYCLES, reference));
++      check_restore(status, restore_bits);
++      expect_value($sformatf("status code of %s", what), int'(status[7:4]), code);
++      expect_value($sformatf("freeze enable falls in %s", what), enable_falls, 1);
++      expect_value($sformatf("rises of noc_awvalid in %s", what), write_address_offers, 0);
++      check_round_trip();
++    end
++  endtask
++
++  // Port reset during a check
++  task reset_in_check(int restore_bits, int port, int code, string what);
++    logic [31:0] status;
++    logic [31:0] error_frame;
++    int          reference;
++
++    reference = check_cycles;
++    reg_read(REG_ERR_FRAME, error_frame);
++    reg_write(REG_RESTORE_BITS, 32'(restore_bits));
++    reg_write(REG_IRQ_STATUS, 32'h1);
++    predict_restore(restore_bits);
++    start_job(OP_RESTORE, 1'b0);
++    wait_start_cycles(RESET_CYCLES, what);
++    set_reset(port, 1'b0);
++    #(RESET_NS);
++    set_reset(port, 1'b1);
++    if (cycles_since_start($realtime) >= reference)
++      fail($sformatf("%s: reset released at cycle %0d, not ahead of the check's freeze at %0d", what, cycles_since_start($realtime), reference));
++    wait_job(status);
++
++    check_ended_in_check(status, code, int'(error_frame), 0, what);
++    if (status[2] !== 1'b1) fail($sformatf("STATUS %h after %s, RELEASED low", status, what));
++    check_quiet_after(what);
++  endtask
++
 +  task test_restore_check();
 +    logic [31:0] held [256];
 +    int          length;
 +    int          count;
++    int          reference;
 +
 +    watchdog_ns = 400000.0;
 +    void'($value$plusargs("cases=%s", check_cases));
@@ -524,6 +706,57 @@ Applied by make to copies of rtl/ and tb/ under build/release_1_2/src (make sour
 +      checked_restore(length - 1, CODE_LENGTH_ERROR, "the largest table one bit short");
 +      checked_restore(length - (1 << 25), CODE_LENGTH_ERROR, "the largest table 2^25 bits short");
 +      next_restore(1);
++    end
++
++    // Offsets count from csr_irq of the same restore without a trigger
++    if (case_selected("j")) begin
++      note("A trigger at each cycle around the end of a failed check");
++      use_table(3);
++      reg_write(REG_TRIG_CTRL, 32'h1);
++      length = int'(table_bits()) + 1;
++      failed_restore(length, CODE_LENGTH_ERROR, "the failed check without a trigger");
++      reference = check_cycles;
++      /* verilator unroll_disable */
++      for (int step = 0; step < POST_STEPS; step++) trigger_near_end(length, step - POST_LEAD, reference);
++      reg_write(REG_TRIG_CTRL, 32'h0);
++      next_restore(3);
++    end
++
++    // The first restore times a passed check of table three
++    if (case_selected("k")) begin
++      note("A trigger during a failing check, then during a failing and a passing check that meet a release");
++      next_restore(3);
++      length = int'(table_bits());
++      reg_write(REG_TRIG_CTRL, 32'h1);
++      acks.set_never_rises(SLOW_REGION);
++      triggered_check(length + 1, CODE_LENGTH_ERROR, 1'b0, "a trigger during a failing check");
++
++      // A third entry out of range, written while the release waits
++      add_entry(65500, 40, 2, 0);
++      reg_write(REG_TABLE_INDEX, 32'd2);
++      reg_write(REG_TABLE_DATA, table_entries[2]);
++      reg_write(REG_TABLE_LEN, 32'd3);
++      triggered_check(length, CODE_TABLE_ERROR, 1'b1, "a trigger during a failing check and a release");
++
++      table_length = 2;
++      reg_write(REG_TABLE_LEN, 32'd2);
++      triggered_check(length, CODE_DONE, 1'b1, "a trigger during a passing check and a release");
++      acks.set_region(SLOW_REGION, 8.0);
++      wait_released();
++      check_quiet_after("a trigger during a passing check and a release");
++      reg_write(REG_TRIG_CTRL, 32'h0);
++    end
++
++    if (case_selected("l")) begin
++      note("A port's reset during a passing and a failing check");
++      next_restore(3);
++      length = int'(table_bits());
++      reset_in_check(length, RESET_CFG, CODE_CFG_RESET, "rst_cfg_n during a passing check");
++      next_restore(3);
++      reset_in_check(length + 1, RESET_CFG, CODE_CFG_RESET, "rst_cfg_n during a failing check");
++      next_restore(3);
++      reset_in_check(length, RESET_NOC, CODE_NOC_RESET, "rst_noc_n during a passing check");
++      next_restore(3);
 +    end
 +  endtask
 +
