@@ -20,11 +20,15 @@
 set -uo pipefail
 
 cd "$(dirname "$0")/.."
+mkdir -p "$1" || exit 1
 out_dir=$(readlink -f "$1")
 shift
 cases_file=${BENCH_CASES:-tests/cases/bench_faults.txt}
 design=${BENCH_DESIGN:-design.json}
-mkdir -p "$out_dir"
+if [ -z "$out_dir" ] || [ "$out_dir" = / ]; then
+  echo "FAIL  no output folder"
+  exit 1
+fi
 
 for tool in verilator python3; do
   if ! command -v "$tool" > /dev/null; then
