@@ -619,6 +619,15 @@ signoff: $(RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.gds $(R12_RESULTS)/6_fina
 	done; \
 	exit $$status
 
+# The sign-off run's DRC windows against the cells and nets that the ECO of
+# release 1.2 changed, for its run record
+PYTHON_EXE ?= python3
+
+.PHONY: drc-windows
+drc-windows:
+	$(PYTHON_EXE) scripts/drc_windows.py --windows $(R12_SIGNOFF_OUT)/drc \
+	  --start $(ECO_RESULTS)/6_final.def --final $(R12_RESULTS)/6_final.def
+
 # The earlier releases with their own configurations, RTL and bench
 signoff-1.0: $(RESULTS)/6_final.gds $(SETTINGS)
 	@status=0; \

@@ -397,16 +397,21 @@ The findings are listed in the following table. Severity is S (serious) or M (mi
      - S
      - The end of the job releases when the job's freeze or a trigger froze the regions at
        any time up to and including the cycle that posts the status.
-     - A directed RTL check, outside the bench, of a trigger at each of 24 cycles around the
-       end of a failed check. No bench case covers it yet.
+     - ``test=hazard`` restore check case j (a trigger at each of 24 cycles around the end
+       of a failed check); ``make bench-faults-1.2`` rows post_cycle and end_trigger. The
+       interface description does not state the last cycle at which a trigger is still
+       taken by the job, so the case accepts either outcome 1 to 5 cycles before the
+       interrupt. Open.
    * - E5
      - A trigger during a check that overlaps a release falls under two rules: the
        release rows start a snapshot, the job rows start nothing.
      - M
      - While a job runs, its check included, a trigger only freezes. The release rows apply
        only while no job runs.
-     - A directed RTL check, outside the bench, of a trigger during a failing and a passing
-       check. No bench case covers it yet.
+     - ``test=hazard`` restore check case k (a trigger during a failing check, and during a
+       failing and a passing check that meet a release); ``make bench-faults-1.2`` rows
+       release_row and busy_check. A trigger during a passing check with no release in
+       progress has no case.
    * - E6
      - The walk's own code 8 hides a broken check, since the earlier length cases accept
        any prefix of the walk. After a passed check the walk's length checks cannot be
@@ -443,5 +448,8 @@ The findings are listed in the following table. Severity is S (serious) or M (mi
        check, what writes of the job parameters do during it, and port resets during it.
      - M
      - The interface description states each.
-     - ``test=restore_check`` for the bound and RELEASED; rst_cfg_n during the check only in
-       a directed RTL check outside the bench
+     - ``test=restore_check`` for the bound and RELEASED; case l for rst_cfg_n during a
+       passing and a failing check and rst_noc_n during a passing one; ``make
+       bench-faults-1.2`` row check_reset. Writes of the job parameters during a check,
+       rst_noc_n during a failing check, and a port reset between a failed check and its
+       status have no case.
