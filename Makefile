@@ -620,12 +620,14 @@ signoff: $(RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.gds $(R12_RESULTS)/6_fina
 	exit $$status
 
 # The sign-off run's DRC windows against the cells and nets that the ECO of
-# release 1.2 changed, for its run record
+# release 1.2 changed, for its run record. DRC_DRAWS may name the drc folders
+# of further runs with another --seed, whose windows are then counted too.
 PYTHON_EXE ?= python3
+DRC_DRAWS  ?= $(R12_SIGNOFF_OUT)/drc
 
 .PHONY: drc-windows
 drc-windows:
-	$(PYTHON_EXE) scripts/drc_windows.py --windows $(R12_SIGNOFF_OUT)/drc \
+	$(PYTHON_EXE) scripts/drc_windows.py --windows $(DRC_DRAWS) \
 	  --start $(ECO_RESULTS)/6_final.def --final $(R12_RESULTS)/6_final.def
 
 # The earlier releases with their own configurations, RTL and bench

@@ -91,12 +91,18 @@ def inside(windows, x, y):
 # ------------------------------------------------------------------------------
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--windows", required=True, help="drc folder of a sign-off run")
+    parser.add_argument("--windows", nargs="+", required=True, help="drc folders of sign-off runs")
     parser.add_argument("--start", required=True, help="DEF before the ECO")
     parser.add_argument("--final", required=True, help="DEF after the ECO")
     args = parser.parse_args()
 
-    windows = read_windows(args.windows)
+    windows = []
+    seen = set()
+    for folder in args.windows:
+        for name, box in read_windows(folder):
+            if box.to_s() not in seen:
+                seen.add(box.to_s())
+                windows.append((name, box))
     start_cells, start_nets = read_def(args.start)
     final_cells, final_nets = read_def(args.final)
 
