@@ -17,11 +17,10 @@ Description, and the block's organization in the Ocelot-SRE Block Specification.
 document gives what the top level needs to place, connect, power and time the block.
 
 The hand-off is that of release 1.2, the release 1.1 layout with the restore check added by
-a functional ECO (Block Specification, section 9), signed off in run 019. The ECO kept
+a functional ECO (Block Specification, section 9), signed off in run 021. The ECO kept
 pins, outline, clock trees and every start cell in place, so the pin map, supply pins,
-obstructions and keep-out of sections 3 and 4 are unchanged. Where a figure below names run
-016 or 018 it is that of release 1.1 and was not measured again on release 1.2. The figures
-of release 1.2 that the sign-off run gives stand in its run record.
+obstructions and keep-out of sections 3 and 4 are unchanged. The figures below are those
+of run 021 unless a figure names an earlier run.
 
 2. Hand-off views
 =================
@@ -30,9 +29,9 @@ of release 1.2 that the sign-off run gives stand in its run record.
 ------------
 
 ``make handoff`` builds the views listed in the following table into ``build/handoff``.
-Nothing built is kept in the repository. They are taken from the ECO layout and its
-sign-off run. In run 016 every view was written and read back, and ``make handoff`` ended
-with exit status 0.
+Nothing built is kept in the repository. They are taken from the release 1.2 layout and its
+sign-off run. In run 021 every view was written and read back from a clean checkout, and
+``make handoff`` ended with exit status 0.
 
 ============================== ==============================================================
 File                           Content
@@ -104,7 +103,7 @@ clk_ctl_out budgets need no reference register, because they count from that clo
 port. The files are in ps and fF.
 
 The read-back times every port path endpoint with these files and compares it with the
-slacks that the sign-off constraints give in the same session. In run 016 the 1,805
+slacks that the sign-off constraints give in the same session. In run 021 the 1,805
 endpoints of each functional file and the 1,940 of each shift file agreed within 0.01 ps.
 
 2.4 Read-back
@@ -131,23 +130,23 @@ shared path runs from the clk_core pin through the divider to the point where cl
 leaves the clk_ctl tree, so the view reads these slacks pessimistic by the credit. Each flat
 path's credit, less the credit that the top still gives, is therefore taken off its flat
 slack before the comparison (column Credit, and Diff is View less Flat plus Credit). The
-following excerpt is the functional view at SS in run 016 (slack and arrival in ps).
+following excerpt is the functional view at SS in run 021 (slack and arrival in ps).
 
 ::
 
    Port                             Check       View arc      Flat  Credit      View    Diff  Result
-   frame    frm_rd_data[0]          setup           62.9     358.7     0.0     358.6    -0.1  PASS
-   frame    frm_wr_data[0]          max            380.9     435.8     0.0     437.3     1.5  PASS
-   noc      noc_rdata[0]            hold            19.2     106.5     0.0     107.8     1.3  PASS
+   frame    frm_rd_data[0]          setup           62.8     357.9     0.0     357.8    -0.1  PASS
+   frame    frm_wr_data[0]          max            381.1     436.5     0.0     438.1     1.6  PASS
+   noc      noc_rdata[0]            hold            19.2     106.4     0.0     107.7     1.3  PASS
    control  csr_wdata[0]            setup          -56.4     686.5    16.1     671.9     1.5  PASS
-   control  csr_wdata[0]            hold           145.6     262.8    16.1     249.1     2.3  PASS
+   control  csr_wdata[0]            hold           145.7     262.8    16.1     249.1     2.3  PASS
    control  csr_rdata[0]            max            682.3     810.5    16.1     796.2     1.8  PASS
-   freeze   frz_clk_en[0]           max            551.8     160.7     0.0     161.7     1.0  PASS
+   freeze   frz_clk_en[0]           max            552.1     160.6     0.0     161.6     1.0  PASS
    reset    rst_ctl_n>csr_bvalid    max            163.4      25.1     0.0      24.8    -0.3  PASS
    clock    clk_ctl_out             rise late      460.0     461.6     0.0     460.0    -1.6  PASS
 
-Every row of every view passed at every corner in run 016, and again in run 018, the
-release run on the same layout, which gave the same excerpt and scan_in[0] rows. In the layout of release 1.0
+Every row of every view passed at every corner in run 021, as in runs 016 and 018 on the
+release 1.1 layout. In the layout of release 1.0
 the shift-mode views failed on scan_in[0], whose pin reached its first cell over about
 106 um of wire along the south edge. The view lumped that net into its pin capacitance, so
 its setup slack read pessimistic and its hold slack optimistic. The ECO of release 1.1
@@ -171,15 +170,15 @@ setup gained 18 to 28 ps and hold lost 17 to 21 ps, with 54.7 ps left at FF.
 Each hold report of the hand-off is read back against the worst hold slack of its mode and
 corner that the sign-off run records. The report's worst slack, removal checks left out,
 must equal that figure as the report rounds it, and every clock that the report times
-must be defined in the standalone constraints of its mode. In run 016 all six reports
-agreed, at 27.8, 18.5 and 11.9 ps at SS, TT and FF in both modes.
+must be defined in the standalone constraints of its mode. In run 021 all six reports
+agreed, at 28.4, 17.8 and 7.2 ps at SS, TT and FF in both modes.
 
 Nine fault cases must each fail on their own line: the SS view given as the FF view, a view
 written with the input drivers counted in, a missing view, a view whose delay arcs are left
 underated, a view without the clk_ctl_out arc, the FF hold report given as the SS one, the
 shift-mode hold report given as the functional one, and for the edit of section 2.2, a
 view edited twice and a model that does not mark its early timing groups. All nine failed
-as required in run 016.
+as required in run 021.
 
 2.5 Use at the top level
 ------------------------
@@ -198,7 +197,7 @@ The views need the following at the top level.
   end from clk_ctl_out to clk_core and at the start from clk_core to clk_ctl_out, with hold
   at 1), and the clk_ctl setup uncertainty of 56.48 ps on the inputs.
 - The AXI4-Lite slacks read pessimistic by the block's clock reconvergence credit, which
-  only flat timing gives (16.1, 11.2 and 8.6 ps at SS, TT and FF in run 016).
+  only flat timing gives (16.1, 11.2 and 8.6 ps at SS, TT and FF in run 021).
 - The views leave out path exceptions with ``-through`` or ``-to``, and no view holds a
   bound. The top level must give again the bounds that start or end at the block's ports
   (the resets, the freeze acknowledges and the scan ports in the functional mode), as the
@@ -303,28 +302,30 @@ scan_clk     Port, north edge                          10.0         Shift
 
 For balancing at the top level, the insertion delay from each clock port to the block's
 registers is given in the following table, as late arrivals with derates from the clock
-report of run 016 (``make clock-report`` on the ECO layout), equal to those of run 012.
+report of run 021 (``make clock-report`` on the release 1.2 layout).
 clk_ctl counts from the clk_core port through
 the divider. The scan_clk row is that of shift mode, in which scan_clk reaches every
-register through the four tree multiplexers and is judged as one domain over all 16,799
+register through the four tree multiplexers and is judged as one domain over all 16,949
 registers, with each tree's share listed only as information.
 
 ============ ======== ======== ======== ======== ======== ======== ======== ======== ========
 Clock        SS mean  SS max   SS skew  TT mean  TT max   TT skew  FF mean  FF max   FF skew
 ============ ======== ======== ======== ======== ======== ======== ======== ======== ========
-clk_core     268.1    291.5    45.2     206.0    218.3    28.1     173.1    184.4    25.5
-clk_ctl      262.3    265.7    11.8     196.6    199.4    9.2      161.4    163.9    7.9
-clk_cfg      164.7    167.9    14.6     126.2    129.3    12.7     106.2    109.6    12.2
+clk_core     269.3    301.6    54.5     206.8    228.0    37.2     173.8    191.8    32.8
+clk_ctl      262.4    265.7    11.8     196.7    199.4    9.2      161.5    164.0    7.9
+clk_cfg      165.0    168.1    14.7     126.3    129.4    12.7     106.3    109.7    12.2
 clk_noc      159.0    168.8    20.0     120.1    127.6    15.0     99.5     106.3    12.8
-scan_clk     305.0    319.7    36.2     233.0    246.7    32.5     194.7    209.6    35.2
+scan_clk     305.8    330.4    46.9     233.6    251.5    37.3     195.2    209.6    35.2
 ============ ======== ======== ======== ======== ======== ======== ======== ======== ========
 
 Every row lies within the skew and insertion limits of the Block Specification, section
-8.4, and the clock report passed in both modes at every corner in run 016. The clk_core
+8.4, and the clock report passed in both modes at every corner in run 021. The leaf
+buffers of the restore check's new registers raised the clk_core skew at SS from 45.2 ps
+in release 1.1 to 54.5 ps. The clk_core
 tree sets the latest scan_clk arrival at every corner.
 
 The arrival of clk_ctl_out at its own output port, early and late, is given in the
-following table in ps, from the read-back of run 016 with the sign-off extraction. The
+following table in ps, from the read-back of run 021 with the sign-off extraction. The
 functional views carry the same arrivals in their clk_ctl_out arc, within 1.6 ps.
 
 =========== ========== ========== ==========
@@ -390,7 +391,7 @@ registers are ordered by clock leaf (Block Specification, section 9). The ECO of
 1.2 added its 146 registers between registers of the core domain, and chains 0 and 15, which
 hold no two neighbouring core registers, took theirs as one run between two lockup latches
 each. The chains of release 1.2 are listed in the following table, from the scan trace of
-``make scan-shift`` in run 019.
+``make scan-shift`` in run 021, the same as in run 019.
 
 ============= ========== ============= ==============================================
 Chains        Length     Lockup latch  Output
@@ -411,20 +412,20 @@ of hold uncertainty on scan_clk, at a 10 ns period.
 9. Static IR drop
 =================
 
-The sign-off IR check of run 016 fed each rail from the whole length of its M9 straps at
+The sign-off IR check of run 021 fed each rail from the whole length of its M9 straps at
 0.70 V and found the worst drops inside the block that are listed in the following table,
 with what is left to the top level of each rail.
 
 ===== ========== ========= ======================================= ====================
 Rail  Drop (mV)  Drop (%)  Worst point, at (x, y) in um            Left for top (mV)
 ===== ========== ========= ======================================= ====================
-VDD   10.3       1.48      u_table SRAM at (28.3, 81.6)            10.6 (1.52%)
-VSS   8.8        1.25      clk_core leaf buffer at (89.6, 131.8)   12.2 (1.74%)
+VDD   10.3       1.48      u_table SRAM at (28.3, 81.6)            10.7 (1.52%)
+VSS   9.2        1.31      a logic cell at (21.7, 101.0)           11.8 (1.69%)
 ===== ========== ========= ======================================= ====================
 
 The limit is 3% of the supply on each rail, 21.0 mV, for the block and the top together.
 The drops add, so the top level may lose no more than the last column between its supply
-and the block's M9 straps. The block's figure rests on a total power of 60.0 mW and on the
+and the block's M9 straps. The block's figure rests on a total power of 60.2 mW and on the
 SRAM power estimate of 1.2 mW in every macro.
 
 10. Restore check
