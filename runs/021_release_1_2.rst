@@ -142,8 +142,14 @@ register, +7.2 ps at FF, against +11.9 ps on an SRAM address input in release 1.
 DRC windows
 ===========
 
-The rule deck ran on 97 of the die's 484 windows, the same draw in runs 020 and 021. ``make
-drc-windows`` compares them with the ECO's changes:
+The rule deck of the sign-off command runs on a draw of 97 of the die's 484 windows. The
+draw of runs 020 and 021 is the same. To read more of the ECO's area, three more draws
+(``signoff run signoff/ocelot_sre_1_2.toml --only drc --seed N`` for N = 2, 3 and 4, each
+with its own ``--out``) ran on the layout of the working checkout, whose DEF and routed
+netlist equal those of the clone and whose GDS differs from the clone's only in its time
+stamps. Each gave ``PASS  drc  3 of 3 items passed``. ``make drc-windows`` compares the
+windows with the ECO's changes, first for the draw of the release sign-off, then for the
+four draws together:
 
 ::
 
@@ -153,10 +159,16 @@ drc-windows`` compares them with the ECO's changes:
    Cells removed                 681,   375 (55.1%) in a checked window
    Nets changed                 3279, 34355 of 81653 route points (42.1%) in a checked window
 
+   Windows checked               224
+   Windows that the ECO meets     74
+   Cells added                  2148,  1858 (86.5%) in a checked window
+   Cells removed                 681,   581 (85.3%) in a checked window
+   Nets changed                 3279, 67832 of 81653 route points (83.1%) in a checked window
+
 A window's box is taken as the extent of its device, M1 and V1 shapes, which the windows
-keep clipped. The other 57% of the added cells and their wires stand in windows that the
-deck did not run on. The router reported no violation on them, and LVS traced the whole
-layout, but no rule deck has read them.
+keep clipped. About 14% of the added cells and 17% of the changed route points stand in
+windows that no draw covered. The router reported no violation on them, and LVS traced
+the whole layout, but no rule deck has read them.
 
 Hand-off
 ========

@@ -28,6 +28,7 @@ No. Commit       Stage reached                WNS (ps)  TNS (ps)  Hold    Overfl
 018 6ad41f0      make signoff, release 1.1    +25.1     0         +11.9   n/a      0     9798 um2
 019 d0e4cb7      Restore check ECO, sign-off  +25.1     0         +6.5    n/a      0     9981 um2
 020 4f08769      Net plan, ECO and sign-off   +25.1     0         +7.2    n/a      0     9981 um2
+021 5b18245      Clean clone, release 1.2     +25.1     0         +7.2    n/a      0     9981 um2
 === ============ ============================ ========= ========= ======= ======== ===== =========
 
 Run 001 and 002 are recorded in the trial placement record. Run 004 is the first whole
@@ -55,7 +56,9 @@ release sign-off, again at the release commit 418f2a4. Run 019 is the functional
 release 1.2 on the release 1.1 database, with its trials, whose last sign-off passed every
 check of the design and missed one goal on the change's size. Run 020 traced that miss to
 the plan of nets routed again, corrected the plan, swept the nets that the ECO left without
-pins, and repeated the ECO and its sign-off. The ECOs route only their
+pins, and repeated the ECO and its sign-off. Run 021 is release 1.2 from a clean clone:
+releases 1.0 and 1.1 rebuilt byte for byte, ``make signoff`` with SIGNOFF PASS, the release
+sign-off at commit 5b18245 and the hand-off, with further DRC draws over the ECO's area. The ECOs route only their
 changed nets, and their logs give no overflow figure.
 
 From run 005 on, WNS, TNS and hold are the sign-off command's worst figures over

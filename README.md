@@ -111,9 +111,10 @@ report excerpts are in `runs/`.
   which a trigger is still taken by a job that ends, so case j accepts either outcome for a
   trigger 1 to 5 cycles before the interrupt. `make bench-faults-1.2` has no fault for the
   case of both faults at once.
-- The rule deck's draw of 97 windows holds 43% of the ECO's added cells and 42% of its
-  changed wiring (`make drc-windows`). The rest was read by no rule deck, only by the
-  router's own checks and by LVS.
+- The rule deck's draw of 97 windows in the release sign-off holds 43% of the ECO's added
+  cells and 42% of its changed wiring. With three more draws (`--seed` 2 to 4, all clean)
+  the share is 86% and 83% (`make drc-windows`). The rest was read by no rule deck, only by
+  the router's own checks and by LVS.
 - The walk's own length and range checks can no longer fire after a passed check. They are
   kept as a backstop. Coverage lists 19 lines and 11 branches as not reached (run 021), which
   were listed and not traced in full.
