@@ -207,3 +207,10 @@ Open
 - No bench case drives a trigger during a passing check with no release in progress,
   writes of the job parameters during a check, rst_noc_n during a failing check, or a port
   reset between a failed check and its status.
+
+Continuous integration
+======================
+
+``.ci/run`` ran in a fresh clone of commit 3af580b with an empty HOME and passed its eight
+steps (unit, reset check, sign-off function checks of releases 1.0 and 1.2, flow to
+placement, placed-design check, early sign-off and equivalence) in 23 minutes.
