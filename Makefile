@@ -56,8 +56,8 @@ $(BUILD)/place.sum: $(RESULTS)/2_floorplan.odb FORCE
 $(BUILD)/picture.sum: $(RESULTS)/3_place.odb FORCE
 	$(call update_sum,$(RESULTS)/3_place.def flow/picture.tcl,$(IMAGE_EXE) $(IMAGE_SCALE))
 
-# The routed picture shows the layout of release 1.2.
-PICTURE_LAYOUT := $(BUILD)/results/asap7/$(DESIGN)/eco_restore
+# The routed picture shows the layout of release 2.0.
+PICTURE_LAYOUT := $(RESULTS)
 
 $(BUILD)/layout_picture.sum: $(PICTURE_LAYOUT)/6_final.gds FORCE
 	$(call update_sum,$(PICTURE_LAYOUT)/6_final.def flow/picture.tcl,$(IMAGE_EXE) $(IMAGE_SCALE))
@@ -115,7 +115,7 @@ clean:
 # ------------------------------------------------------------------------------
 # Checks
 # ------------------------------------------------------------------------------
-SIGNOFF_CONFIG := signoff/ocelot_sre.toml
+SIGNOFF_CONFIG := signoff/ocelot_sre_2_0.toml
 CHECK_JOBS     := 8
 SETTINGS       := $(BUILD)/objects/asap7/$(DESIGN)/base/vars.tcl
 
@@ -131,7 +131,7 @@ UNIT_BENCHES := \
   -F:tests/unit/staging/mask_cache.f:tb_mask_cache \
   -F:tests/unit/staging/staging_banks.f:tb_staging_banks
 
-.PHONY: unit function function-1.2 early check-place settings ci
+.PHONY: unit function early check-place settings ci
 
 unit:
 	SIM_RUN="$(SIM_RUN)" scripts/run_units.sh build/unit $(UNIT_BENCHES)
@@ -139,10 +139,6 @@ unit:
 # Bench, design rules and mutants of the sign-off command
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(CHECK_JOBS) --out build/signoff/ci-function
-
-# The same on release 1.2, whose RTL and bench are patched copies
-function-1.2: sources-1.2
-	signoff run signoff/ocelot_sre_1_2.toml --only lock,design,bench,coverage,mutants -j $(CHECK_JOBS) --out build/signoff/ci-function-1.2
 
 # Constraints and taps on the placed design
 early: $(RESULTS)/3_place.odb
@@ -188,10 +184,9 @@ xcheck:
 bench-faults:
 	scripts/bench_faults.sh build/bench_faults
 
-# The same for the restore check cases of release 1.2
-bench-faults-1.2: sources-1.2
-	BENCH_DESIGN=eco/release_1_2/design.json BENCH_CASES=tests/cases/bench_faults_1_2.txt \
-	  scripts/bench_faults.sh build/bench_faults_1_2
+# The same for the restore check cases
+bench-faults-1.2:
+	BENCH_CASES=tests/cases/bench_faults_1_2.txt scripts/bench_faults.sh build/bench_faults_1_2
 
 .PHONY: bench-faults bench-faults-1.2
 
@@ -217,7 +212,7 @@ proofs: $(foreach case,$(PROOF_CASES),$(PROOF_DIR)/results/$(case).txt)
 # ------------------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------------------
-CI_STEPS := unit xcheck function function-1.2 place check-place early equiv
+CI_STEPS := unit xcheck function place check-place early equiv
 
 ci:
 	scripts/run_steps.sh build/ci $(CI_STEPS)
@@ -294,108 +289,44 @@ $(RESULTS)/6_final.gds: $(BUILD)/final.sum
 	$(STAGE_FLOW) do-gds
 
 # ==============================================================================
-# ECO on the released layout
+# Releases 1.0, 1.1 and 1.2
 # ==============================================================================
-# The ECO starts from the final database of the flow above, which stays as
-# released, and writes a layout of its own as a second flow variant: port
-# buffers at the scan input pins, the changed nets routed again, then the
-# final report and the GDS merge of that variant.
-ECO_RESULTS := $(BUILD)/results/asap7/$(DESIGN)/eco
-ECO_THREADS := 8
-ECO_FLOW     = $(FLOW) FLOW_VARIANT=eco NUM_CORES=$(ECO_THREADS) CORNERS="$(STAGE_CORNERS)"
+# The release 1.2 commit holds the flows of all three earlier releases: release
+# 1.0 built from its RTL, the scan input ECO of release 1.1 on it, and the
+# restore check ECO of release 1.2 on that, with their RTL, bench patches and
+# stage scripts. make releases takes that commit from this checkout's history
+# into build/releases/src, builds the three layouts there with their own
+# Makefile, and compares their files with those of runs 018 and 021. The
+# configurations of the three releases in signoff/ read the files of that tree.
+RELEASE_COMMIT := 5b18245eecb4b9475ef7812b06a236c64abf8843
+RELEASE_TREE   := build/releases/src
+RELEASE_BUILT  := $(RELEASE_TREE)/built
+RELEASE_SUMS   := releases/files.sha256
+RELEASE_RESULTS := $(RELEASE_TREE)/build/flow/results/asap7/$(DESIGN)
 
-.PHONY: eco
-eco: $(ECO_RESULTS)/6_final.gds
+.PHONY: releases release-tree
 
-$(BUILD)/eco.sum: $(RESULTS)/6_final.gds FORCE
-	$(call update_sum,$(RESULTS)/6_final.odb $(RESULTS)/6_final.sdc flow/config.mk flow/eco_scan_inputs.tcl \
-	  flow/modes.tcl flow/final.tcl flow/final_report.tcl,$(LAYOUT_EXE) $(ECO_THREADS))
+release-tree: $(RELEASE_TREE)/commit
 
-# The stage script's own errors end the run, and its last line marks a
-# database that was written in full.
-$(ECO_RESULTS)/6_1_fill.odb: $(BUILD)/eco.sum
-	@mkdir -p $(@D)
-	rm -f $@
-	ECO_START_ODB=../base/6_final.odb ECO_START_SDC=../base/6_final.sdc \
-	  $(ECO_FLOW) run RUN_SCRIPT=$(abspath flow/eco_scan_inputs.tcl) RUN_LOG_NAME_STEM=6_eco
-	grep -q '^ECO: database written' $(BUILD)/logs/asap7/$(DESIGN)/eco/6_eco.log
-	test -s $@
+# A checkout without the commit fails here, never on a half-made tree.
+$(RELEASE_TREE)/commit:
+	@git cat-file -e $(RELEASE_COMMIT)^{commit} 2>/dev/null \
+	  || { echo "FAIL  the release 1.2 commit $(RELEASE_COMMIT) is not in this checkout's history"; exit 1; }
+	rm -rf $(RELEASE_TREE)
+	mkdir -p $(RELEASE_TREE)
+	git archive $(RELEASE_COMMIT) | tar -x -C $(RELEASE_TREE)
+	echo $(RELEASE_COMMIT) > $@
 
-$(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/6_final.spef: $(ECO_RESULTS)/6_final.gds
-
-$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
-	$(ECO_FLOW) do-6_report
-	$(ECO_FLOW) do-gds
-
-# ==============================================================================
-# Release 1.2: restore check by a functional ECO on the release 1.1 layout
-# ==============================================================================
-# The changed RTL and bench are patches in eco/release_1_2, applied to copies
-# of rtl/ and tb/, so that rtl/ still builds the released databases. The
-# changed RTL is synthesized with the released settings, its changed register
-# cones are carried into the release 1.1 database, and the result is a third
-# flow variant.
-R12         := build/release_1_2
-R12_SOURCES := $(R12)/src
-R12_PATCHES := $(sort $(wildcard eco/release_1_2/*.patch))
-R12_RTL      = $(patsubst rtl/%,$(R12_SOURCES)/rtl/%,$(RTL_FILES))
-R12_SYNTH   := $(R12)/synth
-R12_RESULTS := $(BUILD)/results/asap7/$(DESIGN)/eco_restore
-R12_FLOW     = $(FLOW) FLOW_VARIANT=eco_restore NUM_CORES=$(ECO_THREADS) CORNERS="$(STAGE_CORNERS)"
-R12_LEFS    := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7sc7p5t_28_R_1x_220121a.lef \
-  asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x128.lef fakeram7_256x32.lef)
-R12_LIBERTY := $(sort $(foreach family,AO INVBUF OA SIMPLE,$(foreach vt,RVT LVT SLVT, \
-  $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(family)_$(vt)_SS_nldm_*.lib*))))
-
-.PHONY: sources-1.2 synth-1.2 eco-restore
-sources-1.2:  $(R12_SOURCES)/applied
-synth-1.2:    $(R12_SYNTH)/$(DESIGN).v
-eco-restore:  $(R12_RESULTS)/6_final.gds
-
-# A patch that does not apply exactly fails the target.
-$(R12_SOURCES)/applied: $(R12_PATCHES) $(wildcard rtl/*.sv tb/*)
-	rm -rf $(R12_SOURCES)
-	mkdir -p $(R12_SOURCES)
-	cp -r rtl tb $(R12_SOURCES)
-	for patch in $(R12_PATCHES); do patch -p1 --fuzz=0 --no-backup-if-mismatch -d $(R12_SOURCES) < $$patch || exit 1; done
+$(RELEASE_BUILT): $(RELEASE_TREE)/commit
+	$(MAKE) --no-print-directory -C $(RELEASE_TREE) final eco eco-restore
 	touch $@
 
-$(R12)/synth.sum: $(R12_SOURCES)/applied FORCE
-	$(call update_sum,$(R12_RTL) $(SDC_FILES) $(SYNTH_SCRIPT),$(SYNTH_CMD))
+releases: $(RELEASE_BUILT)
+	sha256sum -c $(RELEASE_SUMS)
 
-$(R12_SYNTH)/$(DESIGN).v: $(R12)/synth.sum
-	mkdir -p $(R12_SYNTH)
-	$(SYNTH_CMD) $(R12_SYNTH) $(SDC_FILES) $(THREADS) $(R12_RTL) > $(R12_SYNTH)/synth.log 2>&1
-	head -5 $(R12_SYNTH)/results.rpt
-
-# Changed cones against the released synthesized netlist, as edits of the
-# release 1.1 layout
-$(R12)/patch.sum: $(R12_SYNTH)/$(DESIGN).v $(ECO_RESULTS)/6_final.gds FORCE
-	$(call update_sum,$(SYNTH_DIR)/$(DESIGN).v $(R12_SYNTH)/$(DESIGN).v $(ECO_RESULTS)/6_final.v scripts/eco_patch.py,)
-
-$(R12)/patch.tcl: $(R12)/patch.sum
-	python3 scripts/eco_patch.py --before $(SYNTH_DIR)/$(DESIGN).v --after $(R12_SYNTH)/$(DESIGN).v \
-	  --layout $(ECO_RESULTS)/6_final.v --lef $(R12_LEFS) --liberty $(R12_LIBERTY) --tcl $@.tmp --report $(R12)/patch.txt
-	mv $@.tmp $@
-
-$(R12)/eco.sum: $(R12)/patch.tcl FORCE
-	$(call update_sum,$(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_1_fill.sdc $(R12)/patch.tcl flow/config.mk \
-	  flow/eco_restore_check.tcl flow/modes.tcl tools/eco_repair.tcl flow/final.tcl flow/final_report.tcl,$(LAYOUT_EXE) $(ECO_THREADS))
-
-$(R12_RESULTS)/6_1_fill.odb: $(R12)/eco.sum
-	@mkdir -p $(@D)
-	rm -f $@
-	ECO_START_ODB=../eco/6_final.odb ECO_START_SDC=../eco/6_1_fill.sdc ECO_PATCH=$(abspath $(R12)/patch.tcl) \
-	  ECO_REPAIR_TCL=$(abspath tools/eco_repair.tcl) \
-	  $(R12_FLOW) run RUN_SCRIPT=$(abspath flow/eco_restore_check.tcl) RUN_LOG_NAME_STEM=6_eco_restore
-	grep -q '^ECO: database written' $(BUILD)/logs/asap7/$(DESIGN)/eco_restore/6_eco_restore.log
-	test -s $@
-
-$(R12_RESULTS)/6_final.def $(R12_RESULTS)/6_final.v $(R12_RESULTS)/6_final.spef: $(R12_RESULTS)/6_final.gds
-
-$(R12_RESULTS)/6_final.gds: $(R12_RESULTS)/6_1_fill.odb
-	$(R12_FLOW) do-6_report
-	$(R12_FLOW) do-gds
+# The start of the frozen check of release 2.0 is the release 1.2 layout.
+RELEASE_1_2_DEF := $(RELEASE_RESULTS)/eco_restore/6_final.def
+$(RELEASE_1_2_DEF): $(RELEASE_BUILT)
 
 # ------------------------------------------------------------------------------
 # Clock report
@@ -581,79 +512,46 @@ $(ANALYSIS_DIR)/unit_fault.pass: $(RESULTS)/1_2_yosys.v $(RESULTS)/6_final.v $(R
 # ==============================================================================
 # Sign-off and hand-off
 # ==============================================================================
-# make signoff rebuilds release 1.0 and its ECO 1.1, compares their files with
-# those of the release 1.1 run (signoff/released.sha256), builds release 1.2,
-# and runs the sign-off command on release 1.2 and every project script that
-# covers a target the command does not measure. Each runs even when an earlier
-# one fails, and any failure fails the target.
-SIGNOFF_OUT    := build/signoff/signoff
-PROJECT_CHECKS := check-place check-final clock-report scan-shift
+# make signoff builds release 2.0 and release 1.2 (the start of its frozen
+# check), then runs the sign-off command on release 2.0 and every project
+# script that covers a target the command does not measure. Each runs even
+# when an earlier one fails, and any failure fails the target.
+SIGNOFF_OUT    := build/signoff/release_2_0
+PROJECT_CHECKS := check-place check-final clock-report scan-shift port-buffers
 
-# The 1.1 ECO layout has its own configuration and the checks of a final layout.
-ECO_CONFIG      := signoff/ocelot_sre_eco.toml
-ECO_SIGNOFF_OUT := build/signoff/eco
-ECO_CHECKS      := check-final clock-report scan-shift port-buffers
+.PHONY: signoff signoff-1.0 signoff-1.1 signoff-1.2 handoff
 
-# So has release 1.2, whose sources are patched copies.
-R12_CONFIG      := signoff/ocelot_sre_1_2.toml
-R12_SIGNOFF_OUT := build/signoff/release_1_2
-R12_CHECKS      := check-place check-final clock-report scan-shift port-buffers
-
-.PHONY: signoff signoff-1.0 signoff-1.1 released-files handoff
-
-released-files: $(RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.gds
-	sha256sum -c signoff/released.sha256
-
-# The frozen exceptions of release 1.2 name every cell that the patch removes.
-.PHONY: frozen-list
-frozen-list: $(R12)/patch.tcl
-	python3 scripts/frozen_except.py --patch $(R12)/patch.txt --config $(R12_CONFIG) --check
-
-signoff: $(RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.gds $(R12_RESULTS)/6_final.gds $(R12_SOURCES)/applied $(SETTINGS)
-	@status=0; \
-	$(MAKE) --no-print-directory released-files || { echo "FAIL  released files differ from the release 1.1 run"; status=1; }; \
-	$(MAKE) --no-print-directory frozen-list || status=1; \
-	signoff run $(R12_CONFIG) -j $(CHECK_JOBS) --out $(R12_SIGNOFF_OUT) || status=1; \
-	for check in $(R12_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check LAYOUT_VARIANT=eco_restore || { echo "FAIL  $$check on the release 1.2 layout"; status=1; }; \
-	done; \
-	exit $$status
-
-# The sign-off run's DRC windows against the cells and nets that the ECO of
-# release 1.2 changed, for its run record. DRC_DRAWS may name the drc folders
-# of further runs with another --seed, whose windows are then counted too.
-PYTHON_EXE ?= python3
-DRC_DRAWS  ?= $(R12_SIGNOFF_OUT)/drc
-
-.PHONY: drc-windows
-drc-windows:
-	$(PYTHON_EXE) scripts/drc_windows.py --windows $(DRC_DRAWS) \
-	  --start $(ECO_RESULTS)/6_final.def --final $(R12_RESULTS)/6_final.def
-
-# The earlier releases with their own configurations, RTL and bench
-signoff-1.0: $(RESULTS)/6_final.gds $(SETTINGS)
+signoff: $(RESULTS)/6_final.gds $(RELEASE_1_2_DEF) $(SETTINGS)
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(CHECK_JOBS) --out $(SIGNOFF_OUT) || status=1; \
 	for check in $(PROJECT_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check LAYOUT_VARIANT=base || { echo "FAIL  $$check"; status=1; }; \
+	  $(MAKE) --no-print-directory $$check || { echo "FAIL  $$check on the release 2.0 layout"; status=1; }; \
 	done; \
 	exit $$status
 
-signoff-1.1: $(ECO_RESULTS)/6_final.gds $(SETTINGS)
-	@status=0; \
-	signoff run $(ECO_CONFIG) -j $(CHECK_JOBS) --out $(ECO_SIGNOFF_OUT) || status=1; \
-	for check in $(ECO_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check LAYOUT_VARIANT=eco || { echo "FAIL  $$check on the ECO layout"; status=1; }; \
+# The earlier releases, each with its own configuration, RTL, bench and the
+# project checks of its own Makefile, on the layouts of make releases
+RELEASE_SIGNOFF = @status=0; \
+	signoff run signoff/$(1).toml -j $(CHECK_JOBS) --out build/signoff/$(2) || status=1; \
+	for check in $(3); do \
+	  $(MAKE) --no-print-directory -C $(RELEASE_TREE) $$check LAYOUT_VARIANT=$(4) || { echo "FAIL  $$check on $(2)"; status=1; }; \
 	done; \
 	exit $$status
+
+signoff-1.0: $(RELEASE_BUILT)
+	$(call RELEASE_SIGNOFF,ocelot_sre,release_1_0,check-place check-final clock-report scan-shift,base)
+signoff-1.1: $(RELEASE_BUILT)
+	$(call RELEASE_SIGNOFF,ocelot_sre_eco,release_1_1,check-final clock-report scan-shift port-buffers,eco)
+signoff-1.2: $(RELEASE_BUILT)
+	$(call RELEASE_SIGNOFF,ocelot_sre_1_2,release_1_2,check-place check-final clock-report scan-shift port-buffers,eco_restore)
 
 # Views for chip integration: GDS, abstract, Liberty of each mode and corner,
 # netlist, sign-off's parasitics, standalone constraints of each mode and
 # corner, and sign-off's hold reports, then the read-back of the views. They
-# are taken from the release 1.2 layout and its sign-off run.
+# are taken from the release 2.0 layout and its sign-off run.
 HANDOFF          := build/handoff
-HANDOFF_LAYOUT   := $(R12_RESULTS)
-HANDOFF_SIGNOFF  := $(R12_SIGNOFF_OUT)
+HANDOFF_LAYOUT   := $(RESULTS)
+HANDOFF_SIGNOFF  := $(SIGNOFF_OUT)
 HANDOFF_SETTINGS := $(SETTINGS)
 HANDOFF_WORK     := $(BUILD)/handoff
 HANDOFF_MODES    := func shift

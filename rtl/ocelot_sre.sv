@@ -240,6 +240,10 @@ module ocelot_sre #(
   logic         mask_wr_en;
   logic [8:0]   mask_wr_addr;
   logic [119:0] mask_wr_data;
+  logic         count_rd_en;
+  logic [8:0]   count_rd_addr;
+  logic [6:0]   count_rd_data;
+  logic         count_rd_valid;
   logic         job_start;
   logic         job_active;
   logic         job_restore;
@@ -301,6 +305,10 @@ module ocelot_sre #(
     .mask_wr_en       (mask_wr_en),
     .mask_wr_addr     (mask_wr_addr),
     .mask_wr_data     (mask_wr_data),
+    .count_rd_en      (count_rd_en),
+    .count_rd_addr    (count_rd_addr),
+    .count_rd_data    (count_rd_data),
+    .count_rd_valid   (count_rd_valid),
     .job_start        (job_start),
     .job_active       (job_active),
     .job_restore      (job_restore),
@@ -341,15 +349,19 @@ module ocelot_sre #(
   logic [119:0] mask_rd_data;
 
   sre_mask_cache u_mask_cache (
-    .clk          (core_clk),
-    .rst_n        (rst_core_sync_n),
-    .scan_en      (scan_en),
-    .mask_wr_en   (mask_wr_en),
-    .mask_wr_addr (mask_wr_addr),
-    .mask_wr_data (mask_wr_data),
-    .mask_rd_en   (mask_rd_en),
-    .mask_rd_addr (mask_rd_addr),
-    .mask_rd_data (mask_rd_data)
+    .clk            (core_clk),
+    .rst_n          (rst_core_sync_n),
+    .scan_en        (scan_en),
+    .mask_wr_en     (mask_wr_en),
+    .mask_wr_addr   (mask_wr_addr),
+    .mask_wr_data   (mask_wr_data),
+    .mask_rd_en     (mask_rd_en),
+    .mask_rd_addr   (mask_rd_addr),
+    .mask_rd_data   (mask_rd_data),
+    .count_rd_en    (count_rd_en),
+    .count_rd_addr  (count_rd_addr),
+    .count_rd_data  (count_rd_data),
+    .count_rd_valid (count_rd_valid)
   );
 
   // ---------------------------------------------------------------------------

@@ -16,7 +16,14 @@ module sre_mask_cache (
   // Read port, data three cycles after the request
   input  logic         mask_rd_en,
   input  logic [8:0]   mask_rd_addr,
-  output logic [119:0] mask_rd_data
+  output logic [119:0] mask_rd_data,
+
+  // Count read of the restore check, the number of set bits of the beat with
+  // its valid flag four cycles after the request
+  input  logic         count_rd_en,
+  input  logic [8:0]   count_rd_addr,
+  output logic [6:0]   count_rd_data,
+  output logic         count_rd_valid
 );
 
   // ---------------------------------------------------------------------------
@@ -32,14 +39,17 @@ module sre_mask_cache (
   // Input registers
   // ---------------------------------------------------------------------------
   // Address bit 8 is class bit 3 and picks the macro. A write takes the port
-  // if both arrive together, which job control never allows.
+  // if both arrive together, which job control never allows. A count read of
+  // the restore check comes next, and the datapath never reads during the check.
   logic [8:0]   access_addr;
   logic [1:0]   ce_q;
   logic         we_q;
   logic [7:0]   addr_q;
   logic [1:0]   read_q;
 
-  assign access_addr = mask_wr_en ? mask_wr_addr : mask_rd_addr;
+  assign access_addr = mask_wr_en  ? mask_wr_addr
+                     : count_rd_en ? count_rd_addr
+                     : mask_rd_addr;
 
   always_ff @(posedge clk) begin
     if (!rst_q) begin
@@ -47,8 +57,8 @@ module sre_mask_cache (
       we_q   <= 1'b0;
       read_q <= '0;
     end else begin
-      ce_q[0] <= (mask_wr_en | mask_rd_en) & !access_addr[8];
-      ce_q[1] <= (mask_wr_en | mask_rd_en) & access_addr[8];
+      ce_q[0] <= (mask_wr_en | count_rd_en | mask_rd_en) & !access_addr[8];
+      ce_q[1] <= (mask_wr_en | count_rd_en | mask_rd_en) & access_addr[8];
       we_q    <= mask_wr_en;
       read_q  <= ce_q & {2{!we_q}};
     end
@@ -118,5 +128,54 @@ module sre_mask_cache (
   end
 
   assign mask_rd_data = read_data_q;
+
+  // ---------------------------------------------------------------------------
+  // Count read
+  // ---------------------------------------------------------------------------
+  // The count read's flag follows it beside ce_q, read_q and read_data_q. The
+  // set bits of the output register are counted in two stages, eight groups
+  // of 15 bits and then their sum, so the count is valid five cycles after
+  // the request. The count registers load every cycle, and only the flag
+  // marks a count.
+  localparam int GROUPS     = 8;
+  localparam int GROUP_BITS = 15;
+
+  logic                  count_ce_q;
+  logic                  count_read_q;
+  logic                  count_data_q;
+  logic                  count_group_valid_q;
+  logic [GROUPS-1:0][3:0] count_group_q;
+  logic [6:0]            count_q;
+  logic                  count_valid_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_q) begin
+      count_ce_q          <= 1'b0;
+      count_read_q        <= 1'b0;
+      count_data_q        <= 1'b0;
+      count_group_valid_q <= 1'b0;
+      count_valid_q       <= 1'b0;
+    end else begin
+      count_ce_q          <= count_rd_en & !mask_wr_en;
+      count_read_q        <= count_ce_q;
+      count_data_q        <= count_read_q;
+      count_group_valid_q <= count_data_q;
+      count_valid_q       <= count_group_valid_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int group = 0; group < GROUPS; group++) begin
+      count_group_q[group] <= 4'($countones(read_data_q[group * GROUP_BITS +: GROUP_BITS]));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    count_q <= 7'(count_group_q[0]) + 7'(count_group_q[1]) + 7'(count_group_q[2]) + 7'(count_group_q[3])
+             + 7'(count_group_q[4]) + 7'(count_group_q[5]) + 7'(count_group_q[6]) + 7'(count_group_q[7]);
+  end
+
+  assign count_rd_data  = count_q;
+  assign count_rd_valid = count_valid_q;
 
 endmodule

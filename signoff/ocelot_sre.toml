@@ -1,13 +1,14 @@
 # ------------------------------------------------------------------
 # ocelot_sre.toml
-# Sign-off configuration of the flat block
+# Sign-off configuration of release 1.0, on the layout that make releases
+# builds from the release 1.2 commit
 # ------------------------------------------------------------------
 
 include  = ["signoff/ocelot_sre.limits.toml", "signoff/ocelot_sre.common.toml"]
-design   = "design.json"
+design   = "releases/design_1_0.json"
 patience = 3
 
 [files]
-synth = "build/flow/synth/ocelot_sre.v"
-def   = "build/flow/results/asap7/ocelot_sre/base/6_final.def"
-gds   = "build/flow/results/asap7/ocelot_sre/base/6_final.gds"
+synth = "build/releases/src/build/flow/synth/ocelot_sre.v"
+def   = "build/releases/src/build/flow/results/asap7/ocelot_sre/base/6_final.def"
+gds   = "build/releases/src/build/flow/results/asap7/ocelot_sre/base/6_final.gds"

@@ -1,16 +1,17 @@
 # ------------------------------------------------------------------
 # ocelot_sre_1_2.toml
-# Sign-off configuration of release 1.2, the restore check ECO
+# Sign-off configuration of release 1.2, the restore check ECO, on the layout
+# that make releases builds from the release 1.2 commit
 # ------------------------------------------------------------------
 
 include  = ["signoff/ocelot_sre.limits.toml", "signoff/ocelot_sre.common.toml"]
-design   = "eco/release_1_2/design.json"
+design   = "releases/design_1_2.json"
 patience = 3
 
 [files]
-synth = "build/release_1_2/synth/ocelot_sre.v"
-def   = "build/flow/results/asap7/ocelot_sre/eco_restore/6_final.def"
-gds   = "build/flow/results/asap7/ocelot_sre/eco_restore/6_final.gds"
+synth = "build/releases/src/build/release_1_2/synth/ocelot_sre.v"
+def   = "build/releases/src/build/flow/results/asap7/ocelot_sre/eco_restore/6_final.def"
+gds   = "build/releases/src/build/flow/results/asap7/ocelot_sre/eco_restore/6_final.gds"
 
 # ------------------------------------------------------------------
 # Frozen against the release 1.1 layout
@@ -21,7 +22,7 @@ gds   = "build/flow/results/asap7/ocelot_sre/eco_restore/6_final.gds"
 # removes are listed by name, and make checks the list against the patch.
 
 [frozen]
-start  = "build/flow/results/asap7/ocelot_sre/eco/6_final.def"
+start  = "build/releases/src/build/flow/results/asap7/ocelot_sre/eco/6_final.def"
 keep   = ["pins", "pin_order", "outline", "clock_tree", "placement"]
 except = [
   # New registers of the restore check, new sinks of the clk_core tree
@@ -32,7 +33,8 @@ except = [
   "scan_lockup_restore_*",
   # Leaf buffers of the new registers, on the input nets of start leaf buffers
   "clkbuf_restore_*",
-  # Removed cells, written by scripts/frozen_except.py from the patch list
+  # Removed cells, written from the patch list by scripts/frozen_except.py of
+  # the release 1.2 commit
   "_049191_",
   "_049194_",
   "_049195_",

@@ -1,23 +1,24 @@
 # ------------------------------------------------------------------
 # ocelot_sre_eco.toml
-# Sign-off configuration of the scan input ECO
+# Sign-off configuration of the scan input ECO, release 1.1, on the layout
+# that make releases builds from the release 1.2 commit
 # ------------------------------------------------------------------
 
 include  = ["signoff/ocelot_sre.limits.toml", "signoff/ocelot_sre.common.toml"]
-design   = "design.json"
+design   = "releases/design_1_0.json"
 patience = 3
 
 [files]
-synth = "build/flow/synth/ocelot_sre.v"
-def   = "build/flow/results/asap7/ocelot_sre/eco/6_final.def"
-gds   = "build/flow/results/asap7/ocelot_sre/eco/6_final.gds"
+synth = "build/releases/src/build/flow/synth/ocelot_sre.v"
+def   = "build/releases/src/build/flow/results/asap7/ocelot_sre/eco/6_final.def"
+gds   = "build/releases/src/build/flow/results/asap7/ocelot_sre/eco/6_final.gds"
 
 # ------------------------------------------------------------------
 # Frozen against the released layout
 # ------------------------------------------------------------------
 
 [frozen]
-start  = "build/flow/results/asap7/ocelot_sre/base/6_final.def"
+start  = "build/releases/src/build/flow/results/asap7/ocelot_sre/base/6_final.def"
 keep   = ["logic", "pins", "pin_order", "outline", "clock_tree", "placement"]
 
 # ------------------------------------------------------------------

@@ -449,6 +449,53 @@ module ocelot_sre_tb;
   end
 
   // --------------------------------------------------------------------------
+  // Port activity of a job
+  // --------------------------------------------------------------------------
+
+  // Rises of each valid are counted, so an offer that is never taken still
+  // shows. The runs clear the counts before each job.
+  int          command_offers       = 0;
+  int          write_beat_offers    = 0;
+  int          read_address_offers  = 0;
+  int          write_address_offers = 0;
+  int          enable_falls         = 0;
+  realtime     first_fall_ns        = -1.0;
+  realtime     first_rise_ns        = -1.0;
+  realtime     irq_rise_ns          = -1.0;
+  realtime     enables_left_high_ns = -1.0;
+  logic [63:0] enables_before       = '1;
+
+  always @(posedge frm_cmd_valid) command_offers++;
+  always @(posedge frm_wr_valid) write_beat_offers++;
+  always @(posedge noc_arvalid) read_address_offers++;
+  always @(posedge noc_awvalid) write_address_offers++;
+  always @(posedge csr_irq) irq_rise_ns = $realtime;
+
+  always @(frz_clk_en) begin
+    if ((enables_before & ~frz_clk_en) != '0) begin
+      enable_falls++;
+      if (first_fall_ns < 0.0) first_fall_ns = $realtime;
+    end
+    if ((~enables_before & frz_clk_en) != '0 && first_rise_ns < 0.0) first_rise_ns = $realtime;
+    if (enables_before === '1 && frz_clk_en !== '1) enables_left_high_ns = $realtime;
+    enables_before = frz_clk_en;
+  end
+
+  function automatic void clear_activity();
+    command_offers       = 0;
+    write_beat_offers    = 0;
+    read_address_offers  = 0;
+    write_address_offers = 0;
+    enable_falls         = 0;
+    first_fall_ns        = -1.0;
+    first_rise_ns        = -1.0;
+  endfunction
+
+  function automatic bit enables_high_since(realtime since);
+    return frz_clk_en === '1 || enables_left_high_ns >= since;
+  endfunction
+
+  // --------------------------------------------------------------------------
   // Verdict
   // --------------------------------------------------------------------------
 

@@ -36,10 +36,11 @@ module sre_tb_csr_master (
   localparam int ORDER_ADDRESS_LEAD = 1;
   localparam int ORDER_DATA_LEAD    = 2;
 
-  int   write_order  = ORDER_TOGETHER;
-  int   limit_cycles = 4000;
-  int   errors       = 0;
-  event write_taken_event;
+  int      write_order       = ORDER_TOGETHER;
+  int      limit_cycles      = 4000;
+  int      errors            = 0;
+  realtime write_response_ns = 0.0;
+  event    write_taken_event;
 
   initial begin
     csr_awvalid = 1'b0;
@@ -162,8 +163,9 @@ module sre_tb_csr_master (
         if (address_done && data_done && (csr_awvalid || csr_wvalid)) -> write_taken_event;
         if (bvalid === 1'b1 && csr_bready) begin
           if (!(address_done && data_done)) fail($sformatf("write response at %h before address and data were taken", write_address));
-          write_response = bresp;
-          response_done  = 1'b1;
+          write_response    = bresp;
+          write_response_ns = $realtime;
+          response_done     = 1'b1;
         end
         if (!response_done && cycles > limit_cycles) begin
           fail($sformatf("write at %h not answered", write_address));

@@ -35,10 +35,11 @@ joins on the new registers. The plan was corrected from the patch list to 5,501 
 ECO ran again, and the ECO now deletes the nets that removed cells leave without pins
 (run 020). This correction came after the miss, and is recorded as such.
 
-Releases 1.0 and 1.1 still rebuild from `rtl/` and `tb/`, which are unchanged. The RTL and
-bench of release 1.2 are the patches in `eco/release_1_2`, which make applies to copies
-under `build/release_1_2/src`. The 1.0 and 1.1 configurations stay in `signoff/`, runnable
-by `make signoff-1.0` and `make signoff-1.1` with the bench they were released with.
+Release 2.0 is in progress. `rtl/` now holds the RTL of release 1.2 and `tb/` its bench,
+which is locked. Releases 1.0, 1.1 and 1.2 rebuild from the release 1.2 commit, which
+`make releases` takes from this checkout's history into `build/releases/src`, builds there
+and compares with runs 018 and 021. Their configurations stay in `signoff/`, runnable by
+`make signoff-1.0`, `make signoff-1.1` and `make signoff-1.2` on those layouts.
 
 The following table gives each target of the specification against its measured figure
 on the release 1.2 layout of run 021 (commit 5b18245).
