@@ -657,12 +657,13 @@ module sre_frame_sequencer
   end
 
   sre_sram_256x32 u_table (
-    .clk   (clk),
-    .ce    (table_ce),
-    .we    (table_we),
-    .addr  (table_addr),
-    .wdata (table_wdata),
-    .rdata (table_rdata)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (table_ce),
+    .we      (table_we),
+    .addr    (table_addr),
+    .wdata   (table_wdata),
+    .rdata   (table_rdata)
   );
 
   // Table output register, which is also the one-entry prefetch buffer
@@ -852,10 +853,17 @@ module sre_frame_sequencer
   end
 
   // RUN of the entry whose reads have all gone out
-  always_ff @(posedge clk) begin
-    if (check_last_read) begin
-      check_run <= frames_left;
-    end
+  logic check_run_clk;
+
+  sre_clock_gate u_check_run_gate (
+    .clk         (clk),
+    .enable      (check_last_read),
+    .test_enable (scan_en),
+    .gated_clk   (check_run_clk)
+  );
+
+  always_ff @(posedge check_run_clk) begin
+    check_run <= frames_left;
   end
 
   // Count reads whose count has not yet reached the mask cache's output
@@ -895,10 +903,17 @@ module sre_frame_sequencer
   assign check_return_last = (check_return == LAST_BEAT);
 
   // Total of the entry's 24 counts
-  always_ff @(posedge clk) begin
-    if (check_count_valid) begin
-      check_total <= ((check_return == '0) ? TOTAL_W'(0) : check_total) + TOTAL_W'(check_count);
-    end
+  logic check_total_clk;
+
+  sre_clock_gate u_check_total_gate (
+    .clk         (clk),
+    .enable      (check_count_valid),
+    .test_enable (scan_en),
+    .gated_clk   (check_total_clk)
+  );
+
+  always_ff @(posedge check_total_clk) begin
+    check_total <= ((check_return == '0) ? TOTAL_W'(0) : check_total) + TOTAL_W'(check_count);
   end
 
   // Total x (RUN + 1), as total x (RUN[2:0] + 1) and total x RUN[5:3]
@@ -910,10 +925,19 @@ module sre_frame_sequencer
   // Sum of the entries, cleared at the start of a job. The valid flag is also
   // set by the start, so that the compare below follows the cleared sum before
   // an empty table can finish.
-  always_ff @(posedge clk) begin
+  logic check_sum_clk;
+
+  sre_clock_gate u_check_sum_gate (
+    .clk         (clk),
+    .enable      (job_go | check_part_valid),
+    .test_enable (scan_en),
+    .gated_clk   (check_sum_clk)
+  );
+
+  always_ff @(posedge check_sum_clk) begin
     if (job_go) begin
       check_sum <= '0;
-    end else if (check_part_valid) begin
+    end else begin
       check_sum <= check_sum + SUM_W'(check_part_low) + (SUM_W'(check_part_high) << 3);
     end
   end

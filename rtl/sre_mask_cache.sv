@@ -93,21 +93,23 @@ module sre_mask_cache (
   assign sram_wdata = {8'd0, write_data_q};
 
   sre_sram_256x128 u_mask0 (
-    .clk   (clk),
-    .ce    (ce_q[0]),
-    .we    (we_q),
-    .addr  (addr_q),
-    .wdata (sram_wdata),
-    .rdata (sram_rdata0)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (ce_q[0]),
+    .we      (we_q),
+    .addr    (addr_q),
+    .wdata   (sram_wdata),
+    .rdata   (sram_rdata0)
   );
 
   sre_sram_256x128 u_mask1 (
-    .clk   (clk),
-    .ce    (ce_q[1]),
-    .we    (we_q),
-    .addr  (addr_q),
-    .wdata (sram_wdata),
-    .rdata (sram_rdata1)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (ce_q[1]),
+    .we      (we_q),
+    .addr    (addr_q),
+    .wdata   (sram_wdata),
+    .rdata   (sram_rdata1)
   );
 
   // ---------------------------------------------------------------------------

@@ -277,39 +277,43 @@ module sre_staging_banks (
   );
 
   sre_sram_256x128 u_stage_a0 (
-    .clk   (clk),
-    .ce    (pair_ce[0][0]),
-    .we    (pair_we[0]),
-    .addr  (pair_addr[0]),
-    .wdata (pair_wdata[0]),
-    .rdata (sram_rdata[0])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (pair_ce[0][0]),
+    .we      (pair_we[0]),
+    .addr    (pair_addr[0]),
+    .wdata   (pair_wdata[0]),
+    .rdata   (sram_rdata[0])
   );
 
   sre_sram_256x128 u_stage_a1 (
-    .clk   (clk),
-    .ce    (pair_ce[0][1]),
-    .we    (pair_we[0]),
-    .addr  (pair_addr[0]),
-    .wdata (pair_wdata[0]),
-    .rdata (sram_rdata[1])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (pair_ce[0][1]),
+    .we      (pair_we[0]),
+    .addr    (pair_addr[0]),
+    .wdata   (pair_wdata[0]),
+    .rdata   (sram_rdata[1])
   );
 
   sre_sram_256x128 u_stage_a2 (
-    .clk   (clk),
-    .ce    (pair_ce[1][0]),
-    .we    (pair_we[1]),
-    .addr  (pair_addr[1]),
-    .wdata (pair_wdata[1]),
-    .rdata (sram_rdata[2])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (pair_ce[1][0]),
+    .we      (pair_we[1]),
+    .addr    (pair_addr[1]),
+    .wdata   (pair_wdata[1]),
+    .rdata   (sram_rdata[2])
   );
 
   sre_sram_256x128 u_stage_a3 (
-    .clk   (clk),
-    .ce    (pair_ce[1][1]),
-    .we    (pair_we[1]),
-    .addr  (pair_addr[1]),
-    .wdata (pair_wdata[1]),
-    .rdata (sram_rdata[3])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (pair_ce[1][1]),
+    .we      (pair_we[1]),
+    .addr    (pair_addr[1]),
+    .wdata   (pair_wdata[1]),
+    .rdata   (sram_rdata[3])
   );
 
   // ---------------------------------------------------------------------------
@@ -358,39 +362,43 @@ module sre_staging_banks (
   );
 
   sre_sram_256x128 u_stage_b0 (
-    .clk   (clk),
-    .ce    (pair_ce[2][0]),
-    .we    (pair_we[2]),
-    .addr  (pair_addr[2]),
-    .wdata (pair_wdata[2]),
-    .rdata (sram_rdata[4])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (pair_ce[2][0]),
+    .we      (pair_we[2]),
+    .addr    (pair_addr[2]),
+    .wdata   (pair_wdata[2]),
+    .rdata   (sram_rdata[4])
   );
 
   sre_sram_256x128 u_stage_b1 (
-    .clk   (clk),
-    .ce    (pair_ce[2][1]),
-    .we    (pair_we[2]),
-    .addr  (pair_addr[2]),
-    .wdata (pair_wdata[2]),
-    .rdata (sram_rdata[5])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (pair_ce[2][1]),
+    .we      (pair_we[2]),
+    .addr    (pair_addr[2]),
+    .wdata   (pair_wdata[2]),
+    .rdata   (sram_rdata[5])
   );
 
   sre_sram_256x128 u_stage_b2 (
-    .clk   (clk),
-    .ce    (pair_ce[3][0]),
-    .we    (pair_we[3]),
-    .addr  (pair_addr[3]),
-    .wdata (pair_wdata[3]),
-    .rdata (sram_rdata[6])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (pair_ce[3][0]),
+    .we      (pair_we[3]),
+    .addr    (pair_addr[3]),
+    .wdata   (pair_wdata[3]),
+    .rdata   (sram_rdata[6])
   );
 
   sre_sram_256x128 u_stage_b3 (
-    .clk   (clk),
-    .ce    (pair_ce[3][1]),
-    .we    (pair_we[3]),
-    .addr  (pair_addr[3]),
-    .wdata (pair_wdata[3]),
-    .rdata (sram_rdata[7])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (pair_ce[3][1]),
+    .we      (pair_we[3]),
+    .addr    (pair_addr[3]),
+    .wdata   (pair_wdata[3]),
+    .rdata   (sram_rdata[7])
   );
 
   // ---------------------------------------------------------------------------

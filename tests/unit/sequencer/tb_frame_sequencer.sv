@@ -7,7 +7,8 @@ module tb_frame_sequencer;
 
   import sre_pkg::*;
 
-  localparam int MAX_DELAY = 32;
+  localparam int MAX_DELAY     = 32;
+  localparam int COUNT_LATENCY = 5;
 
   localparam int ACK_NORMAL     = 0;
   localparam int ACK_STUCK_HIGH = 1;
@@ -51,6 +52,10 @@ module tb_frame_sequencer;
   logic         mask_wr_en;
   logic [8:0]   mask_wr_addr;
   logic [119:0] mask_wr_data;
+  logic         count_rd_en;
+  logic [8:0]   count_rd_addr;
+  logic [6:0]   count_rd_data;
+  logic         count_rd_valid;
   logic         job_start;
   logic         job_active;
   logic         job_restore;
@@ -132,6 +137,10 @@ module tb_frame_sequencer;
     .mask_wr_en       (mask_wr_en),
     .mask_wr_addr     (mask_wr_addr),
     .mask_wr_data     (mask_wr_data),
+    .count_rd_en      (count_rd_en),
+    .count_rd_addr    (count_rd_addr),
+    .count_rd_data    (count_rd_data),
+    .count_rd_valid   (count_rd_valid),
     .job_start        (job_start),
     .job_active       (job_active),
     .job_restore      (job_restore),
@@ -230,6 +239,50 @@ module tb_frame_sequencer;
   int table_region [256];
   int frame_class  [int];
   int frame_region [int];
+
+  // Set bits of each mask beat, as the bench writes them
+  int mask_count [16][24];
+
+  // ---------------------------------------------------------------------------
+  // Mask cache model
+  // ---------------------------------------------------------------------------
+  // Beats follow the sequencer's mask writes. A count read returns the set bits
+  // of its beat with the valid flag five cycles later, and the count is unknown
+  // in every other cycle, as the real output register may be.
+  logic [119:0]             mask_beats [512];
+  logic [COUNT_LATENCY-1:0] count_valid_pipe;
+  logic [6:0]               count_data_pipe [COUNT_LATENCY];
+  int                       count_read_log [$];
+  int                       count_errors = 0;
+
+  always @(posedge clk) begin
+    if (rst_n && mask_wr_en) begin
+      mask_beats[mask_wr_addr] <= mask_wr_data;
+    end
+
+    if (!rst_n) begin
+      count_valid_pipe <= '0;
+    end else begin
+      count_valid_pipe <= {count_valid_pipe[COUNT_LATENCY-2:0], count_rd_en};
+    end
+    count_data_pipe[0] <= count_rd_en ? 7'($countones(mask_beats[count_rd_addr])) : 7'bx;
+    for (int stage = 1; stage < COUNT_LATENCY; stage++) begin
+      count_data_pipe[stage] <= count_valid_pipe[stage-1] ? count_data_pipe[stage-1] : 7'bx;
+    end
+
+    if (rst_n && count_rd_en !== 1'b0) begin
+      count_read_log.push_back(count_rd_addr);
+      if (count_rd_en !== 1'b1 || $isunknown(count_rd_addr) || count_rd_addr[4:0] >= 5'd24
+          || mask_wr_en || job_active) begin
+        count_errors++;
+        $display("FAIL at edge %0d: count read %b at %h outside a restore check", edge_count,
+                 count_rd_en, count_rd_addr);
+      end
+    end
+  end
+
+  assign count_rd_valid = count_valid_pipe[COUNT_LATENCY-1];
+  assign count_rd_data  = count_data_pipe[COUNT_LATENCY-1];
 
   // ---------------------------------------------------------------------------
   // Frame port model
@@ -383,10 +436,15 @@ module tb_frame_sequencer;
   int          done_edge = -1;
   int          abort_edge = -1;
   int          job_start_edge = -1;
+  int          busy_edge = -1;
+  int          freeze_edge = -1;
+  int          busy_frozen_cycles = 0;
   int          last_mask_addr = -1;
   logic [119:0] last_mask_data;
   bit          previous_done = 1'b0;
   bit          previous_abort = 1'b0;
+  bit          previous_busy = 1'b0;
+  bit          previous_enable_high = 1'b0;
   bit          previous_quiet = 1'b1;
 
   always @(negedge clk) begin
@@ -433,14 +491,25 @@ module tb_frame_sequencer;
       if (job_abort && !previous_abort) begin
         abort_edge = edge_count;
       end
+      if (sts_busy && !previous_busy) begin
+        busy_edge = edge_count;
+      end
+      if (frz_clk_en != '1 && previous_enable_high) begin
+        freeze_edge = edge_count;
+      end
+      if (sts_busy && frz_clk_en != '1) begin
+        busy_frozen_cycles++;
+      end
       if (mask_wr_en) begin
         last_mask_addr = mask_wr_addr;
         last_mask_data = mask_wr_data;
       end
     end
-    previous_done  = sts_done;
-    previous_abort = job_abort;
-    previous_quiet = frame_quiet & noc_quiet;
+    previous_done        = sts_done;
+    previous_abort       = job_abort;
+    previous_busy        = sts_busy;
+    previous_enable_high = (frz_clk_en == '1);
+    previous_quiet       = frame_quiet & noc_quiet;
   end
 
   // ---------------------------------------------------------------------------
@@ -465,16 +534,76 @@ module tb_frame_sequencer;
     end
   endtask
 
-  task automatic write_entry(input int index, input int start, input int run,
-                             input int class_id, input int region);
-    bit error;
+  task automatic store_entry(input int index, input int start, input int run,
+                             input int class_id, input int region, output bit error);
     table_start[index]  = start;
     table_run[index]    = run;
     table_class[index]  = class_id;
     table_region[index] = region;
     command(CMD_TABLE_WRITE, 9'(index),
             120'({6'(region), 4'(class_id), 6'(run), 16'(start)}), error);
+  endtask
+
+  task automatic write_entry(input int index, input int start, input int run,
+                             input int class_id, input int region);
+    bit error;
+    store_entry(index, start, run, class_id, region, error);
     check(!error, "table write while idle is accepted");
+  endtask
+
+  // Mask beat with the given number of set bits at random positions
+  function automatic logic [119:0] mask_pattern(input int count);
+    logic [119:0] data;
+    data = '0;
+    while ($countones(data) < count) begin
+      data[$urandom_range(119)] = 1'b1;
+    end
+    return data;
+  endfunction
+
+  // Beats of one class, spread evenly over a total, or random where the total is negative
+  task automatic write_class_masks(input int class_id, input int total, output int refused);
+    bit error;
+    int count;
+    refused = 0;
+    for (int beat = 0; beat < 24; beat++) begin
+      count = (total < 0) ? $urandom_range(120) : total / 24 + int'(beat < total % 24);
+      mask_count[class_id][beat] = count;
+      command(CMD_MASK_WRITE, {4'(class_id), 5'(beat)}, mask_pattern(count), error);
+      refused += int'(error);
+    end
+  endtask
+
+  // Bits that the first count entries select, walked modulo 256
+  function automatic int table_bits(input int count);
+    int total;
+    int bits;
+    bits = 0;
+    for (int e = 0; e < count; e++) begin
+      total = 0;
+      for (int beat = 0; beat < 24; beat++) begin
+        total += mask_count[table_class[e % 256]][beat];
+      end
+      bits += (table_run[e % 256] + 1) * total;
+    end
+    return bits;
+  endfunction
+
+  // Count reads of the restore check: 24 per entry at {class, beat}, in table order
+  task automatic check_count_reads(input int entries, input string name);
+    bit reads_ok;
+    reads_ok = (count_read_log.size() == 24 * entries);
+    for (int e = 0; e < entries && reads_ok; e++) begin
+      for (int beat = 0; beat < 24; beat++) begin
+        if (count_read_log[24 * e + beat] != (table_class[e % 256] << 5) + beat) begin
+          reads_ok = 1'b0;
+        end
+      end
+    end
+    if (!reads_ok) begin
+      $display("%s: %0d count reads logged, %0d expected", name, count_read_log.size(), 24 * entries);
+    end
+    check(reads_ok, {name, ": 24 count reads per entry in table order"});
   endtask
 
   // Expected frame order of the first count entries
@@ -494,6 +623,7 @@ module tb_frame_sequencer;
   endtask
 
   task automatic clear_logs();
+    count_read_log.delete();
     command_log.delete();
     command_edge.delete();
     response_edge.delete();
@@ -605,6 +735,35 @@ module tb_frame_sequencer;
     check(error, "undefined command kind is refused");
     command(CMD_CLEAR_DONE, 9'd0, 120'd0, error);
     check(!error, "clear done while idle is accepted");
+
+    // -------------------------------------------------------------------------
+    // Mask cache contents for the restore checks
+    // -------------------------------------------------------------------------
+    // Fixed totals set the restore lengths below: class 0 selects every bit,
+    // 4 frames of class 3 give 1000 bits, 8 of class 5 give 1024, 25 of class 6
+    // give 1025 and 43 of class 7 give 16383.
+    begin
+      int totals [16];
+      int refused;
+      int refused_all;
+      bit counts_ok;
+      totals      = '{2880, -1, -1, 250, -1, 128, 41, 381, -1, -1, -1, -1, -1, -1, -1, -1};
+      refused_all = 0;
+      foreach (totals[class_id]) begin
+        write_class_masks(class_id, totals[class_id], refused);
+        refused_all += refused;
+      end
+      cycles(2);
+      counts_ok = 1'b1;
+      for (int class_id = 0; class_id < 16; class_id++) begin
+        for (int beat = 0; beat < 24; beat++) begin
+          if ($countones(mask_beats[{4'(class_id), 5'(beat)}]) != mask_count[class_id][beat]) begin
+            counts_ok = 1'b0;
+          end
+        end
+      end
+      check(refused_all == 0 && counts_ok, "mask beats of all classes reach the mask cache");
+    end
 
     // -------------------------------------------------------------------------
     // Snapshot with a mix of classes
@@ -731,7 +890,8 @@ module tb_frame_sequencer;
     write_latency = 400;
     dp_frame_time = 2;
     write_entry(0, 1000, 11, 4, 2);
-    cfg_table_len = 9'd1;
+    cfg_table_len    = 9'd1;
+    cfg_restore_bits = 26'(table_bits(1));
     start_job(1'b1, error);
     wait_done(10000, waited);
     check(sts_code == CODE_DONE, "restore with slow write responses completes");
@@ -747,13 +907,60 @@ module tb_frame_sequencer;
     write_entry(0, 600, 5, 1, 0);
     write_entry(1, 602, 3, 9, 4);
     write_entry(2, 600, 1, 1, 0);
-    cfg_table_len = 9'd3;
+    cfg_table_len    = 9'd3;
+    cfg_restore_bits = 26'(table_bits(3));
     start_job(1'b1, error);
     wait_done(20000, waited);
     check(sts_code == CODE_DONE, "restore with command stalls completes");
     check_order(3, 1'b1, "restore with command stalls");
     check(hazard_errors == 0 && block_ram_errors == 0, "ordering rules hold under stalls");
     port_random = 1'b0;
+
+    // -------------------------------------------------------------------------
+    // Restore check: RESTORE_BITS one above the table's image length
+    // -------------------------------------------------------------------------
+    cycles(100);
+    clear_done();
+    write_entry(0, 700, 2,  0,  0);
+    write_entry(1, 710, 0,  12, 40);
+    write_entry(2, 720, 5,  7,  3);
+    write_entry(3, 730, 63, 3,  4);
+    cfg_table_len    = 9'd4;
+    cfg_restore_bits = 26'(table_bits(4) + 1);
+    check(sts_released, "regions released before the restore check");
+    begin
+      int starts_before;
+      int err_frame_before;
+      starts_before      = job_starts;
+      err_frame_before   = sts_err_frame;
+      release_edge       = -1;
+      busy_frozen_cycles = 0;
+      start_job(1'b1, error);
+      wait_done(5000, waited);
+      check(!error && sts_code == CODE_LENGTH_ERROR, "restore length off by one bit ends in the check with code 8");
+      check(sts_err_frame == 16'(err_frame_before) && sts_derr_count == '0 && sts_corr_count == '0,
+            "failed check keeps ERR_FRAME and posts zero counts");
+      check(job_starts == starts_before && command_log.size() == 0 && desc_log.size() == 0,
+            "failed check starts no walk and sends no frame command");
+      check(busy_frozen_cycles == 0 && release_edge < 0, "failed check freezes no region and releases none");
+      check_count_reads(4, "failed check");
+      $display("failed check: abort %0d edges after the start", abort_edge - busy_edge);
+      check(abort_edge - busy_edge == 24 * 4 + 14, "failed check takes 24 cycles an entry and 14 more");
+      check(abort_edge - busy_edge <= 32 * 4 + 32, "failed check ends within 32 x TABLE_LEN + 32 cycles");
+    end
+
+    // The same table with its exact length
+    cycles(100);
+    clear_done();
+    cfg_restore_bits = 26'(table_bits(4));
+    start_job(1'b1, error);
+    wait_done(20000, waited);
+    check(sts_code == CODE_DONE, "restore with the exact length passes the check and completes");
+    check_order(4, 1'b1, "restore after the check");
+    check_count_reads(4, "passed check");
+    $display("passed check: freeze %0d edges after the start", freeze_edge - busy_edge);
+    check(freeze_edge > busy_edge && freeze_edge - busy_edge <= 32 * 4 + 32,
+          "passed check freezes within 32 x TABLE_LEN + 32 cycles");
 
     // -------------------------------------------------------------------------
     // Acknowledge time-out: stuck high, then never rising
@@ -879,9 +1086,10 @@ module tb_frame_sequencer;
     cycles(100);
     clear_done();
     write_entry(0, 800, 9, 2, 3);
-    cfg_table_len = 9'd1;
-    dp_derr_index = 3;
-    dp_corr_each  = 1'b1;
+    cfg_table_len    = 9'd1;
+    cfg_restore_bits = 26'(table_bits(1));
+    dp_derr_index    = 3;
+    dp_corr_each     = 1'b1;
     start_job(1'b0, error);
     wait_done(5000, waited);
     check(sts_code == CODE_DONE, "double error in a snapshot does not end it");
@@ -908,22 +1116,49 @@ module tb_frame_sequencer;
     // -------------------------------------------------------------------------
     // Restore length rounding and saturation
     // -------------------------------------------------------------------------
-    cfg_table_len = 9'd0;
+    // The check passes only where the table selects exactly the length, so each
+    // length gets a table of its own. The longest walks 365 entries, the first
+    // 109 twice: 364 of 64 frames of class 0 and one of 43 frames of class 7.
     begin
       int lengths [4];
       int beats [4];
+      int entries [4];
+      int refused;
       lengths = '{1024, 1025, 0, 26'h3ff_ffff};
       beats   = '{8, 9, 0, 19'h7_ffff};
+      entries = '{1, 1, 0, 365};
+      dp_frame_time = 1;
       for (int i = 0; i < 4; i++) begin
         cycles(100);
         clear_done();
+        case (i)
+          0: write_entry(0, 1200, 7, 5, 0);
+          1: write_entry(0, 1300, 24, 6, 0);
+          3: begin
+            refused = 0;
+            for (int e = 0; e < 255; e++) begin
+              store_entry(e, 64 * e, 63, 0, e % 64, error);
+              refused += int'(error);
+            end
+            store_entry(255, 64 * 255, 42, 7, 63, error);
+            refused += int'(error);
+            check(refused == 0, "table of 256 entries written");
+          end
+          default: begin
+          end
+        endcase
+        cfg_table_len = 9'(entries[i]);
+        check(table_bits(entries[i]) == lengths[i], "table selects the restore length");
         cfg_restore_bits = 26'(lengths[i]);
         start_job(1'b1, error);
         cfg_restore_bits = 26'(lengths[i] + 5);
-        wait_done(5000, waited);
+        wait_done(200000, waited);
+        $display("restore of %0d bits: %0d entries, %0d frames in %0d cycles", lengths[i], entries[i],
+                 desc_log.size(), waited);
         check(job_image_beats == 19'(beats[i]) && sts_code == CODE_DONE, "restore image beats");
         check(job_restore_bits == 26'(lengths[i]), "restore length captured at the start");
       end
+      dp_frame_time = 32;
     end
 
     // -------------------------------------------------------------------------
@@ -1044,6 +1279,7 @@ module tb_frame_sequencer;
     cycles(100);
     check(enable_errors == 0, "enables fall together, rise in order and stay low in a job");
     check(status_errors == 0, "status only after quiet, release only after status");
+    check(count_errors == 0, "count reads only in a restore check, at beats 0 to 23");
 
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) begin
