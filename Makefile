@@ -51,7 +51,7 @@ $(BUILD)/floorplan.sum: $(SYNTH_DIR)/$(DESIGN).v FORCE
 
 $(BUILD)/place.sum: $(RESULTS)/2_floorplan.odb FORCE
 	$(call update_sum,$< $(RESULTS)/2_floorplan.sdc flow/config.mk flow/pins.tcl \
-	  flow/scan_stitch.tcl flow/write_def.tcl flow/report_place.tcl,$(LAYOUT_EXE))
+	  flow/scan_stitch.tcl flow/port_buffers.tcl flow/write_def.tcl flow/report_place.tcl,$(LAYOUT_EXE))
 
 $(BUILD)/picture.sum: $(RESULTS)/3_place.odb FORCE
 	$(call update_sum,$(RESULTS)/3_place.def flow/picture.tcl,$(IMAGE_EXE) $(IMAGE_SCALE))
@@ -254,7 +254,7 @@ $(BUILD)/cts.sum: $(RESULTS)/3_place.odb FORCE
 
 $(BUILD)/route.sum: $(RESULTS)/4_cts.odb FORCE
 	$(call update_sum,$< flow/config.mk flow/global_route.tcl flow/modes.tcl flow/route.tcl flow/clock_balance.tcl \
-	  tools/routed_repair.tcl,$(LAYOUT_EXE))
+	  flow/hold_recovery.tcl tools/routed_repair.tcl,$(LAYOUT_EXE) $(HOLD_RECOVERY_SLACK))
 
 $(BUILD)/final.sum: $(RESULTS)/5_route.odb FORCE
 	$(call update_sum,$< flow/config.mk flow/final.tcl flow/final_report.tcl,$(LAYOUT_EXE))
@@ -404,19 +404,33 @@ check-final: $(LAYOUT_DIR)/6_final.gds $(SETTINGS)
 # ------------------------------------------------------------------------------
 # Port buffers
 # ------------------------------------------------------------------------------
-# Each scan input drives one buffer within 10 um of its pin. The fault case is
-# the released layout, whose three long scan input nets must fail on scan_in[0].
-PORT_BUFFER_CHECK = python3 scripts/port_buffers.py --ports 'scan_in[' --limit 10
+# Every data port has one buffer within 10 um of its pin. Two copies of the
+# layout, each with one fault, must then fail on their own port's line alone:
+# the debug trigger's buffer moved 30 um into the die, and the scan_mode buffer
+# bypassed. The fault script refuses a bypass that leaves the port on a lone
+# buffer input, which would pass for the port's own buffer, so the bypassed
+# port is one whose buffer feeds several branches.
+PORT_BUFFER_LEFS   := $(foreach vt,L R SL,--lef $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+PORT_BUFFER_CHECK   = python3 scripts/port_buffers.py --limit 10 $(PORT_BUFFER_LEFS)
+PORT_BUFFER_FAULTS := moved:dbg_trig bypass:scan_mode
 
 .PHONY: port-buffers
 
-port-buffers: $(LAYOUT_DIR)/6_final.gds $(RESULTS)/6_final.gds
-	@mkdir -p $(CHECK_DIR)
+port-buffers: $(LAYOUT_DIR)/6_final.gds
+	@mkdir -p $(CHECK_DIR)/port-buffers
 	$(PORT_BUFFER_CHECK) --def $(LAYOUT_DIR)/6_final.def > $(CHECK_DIR)/port_buffers.txt; \
-	  status=$$?; grep -E '^(PASS|FAIL)' $(CHECK_DIR)/port_buffers.txt; exit $$status
-	@if $(PORT_BUFFER_CHECK) --def $(RESULTS)/6_final.def > $(CHECK_DIR)/port_buffers_fault.txt; then \
-	  echo "FAIL  fault case: the released layout passed the port buffer check"; exit 1; fi
-	grep '^FAIL  port_buffer scan_in\[0\]' $(CHECK_DIR)/port_buffers_fault.txt | sed 's/^/  released layout: /'
+	  status=$$?; grep -E '^FAIL|^PASS  port_buffers' $(CHECK_DIR)/port_buffers.txt; exit $$status
+	@for case in $(PORT_BUFFER_FAULTS); do \
+	  fault=$${case%%:*}; port=$${case#*:}; out=$(CHECK_DIR)/port-buffers/$$fault; \
+	  python3 tests/cases/port_buffer_faults.py --fault $$fault --port $$port \
+	    --def $(LAYOUT_DIR)/6_final.def --out $$out.def || exit 1; \
+	  if $(PORT_BUFFER_CHECK) --def $$out.def > $$out.txt; then \
+	    echo "FAIL  fault case $$fault: the layout with the fault passed"; exit 1; fi; \
+	  if ! grep -qF "FAIL  port_buffer $$port:" $$out.txt \
+	     || [ "$$(grep -c '^FAIL  port_buffer ' $$out.txt)" -ne 1 ]; then \
+	    echo "FAIL  fault case $$fault: not failed on the $$port line alone"; exit 1; fi; \
+	  grep -F "FAIL  port_buffer $$port:" $$out.txt | sed "s/^/  $$fault: /"; \
+	done
 
 # ==============================================================================
 # Analysis of the final layout
@@ -492,6 +506,30 @@ $(ANALYSIS_DIR)/path_fault.pass: $(PATH_TABLES) flow/path_table.tcl tests/cases/
 	@if PATH_TABLES="$(filter-out %_TT.tsv,$(PATH_TABLES))" tclsh flow/path_table.tcl > $(@D)/fault_table.log 2>&1; then \
 	  echo "FAIL  fault case: tables without TT passed"; exit 1; fi
 	grep '^FAIL  .*no slack at the TT corner' $(@D)/fault_table.log
+	touch $@
+
+# Cells by kind on the release 2.0 layout and, for comparison, on the release
+# 1.2 layout of make releases. The fault case leaves out the SRAM abstracts,
+# which must fail.
+CELL_KIND_LEFS := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7sc7p5t_28_R_1x_220121a.lef \
+  asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x128.lef fakeram7_256x32.lef)
+CELL_KINDS = python3 scripts/cell_kinds.py --def $(1)/6_final.def --netlist $(1)/6_final.v --lef $(2)
+
+.PHONY: cell-kinds cell-kinds-1.2
+cell-kinds: $(ANALYSIS_DIR)/cell_kinds.txt $(ANALYSIS_DIR)/cell_kinds_fault.pass
+	cat $<
+cell-kinds-1.2: $(RELEASE_BUILT) scripts/cell_kinds.py
+	$(call CELL_KINDS,$(RELEASE_RESULTS)/eco_restore,$(CELL_KIND_LEFS))
+
+$(ANALYSIS_DIR)/cell_kinds.txt: $(RESULTS)/6_final.gds scripts/cell_kinds.py
+	@mkdir -p $(@D)
+	$(call CELL_KINDS,$(RESULTS),$(CELL_KIND_LEFS)) > $@
+
+$(ANALYSIS_DIR)/cell_kinds_fault.pass: $(RESULTS)/6_final.gds scripts/cell_kinds.py
+	@mkdir -p $(@D)
+	@if $(call CELL_KINDS,$(RESULTS),$(filter-out %fakeram_256x128.lef,$(CELL_KIND_LEFS))) > $(@D)/cell_kinds_fault.log 2>&1; then \
+	  echo "FAIL  fault case: cell kinds passed without the SRAM abstract"; exit 1; fi
+	grep '^FAIL  no size for' $(@D)/cell_kinds_fault.log
 	touch $@
 
 UNIT_LIBERTY = $(shell echo 'source $(SETTINGS); puts $$::env(SLOW_LIB_FILES)' | tclsh)

@@ -63,6 +63,8 @@ export MAX_ROUTING_LAYER   = M7
 # their ports.
 export PRE_IO_PLACEMENT_TCL   = $(FLOW_DIR)/pins.tcl
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/scan_stitch.tcl
+# Data port buffers are fixed beside their pins ahead of repair.
+export PRE_RESIZE_TCL         = $(FLOW_DIR)/port_buffers.tcl
 
 export PLACE_DENSITY          = 0.60
 export GPL_TIMING_DRIVEN      = 1

@@ -140,22 +140,28 @@ detailed_placement
 # Sinks kept off the tree
 # ------------------------------------------------------------------------------
 # The divider is clocked from the clk_core root ahead of the balanced tree, so
-# that clk_ctl does not carry a whole clk_core insertion delay. The SRAMs would
-# be balanced against the registers only coarsely, so they come off the tree
-# now and are hung on its leaves afterwards. The names are kept for the
-# post-tree script.
+# that clk_ctl does not carry a whole clk_core insertion delay. Each SRAM clock
+# comes from a clock gate of its own, which the tree would balance against the
+# registers only coarsely, so the gate comes off the tree now and is hung on a
+# register leaf afterwards. The names are kept for the post-tree script.
 set divider_clock [$divider findITerm CLK]
 set ::clock_root_mux      [$core_mux getName]
 set ::clock_root_divider  [list [$divider getName] [[$divider_clock getMTerm] getName]]
 $divider_clock disconnect
 
-set ::clock_sram_pins {}
+set ::clock_sram_gates {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "is_clock"] {
     set iterm [$inst findITerm [get_property $pin lib_pin_name]]
-    lappend ::clock_sram_pins [list [$inst getName] [[$iterm getMTerm] getName] [[$iterm getNet] getName]]
-    $iterm disconnect
+    set gate  [net_driver [$iterm getNet]]
+    if {$gate eq "NULL" || ![string match ICG* [[$gate getMaster] getName]]} {
+      utl::error FLW 912 "Clock tree: [$inst getName] is not clocked by a clock gate of its own"
+    }
+    set gate_clock [$gate findITerm CLK]
+    lappend ::clock_sram_gates [list [$gate getName] [$inst getName] [[$iterm getMTerm] getName] \
+      [[$gate_clock getNet] getName]]
+    $gate_clock disconnect
   }
 }
-puts "Clock tree: divider [$divider getName] and [llength $::clock_sram_pins] SRAM clock pins kept off the tree"
+puts "Clock tree: divider [$divider getName] and [llength $::clock_sram_gates] SRAM clock gates kept off the tree"

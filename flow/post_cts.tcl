@@ -17,14 +17,14 @@ lassign $::clock_root_divider divider_name divider_pin
 [[$block findInst $divider_name] findITerm $divider_pin] connect $root_net
 
 # ------------------------------------------------------------------------------
-# SRAM clock pins on register leaves
+# SRAM clock gates on register leaves
 # ------------------------------------------------------------------------------
-# From the net that an SRAM was on, the tree is followed through buffers and
-# an even number of inverters, never through a clock gate. A leaf is a net that
-# drives register clock pins. Each SRAM gets a leaf buffer of its own, a copy of
-# the leaf driver that stands nearest its clock pin, placed halfway to the pin
-# on the same parent net. The SRAM then sees about the arrival of the registers
-# on that leaf, and its 25 fF and its wire stay off their nets.
+# From the net that a gate was on, the tree is followed through buffers and an
+# even number of inverters, never through a clock gate. A leaf is a net that
+# drives register clock pins. Each SRAM's gate then takes the place of a leaf
+# buffer: it hangs on the input net of the leaf driver that stands nearest the
+# SRAM clock pin, halfway between the two, so that the gate's delay stands in
+# for the leaf buffer's and the SRAM sees about the arrival of the registers.
 proc tree_leaves {net} {
   set leaves {}
   set queue [list [list $net 0]]
@@ -51,11 +51,11 @@ proc tree_leaves {net} {
   return $leaves
 }
 
-set sram_index  0
 set sram_leaves {}
-foreach entry $::clock_sram_pins {
-  lassign $entry inst_name pin_name net_name
-  set iterm [[$block findInst $inst_name] findITerm $pin_name]
+foreach entry $::clock_sram_gates {
+  lassign $entry gate_name sram_name pin_name net_name
+  set gate  [$block findInst $gate_name]
+  set iterm [[$block findInst $sram_name] findITerm $pin_name]
   lassign [clock_centre [$iterm getBBox]] pin_x pin_y
 
   set best ""
@@ -69,59 +69,65 @@ foreach entry $::clock_sram_pins {
     }
   }
   if {$best eq ""} {
-    utl::error FLW 911 "Clock tree: no register leaf found for $inst_name"
+    utl::error FLW 911 "Clock tree: no register leaf found for $sram_name"
   }
   lassign $best distance leaf driver
 
-  set name   clkbuf_sram_$sram_index
-  set buffer [odb::dbInst_create $block [$driver getMaster] $name]
-  set branch [odb::dbNet_create $block ${name}_net]
-  foreach pin [$driver getITerms] {
-    set copy [$buffer findITerm [[$pin getMTerm] getName]]
-    if {[$pin isInputSignal]} {
-      $copy connect [$pin getNet]
-    } elseif {[$pin isOutputSignal]} {
-      $copy connect $branch
-    }
-  }
-  $iterm connect $branch
+  set parent [[$driver findITerm A] getNet]
+  [$gate findITerm CLK] connect $parent
   lassign [clock_centre [$driver getBBox]] driver_x driver_y
-  $buffer setLocation [expr {($driver_x + $pin_x) / 2}] [expr {($driver_y + $pin_y) / 2}]
-  $buffer setPlacementStatus PLACED
-  lappend sram_leaves [list $buffer $iterm $leaf]
-  puts [format "Clock tree: %-40s on %s, beside %s, %.1f um away" $inst_name $name \
+  $gate setLocation [expr {($driver_x + $pin_x) / 2}] [expr {($driver_y + $pin_y) / 2}]
+  $gate setPlacementStatus PLACED
+  lappend sram_leaves [list $gate $iterm $leaf]
+  puts [format "Clock tree: %-40s on %s, beside %s, %.1f um away" $sram_name $gate_name \
     [$driver getName] [expr {double($distance) / $micron}]]
-  incr sram_index
 }
 detailed_placement
 estimate_parasitics -placement
 
-# The SRAM's load differs from the registers' on the leaf, so the copy takes
-# the drive whose arrival at the SRAM comes nearest to theirs.
-set sram_drives {BUFx4f BUFx6f BUFx8 BUFx12f BUFx16f BUFx24}
+# The gate's cell, of every drive and threshold, is the one whose arrival at
+# the SRAM comes nearest to that of the leaf's registers at both corners. A
+# late SRAM clock costs the read stage at SS and an early one the input hold
+# at FF, so a gap of more than 10 ps at either corner stops the flow.
+set gate_cells {}
+foreach vt {SL L R} {
+  foreach drive {ICGx1 ICGx2 ICGx2p67DC ICGx3 ICGx4 ICGx4DC ICGx5 ICGx5p33DC ICGx6p67DC ICGx8DC} {
+    lappend gate_cells ${drive}_ASAP7_75t_$vt
+  }
+}
 foreach entry $sram_leaves {
-  lassign $entry buffer iterm leaf
+  lassign $entry gate iterm leaf
   set registers {}
   foreach load [$leaf getITerms] {
     if {[$load isInputSignal] && [clock_is_register [$load getInst]]} {
       lappend registers [clock_sta_pin $load]
     }
   }
-  set target   [clock_mean_arrival $registers]
+  set late_target  [clock_mean_arrival $registers]
+  set early_target 0.0
+  foreach pin $registers {
+    set early_target [expr {$early_target + [get_property $pin arrival_min_rise]}]
+  }
+  set early_target [expr {$early_target / [llength $registers]}]
   set sram_pin [clock_sta_pin $iterm]
-  set vt [regsub {^.*_75t_} [[$buffer getMaster] getName] {}]
   set best ""
-  foreach drive $sram_drives {
-    $buffer swapMaster [[ord::get_db] findMaster ${drive}_ASAP7_75t_$vt]
-    set gap [expr {abs([get_property $sram_pin arrival_max_rise] - $target)}]
-    if {$best eq "" || $gap < [lindex $best 0]} {
-      set best [list $gap $drive]
+  foreach cell $gate_cells {
+    $gate swapMaster [[ord::get_db] findMaster $cell]
+    set late  [expr {[get_property $sram_pin arrival_max_rise] - $late_target}]
+    set early [expr {[get_property $sram_pin arrival_min_rise] - $early_target}]
+    set worst [expr {max(abs($late), abs($early))}]
+    if {$best eq "" || $worst < [lindex $best 0]} {
+      set best [list $worst $cell $late $early]
     }
   }
-  $buffer swapMaster [[ord::get_db] findMaster [lindex $best 1]_ASAP7_75t_$vt]
-  $buffer setDoNotTouch 1
-  puts [format "Clock tree: %-40s %s, %.1f ps from its leaf registers" [[$iterm getInst] getName] \
-    [[$buffer getMaster] getName] [lindex $best 0]]
+  lassign $best worst cell late early
+  $gate swapMaster [[ord::get_db] findMaster $cell]
+  $gate setDoNotTouch 1
+  puts [format "Clock tree: %-40s %s, %+.1f ps late at the slow corner, %+.1f ps at the fast corner" \
+    [[$iterm getInst] getName] $cell $late $early]
+  if {$worst > 10.0} {
+    utl::error FLW 913 "Clock tree: the clock gate of [[$iterm getInst] getName] misses its leaf registers by more than 10 ps"
+  }
 }
 detailed_placement
 estimate_parasitics -placement

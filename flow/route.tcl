@@ -54,6 +54,14 @@ if {$changes} {
   repair_timing_helper
   detailed_placement
 }
+
+# ------------------------------------------------------------------------------
+# Surplus hold cells
+# ------------------------------------------------------------------------------
+if {[info exists ::env(HOLD_RECOVERY_SLACK)] && $::env(HOLD_RECOVERY_SLACK) ne ""} {
+  estimate_parasitics -global_routing
+  source $::env(FLOW_DIR)/hold_recovery.tcl
+}
 global_route -end_incremental
 estimate_parasitics -global_routing
 

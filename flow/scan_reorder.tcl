@@ -13,7 +13,8 @@
 set block [ord::get_db_block]
 
 # The scan successor of a net: a scan input, a lockup latch or the scan
-# output buffer, found through any buffers that repair put on the net
+# output buffer, found through any buffers or delay cells that repair put on
+# the net
 proc scan_successor {net} {
   set queue [list $net]
   while {[llength $queue]} {
@@ -27,7 +28,7 @@ proc scan_successor {net} {
           ($pin eq "A" && [string match scan_out_buffer_* $name])} {
         return $inst
       }
-      if {[string match BUF* [[$inst getMaster] getName]] && ![string match scan_* $name]} {
+      if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]] && ![string match scan_* $name]} {
         lappend queue [[$inst findITerm Y] getNet]
       }
     }
