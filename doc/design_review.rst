@@ -12,7 +12,8 @@ after the first routed sign-off (power grid, AXI4-Lite readies, clk_ctl_out in s
 and repair in both modes) were reviewed in the same way (rows L1 to L6), and so was the scan clock as one domain
 (rows C1 to C10). A clock lead at the SRAMs was reviewed the same way before its trial
 (rows S1 to S4), and the change was withdrawn after it. The restore check of release 1.2
-was reviewed the same way before its RTL was frozen (rows E1 to E10). Each
+was reviewed the same way before its RTL was frozen (rows E1 to E10), and the power and area
+recovery plan of release 2.0 before its first layout (rows P1 to P7). Each
 finding below names a failing case that was worked through the plan, the fix that the
 specification now carries, and the test or run that covers it. Bench runs are named by
 their plusargs (``test=workload`` and so on), unit runs by their testbench. Runs records
@@ -453,3 +454,71 @@ The findings are listed in the following table. Severity is S (serious) or M (mi
        bench-faults-1.2`` row check_reset. Writes of the job parameters during a check,
        rst_noc_n during a failing check, and a port reset between a failed check and its
        status have no case.
+   * - P1
+     - An SRAM clock gate in place of the leaf buffer copy arrives late at the macro pin.
+       Release 1.2 needed BUFx12f and BUFx16f in SLVT there (about 29 ps at SS), and an
+       ICGx1 to ICGx5 in RVT takes up to 75 ps, so the SRAM clock would lag by about 46 ps
+       at SS and 19 ps at FF, past the skew and scan_clk insertion limits, with hold at
+       the SRAM input buses below zero at FF.
+     - S
+     - The gate cell is chosen from every drive (ICGx1 to ICGx8DC) in SLVT, LVT and RVT for
+       the nearest match at both corners, and a gap over 10 ps at either corner stops the
+       flow (specification sections 7.5 and 11.2, hazard 1).
+     - The flow's per-SRAM gaps at SS and FF in the release 2.0 run record; clock report
+       in both modes at SS, TT and FF; the SRAM input hold class and the read stage's
+       setup against run 021
+   * - P2
+     - The access share was stated in clock edges without saying whether a falling edge
+       counts, u_mask1 was missing, and the bench draws its tables at random, so the
+       margin of 0.4 mW on macro power was thin.
+     - M
+     - Accesses per macro cycle, each costing both edges, in a table of all eleven
+       macros. The macro bound is 18.0 mW, a third of the gated clock-pin power above the
+       plan.
+     - Sign-off power of the release 2.0 layout (macro_power_mw goal); the bench's seed
+       stays the sign-off command's, which is listed as a limit of the estimate
+   * - P3
+     - About 600 port cells of release 1.2 were HB delay cells that served as hold delay
+       too. Fixed and do not touch from the resize stage on, the port buffers keep their
+       first size, so those ports need hold cells of their own: a few hundred cells, not
+       30 to 60.
+     - M
+     - The plan counts 300 to 650 cells and 15 to 35 um2 for the port buffers and their
+       hold cells. Delay cells become BUFx2 at insertion.
+     - Cells by kind and hold cells by cause on the release 2.0 layout against run 021;
+       port buffer check with its two fault cases
+   * - P4
+     - The surplus hold trial judges the slow and fast scenes only, and two cells on one
+       path separated by a gate can both go in one round (75 ps of slack, two 44 ps cells,
+       -13 ps after). SRAM input cells rest on a typical-only view.
+     - M
+     - SRAM input cells stay, the delay taken is the larger of rise and fall, and the hold
+       repair after each trial round restores any path that falls short. The trial is
+       judged by two layouts, with and without it.
+     - Both layouts' hold cells by cause and worst hold slack at global route, and the
+       cells that repair puts back, in the release 2.0 run record
+   * - P5
+     - The margins did not follow from their stated rules (10% of 529 um2 is 53, not 200;
+       the measures added to about 9,983 um2, not 9,990) and left out the port hold cells.
+     - M
+     - Each margin has its own stated rule (2% of cell area from the spread of runs 010 to
+       012, a third of the gated clock power, synthesis counts from the release 2.0 RTL).
+     - Specification section 11.3; the goals of the release 2.0 configuration
+   * - P6
+     - Two rejections gave reasons that do not hold: both modes hold scan_en by case
+       analysis, so no mode times its tree, and downsizing is an area measure as well as a
+       leakage one.
+     - M
+     - The reasons are corrected: the scan_en tree follows slew and fan-out limits and
+       was not tried leaner, downsizing for area was not tried in this release, and the
+       sign-off RTL compare is the binding reason against a new register polarity.
+     - Specification section 11.2
+   * - P7
+     - Section 2.5 still said that no restore check register sits behind a clock gate,
+       and nothing checks release 2.0 against the function of release 1.2.
+     - M
+     - Section 2.5 now describes the gates of release 2.0. The locked release 1.2 bench,
+       its restore check cases included, runs unchanged on the release 2.0 RTL and on its
+       final netlist.
+     - Sign-off bench and gate-level simulation of release 2.0 (all twelve runs);
+       ``make bench-faults`` and ``make bench-faults-1.2``; scan shift of all 16 chains

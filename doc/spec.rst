@@ -198,10 +198,11 @@ the registered count crosses from the mask cache to the sequencer.
 The new registers are listed in the following table. Every register is a scan flip-flop of
 the core domain, clocked from a new leaf buffer of the clk_core tree beside it, and stitched
 into a chain between two core-domain registers, or between lockup latches where a chain
-has no two such registers next to each other. No new register sits behind a clock gate. The count and multiply registers load
-every cycle, and a valid flag marks their content. The total, RUN and sum registers hold
-their value through an enable multiplexer. A new gate would add its own insertion delay below a
-leaf, which the tree could only balance by changes higher up, which the ECO avoids.
+has no two such registers next to each other. The count and multiply registers load every
+cycle, and a valid flag marks their content. In release 1.2 the total, RUN and sum
+registers held their value through an enable multiplexer, because a new gate would have
+added its own insertion delay below a leaf of the tree that the ECO kept. Release 2.0
+rebuilds the tree and gives each of the three groups a clock gate (section 11.2).
 
 =============================== ================ ====== ================================
 Register                        Unit             Bits   Load
@@ -452,9 +453,11 @@ M6 and M7 straps as in the core. No rail or strap below M8 crosses the keep-out.
 7.5 Clock trees
 ---------------
 
-Each functional clock has its own tree. The SRAM clock pins are taken off the clk_core net
-before the tree is built and hung back on leaf buffers of the register tree afterwards, so
-that macro and register arrivals match within the skew target. The clk_core tree serves
+Each functional clock has its own tree. Each SRAM clock comes from a clock gate of its own
+(section 11.2). The gates are taken off the clk_core net before the tree is built, and each
+is hung afterwards on the input net of the register leaf driver nearest its SRAM, in place
+of a leaf buffer, with the gate cell whose arrival at the SRAM matches the leaf's registers
+within 10 ps at the slow and the fast corner. The clk_core tree serves
 about 10,000 registers and eleven macros from the north edge. The clk_cfg and clk_noc trees
 serve their strips, and clk_ctl starts at the divider beside the clk_core root.
 
@@ -593,11 +596,18 @@ of each run keep their places. Clock gates (ICGx1, with their
 test enable on scan_en) sit on every FIFO entry, register bank and pipeline enable. The
 scan ports are declared in the RTL, with the outputs driven low until stitching.
 
-Every scan input pin drives a port buffer (BUFx4) that stands within 10 um of the pin, so
-that a timing view of the block sees one buffer input and a short net at each scan input.
-Stitching places these buffers. In the layout of release 1.0 the repair after the clock
-tree removed three of them, and release 1.1 places them again by an ECO on the released
-database. The same limit is checked on the final layout.
+Every data port, scan ports, resets and the debug trigger included, has a buffer of its
+own that stands within 10 um of its pin, so that a timing view of the block sees one buffer
+input and a short net at each input and one buffer output at each output. The clock ports
+(clk_core, clk_cfg, clk_noc, scan_clk and clk_ctl_out) are driven by the clock trees and
+are the only exceptions. Ahead of the repair after global placement, the flow finds the
+buffer of each port, inserts one where a port has none (scan_en, scan_mode and outputs tied
+to a constant), makes a delay cell into a BUFx2, places each beside its pin and marks it do
+not touch and firm, so that no later repair removes, resizes or moves it. A scan output
+keeps the stitching's own buffer at the chain's last register and gains a port buffer. In
+the layout of release 1.0 the repair after the clock tree had removed three scan input
+buffers, which release 1.1 placed again by an ECO. The limit is checked for every data port
+on the final layout.
 
 Release 1.2 adds the restore check (section 2.5) by a functional ECO on the release 1.1
 database, which keeps its floorplan, pins, clock trees and every start cell in place. The
@@ -642,9 +652,9 @@ The hazards of the design, and how each is handled, are listed in the following 
 === ============================================== ===================================================
 No. Hazard                                         Handling
 === ============================================== ===================================================
-1   SRAM clock pins arrive earlier than registers, Macro clock pins are balanced with their registers,
-    so the 128-bit buses at ten macros are         and every SRAM input and output is registered in
-    hold-critical at the fast corner               its pin channel
+1   SRAM clock pins arrive earlier than registers, Each SRAM clock gate stands in for a leaf buffer
+    so the 128-bit buses at ten macros are         and matches its leaf within 10 ps at SS and FF,
+    hold-critical at the fast corner               and every SRAM input and output is registered
 2   The staging read multiplexer is                A registered tree of pair, bank and bank-select
     setup-critical at the slow corner              stages
 3   The frame port allows 20 ps of hold            Input registers at the west edge with hold margin
@@ -663,3 +673,240 @@ No. Hazard                                         Handling
 10  The packed image rarely ends on a beat, bank   The tail is padded, drained and written with a
     or burst boundary                              short final burst
 === ============================================== ===================================================
+
+11. Power and area recovery
+===========================
+
+Release 2.0 rebuilds the block from synthesis with the function of release 1.2 and the
+same outline, pins, ports, clocks, modes and constraints, so that the chip takes it in
+place of release 1.2. The rebuild recovers power and area that the release 1.2 layout
+still carries. This section gives the measured breakdown of that layout, the measures
+assessed and the planned figures of release 2.0.
+
+11.1 Release 1.2 breakdown
+--------------------------
+
+The power of the release 1.2 layout on the workload at TT is listed by group in the
+following table, from the sign-off power report of run 021. Leakage is counted inside the
+other groups.
+
+========================== ========== ==========
+Group                      mW         Share
+========================== ========== ==========
+Macros                     46.08      76.6%
+Sequential                 7.17       11.9%
+Clock network              4.62       7.7%
+Combinational              2.32       3.9%
+Total                      60.19      100%
+Leakage, of the above      1.48       2.5%
+========================== ========== ==========
+
+The macro power divides as in the following table. Each SRAM view charges 1.345 pJ on
+each edge of its clock pin whatever ce_in is, and the specification adds 1.2 mW to every
+instance. The eleven clock pins alone take 31.4 mW.
+
+================================================== ==========
+Part of the macro power                            mW
+================================================== ==========
+Clock pins, 2.69 pJ a cycle x 1.0625 GHz x 11      31.44
+Specification's 1.2 mW per instance x 11           13.20
+Leakage, 128.9 uW per instance x 11                1.42
+Address, data and control pins                     0.02
+Total                                              46.08
+================================================== ==========
+
+The workload run of the bench lasts 39,989 clk_core cycles. The cycles in which each SRAM
+has ce_in set are listed in the following table, from a run of the release 1.2 RTL with a
+counter on each macro model. Over the eleven macros 35,439 of 439,879 macro cycles are
+accesses (8.1%). The bench draws its tables and regions at random, so another seed gives
+somewhat other counts. Standard-cell leakage is only 0.06 mW at TT, because 1.42 mW of the
+1.48 mW is macro leakage.
+
+=============== ========== ========
+SRAM            Accesses   Share
+=============== ========== ========
+u_mask0         12,193     30.5%
+u_mask1         7,594      19.0%
+u_stage_a0      2,560      6.4%
+u_stage_a1      2,560      6.4%
+u_stage_a2      2,560      6.4%
+u_stage_a3      2,560      6.4%
+u_stage_b0      1,760      4.4%
+u_stage_b1      1,536      3.8%
+u_stage_b2      1,536      3.8%
+u_stage_b3      228        0.6%
+u_table         352        0.9%
+Total           35,439     8.1%
+=============== ========== ========
+
+The standard-cell area of the release 1.2 layout is listed by kind in the following table,
+as scripts/cell_kinds.py counts it on the run 021 layout. Taps, end caps and filler are
+left out, as in the sign-off figure of 9,980.9 um2. A Q-restoring inverter is an inverter
+whose input is a flip-flop's QN output.
+
+========================== ======== ========== ========
+Kind                       Cells    um2        Share
+========================== ======== ========== ========
+Registers                  16,920   6,177.8    61.9%
+Q-restoring inverters      8,104    371.1      3.7%
+Clock gates                162      66.6       0.7%
+Lockup latches             8        1.8        0.0%
+Hold cells                 6,464    410.4      4.1%
+Clock trees                940      162.1      1.6%
+scan_en tree               765      78.1       0.8%
+Port buffers               324      24.4       0.2%
+Repair buffers             1,580    118.8      1.2%
+Tie cells                  202      8.8        0.1%
+Logic                      22,585   2,560.9    25.7%
+Total                      58,054   9,980.9    100%
+Taps and end caps          8,252    240.6
+========================== ======== ========== ========
+
+The hold cells are divided by cause in the following table (make hold-classes on the run
+021 layout with the sign-off extraction). The slack is the worst hold slack at FF over both
+modes of a path through any cell of the class.
+
+================================ ======== ======== ============ ====================
+Cause                            Cells    um2      FF slack     Cells at 30 ps or more
+================================ ======== ======== ============ ====================
+Register paths, gate enables     2,049    121.8    22.9 ps      1,692
+SRAM input buses                 1,143    74.7     11.9 ps      916
+Input ports                      867      61.1     19.6 ps      397
+Scan hops                        854      50.3     12.3 ps      316
+Output ports                     671      42.4     21.3 ps      604
+Frame port inputs                413      29.8     22.4 ps      297
+Between trees                    332      21.4     17.9 ps      243
+Synchronizers                    135      8.8      26.0 ps      125
+Total                            6,464    410.4
+================================ ======== ======== ============ ====================
+
+11.2 Measures
+-------------
+
+The measures assessed for release 2.0 are listed in the following table with their
+expected effect on the release 1.2 figures. A negative figure is a saving.
+
+=========================================== ========== ========== ========== ==========
+Measure                                     Cells      um2        mW         Decision
+=========================================== ========== ========== ========== ==========
+Clock gate on each SRAM clock               0          +3         -29.0      Taken
+Clock gates on the restore check registers  about -45  -4         -0.05      Taken
+Own buffer at every data port               +300 to    +15 to +35 none       Taken
+                                            +650
+Surplus hold cells removed on global routes -600 to    -40 to     -0.05      Trial
+                                            -1,500     -100
+Register polarity that absorbs the inverter up to      up to      about      Rejected
+                                            -8,104     -371       -0.3
+Threshold and size recovery by slack        none       none       under 0.05 Rejected
+Smaller clock and scan_en trees             none       none       none       Rejected
+=========================================== ========== ========== ========== ==========
+
+**SRAM clock gates.** Each SRAM wrapper holds a clock gate (ICGx1, test enable on scan_en)
+whose enable is the SRAM's ce input, so the macro takes a clock edge only in the cycles
+that access it, and shift mode clocks it as before. The function at the pins is unchanged,
+since a macro does nothing on an edge without ce_in. Only the output differs: it now holds
+the last read word, where the model gave an unknown value after an edge without ce_in, and
+every reader takes rd_out only in the cycle after a read. Each access costs one rising
+and one falling edge, 2.69 pJ, so at the workload's 8.1% of macro cycles the clock pins
+take 2.53 mW in place of 31.44 mW, a saving of 28.9 mW. The gates add little switching of
+their own, and the SRAM clock nets toggle 8.1% as often. Every ce comes straight from a
+register (ce_q in the mask cache and in each staging pair, table_ce in the sequencer).
+
+The gate takes the place of the leaf buffer that each SRAM had of its own (section 7.5). It
+comes off the clk_core net before the tree is built and afterwards hangs on the input net of
+the register leaf driver nearest its SRAM, halfway to the SRAM's clock pin, with the drive
+whose arrival at the pin comes nearest to that of the leaf's registers at both the slow and
+the fast corner, from every drive of the kit's gate (ICGx1 to ICGx8DC) in SLVT, LVT and
+RVT. The leaf buffers of release 1.2 were BUFx12f and BUFx16f in SLVT (about 29 ps at SS),
+which an ICGx5 in RVT (about 75 ps) cannot match, while an ICGx8DC in SLVT (about 31 ps) can.
+The gate's delay then stands in for the leaf buffer's, so the SRAM clock keeps the arrival
+of its launching registers. The two known risks therefore keep their release 1.2 figures:
+hold at the SRAM input buses at FF (hazard 1, 11.9 ps in run 021), and setup of the staging
+read multiplexer at SS (hazard 2), whose stage starts at the SRAM clock. A gate that misses
+its leaf registers by more than 10 ps at either corner stops the flow, and the flow prints
+both gaps for each SRAM. The enable comes from a register on a leaf, one tree level after
+the gate's own clock, and the core stage budget (section 8.1) covers that.
+
+**Restore check registers.** The entry total, RUN and sum registers of the restore check
+(section 2.5) held their value through enable multiplexers, because a new gate below a
+leaf would have disturbed the tree that the ECO of release 1.2 kept. The rebuild gives each
+group a clock gate, as the requirements ask for every pipeline enable. The registers then
+take no clock edge outside the check.
+
+**Port buffers.** Every data port, resets, scan ports and the debug trigger included, gets a
+buffer of its own beside its pin, marked do not touch when it is placed, so that repair
+neither removes nor moves it (section 9). The clock ports are the exception, because the
+clock trees drive them. In release 1.2 about 600 port cells had become HB delay cells that
+served as port buffer and hold delay at once. A port buffer is now a BUFx2 or larger that
+repair cannot resize, so a port that needs hold delay (the frame port with its 20 ps
+minimum above all) takes a hold cell of its own behind or ahead of it. That adds a few
+hundred cells.
+
+**Surplus hold cells.** Of the 6,464 hold cells, 4,590 lie on paths with 30 ps or more of
+hold slack at FF on the extracted layout. Hold repair runs at the tree stage on placement
+estimates and again at global and detailed routing, and a cell added early is never taken
+out when later parasitics add delay of their own. A trial takes out, on global routes, the
+hold cells whose paths keep more than 30 ps at the fast corner with the cell's own delay
+removed, one cell of a chain at a time, and lets hold repair restore any path that then
+falls short. Cells at the SRAM inputs stay, because the SRAM hold rests on a typical-only
+view. The flow times the slow and the fast corner, and TT hold lies between them. Where
+cells stand in chains only one of several can go, and two cells on one path separated by a
+gate can both go in one round, which the hold repair after it must then restore. The
+expected saving is 10% to 25% of the hold cells. The idea is judged by a layout with and
+without it at global route, and the planned figures below do not count it.
+
+**Register polarity.** The kit's flip-flops and scan flip-flops have only a QN output, and
+8,104 inverters of the layout restore Q behind them. In the synthesized netlist 7,893 of its
+10,525 single inverters follow a flip-flop, 5,491 of them into logic and 2,402 into another
+register. Three syntheses of the release 1.2 RTL were tried.
+Without the rule that a register stores the value of the source, the netlist was the same
+cell for cell, because the register policy that keeps every register by name also keeps
+its polarity. With the free register policy, synthesis stored the complement in every
+register and still left 10,355 inverters (227 cells fewer in all), removed 436 registers
+that the sign-off RTL check pairs by name, and lost 17 ps of estimated slack. With the weak
+xp gates allowed, 8,333 of the inverters became INVxp33 and the estimated slack fell by
+245 ps. Absorbing the inverters therefore needs a polarity assignment of its own after
+synthesis, which changes the stored value of each inverted register, the reset value of
+those with a reset (a register that resets to 0 would then reset to 1 through its data
+logic), the data that each scan cell holds and the patterns that the scan shift test
+expects. The binding reason is that the sign-off RTL check compares stored values register
+by register. It is left for a later release.
+
+**Threshold and size recovery.** Standard-cell leakage is 0.06 mW at TT and SLVT cells are
+3.4% of the area, so swapping cells by slack would save under 0.05 mW. Downsizing for area
+would act on the logic (25.7% of the area), whose worst setup slack is +25 ps at SS, and was
+not tried in this release.
+
+**Clock and scan_en trees.** The clock trees take 162 um2 and are rebuilt with the release
+1.2 settings, with the SRAM gates in place of the SRAM leaf buffers. The scan_en tree (765
+cells, 78 um2) is static in functional mode and takes no power. Both modes hold scan_en by
+case analysis, so no mode times it, and its shape follows the slew and fan-out limits. A
+leaner tree would save at most its 78 um2 and was not tried.
+
+11.3 Planned figures
+--------------------
+
+The planned figures of release 2.0 and the bounds that the sign-off configuration of
+release 2.0 holds as goals are listed in the following table. Power follows from section
+11.2. The macro margin is a third of the gated clock-pin power, for another workload seed,
+and the total adds 0.5 mW for the standard cells of a rebuilt layout. Cell area adds the
+clock gates, the port buffers and their hold cells to release 1.2 and takes away the
+enable multiplexers. Its margin is 2% of the cell area, about the spread between the
+layouts of runs 010 to 012 (246 um2) of one RTL. The synthesized cells are those of a
+synthesis of the release 2.0 RTL (47,158 by the synthesis report, about 11 fewer by the
+sign-off count, as in release 1.2), since synthesis repeats exactly. The RTL change moved
+optimization in the datapath as well, so the count rose by 86 where the gates and
+multiplexers alone would have taken it down by about 34.
+
+=========================== ============ ============ ============ ============
+Figure                      Release 1.2  Planned 2.0  Margin       Goal bound
+=========================== ============ ============ ============ ============
+power_mw                    60.19        31.2         +1.3         32.5
+macro_power_mw              46.08        17.2         +0.8         18.0
+cell_area_um2               9,980.9      10,005       +185         10,190
+synth_cells                 47,061       47,147       +153         47,300
+=========================== ============ ============ ============ ============
+
+The other targets of the requirements keep their limits, and every timing, clock and hold
+figure is expected within a few ps of release 1.2, since the floorplan, trees and
+constraints are unchanged.
