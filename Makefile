@@ -51,7 +51,8 @@ $(BUILD)/floorplan.sum: $(SYNTH_DIR)/$(DESIGN).v FORCE
 
 $(BUILD)/place.sum: $(RESULTS)/2_floorplan.odb FORCE
 	$(call update_sum,$< $(RESULTS)/2_floorplan.sdc flow/config.mk flow/pins.tcl \
-	  flow/scan_stitch.tcl flow/port_buffers.tcl flow/write_def.tcl flow/report_place.tcl,$(LAYOUT_EXE))
+	  flow/pins_release.tcl flow/scan_stitch.tcl flow/port_buffers.tcl flow/write_def.tcl \
+	  flow/report_place.tcl,$(LAYOUT_EXE))
 
 $(BUILD)/picture.sum: $(RESULTS)/3_place.odb FORCE
 	$(call update_sum,$(RESULTS)/3_place.def flow/picture.tcl,$(IMAGE_EXE) $(IMAGE_SCALE))

@@ -100,6 +100,11 @@ export HOLD_SLACK_MARGIN      = 10
 export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/route.tcl
 
+# Hold cells whose paths keep 20 ps at every scene without their own delay
+# are taken out on global routes, and hold repair restores any that falls
+# short (run 022).
+export HOLD_RECOVERY_SLACK    = 20
+
 # The last setup and hold misses are repaired on the routed wires, by the
 # layout tool's own command, so its hook stands with the tools.
 export POST_DETAIL_ROUTE_TCL  = $(PROJECT_DIR)/tools/routed_repair.tcl

@@ -47,3 +47,11 @@ set_io_pin_constraint -region bottom:* \
 set_io_pin_constraint -region top:94-98   -pin_names clk_ctl_out
 set_io_pin_constraint -region top:102-106 -pin_names clk_core
 set_io_pin_constraint -region top:110-114 -pin_names scan_clk
+
+# ------------------------------------------------------------------------------
+# Released pins
+# ------------------------------------------------------------------------------
+# The chip takes this block in place of release 1.2, so every signal pin is
+# placed where that layout has it, with the same layer and shape. The edge
+# rules above placed them there first.
+source $::env(FLOW_DIR)/pins_release.tcl

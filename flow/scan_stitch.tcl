@@ -262,9 +262,13 @@ proc buffer_level {net level master fanout} {
 set scan_enable   [[$block findBTerm scan_en] getNet]
 set buffer_master [$db findMaster $tree_buffer]
 $scan_enable setDoNotTouch 0
+# Buffers above the first level drive other tree buffers across a quarter to
+# half of the die, so they take a stronger cell.
+set upper_master [$db findMaster BUFx12f_ASAP7_75t_R]
 set level 0
 while {[llength [$scan_enable getITerms]] > $tree_fanout} {
-  set count [buffer_level $scan_enable $level $buffer_master $tree_fanout]
+  set master [expr {$level ? $upper_master : $buffer_master}]
+  set count [buffer_level $scan_enable $level $master $tree_fanout]
   puts "Scan stitch: scan_en tree level $level, $count buffers"
   incr level
 }

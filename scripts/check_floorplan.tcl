@@ -574,7 +574,7 @@ proc chain_next {net} {
         lappend found [list register $inst]
       } elseif {[regexp {^D[HL]Lx} $cell] && $pin eq "D"} {
         lappend found [list latch $inst]
-      } elseif {[regexp {^(BUF|INV|HB)} $cell]} {
+      } elseif {[regexp {^(BUF|INV|CKINV|HB)} $cell]} {
         lappend queue {*}[output_nets $inst]
       }
     }
