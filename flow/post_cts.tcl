@@ -78,17 +78,20 @@ foreach entry $::clock_sram_gates {
   lassign [clock_centre [$driver getBBox]] driver_x driver_y
   $gate setLocation [expr {($driver_x + $pin_x) / 2}] [expr {($driver_y + $pin_y) / 2}]
   $gate setPlacementStatus PLACED
-  lappend sram_leaves [list $gate $iterm $leaf]
+  lappend sram_leaves [list $gate $iterm $leaf $driver]
   puts [format "Clock tree: %-40s on %s, beside %s, %.1f um away" $sram_name $gate_name \
     [$driver getName] [expr {double($distance) / $micron}]]
 }
 detailed_placement
 estimate_parasitics -placement
 
-# The gate's cell, of every drive and threshold, is the one whose arrival at
-# the SRAM comes nearest to that of the leaf's registers at both corners. A
-# late SRAM clock costs the read stage at SS and an early one the input hold
-# at FF, so a gap of more than 10 ps at either corner stops the flow.
+# The gate's cell, of every drive and threshold, and its net, the leaf
+# driver's input or the net one tree level higher, are the pair whose arrival
+# at the SRAM comes nearest to that of the leaf's registers at both corners.
+# Even the strongest gate is slower than a leaf buffer, so a gate far from
+# its leaf may need the higher net. A late SRAM clock costs the read stage at
+# SS and an early one the input hold at FF, so a gap of more than 10 ps at
+# either corner stops the flow.
 set gate_cells {}
 foreach vt {SL L R} {
   foreach drive {ICGx1 ICGx2 ICGx2p67DC ICGx3 ICGx4 ICGx4DC ICGx5 ICGx5p33DC ICGx6p67DC ICGx8DC} {
@@ -96,7 +99,7 @@ foreach vt {SL L R} {
   }
 }
 foreach entry $sram_leaves {
-  lassign $entry gate iterm leaf
+  lassign $entry gate iterm leaf driver
   set registers {}
   foreach load [$leaf getITerms] {
     if {[$load isInputSignal] && [clock_is_register [$load getInst]]} {
@@ -110,21 +113,36 @@ foreach entry $sram_leaves {
   }
   set early_target [expr {$early_target / [llength $registers]}]
   set sram_pin [clock_sta_pin $iterm]
+  set nets [list [[$driver findITerm A] getNet]]
+  set upper [clock_driver [lindex $nets 0]]
+  if {$upper ne "NULL" && [clock_repeater $upper] eq "buffer"} {
+    lappend nets [[$upper findITerm A] getNet]
+  }
   set best ""
-  foreach cell $gate_cells {
-    $gate swapMaster [[ord::get_db] findMaster $cell]
-    set late  [expr {[get_property $sram_pin arrival_max_rise] - $late_target}]
-    set early [expr {[get_property $sram_pin arrival_min_rise] - $early_target}]
-    set worst [expr {max(abs($late), abs($early))}]
-    if {$best eq "" || $worst < [lindex $best 0]} {
-      set best [list $worst $cell $late $early]
+  foreach net $nets {
+    set clock_pin [$gate findITerm CLK]
+    $clock_pin disconnect
+    $clock_pin connect $net
+    estimate_parasitics -placement
+    foreach cell $gate_cells {
+      $gate swapMaster [[ord::get_db] findMaster $cell]
+      set late  [expr {[get_property $sram_pin arrival_max_rise] - $late_target}]
+      set early [expr {[get_property $sram_pin arrival_min_rise] - $early_target}]
+      set worst [expr {max(abs($late), abs($early))}]
+      if {$best eq "" || $worst < [lindex $best 0]} {
+        set best [list $worst $cell $net $late $early]
+      }
     }
   }
-  lassign $best worst cell late early
+  lassign $best worst cell net late early
+  set clock_pin [$gate findITerm CLK]
+  $clock_pin disconnect
+  $clock_pin connect $net
   $gate swapMaster [[ord::get_db] findMaster $cell]
+  estimate_parasitics -placement
   $gate setDoNotTouch 1
-  puts [format "Clock tree: %-40s %s, %+.1f ps late at the slow corner, %+.1f ps at the fast corner" \
-    [[$iterm getInst] getName] $cell $late $early]
+  puts [format "Clock tree: %-40s %s on %s, %+.1f ps late at the slow corner, %+.1f ps at the fast corner" \
+    [[$iterm getInst] getName] $cell [$net getName] $late $early]
   if {$worst > 10.0} {
     utl::error FLW 913 "Clock tree: the clock gate of [[$iterm getInst] getName] misses its leaf registers by more than 10 ps"
   }
