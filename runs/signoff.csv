@@ -32,6 +32,23 @@ ocelot_sre_1_2,setup_slack_ns,0.02509
 ocelot_sre_1_2,synth_cells,47061
 ocelot_sre_1_2,timed_endpoints,71530
 ocelot_sre_1_2,wire_length_um,513969
+ocelot_sre_2_0,bench_restore_check_cycles,6158
+ocelot_sre_2_0,bench_restore_cycles_per_frame,24
+ocelot_sre_2_0,bench_snapshot_cycles_per_frame,24
+ocelot_sre_2_0,bench_trigger_to_freeze_cycles,3
+ocelot_sre_2_0,cell_area_um2,9891.47
+ocelot_sre_2_0,core_area_um2,44466.2
+ocelot_sre_2_0,die_area_um2,46306.7
+ocelot_sre_2_0,excepted_endpoints,3142
+ocelot_sre_2_0,exceptions,18
+ocelot_sre_2_0,hold_slack_ns,0.009999
+ocelot_sre_2_0,max_delays_ns,0.941176
+ocelot_sre_2_0,period_ns,0.941176
+ocelot_sre_2_0,power_mw,30.9653
+ocelot_sre_2_0,setup_slack_ns,0.014791
+ocelot_sre_2_0,synth_cells,47147
+ocelot_sre_2_0,timed_endpoints,71550
+ocelot_sre_2_0,wire_length_um,484173
 ocelot_sre_eco,bench_restore_cycles_per_frame,24
 ocelot_sre_eco,bench_snapshot_cycles_per_frame,24
 ocelot_sre_eco,bench_trigger_to_freeze_cycles,3
