@@ -675,6 +675,14 @@ $(HANDOFF)/$(DESIGN).lef: $(HANDOFF_LAYOUT)/6_final.gds flow/final_views.tcl $(H
 	  || { tail -3 $(HANDOFF_WORK)/lef.log; rm -f $@; exit 1; }
 	grep '^PASS' $(HANDOFF_WORK)/lef.log
 
+# Pin capacitance, largest load and port buffer of each port group, for the
+# integration notes, from the typical functional view and the netlist
+PORT_TABLE_RUN ?= the last hand-off
+.PHONY: port-table
+port-table: $(HANDOFF)/$(DESIGN)_func_TT.lib $(HANDOFF)/$(DESIGN).v scripts/port_table.py
+	python3 scripts/port_table.py --view $(HANDOFF)/$(DESIGN)_func_TT.lib --netlist $(HANDOFF)/$(DESIGN).v \
+	  --run "$(PORT_TABLE_RUN)"
+
 # ------------------------------------------------------------------------------
 # Read-back
 # ------------------------------------------------------------------------------

@@ -16,11 +16,35 @@ The behaviour at the ports is defined in the Ocelot-SRE Interface and Register
 Description, and the block's organization in the Ocelot-SRE Block Specification. This
 document gives what the top level needs to place, connect, power and time the block.
 
-The hand-off is that of release 1.2, the release 1.1 layout with the restore check added by
-a functional ECO (Block Specification, section 9), signed off in run 021. The ECO kept
-pins, outline, clock trees and every start cell in place, so the pin map, supply pins,
-obstructions and keep-out of sections 3 and 4 are unchanged. The figures below are those
-of run 021 unless a figure names an earlier run.
+The hand-off is that of release 2.0, a full rebuild of release 1.2 from synthesis with the
+same function, signed off in run 023. It keeps the pins of release 1.2 (layer, position,
+size and order on every edge), the outline, the supply pins, the obstructions and the
+keep-out of sections 3 and 4, and the ports, clocks, modes and constraints, so the top
+takes it in place of release 1.2 without a change. Placement, clock trees and logic are
+rebuilt. The figures below are those of run 023 unless a figure names an earlier run.
+
+1.1 Changes for the top level
+-----------------------------
+
+What release 2.0 changes for the top level, against release 1.2, is listed in the
+following table.
+
+========================= ===========================================================
+Item                      Change
+========================= ===========================================================
+Pins and abstract         None. The frozen check of the sign-off compared pins, pin
+                          order and outline with the release 1.2 layout
+Ports, modes, constraints None
+Power on the workload     60.2 mW to 31.0 mW at TT, 46.1 mW to 17.4 mW in the SRAMs,
+                          which now take a clock edge only when accessed
+Static IR drop            1.48% to 2.25% on VDD and 1.31% to 2.28% on VSS, which
+                          leaves the top 5.2 and 5.1 mV of its 21.0 mV (section 9)
+Port pins                 Every data port drives or is driven by a buffer of its own
+                          within 7.1 um of its pin, so each input's capacitance is one
+                          buffer input and a short net (section 3.4)
+Clock insertion and skew  New trees, within 10 ps of release 1.2 (section 5.2)
+Timing views              Rebuilt from the new layout, read back as before
+========================= ===========================================================
 
 2. Hand-off views
 =================
@@ -29,8 +53,8 @@ of run 021 unless a figure names an earlier run.
 ------------
 
 ``make handoff`` builds the views listed in the following table into ``build/handoff``.
-Nothing built is kept in the repository. They are taken from the release 1.2 layout and its
-sign-off run. In run 021 every view was written and read back from a clean checkout, and
+Nothing built is kept in the repository. They are taken from the release 2.0 layout and its
+sign-off run. In run 023 every view was written and read back from a clean checkout, and
 ``make handoff`` ended with exit status 0.
 
 ============================== ==============================================================
@@ -103,7 +127,7 @@ clk_ctl_out budgets need no reference register, because they count from that clo
 port. The files are in ps and fF.
 
 The read-back times every port path endpoint with these files and compares it with the
-slacks that the sign-off constraints give in the same session. In run 021 the 1,805
+slacks that the sign-off constraints give in the same session. In run 023 the 1,805
 endpoints of each functional file and the 1,940 of each shift file agreed within 0.01 ps.
 
 2.4 Read-back
@@ -130,23 +154,23 @@ shared path runs from the clk_core pin through the divider to the point where cl
 leaves the clk_ctl tree, so the view reads these slacks pessimistic by the credit. Each flat
 path's credit, less the credit that the top still gives, is therefore taken off its flat
 slack before the comparison (column Credit, and Diff is View less Flat plus Credit). The
-following excerpt is the functional view at SS in run 021 (slack and arrival in ps).
+following excerpt is the functional view at SS in run 023 (slack and arrival in ps).
 
 ::
 
    Port                             Check       View arc      Flat  Credit      View    Diff  Result
-   frame    frm_rd_data[0]          setup           62.8     357.9     0.0     357.8    -0.1  PASS
-   frame    frm_wr_data[0]          max            381.1     436.5     0.0     438.1     1.6  PASS
-   noc      noc_rdata[0]            hold            19.2     106.4     0.0     107.7     1.3  PASS
-   control  csr_wdata[0]            setup          -56.4     686.5    16.1     671.9     1.5  PASS
-   control  csr_wdata[0]            hold           145.7     262.8    16.1     249.1     2.3  PASS
-   control  csr_rdata[0]            max            682.3     810.5    16.1     796.2     1.8  PASS
-   freeze   frz_clk_en[0]           max            552.1     160.6     0.0     161.6     1.0  PASS
-   reset    rst_ctl_n>csr_bvalid    max            163.4      25.1     0.0      24.8    -0.3  PASS
-   clock    clk_ctl_out             rise late      460.0     461.6     0.0     460.0    -1.6  PASS
+   frame    frm_rd_data[0]          setup           56.2     363.6     0.0     363.5    -0.1  PASS
+   frame    frm_wr_data[0]          max            392.9     426.7     0.0     427.3     0.7  PASS
+   noc      noc_rdata[0]            hold            17.7      94.7     0.0      95.5     0.9  PASS
+   control  csr_wdata[0]            setup          -48.5     696.8    15.6     682.3     1.1  PASS
+   control  csr_wdata[0]            hold           134.0     258.3    15.6     244.5     1.9  PASS
+   control  csr_rdata[0]            max            628.9     848.4    15.6     834.2     1.5  PASS
+   freeze   frz_clk_en[0]           max            484.7     226.2     0.0     227.0     0.8  PASS
+   reset    rst_ctl_n>csr_bvalid    max            174.0      14.8     0.0      15.5     0.7  PASS
+   clock    clk_ctl_out             rise late      442.4     443.6     0.0     442.4    -1.1  PASS
 
-Every row of every view passed at every corner in run 021, as in runs 016 and 018 on the
-release 1.1 layout. In the layout of release 1.0
+Every row of every view passed at every corner in run 023, as in runs 016, 018 and 021 on
+the earlier layouts. In the layout of release 1.0
 the shift-mode views failed on scan_in[0], whose pin reached its first cell over about
 106 um of wire along the south edge. The view lumped that net into its pin capacitance, so
 its setup slack read pessimistic and its hold slack optimistic. The ECO of release 1.1
@@ -170,15 +194,15 @@ setup gained 18 to 28 ps and hold lost 17 to 21 ps, with 54.7 ps left at FF.
 Each hold report of the hand-off is read back against the worst hold slack of its mode and
 corner that the sign-off run records. The report's worst slack, removal checks left out,
 must equal that figure as the report rounds it, and every clock that the report times
-must be defined in the standalone constraints of its mode. In run 021 all six reports
-agreed, at 28.4, 17.8 and 7.2 ps at SS, TT and FF in both modes.
+must be defined in the standalone constraints of its mode. In run 023 all six reports
+agreed, at 28.8, 17.1 and 10.0 ps at SS, TT and FF in both modes.
 
 Nine fault cases must each fail on their own line: the SS view given as the FF view, a view
 written with the input drivers counted in, a missing view, a view whose delay arcs are left
 underated, a view without the clk_ctl_out arc, the FF hold report given as the SS one, the
 shift-mode hold report given as the functional one, and for the edit of section 2.2, a
 view edited twice and a model that does not mark its early timing groups. All nine failed
-as required in run 021.
+as required in run 023.
 
 2.5 Use at the top level
 ------------------------
@@ -197,7 +221,7 @@ The views need the following at the top level.
   end from clk_ctl_out to clk_core and at the start from clk_core to clk_ctl_out, with hold
   at 1), and the clk_ctl setup uncertainty of 56.48 ps on the inputs.
 - The AXI4-Lite slacks read pessimistic by the block's clock reconvergence credit, which
-  only flat timing gives (16.1, 11.2 and 8.6 ps at SS, TT and FF in run 021).
+  only flat timing gives (15.6, 11.0 and 8.5 ps at SS, TT and FF in run 023).
 - The views leave out path exceptions with ``-through`` or ``-to``, and no view holds a
   bound. The top level must give again the bounds that start or end at the block's ports
   (the resets, the freeze acknowledges and the scan ports in the functional mode), as the
@@ -209,9 +233,9 @@ The views need the following at the top level.
 3.1 Pin map
 -----------
 
-The pins stand on the edges listed in the following table, as placed in run 012 and kept by
-the ECO. Positions
-run from the south-west corner of the die, along the edge, in um. Every signal pin is
+The pins stand on the edges listed in the following table, as placed in run 012, kept by
+the ECOs of releases 1.1 and 1.2 and placed again from the release 1.2 layout in release
+2.0. Positions run from the south-west corner of the die, along the edge, in um. Every signal pin is
 0.024 um wide and 0.084 um deep, at the die edge.
 
 =========================================== ====== ===== ===== ==================
@@ -270,6 +294,92 @@ block's mesh. M9 carries no obstruction, so the top can lay its straps on the su
 On M1 to M7 the die is written as three rectangles, of which one is exactly the eFuse
 keep-out.
 
+3.4 Port loads and drives
+-------------------------
+
+Every data port has a buffer of its own within 7.1 um of its pin (Block Specification,
+section 9), so an input presents one buffer input and a short net, and an output is driven
+by one buffer. The pin capacitance of each input and the largest load that each output
+allows in the typical functional view are listed in the following table, with the cell at
+the pin, as ``make port-table`` writes them. The clock ports are driven by the clock trees
+and have no port buffer. The slow views give input capacitances about 5% lower and the fast
+views about 9% higher (rst_core_n 1.55, 1.64 and 1.79 fF at SS, TT and FF).
+
+.. Generated by scripts/port_table.py from the views and netlist of run 023.
+
+============== ====== ===== ============= ============= ===============
+Port           Dir.   Count Pin cap. (fF) Max load (fF) Cell at the pin
+============== ====== ===== ============= ============= ===============
+clk_cfg        input  1     0.83          n/a           clock tree
+clk_core       input  1     0.94          n/a           clock tree
+clk_ctl_out    output 1     n/a           n/a           clock tree
+clk_noc        input  1     0.82          n/a           clock tree
+csr_araddr     input  12    0.72 to 0.81  n/a           BUFx2
+csr_arready    output 1     n/a           184.3         BUFx6f
+csr_arvalid    input  1     0.78          n/a           BUFx2
+csr_awaddr     input  12    0.75 to 0.87  n/a           BUFx2
+csr_awready    output 1     n/a           184.3         BUFx6f
+csr_awvalid    input  1     0.92          n/a           BUFx2
+csr_bready     input  1     0.94          n/a           BUFx2
+csr_bresp      output 2     n/a           92.2 to 184.3 BUFx2, BUFx4
+csr_bvalid     output 1     n/a           92.2          BUFx2
+csr_irq        output 1     n/a           92.2          BUFx2
+csr_rdata      output 32    n/a           92.2          BUFx2
+csr_rready     input  1     0.84          n/a           BUFx2
+csr_rresp      output 2     n/a           92.2 to 184.3 BUFx2, BUFx4
+csr_rvalid     output 1     n/a           92.2          BUFx2
+csr_wdata      input  32    0.73 to 0.90  n/a           BUFx2
+csr_wready     output 1     n/a           184.3         BUFx6f
+csr_wstrb      input  4     0.77 to 0.86  n/a           BUFx2
+csr_wvalid     input  1     0.82          n/a           BUFx2
+dbg_trig       input  1     0.71          n/a           BUFx2
+frm_cmd_frame  output 16    n/a           92.2          BUFx2
+frm_cmd_ready  input  1     1.38          n/a           BUFx6f
+frm_cmd_valid  output 1     n/a           92.2          BUFx2
+frm_cmd_write  output 1     n/a           92.2          BUFx2
+frm_rd_data    input  128   0.69 to 0.78  n/a           BUFx2
+frm_rd_ready   output 1     n/a           92.2          BUFx2
+frm_rd_valid   input  1     0.69          n/a           BUFx2
+frm_wr_data    output 128   n/a           92.2          BUFx2
+frm_wr_discard output 1     n/a           92.2          BUFx2
+frm_wr_last    output 1     n/a           92.2          BUFx2
+frm_wr_ready   input  1     1.36          n/a           BUFx6f
+frm_wr_valid   output 1     n/a           92.2          BUFx2
+frm_wrsp_ready output 1     n/a           92.2          BUFx2
+frm_wrsp_valid input  1     0.70          n/a           BUFx2
+frz_ack        input  64    0.70 to 1.51  n/a           BUFx2
+frz_clk_en     output 64    n/a           92.2          BUFx2
+noc_araddr     output 40    n/a           92.2 to 184.3 BUFx2, BUFx4
+noc_arlen      output 8     n/a           92.2 to 184.3 BUFx2, BUFx4
+noc_arready    input  1     0.74          n/a           BUFx2
+noc_arvalid    output 1     n/a           92.2          BUFx2
+noc_awaddr     output 40    n/a           92.2 to 184.3 BUFx2, BUFx4
+noc_awlen      output 8     n/a           92.2 to 184.3 BUFx2, BUFx4
+noc_awready    input  1     0.75          n/a           BUFx2
+noc_awvalid    output 1     n/a           92.2          BUFx2
+noc_bready     output 1     n/a           92.2          BUFx2
+noc_bresp      input  2     0.77 to 0.81  n/a           BUFx2
+noc_bvalid     input  1     0.77          n/a           BUFx2
+noc_rdata      input  128   0.72 to 1.00  n/a           BUFx2
+noc_rready     output 1     n/a           92.2          BUFx2
+noc_rresp      input  2     0.73 to 0.91  n/a           BUFx2
+noc_rvalid     input  1     0.84          n/a           BUFx2
+noc_wdata      output 128   n/a           92.2          BUFx2
+noc_wlast      output 1     n/a           92.2          BUFx2
+noc_wready     input  1     0.75          n/a           BUFx2
+noc_wstrb      output 16    n/a           92.2          BUFx2
+noc_wvalid     output 1     n/a           92.2          BUFx2
+rst_cfg_n      input  1     0.69          n/a           BUFx2
+rst_core_n     input  1     1.64          n/a           BUFx6f
+rst_ctl_n      input  1     0.88          n/a           BUFx3
+rst_noc_n      input  1     0.82          n/a           BUFx3
+scan_clk       input  1     12.39         n/a           clock tree
+scan_en        input  1     0.73          n/a           BUFx4
+scan_in        input  16    0.80 to 1.37  n/a           BUFx4
+scan_mode      input  1     0.94          n/a           BUFx4
+scan_out       output 16    n/a           184.3         BUFx4
+============== ====== ===== ============= ============= ===============
+
 4. eFuse keep-out
 =================
 
@@ -302,37 +412,38 @@ scan_clk     Port, north edge                          10.0         Shift
 
 For balancing at the top level, the insertion delay from each clock port to the block's
 registers is given in the following table, as late arrivals with derates from the clock
-report of run 021 (``make clock-report`` on the release 1.2 layout).
+report of run 023 (``make clock-report`` on the release 2.0 layout).
 clk_ctl counts from the clk_core port through
 the divider. The scan_clk row is that of shift mode, in which scan_clk reaches every
-register through the four tree multiplexers and is judged as one domain over all 16,949
-registers, with each tree's share listed only as information.
+register through the four tree multiplexers and is judged as one domain over all 16,945
+sinks, with each tree's share listed only as information.
 
 ============ ======== ======== ======== ======== ======== ======== ======== ======== ========
 Clock        SS mean  SS max   SS skew  TT mean  TT max   TT skew  FF mean  FF max   FF skew
 ============ ======== ======== ======== ======== ======== ======== ======== ======== ========
-clk_core     269.3    301.6    54.5     206.8    228.0    37.2     173.8    191.8    32.8
-clk_ctl      262.4    265.7    11.8     196.7    199.4    9.2      161.5    164.0    7.9
-clk_cfg      165.0    168.1    14.7     126.3    129.4    12.7     106.3    109.7    12.2
-clk_noc      159.0    168.8    20.0     120.1    127.6    15.0     99.5     106.3    12.8
-scan_clk     305.8    330.4    46.9     233.6    251.5    37.3     195.2    209.6    35.2
+clk_core     267.8    292.1    44.2     206.2    225.8    34.1     173.9    191.6    28.7
+clk_ctl      269.3    273.1    10.7     199.2    202.5    8.5      161.3    164.5    7.4
+clk_cfg      167.3    169.6    11.6     127.5    129.8    9.4      106.3    109.6    9.1
+clk_noc      147.8    155.5    14.9     111.9    117.5    11.9     92.9     99.6     12.4
+scan_clk     306.2    325.7    43.6     233.9    253.1    40.0     195.5    214.4    38.6
 ============ ======== ======== ======== ======== ======== ======== ======== ======== ========
 
 Every row lies within the skew and insertion limits of the Block Specification, section
-8.4, and the clock report passed in both modes at every corner in run 021. The leaf
-buffers of the restore check's new registers raised the clk_core skew at SS from 45.2 ps
-in release 1.1 to 54.5 ps. The clk_core
-tree sets the latest scan_clk arrival at every corner.
+8.4, and the clock report passed in both modes at every corner in run 023. The clk_core
+skew at SS fell from 54.5 ps in release 1.2 to 44.2 ps, since the rebuilt tree takes the
+restore check's registers on its own leaves. The clk_core tree sets the latest scan_clk
+arrival at every corner. Each SRAM clock pin follows a clock gate that stands in for a leaf
+buffer of the clk_core tree and arrives within 3.8 ps of its leaf's registers at SS and FF.
 
 The arrival of clk_ctl_out at its own output port, early and late, is given in the
-following table in ps, from the read-back of run 021 with the sign-off extraction. The
-functional views carry the same arrivals in their clk_ctl_out arc, within 1.6 ps.
+following table in ps, from the read-back of run 023 with the sign-off extraction. The
+functional views carry the same arrivals in their clk_ctl_out arc, within 1.1 ps.
 
 =========== ========== ========== ==========
 Arrival     SS         TT         FF
 =========== ========== ========== ==========
-Early       402.4      292.6      228.9
-Late        461.6      334.1      260.1
+Early       387.0      281.4      220.2
+Late        443.6      321.2      250.2
 =========== ========== ========== ==========
 
 6. Resets
@@ -387,46 +498,46 @@ a load of 4 fF except the AXI4 and freeze ports.
 The block has 16 scan chains, from scan_in[i] to scan_out[i], shifted on scan_clk with
 scan_mode and scan_en at 1. Each chain is ordered by clock domain, and a lockup latch on the
 launching clock stands at each change of domain. Within each run between lockup latches the
-registers are ordered by clock leaf (Block Specification, section 9). The ECO of release
-1.2 added its 146 registers between registers of the core domain, and chains 0 and 15, which
-hold no two neighbouring core registers, took theirs as one run between two lockup latches
-each. The chains of release 1.2 are listed in the following table, from the scan trace of
-``make scan-shift`` in run 021, the same as in run 019.
+registers are ordered by clock leaf (Block Specification, section 9). The chains of
+release 2.0 are listed in the following table, from the scan trace of ``make scan-shift``
+in run 023. Release 1.2 had the same lengths with eight lockup latches, four of them for
+the restore check's registers that its ECO added.
 
 ============= ========== ============= ==============================================
 Chains        Length     Lockup latch  Output
 ============= ========== ============= ==============================================
-0             1057       2             Inverted
+0, 2 to 5     1057       none          Inverted
 1             1057       1             Inverted
-2 to 5        1057       none          Inverted
-6, 9 to 13    1056       none          The value shifted in
+6, 9 to 13,   1056       none          The value shifted in
+15
 7, 8, 14      1056       1 each        The value shifted in
-15            1056       2             The value shifted in
 ============= ========== ============= ==============================================
 
-The eight lockup latches are DLLx1 and DLLx2 cells named scan_lockup_0 to scan_lockup_3 and
-scan_lockup_restore_0 to scan_lockup_restore_3.
+The four lockup latches are DLLx1 and DLLx3 cells named scan_lockup_0 to scan_lockup_3.
 The shift budgets are those of section 7 for the shift mode, with 300 ps of setup and 8 ps
 of hold uncertainty on scan_clk, at a 10 ns period.
 
 9. Static IR drop
 =================
 
-The sign-off IR check of run 021 fed each rail from the whole length of its M9 straps at
+The sign-off IR check of run 023 fed each rail from the whole length of its M9 straps at
 0.70 V and found the worst drops inside the block that are listed in the following table,
 with what is left to the top level of each rail.
 
 ===== ========== ========= ======================================= ====================
 Rail  Drop (mV)  Drop (%)  Worst point, at (x, y) in um            Left for top (mV)
 ===== ========== ========= ======================================= ====================
-VDD   10.3       1.48      u_table SRAM at (28.3, 81.6)            10.7 (1.52%)
-VSS   9.2        1.31      a logic cell at (21.7, 101.0)           11.8 (1.69%)
+VDD   15.8       2.25      a clk_core tree buffer at (89.5, 132.6) 5.2 (0.75%)
+VSS   15.9       2.28      the same buffer at (89.5, 132.8)        5.1 (0.72%)
 ===== ========== ========= ======================================= ====================
 
 The limit is 3% of the supply on each rail, 21.0 mV, for the block and the top together.
 The drops add, so the top level may lose no more than the last column between its supply
-and the block's M9 straps. The block's figure rests on a total power of 60.2 mW and on the
-SRAM power estimate of 1.2 mW in every macro.
+and the block's M9 straps. The block's figure rests on a total power of 31.0 mW and on the
+SRAM power estimate of 1.2 mW in every macro. The block's total power halved from release
+1.2, but the worst point moved from an SRAM to a large clock tree buffer at the end of a
+row beside an SRAM halo, so the worst drop rose from 10.3 mV and the top's share fell from
+10.7 mV. This is the one change of release 2.0 that asks more of the top level.
 
 10. Restore check
 =================
@@ -435,7 +546,7 @@ A restore first checks the table and masks against RESTORE_BITS (Interface and R
 Description, section 5.3), and freezes the fabric only when the check passes. The check
 takes 24 clk_core cycles for each table entry, and a full table of 256 entries took 6,158
 cycles (6.5 us at the nominal clock) from the CTRL write response to the fall of the freeze
-enables in the bench of release 1.2. The bound is 32 x TABLE_LEN + 32 cycles. A restore
+enables in the bench, in releases 1.2 and 2.0 alike. The bound is 32 x TABLE_LEN + 32 cycles. A restore
 that fails the check raises csr_irq, if enabled, after the same time and the end of the job,
 14 cycles later for a full table, with STATUS.CODE 5 or 8, no region frozen, no image beat
 read and no frame read or written. The fabric therefore keeps its state, and software can
@@ -454,7 +565,7 @@ timing views do not rest on these views.
 12. Limits and open items
 =========================
 
-The following limits and open items apply to the hand-off of release 1.2.
+The following limits and open items apply to the hand-off of release 2.0.
 
 - The views keep three constraints for the top level that a timing view cannot carry: the
   clk_ctl_out clock definition, the AXI4-Lite multicycles and the clk_ctl setup
@@ -469,6 +580,7 @@ The following limits and open items apply to the hand-off of release 1.2.
 - The hold reports are those of the sign-off run, read back against its worst hold slack of
   each mode and corner only.
 - The sign-off rule deck ran on 97 of the die's 484 windows in each draw, as the sign-off
-  command samples them. No draw on the ECO layout took a window at the south-east corner,
-  where the three ECO buffers stand, so they rest on the router's own check. ASAP7 has no
-  LVS deck, so LVS traced metal to cell pins only.
+  command samples them, and the rest rests on the router's own check. ASAP7 has no LVS
+  deck, so LVS traced metal to cell pins only.
+- The power and the top's IR budget rest on the workload's SRAM access share (8.1% of the
+  macro cycles in the release 1.2 bench), which another workload changes.

@@ -910,3 +910,33 @@ synth_cells                 47,061       47,147       +153         47,300
 The other targets of the requirements keep their limits, and every timing, clock and hold
 figure is expected within a few ps of release 1.2, since the floorplan, trees and
 constraints are unchanged.
+
+11.4 Results
+------------
+
+The release 2.0 layout's figures against release 1.2 are listed in the following table,
+from the sign-off run and the project checks of run 023. Every goal of section 11.3 was
+met at the first whole sign-off.
+
+================================= ============ ============ ============
+Figure                            Release 1.2  Planned 2.0  Release 2.0
+================================= ============ ============ ============
+Power, mW                         60.19        31.2         30.97
+Macro power, mW                   46.08        17.2         17.41
+Sequential power, mW              7.17                      7.10
+Clock network power, mW           4.62                      4.15
+Combinational power, mW           2.32                      2.31
+Cell area, um2                    9,980.9      10,005       9,891.5
+Synthesized cells                 47,061       47,147       47,147
+Hold cells                        6,464                     4,912
+Hold cell area, um2               410.4                     319.3
+Port buffers                      324                       948
+Worst setup slack, ps             +25.1                     +14.8
+Worst hold slack, ps              +7.2                      +10.0
+================================= ============ ============ ============
+
+The surplus hold stage, which the plan left out of its figures, took the hold cells below
+those of release 1.2 in every class but the crossings (section 11.1 against ``make
+hold-classes`` on the release 2.0 layout), so the cell area fell by 89 um2 where the plan
+expected a rise of 24 um2. The worst IR drop rose from 1.48% to 2.28%, at a clk_core tree
+buffer at the end of a row beside an SRAM halo, within the 3% limit.
