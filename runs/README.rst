@@ -30,6 +30,7 @@ No. Commit       Stage reached                WNS (ps)  TNS (ps)  Hold    Overfl
 020 4f08769      Net plan, ECO and sign-off   +25.1     0         +7.2    n/a      0     9981 um2
 021 5b18245      Clean clone, release 1.2     +25.1     0         +7.2    n/a      0     9981 um2
 022 a0de763      Release 2.0 layouts, signoff +14.8     0         +10.0   n/a      0     9891 um2
+023 0b296f1      Clean clone, release 2.0     +14.8     0         +10.0   n/a      0     9891 um2
 === ============ ============================ ========= ========= ======= ======== ===== =========
 
 Run 001 and 002 are recorded in the trial placement record. Run 004 is the first whole
@@ -63,7 +64,9 @@ sign-off at commit 5b18245 and the hand-off, with further DRC draws over the ECO
 022 covers the first layouts of release 2.0, a full rebuild from synthesis under the plan
 of commit da8a4c0: a tree-stage stop on a late SRAM clock gate, the pin and slew misses of
 the first layout, the surplus hold trial, and the whole sign-off of the adopted layout with
-its record. The ECOs route only their
+its record. Run 023 is release 2.0 from a clean clone: releases 1.0, 1.1
+and 1.2 rebuilt byte for byte by ``make releases``, ``make signoff`` and the release
+sign-off with SIGNOFF PASS at commit 0b296f1, and the hand-off. The ECOs route only their
 changed nets, and their logs give no overflow figure.
 
 From run 005 on, WNS, TNS and hold are the sign-off command's worst figures over
