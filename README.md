@@ -32,7 +32,8 @@ outline) and the lock passing on the release 1.2 bench, and `make handoff` ended
 status 0 in the same clone (run 023). Every goal of the plan was met at the first whole
 sign-off: power 30.97 mW (at most 32.5), macro power 17.41 mW (18.0), cell area 9,891.5
 um2 (10,190) and 47,147 synthesized cells (47,300). The plan was committed, with its
-goals, before the first layout of release 2.0 (da8a4c0, run 022).
+goals, before the first layout of release 2.0 (da8a4c0, run 022). Continuous integration
+(`.ci/run`, which calls `make ci`) passed in a second fresh clone with an empty HOME.
 
 ### Changed since release 1.2
 
@@ -47,7 +48,8 @@ goals, before the first layout of release 2.0 (da8a4c0, run 022).
   of enable multiplexers.
 - Every data port, scan ports, resets and the debug trigger included, has a buffer of its
   own within 7.1 um of its pin, fixed and marked do not touch, for all 940 data ports. In
-  release 1.2, 180 of them had none or stood up to 377 um away.
+  the release 1.0 layout, which releases 1.1 and 1.2 kept but for three scan inputs, 180
+  of them had none or stood up to 377 um away.
 - Hold cells whose paths keep 20 ps without their own delay are taken out on global
   routes. The layout has 4,912 hold cells (319 um2, 3.2% of cell area) against 6,464
   (410 um2) in release 1.2.
