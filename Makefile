@@ -17,7 +17,13 @@ PICTURE   := runs/placement.png
 LAYOUT_PICTURE := runs/layout.png
 
 RTL_FILES := $(wildcard rtl/*_pkg.sv) $(filter-out %_pkg.sv,$(wildcard rtl/*.sv))
-SDC_FILES := constraints/func.sdc
+
+# The speed grade names the file that sets the clk_core period, which the
+# flow and the project checks read ahead of the functional constraints.
+GRADE     := 1250
+FUNC_SDC  := $(BUILD)/constraints/func.sdc
+SDC_FILES := $(FUNC_SDC)
+mode_sdc   = $(if $(filter func,$(1)),$(FUNC_SDC),constraints/$(1).sdc)
 
 FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
          DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(WORK_HOME) \
@@ -42,7 +48,14 @@ define update_sum
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-$(BUILD)/synth.sum: FORCE
+# The functional constraints of the grade, rewritten only when their content
+# changes
+$(FUNC_SDC): FORCE
+	@mkdir -p $(@D)
+	@cat constraints/grade_$(GRADE).sdc constraints/func.sdc > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(BUILD)/synth.sum: $(FUNC_SDC) FORCE
 	$(call update_sum,$(RTL_FILES) $(SDC_FILES) $(SYNTH_SCRIPT),$(SYNTH_CMD))
 
 $(BUILD)/floorplan.sum: $(SYNTH_DIR)/$(DESIGN).v FORCE
@@ -116,7 +129,7 @@ clean:
 # ------------------------------------------------------------------------------
 # Checks
 # ------------------------------------------------------------------------------
-SIGNOFF_CONFIG := signoff/ocelot_sre_2_0.toml
+SIGNOFF_CONFIG := signoff/ocelot_sre_1250.toml
 CHECK_JOBS     := 8
 SETTINGS       := $(BUILD)/objects/asap7/$(DESIGN)/base/vars.tcl
 
@@ -147,7 +160,7 @@ early: $(RESULTS)/3_place.odb
 
 settings: $(SETTINGS)
 
-$(SETTINGS): flow/config.mk
+$(SETTINGS): flow/config.mk $(FUNC_SDC)
 	$(FLOW) vars > /dev/null
 
 # Floorplan and scan targets, then the two fault cases, which must fail
@@ -290,62 +303,82 @@ $(RESULTS)/6_final.gds: $(BUILD)/final.sum
 	$(STAGE_FLOW) do-gds
 
 # ==============================================================================
-# Releases 1.0, 1.1 and 1.2
+# Releases 1.0 to 2.0
 # ==============================================================================
-# The release 1.2 commit holds the flows of all three earlier releases: release
+# The release 1.2 commit holds the flows of the first three releases: release
 # 1.0 built from its RTL, the scan input ECO of release 1.1 on it, and the
 # restore check ECO of release 1.2 on that, with their RTL, bench patches and
-# stage scripts. make releases takes that commit from this checkout's history
-# into build/releases/src, builds the three layouts there with their own
-# Makefile, and compares their files with those of runs 018 and 021. The
-# configurations of the three releases in signoff/ read the files of that tree.
-RELEASE_COMMIT := 5b18245eecb4b9475ef7812b06a236c64abf8843
-RELEASE_TREE   := build/releases/src
-RELEASE_BUILT  := $(RELEASE_TREE)/built
-RELEASE_SUMS   := releases/files.sha256
-RELEASE_RESULTS := $(RELEASE_TREE)/build/flow/results/asap7/$(DESIGN)
+# stage scripts. The release 2.0 commit holds its own full flow. make releases
+# takes both commits from this checkout's history into build/releases, builds
+# the four layouts there with each commit's own Makefile, and compares their
+# files with those of runs 018, 021 and 023. The configurations of the four
+# releases in signoff/ read the files of those trees.
+RELEASE_COMMIT      := 5b18245eecb4b9475ef7812b06a236c64abf8843
+RELEASE_TREE        := build/releases/src
+RELEASE_BUILT       := $(RELEASE_TREE)/built
+RELEASE_RESULTS     := $(RELEASE_TREE)/build/flow/results/asap7/$(DESIGN)
+RELEASE_2_0_COMMIT  := 0b296f17fd1f6fc4c91e272df4497b7a8a311c4d
+RELEASE_2_0_TREE    := build/releases/2.0
+RELEASE_2_0_BUILT   := $(RELEASE_2_0_TREE)/built
+RELEASE_2_0_RESULTS := $(RELEASE_2_0_TREE)/build/flow/results/asap7/$(DESIGN)/base
+RELEASE_SUMS        := releases/files.sha256
 
 .PHONY: releases release-tree
 
-release-tree: $(RELEASE_TREE)/commit
+release-tree: $(RELEASE_TREE)/commit $(RELEASE_2_0_TREE)/commit
 
 # A checkout without the commit fails here, never on a half-made tree.
+define release_tree
+	@git cat-file -e $(1)^{commit} 2>/dev/null \
+	  || { echo "FAIL  the release commit $(1) is not in this checkout's history"; exit 1; }
+	rm -rf $(2)
+	mkdir -p $(2)
+	git archive $(1) | tar -x -C $(2)
+	echo $(1) > $(2)/commit
+endef
+
 $(RELEASE_TREE)/commit:
-	@git cat-file -e $(RELEASE_COMMIT)^{commit} 2>/dev/null \
-	  || { echo "FAIL  the release 1.2 commit $(RELEASE_COMMIT) is not in this checkout's history"; exit 1; }
-	rm -rf $(RELEASE_TREE)
-	mkdir -p $(RELEASE_TREE)
-	git archive $(RELEASE_COMMIT) | tar -x -C $(RELEASE_TREE)
-	echo $(RELEASE_COMMIT) > $@
+	$(call release_tree,$(RELEASE_COMMIT),$(RELEASE_TREE))
+
+$(RELEASE_2_0_TREE)/commit:
+	$(call release_tree,$(RELEASE_2_0_COMMIT),$(RELEASE_2_0_TREE))
 
 $(RELEASE_BUILT): $(RELEASE_TREE)/commit
 	$(MAKE) --no-print-directory -C $(RELEASE_TREE) final eco eco-restore
 	touch $@
 
-releases: $(RELEASE_BUILT)
+$(RELEASE_2_0_BUILT): $(RELEASE_2_0_TREE)/commit
+	$(MAKE) --no-print-directory -C $(RELEASE_2_0_TREE) final
+	touch $@
+
+releases: $(RELEASE_BUILT) $(RELEASE_2_0_BUILT)
 	sha256sum -c $(RELEASE_SUMS)
 
-# The start of the frozen check of release 2.0 is the release 1.2 layout.
+# The start of the frozen check of release 2.0 is the release 1.2 layout, and
+# that of the 1.25 GHz grade is the release 2.0 layout.
 RELEASE_1_2_DEF := $(RELEASE_RESULTS)/eco_restore/6_final.def
+RELEASE_2_0_DEF := $(RELEASE_2_0_RESULTS)/6_final.def
 $(RELEASE_1_2_DEF): $(RELEASE_BUILT)
+$(RELEASE_2_0_DEF): $(RELEASE_2_0_BUILT)
 
 # ------------------------------------------------------------------------------
 # Clock report
 # ------------------------------------------------------------------------------
 # One session for each mode and corner. A stamp stands for a report that
 # passed, and the log stays either way.
-CLOCK_REPORT = CLOCK_SETTINGS=$(SETTINGS) CLOCK_MODE=$(1) CLOCK_CORNER=$(2) CLOCK_SDC=constraints/$(1).sdc \
-  CLOCK_DEF=$(LAYOUT_DIR)/6_final.def CLOCK_SPEF=$(LAYOUT_DIR)/6_final.spef $(3) \
+CLOCK_RC     = $(SIGNOFF_OUT)/parasitics/$(if $(filter slow,$(1)),SS,$(if $(filter fast,$(1)),FF,TT)).spef
+CLOCK_REPORT = CLOCK_SETTINGS=$(SETTINGS) CLOCK_MODE=$(1) CLOCK_CORNER=$(2) CLOCK_SDC=$(call mode_sdc,$(1)) \
+  CLOCK_DEF=$(LAYOUT_DIR)/6_final.def CLOCK_SPEF=$(call CLOCK_RC,$(2)) $(3) \
   $(TIMING_EXE) -no_init -threads $(THREADS) -exit flow/clock_report.tcl > $(4) 2>&1
 
-$(CLOCK_DIR)/%.pass: $(LAYOUT_DIR)/6_final.gds $(SETTINGS) flow/clock_report.tcl
+$(CLOCK_DIR)/%.pass: $(LAYOUT_DIR)/6_final.gds $(SIGNOFF_OUT)/report.json $(SETTINGS) flow/clock_report.tcl
 	@mkdir -p $(@D)
 	$(call CLOCK_REPORT,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)),$(CLOCK_LIMITS),$(CLOCK_DIR)/$*.log)
 	touch $@
 
 # The fault case is the slow functional report against a 5 ps skew limit,
 # which must fail.
-$(CLOCK_DIR)/fault.pass: $(LAYOUT_DIR)/6_final.gds $(SETTINGS) flow/clock_report.tcl
+$(CLOCK_DIR)/fault.pass: $(LAYOUT_DIR)/6_final.gds $(SIGNOFF_OUT)/report.json $(SETTINGS) flow/clock_report.tcl
 	@mkdir -p $(@D)
 	@if $(call CLOCK_REPORT,func,slow,$(CLOCK_LIMITS) CLOCK_SKEW_LIMIT=5,$(CLOCK_DIR)/fault.log); then \
 	  echo "FAIL  fault case: the clock report passed a 5 ps skew limit"; exit 1; fi
@@ -354,7 +387,7 @@ $(CLOCK_DIR)/fault.pass: $(LAYOUT_DIR)/6_final.gds $(SETTINGS) flow/clock_report
 
 # The shift-mode fault case judges scan_clk against a 150 ps insertion limit,
 # which its scan_clk line must fail.
-$(CLOCK_DIR)/fault_shift.pass: $(LAYOUT_DIR)/6_final.gds $(SETTINGS) flow/clock_report.tcl
+$(CLOCK_DIR)/fault_shift.pass: $(LAYOUT_DIR)/6_final.gds $(SIGNOFF_OUT)/report.json $(SETTINGS) flow/clock_report.tcl
 	@mkdir -p $(@D)
 	@if $(call CLOCK_REPORT,shift,slow,$(CLOCK_LIMITS) CLOCK_INSERTION_LIMIT=150,$(CLOCK_DIR)/fault_shift.log); then \
 	  echo "FAIL  fault case: the clock report passed a 150 ps scan_clk insertion limit"; exit 1; fi
@@ -446,10 +479,10 @@ SIGNOFF_LIBERTY   = $(SIGNOFF_OUT)/liberty
 HOLD_TABLES := $(foreach m,func shift,$(foreach c,FF TT SS,$(ANALYSIS_DIR)/hold_$(m)_$(c).tsv))
 PATH_TABLES := $(foreach m,func shift,$(foreach k,find_$(m)_SS find_$(m)_FF follow_$(m)_TT follow_$(m)_SS follow_$(m)_FF,$(ANALYSIS_DIR)/path_$(k).tsv))
 
-HOLD_RUN = HOLD_SETTINGS=$(SETTINGS) HOLD_MODE=$(1) HOLD_CORNER=$(2) HOLD_SDC=constraints/$(1).sdc \
+HOLD_RUN = HOLD_SETTINGS=$(SETTINGS) HOLD_MODE=$(1) HOLD_CORNER=$(2) HOLD_SDC=$(call mode_sdc,$(1)) \
   HOLD_DEF=$(RESULTS)/6_final.def HOLD_SPEF=$(call SIGNOFF_RC,$(2)) HOLD_LIBERTY_ROOT=$(SIGNOFF_LIBERTY) \
   HOLD_TABLE=$(3) $(4) $(TIMING_EXE) -no_init -threads $(ANALYSIS_THREADS) -exit flow/hold_classes.tcl
-PATH_RUN = PATH_SETTINGS=$(SETTINGS) PATH_MODE=$(1) PATH_CORNER=$(2) PATH_SDC=constraints/$(1).sdc \
+PATH_RUN = PATH_SETTINGS=$(SETTINGS) PATH_MODE=$(1) PATH_CORNER=$(2) PATH_SDC=$(call mode_sdc,$(1)) \
   PATH_DEF=$(RESULTS)/6_final.def PATH_SPEF=$(call SIGNOFF_RC,$(2)) PATH_LIBERTY_ROOT=$(SIGNOFF_LIBERTY) \
   PATH_FIND="$(3)" PATH_FOLLOW="$(4)" PATH_TABLE=$(5) $(6) \
   $(TIMING_EXE) -no_init -threads $(ANALYSIS_THREADS) -exit flow/path_classes.tcl
@@ -509,6 +542,28 @@ $(ANALYSIS_DIR)/path_fault.pass: $(PATH_TABLES) flow/path_table.tcl tests/cases/
 	grep '^FAIL  .*no slack at the TT corner' $(@D)/fault_table.log
 	touch $@
 
+# Endpoints below zero by class, setup at SS and hold at FF, on a layout and
+# the sign-off run that timed it with this grade's constraints. The plan of the
+# 1.25 GHz grade reads it on the release 2.0 layout. The fault case leaves the
+# core class out, whose endpoints must then belong to no class.
+BREAKDOWN_LAYOUT  ?= $(RESULTS)
+BREAKDOWN_SIGNOFF ?= $(SIGNOFF_OUT)
+BREAKDOWN_DIR     ?= $(ANALYSIS_DIR)/breakdown
+BREAKDOWN_RUN = $(call PATH_RUN,func,$(1),$(2),,$(BREAKDOWN_DIR)/$(2)_$(1).tsv,PATH_COUNT=20000 \
+  PATH_DEF=$(BREAKDOWN_LAYOUT)/6_final.def PATH_SPEF=$(BREAKDOWN_SIGNOFF)/parasitics/$(1).spef \
+  PATH_LIBERTY_ROOT=$(BREAKDOWN_SIGNOFF)/liberty $(3))
+
+.PHONY: path-breakdown
+path-breakdown: $(SETTINGS) flow/path_classes.tcl
+	@mkdir -p $(BREAKDOWN_DIR)
+	$(call BREAKDOWN_RUN,SS,setup) > $(BREAKDOWN_DIR)/setup_SS.log 2>&1; status=$$?; \
+	  sed -n '/^Endpoints below zero/,/^PASS  every/p;/^FAIL/p' $(BREAKDOWN_DIR)/setup_SS.log; exit $$status
+	$(call BREAKDOWN_RUN,FF,hold) > $(BREAKDOWN_DIR)/hold_FF.log 2>&1; status=$$?; \
+	  sed -n '/^Endpoints below zero/,/^PASS  every/p;/^FAIL/p;/^Worst paths/,$$p' $(BREAKDOWN_DIR)/hold_FF.log; exit $$status
+	@if $(call BREAKDOWN_RUN,SS,setup,PATH_SKIP=core) > $(BREAKDOWN_DIR)/fault_skip.log 2>&1; then \
+	  echo "FAIL  fault case: a count without the core class passed"; exit 1; fi
+	grep '^FAIL  .*belong to no class' $(BREAKDOWN_DIR)/fault_skip.log
+
 # Cells by kind on the release 2.0 layout and, for comparison, on the release
 # 1.2 layout of make releases. The fault case leaves out the SRAM abstracts,
 # which must fail.
@@ -551,20 +606,20 @@ $(ANALYSIS_DIR)/unit_fault.pass: $(RESULTS)/1_2_yosys.v $(RESULTS)/6_final.v $(R
 # ==============================================================================
 # Sign-off and hand-off
 # ==============================================================================
-# make signoff builds release 2.0 and release 1.2 (the start of its frozen
-# check), then runs the sign-off command on release 2.0 and every project
-# script that covers a target the command does not measure. Each runs even
-# when an earlier one fails, and any failure fails the target.
-SIGNOFF_OUT    := build/signoff/release_2_0
+# make signoff builds the 1.25 GHz grade and release 2.0 (the start of its
+# frozen check), then runs the sign-off command on the 1.25 GHz grade and every
+# project script that covers a target the command does not measure. Each runs
+# even when an earlier one fails, and any failure fails the target.
+SIGNOFF_OUT    := build/signoff/release_3_0
 PROJECT_CHECKS := check-place check-final clock-report scan-shift port-buffers
 
-.PHONY: signoff signoff-1.0 signoff-1.1 signoff-1.2 handoff
+.PHONY: signoff signoff-1.0 signoff-1.1 signoff-1.2 signoff-2.0 handoff
 
-signoff: $(RESULTS)/6_final.gds $(RELEASE_1_2_DEF) $(SETTINGS)
+signoff: $(RESULTS)/6_final.gds $(RELEASE_2_0_DEF) $(SETTINGS)
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(CHECK_JOBS) --out $(SIGNOFF_OUT) || status=1; \
 	for check in $(PROJECT_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check || { echo "FAIL  $$check on the release 2.0 layout"; status=1; }; \
+	  $(MAKE) --no-print-directory $$check || { echo "FAIL  $$check on the 1.25 GHz layout"; status=1; }; \
 	done; \
 	exit $$status
 
@@ -573,16 +628,23 @@ signoff: $(RESULTS)/6_final.gds $(RELEASE_1_2_DEF) $(SETTINGS)
 RELEASE_SIGNOFF = @status=0; \
 	signoff run signoff/$(1).toml -j $(CHECK_JOBS) --out build/signoff/$(2) || status=1; \
 	for check in $(3); do \
-	  $(MAKE) --no-print-directory -C $(RELEASE_TREE) $$check LAYOUT_VARIANT=$(4) || { echo "FAIL  $$check on $(2)"; status=1; }; \
+	  $(MAKE) --no-print-directory -C $(5) $$check LAYOUT_VARIANT=$(4) || { echo "FAIL  $$check on $(2)"; status=1; }; \
 	done; \
 	exit $$status
 
 signoff-1.0: $(RELEASE_BUILT)
-	$(call RELEASE_SIGNOFF,ocelot_sre,release_1_0,check-place check-final clock-report scan-shift,base)
+	$(call RELEASE_SIGNOFF,ocelot_sre,release_1_0,check-place check-final clock-report scan-shift,base,$(RELEASE_TREE))
 signoff-1.1: $(RELEASE_BUILT)
-	$(call RELEASE_SIGNOFF,ocelot_sre_eco,release_1_1,check-final clock-report scan-shift port-buffers,eco)
+	$(call RELEASE_SIGNOFF,ocelot_sre_eco,release_1_1,check-final clock-report scan-shift port-buffers,eco,$(RELEASE_TREE))
 signoff-1.2: $(RELEASE_BUILT)
-	$(call RELEASE_SIGNOFF,ocelot_sre_1_2,release_1_2,check-place check-final clock-report scan-shift port-buffers,eco_restore)
+	$(call RELEASE_SIGNOFF,ocelot_sre_1_2,release_1_2,check-place check-final clock-report scan-shift port-buffers,eco_restore,$(RELEASE_TREE))
+signoff-2.0: $(RELEASE_BUILT) $(RELEASE_2_0_BUILT)
+	$(call RELEASE_SIGNOFF,ocelot_sre_2_0,release_2_0,check-place check-final clock-report scan-shift port-buffers,base,$(RELEASE_2_0_TREE))
+
+# The parasitics and hold reports of the clock report and the hand-off come
+# from the sign-off run on this layout.
+$(SIGNOFF_OUT)/report.json: $(RESULTS)/6_final.gds
+	$(MAKE) --no-print-directory signoff
 
 # Views for chip integration: GDS, abstract, Liberty of each mode and corner,
 # netlist, sign-off's parasitics, standalone constraints of each mode and
@@ -617,10 +679,6 @@ handoff: $(HANDOFF_FILES)
 	$(MAKE) --no-print-directory -k views-readback
 	ls -l $(HANDOFF) $(HANDOFF)/sdc $(HANDOFF)/hold
 
-# The parasitics and hold reports come from the sign-off run on this layout.
-$(HANDOFF_SIGNOFF)/report.json: $(HANDOFF_LAYOUT)/6_final.gds
-	$(MAKE) --no-print-directory signoff
-
 # ------------------------------------------------------------------------------
 # Layout, netlist and parasitics
 # ------------------------------------------------------------------------------
@@ -648,9 +706,9 @@ $(HANDOFF)/hold/%.rpt: $(HANDOFF_SIGNOFF)/report.json
 # them without the input drivers.
 HANDOFF_SCRIPTS := flow/handoff_load.tcl $(HANDOFF_SETTINGS) $(HANDOFF_SIGNOFF)/report.json
 
-$(HANDOFF)/sdc/%.sdc: $(HANDOFF_LAYOUT)/6_final.gds flow/handoff_sdc.tcl $(HANDOFF_SCRIPTS) constraints/func.sdc constraints/shift.sdc
+$(HANDOFF)/sdc/%.sdc: $(HANDOFF_LAYOUT)/6_final.gds flow/handoff_sdc.tcl $(HANDOFF_SCRIPTS) $(FUNC_SDC) constraints/shift.sdc
 	@mkdir -p $(@D) $(HANDOFF_WORK)
-	$(call HANDOFF_ENV,$*) HANDOFF_SDC=constraints/$(call view_mode,$*).sdc HANDOFF_SDC_OUT=$@ \
+	$(call HANDOFF_ENV,$*) HANDOFF_SDC=$(call mode_sdc,$(call view_mode,$*)) HANDOFF_SDC_OUT=$@ \
 	  $(TIMING_EXE) -no_init -threads $(THREADS) -exit flow/handoff_sdc.tcl > $(HANDOFF_WORK)/sdc_$*.log 2>&1 \
 	  || { tail -3 $(HANDOFF_WORK)/sdc_$*.log; rm -f $@; exit 1; }
 	grep '^PASS' $(HANDOFF_WORK)/sdc_$*.log
@@ -743,9 +801,9 @@ $(READBACK)/hold_%.pass: $(HANDOFF)/hold/%.rpt $(HANDOFF)/sdc/%.sdc scripts/hold
 
 # The layout tool's model leaves the drivers out even when the constraints
 # set them, so the fault view comes from OpenROAD, which counts them in.
-$(READBACK)/driving_cell_func_SS.lib: tests/cases/view_driving_cell.tcl constraints/func.sdc $(HANDOFF_SCRIPTS)
+$(READBACK)/driving_cell_func_SS.lib: tests/cases/view_driving_cell.tcl $(FUNC_SDC) $(HANDOFF_SCRIPTS)
 	@mkdir -p $(@D)
-	$(call HANDOFF_ENV,func_SS) HANDOFF_SDC=constraints/func.sdc HANDOFF_LIB_OUT=$@ \
+	$(call HANDOFF_ENV,func_SS) HANDOFF_SDC=$(FUNC_SDC) HANDOFF_LIB_OUT=$@ \
 	  $(TIMING_EXE) -no_init -threads $(THREADS) -exit tests/cases/view_driving_cell.tcl > $(READBACK)/driving_cell.log 2>&1 \
 	  || { tail -3 $(READBACK)/driving_cell.log; rm -f $@; exit 1; }
 

@@ -48,8 +48,8 @@
   "clocks": [
     {
       "port": "clk_core",
-      "period_ns": 0.94118,
-      "target_ns": 0.94118
+      "period_ns": 0.8,
+      "target_ns": 0.8
     },
     {
       "port": "clk_cfg",
@@ -133,6 +133,7 @@
   "flow": {
     "config": "flow/config.mk",
     "sdc": [
+      "constraints/grade_1250.sdc",
       "constraints/func.sdc"
     ]
   },

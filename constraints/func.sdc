@@ -22,10 +22,20 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set skew_allowance 30
 }
 
-# clk_core
-create_clock -name clk_core -period 941.176 [get_ports clk_core]
-set_clock_uncertainty -setup [expr {28.24 + $skew_allowance}] [get_clocks clk_core]
-set_clock_uncertainty -hold  8                                [get_clocks clk_core]
+# clk_core, with its period from the grade's file, which is read first
+if {![info exists ::clk_core_period]} {
+  error "clk_core_period is not set: read a grade file ahead of func.sdc"
+}
+set core_period $::clk_core_period
+set ctl_period  [expr {2 * $core_period}]
+
+# Setup uncertainty is 3% of each period, rounded up to 0.01 ps
+set core_uncertainty [expr {ceil(3 * $core_period) / 100.0}]
+set ctl_uncertainty  [expr {ceil(3 * $ctl_period) / 100.0}]
+
+create_clock -name clk_core -period $core_period [get_ports clk_core]
+set_clock_uncertainty -setup [expr {$core_uncertainty + $skew_allowance}] [get_clocks clk_core]
+set_clock_uncertainty -hold  8                                        [get_clocks clk_core]
 
 # clk_ctl, divided from clk_core
 set ctl_buffer [get_cells -hierarchical -filter "ref_name =~ BUF*" *u_ctl_buffer*]
@@ -33,13 +43,13 @@ set ctl_root   [get_pins -of_objects $ctl_buffer -filter "direction == output"]
 # clk_ctl is defined on the output of the divider's clock buffer, because the
 # tree builder fails on a generated clock at a flip-flop's own output.
 create_generated_clock -name clk_ctl -source [get_ports clk_core] -divide_by 2 $ctl_root
-set_clock_uncertainty -setup [expr {56.48 + $skew_allowance}] [get_clocks clk_ctl]
-set_clock_uncertainty -hold  8                                [get_clocks clk_ctl]
+set_clock_uncertainty -setup [expr {$ctl_uncertainty + $skew_allowance}] [get_clocks clk_ctl]
+set_clock_uncertainty -hold  8                                       [get_clocks clk_ctl]
 
 # clk_ctl_out, forwarded to the AXI4-Lite master
 create_generated_clock -name clk_ctl_out -source $ctl_root -master_clock clk_ctl -divide_by 1 [get_ports clk_ctl_out]
-set_clock_uncertainty -setup [expr {56.48 + $skew_allowance}] [get_clocks clk_ctl_out]
-set_clock_uncertainty -hold  8                                [get_clocks clk_ctl_out]
+set_clock_uncertainty -setup [expr {$ctl_uncertainty + $skew_allowance}] [get_clocks clk_ctl_out]
+set_clock_uncertainty -hold  8                                       [get_clocks clk_ctl_out]
 
 # clk_cfg
 create_clock -name clk_cfg -period 1250 [get_ports clk_cfg]
@@ -115,8 +125,15 @@ set_output_delay {*}$outside -min 0   $noc_outputs
 # The acknowledges and resets come from outside with no clock. Each ends in a
 # two-stage synchronizer or a reset synchronizer, so its delay is bounded to one
 # clk_core period and has no hold check.
-set_max_delay 941.176 -ignore_clock_latency -from [get_ports {frz_ack* rst_core_n rst_ctl_n rst_cfg_n rst_noc_n}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {frz_ack* rst_core_n rst_ctl_n rst_cfg_n rst_noc_n}]
 set_false_path -hold -from [get_ports {frz_ack* rst_core_n rst_ctl_n rst_cfg_n rst_noc_n}]
+
+# rst_core_n and rst_ctl_n clear the AXI4-Lite readies and valids through
+# their synchronizers' asynchronous clear. clk_ctl_out rises at most once, on
+# the first clk_core edge, after rst_core_n is asserted, and the master is reset
+# with rst_ctl_n, so neither samples these outputs again within one clk_ctl
+# period of the assertion. That period bounds these paths.
+set_max_delay $ctl_period -ignore_clock_latency -from [get_ports {rst_core_n rst_ctl_n}] -to $csr_outputs
 
 # ----------------------------------------------------------------------------
 # Crossings
@@ -124,15 +141,15 @@ set_false_path -hold -from [get_ports {frz_ack* rst_core_n rst_ctl_n rst_cfg_n r
 # clk_cfg and clk_core are asynchronous and meet only in the frame port's
 # crossing FIFOs and synchronizers. One clk_core period keeps every Gray pointer
 # bit and FIFO word within one cycle of the faster clock, and hold has no meaning.
-set_max_delay 941.176 -ignore_clock_latency -from [get_clocks clk_cfg]  -to [get_clocks clk_core]
-set_max_delay 941.176 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_cfg]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_cfg]  -to [get_clocks clk_core]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_cfg]
 set_false_path -hold -from [get_clocks clk_cfg]  -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_cfg]
 
 # clk_noc and clk_core are asynchronous and meet only in the NoC master's
 # crossing FIFOs and synchronizers, bounded in the same way.
-set_max_delay 941.176 -ignore_clock_latency -from [get_clocks clk_noc]  -to [get_clocks clk_core]
-set_max_delay 941.176 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_noc]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_noc]  -to [get_clocks clk_core]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_noc]
 set_false_path -hold -from [get_clocks clk_noc]  -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_noc]
 
@@ -141,7 +158,7 @@ set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_noc]
 # ----------------------------------------------------------------------------
 # The chains shift only in shift mode, where the scan ports have their budgets.
 # Here their paths are only bounded, like those of the asynchronous inputs.
-set_max_delay 941.176 -ignore_clock_latency -from [get_ports scan_in*]
-set_max_delay 941.176 -ignore_clock_latency -to   [get_ports scan_out*]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports scan_in*]
+set_max_delay $core_period -ignore_clock_latency -to   [get_ports scan_out*]
 set_false_path -hold -from [get_ports scan_in*]
 set_false_path -hold -to   [get_ports scan_out*]

@@ -14,7 +14,8 @@ export DESIGN_NAME         = ocelot_sre
 export DESIGN_NICKNAME     = ocelot_sre
 
 export VERILOG_FILES       = $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
-export SDC_FILE            = $(PROJECT_DIR)/constraints/func.sdc
+# make writes the functional constraints of the grade into the work folder
+export SDC_FILE            = $(WORK_HOME)/constraints/func.sdc
 export SYNTH_NETLIST_FILES = $(WORK_HOME)/synth/ocelot_sre.v
 
 # ------------------------------------------------------------------------------
@@ -85,7 +86,7 @@ export FAST_LIB_FILES         = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # once the tree exists, since the port budgets count from its arrivals.
 export PRE_CTS_TCL            = $(FLOW_DIR)/cts.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
-export FUNC_SDC_FILE          = $(PROJECT_DIR)/constraints/func.sdc
+export FUNC_SDC_FILE          = $(WORK_HOME)/constraints/func.sdc
 export SHIFT_SDC_FILE         = $(PROJECT_DIR)/constraints/shift.sdc
 export SKIP_CTS_REPAIR_TIMING = 1
 

@@ -11,6 +11,9 @@
 #   PATH_FIND                           checks whose worst path is found here (setup, hold)
 #   PATH_FOLLOW                         tables of paths found elsewhere, timed here again
 #   PATH_TABLE                          table written for path_table.tcl
+#   PATH_COUNT                          optional: count the endpoints below zero
+#                                       of each class, up to this many a class
+#   PATH_SKIP                           optional: classes left out of the count
 # The script exits 1 when a class has no path where the constraints time one,
 # or when a path found elsewhere no longer exists here.
 
@@ -259,6 +262,82 @@ foreach table $follow {
       puts [format "%s %s path within %.0f ps of its limit at the %s corner" $class $kind $near_limit $corner]
       stages $kind $start $end
     }
+  }
+}
+
+# ------------------------------------------------------------------------------
+# Endpoints below zero by class
+# ------------------------------------------------------------------------------
+# Each endpoint below zero must fall in some class, and the core class is
+# further split by register group (the register name without its bit index).
+proc group_of {pin} {
+  if {[$pin is_top_level_port]} {
+    return [regsub {\[\d+\]$} [get_full_name $pin] {}]
+  }
+  set name [string map {\\ {}} [get_full_name [get_cells -of_objects $pin]]]
+  regsub -all {\[\d+\]} $name {} name
+  regsub {\$_[A-Z_]+_$} $name {} name
+  return $name
+}
+
+if {[info exists ::env(PATH_COUNT)] && $::env(PATH_COUNT) ne ""} {
+  set limit $::env(PATH_COUNT)
+  set skip [expr {[info exists ::env(PATH_SKIP)] ? $::env(PATH_SKIP) : ""}]
+  foreach kind $find {
+    set all [find_timing_paths -path_delay [delay_of $kind] -group_path_count $limit \
+      -endpoint_path_count 1 -slack_max 0 -sort_by_slack]
+    if {[llength $all] >= $limit} {
+      fail "more than $limit $kind endpoints below zero: raise PATH_COUNT"
+    }
+    set unclassified [dict create]
+    foreach path $all {
+      dict set unclassified [get_full_name [get_property $path endpoint]] [get_property $path slack]
+    }
+    puts ""
+    puts "Endpoints below zero by class, $kind at the $corner corner in $mode mode"
+    puts ""
+    puts [format "%-10s %6s %8s %10s" Class Count Worst Total]
+    set groups [dict create]
+    foreach {class timed_hold arguments} $classes {
+      if {$class in $skip} continue
+      set count 0
+      set worst ""
+      set total 0.0
+      foreach path [find_timing_paths -path_delay [delay_of $kind] -group_path_count $limit \
+                      -endpoint_path_count 1 -slack_max 0 -sort_by_slack {*}$arguments] {
+        if {$class eq "core" && ![core_path $path]} continue
+        set slack [get_property $path slack]
+        set end [get_property $path endpoint]
+        dict unset unclassified [get_full_name $end]
+        incr count
+        set total [expr {$total + $slack}]
+        if {$worst eq ""} { set worst $slack }
+        if {$class eq "core"} {
+          set group [group_of $end]
+          if {![dict exists $groups $group]} { dict set groups $group [list 0 $slack] }
+          lassign [dict get $groups $group] n low
+          dict set groups $group [list [incr n] [expr {min($low, $slack)}]]
+        }
+      }
+      if {$count} {
+        puts [format "%-10s %6d %8.1f %10.1f" $class $count $worst $total]
+      }
+    }
+    if {[dict size $groups]} {
+      puts ""
+      puts "Core endpoints below zero by register group, $kind at the $corner corner"
+      puts ""
+      puts [format "%-64s %6s %8s" Group Count Worst]
+      set sorted [lsort -real -index 2 [lmap {group value} $groups {list $group {*}$value}]]
+      foreach row $sorted {
+        lassign $row group n low
+        puts [format "%-64s %6d %8.1f" $group $n $low]
+      }
+    }
+    if {[dict size $unclassified]} {
+      fail "[dict size $unclassified] $kind endpoints below zero belong to no class, such as [lindex [dict keys $unclassified] 0]"
+    }
+    puts "PASS  every $kind endpoint below zero has a class ([llength $all] endpoints)"
   }
 }
 

@@ -1,19 +1,11 @@
 # ------------------------------------------------------------------
 # ocelot_sre.common.toml
-# Sign-off settings shared by the layout and its ECO
+# Sign-off settings shared by every release
 # ------------------------------------------------------------------
 
 # ------------------------------------------------------------------
-# Modes and macros
+# Macros
 # ------------------------------------------------------------------
-
-[[mode]]
-name = "func"
-sdc  = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/shift.sdc"]
 
 [[macro]]
 name = "fakeram_256x128"

@@ -8,6 +8,18 @@ include  = ["signoff/ocelot_sre.limits.toml", "signoff/ocelot_sre.common.toml"]
 design   = "releases/design_1_2.json"
 patience = 3
 
+# ------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["build/releases/src/constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["build/releases/src/constraints/shift.sdc"]
+
 [files]
 synth = "build/releases/src/build/release_1_2/synth/ocelot_sre.v"
 def   = "build/releases/src/build/flow/results/asap7/ocelot_sre/eco_restore/6_final.def"

@@ -1,17 +1,29 @@
 # ------------------------------------------------------------------
 # ocelot_sre_2_0.toml
 # Sign-off configuration of release 2.0, the full rebuild with power and
-# area recovery, pin for pin with release 1.2
+# area recovery, on the layout that make releases builds from its commit
 # ------------------------------------------------------------------
 
 include  = ["signoff/ocelot_sre.limits.toml", "signoff/ocelot_sre.common.toml"]
-design   = "design.json"
+design   = "releases/design_2_0.json"
 patience = 3
 
+# ------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["build/releases/2.0/constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["build/releases/2.0/constraints/shift.sdc"]
+
 [files]
-synth = "build/flow/synth/ocelot_sre.v"
-def   = "build/flow/results/asap7/ocelot_sre/base/6_final.def"
-gds   = "build/flow/results/asap7/ocelot_sre/base/6_final.gds"
+synth = "build/releases/2.0/build/flow/synth/ocelot_sre.v"
+def   = "build/releases/2.0/build/flow/results/asap7/ocelot_sre/base/6_final.def"
+gds   = "build/releases/2.0/build/flow/results/asap7/ocelot_sre/base/6_final.gds"
 
 # ------------------------------------------------------------------
 # Frozen against the release 1.2 layout
