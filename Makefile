@@ -150,6 +150,31 @@ UNIT_BENCHES := \
 unit:
 	SIM_RUN="$(SIM_RUN)" scripts/run_units.sh build/unit $(UNIT_BENCHES)
 
+# A copy of the design description with another clk_core period
+design_at = python3 -c 'import json, sys; d = json.load(open("design.json")); \
+  c = [c for c in d["clocks"] if c["port"] == "clk_core"][0]; c["period_ns"] = c["target_ns"] = float(sys.argv[1]); \
+  json.dump(d, open(sys.argv[2], "w"), indent=2)' $(1) $(2)
+
+# The bench on this RTL with clk_core at the 1.0625 GHz grade's period
+BENCH_1062 := $(BUILD)/bench-1062/design.json
+
+.PHONY: bench-1062
+bench-1062:
+	@mkdir -p $(dir $(BENCH_1062))
+	$(call design_at,0.94118,$(BENCH_1062))
+	signoff run $(SIGNOFF_CONFIG) --only bench -j $(CHECK_JOBS) -D design=$(BENCH_1062) --out build/signoff/bench-1062
+
+# Power and IR drop of the layout with clk_core at 799 ps. At 800 ps the bench
+# releases its resets on a clk_core edge, and the power run fails on that race
+# (Block Specification, section 12.6).
+POWER_799 := $(BUILD)/power-799/design.json
+
+.PHONY: power-799
+power-799: $(RESULTS)/6_final.gds
+	@mkdir -p $(dir $(POWER_799))
+	$(call design_at,0.799,$(POWER_799))
+	signoff run $(SIGNOFF_CONFIG) --only power,ir -j $(CHECK_JOBS) -D design=$(POWER_799) --out build/signoff/power-799
+
 # Bench, design rules and mutants of the sign-off command
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(CHECK_JOBS) --out build/signoff/ci-function
@@ -259,7 +284,7 @@ CLOCK_STAMPS := $(foreach mode,$(CLOCK_MODES),$(foreach corner,$(VIEW_CORNERS),$
 cts:          $(RESULTS)/4_cts.odb
 route:        $(RESULTS)/5_route.odb
 final:        $(RESULTS)/6_final.gds
-clock-report: $(CLOCK_STAMPS) $(CLOCK_DIR)/fault.pass $(CLOCK_DIR)/fault_shift.pass
+clock-report: $(CLOCK_STAMPS) $(CLOCK_DIR)/fault.pass $(CLOCK_DIR)/fault_shift.pass $(CLOCK_DIR)/fault_ctl_out.pass
 	@for stamp in $(CLOCK_STAMPS); do sed -n '/^Clock trees/,$$p' $${stamp%.pass}.log; done
 
 $(BUILD)/cts.sum: $(RESULTS)/3_place.odb FORCE
@@ -392,6 +417,15 @@ $(CLOCK_DIR)/fault_shift.pass: $(LAYOUT_DIR)/6_final.gds $(SIGNOFF_OUT)/report.j
 	@if $(call CLOCK_REPORT,shift,slow,$(CLOCK_LIMITS) CLOCK_INSERTION_LIMIT=150,$(CLOCK_DIR)/fault_shift.log); then \
 	  echo "FAIL  fault case: the clock report passed a 150 ps scan_clk insertion limit"; exit 1; fi
 	grep -E '^scan_clk .* FAIL$$' $(CLOCK_DIR)/fault_shift.log
+	touch $@
+
+# The forwarded clock's fault case asks clk_ctl_out for 1,000 ps of latency at
+# its pin, which its line must fail.
+$(CLOCK_DIR)/fault_ctl_out.pass: $(LAYOUT_DIR)/6_final.gds $(SIGNOFF_OUT)/report.json $(SETTINGS) flow/clock_report.tcl
+	@mkdir -p $(@D)
+	@if $(call CLOCK_REPORT,func,fast,$(CLOCK_LIMITS) CLOCK_CTL_OUT_LEAST=1000,$(CLOCK_DIR)/fault_ctl_out.log); then \
+	  echo "FAIL  fault case: the clock report passed 1,000 ps of clk_ctl_out latency"; exit 1; fi
+	grep -E '^clk_ctl_out .* FAIL' $(CLOCK_DIR)/fault_ctl_out.log
 	touch $@
 
 # ------------------------------------------------------------------------------

@@ -13,7 +13,8 @@ and repair in both modes) were reviewed in the same way (rows L1 to L6), and so 
 (rows C1 to C10). A clock lead at the SRAMs was reviewed the same way before its trial
 (rows S1 to S4), and the change was withdrawn after it. The restore check of release 1.2
 was reviewed the same way before its RTL was frozen (rows E1 to E10), and the power and area
-recovery plan of release 2.0 before its first layout (rows P1 to P7). Each
+recovery plan of release 2.0 before its first layout (rows P1 to P7), and the plan of the
+1.25 GHz grade before the first layout of release 3.0 (rows G1 to G6). Each
 finding below names a failing case that was worked through the plan, the fix that the
 specification now carries, and the test or run that covers it. Bench runs are named by
 their plusargs (``test=workload`` and so on), unit runs by their testbench. Runs records
@@ -522,3 +523,63 @@ The findings are listed in the following table. Severity is S (serious) or M (mi
        final netlist.
      - Sign-off bench and gate-level simulation of release 2.0 (all twelve runs);
        ``make bench-faults`` and ``make bench-faults-1.2``; scan shift of all 16 chains
+   * - G1
+     - The plan bounded the paths from rst_core_n and rst_ctl_n to the AXI4-Lite readies
+       by one clk_ctl period on the premise that clk_ctl_out rises at most once more, on
+       the first clk_core edge. The divider's reset passes a two-stage synchronizer, so a
+       clk_ctl_out high at the assertion falls on the first edge and rises on the second.
+       With an assertion 10 ps before a fall, that rise comes 810 ps later, and the bound
+       lets a handshake complete then.
+     - S
+     - The paths from rst_core_n are bounded by one clk_core period and 200 ps, the least
+       latency of clk_ctl_out at its pin, less its 48 ps of uncertainty. The clock report
+       holds that latency at every corner, with a fault case at 1,000 ps. Only the paths
+       from rst_ctl_n, whose master is reset with it, keep one clk_ctl period. The
+       interface sentence on the readies in the last phase stays as in release 2.0.
+     - Sign-off slack of release 3.0 (output paths from rst_core_n at SS, TT and FF); the
+       clock report in both modes at every corner; the release 2.0 layout under the new
+       bound (+35.3 ps at SS) in the run record of the plan
+   * - G2
+     - The AXI4-Lite slave takes a request on arready_q, awready_q or wready_q alone while
+       the pin's ready is also gated by core_live. With rst_core_n asserted 700 ps before
+       the last clk_ctl_out rise and arvalid raised in that phase, the slave takes the
+       read address that the master still holds, answers it after the reset and takes it
+       again.
+     - S
+     - Not fixed in release 3.0, whose function at the ports must stay that of release
+       2.0 and whose bench is locked. The specification gives the fix (the same core_live
+       on each capture) and the test it needs (a reset_core case with a read and a write
+       raised in that phase), and the defect is listed as open.
+     - None yet; listed in the README and the integration notes
+   * - G3
+     - The core stage budget divided 606 ps by 1.05 (577 ps), where section 8.1 keeps
+       0.929 of the remaining time (563 ps).
+     - M
+     - Both budgets follow the rule of section 8.1.
+     - Specification section 12.3
+   * - G4
+     - The planned cell area and hold share had no trial figure behind them, the cell
+       area margin of 200 um2 was smaller than the 246 um2 spread it cited, the run that
+       gives the trial figures had no record, and the SRAM rows were not marked as
+       estimates.
+     - M
+     - The plan takes trial c's figures, the cell area margin is 250 um2, run 024 is
+       recorded, and the SRAM rows are marked as estimates.
+     - Specification section 12.5; goals of the 1.25 GHz configuration; run 024
+   * - G5
+     - With power and IR drop open at 800 ps, release 3.0 cannot reach SIGNOFF PASS. A
+       design description with period_ns of 0.799 and target_ns of 0.8 would let the
+       sign-off run pass them.
+     - S
+     - Not taken. The power run at 800 ps fails on a race of the locked bench and stays as
+       a listed miss, since a failing run is not moved to a period at which it passes.
+       The figures at 799 ps come from the sign-off command by ``make power-799``, and the
+       bench fix waits for a release that may change the bench.
+     - Power and IR checks of the sign-off run of release 3.0 (open rows);
+       ``make power-799``
+   * - G6
+     - The interface description still gave clk_core at 1.0625 GHz only, and 7.71 ns for
+       the release bound, which is 7.0 ns at the 1.25 GHz grade.
+     - M
+     - Both figures are now given for each grade.
+     - Interface and Register Description, sections 2.1 and 3.3

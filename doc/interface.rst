@@ -28,7 +28,8 @@ may be asserted asynchronously.
 ============== ====== ============================================================
 Port           Dir    Description
 ============== ====== ============================================================
-clk_core       in     Core clock, 1.0625 GHz, fabric clock generator
+clk_core       in     Core clock, 1.0625 GHz, or 1.25 GHz in the faster grade, fabric
+                      clock generator
 clk_cfg        in     Frame port clock, 800 MHz, asynchronous to clk_core
 clk_noc        in     AXI4 master clock, 1.0 GHz, asynchronous to clk_core
 scan_clk       in     Scan shift clock, 100 MHz
@@ -233,7 +234,7 @@ side reports this on the third clk_noc edge after the edge of its last owed tran
 the report passes a two-stage synchronizer and four clk_core registers before it reaches
 the enables. The enable of region 0 therefore rises no earlier than three clk_noc periods
 plus five clk_core periods after the clk_noc edge of the last AXI4 transfer, which is
-7.71 ns at the nominal clocks. A trigger before that release makes the next release the end
+7.71 ns at the nominal clocks and 7.0 ns in the 1.25 GHz grade. A trigger before that release makes the next release the end
 of a job, to which this bound does not apply.
 
 3.4 Scan mode
@@ -592,7 +593,7 @@ Case                                                Outcome
 Table or mask write while a job runs                SLVERR, nothing changes
 CTRL start while a job runs                         SLVERR, the running job is unaffected
 CTRL start and trigger in the same core cycle       The trigger's snapshot runs, the CTRL write gets SLVERR
-Trigger during a release, no job running           The release stops, all enables fall on one edge, a snapshot starts
+Trigger during a release, no job running            The release stops, all enables fall on one edge, a snapshot starts
 CTRL start during a release                         A snapshot: the release stops, all enables fall on one edge, the job starts.
                                                     A restore: the release goes on during the check, and the enables fall when
                                                     the check has passed

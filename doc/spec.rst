@@ -940,3 +940,291 @@ those of release 1.2 in every class but the crossings (section 11.1 against ``ma
 hold-classes`` on the release 2.0 layout), so the cell area fell by 89 um2 where the plan
 expected a rise of 24 um2. The worst IR drop rose from 1.48% to 2.28%, at a clk_core tree
 buffer at the end of a row beside an SRAM halo, within the 3% limit.
+
+12. 1.25 GHz speed grade
+========================
+
+The faster bin of the fabric runs clk_core at 1.25 GHz (800 ps), and clk_ctl, divided by
+two on the block as before, at 625 MHz (1,600 ps). Release 3.0 builds the block for this
+grade from synthesis, with the pins, pin order, outline, eFuse keep-out and power grid
+layers of release 2.0, so that the chip takes it in the same place. clk_cfg, clk_noc,
+scan_clk, every port budget in ps, the clock, hold, SLVT and IR limits, the trigger bound
+and the frame rate are those of the requirements. Each SRAM macro is taken at 1.41 mW, the
+requirements' 1.2 mW scaled with the clock. This section gives the breakdown of the
+release 2.0 layout under the constraints of this grade, the measures assessed and the
+planned figures of release 3.0.
+
+12.1 Constraints of the two grades
+----------------------------------
+
+One set of constraint files serves both grades. A grade file sets the clk_core period
+(``grade_1062.sdc`` 941.176 ps, ``grade_1250.sdc`` 800 ps) and is read ahead of the
+functional constraints, which derive every other figure from it: the clk_ctl period of
+twice that, the setup uncertainties of 3% of each period rounded up to 0.01 ps, and each
+bound that follows a period. The bounds are listed in the following table.
+
+===================================================== ============== ==========================================
+Paths                                                 Bound          Reason
+===================================================== ============== ==========================================
+Acknowledges and resets into their synchronizers      one clk_core   Each ends in a two-stage or reset
+                                                      period         synchronizer, no hold check
+clk_cfg and clk_noc to and from clk_core              one clk_core   Gray pointers and FIFO words stay within
+                                                      period         one cycle of the fastest clock
+scan_in and scan_out in functional mode               one clk_core   Timed only in shift mode
+                                                      period
+rst_core_n to the AXI4-Lite readies and valids        one clk_core   clk_ctl_out reaches its pin 200 ps or
+                                                      period and     more after the edge, less 48 ps of
+                                                      152 ps         uncertainty (new, see below)
+rst_ctl_n to the AXI4-Lite readies and valids         one clk_ctl    The master is reset with it (new, see
+                                                      period         below)
+===================================================== ============== ==========================================
+
+Release 2.0 bounded the paths from rst_core_n and rst_ctl_n through the synchronizers'
+asynchronous clear to the AXI4-Lite readies and valids like every other path from a reset,
+by one clk_core period less the 750 ps output budget, with clock latency ignored. That left
+191 ps at 1.0625 GHz and leaves 50 ps at 1.25 GHz, against an arrival of about 170 ps.
+The divider's reset passes a two-stage synchronizer, so after rst_core_n is asserted
+clk_ctl_out can still rise on the second clk_core edge, one clk_core period or more after
+the assertion, and the readies must be low at the master on that edge (Interface and
+Register Description, section 3.1). The master sees that edge when clk_ctl_out reaches its
+pin, about 390 ps after the edge at the clk_core port at SS. The constraints cannot count that
+latency in a bound on an asynchronous input, so they take the least early arrival of
+clk_ctl_out at its pin as 200 ps and bound these paths by one clk_core period and that
+latency, less the 48 ps setup uncertainty of clk_ctl_out, and less the output budget: 202
+ps at the pin. The project's clock report holds the early arrival of clk_ctl_out at its pin
+to at least 200 ps at every corner (219.2 ps at FF, 280.4 at TT and 385.9 at SS on the
+release 2.0 layout). Every other path from rst_core_n keeps the bound of one clk_core
+period. The master is reset with rst_ctl_n
+and samples nothing while it is asserted, and each reset lasts at least two cycles of the
+slowest clock, so the paths from rst_ctl_n to the same outputs are bounded by one clk_ctl
+period less the output budget. The RTL and the function at the ports are unchanged.
+
+12.2 Release 2.0 under the 1.25 GHz constraints
+-----------------------------------------------
+
+The release 2.0 layout was timed with its sign-off extraction under the constraints of
+this grade by the sign-off command's slack and clock checks, and ``make path-breakdown``
+then counted the endpoints below zero by path class (run 024). Setup fails only at SS in
+functional mode: 142 of 35,270 endpoints, worst -102.6 ps, -3.97 ns in all. Hold holds at
+every corner, at +10.0 ps at FF. The endpoints below zero are listed by class in the
+following table.
+
+============ ======== ========== ===========
+Class        Count    Worst, ps  Total, ps
+============ ======== ========== ===========
+core         142      -102.6     -3,965.8
+ctl_core     3        -8.8       -24.5
+============ ======== ========== ===========
+
+The core endpoints below zero fall in the register groups of the following table, the
+first ten by their worst slack, 111 of the 142.
+
+============================================ ======== ==========
+Register group                               Count    Worst, ps
+============================================ ======== ==========
+u_frame_sequencer.job_image_beats            6        -102.6
+u_noc_master.u_core.outstanding_beats        3        -86.5
+u_noc_master.u_core.issue_full_left          1        -73.9
+u_frame_datapath.state_q                     3        -72.1
+u_staging_banks.bank_beats_q                 22       -63.2
+u_frame_sequencer.region_ready               1        -61.5
+u_frame_datapath.u_popcount.u_local_stage.q  41       -55.8
+u_frame_sequencer.check_part_high            2        -52.7
+u_noc_master.u_core.data_full_left           3        -51.8
+u_staging_banks.writer_bank_q                1        -50.6
+============================================ ======== ==========
+
+The other 19 groups reach -45.3 ps at worst (u_frame_sequencer.check_sum). They are
+counters, state registers and the popcount stages, whose logic release 2.0 synthesized for
+941 ps: up to about 665 ps of logic, where section 12.3 allows about 563 ps. The worst path of
+each other class at SS (setup) and FF (hold) is listed in the following table. Paths
+through an SRAM rest on its typical-only view and are estimates.
+
+================================ =========== ==========
+Class                            Setup, ps   Hold, ps
+================================ =========== ==========
+SRAM read to staging register    +317.5      +172.2
+Register to SRAM input           +321.0      +11.0
+Table and mask SRAM read         +404.6      +167.7
+SRAM clock gate enable           +420.5      +72.7
+Frame port in, out               +221.3      +60.1
+                                 +386.7      +61.8
+AXI4 in, out                     +145.7      +31.5
+                                 +162.5      +67.3
+AXI4-Lite in, out                +374.8      +110.5
+                                 +35.3       +14.8
+Debug trigger in                 +46.4       +35.6
+Freeze enables out               +30.2       +77.3
+Trigger fan-out to enables       +532.2      +39.1
+clk_core to clk_ctl              +188.9      +43.9
+clk_ctl to clk_core              -8.8        +23.6
+Crossings with clk_cfg           +271.3      none
+Crossings with clk_noc           +197.6      none
+Asynchronous inputs              +35.3       none
+================================ =========== ==========
+
+The port budgets are in ps and unchanged, so the internal share of the clk_core ports
+(section 8.3) falls from 471 to 330 ps and that of the AXI4-Lite ports from 1,132 to 850
+ps, while the frame port and the AXI4 master keep theirs. The freeze enables and the debug
+trigger, registered at both ends, keep +30.2 and +46.4 ps. The staging read stage (SRAM, pair and bank multiplexers) and the
+SRAM input stage keep over 300 ps. The SRAM clock gates' enables come from registers on the
+same leaves and keep +420.5 ps. clk_ctl paths start on clk_ctl and end one clk_core period
+later in the core, so three of them fail with the core counters they feed. Under the
+release 2.0 bound the reset paths to the AXI4-Lite outputs missed by 116.7 ps at SS. Under
+the bounds of section 12.1 the worst path from rst_core_n (to csr_wready) keeps +35.3 ps
+at SS, +75.1 at TT and +96.4 at FF, and that from rst_ctl_n +673.6 ps.
+
+The power check could not run at 800 ps, on this layout or any other (section 12.6). At
+799 ps the layout of trial b (section 12.4) takes 35.39 mW, 20.14 mW of it in the macros, and its
+worst static IR drop is 1.53% (10.7 mV), so the power grid is not a class that needs a
+measure.
+
+12.3 Core stage at 800 ps
+-------------------------
+
+The logic budget of one clk_core stage at the slow corner (section 8.1) is derived again in
+the following table.
+
+===================================================== ===========
+Item                                                  ps
+===================================================== ===========
+Period                                                800
+Setup uncertainty, 3% of the period                   -24
+Scan flip-flop clock-to-output and setup              -130
+Local skew between launch and capture                 -40
+Remaining, before derate                              606
+Logic budget after the 5% late derate                 about 563
+===================================================== ===========
+
+The derate is taken as in section 8.1, which keeps 0.929 of the remaining time for logic.
+With 30 ps of skew allowance in the setup uncertainty before the tree is built, a trial
+placement must show a worst slack no worse than -40 ps, 5% of the period.
+
+12.4 Measures
+-------------
+
+The measures assessed are listed in the following table with their effect on the release
+2.0 figures under this grade. The trials ran in run 024 on the RTL of release 2.0: trial a
+with the flow of release 2.0, trial b with the scan_en tree's nets held as well, and trial
+c with the scan_en stitching change below.
+
+============================================ ===================================== ==========
+Measure                                      Effect in the trials                  Decision
+============================================ ===================================== ==========
+Synthesis at 800 ps                          Core from -102.6 to +47.2 ps at SS    Adopted
+Bound of the reset paths to AXI4-Lite        From -116.7 to +35.3 ps               Adopted
+scan_en tree over every load                 45 slew misses of 57 ps removed       Adopted
+RTL changes for counters and state           None left to close                    Rejected
+Threshold plan                               SLVT 4.0% of cells                    Adopted
+Flip-flop choice on critical starts          Left to repair, 126 SLVT flip-flops   Adopted
+Clock tree targets and useful skew           None left to close                    Rejected
+Power grid                                   IR drop 1.53%, within 3%              Rejected
+============================================ ===================================== ==========
+
+**Synthesis at 800 ps.** Synthesis reads the grade's constraints, so the release 2.0 RTL
+synthesized for 800 ps gives 47,397 cells by the sign-off count, 250 more than at 941 ps,
+and an estimated worst slack of +2.3 ps after placement estimates. In trial c the
+placement showed -34.3 ps with the skew allowance (within -40 ps), the tree +30.3 ps and
+detailed routing +50.3 ps at the flow's own extraction, with 2 tracks of overflow left at
+global routing. Its sign-off timing gave +47.2 ps at SS, and +10.5 ps of hold at FF,
++18.3 at TT and +29.4 at SS, in both modes (trial a: +66.0 and +11.7 ps). Every class of
+section 12.2 closes.
+
+**RTL changes.** Counter splits, lookahead, a registered compare or a pipeline stage in
+the groups of section 12.2 would each add registers and change when a count, a state or a
+level is seen. Since synthesis and sizing close every class with over 40 ps at SS, none is
+made. The RTL, the bench, the unit tests, the proofs and the mutants of release 2.0
+therefore stand for release 3.0, and the function at the ports is unchanged by
+construction.
+
+**Reset paths to AXI4-Lite.** The bounds of section 12.1 take the path from rst_core_n
+from -116.7 to +35.3 ps at SS on the release 2.0 layout, and that from rst_ctl_n to +673.6
+ps. Trials a to c were built with a looser bound on the rst_core_n paths, which let repair
+lengthen that path to about 670 ps, so their timing of it does not count. The release 3.0
+layout is built with the bound of section 12.1.
+
+**scan_en tree.** At 800 ps the timing-driven placement put the 139 clock gate test
+enables behind four buffers on scan_en before the scan_en tree was built, and each of those
+buffers then drove its share across the die: in trials a and b, 45 test enables saw 377 ps
+of slew at SS, over the 320 ps limit. Holding the tree's nets as well as its buffers (trial
+b) did not help, since the buffers came before the tree. The stitching step now takes such
+buffers out before it groups the loads by place (trial c, no slew miss).
+
+**Threshold plan.** LVT and RVT come first and repair takes SLVT where a path needs it, as
+in release 2.0. Trial c used 2,313 SLVT cells of 57,954 (4.0%), against 2.6% in release
+2.0 and the limit of 28%.
+
+**Flip-flop choice.** The SDFHx1 clock-to-output from QN is about 97 ps at SS in RVT.
+Repair swaps the flip-flops that start critical paths to SLVT or a stronger drive: trial a
+had 126 SLVT and 192 LVT scan flip-flops of 16,902, and no hand choice is needed.
+
+**Clock tree targets and useful skew.** Neither is needed, since no class is left to close.
+Hold at FF stays near release 2.0 (+10.5 against +10.0 ps), and a skew spent on setup
+would come out of it.
+
+**Power grid.** The grid of release 2.0 keeps the drop of trial b at 1.53% with 1.41 mW
+macros, so it stays, as do the macro placement and regions, since every SRAM stage keeps
+over 300 ps at SS.
+
+12.5 Planned figures
+--------------------
+
+The planned figures of release 3.0 and the bounds that its sign-off configuration holds as
+goals are listed in the following table. Release 3.0 is the flow of trial c, so the plan
+takes trial c's figures, and power and IR drop from trial b at 799 ps (section 12.6).
+Cell area keeps a margin of 250 um2, the spread of the layouts of runs 010 to 012 of one
+RTL. Power keeps the margin of release 2.0's plan, about 4%, for the spread between
+layouts. The synthesized cells are those of the trials' synthesis, which repeats exactly,
+with release 2.0's margin of 153 cells.
+
+=========================== ============ ============ ============ ============
+Figure                      Release 2.0  Planned 3.0  Margin       Bound
+=========================== ============ ============ ============ ============
+Setup slack at SS, ps       +14.8        +47          47           0
+SLVT share                  2.62%        4.0%         24.0 points  28%
+Hold cells, share of area   3.23%        3.5%         6.5 points   10%
+Cell area, um2              9,891.5      10,050       +250         10,300 (goal)
+Synthesized cells           47,147       47,397       +153         47,550 (goal)
+Power, mW                   30.97        35.4         +1.6         37.0 (goal)
+Static IR drop              2.28%        1.6%         1.4 points   3%
+=========================== ============ ============ ============ ============
+
+Release 2.0's figures are those of run 023 at 941 ps. The clock, hold and port figures are
+expected within a few ps of trial c, since the floorplan, trees and port buffers are built
+as in release 2.0.
+
+12.6 Power workload at 800 ps
+-----------------------------
+
+The bench releases the power-on resets 30.0 ns after it starts its clocks, and at 800 ps
+that instant is a rising edge of clk_core (the 38th). Whether that edge already sees the
+release is then decided by the order of two events of one instant in simulation. The bench's
+clock monitor counts the edge as one in reset and expects clk_ctl_out to restart on the
+third edge after it. The sign-off command's power run, which instruments every net of the
+routed netlist, takes the release on that edge, and the monitor then reports that
+clk_ctl_out rose on the second edge. The bench passes at 800 ps on the RTL, and the
+sign-off's gate-level runs pass both netlists of the release 2.0 layout at 800 ps from four
+starts. The same power run passes at 799 and 801 ps, and fails at 799.99 and 800.01 ps,
+which round to the same picosecond. A synchronizer can take a release that coincides with
+an edge on that edge or the next, so the monitor's count is one edge too strict for this
+case. The bench is locked in this release. The design description keeps 800 ps, so the
+power and IR checks of the sign-off run at 800 ps stay open with this cause, and with them
+the power goal, rather than the run being moved to a period at which it passes. ``make
+power-799`` gives their figures at 799 ps with the sign-off command, with a 0.1% faster
+clock and so slightly more power. A bench that releases its resets away from a clock edge,
+or a monitor that accepts either edge for a release that meets one, would close them.
+
+12.7 AXI4-Lite capture in a core reset
+--------------------------------------
+
+The review of this plan found that the AXI4-Lite slave takes a request on its registered
+ready alone (arready_q, awready_q, wready_q), while the ready at the pin is also gated by
+core_live, which falls without a clock edge when rst_core_n is asserted. On the last rising
+edge of clk_ctl_out in a core reset the slave can therefore take a read address, write
+address or write data that the master, seeing the ready low, still holds. After the reset
+the slave answers it, and takes the same request a second time. The case needs a request
+raised in the last clk_ctl_out phase before the clock stops, and exists in every release
+since 1.0. The fix gates each capture with the same core_live as the pin, and the test is a
+reset_core case with a read and a write raised in that phase. The function at the ports
+must stay that of release 2.0 and the bench is locked in this release, so the fix and its
+test are left for a release that may change both.

@@ -107,6 +107,9 @@ proc ports_named {pattern direction} {
 # asynchronous inputs have no hold check.
 set staging_rams [get_cells u_staging_banks.u_stage_*.u_ram]
 set other_rams   [get_cells {u_mask_cache.u_mask*.u_ram u_frame_sequencer.u_table.u_ram}]
+set ram_gates    [get_pins {u_staging_banks.u_stage_*.u_clock_gate.u_icg/ENA
+                              u_mask_cache.u_mask*.u_clock_gate.u_icg/ENA
+                              u_frame_sequencer.u_table.u_clock_gate.u_icg/ENA}]
 set fanout_from  [registers_named {^u_cut_sequencer\.(freeze_decision|g_group\[\d+\]\.freeze_fanout)}]
 set fanout_to    [registers_named {^u_cut_sequencer\.frz_clk_en\[}]
 
@@ -116,6 +119,7 @@ if {$mode eq "func"} {
     staging    1 [list -from $staging_rams] \
     sram_in    1 [list -to [concat $staging_rams $other_rams]] \
     sram_out   1 [list -from $other_rams] \
+    sram_gate  1 [list -to $ram_gates] \
     frame_in   1 [list -from [ports_named frm_* input]] \
     frame_out  1 [list -to   [ports_named frm_* output]] \
     noc_in     1 [list -from [ports_named noc_* input]] \

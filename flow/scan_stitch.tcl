@@ -219,8 +219,9 @@ dict for {domain records_of} $domains {
 # scan_en tree
 # ------------------------------------------------------------------------------
 # Loads are grouped by place, columns first, and each group gets a buffer at
-# its centre. Levels repeat until the port drives one group. The buffers are
-# then marked dont_touch, so that later repair keeps the tree as built.
+# its centre. Levels repeat until the port drives one group. The buffers and
+# the nets that they drive are then marked dont_touch, so that later repair
+# keeps the tree as built.
 proc buffer_level {net level master fanout} {
   set block [ord::get_db_block]
   set loads {}
@@ -262,6 +263,29 @@ proc buffer_level {net level master fanout} {
 set scan_enable   [[$block findBTerm scan_en] getNet]
 set buffer_master [$db findMaster $tree_buffer]
 $scan_enable setDoNotTouch 0
+
+# Timing-driven placement can buffer scan_en ahead of the tree. At 800 ps it
+# put the 139 clock gate test enables of the die behind four buffers, each
+# over the slew limit. Such buffers are taken out, so that the tree groups
+# every load by place.
+set removed 1
+while {$removed} {
+  set removed 0
+  foreach iterm [$scan_enable getITerms] {
+    set inst [$iterm getInst]
+    if {![string match BUF* [[$inst getMaster] getName]] || ![$iterm isInputSignal]} continue
+    set branch [[$inst findITerm Y] getNet]
+    foreach load [$branch getITerms] {
+      if {[$load getInst] eq $inst} continue
+      $load disconnect
+      $load connect $scan_enable
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $branch
+    incr removed
+  }
+  if {$removed} { puts "Scan stitch: $removed buffers taken off scan_en" }
+}
 # Buffers above the first level drive other tree buffers across a quarter to
 # half of the die, so they take a stronger cell.
 set upper_master [$db findMaster BUFx12f_ASAP7_75t_R]
@@ -275,5 +299,6 @@ while {[llength [$scan_enable getITerms]] > $tree_fanout} {
 foreach inst [$block getInsts] {
   if {[string match scan_en_tree_* [$inst getName]]} {
     $inst setDoNotTouch 1
+    [[$inst findITerm Y] getNet] setDoNotTouch 1
   }
 }

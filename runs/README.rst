@@ -31,6 +31,7 @@ No. Commit       Stage reached                WNS (ps)  TNS (ps)  Hold    Overfl
 021 5b18245      Clean clone, release 1.2     +25.1     0         +7.2    n/a      0     9981 um2
 022 a0de763      Release 2.0 layouts, signoff +14.8     0         +10.0   n/a      0     9891 um2
 023 0b296f1      Clean clone, release 2.0     +14.8     0         +10.0   n/a      0     9891 um2
+024 353af98      Plan trials at 800 ps        +47.2     0         +10.5   2 tracks n/a   10049 um2
 === ============ ============================ ========= ========= ======= ======== ===== =========
 
 Run 001 and 002 are recorded in the trial placement record. Run 004 is the first whole
@@ -67,7 +68,9 @@ the first layout, the surplus hold trial, and the whole sign-off of the adopted 
 its record. Run 023 is release 2.0 from a clean clone: releases 1.0, 1.1
 and 1.2 rebuilt byte for byte by ``make releases``, ``make signoff`` and the release
 sign-off with SIGNOFF PASS at commit 0b296f1, and the hand-off. The ECOs route only their
-changed nets, and their logs give no overflow figure.
+changed nets, and their logs give no overflow figure. Run 024 timed the release 2.0 layout
+under the constraints of the 1.25 GHz grade and tried three layouts of its RTL synthesized
+for 800 ps ahead of the plan of release 3.0; its row gives trial c, whose DRC was not run.
 
 From run 005 on, WNS, TNS and hold are the sign-off command's worst figures over
 both modes and all three corners, the DRC count is the rule deck's markers of classes that
