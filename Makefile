@@ -130,6 +130,7 @@ clean:
 # Checks
 # ------------------------------------------------------------------------------
 SIGNOFF_CONFIG := signoff/ocelot_sre_1250.toml
+SIGNOFF_OUT    := build/signoff/release_3_0
 CHECK_JOBS     := 8
 SETTINGS       := $(BUILD)/objects/asap7/$(DESIGN)/base/vars.tcl
 
@@ -644,7 +645,6 @@ $(ANALYSIS_DIR)/unit_fault.pass: $(RESULTS)/1_2_yosys.v $(RESULTS)/6_final.v $(R
 # frozen check), then runs the sign-off command on the 1.25 GHz grade and every
 # project script that covers a target the command does not measure. Each runs
 # even when an earlier one fails, and any failure fails the target.
-SIGNOFF_OUT    := build/signoff/release_3_0
 PROJECT_CHECKS := check-place check-final clock-report scan-shift port-buffers
 
 .PHONY: signoff signoff-1.0 signoff-1.1 signoff-1.2 signoff-2.0 handoff

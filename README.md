@@ -14,26 +14,28 @@ for chip integration in `doc/integration.rst`, and the review findings in
 
 ## Status
 
-This is **release 2.0**, commit 0b296f1: a full rebuild of release 1.2 from synthesis
-that recovers power and area, with the function of release 1.2 and its pins, outline,
-ports, clocks, modes and constraints, so that the chip takes it in place of release 1.2.
-Earlier releases are named by commit alone, since a fresh clone carries no tag: release
-1.2 is 5b18245, 1.1 is 418f2a4 and 1.0 is e6780b9. The figures below come from run 023 at
-commit 0b296f1.
+This is **release 3.0 in progress**: the 1.25 GHz grade (clk_core 800 ps, clk_ctl 1,600
+ps), pin for pin with release 2.0, whose plan is section 12 of the Block Specification.
+Release 2.0 (the 1.0625 GHz grade) is commit 0b296f1, signed off in run 023, and `make
+releases` rebuilds releases 1.0 to 2.0 byte for byte (all 11 files equal in a clean clone at
+commit 353af98). Earlier releases: 1.2 is 5b18245, 1.1 is 418f2a4 and 1.0 is e6780b9.
 
-Release 2.0 is **signed off**. A fresh clone with an empty build folder and an empty HOME
-ran `make releases`, which rebuilt releases 1.0, 1.1 and 1.2 and found all eight files equal
-to those of runs 018 and 021, then `make final` and `make signoff`, which gave `SIGNOFF
-PASS ocelot_sre_2_0: 30 passed; not applicable: antenna, rebuilt, levels, faults`, with
-every project script passing on the layout. The release sign-off (`signoff run
-signoff/ocelot_sre_2_0.toml --release`) then gave `SIGNOFF PASS ocelot_sre_2_0: 30
-passed`, with the frozen check passing against the release 1.2 layout (pins, pin order and
-outline) and the lock passing on the release 1.2 bench, and `make handoff` ended with exit
-status 0 in the same clone (run 023). Every goal of the plan was met at the first whole
-sign-off: power 30.97 mW (at most 32.5), macro power 17.41 mW (18.0), cell area 9,891.5
-um2 (10,190) and 47,147 synthesized cells (47,300). The plan was committed, with its
-goals, before the first layout of release 2.0 (da8a4c0, run 022). Continuous integration
-(`.ci/run`, which calls `make ci`) passed in a second fresh clone with an empty HOME.
+Release 3.0 is **not signed off**. A clean clone of commit 20ceec7 ran `make final` (the
+same synthesized netlist aef9ab7afc3f, final DEF ce542fd084b3 and routed netlist
+bac4922ec75a as the working checkout) and `make signoff`, which gave `SIGNOFF OPEN
+ocelot_sre_1250: 27 passed; open: power, ir, goals`. The power run at exactly 800 ps fails
+on a race of the locked bench, whose reset release at 30.0 ns meets a clk_core edge
+(Block Specification, section 12.6); `make power-799` gives 35.27 mW and 1.48% IR drop.
+The placed and final-layout checks, scan shift and port buffer check passed; the clock
+report target failed on a Makefile ordering fault (fixed in the next commit, not yet run
+again from a clean clone). The release sign-off (`--release`) and `make handoff` of the
+1.25 GHz layout were not run. `.ci/run` passed in a clean clone of 9b42d3a (7 steps).
+
+Figures of the 1.25 GHz layout (working checkout, same files): setup +32.7 ps at SS, hold
++11.2 ps at FF, +19.1 TT, +28.4 SS, SLVT 4.39%, hold cells 3.75% of cell area, cell area
+9,993.6 um2, 47,397 synthesized cells, coverage 98.7% and 98.4%, mutants 93.3% and 95%,
+16 chains of 1056 to 1057, 940 port buffers within 7.1 um. The tables below are those of
+release 2.0.
 
 ### Changed since release 1.2
 
