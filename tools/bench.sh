@@ -9,6 +9,10 @@ cd "$(dirname "$0")/.."
 
 runs="workload images trigger ecc noc_error registers hazard reset_core reset_ctl reset_cfg reset_noc scan"
 [ $# -gt 0 ] && runs="$*"
+# The clk_core period of the grade that the design description states, unless
+# PERIOD_NS gives another
+period=${PERIOD_NS:-$(python3 -c 'import json; print([c for c in json.load(open("design.json"))["clocks"] if c["port"] == "clk_core"][0]["period_ns"])')} || exit 1
+[ -n "$period" ] || { echo "FAIL  no clk_core period in design.json"; exit 1; }
 logs=build/bench/poppy
 mkdir -p "$logs"
 failed=0
@@ -30,7 +34,7 @@ LIST
 
 for run in $runs; do
   log="$logs/$run.log"
-  poppy sim --threads 1 -f build/bench/bench.f --top ocelot_sre_tb +test="$run" +period_ns=0.941176 > "$log" 2>&1
+  poppy sim --threads 1 -f build/bench/bench.f --top ocelot_sre_tb +test="$run" +period_ns="$period" > "$log" 2>&1
   verdict=$(grep -E '^BENCH (PASS|FAIL)' "$log" | tail -1)
   if [ "$verdict" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' "$log"; then
     printf '%-12s pass\n' "$run"
@@ -41,5 +45,5 @@ for run in $runs; do
   grep '^FIGURE' "$log" | sed 's/^/             /'
 done
 
-echo "$failed of $(echo $runs | wc -w) runs failed, logs in $logs"
+echo "$failed of $(echo $runs | wc -w) runs failed at $period ns, logs in $logs"
 [ "$failed" -eq 0 ]
