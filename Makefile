@@ -70,7 +70,7 @@ $(BUILD)/place.sum: $(RESULTS)/2_floorplan.odb FORCE
 $(BUILD)/picture.sum: $(RESULTS)/3_place.odb FORCE
 	$(call update_sum,$(RESULTS)/3_place.def flow/picture.tcl,$(IMAGE_EXE) $(IMAGE_SCALE))
 
-# The routed picture shows the layout of release 2.0.
+# The routed picture shows the layout of the 1.25 GHz grade (release 3.0).
 PICTURE_LAYOUT := $(RESULTS)
 
 $(BUILD)/layout_picture.sum: $(PICTURE_LAYOUT)/6_final.gds FORCE
@@ -599,7 +599,7 @@ path-breakdown: $(SETTINGS) flow/path_classes.tcl
 	  echo "FAIL  fault case: a count without the core class passed"; exit 1; fi
 	grep '^FAIL  .*belong to no class' $(BREAKDOWN_DIR)/fault_skip.log
 
-# Cells by kind on the release 2.0 layout and, for comparison, on the release
+# Cells by kind on the 1.25 GHz layout and, for comparison, on the release
 # 1.2 layout of make releases. The fault case leaves out the SRAM abstracts,
 # which must fail.
 CELL_KIND_LEFS := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7sc7p5t_28_R_1x_220121a.lef \
@@ -683,7 +683,7 @@ $(SIGNOFF_OUT)/report.json: $(RESULTS)/6_final.gds
 # Views for chip integration: GDS, abstract, Liberty of each mode and corner,
 # netlist, sign-off's parasitics, standalone constraints of each mode and
 # corner, and sign-off's hold reports, then the read-back of the views. They
-# are taken from the release 2.0 layout and its sign-off run.
+# are taken from the 1.25 GHz layout and its sign-off run.
 HANDOFF          := build/handoff
 HANDOFF_LAYOUT   := $(RESULTS)
 HANDOFF_SIGNOFF  := $(SIGNOFF_OUT)

@@ -37,6 +37,10 @@ for tool in verilator python3; do
   fi
 done
 
+# The clk_core period that the design description states
+period=$(python3 -c 'import json, sys; print([c for c in json.load(open(sys.argv[1]))["clocks"] if c["port"] == "clk_core"][0]["period_ns"])' "$design") \
+  && [ -n "$period" ] || { echo "FAIL  no clk_core period in $design"; exit 1; }
+
 mapfile -t names < <(grep -vE '^\s*(#|$)' "$cases_file" | cut -d'|' -f1 | tr -d ' ')
 [ $# -gt 0 ] && names=("$@")
 if [ ${#names[@]} -eq 0 ]; then
@@ -91,7 +95,7 @@ print("\x1f".join(fields))' "$row")
     continue
   fi
 
-  timeout 120 "$dir/obj/bench" +verilator+seed+1 "+test=$run" +period_ns=0.94118 > "$dir/run.log" 2>&1
+  timeout 120 "$dir/obj/bench" +verilator+seed+1 "+test=$run" +period_ns="$period" > "$dir/run.log" 2>&1
   status=$?
   if grep -q '^BENCH PASS' "$dir/run.log" && ! grep -q 'BENCH FAIL' "$dir/run.log"; then
     echo "FAIL  $name: run $run passed on the fault"
