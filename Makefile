@@ -537,13 +537,15 @@ $(ANALYSIS_DIR)/hold_classes.txt: $(HOLD_TABLES) flow/hold_table.tcl
 	HOLD_TABLES="$(HOLD_TABLES)" tclsh flow/hold_table.tcl > $@
 
 # An unknown corner, the floorplan with no hold cells, and a class table that
-# does not add up
+# does not add up. The floorplan's timing repair may size buffers to delay
+# cells (HB), so the fault layout takes them back to buffers of the same pins.
 $(ANALYSIS_DIR)/hold_fault.pass: $(RESULTS)/2_floorplan.def flow/hold_classes.tcl flow/hold_table.tcl tests/cases/hold_table_short.tsv
 	@mkdir -p $(@D)
 	@if $(call HOLD_RUN,func,WC,$(@D)/fault_corner.tsv,HOLD_SPEF=$(call SIGNOFF_RC,FF)) > $(@D)/fault_corner.log 2>&1; then \
 	  echo "FAIL  fault case: an unknown corner passed"; exit 1; fi
 	grep '^FAIL  corner WC' $(@D)/fault_corner.log
-	@if $(call HOLD_RUN,func,FF,$(@D)/fault_placed.tsv,HOLD_DEF=$(RESULTS)/2_floorplan.def) > $(@D)/fault_placed.log 2>&1; then \
+	sed -E 's/ HB[1-4]xp67_ASAP7_75t_(R|L|SL) / BUFx2_ASAP7_75t_\1 /' $(RESULTS)/2_floorplan.def > $(@D)/fault_placed.def
+	@if $(call HOLD_RUN,func,FF,$(@D)/fault_placed.tsv,HOLD_DEF=$(@D)/fault_placed.def) > $(@D)/fault_placed.log 2>&1; then \
 	  echo "FAIL  fault case: a layout without hold cells passed"; exit 1; fi
 	grep '^FAIL  no hold buffers' $(@D)/fault_placed.log
 	@if HOLD_TABLES=tests/cases/hold_table_short.tsv tclsh flow/hold_table.tcl > $(@D)/fault_table.log 2>&1; then \

@@ -157,13 +157,15 @@ foreach run $runs {
     }
   }
 }
-# Buffers that served only a moved scan input are left without loads
+# Buffers that served only a moved scan input are left without loads. Repair
+# also buffers with the delay cells (HB), which have the same pins.
 set removed 0
 set again 1
 while {$again} {
   set again 0
   foreach inst [$block getInsts] {
-    if {![string match BUF* [[$inst getMaster] getName]] || [$inst isDoNotTouch]} continue
+    set master [[$inst getMaster] getName]
+    if {!([string match BUF* $master] || [string match HB* $master]) || [$inst isDoNotTouch]} continue
     set output [[$inst findITerm Y] getNet]
     set loads 0
     if {$output ne "NULL"} {
