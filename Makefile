@@ -167,7 +167,9 @@ bench-1062:
 
 # Power and IR drop of the layout with clk_core at 799 ps. At 800 ps the bench
 # releases its resets on a clk_core edge, and the power run fails on that race
-# (Block Specification, section 12.6).
+# (Block Specification, section 12.6). At 799 ps nothing fails under the pending
+# rows of that race, which the sign-off command fails in turn, so this run ends
+# with SIGNOFF FAIL while those rows stand; its figures are in its report.
 POWER_799 := $(BUILD)/power-799/design.json
 
 .PHONY: power-799

@@ -536,9 +536,10 @@ The findings are listed in the following table. Severity is S (serious) or M (mi
        holds that latency at every corner, with a fault case at 1,000 ps. Only the paths
        from rst_ctl_n, whose master is reset with it, keep one clk_ctl period. The
        interface sentence on the readies in the last phase stays as in release 2.0.
-     - Sign-off slack of release 3.0 (output paths from rst_core_n at SS, TT and FF); the
-       clock report in both modes at every corner; the release 2.0 layout under the new
-       bound (+35.3 ps at SS) in the run record of the plan
+     - Sign-off slack of release 3.0 (output paths from rst_core_n at SS, TT and FF; +33.0
+       ps at SS in run 025); the clock report in both modes at every corner (clk_ctl_out
+       at least 210.7 ps early at its pin in run 025); the release 2.0 layout under the
+       new bound (+35.3 ps at SS) in the run record of the plan
    * - G2
      - The AXI4-Lite slave takes a request on arready_q, awready_q or wready_q alone while
        the pin's ready is also gated by core_live. With rst_core_n asserted 700 ps before

@@ -16,35 +16,75 @@ The behaviour at the ports is defined in the Ocelot-SRE Interface and Register
 Description, and the block's organization in the Ocelot-SRE Block Specification. This
 document gives what the top level needs to place, connect, power and time the block.
 
-The hand-off is that of release 2.0, a full rebuild of release 1.2 from synthesis with the
-same function, signed off in run 023. It keeps the pins of release 1.2 (layer, position,
-size and order on every edge), the outline, the supply pins, the obstructions and the
-keep-out of sections 3 and 4, and the ports, clocks, modes and constraints, so the top
-takes it in place of release 1.2 without a change. Placement, clock trees and logic are
-rebuilt. The figures below are those of run 023 unless a figure names an earlier run.
+The hand-off is that of release 3.0, the 1.25 GHz grade of the block: clk_core at 800 ps
+and clk_ctl at 1,600 ps, with every other clock and every port budget in ps as in release
+2.0. Release 3.0 is the RTL of release 2.0, synthesized again for 800 ps and laid out from
+synthesis, and run 025 checked it under the limits of the 1.25 GHz grade, where it is not
+signed off: power and IR drop stay open at 800 ps (section 12). It keeps the pins
+of release 2.0 (layer, position, size and order on every edge), the outline, the supply
+pins, the obstructions and the keep-out of sections 3 and 4, and the ports, modes and
+function, so the top takes either grade in the same place. Placement, clock trees and
+logic are rebuilt. The figures below are those of run 025 unless a figure names another
+run.
 
-1.1 Changes for the top level
+1.1 Views and grades
+--------------------
+
+Each grade has its own layout and its own views, as listed in the following table. The
+release 2.0 layout misses setup by 102.6 ps at SS with clk_core at 800 ps (Block
+Specification, section 12.2), so its views serve only the 1.0625 GHz grade.
+
+=========== ============ ============ ========= ================================================
+Grade       clk_core     clk_ctl      Release   Views
+=========== ============ ============ ========= ================================================
+1.25 GHz    800 ps       1,600 ps     3.0       ``make handoff`` at commit 7f24af3, run 025
+1.0625 GHz  941.176 ps   1,882.353 ps 2.0       ``make handoff`` at commit 0b296f1, run 023
+=========== ============ ============ ========= ================================================
+
+``make releases`` rebuilds the release 2.0 layout from commit 0b296f1 in
+``build/releases/2.0`` and compares it byte for byte with run 023, and ``make signoff-2.0``
+runs its sign-off. Sections 2 to 12 give the 1.25 GHz grade, with the release 2.0 figure
+beside it where the two differ.
+
+1.2 Changes for the top level
 -----------------------------
 
-What release 2.0 changes for the top level, against release 1.2, is listed in the
+What release 3.0 changes for the top level, against release 2.0, is listed in the
 following table.
 
 ========================= ===========================================================
 Item                      Change
 ========================= ===========================================================
 Pins and abstract         None. The frozen check of the sign-off compared pins, pin
-                          order and outline with the release 1.2 layout
-Ports, modes, constraints None
-Power on the workload     60.2 mW to 31.0 mW at TT, 46.1 mW to 17.4 mW in the SRAMs,
-                          which now take a clock edge only when accessed
-Static IR drop            1.48% to 2.25% on VDD and 1.31% to 2.28% on VSS, which
-                          leaves the top 5.2 and 5.1 mV of its 21.0 mV (section 9)
-Port pins                 Every data port drives or is driven by a buffer of its own
-                          within 7.1 um of its pin, so each input's capacitance is one
-                          buffer input and a short net (section 3.4)
-Clock insertion and skew  New trees, within 10 ps of release 1.2 (section 5.2)
+                          order and outline with the release 2.0 layout (section 3)
+Ports, modes              None
+Clocks                    clk_core 941.176 to 800 ps, clk_ctl and clk_ctl_out 1,882.353
+                          to 1,600 ps; the clk_ctl setup uncertainty that the top gives
+                          the AXI4-Lite inputs 56.48 to 48 ps (sections 2.5 and 5.1)
+Port budgets              None in ps (section 7); the asynchronous inputs' bounds follow
+                          the clk_core period, 941 to 800 ps
+Pin capacitances          Within -0.57 to +0.09 fF of release 2.0 on every input; the
+                          largest change is frm_wr_ready, 1.36 to 0.79 fF, now behind a
+                          BUFx3. Output load limits unchanged (section 3.4)
+Port timing at the pins   At SS in the read-back's ports: late clock-to-output arcs 10
+                          to 53 ps shorter (csr_rdata[0] 628.9 to 584.7 ps), early ones 8
+                          to 37 ps shorter, input setup arcs 16 to 46 ps longer, input
+                          hold arcs 14 to 37 ps shorter, and the arc from rst_ctl_n to
+                          csr_bvalid 174.0 to 401.0 ps under its wider bound (section 2.4)
+clk_ctl_out timing        Rise at the pin 9 to 17 ps earlier: late 426.9, 309.1 and 240.8
+                          ps at SS, TT and FF, against 443.6, 321.2 and 250.2 (section 5.2)
+Clock insertion and skew  New trees: clk_core 292.1 to 289.4 ps at SS, scan_clk skew at
+                          SS 43.6 to 49.5 ps (section 5.2)
+Power on the workload     30.97 to 35.28 mW at TT (macros 17.41 to 20.14 mW), at 799 ps,
+                          since the sign-off power run at 800 ps fails (section 12)
+Static IR drop            2.25% to 1.48% on VDD and 2.28% to 1.28% on VSS, at 799 ps,
+                          which leaves the top 10.6 and 12.0 mV of its 21.0 mV (section 9)
 Timing views              Rebuilt from the new layout, read back as before
 ========================= ===========================================================
+
+Release 2.0 changed, against release 1.2, the power on the workload (60.2 to 31.0 mW),
+the IR drop (1.48% to 2.25%), the port buffers (each data port within 7.1 um of its
+buffer) and the clock trees; its integration notes are those of commit 0b296f1.
 
 2. Hand-off views
 =================
@@ -53,8 +93,8 @@ Timing views              Rebuilt from the new layout, read back as before
 ------------
 
 ``make handoff`` builds the views listed in the following table into ``build/handoff``.
-Nothing built is kept in the repository. They are taken from the release 2.0 layout and its
-sign-off run. In run 023 every view was written and read back from a clean checkout, and
+Nothing built is kept in the repository. They are taken from the release 3.0 layout and its
+sign-off run. In run 025 every view was written and read back from a clean checkout, and
 ``make handoff`` ended with exit status 0.
 
 ============================== ==============================================================
@@ -127,7 +167,7 @@ clk_ctl_out budgets need no reference register, because they count from that clo
 port. The files are in ps and fF.
 
 The read-back times every port path endpoint with these files and compares it with the
-slacks that the sign-off constraints give in the same session. In run 023 the 1,805
+slacks that the sign-off constraints give in the same session. In run 025 the 1,805
 endpoints of each functional file and the 1,940 of each shift file agreed within 0.01 ps.
 
 2.4 Read-back
@@ -154,23 +194,23 @@ shared path runs from the clk_core pin through the divider to the point where cl
 leaves the clk_ctl tree, so the view reads these slacks pessimistic by the credit. Each flat
 path's credit, less the credit that the top still gives, is therefore taken off its flat
 slack before the comparison (column Credit, and Diff is View less Flat plus Credit). The
-following excerpt is the functional view at SS in run 023 (slack and arrival in ps).
+following excerpt is the functional view at SS in run 025 (slack and arrival in ps).
 
 ::
 
    Port                             Check       View arc      Flat  Credit      View    Diff  Result
-   frame    frm_rd_data[0]          setup           56.2     363.6     0.0     363.5    -0.1  PASS
-   frame    frm_wr_data[0]          max            392.9     426.7     0.0     427.3     0.7  PASS
-   noc      noc_rdata[0]            hold            17.7      94.7     0.0      95.5     0.9  PASS
-   control  csr_wdata[0]            setup          -48.5     696.8    15.6     682.3     1.1  PASS
-   control  csr_wdata[0]            hold           134.0     258.3    15.6     244.5     1.9  PASS
-   control  csr_rdata[0]            max            628.9     848.4    15.6     834.2     1.5  PASS
-   freeze   frz_clk_en[0]           max            484.7     226.2     0.0     227.0     0.8  PASS
-   reset    rst_ctl_n>csr_bvalid    max            174.0      14.8     0.0      15.5     0.7  PASS
-   clock    clk_ctl_out             rise late      442.4     443.6     0.0     442.4    -1.1  PASS
+   frame    frm_rd_data[0]          setup           92.4     327.3     0.0     327.2    -0.1  PASS
+   frame    frm_wr_data[0]          max            355.7     464.0     0.0     464.7     0.7  PASS
+   noc      noc_rdata[0]            hold             3.7     119.9     0.0     120.9     1.0  PASS
+   control  csr_wdata[0]            setup           -2.3     394.3    16.4     379.0     1.1  PASS
+   control  csr_wdata[0]            hold           103.7     273.8    16.4     259.9     2.5  PASS
+   control  csr_rdata[0]            max            584.7     603.9    16.4     589.6     2.1  PASS
+   freeze   frz_clk_en[0]           max            432.0     134.3     0.0     135.4     1.1  PASS
+   reset    rst_ctl_n>csr_bvalid    max            401.0     447.7     0.0     447.4    -0.3  PASS
+   clock    clk_ctl_out             rise late      425.7     426.9     0.0     425.7    -1.2  PASS
 
-Every row of every view passed at every corner in run 023, as in runs 016, 018 and 021 on
-the earlier layouts. In the layout of release 1.0
+Every row of every view passed at every corner in run 025, as in runs 016, 018, 021 and
+023 on the earlier layouts. In the layout of release 1.0
 the shift-mode views failed on scan_in[0], whose pin reached its first cell over about
 106 um of wire along the south edge. The view lumped that net into its pin capacitance, so
 its setup slack read pessimistic and its hold slack optimistic. The ECO of release 1.1
@@ -194,15 +234,15 @@ setup gained 18 to 28 ps and hold lost 17 to 21 ps, with 54.7 ps left at FF.
 Each hold report of the hand-off is read back against the worst hold slack of its mode and
 corner that the sign-off run records. The report's worst slack, removal checks left out,
 must equal that figure as the report rounds it, and every clock that the report times
-must be defined in the standalone constraints of its mode. In run 023 all six reports
-agreed, at 28.8, 17.1 and 10.0 ps at SS, TT and FF in both modes.
+must be defined in the standalone constraints of its mode. In run 025 all six reports
+agreed, at 29.9, 19.0 and 10.6 ps at SS, TT and FF in both modes.
 
 Nine fault cases must each fail on their own line: the SS view given as the FF view, a view
 written with the input drivers counted in, a missing view, a view whose delay arcs are left
 underated, a view without the clk_ctl_out arc, the FF hold report given as the SS one, the
 shift-mode hold report given as the functional one, and for the edit of section 2.2, a
 view edited twice and a model that does not mark its early timing groups. All nine failed
-as required in run 023.
+as required in run 025.
 
 2.5 Use at the top level
 ------------------------
@@ -219,9 +259,10 @@ The views need the following at the top level.
 - The views relate the AXI4-Lite arcs to clk_core, because clk_ctl exists only inside the
   block. Give the AXI4-Lite paths two clk_core cycles for setup (a multicycle of 2 at the
   end from clk_ctl_out to clk_core and at the start from clk_core to clk_ctl_out, with hold
-  at 1), and the clk_ctl setup uncertainty of 56.48 ps on the inputs.
+  at 1), and the clk_ctl setup uncertainty on the inputs: 48 ps in the 1.25 GHz grade,
+  56.48 ps in the 1.0625 GHz grade.
 - The AXI4-Lite slacks read pessimistic by the block's clock reconvergence credit, which
-  only flat timing gives (15.6, 11.0 and 8.5 ps at SS, TT and FF in run 023).
+  only flat timing gives (16.4, 11.5 and 8.8 ps at SS, TT and FF in run 025).
 - The views leave out path exceptions with ``-through`` or ``-to``, and no view holds a
   bound. The top level must give again the bounds that start or end at the block's ports
   (the resets, the freeze acknowledges and the scan ports in the functional mode), as the
@@ -234,8 +275,8 @@ The views need the following at the top level.
 -----------
 
 The pins stand on the edges listed in the following table, as placed in run 012, kept by
-the ECOs of releases 1.1 and 1.2 and placed again from the release 1.2 layout in release
-2.0. Positions run from the south-west corner of the die, along the edge, in um. Every signal pin is
+the ECOs of releases 1.1 and 1.2, placed again from the release 1.2 layout in release 2.0
+and kept in release 3.0, as its frozen check confirmed against the release 2.0 layout. Positions run from the south-west corner of the die, along the edge, in um. Every signal pin is
 0.024 um wide and 0.084 um deep, at the die edge.
 
 =========================================== ====== ===== ===== ==================
@@ -302,81 +343,85 @@ section 9), so an input presents one buffer input and a short net, and an output
 by one buffer. The pin capacitance of each input and the largest load that each output
 allows in the typical functional view are listed in the following table, with the cell at
 the pin, as ``make port-table`` writes them. The clock ports are driven by the clock trees
-and have no port buffer. The slow views give input capacitances about 5% lower and the fast
-views about 9% higher (rst_core_n 1.55, 1.64 and 1.79 fF at SS, TT and FF).
+and have no port buffer. The slow view gives rst_core_n a capacitance 6% lower and the fast
+view 9% higher (1.50, 1.60 and 1.75 fF at SS, TT and FF). Against release
+2.0 (run 023), every input's capacitance lies within -0.57 and +0.09 fF: frm_wr_ready fell
+from 1.36 to 0.79 fF behind a BUFx3 in place of a BUFx6f, and rst_ctl_n and rst_noc_n by
+0.10 fF each behind a BUFx2 in place of a BUFx3. Every output's load limit and cell are
+unchanged.
 
-.. Generated by scripts/port_table.py from the views and netlist of run 023.
+.. Generated by scripts/port_table.py from the views and netlist of run 025.
 
 ============== ====== ===== ============= ============= ===============
 Port           Dir.   Count Pin cap. (fF) Max load (fF) Cell at the pin
 ============== ====== ===== ============= ============= ===============
-clk_cfg        input  1     0.83          n/a           clock tree
-clk_core       input  1     0.94          n/a           clock tree
+clk_cfg        input  1     0.84          n/a           clock tree
+clk_core       input  1     0.91          n/a           clock tree
 clk_ctl_out    output 1     n/a           n/a           clock tree
-clk_noc        input  1     0.82          n/a           clock tree
-csr_araddr     input  12    0.72 to 0.81  n/a           BUFx2
+clk_noc        input  1     0.80          n/a           clock tree
+csr_araddr     input  12    0.70 to 0.81  n/a           BUFx2
 csr_arready    output 1     n/a           184.3         BUFx6f
 csr_arvalid    input  1     0.78          n/a           BUFx2
-csr_awaddr     input  12    0.75 to 0.87  n/a           BUFx2
+csr_awaddr     input  12    0.74 to 0.86  n/a           BUFx2
 csr_awready    output 1     n/a           184.3         BUFx6f
 csr_awvalid    input  1     0.92          n/a           BUFx2
-csr_bready     input  1     0.94          n/a           BUFx2
+csr_bready     input  1     0.89          n/a           BUFx2
 csr_bresp      output 2     n/a           92.2 to 184.3 BUFx2, BUFx4
 csr_bvalid     output 1     n/a           92.2          BUFx2
 csr_irq        output 1     n/a           92.2          BUFx2
 csr_rdata      output 32    n/a           92.2          BUFx2
-csr_rready     input  1     0.84          n/a           BUFx2
+csr_rready     input  1     0.78          n/a           BUFx2
 csr_rresp      output 2     n/a           92.2 to 184.3 BUFx2, BUFx4
 csr_rvalid     output 1     n/a           92.2          BUFx2
-csr_wdata      input  32    0.73 to 0.90  n/a           BUFx2
+csr_wdata      input  32    0.73 to 0.92  n/a           BUFx2
 csr_wready     output 1     n/a           184.3         BUFx6f
-csr_wstrb      input  4     0.77 to 0.86  n/a           BUFx2
-csr_wvalid     input  1     0.82          n/a           BUFx2
-dbg_trig       input  1     0.71          n/a           BUFx2
+csr_wstrb      input  4     0.76 to 0.84  n/a           BUFx2
+csr_wvalid     input  1     0.75          n/a           BUFx2
+dbg_trig       input  1     0.80          n/a           BUFx2
 frm_cmd_frame  output 16    n/a           92.2          BUFx2
 frm_cmd_ready  input  1     1.38          n/a           BUFx6f
 frm_cmd_valid  output 1     n/a           92.2          BUFx2
 frm_cmd_write  output 1     n/a           92.2          BUFx2
-frm_rd_data    input  128   0.69 to 0.78  n/a           BUFx2
+frm_rd_data    input  128   0.69 to 0.79  n/a           BUFx2
 frm_rd_ready   output 1     n/a           92.2          BUFx2
-frm_rd_valid   input  1     0.69          n/a           BUFx2
+frm_rd_valid   input  1     0.70          n/a           BUFx2
 frm_wr_data    output 128   n/a           92.2          BUFx2
 frm_wr_discard output 1     n/a           92.2          BUFx2
 frm_wr_last    output 1     n/a           92.2          BUFx2
-frm_wr_ready   input  1     1.36          n/a           BUFx6f
+frm_wr_ready   input  1     0.79          n/a           BUFx3
 frm_wr_valid   output 1     n/a           92.2          BUFx2
 frm_wrsp_ready output 1     n/a           92.2          BUFx2
 frm_wrsp_valid input  1     0.70          n/a           BUFx2
-frz_ack        input  64    0.70 to 1.51  n/a           BUFx2
+frz_ack        input  64    0.70 to 1.47  n/a           BUFx2
 frz_clk_en     output 64    n/a           92.2          BUFx2
 noc_araddr     output 40    n/a           92.2 to 184.3 BUFx2, BUFx4
 noc_arlen      output 8     n/a           92.2 to 184.3 BUFx2, BUFx4
-noc_arready    input  1     0.74          n/a           BUFx2
+noc_arready    input  1     0.72          n/a           BUFx2
 noc_arvalid    output 1     n/a           92.2          BUFx2
 noc_awaddr     output 40    n/a           92.2 to 184.3 BUFx2, BUFx4
 noc_awlen      output 8     n/a           92.2 to 184.3 BUFx2, BUFx4
-noc_awready    input  1     0.75          n/a           BUFx2
+noc_awready    input  1     0.76          n/a           BUFx2
 noc_awvalid    output 1     n/a           92.2          BUFx2
 noc_bready     output 1     n/a           92.2          BUFx2
 noc_bresp      input  2     0.77 to 0.81  n/a           BUFx2
-noc_bvalid     input  1     0.77          n/a           BUFx2
-noc_rdata      input  128   0.72 to 1.00  n/a           BUFx2
+noc_bvalid     input  1     0.78          n/a           BUFx2
+noc_rdata      input  128   0.71 to 1.06  n/a           BUFx2
 noc_rready     output 1     n/a           92.2          BUFx2
-noc_rresp      input  2     0.73 to 0.91  n/a           BUFx2
-noc_rvalid     input  1     0.84          n/a           BUFx2
+noc_rresp      input  2     0.72 to 0.90  n/a           BUFx2
+noc_rvalid     input  1     0.87          n/a           BUFx2
 noc_wdata      output 128   n/a           92.2          BUFx2
 noc_wlast      output 1     n/a           92.2          BUFx2
-noc_wready     input  1     0.75          n/a           BUFx2
+noc_wready     input  1     0.73          n/a           BUFx2
 noc_wstrb      output 16    n/a           92.2          BUFx2
 noc_wvalid     output 1     n/a           92.2          BUFx2
 rst_cfg_n      input  1     0.69          n/a           BUFx2
-rst_core_n     input  1     1.64          n/a           BUFx6f
-rst_ctl_n      input  1     0.88          n/a           BUFx3
-rst_noc_n      input  1     0.82          n/a           BUFx3
-scan_clk       input  1     12.39         n/a           clock tree
+rst_core_n     input  1     1.60          n/a           BUFx6f
+rst_ctl_n      input  1     0.78          n/a           BUFx2
+rst_noc_n      input  1     0.72          n/a           BUFx2
+scan_clk       input  1     12.41         n/a           clock tree
 scan_en        input  1     0.73          n/a           BUFx4
-scan_in        input  16    0.80 to 1.37  n/a           BUFx4
-scan_mode      input  1     0.94          n/a           BUFx4
+scan_in        input  16    0.80 to 1.38  n/a           BUFx4
+scan_mode      input  1     0.95          n/a           BUFx4
 scan_out       output 16    n/a           184.3         BUFx4
 ============== ====== ===== ============= ============= ===============
 
@@ -394,57 +439,67 @@ cells out of it and route nothing there below M8.
 5.1 Sources and periods
 -----------------------
 
-The clocks are listed in the following table.
+The clocks are listed in the following table, with the period of each grade. Only
+clk_core and the clocks divided from it change between the grades.
 
-============ ========================================= ============ =====================
-Clock        Source                                    Period (ns)  Mode
-============ ========================================= ============ =====================
-clk_core     Port, north edge                          0.941176     Functional
-clk_ctl      clk_core divided by two inside the block  1.882353     Functional
-clk_ctl_out  clk_ctl forwarded to its output port      1.882353     Functional
-clk_cfg      Port, west edge, asynchronous             1.25         Functional
-clk_noc      Port, east edge, asynchronous             1.0          Functional
-scan_clk     Port, north edge                          10.0         Shift
-============ ========================================= ============ =====================
+============ ========================================= ========== ========== ==============
+Clock        Source                                    1.25 GHz   1.0625 GHz Mode
+                                                       (ns)       (ns)
+============ ========================================= ========== ========== ==============
+clk_core     Port, north edge                          0.8        0.941176   Functional
+clk_ctl      clk_core divided by two inside the block  1.6        1.882353   Functional
+clk_ctl_out  clk_ctl forwarded to its output port      1.6        1.882353   Functional
+clk_cfg      Port, west edge, asynchronous             1.25       1.25       Functional
+clk_noc      Port, east edge, asynchronous             1.0        1.0        Functional
+scan_clk     Port, north edge                          10.0       10.0       Shift
+============ ========================================= ========== ========== ==============
+
+The setup uncertainty of each clock is 3% of its period: 24 ps on clk_core and 48 ps on
+clk_ctl in the 1.25 GHz grade, 28.24 and 56.48 ps in the 1.0625 GHz grade. Hold
+uncertainty is 8 ps on every clock in both.
 
 5.2 Insertion delay and skew
 ----------------------------
 
 For balancing at the top level, the insertion delay from each clock port to the block's
 registers is given in the following table, as late arrivals with derates from the clock
-report of run 023 (``make clock-report`` on the release 2.0 layout).
-clk_ctl counts from the clk_core port through
-the divider. The scan_clk row is that of shift mode, in which scan_clk reaches every
-register through the four tree multiplexers and is judged as one domain over all 16,945
-sinks, with each tree's share listed only as information.
+report of run 025 (``make clock-report`` on the release 3.0 layout, with the sign-off
+extraction of each corner). clk_ctl counts from the clk_core port through the divider. The
+scan_clk row is that of shift mode, in which scan_clk reaches every register through the
+four tree multiplexers and is judged as one domain over all 16,945 sinks, with each tree's
+share listed only as information.
 
 ============ ======== ======== ======== ======== ======== ======== ======== ======== ========
 Clock        SS mean  SS max   SS skew  TT mean  TT max   TT skew  FF mean  FF max   FF skew
 ============ ======== ======== ======== ======== ======== ======== ======== ======== ========
-clk_core     267.8    292.1    44.2     206.2    225.8    34.1     173.9    191.6    28.7
-clk_ctl      269.3    273.1    10.7     199.2    202.5    8.5      161.3    164.5    7.4
-clk_cfg      167.3    169.6    11.6     127.5    129.8    9.4      106.3    109.6    9.1
-clk_noc      147.8    155.5    14.9     111.9    117.5    11.9     92.9     99.6     12.4
-scan_clk     306.2    325.7    43.6     233.9    253.1    40.0     195.5    214.4    38.6
+clk_core     262.0    289.4    43.1     199.2    213.7    28.2     166.3    176.1    24.0
+clk_ctl      275.1    278.2    11.5     206.6    208.9    9.3      170.0    171.8    8.1
+clk_cfg      167.8    171.3    19.1     127.9    130.6    13.9     106.6    109.1    11.0
+clk_noc      159.4    166.1    12.4     120.3    126.8    11.8     100.2    106.8    12.7
+scan_clk     299.1    326.6    49.5     227.9    241.2    35.1     189.9    203.9    34.8
 ============ ======== ======== ======== ======== ======== ======== ======== ======== ========
 
 Every row lies within the skew and insertion limits of the Block Specification, section
-8.4, and the clock report passed in both modes at every corner in run 023. The clk_core
-skew at SS fell from 54.5 ps in release 1.2 to 44.2 ps, since the rebuilt tree takes the
-restore check's registers on its own leaves. The clk_core tree sets the latest scan_clk
-arrival at every corner. Each SRAM clock pin follows a clock gate that stands in for a leaf
-buffer of the clk_core tree and arrives within 3.8 ps of its leaf's registers at SS and FF.
+8.4, and the clock report passed in both modes at every corner in run 025. Against release
+2.0 (run 023), the clk_core mean arrival fell by 5.8 ps at SS and the scan_clk skew at SS
+rose from 43.6 to 49.5 ps. The clk_core tree sets the latest scan_clk arrival at every
+corner. Each SRAM clock pin follows a clock gate that stands in for a leaf buffer of the
+clk_core tree and arrives within 3.9 ps of its leaf's registers at SS and 1.9 ps at FF, as
+the tree stage of the flow timed them.
 
 The arrival of clk_ctl_out at its own output port, early and late, is given in the
-following table in ps, from the read-back of run 023 with the sign-off extraction. The
-functional views carry the same arrivals in their clk_ctl_out arc, within 1.1 ps.
+following table in ps, from the read-back of run 025 with the sign-off extraction, with
+release 2.0 (run 023) in brackets. The functional views carry the same arrivals in their
+clk_ctl_out arc, within 1.2 ps. The reset bound of section 7 rests on the early arrival,
+which the clock report holds at 200 ps or more at every corner (370.9, 269.5 and 210.7 ps
+in run 025).
 
-=========== ========== ========== ==========
-Arrival     SS         TT         FF
-=========== ========== ========== ==========
-Early       387.0      281.4      220.2
-Late        443.6      321.2      250.2
-=========== ========== ========== ==========
+=========== ================ ================ ================
+Arrival     SS               TT               FF
+=========== ================ ================ ================
+Early       372.0 (387.0)    270.6 (281.4)    211.8 (220.2)
+Late        426.9 (443.6)    309.1 (321.2)    240.8 (250.2)
+=========== ================ ================ ================
 
 6. Resets
 =========
@@ -452,7 +507,8 @@ Late        443.6      321.2      250.2
 Each domain has its own active-low reset port, which may be asserted asynchronously and
 is released through a two-stage synchronizer on its own clock, as listed in the following
 table. Each reset must be held low for at least two cycles of the slowest clock of the
-block, 3.8 ns of clk_ctl in functional operation. Its effect reaches the ports of its domain
+block, 3.2 ns of clk_ctl in functional operation in the 1.25 GHz grade (3.8 ns in the
+1.0625 GHz grade). Its effect reaches the ports of its domain
 within four edges of its clock after assertion and ends two edges after release.
 
 ============ =========== ============================================================
@@ -488,8 +544,12 @@ Freeze enables      clk_core                              470          0        
 Debug trigger       clk_core    470          0
 =================== =========== ============ ============ ============ ============ =========
 
-frz_ack and the four resets are asynchronous and bounded to one clk_core period inside the
-block. In shift mode every timed port has 4000 ps each way, 40% of the scan_clk period, and
+The budgets are the same in ps in both grades. frz_ack and the four resets are asynchronous
+and bounded to one clk_core period inside the block, 800 ps in the 1.25 GHz grade. The
+combinational paths from rst_core_n and rst_ctl_n to the AXI4-Lite outputs are bounded
+inside the block to 952 ps and 1,600 ps in the 1.25 GHz grade: a clk_core period plus the
+least clk_ctl_out latency to its pin (200 ps) less the clk_ctl setup uncertainty, and one
+clk_ctl period (Block Specification, section 12.4). In shift mode every timed port has 4000 ps each way, 40% of the scan_clk period, and
 a load of 4 fF except the AXI4 and freeze ports.
 
 8. Scan
@@ -499,9 +559,9 @@ The block has 16 scan chains, from scan_in[i] to scan_out[i], shifted on scan_cl
 scan_mode and scan_en at 1. Each chain is ordered by clock domain, and a lockup latch on the
 launching clock stands at each change of domain. Within each run between lockup latches the
 registers are ordered by clock leaf (Block Specification, section 9). The chains of
-release 2.0 are listed in the following table, from the scan trace of ``make scan-shift``
-in run 023. Release 1.2 had the same lengths with eight lockup latches, four of them for
-the restore check's registers that its ECO added.
+release 3.0 are listed in the following table, from the scan trace of ``make scan-shift``
+in run 025, and are the same as in release 2.0. Release 1.2 had the same lengths with eight
+lockup latches, four of them for the restore check's registers that its ECO added.
 
 ============= ========== ============= ==============================================
 Chains        Length     Lockup latch  Output
@@ -520,24 +580,30 @@ of hold uncertainty on scan_clk, at a 10 ns period.
 9. Static IR drop
 =================
 
-The sign-off IR check of run 023 fed each rail from the whole length of its M9 straps at
-0.70 V and found the worst drops inside the block that are listed in the following table,
-with what is left to the top level of each rail.
+The sign-off IR check of the 1.25 GHz configuration could not run at 800 ps, since it takes
+its activity from the power run, which fails on the bench race of section 12. The same
+check with clk_core at 799 ps (``make power-799``, on the layout of run 025) fed each rail
+from the whole length of its M9 straps at 0.70 V and found the worst drops inside the
+block that are listed in the following table, with what is left to the top level of each
+rail and the release 2.0 figure of run 023.
 
-===== ========== ========= ======================================= ====================
-Rail  Drop (mV)  Drop (%)  Worst point, at (x, y) in um            Left for top (mV)
-===== ========== ========= ======================================= ====================
-VDD   15.8       2.25      a clk_core tree buffer at (89.5, 132.6) 5.2 (0.75%)
-VSS   15.9       2.28      the same buffer at (89.5, 132.8)        5.1 (0.72%)
-===== ========== ========= ======================================= ====================
+===== ========== ========= =================================== ================== ============
+Rail  Drop (mV)  Drop (%)  Worst point, at (x, y) in um        Left for top (mV)  Release 2.0
+===== ========== ========= =================================== ================== ============
+VDD   10.4       1.48      a clk_cfg leaf buffer of the frame  10.6 (1.52%)       15.8 mV,
+                           port at (10.9, 10.0)                                   2.25%
+VSS   9.0        1.28      a row's VSS rail at (72.1, 116.1)   12.0 (1.72%)       15.9 mV,
+                                                                                  2.28%
+===== ========== ========= =================================== ================== ============
 
 The limit is 3% of the supply on each rail, 21.0 mV, for the block and the top together.
-The drops add, so the top level may lose no more than the last column between its supply
-and the block's M9 straps. The block's figure rests on a total power of 31.0 mW and on the
-SRAM power estimate of 1.2 mW in every macro. The block's total power halved from release
-1.2, but the worst point moved from an SRAM to a large clock tree buffer at the end of a
-row beside an SRAM halo, so the worst drop rose from 10.3 mV and the top's share fell from
-10.7 mV. This is the one change of release 2.0 that asks more of the top level.
+The drops add, so the top level may lose no more than the column "Left for top" between its
+supply and the block's M9 straps. The block's figure rests on a total power of 35.28 mW at
+799 ps and on the SRAM power estimate of 1.41 mW in every macro. The power grid is that of
+release 2.0. The worst VDD point moved from a large clk_core tree buffer beside an SRAM
+halo near the middle of the die to a clk_cfg leaf buffer of the frame port's output
+registers near the south-west corner, so the worst drop fell although the power rose, and
+the top's share grew from 5.2 to 10.6 mV.
 
 10. Restore check
 =================
@@ -545,8 +611,8 @@ row beside an SRAM halo, so the worst drop rose from 10.3 mV and the top's share
 A restore first checks the table and masks against RESTORE_BITS (Interface and Register
 Description, section 5.3), and freezes the fabric only when the check passes. The check
 takes 24 clk_core cycles for each table entry, and a full table of 256 entries took 6,158
-cycles (6.5 us at the nominal clock) from the CTRL write response to the fall of the freeze
-enables in the bench, in releases 1.2 and 2.0 alike. The bound is 32 x TABLE_LEN + 32 cycles. A restore
+cycles (4.9 us at 800 ps, 5.8 us at 941.176 ps) from the CTRL write response to the fall
+of the freeze enables in the bench, in releases 1.2, 2.0 and 3.0 alike. The bound is 32 x TABLE_LEN + 32 cycles. A restore
 that fails the check raises csr_irq, if enabled, after the same time and the end of the job,
 14 cycles later for a full table, with STATUS.CODE 5 or 8, no region frozen, no image beat
 read and no frame read or written. The fabric therefore keeps its state, and software can
@@ -565,8 +631,18 @@ timing views do not rest on these views.
 12. Limits and open items
 =========================
 
-The following limits and open items apply to the hand-off of release 2.0.
+The following limits and open items apply to the hand-off of release 3.0.
 
+- Release 3.0 is not signed off. The sign-off power run at 800 ps fails on a race of the
+  locked bench, which releases its resets at 30.0 ns, on a clk_core rising edge at that
+  period (Block Specification, section 12.6). The power and IR figures of sections 1.2 and
+  9 come from the same check with clk_core at 799 ps, which the check accepts as the
+  signed-off period within its tolerance; the sign-off configuration runs it at 800 ps, as
+  the grade asks.
+- On the last rising edge of clk_ctl_out in a core reset, the AXI4-Lite slave can take a
+  read address, write address or write data whose ready is already low at the pin, and
+  take it again after the reset (Block Specification, section 12.7). Until a release fixes
+  it, the top's master must not raise a request while rst_core_n is asserted.
 - The views keep three constraints for the top level that a timing view cannot carry: the
   clk_ctl_out clock definition, the AXI4-Lite multicycles and the clk_ctl setup
   uncertainty (section 2.5). The AXI4-Lite arcs read pessimistic by the block's clock

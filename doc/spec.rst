@@ -1234,23 +1234,26 @@ test are left for a release that may change both.
 
 The release 3.0 layout's figures against the plan are listed in the following table, from
 the sign-off run and the project checks of run 025. Power and IR drop are those of ``make
-power-799``, since the power run at 800 ps fails on the bench race of section 12.6.
+power-799`` on the same layout, since the power run at 800 ps fails on the bench race of
+section 12.6.
 
 ================================= ============ ============ ============ ============
 Figure                            Release 2.0  Planned 3.0  Bound        Release 3.0
 ================================= ============ ============ ============ ============
-Setup slack at SS, ps             +14.8        +47          0            +32.7
-Hold slack at FF, ps              +10.0                     0            +11.2
-SLVT share                        2.62%        4.0%         28%          4.39%
-Hold cells, share of area         3.23%        3.5%         10%          3.75%
-Cell area, um2                    9,891.5      10,050       10,300       9,993.6
+Setup slack at SS, ps             +14.8        +47          0            +33.0
+Hold slack at FF, ps              +10.0                     0            +10.6
+SLVT share                        2.62%        4.0%         28%          4.34%
+Hold cells, share of area         3.23%        3.5%         10%          3.94%
+Cell area, um2                    9,891.5      10,050       10,300       10,015.9
 Synthesized cells                 47,147       47,397       47,550       47,397
-Power, mW                         30.97        35.4         37.0         35.27 at 799 ps
+Power, mW                         30.97        35.4         37.0         35.28 at 799 ps
 Static IR drop                    2.28%        1.6%         3%           1.48% at 799 ps
 ================================= ============ ============ ============ ============
 
 Every planned bound is met, but power is met only at 799 ps, so the power goal of the
 sign-off run at 800 ps stays open with the power and IR checks. The worst setup path at SS
-is a recovery check from the core reset synchronizer to the clk_ctl synchronizer of
-core_live, 15 ps short of trial c, whose flow differed only in the bound of the reset
-paths to the AXI4-Lite outputs.
+is the bounded path from rst_core_n to csr_wready (+33.0 ps), under the bound that section
+12.4 derived again after review row G1; trial c (+47.2 ps) timed that path under the
+bound it had before that row. The worst
+register path at SS runs from the dbg_trig input to the cut sequencer's trigger register
+(+38.0 ps).

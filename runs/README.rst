@@ -32,6 +32,7 @@ No. Commit       Stage reached                WNS (ps)  TNS (ps)  Hold    Overfl
 022 a0de763      Release 2.0 layouts, signoff +14.8     0         +10.0   n/a      0     9891 um2
 023 0b296f1      Clean clone, release 2.0     +14.8     0         +10.0   n/a      0     9891 um2
 024 353af98      Plan trials at 800 ps        +47.2     0         +10.5   2 tracks n/a   10049 um2
+025 7f24af3      Clean clone, release 3.0     +33.0     0         +10.6   1 track  0     10016 um2
 === ============ ============================ ========= ========= ======= ======== ===== =========
 
 Run 001 and 002 are recorded in the trial placement record. Run 004 is the first whole
@@ -71,6 +72,13 @@ sign-off with SIGNOFF PASS at commit 0b296f1, and the hand-off. The ECOs route o
 changed nets, and their logs give no overflow figure. Run 024 timed the release 2.0 layout
 under the constraints of the 1.25 GHz grade and tried three layouts of its RTL synthesized
 for 800 ps ahead of the plan of release 3.0; its row gives trial c, whose DRC was not run.
+Run 025 is release 3.0, the 1.25 GHz grade, from two clean clones: the first, of commit
+8db2c81, found a delay cell without loads that the scan reorder had left (``make
+hold-classes`` failed on it), and the second, of commit 7f24af3 with that fixed, ran
+``make releases`` (releases 1.0 to 2.0 byte for byte), ``make signoff`` (SIGNOFF OPEN on
+the bench race at 800 ps, every other check and project script passed), the release
+sign-off (SIGNOFF FAIL on the same three open rows) and the hand-off. ``make signoff-2.0``
+gave SIGNOFF PASS in the first clone.
 
 From run 005 on, WNS, TNS and hold are the sign-off command's worst figures over
 both modes and all three corners, the DRC count is the rule deck's markers of classes that
