@@ -30,7 +30,7 @@ The second clone, of commit 7f24af3, ran ``make releases``, ``make signoff``, th
 sign-off, ``make handoff``, ``make cell-kinds``, ``make hold-classes`` and ``make
 port-table``, one after the other. The figures below are those of the second clone unless
 a figure names the first. The commits after 7f24af3 change documents, comments, the
-pictures and the record of figures.
+pictures, the record of figures and the text of one pending row.
 
 Release check
 =============

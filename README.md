@@ -16,8 +16,8 @@ findings in `doc/design_review.rst`.
 ## Status
 
 This is **release 3.0**, the 1.25 GHz grade (clk_core 800 ps, clk_ctl 1,600 ps), at commit
-7f24af3. The commits after it change documents, comments, the pictures and
-`runs/signoff.csv`, and the figures below are those of that commit's layout. Its plan is
+7f24af3. The commits after it change documents, comments, the pictures,
+`runs/signoff.csv` and the text of one pending row, and the figures below are those of that commit's layout. Its plan is
 section 12 of the Block Specification, and its release runs are run 025
 (`runs/025_release_3_0.rst`). Release 3.0 is **not signed off**: `make signoff` gives
 SIGNOFF OPEN and the release sign-off SIGNOFF FAIL, on power, IR drop and the power goal,
