@@ -642,6 +642,67 @@ $(ANALYSIS_DIR)/unit_fault.pass: $(RESULTS)/1_2_yosys.v $(RESULTS)/6_final.v $(R
 	grep '^FAIL  .*no Liberty view' $(@D)/fault_units.log
 	touch $@
 
+# Hold cells of this layout and of release 2.0, each traced at FF in both modes
+# to the endpoint that it protects and split into the parts of its hold budget,
+# with the sign-off extraction of each layout. The cells added after global
+# routing are counted against each layout's global-route database. It needs
+# make signoff and make signoff-2.0 first. The fault case is a trace without
+# a hold cell.
+TRACE_DIR := $(BUILD)/hold-trace
+
+TRACE_3.0_SETTINGS := $(SETTINGS)
+TRACE_3.0_RESULTS  := $(RESULTS)
+TRACE_3.0_func     := $(FUNC_SDC)
+TRACE_3.0_shift    := constraints/shift.sdc
+TRACE_3.0_SIGNOFF  := $(SIGNOFF_OUT)
+TRACE_2.0_SETTINGS := $(RELEASE_2_0_TREE)/$(SETTINGS)
+TRACE_2.0_RESULTS  := $(RELEASE_2_0_RESULTS)
+TRACE_2.0_func     := $(RELEASE_2_0_TREE)/constraints/func.sdc
+TRACE_2.0_shift    := $(RELEASE_2_0_TREE)/constraints/shift.sdc
+TRACE_2.0_SIGNOFF  := build/signoff/release_2_0
+
+TRACE_RUN = HOLD_SETTINGS=$(TRACE_$(1)_SETTINGS) HOLD_MODE=$(2) HOLD_CORNER=FF HOLD_SDC=$(TRACE_$(1)_$(2)) \
+  HOLD_DEF=$(TRACE_$(1)_RESULTS)/6_final.def HOLD_SPEF=$(TRACE_$(1)_SIGNOFF)/parasitics/FF.spef \
+  HOLD_LIBERTY_ROOT=$(TRACE_$(1)_SIGNOFF)/liberty $(3) $(TIMING_EXE) -no_init -threads $(ANALYSIS_THREADS) -exit $(4)
+TRACE_TABLES = $(TRACE_DIR)/classes_$(1).tsv $(TRACE_DIR)/trace_$(1)_func.tsv $(TRACE_DIR)/trace_$(1)_shift.tsv
+
+.PHONY: hold-trace
+hold-trace: $(call TRACE_TABLES,2.0) $(call TRACE_TABLES,3.0) $(TRACE_DIR)/grt_2.0/5_1_grt.def \
+  $(TRACE_DIR)/grt_3.0/5_1_grt.def scripts/hold_trace.py tests/cases/hold_trace_empty.tsv
+	python3 scripts/hold_trace.py --release 2.0 $(call TRACE_TABLES,2.0) --release 3.0 $(call TRACE_TABLES,3.0) \
+	  --earlier 2.0 $(TRACE_DIR)/grt_2.0/5_1_grt.def --earlier 3.0 $(TRACE_DIR)/grt_3.0/5_1_grt.def \
+	  > $(TRACE_DIR)/summary.txt; status=$$?; cat $(TRACE_DIR)/summary.txt; exit $$status
+	@if python3 scripts/hold_trace.py --release 3.0 $(TRACE_DIR)/classes_3.0.tsv tests/cases/hold_trace_empty.tsv \
+	  > $(TRACE_DIR)/fault_empty.log 2>&1; then echo "FAIL  fault case: a trace without hold cells passed"; exit 1; fi
+	grep '^FAIL  .*traces no hold cell' $(TRACE_DIR)/fault_empty.log
+
+build/signoff/release_2_0/report.json: $(RELEASE_2_0_BUILT)
+	$(MAKE) --no-print-directory signoff-2.0
+
+$(TRACE_2.0_SETTINGS): $(RELEASE_2_0_BUILT)
+	$(MAKE) --no-print-directory -C $(RELEASE_2_0_TREE) $(SETTINGS)
+
+# Class table, trace tables and global-route DEF of one release
+define TRACE_RULES
+$(TRACE_DIR)/classes_$(1).tsv: $(TRACE_$(1)_SETTINGS) $(TRACE_$(1)_SIGNOFF)/report.json flow/hold_classes.tcl
+	@mkdir -p $$(@D)
+	$$(call TRACE_RUN,$(1),func,HOLD_TABLE=$$@,flow/hold_classes.tcl) > $$(@:.tsv=.log) 2>&1 \
+	  || { tail -3 $$(@:.tsv=.log); rm -f $$@; exit 1; }
+
+$(TRACE_DIR)/trace_$(1)_%.tsv: $(TRACE_$(1)_SETTINGS) $(TRACE_$(1)_SIGNOFF)/report.json flow/hold_trace.tcl
+	@mkdir -p $$(@D)
+	$$(call TRACE_RUN,$(1),$$*,HOLD_TRACE=$$@,flow/hold_trace.tcl) > $$(@:.tsv=.log) 2>&1 \
+	  || { tail -3 $$(@:.tsv=.log); rm -f $$@; exit 1; }
+
+# The timer cannot read the layout tool's database, so the tool writes it as DEF
+$(TRACE_DIR)/grt_$(1)/5_1_grt.def: $(TRACE_$(1)_SETTINGS)
+	@mkdir -p $$(@D)
+	ln -sfn $$(abspath $(TRACE_$(1)_RESULTS))/5_1_grt.odb $$(@D)/5_1_grt.odb
+	DEF_STAGE=5_1_grt RESULTS_DIR=$$(@D) $$(LAYOUT_EXE) -no_init -threads 1 -exit flow/write_def.tcl > $$(@D)/def.log 2>&1 \
+	  || { tail -3 $$(@D)/def.log; rm -f $$@; exit 1; }
+endef
+$(foreach release,2.0 3.0,$(eval $(call TRACE_RULES,$(release))))
+
 # ==============================================================================
 # Sign-off and hand-off
 # ==============================================================================
