@@ -98,7 +98,10 @@ for name in "${names[@]}"; do
   # other and its inputs are shared, which holds both copies' contents alike
   # for as long as their outputs agree. A single copy sees every value that a
   # cut can give.
+  # An input left unconnected would be tied to 0 further down, which holds
+  # the scope to less than the block can do, so it stops the build instead.
   read_options="--top $scope --single-unit --ignore-timing --ignore-assertions --unroll-limit 100000 -Irtl"
+  read_options+=" -Werror=unconnected-input-port"
   read_options+=" --blackboxed-module fakeram_256x128 --blackboxed-module fakeram7_256x32"
   read_options+=" --blackboxed-module ICGx1_ASAP7_75t_R"
   copies=(gate)
@@ -226,8 +229,17 @@ EOF
     if grep -q 'was asserted in frame' "$dir/search.log"; then
       result=fails
     else
-      (cd "$dir" && timeout $((seconds + 60)) yosys-abc -c "read_aiger design.aig; strash; scorr; dc2; pdr -T $seconds -v") > "$dir/proof.log" 2>&1
+      # Merging by induction may already prove the output constant 0, and
+      # reachability then has nothing left to prove and calls it undecided.
+      # The merged design is kept, and an empty one with output 0 holds.
+      rm -f "$dir/merged.aig"
+      (cd "$dir" && timeout $((seconds + 60)) yosys-abc -c "read_aiger design.aig; strash; scorr; dc2; write_aiger merged.aig; pdr -T $seconds -v") > "$dir/proof.log" 2>&1
+      merged=""
+      [ -s "$dir/merged.aig" ] && merged=$(head -n 2 "$dir/merged.aig" | tr '\n' ' ')
       if grep -q 'Property proved' "$dir/proof.log"; then
+        result=holds
+      elif [[ $merged =~ ^aig\ [0-9]+\ [0-9]+\ 0\ 1\ 0\ 0\ $ ]]; then
+        echo "Output constant 0 after merging" >> "$dir/proof.log"
         result=holds
       elif grep -q 'was asserted in frame' "$dir/proof.log"; then
         result=fails

@@ -10,7 +10,6 @@ module sre_core_jobs
   input  logic                     rst_n,
 
   // Register bank
-  input  logic                     cfg_trig_arm,
   input  logic [TABLE_LEN_W-1:0]   cfg_table_len,
   input  logic [BASE_W-1:0]        cfg_base,
   input  logic [IMAGE_BITS_W-1:0]  cfg_restore_bits,
@@ -24,16 +23,30 @@ module sre_core_jobs
   output logic                     sts_busy,
   output logic                     sts_done,
   output logic [3:0]               sts_code,
-  output logic                     sts_released,
   output logic [FRAME_ADDR_W-1:0]  sts_err_frame,
   output logic [COUNT_W-1:0]       sts_derr_count,
   output logic [COUNT_W-1:0]       sts_corr_count,
   output logic [IMAGE_BITS_W-1:0]  sts_image_bits,
 
-  // Fabric
-  input  logic                     dbg_trig,
-  input  logic [REGIONS-1:0]       frz_ack,
-  output logic [REGIONS-1:0]       frz_clk_en,
+  // Cut sequencer
+  input  logic                     trig_event,
+  input  logic                     all_frozen,
+  input  logic                     sts_released,
+  input  logic [REGIONS-1:0]       region_frozen,
+  output logic                     freeze_req,
+  output logic                     release_req,
+
+  // Mask cache
+  output logic                     mask_wr_en,
+  output logic [MASK_ADDR_W-1:0]   mask_wr_addr,
+  output logic [DATA_BITS-1:0]     mask_wr_data,
+  output logic                     mask_rd_en,
+  output logic [MASK_ADDR_W-1:0]   mask_rd_addr,
+  input  logic [DATA_BITS-1:0]     mask_rd_data,
+  output logic                     count_rd_en,
+  output logic [MASK_ADDR_W-1:0]   count_rd_addr,
+  input  logic [6:0]               count_rd_data,
+  input  logic                     count_rd_valid,
 
   // Frame port, core side
   output logic                     job_abort,
@@ -85,17 +98,13 @@ module sre_core_jobs
 
   assign scan_en = 1'b0;
 
+  // The cut sequencer and the mask cache are left out, and what they would
+  // drive comes in as free inputs. That only adds behaviour, and it halves
+  // the registers of the proof.
+
   // ---------------------------------------------------------------------------
-  // Sequencers
+  // Frame sequencer
   // ---------------------------------------------------------------------------
-  logic                     freeze_req;
-  logic                     release_req;
-  logic                     trig_event;
-  logic                     all_frozen;
-  logic [REGIONS-1:0]       region_frozen;
-  logic                     mask_wr_en;
-  logic [MASK_ADDR_W-1:0]   mask_wr_addr;
-  logic [DATA_BITS-1:0]     mask_wr_data;
   logic                     job_start;
   logic                     job_active;
   logic                     job_restore;
@@ -120,23 +129,6 @@ module sre_core_jobs
   logic                     noc_link_reset;
   logic                     command_write;
   logic [FRAME_ADDR_W-1:0]  command_frame;
-
-  sre_cut_sequencer u_cut_sequencer (
-    .clk           (clk),
-    .rst_n         (rst_n),
-    .scan_en       (scan_en),
-    .dbg_trig      (dbg_trig),
-    .frz_ack       (frz_ack),
-    .frz_clk_en    (frz_clk_en),
-    .trig_arm      (cfg_trig_arm),
-    .ack_timeout   (cfg_ack_timeout),
-    .freeze_req    (freeze_req),
-    .release_req   (release_req),
-    .trig_event    (trig_event),
-    .all_frozen    (all_frozen),
-    .all_released  (sts_released),
-    .region_frozen (region_frozen)
-  );
 
   sre_frame_sequencer u_frame_sequencer (
     .clk              (clk),
@@ -168,6 +160,10 @@ module sre_core_jobs
     .mask_wr_en       (mask_wr_en),
     .mask_wr_addr     (mask_wr_addr),
     .mask_wr_data     (mask_wr_data),
+    .count_rd_en      (count_rd_en),
+    .count_rd_addr    (count_rd_addr),
+    .count_rd_data    (count_rd_data),
+    .count_rd_valid   (count_rd_valid),
     .job_start        (job_start),
     .job_active       (job_active),
     .job_restore      (job_restore),
@@ -201,11 +197,8 @@ module sre_core_jobs
   );
 
   // ---------------------------------------------------------------------------
-  // Mask cache and datapath
+  // Datapath
   // ---------------------------------------------------------------------------
-  logic                     mask_rd_en;
-  logic [MASK_ADDR_W-1:0]   mask_rd_addr;
-  logic [DATA_BITS-1:0]     mask_rd_data;
   logic                     pack_wr_valid;
   logic [127:0]             pack_wr_data;
   logic                     pack_wr_end;
@@ -216,18 +209,6 @@ module sre_core_jobs
   logic [127:0]             write_data;
   logic                     write_last;
   logic                     write_discard;
-
-  sre_mask_cache u_mask_cache (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .scan_en      (scan_en),
-    .mask_wr_en   (mask_wr_en),
-    .mask_wr_addr (mask_wr_addr),
-    .mask_wr_data (mask_wr_data),
-    .mask_rd_en   (mask_rd_en),
-    .mask_rd_addr (mask_rd_addr),
-    .mask_rd_data (mask_rd_data)
-  );
 
   sre_frame_datapath u_frame_datapath (
     .clk             (clk),

@@ -21,6 +21,8 @@ module sre_pad_check
   input  logic                     sts_released,
   input  logic [REGIONS-1:0]       region_frozen,
   input  logic [DATA_BITS-1:0]     mask_rd_data,
+  input  logic [6:0]               count_rd_data,
+  input  logic                     count_rd_valid,
   input  logic                     fcmd_ready,
   input  logic                     fwr_done,
   input  logic                     frd_valid,
@@ -52,6 +54,8 @@ module sre_pad_check
   logic                            mask_wr_en;
   logic [MASK_ADDR_W-1:0]          mask_wr_addr;
   logic [DATA_BITS-1:0]            mask_wr_data;
+  logic                            count_rd_en;
+  logic [MASK_ADDR_W-1:0]          count_rd_addr;
   logic                            mask_rd_en;
   logic [MASK_ADDR_W-1:0]          mask_rd_addr;
   logic                            job_abort;

@@ -43,6 +43,10 @@ module sre_pad_hints
   output logic                     mask_rd_en,
   output logic [MASK_ADDR_W-1:0]   mask_rd_addr,
   input  logic [DATA_BITS-1:0]     mask_rd_data,
+  output logic                     count_rd_en,
+  output logic [MASK_ADDR_W-1:0]   count_rd_addr,
+  input  logic [6:0]               count_rd_data,
+  input  logic                     count_rd_valid,
 
   // Frame port, core side
   output logic                     job_abort,
@@ -92,15 +96,19 @@ module sre_pad_hints
   // empty, the accumulator takes no beat, and the datapath neither runs nor
   // flushes, since both read the fill level that the pad left behind. The
   // other terms hold in every cycle and make this inductive: the beat count
-  // of stages 1 to 8 matches their valids, frame reads need a current frame,
-  // and a flush starts with stages 1 to 8 empty and reads no more.
-  localparam logic [2:0] RUN   = 3'd1;
-  localparam logic [2:0] FLUSH = 3'd2;
+  // of stages 1 to 8 matches their valids, frame reads need a current frame
+  // and never meet a stall, and a flush starts with stages 1 to 8 empty and
+  // reads no more.
+  localparam logic [2:0] IDLE   = 3'd0;
+  localparam logic [2:0] FLUSH  = 3'd2;
+  localparam logic [2:0] CLOSE  = 3'd3;
+  localparam logic [2:0] FINISH = 3'd4;
 
   logic padded;
   logic pad_open;
   logic count_wrong;
   logic read_alone;
+  logic read_stalled;
   logic flush_busy;
 
   always_ff @(posedge clk) begin
@@ -111,16 +119,49 @@ module sre_pad_hints
     end
   end
 
-  assign pad_open    = padded && (u_pair.u_frame_datapath.u_pack.in_valid
-                                  || u_pair.u_frame_datapath.u_pack.fill_q != '0
-                                  || u_pair.u_frame_datapath.state_q == RUN
-                                  || u_pair.u_frame_datapath.state_q == FLUSH);
-  assign count_wrong = u_pair.u_frame_datapath.in_pipe_q != 4'($countones(u_pair.u_frame_datapath.valid_q));
-  assign read_alone  = u_pair.u_frame_datapath.frd_ready_q && !u_pair.u_frame_datapath.current_valid_q;
-  assign flush_busy  = u_pair.u_frame_datapath.state_q == FLUSH
-                       && (u_pair.u_frame_datapath.frd_ready_q || u_pair.u_frame_datapath.valid_q != '0);
+  assign pad_open     = padded && (u_pair.u_frame_datapath.valid_q != '0
+                                   || u_pair.u_frame_datapath.frd_ready_q
+                                   || u_pair.u_frame_datapath.u_pack.fill_q != '0
+                                   || !(u_pair.u_frame_datapath.state_q inside {CLOSE, FINISH, IDLE}));
+  assign count_wrong  = u_pair.u_frame_datapath.in_pipe_q != 4'($countones(u_pair.u_frame_datapath.valid_q));
+  assign read_alone   = u_pair.u_frame_datapath.frd_ready_q && !u_pair.u_frame_datapath.current_valid_q;
+  assign read_stalled = u_pair.u_frame_datapath.frd_ready_q && u_pair.u_frame_datapath.stall_q;
+  assign flush_busy   = u_pair.u_frame_datapath.state_q == FLUSH
+                        && (u_pair.u_frame_datapath.frd_ready_q || u_pair.u_frame_datapath.valid_q != '0);
 
-  assign hint = pad_open || count_wrong || read_alone || flush_busy;
+  // Walk end
+  // Once the walk is done, and in the datapath until the next job start, the
+  // descriptor queue stays empty and the walk issues no frame. A new walk
+  // loads its first entry in the cycle of job_start at the earliest.
+  localparam logic [2:0] JOB_WALK  = 3'd4;
+  localparam logic [2:0] JOB_END   = 3'd5;
+  localparam logic [2:0] WALK_IDLE = 3'd0;
+  localparam logic [2:0] WALK_LOAD = 3'd1;
+  localparam logic [2:0] WALK_DONE = 3'd5;
+
+  logic reset_split;
+  logic walk_stray;
+  logic done_open;
+  logic seen_open;
+
+  assign reset_split = u_pair.u_frame_datapath.rst_q != u_pair.u_frame_sequencer.rst_q;
+  assign walk_stray  = u_pair.u_frame_sequencer.walk_state != WALK_IDLE
+                       && !(u_pair.u_frame_sequencer.job_state == JOB_WALK
+                            || (u_pair.u_frame_sequencer.job_state == JOB_END
+                                && u_pair.u_frame_sequencer.walk_state == WALK_DONE));
+  assign done_open   = u_pair.u_frame_sequencer.walk_done
+                       && !(u_pair.u_frame_sequencer.desc_empty
+                            && ((u_pair.u_frame_sequencer.job_state == JOB_WALK
+                                 && u_pair.u_frame_sequencer.walk_state == WALK_DONE)
+                                || (u_pair.u_frame_sequencer.job_state == JOB_END
+                                    && u_pair.u_frame_sequencer.walk_state inside {WALK_IDLE, WALK_DONE})));
+  assign seen_open   = u_pair.u_frame_datapath.walk_seen_q
+                       && !(u_pair.u_frame_sequencer.desc_empty
+                            && (u_pair.u_frame_sequencer.walk_state inside {WALK_IDLE, WALK_DONE}
+                                || (u_pair.u_frame_sequencer.walk_state == WALK_LOAD && job_start)));
+
+  assign hint = pad_open || count_wrong || read_alone || read_stalled || flush_busy
+                || reset_split || walk_stray || done_open || seen_open;
 
   // The mutant leaves 64 where the RTL leaves 0, from the pad to the next clear
   assign predicted = padded ? 8'h40 : u_pair.u_frame_datapath.u_pack.fill_q;

@@ -17,6 +17,8 @@ module sre_release_check
   input  logic [2:0]               cmd_kind,
   input  logic [MASK_ADDR_W-1:0]   cmd_addr,
   input  logic [DATA_BITS-1:0]     cmd_data,
+  input  logic [6:0]               count_rd_data,
+  input  logic                     count_rd_valid,
   input  logic                     dbg_trig,
   input  logic [REGIONS-1:0]       frz_ack,
   input  logic                     fcmd_ready,
@@ -52,6 +54,8 @@ module sre_release_check
   logic                            mask_wr_en;
   logic [MASK_ADDR_W-1:0]          mask_wr_addr;
   logic [DATA_BITS-1:0]            mask_wr_data;
+  logic                            count_rd_en;
+  logic [MASK_ADDR_W-1:0]          count_rd_addr;
   logic                            job_start;
   logic                            job_active;
   logic                            job_restore;

@@ -39,6 +39,10 @@ module sre_release_hints
   output logic                     mask_wr_en,
   output logic [MASK_ADDR_W-1:0]   mask_wr_addr,
   output logic [DATA_BITS-1:0]     mask_wr_data,
+  output logic                     count_rd_en,
+  output logic [MASK_ADDR_W-1:0]   count_rd_addr,
+  input  logic [6:0]               count_rd_data,
+  input  logic                     count_rd_valid,
 
   // Datapath, staging banks and ports
   output logic                     job_start,
@@ -95,9 +99,26 @@ module sre_release_hints
     end
   end
 
-  // Region 63 never rises while the count runs in the release wait
-  assign hint = (u_pair.u_frame_sequencer.job_state == JOB_SETTLE) && sts_released
-                && (u_pair.u_frame_sequencer.settle_count != '0);
+  // Region 63 never rises while the count runs in the release wait. The
+  // release load lasts into the idle state at most, where the count stands
+  // at zero.
+  localparam logic [2:0] JOB_IDLE  = 3'd2;
+  localparam logic [2:0] JOB_CHECK = 3'd6;
+
+  logic release_early;
+  logic release_stray;
+  logic idle_counting;
+  logic state_unknown;
+
+  assign release_early = (u_pair.u_frame_sequencer.job_state == JOB_SETTLE) && sts_released
+                         && (u_pair.u_frame_sequencer.settle_count != '0);
+  assign release_stray = release_loaded
+                         && !(u_pair.u_frame_sequencer.job_state inside {JOB_SETTLE, JOB_IDLE});
+  assign idle_counting = (u_pair.u_frame_sequencer.job_state == JOB_IDLE)
+                         && (u_pair.u_frame_sequencer.settle_count != '0);
+  assign state_unknown = u_pair.u_frame_sequencer.job_state > JOB_CHECK;
+
+  assign hint = release_early || release_stray || idle_counting || state_unknown;
 
   // The mutant's count runs two behind from the release load until it ends
   assign predicted = !release_loaded ? u_pair.u_frame_sequencer.settle_count

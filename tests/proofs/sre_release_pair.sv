@@ -39,6 +39,10 @@ module sre_release_pair
   output logic                     mask_wr_en,
   output logic [MASK_ADDR_W-1:0]   mask_wr_addr,
   output logic [DATA_BITS-1:0]     mask_wr_data,
+  output logic                     count_rd_en,
+  output logic [MASK_ADDR_W-1:0]   count_rd_addr,
+  input  logic [6:0]               count_rd_data,
+  input  logic                     count_rd_valid,
 
   // Datapath, staging banks and ports
   output logic                     job_start,
@@ -131,6 +135,10 @@ module sre_release_pair
     .mask_wr_en       (mask_wr_en),
     .mask_wr_addr     (mask_wr_addr),
     .mask_wr_data     (mask_wr_data),
+    .count_rd_en      (count_rd_en),
+    .count_rd_addr    (count_rd_addr),
+    .count_rd_data    (count_rd_data),
+    .count_rd_valid   (count_rd_valid),
     .job_start        (job_start),
     .job_active       (job_active),
     .job_restore      (job_restore),

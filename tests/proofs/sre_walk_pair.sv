@@ -43,6 +43,10 @@ module sre_walk_pair
   output logic                     mask_rd_en,
   output logic [MASK_ADDR_W-1:0]   mask_rd_addr,
   input  logic [DATA_BITS-1:0]     mask_rd_data,
+  output logic                     count_rd_en,
+  output logic [MASK_ADDR_W-1:0]   count_rd_addr,
+  input  logic [6:0]               count_rd_data,
+  input  logic                     count_rd_valid,
 
   // Frame port, core side
   output logic                     job_abort,
@@ -130,6 +134,10 @@ module sre_walk_pair
     .mask_wr_en       (mask_wr_en),
     .mask_wr_addr     (mask_wr_addr),
     .mask_wr_data     (mask_wr_data),
+    .count_rd_en      (count_rd_en),
+    .count_rd_addr    (count_rd_addr),
+    .count_rd_data    (count_rd_data),
+    .count_rd_valid   (count_rd_valid),
     .job_start        (job_start),
     .job_active       (job_active),
     .job_restore      (job_restore),
