@@ -1257,3 +1257,12 @@ is the bounded path from rst_core_n to csr_wready (+33.0 ps), under the bound th
 bound it had before that row. The worst
 register path at SS runs from the dbg_trig input to the cut sequencer's trigger register
 (+38.0 ps).
+
+The hold cells came out 0.44 points above the planned share. Up to global routing the
+layout had 113 fewer hold cells than release 2.0. The repair after detailed routing then
+found three endpoints below its 10 ps margin on the layout tool's own extraction (worst
+7.8 ps), and inserted 1,528 delay cells at 1,210 endpoints, because it also pads endpoints
+that meet the margin narrowly. At 941 ps the routed worst was 10.4 ps and the step added
+none. With the sign-off extraction at FF, 1,075 of those endpoints meet hold without any
+hold cell, and skew, clock-to-output and data path lengths are no worse than in release 2.0
+(``make hold-trace``, run 026). The cells are kept, since the share stays far below 10%.

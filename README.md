@@ -17,11 +17,14 @@ findings in `doc/design_review.rst`.
 
 This is **release 3.0**, the 1.25 GHz grade (clk_core 800 ps, clk_ctl 1,600 ps), at commit
 7f24af3. The commits after it change documents, comments, the pictures,
-`runs/signoff.csv` and the text of one pending row, and the figures below are those of that commit's layout. Its plan is
-section 12 of the Block Specification, and its release runs are run 025
-(`runs/025_release_3_0.rst`). Release 3.0 is **not signed off**: `make signoff` gives
-SIGNOFF OPEN and the release sign-off SIGNOFF FAIL, on power, IR drop and the power goal,
-which stay open on one race of the locked bench. Every other check passed.
+`runs/signoff.csv`, the text of one pending row, the proofs about mutant survivors and
+one analysis target (`make hold-trace`), none of which the layout or its sign-off reads,
+and the figures below are those of that commit's layout. Its plan is section 12 of the
+Block Specification, and its release runs are run 025 (`runs/025_release_3_0.rst`). Run
+026 (`runs/026_hold_trace_proofs.rst`) traced its hold cells and decided three proofs.
+Release 3.0 is **not signed off**: `make signoff` gives SIGNOFF OPEN and the release
+sign-off SIGNOFF FAIL, on power, IR drop and the power goal, which stay open on one race
+of the locked bench. Every other check passed.
 
 | Grade | clk_core | Release | Commit | Sign-off |
 |---|---|---|---|---|
@@ -136,13 +139,18 @@ grade, against 1.2 mW at 1.0625 GHz. The run records and the sign-off report exc
 ### Open items and limits
 
 - Mutant survivors 9, 12 and 96 stand as in releases 1.2 and 2.0 (the RTL of release 3.0
-  is that of release 2.0). Their proofs run on the RTL of `rtl/`, with the same results at
-  release 3.0: the proof that mutant 12 is equal (settle_short) is now undecided after 600 s on
-  the release 1.2 sequencer, where it had been proved on the release 1.0 RTL, and the
-  proofs of 9 and 12 do not cover shift mode. Both proofs of 96 are undecided, and the
-  proof case fill_pad is also undecided after 600 s, where run 017 had decided it in 24 s.
-  `make proofs` fails on these cases. Each needs a stronger test of its own in a release
-  that may change the bench.
+  is that of release 2.0). In run 026 the proofs that mutants 9 and 12 are equal
+  (fill_pad, settle_short) and the invariant pad_rest decided again, with invariants of
+  the RTL that the proofs check, after being undecided since release 1.2. Both proofs of
+  mutant 96 (abort_flush, abort_shadow) stay undecided after 600 s, so `make proofs`
+  still fails on them, and the proofs of 9 and 12 do not cover shift mode. Mutant 96 needs
+  a stronger test of its own in a release that may change the bench, or a shadow proof
+  that predicts each of its 18 kept registers. In the proof scopes the SRAM clock pins
+  are compared only through their gate enables.
+- Release 3.0 has 1,416 more hold cells than release 2.0. `make hold-trace` (run 026)
+  traced all of them to the repair after detailed routing, which pads endpoints that
+  meet the hold margin narrowly: 1,528 cells at 1,210 endpoints, 1,075 of which meet hold
+  at FF without any. The layout keeps them (3.94% of the cell area against 10%).
 - The bench cases for review rows E4, E5 and E10 leave out a trigger during a passing
   check with no release in progress, writes of the job parameters during a check,
   rst_noc_n during a failing check, and a port reset between a failed check and its status.
@@ -209,6 +217,7 @@ machine.
 | `make power-799`, `make bench-1062` | The sign-off power and IR checks with clk_core at 799 ps (open at 800 ps, see Status), and the sign-off bench with clk_core at 941.176 ps |
 | `make path-breakdown` | Failing setup paths at SS by class and hold at FF, under the grade's constraints, with its fault case |
 | `make hold-classes`, `make path-classes`, `make unit-sizes`, `make cell-kinds` | Hold cells by cause, the worst path of each class, the cells of each unit and the cells by kind, read with the last sign-off run's extraction; `make cell-kinds-1.2` counts the release 1.2 layout |
+| `make hold-trace` | Every hold cell of the 1.25 GHz layout and of release 2.0 traced at FF to its endpoint, with its hold budget and the cells added after global routing (after `make signoff` and `make signoff-2.0`) |
 | `make views`, `make handoff`, `make views-readback` | Timing views and abstract, the hand-off set in `build/handoff`, and its read-back |
 | `make picture` | The placed and routed pictures in `runs/` |
 | `make proofs`, `make bench-faults`, `make bench-faults-1.2` | Proofs about the mutant survivors (`make -j` runs them side by side), and the RTL faults that each bench case must catch, at the design description's clk_core period |
