@@ -18,13 +18,16 @@
 # output 'state.Q.d', its next value, except those that --keep names by
 # their place in the hierarchy (u_unit.name). A wrapper then holds these
 # registers itself. A single kept register is shown as the output 'kept'.
+# Several are shown as 'kept_0', 'kept_1' and so on, numbered in the order of
+# their --keep options.
 
 import re
 import sys
 
 args = sys.argv[1:]
 state = "--state" in args
-keep = {args[i + 1] for i, a in enumerate(args) if a == "--keep"}
+keep_order = [args[i + 1] for i, a in enumerate(args) if a == "--keep"]
+keep = set(keep_order)
 source, target = [a for i, a in enumerate(args) if not a.startswith("--")
                   and (i == 0 or args[i - 1] != "--keep")][:2]
 lines = open(source).read().split("\n")
@@ -50,7 +53,7 @@ gate_ports = {gate + suffix for gate in gates for suffix in (".GCLK", ".ENA", ".
 registers = []
 kept = []
 found = set()
-kept_values = []
+kept_values = {}
 index = 0
 while index < len(lines):
     text = lines[index]
@@ -69,7 +72,8 @@ while index < len(lines):
             value = next(b[len("    connect \\Q "):] for b in block if b.startswith("    connect \\Q "))
             if text.split()[2].startswith("$driver$") and text.split()[2][len("$driver$"):] in keep:
                 found.add(text.split()[2][len("$driver$"):])
-                kept_values.append((next(b.split()[-1] for b in block if b.startswith("    parameter \\WIDTH ")), value))
+                kept_values[text.split()[2][len("$driver$"):]] = (
+                    next(b.split()[-1] for b in block if b.startswith("    parameter \\WIDTH ")), value)
             else:
                 if kind != "$dff":
                     sys.exit(f"cut_registers: {kind} driving {value} is not handled")
@@ -97,10 +101,13 @@ def port_name(prefix, value):
 added = []
 cells = []
 names = set()
-# A single kept register is also shown as the output 'kept'
-if len(kept_values) == 1:
-    added.append(f"  wire width {kept_values[0][0]} output 0 \\kept")
-    cells.append(f"  connect \\kept {kept_values[0][1]}")
+# Kept registers shown as outputs
+if len(keep_order) != len(keep):
+    sys.exit("cut_registers: a register is kept twice")
+for number, name in enumerate(keep_order):
+    port = "\\kept" if len(keep_order) == 1 else f"\\kept_{number}"
+    added.append(f"  wire width {kept_values[name][0]} output 0 {port}")
+    cells.append(f"  connect {port} {kept_values[name][1]}")
 for count, gate in enumerate(sorted(gates)):
     added.append(f"  wire output 0 {gate}.gate_open")
     cells += [f"  cell $or $cut_registers$or{count}",

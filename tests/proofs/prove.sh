@@ -211,8 +211,9 @@ EOF
   # Proof
   # ----------------------------------------------------------------------------
   # A miter goes to the combined engine, the others to a bounded search and
-  # then to property-directed reachability after equivalent registers are
-  # merged. ABC runs in the case's folder, where it may leave files of its own.
+  # then to property-directed reachability, first on the design as built and
+  # then after equivalent registers are merged. ABC runs in the case's folder,
+  # where it may leave files of its own.
   if [ "$mode" = miter ]; then
     (cd "$dir" && timeout $((seconds + 60)) yosys-abc -c "read_aiger design.aig; strash; dprove -T $seconds -v") > "$dir/proof.log" 2>&1
     if grep -qi 'Networks are equivalent' "$dir/proof.log"; then
@@ -225,13 +226,29 @@ EOF
   else
     # Bounded search first, since a failure often lies deeper than
     # reachability finds it in the same time
+    result=undecided
     (cd "$dir" && timeout $((seconds + 60)) yosys-abc -c "read_aiger design.aig; strash; bmc3 -F 120 -T $((seconds / 4)) -v") > "$dir/search.log" 2>&1
     if grep -q 'was asserted in frame' "$dir/search.log"; then
       result=fails
-    else
-      # Merging by induction may already prove the output constant 0, and
-      # reachability then has nothing left to prove and calls it undecided.
-      # The merged design is kept, and an empty one with output 0 holds.
+    fi
+
+    # Merging can hide the invariants that a shadow proof needs (abort_shadow
+    # is proved in seconds as built and stays undecided after merging), so
+    # the design as built gets a quarter of the time first.
+    if [ "$result" = undecided ]; then
+      (cd "$dir" && timeout $((seconds / 4 + 60)) yosys-abc -c "read_aiger design.aig; strash; pdr -T $((seconds / 4)) -v") > "$dir/built.log" 2>&1
+      if grep -q 'Property proved' "$dir/built.log"; then
+        result=holds
+      elif grep -q 'was asserted in frame' "$dir/built.log"; then
+        result=fails
+      fi
+      cp "$dir/built.log" "$dir/proof.log"
+    fi
+
+    # Merging by induction may already prove the output constant 0, and
+    # reachability then has nothing left to prove and calls it undecided.
+    # The merged design is kept, and an empty one with output 0 holds.
+    if [ "$result" = undecided ]; then
       rm -f "$dir/merged.aig"
       (cd "$dir" && timeout $((seconds + 60)) yosys-abc -c "read_aiger design.aig; strash; scorr; dc2; write_aiger merged.aig; pdr -T $seconds -v") > "$dir/proof.log" 2>&1
       merged=""
@@ -243,10 +260,9 @@ EOF
         result=holds
       elif grep -q 'was asserted in frame' "$dir/proof.log"; then
         result=fails
-      else
-        result=undecided
       fi
     fi
+
     # The shadow wrapper proves equality; a failure there only shows that the
     # mutant leaves the RTL's registers, not that an output differs.
     if [ "$mode" = shadow ]; then

@@ -16,7 +16,11 @@
 # add an output 'hint', invariants of the RTL that the proof may lean on:
 # the RTL's copy must hold it low, and it is not compared. An output
 # 'predicted' of the RTL's copy gives the value that the mutant's kept
-# register must hold in every cycle.
+# register must hold in every cycle. Where several registers are kept, an
+# output 'predicted_N' does the same for 'kept_N', the register named N-th
+# in the case list, and a kept register without a prediction may take any
+# value. A prediction is an RTL output like any other and is proved, never
+# assumed.
 
 import re
 import sys
@@ -37,7 +41,8 @@ def ident(name):
 
 lines = ["module shadow_top (", "  input clk,"]
 inputs = [n for n, (d, w) in gold.items() if d == "input" and n != "clk" and not n.startswith("state.")]
-missing = [n for n, (d, w) in gate.items() if n != "kept" and (n not in gold or gold[n][0] != d)]
+missing = [n for n, (d, w) in gate.items()
+           if not re.fullmatch(r"kept(_\d+)?", n) and (n not in gold or gold[n][0] != d)]
 if missing:
     sys.exit(f"shadow_top: ports of the mutant that the RTL lacks: {missing[:5]}")
 for n in inputs:
@@ -68,11 +73,14 @@ for n, (d, w) in gold.items():
             gate_pins.append(f"    .{ident(base + '.q')}(held_{count})")
     if n == "hint":
         checks.append(f"gold_{count}")
-    elif n == "predicted":
-        if "kept" not in gate:
-            sys.exit("shadow_top: the scope predicts a kept register that the mutant does not show")
+    elif re.fullmatch(r"predicted(_\d+)?", n):
+        kept = "kept" + n[len("predicted"):]
+        if kept not in gate:
+            sys.exit(f"shadow_top: {n} predicts a kept register that the mutant does not show as {kept}")
+        if gate[kept][1] != w:
+            sys.exit(f"shadow_top: {n} is {w} bits wide, {kept} {gate[kept][1]}")
         lines.append(f"  wire [{w - 1}:0] kept_{count};")
-        gate_pins.append(f"    .{ident('kept')}(kept_{count})")
+        gate_pins.append(f"    .{ident(kept)}(kept_{count})")
         checks.append(f"(gold_{count} != kept_{count})")
     elif n in gate:
         lines.append(f"  wire [{w - 1}:0] gate_{count};")
