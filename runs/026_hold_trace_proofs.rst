@@ -1,10 +1,11 @@
-==========================================
-Hold cells of release 3.0, proofs, power
-==========================================
+==============================================
+Hold cells, proofs and coverage of release 3.0
+==============================================
 
 This run left the release 3.0 layout (commit 7f24af3, run 025) as it was. It traced the
-hold cells that the layout gained against release 2.0, decided three of the five proofs
-that had stayed undecided, and ran the power check at 800 ps once more. The layouts are
+hold cells that the layout gained against release 2.0, decided the proofs about every
+mutant survivor, traced the branches that coverage leaves unreached, and ran the power
+check at 800 ps once more. The layouts are
 those of the second clean clone of run 025, and the release 2.0 sign-off files are those
 of its first clone, whose release 2.0 layout has the same final DEF.
 
@@ -70,9 +71,9 @@ padding out (the tools notes give the setting).
 Proofs
 ======
 
-``make proofs`` fails on any case that is not decided as expected. Three cases had been
-undecided since the restore check entered the frame sequencer in release 1.2. They now
-decide:
+``make proofs`` fails on any case that is not decided as expected. Five cases had been
+undecided since the restore check entered the frame sequencer in release 1.2. Every
+survivor now has a decided proof, and ``make proofs`` passes:
 
 - settle_short (mutant 12) is proved equal in a scope whose invariants give the rule of
   the release wait and the mutant's count, two behind the RTL's from the release load
@@ -81,9 +82,24 @@ decide:
   once the walk offers no more descriptors, and nothing in the scope said so. New
   invariants tie the end of the walk to the datapath (descriptor queue empty and walk idle
   or done once the walk has ended, the two reset registers equal, no frame read during a
-  restore stall). Both now decide in the merging step that follows the bounded search,
-  pad_rest in about 10 s and fill_pad in about 170 s, most of it the bounded search,
-  against 516 s and undecided after 600 s before.
+  restore stall). pad_rest now holds in 1 s and fill_pad is proved in 17 s, where
+  pad_rest had taken 516 s and fill_pad had stayed undecided after 600 s.
+- abort_shadow (mutant 96) runs the mutant on the RTL's registers, all but the 18 that
+  its flush pulses reach, and the scope now predicts each of the 18. The scope models the
+  mutant's flush steps after a reset or an abort (FLUSH, CLOSE, FINISH and the cycle of
+  the flush_done pulse), the empty final bank that they announce to the staging banks and
+  the NoC master, and the counts that the NoC master keeps until its next bank or job
+  start. Its invariants say that the RTL's datapath, staging banks and NoC master are idle
+  and empty in those cycles, and that no walk begins before the steps end. The shadow
+  wrapper now takes one prediction for each kept register, in the order of the case list.
+  The proof decides in 8 s on the design as built, and stays undecided when equivalent
+  registers are merged first, so the script now gives the design as built a quarter of
+  the time before the merged flow.
+- abort_flush, the miter of mutant 96 against the RTL from reset, is dropped, since
+  abort_shadow implies it: both copies start from zeros, the kept registers start equal
+  to their predictions, and in every cycle the mutant's outputs and next values then equal
+  the RTL's or the predictions. A new fault case, abort_close (the mutant of the same line
+  that goes to CLOSE), must break the predictions, and does in frame 1.
 - Merging by induction can prove a property before reachability starts, which then
   reported "undecided" on an empty design. The script now takes an empty merged design
   with a constant 0 output as proved, and anything else undecided stays a failure.
@@ -91,43 +107,85 @@ decide:
 Two weaknesses of the earlier proofs were found and mended. In every scope with the frame
 sequencer its count-read data and valid inputs were left unconnected and so tied to 0,
 which held the restore check to one behaviour. They are now free inputs, and an
-unconnected input stops the build of a scope. The abort scope (mutant 96) now takes what
-the cut sequencer and the mask cache drive as free inputs, which halves its registers.
+unconnected input stops the build of a scope. The abort scope now takes what the cut
+sequencer and the mask cache drive as free inputs, which halves its registers.
 
-Both proofs of mutant 96 (abort_flush, abort_shadow) stay undecided after 600 s, with the
-bounded search, reachability with and without merging, and the combined engine. Their
-induction steps fail between the two copies, where the mutant's kept registers of the NoC
-master and the datapath differ from the RTL's in states where the RTL is active. The
-shadow wrapper predicts one kept register only, and a prediction for each of the 18 would
-be the next step. The proofs of mutants 9 and 12 still do not cover shift mode.
+The proof of mutant 96 is fragile: two further invariants, true and proved alone, took it
+from 8 s to over 150 s on the design as built. abort_close breaks the datapath's
+predictions only, and no fault case aims at the predictions of the NoC master. The proofs
+of mutants 9, 12 and 96 hold scan_en at 0 and so do not cover shift mode.
 
-The last ``make proofs`` run in the working checkout (13 minutes with ``-j12``) gave the
-results in the following table.
+The last ``make proofs`` run in the working checkout (6 minutes with ``-j12``) gave
+the results in the following table.
 
-============== ======== ============================================================
+============== ======== ===========================================================
 Case           Expected Result
-============== ======== ============================================================
-fill_pad       equal    equal: the merging step leaves the output constant 0
-pad_rest       holds    holds: the merging step leaves the output constant 0
+============== ======== ===========================================================
+fill_pad       equal    equal: proved in 17 s on the design as built
+pad_rest       holds    holds: proved in 1 s on the design as built
 fill_clear     differ   differ
 fill_shadow    diverges diverges in frame 1
 pad_reflush    fails    fails in frame 47
-settle_short   equal    equal: proved in 45 s after the 150 s bounded search
-release_settle holds    holds: proved in 101 s
+settle_short   equal    equal: proved in 56 s after merging
+release_settle holds    holds: proved in 92 s on the design as built
 settle_shadow  diverges diverges in frame 18
-settle_long    fails    fails in frame 86
+settle_long    fails    fails in frame 84, found by reachability
 state_abort    differ   differ
-abort_flush    equal    undecided: the combined engine ran out of its 600 s
-abort_shadow   equal    undecided: reachability ran out of its 600 s
-============== ======== ============================================================
+abort_shadow   equal    equal: proved in 8 s on the design as built
+abort_close    diverges diverges in frame 1
+============== ======== ===========================================================
 
-``make proofs`` therefore still fails, on the two cases of mutant 96 alone.
+Coverage at 800 ps
+==================
+
+The sign-off coverage of the twelve bench runs at 800 ps leaves ten branches (19 lines)
+unreached. Each was read against the RTL and the bench, the sign-off coverage check was
+repeated on a copy of the project with the same ten rows, and the twelve runs were
+simulated again with a monitor on each branch's condition, which none of them met. A run
+of its own on a copy of the bench (not committed, since the bench is locked) then drove the
+four reachable branches at 800 ps and passed. The result is given in the following table.
+
+============================ ========== =========== ==============================================
+Branch                       Kind       Reached     Reason or stimulus
+============================ ========== =========== ==============================================
+sre_frame_sequencer.sv:460   elsif      by a run    A trigger 4 cycles after a core reset ends,
+                                                    before the ports are quiet (snapshot ends with
+                                                    code 4)
+sre_frame_sequencer.sv:488   elsif      by a run    A CTRL snapshot while rst_cfg_n is held low,
+                                                    released 60 ns later (code 2); rst_noc_n not
+                                                    run
+sre_noc_master_axi.sv:316    case 11    by a run    An image of more than 16 beats with AWREADY
+                                                    given only on the edge of a WLAST
+sre_noc_master_axi.sv:317    if         by a run    As above, 23 times
+sre_noc_master_axi.sv:317    else       no          One address enters the skid buffer at a time,
+                                                    so two bursts are never owed on that edge;
+                                                    read, and a bounded check of 19 clk_noc
+                                                    cycles, not proved
+sre_frame_datapath.sv:664    elsif      no          The restore check before the freeze ends the
+                                                    job when the image is short, so the walk
+                                                    never starves; read only
+sre_frame_datapath.sv:677    else       no          A flush starts with stages 1 to 8 empty, so
+                                                    the fill level is below 128 in its first
+                                                    cycle; read only
+sre_frame_sequencer.sv:504   default    no          job_state holds only named codes; read only
+sre_frame_port_cfg.sv:219    elsif      at 941 ps   At 800 ps the response crossing's pointer
+                                                    returns within 3 clk_cfg edges, so at most 3
+                                                    responses are pending; at 941 ps a hub that
+                                                    batches 8 responses reaches it
+sre_frame_port_cfg.sv:221    if         at 941 ps   Follows line 219
+============================ ========== =========== ==============================================
+
+The four branches reached by the extra run are bench gaps, listed for a release that may
+change the bench. The bound behind lines 219 and 221 at 800 ps rests on zero-delay
+simulation and the clock ratio, and a synchronizer that resolves late could reach them
+in silicon.
 
 Not run or open
 ===============
 
 - The layout, its sign-off and the hand-off were not run again, because nothing that
-  they read changed.
+  they read changed. ``.ci/run`` passed with an empty HOME in a clean clone of commit
+  42094a3 (7 steps in 11 minutes).
 - Hold was traced at FF only. The three endpoints below the margin after routing were not
   named by the layout tool beyond the worst, and whether its own extraction needed the
   padded cells was not checked.

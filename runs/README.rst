@@ -33,7 +33,7 @@ No. Commit       Stage reached                WNS (ps)  TNS (ps)  Hold    Overfl
 023 0b296f1      Clean clone, release 2.0     +14.8     0         +10.0   n/a      0     9891 um2
 024 353af98      Plan trials at 800 ps        +47.2     0         +10.5   2 tracks n/a   10049 um2
 025 7f24af3      Clean clone, release 3.0     +33.0     0         +10.6   1 track  0     10016 um2
-026 c28dfea      Hold trace, proofs, power    +33.0     0         +10.6   1 track  0     10016 um2
+026 e29154d      Hold trace, proofs, coverage +33.0     0         +10.6   1 track  0     10016 um2
 === ============ ============================ ========= ========= ======= ======== ===== =========
 
 Run 001 and 002 are recorded in the trial placement record. Run 004 is the first whole
@@ -81,8 +81,9 @@ the bench race at 800 ps, every other check and project script passed), the rele
 sign-off (SIGNOFF FAIL on the same three open rows) and the hand-off. ``make signoff-2.0``
 gave SIGNOFF PASS in the first clone. Run 026 kept the layout of run
 025: it traced the hold cells that release 3.0 gained over release 2.0 to the repair after
-detailed routing, decided the proofs of mutants 9 and 12 and of pad_rest again, and
-repeated the power check at 800 ps, which failed on the same bench race.
+detailed routing, decided the proofs of mutants 9, 12 and 96, traced the ten branches
+that coverage leaves unreached at 800 ps, and repeated the power check at 800 ps, which
+failed on the same bench race.
 
 From run 005 on, WNS, TNS and hold are the sign-off command's worst figures over
 both modes and all three corners, the DRC count is the rule deck's markers of classes that

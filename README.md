@@ -21,7 +21,8 @@ This is **release 3.0**, the 1.25 GHz grade (clk_core 800 ps, clk_ctl 1,600 ps),
 one analysis target (`make hold-trace`), none of which the layout or its sign-off reads,
 and the figures below are those of that commit's layout. Its plan is section 12 of the
 Block Specification, and its release runs are run 025 (`runs/025_release_3_0.rst`). Run
-026 (`runs/026_hold_trace_proofs.rst`) traced its hold cells and decided three proofs.
+026 (`runs/026_hold_trace_proofs.rst`) traced its hold cells and unreached branches and
+decided the proofs of every mutant survivor.
 Release 3.0 is **not signed off**: `make signoff` gives SIGNOFF OPEN and the release
 sign-off SIGNOFF FAIL, on power, IR drop and the power goal, which stay open on one race
 of the locked bench. Every other check passed.
@@ -139,14 +140,11 @@ grade, against 1.2 mW at 1.0625 GHz. The run records and the sign-off report exc
 ### Open items and limits
 
 - Mutant survivors 9, 12 and 96 stand as in releases 1.2 and 2.0 (the RTL of release 3.0
-  is that of release 2.0). In run 026 the proofs that mutants 9 and 12 are equal
-  (fill_pad, settle_short) and the invariant pad_rest decided again, with invariants of
-  the RTL that the proofs check, after being undecided since release 1.2. Both proofs of
-  mutant 96 (abort_flush, abort_shadow) stay undecided after 600 s, so `make proofs`
-  still fails on them, and the proofs of 9 and 12 do not cover shift mode. Mutant 96 needs
-  a stronger test of its own in a release that may change the bench, or a shadow proof
-  that predicts each of its 18 kept registers. In the proof scopes the SRAM clock pins
-  are compared only through their gate enables.
+  is that of release 2.0). Since run 026 each has a decided proof that it is equal to the
+  RTL (fill_pad, settle_short, abort_shadow), with invariants of the RTL that the proofs
+  check, and `make proofs` passes all 12 cases. The proofs hold scan_en at 0, so they do
+  not cover shift mode, compare the SRAM clock pins only through their gate enables, and
+  the proof of mutant 96 is sensitive to the engine's heuristics (run 026).
 - Release 3.0 has 1,416 more hold cells than release 2.0. `make hold-trace` (run 026)
   traced all of them to the repair after detailed routing, which pads endpoints that
   meet the hold margin narrowly: 1,528 cells at 1,210 endpoints, 1,075 of which meet hold
@@ -179,7 +177,10 @@ grade, against 1.2 mW at 1.0625 GHz. The run records and the sign-off report exc
 - The RTL check rests on random simulation for part of its compare points, and the
   crossings check does not search shift mode, as the sign-off command notes.
 - Coverage lists 19 lines and 10 branches as not reached at 800 ps (11 branches at
-  941 ps), which were listed and not traced in full.
+  941 ps). Run 026 traced the ten: four are reachable and no bench case drives them (a
+  trigger just after a core reset, a snapshot started in a frame port reset, AWREADY given
+  only with WLAST), two are reached only at 941 ps, and four are argued unreachable from
+  the RTL without a proof.
 
 ## Hand-off
 
