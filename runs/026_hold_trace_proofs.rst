@@ -184,8 +184,9 @@ Not run or open
 ===============
 
 - The layout, its sign-off and the hand-off were not run again, because nothing that
-  they read changed. ``.ci/run`` passed with an empty HOME in a clean clone of commit
-  42094a3 (7 steps in 11 minutes).
+  they read changed. ``.ci/run`` passed with an empty HOME in clean clones of commits
+  42094a3 and 473d126 (7 steps in 11 and 12 minutes), and ``make proofs`` passed all 12
+  cases in a clean clone of 473d126 (6 minutes with ``-j6``).
 - Hold was traced at FF only. The three endpoints below the margin after routing were not
   named by the layout tool beyond the worst, and whether its own extraction needed the
   padded cells was not checked.
