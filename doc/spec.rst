@@ -70,7 +70,7 @@ most of which restore Q. The datapath's
 popcount, compress and expand networks came to 30% over their estimate, and the staging
 banks' registered fan-out and read tree to 60%. Taps at the kit's spacing (8,252) and the
 hold cells (6,429) make up most of the rest. The sign-off size check counts 46,346 cells,
-buffers and ties aside, against its bar of 150,000.
+buffers and ties aside, against its bar of 75,000.
 
 Kit cells and macros appear only inside the wrappers sre_sram_256x128, sre_sram_256x32,
 sre_clock_gate, sre_clock_mux, sre_clock_buffer, sre_sync_cell and sre_reset_sync. The

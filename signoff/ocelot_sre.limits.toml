@@ -6,8 +6,8 @@
 kind  = "block"
 kit   = "asap7"
 
-# Ceiling on synthesized cells, twice the planned 50,000 placed instances
-cells = 100000
+# Planned size, about 50,000 placed instances
+cells = 50000
 
 [limits]
 ir_drop_pct = 3

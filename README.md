@@ -163,10 +163,6 @@ grade, against 1.2 mW at 1.0625 GHz. The run records and the sign-off report exc
 - The register polarity that would absorb the Q-restoring inverters needs a polarity
   assignment after synthesis that the sign-off RTL check, which compares stored values
   register by register, cannot follow. It is left for a later release.
-- The locked limits plan 100,000 cells where the requirements plan about 50,000 placed
-  cells, so the sign-off size bar (150,000) is twice as loose as the requirements imply.
-  The design meets either reading. The item stands in `signoff/pending` as a row of the
-  project's own.
 - The sign-off rule deck samples the die in 97 of its 484 windows a draw. ASAP7 has no LVS
   deck, so LVS traced metal to cell pins and extracted no device. The flow's own `make lvs`
   is not used.
