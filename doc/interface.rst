@@ -495,10 +495,12 @@ are low at most four clk_core cycles after the first clk_core edge that samples 
 high; the design takes three. If no job runs, the trigger also starts a snapshot with the
 current register settings. A trigger during a release stops the release, freezes every
 region on one edge and starts the snapshot. A trigger while a job runs leaves the enables
-low and starts nothing. A trigger after rst_core_n and before the release that follows it
-has finished starts a snapshot in which regions not yet released never count as frozen, so
-their block RAM frames end the job with code 4. dbg_trig is synchronous to clk_core. A rising edge is an edge that
-samples it high after one that sampled it low.
+low and starts nothing. rst_core_n clears the acknowledge history. Until the release that
+follows the reset reaches a region, the region counts as frozen only once its acknowledge,
+sampled from the second clk_core edge after rst_core_n is released, has been seen low and
+then high. A region whose acknowledge stays high from before that edge never counts, so
+its block RAM frames end the job with code 4. dbg_trig is synchronous to clk_core. A
+rising edge is an edge that samples it high after one that sampled it low.
 
 While a job runs, its check included, a trigger only freezes. A trigger during the check of
 a restore (section 5.3) freezes all regions in the same three cycles, also when a release
@@ -511,10 +513,11 @@ while no job runs.
 
 Each region drives frz_ack high once its memory ports are frozen and low while it runs.
 The block synchronizes each acknowledge with two clk_core flip-flops. A region counts as
-frozen only when, after its enable last rose, its acknowledge was seen low and then,
-with its enable low, seen high, in that order. Low samples count only from the third
-clk_core cycle after the enable rose, because the first two still show the acknowledge
-from before the rise. Each level of frz_ack must be held for at least two clk_core cycles.
+frozen only when, after its enable last rose, or after rst_core_n if the enable has not
+risen since (section 6.2), its acknowledge was seen low and then, with its enable low,
+seen high, in that order. Low samples count only from the third clk_core cycle after the
+enable rose, because the first two still show the acknowledge from before the rise. Each
+level of frz_ack must be held for at least two clk_core cycles.
 Because the release waits for each region's answer, a late acknowledge of one freeze is
 not taken as the answer to the next, unless the release timed out at that region. Any low sample while its enable is low
 clears the frozen state. An acknowledge that is still high from an earlier freeze

@@ -664,8 +664,9 @@ No. Hazard                                         Handling
     within four core cycles                        registers: three cycles
 6   A restore could read a frame while its write   The read waits for the write's response
     is in flight
-7   A stale acknowledge from an earlier freeze     Ordered rule: low after the enable rose, then high
-                                                   with the enable low; time-out on either phase
+7   A stale acknowledge from an earlier freeze     Ordered rule: low after the enable rose or
+                                                   rst_core_n ended, then high with the enable low;
+                                                   time-out on either phase
 8   A double error in a restore would be           The frame is discarded at its last beat and the
     re-encoded as a valid word                     job stops
 9   A job that ends early leaves owed transfers    The port side completes them before status or a
