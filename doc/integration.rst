@@ -520,12 +520,12 @@ rst_cfg_n    clk_cfg     The configuration hub
 rst_noc_n    clk_noc     The NoC access unit
 ============ =========== ============================================================
 
-clk_core must run while rst_core_n is released, because clk_ctl_out starts two clk_core
-edges after that release, and the AXI4-Lite readies rise on the second clk_ctl_out edge
-after it. The effect of each reset alone is
-given in the Interface and Register Description, sections 3.2 and 3.3. In shift mode each
-synchronized reset follows its port, and the reset synchronizers are the only registers
-outside the scan chains.
+clk_core must run while rst_core_n is released, because clk_ctl_out starts again only on
+clk_core edges after that release (Interface and Register Description, section 3.1), and
+the AXI4-Lite readies rise on the second clk_ctl_out edge after it. The effect of each
+reset alone is given in the Interface and Register Description, sections 3.2 and 3.3. In
+shift mode each synchronized reset follows its port, and the reset synchronizers are the
+only registers outside the scan chains.
 
 7. Port budgets
 ===============

@@ -154,10 +154,10 @@ scan_out        out    16      Scan chain outputs
 
 clk_ctl_out is clk_core divided by two. It rises on a rising edge of clk_core, and every
 high and low phase lasts exactly one clk_core period. From the third clk_core edge after
-rst_core_n is asserted until two clk_core edges after it is released, clk_ctl_out holds
-low. Before that third edge it may complete one more phase, and the AXI4-Lite readies are
-already low then. clk_cfg and clk_noc
-are independent of clk_core and of each other.
+rst_core_n is asserted, clk_ctl_out holds low, and it rises again on the third clk_core
+rising edge after rst_core_n is released. Before that third edge after the assertion it
+may complete one more phase, and the AXI4-Lite readies are already low then. clk_cfg and
+clk_noc are independent of clk_core and of each other.
 
 3.2 Reset of each domain
 ------------------------
@@ -176,18 +176,23 @@ rst_core_n   Ends any job. All 64 freeze enables fall on one clk_core edge, with
              the register bank keeps its contents. The frame port and the AXI4
              master accept no transfer. After release, the ports complete their
              owed transfers, then the freeze enables are released as section 6.1
-             describes. STATUS.CODE reads
-             0 (core reset) until the next job ends, and IMAGE_BITS, ERR_FRAME and
-             the counts read 0. The table and the mask cache keep their contents.
-             A CTRL start written after the
-             reset is held, and answered, once that release has reached region 63.
+             describes. STATUS.CODE reads 0 (core reset) until the next job ends,
+             and IMAGE_BITS, ERR_FRAME and the counts read 0. STATUS.DONE is
+             cleared, so csr_irq falls, at the latest on the first clk_ctl_out
+             rising edge after the release. The table and the mask cache keep their
+             contents. A CTRL start written after the reset is held, and answered,
+             once that release has reached region 63. If a trigger starts a
+             snapshot before that release has reached region 63, the held start
+             gets SLVERR.
 rst_ctl_n    Resets the AXI4-Lite slave and the register bank to their reset values.
              A running job continues, because its parameters were captured at its
              start, and STATUS, IMAGE_BITS, ERR_FRAME and the counts stay readable.
 rst_cfg_n    Resets the frame port side and clears its owed transfers. The
-             configuration hub must be reset with it. A running job ends with code 2.
+             configuration hub must be reset with it. A running job, or one started
+             while rst_cfg_n is asserted, ends with code 2.
 rst_noc_n    Resets the AXI4 master side and clears its owed transfers. The NoC access
-             unit must be reset with it. A running job ends with code 3.
+             unit must be reset with it. A running job, or one started while
+             rst_noc_n is asserted, ends with code 3.
 ============ ====================================================================
 
 No port accepts a transfer while its own domain or the core domain is in reset: every
@@ -583,7 +588,7 @@ decided in the core, so a write that meets a job started by the trigger in the s
 is refused in the same way.
 
 STATUS.DONE is set at the end of every job and stays set until IRQ_STATUS is written with
-bit 0 set. It is also cleared when a new job starts.
+bit 0 set. It is also cleared when a new job starts, and by rst_core_n (section 3.2).
 
 8. Ordering where requests meet
 ===============================
