@@ -415,8 +415,8 @@ check ends the job with code 2 or 3, as during any job.
 A passing check takes at most 32 x TABLE_LEN + 32 clk_core cycles, counted from the first
 clk_core rising edge after the clk_ctl_out rising edge that presents the CTRL write
 response (csr_bvalid high) to the clk_core edge at which the freeze enables fall. For a
-full table of 256 entries that is 8,224 cycles (7.74 us). A failing check ends within the
-same bound and the end of the job (section 5.4).
+full table of 256 entries that is 8,224 cycles (7.74 us). A failing check posts its
+status, and raises csr_irq if it is enabled, within the same bound.
 
 With TABLE_LEN = 0 the sum is 0. The check then passes only with RESTORE_BITS = 0, and the
 restore freezes all regions, reads no image beat, writes no frame and ends with code 1. A
@@ -434,7 +434,9 @@ bits with the next bits of the image:
 It then computes fresh check bits and writes the frame back. Bits that the mask does not
 select keep their current values. If any beat of a frame read back has a double error,
 the frame is written with frm_wr_discard = 1 on its last beat, so it is not committed,
-DERR_COUNT and ERR_FRAME are updated, and the job ends with code 7 after that frame.
+DERR_COUNT and ERR_FRAME are updated, and the job ends with code 7 after that frame. An
+image beat read with an RRESP other than OKAY ends the job with code 6, and no frame that
+takes bits of such a beat is committed.
 
 The walk keeps its own checks. If the table needs an image beat beyond
 ceil(RESTORE_BITS / 128), the job ends at once with code 8, and if at the end of the walk
@@ -484,7 +486,8 @@ that region's synchronized acknowledge has been seen high since the enable last 
 once the release has waited ACK_TIMEOUT clk_core cycles at that region, and the regions
 above it wait too. When every region has answered, the release raises one region per
 clk_core cycle. A freeze during a release, also while it waits, stops the release and drops
-all enables on one clk_core edge. Outside a job
+all enables on one clk_core edge. The release stops on the clk_core edge that registers
+the freeze, so no enable rises on the edge before the one on which all fall. Outside a job
 and a release the enables are all high, except after rst_core_n, where they stay low until
 the release at the end of section 3.2.
 
@@ -505,7 +508,9 @@ follows the reset reaches a region, the region counts as frozen only once its ac
 sampled from the second clk_core edge after rst_core_n is released, has been seen low and
 then high. A region whose acknowledge stays high from before that edge never counts, so
 its block RAM frames end the job with code 4. dbg_trig is synchronous to clk_core. A
-rising edge is an edge that samples it high after one that sampled it low.
+rising edge is an edge that samples it high after one that sampled it low. After
+rst_core_n, dbg_trig is first sampled on the third clk_core edge after the release, so the
+earliest rising edge is seen on the fourth.
 
 While a job runs, its check included, a trigger only freezes. A trigger during the check of
 a restore (section 5.3) freezes all regions in the same three cycles, also when a release
