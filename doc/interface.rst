@@ -544,9 +544,11 @@ ERR_FRAME holds the frame. The time-out is declared two cycles after the count e
 Registers are 32 bits wide at the byte offsets below. A write needs both its address and
 its data, which may arrive in either order. One write and one read are handled at a time.
 A write to an unmapped or unaligned offset gets SLVERR and changes nothing. A read of one
-returns zero with SLVERR. RW registers honour csr_wstrb byte by byte. Command registers act
-on any write, whatever the strobes, and their write response is returned only after the
-core has executed the command.
+returns zero with SLVERR. A write to an RO register gets OKAY and changes nothing. RW
+registers honour csr_wstrb byte by byte. Command registers act on any write, whatever the
+strobes, and their write response is returned only after the core has executed the
+command. IRQ_STATUS ignores csr_wstrb. TABLE_DATA stores all 32 bits whatever the strobes,
+and MASK_DATA3 updates the bytes that csr_wstrb enables before it stores the beat.
 
 7.2 Register map
 ----------------
@@ -569,10 +571,12 @@ Offset Name           Access  Fields
 0x028  ACK_TIMEOUT    RW      [15:0] acknowledge time-out in clk_core cycles, reset 4096
 0x02C  IMAGE_BITS     RO      [25:0] image length of the last snapshot that completed
 0x030  ERR_FRAME      RO      [15:0] frame of the last error
-0x034  DERR_COUNT     RO      [15:0] double-error beats of a snapshot, or discarded frames of a restore
+0x034  DERR_COUNT     RO      [15:0] double-error beats of a snapshot, or frames of a restore
+                              discarded for a double error, saturating
 0x038  CORR_COUNT     RO      [15:0] corrected beats in the current or last job, saturating
 0x040  TABLE_INDEX    RW      [7:0] table entry written next
-0x044  TABLE_DATA     WO      Writes the entry at TABLE_INDEX, then TABLE_INDEX increments
+0x044  TABLE_DATA     WO      Writes the entry at TABLE_INDEX, then TABLE_INDEX increments.
+                              Reads 0
 0x048  MASK_INDEX     RW      [8:5] class, [4:0] beat (0 to 23)
 0x050  MASK_DATA0     RW      Mask bits 31:0
 0x054  MASK_DATA1     RW      Mask bits 63:32
@@ -580,7 +584,9 @@ Offset Name           Access  Fields
 0x05C  MASK_DATA3     RW      [23:0] mask bits 119:96. A write also stores the mask beat
 ====== ============== ======= =============================================================
 
-Every reset value not given is 0. Unused bits read 0.
+Every reset value not given is 0. Unused bits read 0. In a job that ends early,
+CORR_COUNT and DERR_COUNT cover only the beats processed before the end, which may be
+fewer than the beats delivered.
 
 CTRL with START = 1 while a job runs gets SLVERR and starts nothing. CTRL with START = 0
 does nothing. A write of MASK_DATA3 first updates the register, then stores the 120-bit
