@@ -619,6 +619,9 @@ CTRL start during a release                         A snapshot: the release stop
 Trigger during a job                                No effect on the job; the enables are already low, or during the check of
                                                     a restore they fall on one edge, and the end of the job releases them
 TABLE_LEN, BASE or RESTORE_BITS write during a job  Takes effect at the next job; the running job uses the values of its start
+TABLE_LEN, BASE or RESTORE_BITS write at a trigger  The snapshot takes the old or the new value
+ACK_TIMEOUT write during a job or a release         A job's block RAM waits use the value of its start, and a release loads the
+                                                    current value at each region
 Trigger before the previous release has finished    As "trigger during a release"
 Read of a frame whose write is outstanding          The read waits for the write response
 Register read during a job                          Returns the current value; counts may change between reads
@@ -632,8 +635,9 @@ Trigger or start before owed transfers complete     The freeze is immediate, or 
 ==============
 
 Both jobs sustain one beat per clk_cfg cycle at the frame port, a 24-beat frame every 24
-clk_cfg cycles, with a NoC first-beat and write-response latency of up to 145 ns. A full
-mask needs 0.75 image beats per ns at the AXI4 master, which eight bursts of 16 beats in
-flight sustain up to that latency. Eight bursts alone would reach 154 ns, and the crossing
-and port registers take the rest. The debug trigger reaches all 64 enables in three
-clk_core cycles.
+clk_cfg cycles, with a hub that returns the first read beat of a command, and each write
+response, within 40 clk_cfg cycles, and with a NoC first-beat and write-response latency
+of up to 145 ns. A full mask needs 0.75 image beats per ns at the AXI4 master, which eight
+bursts of 16 beats in flight sustain up to that latency. Eight bursts alone would reach
+154 ns, and the crossing and port registers take the rest. The debug trigger reaches all
+64 enables in three clk_core cycles.
