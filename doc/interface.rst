@@ -154,10 +154,10 @@ scan_out        out    16      Scan chain outputs
 
 clk_ctl_out is clk_core divided by two. It rises on a rising edge of clk_core, and every
 high and low phase lasts exactly one clk_core period. From the third clk_core edge after
-rst_core_n is asserted until two clk_core edges after it is released, clk_ctl_out holds
-low. Before that third edge it may complete one more phase, and the AXI4-Lite readies are
-already low then. clk_cfg and clk_noc
-are independent of clk_core and of each other.
+rst_core_n is asserted, clk_ctl_out holds low, and it rises again on the third clk_core
+rising edge after rst_core_n is released. Before that third edge after the assertion it
+may complete one more phase, and the AXI4-Lite readies are already low then. clk_cfg and
+clk_noc are independent of clk_core and of each other.
 
 3.2 Reset of each domain
 ------------------------
@@ -176,18 +176,23 @@ rst_core_n   Ends any job. All 64 freeze enables fall on one clk_core edge, with
              the register bank keeps its contents. The frame port and the AXI4
              master accept no transfer. After release, the ports complete their
              owed transfers, then the freeze enables are released as section 6.1
-             describes. STATUS.CODE reads
-             0 (core reset) until the next job ends, and IMAGE_BITS, ERR_FRAME and
-             the counts read 0. The table and the mask cache keep their contents.
-             A CTRL start written after the
-             reset is held, and answered, once that release has reached region 63.
+             describes. STATUS.CODE reads 0 (core reset) until the next job ends,
+             and IMAGE_BITS, ERR_FRAME and the counts read 0. STATUS.DONE is
+             cleared, so csr_irq falls, at the latest on the first clk_ctl_out
+             rising edge after the release. The table and the mask cache keep their
+             contents. A CTRL start written after the reset is held, and answered,
+             once that release has reached region 63. If a trigger starts a
+             snapshot before that release has reached region 63, the held start
+             gets SLVERR.
 rst_ctl_n    Resets the AXI4-Lite slave and the register bank to their reset values.
              A running job continues, because its parameters were captured at its
              start, and STATUS, IMAGE_BITS, ERR_FRAME and the counts stay readable.
 rst_cfg_n    Resets the frame port side and clears its owed transfers. The
-             configuration hub must be reset with it. A running job ends with code 2.
+             configuration hub must be reset with it. A running job, or one started
+             while rst_cfg_n is asserted, ends with code 2.
 rst_noc_n    Resets the AXI4 master side and clears its owed transfers. The NoC access
-             unit must be reset with it. A running job ends with code 3.
+             unit must be reset with it. A running job, or one started while
+             rst_noc_n is asserted, ends with code 3.
 ============ ====================================================================
 
 No port accepts a transfer while its own domain or the core domain is in reset: every
@@ -410,8 +415,8 @@ check ends the job with code 2 or 3, as during any job.
 A passing check takes at most 32 x TABLE_LEN + 32 clk_core cycles, counted from the first
 clk_core rising edge after the clk_ctl_out rising edge that presents the CTRL write
 response (csr_bvalid high) to the clk_core edge at which the freeze enables fall. For a
-full table of 256 entries that is 8,224 cycles (7.74 us). A failing check ends within the
-same bound and the end of the job (section 5.4).
+full table of 256 entries that is 8,224 cycles (7.74 us). A failing check posts its
+status, and raises csr_irq if it is enabled, within the same bound.
 
 With TABLE_LEN = 0 the sum is 0. The check then passes only with RESTORE_BITS = 0, and the
 restore freezes all regions, reads no image beat, writes no frame and ends with code 1. A
@@ -429,7 +434,9 @@ bits with the next bits of the image:
 It then computes fresh check bits and writes the frame back. Bits that the mask does not
 select keep their current values. If any beat of a frame read back has a double error,
 the frame is written with frm_wr_discard = 1 on its last beat, so it is not committed,
-DERR_COUNT and ERR_FRAME are updated, and the job ends with code 7 after that frame.
+DERR_COUNT and ERR_FRAME are updated, and the job ends with code 7 after that frame. An
+image beat read with an RRESP other than OKAY ends the job with code 6, and no frame that
+takes bits of such a beat is committed.
 
 The walk keeps its own checks. If the table needs an image beat beyond
 ceil(RESTORE_BITS / 128), the job ends at once with code 8, and if at the end of the walk
@@ -479,7 +486,8 @@ that region's synchronized acknowledge has been seen high since the enable last 
 once the release has waited ACK_TIMEOUT clk_core cycles at that region, and the regions
 above it wait too. When every region has answered, the release raises one region per
 clk_core cycle. A freeze during a release, also while it waits, stops the release and drops
-all enables on one clk_core edge. Outside a job
+all enables on one clk_core edge. The release stops on the clk_core edge that registers
+the freeze, so no enable rises on the edge before the one on which all fall. Outside a job
 and a release the enables are all high, except after rst_core_n, where they stay low until
 the release at the end of section 3.2.
 
@@ -495,10 +503,14 @@ are low at most four clk_core cycles after the first clk_core edge that samples 
 high; the design takes three. If no job runs, the trigger also starts a snapshot with the
 current register settings. A trigger during a release stops the release, freezes every
 region on one edge and starts the snapshot. A trigger while a job runs leaves the enables
-low and starts nothing. A trigger after rst_core_n and before the release that follows it
-has finished starts a snapshot in which regions not yet released never count as frozen, so
-their block RAM frames end the job with code 4. dbg_trig is synchronous to clk_core. A rising edge is an edge that
-samples it high after one that sampled it low.
+low and starts nothing. rst_core_n clears the acknowledge history. Until the release that
+follows the reset reaches a region, the region counts as frozen only once its acknowledge,
+sampled from the second clk_core edge after rst_core_n is released, has been seen low and
+then high. A region whose acknowledge stays high from before that edge never counts, so
+its block RAM frames end the job with code 4. dbg_trig is synchronous to clk_core. A
+rising edge is an edge that samples it high after one that sampled it low. After
+rst_core_n, dbg_trig is first sampled on the third clk_core edge after the release, so the
+earliest rising edge is seen on the fourth.
 
 While a job runs, its check included, a trigger only freezes. A trigger during the check of
 a restore (section 5.3) freezes all regions in the same three cycles, also when a release
@@ -511,10 +523,11 @@ while no job runs.
 
 Each region drives frz_ack high once its memory ports are frozen and low while it runs.
 The block synchronizes each acknowledge with two clk_core flip-flops. A region counts as
-frozen only when, after its enable last rose, its acknowledge was seen low and then,
-with its enable low, seen high, in that order. Low samples count only from the third
-clk_core cycle after the enable rose, because the first two still show the acknowledge
-from before the rise. Each level of frz_ack must be held for at least two clk_core cycles.
+frozen only when, after its enable last rose, or after rst_core_n if the enable has not
+risen since (section 6.2), its acknowledge was seen low and then, with its enable low,
+seen high, in that order. Low samples count only from the third clk_core cycle after the
+enable rose, because the first two still show the acknowledge from before the rise. Each
+level of frz_ack must be held for at least two clk_core cycles.
 Because the release waits for each region's answer, a late acknowledge of one freeze is
 not taken as the answer to the next, unless the release timed out at that region. Any low sample while its enable is low
 clears the frozen state. An acknowledge that is still high from an earlier freeze
@@ -531,9 +544,11 @@ ERR_FRAME holds the frame. The time-out is declared two cycles after the count e
 Registers are 32 bits wide at the byte offsets below. A write needs both its address and
 its data, which may arrive in either order. One write and one read are handled at a time.
 A write to an unmapped or unaligned offset gets SLVERR and changes nothing. A read of one
-returns zero with SLVERR. RW registers honour csr_wstrb byte by byte. Command registers act
-on any write, whatever the strobes, and their write response is returned only after the
-core has executed the command.
+returns zero with SLVERR. A write to an RO register gets OKAY and changes nothing. RW
+registers honour csr_wstrb byte by byte. Command registers act on any write, whatever the
+strobes, and their write response is returned only after the core has executed the
+command. IRQ_STATUS ignores csr_wstrb. TABLE_DATA stores all 32 bits whatever the strobes,
+and MASK_DATA3 updates the bytes that csr_wstrb enables before it stores the beat.
 
 7.2 Register map
 ----------------
@@ -556,10 +571,12 @@ Offset Name           Access  Fields
 0x028  ACK_TIMEOUT    RW      [15:0] acknowledge time-out in clk_core cycles, reset 4096
 0x02C  IMAGE_BITS     RO      [25:0] image length of the last snapshot that completed
 0x030  ERR_FRAME      RO      [15:0] frame of the last error
-0x034  DERR_COUNT     RO      [15:0] double-error beats of a snapshot, or discarded frames of a restore
+0x034  DERR_COUNT     RO      [15:0] double-error beats of a snapshot, or frames of a restore
+                              discarded for a double error, saturating
 0x038  CORR_COUNT     RO      [15:0] corrected beats in the current or last job, saturating
 0x040  TABLE_INDEX    RW      [7:0] table entry written next
-0x044  TABLE_DATA     WO      Writes the entry at TABLE_INDEX, then TABLE_INDEX increments
+0x044  TABLE_DATA     WO      Writes the entry at TABLE_INDEX, then TABLE_INDEX increments.
+                              Reads 0
 0x048  MASK_INDEX     RW      [8:5] class, [4:0] beat (0 to 23)
 0x050  MASK_DATA0     RW      Mask bits 31:0
 0x054  MASK_DATA1     RW      Mask bits 63:32
@@ -567,7 +584,9 @@ Offset Name           Access  Fields
 0x05C  MASK_DATA3     RW      [23:0] mask bits 119:96. A write also stores the mask beat
 ====== ============== ======= =============================================================
 
-Every reset value not given is 0. Unused bits read 0.
+Every reset value not given is 0. Unused bits read 0. In a job that ends early,
+CORR_COUNT and DERR_COUNT cover only the beats processed before the end, which may be
+fewer than the beats delivered.
 
 CTRL with START = 1 while a job runs gets SLVERR and starts nothing. CTRL with START = 0
 does nothing. A write of MASK_DATA3 first updates the register, then stores the 120-bit
@@ -580,7 +599,7 @@ decided in the core, so a write that meets a job started by the trigger in the s
 is refused in the same way.
 
 STATUS.DONE is set at the end of every job and stays set until IRQ_STATUS is written with
-bit 0 set. It is also cleared when a new job starts.
+bit 0 set. It is also cleared when a new job starts, and by rst_core_n (section 3.2).
 
 8. Ordering where requests meet
 ===============================
@@ -600,6 +619,9 @@ CTRL start during a release                         A snapshot: the release stop
 Trigger during a job                                No effect on the job; the enables are already low, or during the check of
                                                     a restore they fall on one edge, and the end of the job releases them
 TABLE_LEN, BASE or RESTORE_BITS write during a job  Takes effect at the next job; the running job uses the values of its start
+TABLE_LEN, BASE or RESTORE_BITS write at a trigger  The snapshot takes the old or the new value
+ACK_TIMEOUT write during a job or a release         A job's block RAM waits use the value of its start, and a release loads the
+                                                    current value at each region
 Trigger before the previous release has finished    As "trigger during a release"
 Read of a frame whose write is outstanding          The read waits for the write response
 Register read during a job                          Returns the current value; counts may change between reads
@@ -613,8 +635,9 @@ Trigger or start before owed transfers complete     The freeze is immediate, or 
 ==============
 
 Both jobs sustain one beat per clk_cfg cycle at the frame port, a 24-beat frame every 24
-clk_cfg cycles, with a NoC first-beat and write-response latency of up to 145 ns. A full
-mask needs 0.75 image beats per ns at the AXI4 master, which eight bursts of 16 beats in
-flight sustain up to that latency. Eight bursts alone would reach 154 ns, and the crossing
-and port registers take the rest. The debug trigger reaches all 64 enables in three
-clk_core cycles.
+clk_cfg cycles, with a hub that returns the first read beat of a command, and each write
+response, within 40 clk_cfg cycles, and with a NoC first-beat and write-response latency
+of up to 145 ns. A full mask needs 0.75 image beats per ns at the AXI4 master, which eight
+bursts of 16 beats in flight sustain up to that latency. Eight bursts alone would reach
+154 ns, and the crossing and port registers take the rest. The debug trigger reaches all
+64 enables in three clk_core cycles.
