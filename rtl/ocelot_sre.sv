@@ -368,6 +368,8 @@ module ocelot_sre #(
   // Frame datapath, clk_core
   // ---------------------------------------------------------------------------
   logic         frd_valid;
+  logic         frd_more;
+  logic         fwr_empty;
   logic         frd_ready;
   logic [127:0] frd_data;
   logic         pack_wr_valid;
@@ -399,6 +401,7 @@ module ocelot_sre #(
     .desc_frame      (desc_frame),
     .walk_done       (walk_done),
     .frd_valid       (frd_valid),
+    .frd_more        (frd_more),
     .frd_ready       (frd_ready),
     .frd_data        (frd_data),
     .mask_rd_en      (mask_rd_en),
@@ -413,6 +416,7 @@ module ocelot_sre #(
     .unpack_ready    (unpack_ready),
     .fwr_valid       (fwr_valid),
     .fwr_ready       (fwr_ready),
+    .fwr_empty       (fwr_empty),
     .fwr_data        (fwr_data),
     .fwr_last        (fwr_last),
     .fwr_discard     (fwr_discard),
@@ -477,10 +481,12 @@ module ocelot_sre #(
     .fcmd_write     (fcmd_write),
     .fcmd_frame     (fcmd_frame),
     .frd_valid      (frd_valid),
+    .frd_more       (frd_more),
     .frd_ready      (frd_ready),
     .frd_data       (frd_data),
     .fwr_valid      (fwr_valid),
     .fwr_ready      (fwr_ready),
+    .fwr_empty      (fwr_empty),
     .fwr_data       (fwr_data),
     .fwr_last       (fwr_last),
     .fwr_discard    (fwr_discard),

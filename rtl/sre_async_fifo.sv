@@ -23,6 +23,7 @@ module sre_async_fifo #(
   input  logic             rd_clk,
   input  logic             rd_rst_n,
   output logic             rd_valid,
+  output logic             rd_more,
   input  logic             rd_ready,
   output logic [WIDTH-1:0] rd_data,
 
@@ -47,6 +48,7 @@ module sre_async_fifo #(
     .rd_clk   (rd_clk),
     .rd_rst_n (rd_rst_n),
     .rd_valid (rd_valid),
+    .rd_more  (rd_more),
     .rd_ready (rd_ready),
     .rd_index (read_index)
   );

@@ -22,6 +22,7 @@ module sre_async_fifo_control #(
   input  logic                     rd_clk,
   input  logic                     rd_rst_n,
   output logic                     rd_valid,
+  output logic                     rd_more,
   input  logic                     rd_ready,
   output logic [$clog2(DEPTH)-1:0] rd_index
 );
@@ -98,10 +99,15 @@ module sre_async_fifo_control #(
   logic               read_lap_next;
   logic [INDEX_W-1:0] read_index_next;
   logic [CODE_W-1:0]  read_gray;
+  logic [CODE_W-1:0]  read_gray_ahead;
   logic [CODE_W-1:0]  write_gray_at_read;
   logic               read_pop;
 
+  // rd_more shows a second entry behind the head
+  assign read_gray_ahead = (rd_index == INDEX_W'(DEPTH - 1)) ? gray_code(!read_lap, '0)
+                                                             : gray_code(read_lap, rd_index + 1'b1);
   assign rd_valid = rd_rst_n && (write_gray_at_read != read_gray);
+  assign rd_more  = rd_valid && (write_gray_at_read != read_gray_ahead);
   assign read_pop = rd_valid && rd_ready;
 
   always_comb begin

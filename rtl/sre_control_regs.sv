@@ -95,9 +95,19 @@ module sre_control_regs
     .rst_out_n (core_live)
   );
 
-  assign csr_awready = awready_q & rst_n & core_live;
-  assign csr_wready  = wready_q & rst_n & core_live;
-  assign csr_arready = arready_q & rst_n & core_live;
+  // Each capture below takes exactly the terms of its ready pin, since clk_ctl
+  // can still rise once after rst_core_n falls, with the pins already low.
+  logic awready_live;
+  logic wready_live;
+  logic arready_live;
+
+  assign awready_live = awready_q & rst_n & core_live;
+  assign wready_live  = wready_q & rst_n & core_live;
+  assign arready_live = arready_q & rst_n & core_live;
+
+  assign csr_awready = awready_live;
+  assign csr_wready  = wready_live;
+  assign csr_arready = arready_live;
   assign csr_bvalid  = bvalid_q & rst_n;
   assign csr_rvalid  = rvalid_q & rst_n;
   assign csr_irq     = irq_q & rst_n;
@@ -191,13 +201,13 @@ module sre_control_regs
       wready_q  <= !wready_q & !write_data_valid & core_ready_q;
 
       if (awready_q) begin
-        write_address_valid <= csr_awvalid;
+        write_address_valid <= csr_awvalid & awready_live;
       end else if (write_done) begin
         write_address_valid <= 1'b0;
       end
 
       if (wready_q) begin
-        write_data_valid <= csr_wvalid;
+        write_data_valid <= csr_wvalid & wready_live;
       end else if (write_done) begin
         write_data_valid <= 1'b0;
       end
@@ -536,7 +546,7 @@ module sre_control_regs
       arready_q <= !arready_q & !read_address_valid & !rvalid_q & core_ready_q;
 
       if (arready_q) begin
-        read_address_valid <= csr_arvalid;
+        read_address_valid <= csr_arvalid & arready_live;
       end else begin
         read_address_valid <= 1'b0;
       end

@@ -28,6 +28,8 @@ module sre_frame_datapath
 
   // Frame read FIFO
   input  logic                     frd_valid,
+  input  logic                     frd_more,
+  input  logic                     fwr_empty,
   output logic                     frd_ready,
   input  logic [BEAT_BITS-1:0]     frd_data,
 
@@ -217,7 +219,8 @@ module sre_frame_datapath
   // Stage valids
   // ---------------------------------------------------------------------------
   // Stages 1 to 8 serve both directions. A restore stalls them all together,
-  // and a snapshot never stalls.
+  // and a snapshot never stalls. Within a frame a restore advances only with
+  // a beat, so that its 24 beats fill the stages without gaps.
   logic [8:1] valid_q;
   logic       merge_valid_q;
   logic [8:1] load;
@@ -592,6 +595,7 @@ module sre_frame_datapath
   // ---------------------------------------------------------------------------
   logic write_full_next;
   logic write_empty;
+  logic write_empty_next;
 
   sre_write_buffer #(
     .WIDTH (BEAT_BITS + 2)
@@ -605,15 +609,26 @@ module sre_frame_datapath
     .out_ready (fwr_ready),
     .out_data  ({fwr_last, fwr_discard, fwr_data}),
     .full_next (write_full_next),
+    .empty_next(write_empty_next),
     .empty     (write_empty)
   );
 
   // ---------------------------------------------------------------------------
   // Restore stall
   // ---------------------------------------------------------------------------
-  // The stall is decided a cycle ahead from the stream buffer and the write
-  // buffer, so every stage enable and frd_ready come from one register.
-  assign stall_next = restore_q & (short_next | write_full_next);
+  // The stall is decided a cycle ahead from the stream buffer, the write
+  // buffer and the next beat of the frame, so every stage enable and frd_ready
+  // come from one register. A hub that takes the write command of a frame only
+  // after its read must leave all 24 read beats in the block, which the stages
+  // hold only if no gap enters between the beats of a frame once a beat waits
+  // on the write side. With the write side empty the stages move on without a
+  // beat, so a hub that paces its reads on the write beats still gets them.
+  logic write_idle_next;
+  logic starve_next;
+
+  assign write_idle_next = write_empty_next & fwr_empty & !(fwr_valid & fwr_ready);
+  assign starve_next     = (beat_next != 5'd0) & !frd_more & !write_idle_next;
+  assign stall_next  = restore_q & (short_next | write_full_next | starve_next);
 
   always_ff @(posedge clk) begin
     if (clear) begin

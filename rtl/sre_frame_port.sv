@@ -22,10 +22,12 @@ module sre_frame_port #(
   input  logic         fcmd_write,
   input  logic [15:0]  fcmd_frame,
   output logic         frd_valid,
+  output logic         frd_more,
   input  logic         frd_ready,
   output logic [127:0] frd_data,
   input  logic         fwr_valid,
   output logic         fwr_ready,
+  output logic         fwr_empty,
   input  logic [127:0] fwr_data,
   input  logic         fwr_last,
   input  logic         fwr_discard,
@@ -87,10 +89,13 @@ module sre_frame_port #(
   logic [127:0] read_push_data;
   logic         read_empty;
   logic         read_pop_valid;
+  logic         read_pop_more;
   logic         read_pop_ready;
   logic         write_push_valid;
   logic         write_push_ready;
   logic         write_empty;
+
+  assign fwr_empty = write_empty;
   logic         write_pop_valid;
   logic         write_pop_ready;
   logic [129:0] write_data;
@@ -113,6 +118,7 @@ module sre_frame_port #(
     .rd_clk   (cfg_clk),
     .rd_rst_n (cfg_link_rst_q),
     .rd_valid (command_pop_valid),
+    .rd_more  (),
     .rd_ready (command_pop_ready),
     .rd_data  (command_data),
     .scan_en  (scan_en)
@@ -131,6 +137,7 @@ module sre_frame_port #(
     .rd_clk   (core_clk),
     .rd_rst_n (core_link_rst_q),
     .rd_valid (read_pop_valid),
+    .rd_more  (read_pop_more),
     .rd_ready (read_pop_ready),
     .rd_data  (frd_data),
     .scan_en  (scan_en)
@@ -149,6 +156,7 @@ module sre_frame_port #(
     .rd_clk   (cfg_clk),
     .rd_rst_n (cfg_link_rst_q),
     .rd_valid (write_pop_valid),
+    .rd_more  (),
     .rd_ready (write_pop_ready),
     .rd_data  (write_data),
     .scan_en  (scan_en)
@@ -167,6 +175,7 @@ module sre_frame_port #(
     .rd_clk   (core_clk),
     .rd_rst_n (core_link_rst_q),
     .rd_valid (response_pop_valid),
+    .rd_more  (),
     .rd_ready (response_pop_ready),
     .rd_index ()
   );
@@ -213,6 +222,7 @@ module sre_frame_port #(
     .fcmd_valid     (fcmd_valid),
     .fcmd_ready     (fcmd_ready),
     .frd_valid      (frd_valid),
+    .frd_more       (frd_more),
     .frd_ready      (frd_ready),
     .fwr_valid      (fwr_valid),
     .fwr_ready      (fwr_ready),
@@ -221,6 +231,7 @@ module sre_frame_port #(
     .command_ready  (command_push_ready),
     .command_empty  (command_empty),
     .read_valid     (read_pop_valid),
+    .read_more      (read_pop_more),
     .read_ready     (read_pop_ready),
     .write_valid    (write_push_valid),
     .write_ready    (write_push_ready),

@@ -23,6 +23,7 @@ module sre_frame_port_core (
   input  logic fcmd_valid,
   output logic fcmd_ready,
   output logic frd_valid,
+  output logic frd_more,
   input  logic frd_ready,
   input  logic fwr_valid,
   output logic fwr_ready,
@@ -35,6 +36,7 @@ module sre_frame_port_core (
   input  logic command_ready,
   input  logic command_empty,
   input  logic read_valid,
+  input  logic read_more,
   output logic read_ready,
   output logic write_valid,
   input  logic write_ready,
@@ -73,8 +75,11 @@ module sre_frame_port_core (
   assign fwr_ready     = write_ready && push_enable;
   assign write_valid   = fwr_valid && push_enable && !job_abort;
 
-  // Read beats and responses of an ended job are discarded
+  // Read beats and responses of an ended job are discarded. frd_more tells
+  // the datapath a cycle ahead that a beat will be on offer after this
+  // cycle's pop.
   assign frd_valid      = read_valid && !abort_q;
+  assign frd_more       = !abort_q && (read_more || (read_valid && !read_ready));
   assign read_ready     = frd_ready || abort_q;
   assign response_ready = 1'b1;
 

@@ -138,6 +138,7 @@ module sre_noc_master #(
     .rd_clk   (noc_clk),
     .rd_rst_n (noc_link_rst_q),
     .rd_valid (noc_aw_valid),
+    .rd_more  (),
     .rd_ready (noc_aw_ready),
     .rd_data  (noc_aw_data),
     .scan_en  (scan_en)
@@ -156,6 +157,7 @@ module sre_noc_master #(
     .rd_clk   (noc_clk),
     .rd_rst_n (noc_link_rst_q),
     .rd_valid (noc_w_valid),
+    .rd_more  (),
     .rd_ready (noc_w_ready),
     .rd_data  (noc_w_data),
     .scan_en  (scan_en)
@@ -174,6 +176,7 @@ module sre_noc_master #(
     .rd_clk   (core_clk),
     .rd_rst_n (core_link_rst_q),
     .rd_valid (core_b_valid),
+    .rd_more  (),
     .rd_ready (core_b_ready),
     .rd_data  (core_b_error),
     .scan_en  (scan_en)
@@ -192,6 +195,7 @@ module sre_noc_master #(
     .rd_clk   (noc_clk),
     .rd_rst_n (noc_link_rst_q),
     .rd_valid (noc_ar_valid),
+    .rd_more  (),
     .rd_ready (noc_ar_ready),
     .rd_data  (noc_ar_data),
     .scan_en  (scan_en)
@@ -210,6 +214,7 @@ module sre_noc_master #(
     .rd_clk   (core_clk),
     .rd_rst_n (core_link_rst_q),
     .rd_valid (core_r_valid),
+    .rd_more  (),
     .rd_ready (core_r_ready),
     .rd_data  ({core_r_error, fill_wr_data}),
     .scan_en  (scan_en)

@@ -72,6 +72,7 @@ module sre_noc_master_axi (
   logic [7:0] r_owed;
   logic       w_sent;
   logic       w_burst_closed;
+  logic       aw_offered;
   logic       b_accepted;
   logic       r_accepted;
   logic       aw_busy;
@@ -110,14 +111,15 @@ module sre_noc_master_axi (
   // of the transfers of the previous edge, which they have yet to include.
   logic        aw_allowed;
   logic        aw_skid_ready;
+  logic        aw_take;
   logic        aw_sent;
   logic [35:0] aw_out;
-  logic [3:0]  aw_length_before;
 
   assign aw_allowed = !aw_busy
                    && ((w_bursts_owed != 2'd2) || w_burst_closed)
                    && ((b_owed < BURSTS_IN_FLIGHT) || b_accepted);
   assign aw_ready   = flush || (aw_skid_ready && aw_allowed);
+  assign aw_take    = aw_valid && aw_allowed && !flush && aw_skid_ready;
 
   sre_skid_out #(
     .WIDTH (36)
@@ -142,8 +144,13 @@ module sre_noc_master_axi (
   assign noc_awaddr = {aw_out[35:4], 8'd0};
   assign noc_awlen  = {4'd0, aw_out[3:0]};
 
+  // An address taken while the link is up is on offer from the next edge
   always_ff @(posedge clk) begin
-    aw_length_before <= aw_out[3:0];
+    if (!port_rst_n) begin
+      aw_offered <= 1'b0;
+    end else begin
+      aw_offered <= aw_take && link_rst_n;
+    end
   end
 
   // ---------------------------------------------------------------------------
@@ -156,8 +163,9 @@ module sre_noc_master_axi (
   logic w_fill_last;
   logic w_strobe;
 
-  // Beats leave only for bursts whose address the NoC has accepted
-  assign w_allowed = (w_beats_ahead != 6'd0) || aw_sent;
+  // A burst's beats may leave once its address is on offer, because the NoC
+  // may wait for WVALID before it raises AWREADY
+  assign w_allowed = (w_beats_ahead != 6'd0) || aw_offered;
   assign w_ready   = flush || (w_skid_ready && w_allowed);
   assign w_take    = w_valid && w_allowed && !flush && w_skid_ready;
 
@@ -300,13 +308,13 @@ module sre_noc_master_axi (
         w_beat <= w_burst_closed ? 4'd0 : w_beat + 4'd1;
       end
 
-      case ({aw_sent, w_burst_closed})
+      case ({aw_offered, w_burst_closed})
         2'b10: begin
           w_bursts_owed <= w_bursts_owed + 2'd1;
           if (w_bursts_owed == 2'd0) begin
-            w_head_length <= aw_length_before;
+            w_head_length <= aw_out[3:0];
           end else begin
-            w_next_length <= aw_length_before;
+            w_next_length <= aw_out[3:0];
           end
         end
         2'b01: begin
@@ -315,10 +323,10 @@ module sre_noc_master_axi (
         end
         2'b11: begin
           if (w_bursts_owed == 2'd1) begin
-            w_head_length <= aw_length_before;
+            w_head_length <= aw_out[3:0];
           end else begin
             w_head_length <= w_next_length;
-            w_next_length <= aw_length_before;
+            w_next_length <= aw_out[3:0];
           end
         end
         default: begin
@@ -342,7 +350,7 @@ module sre_noc_master_axi (
       w_beats_ahead <= 6'd0;
     end else begin
       w_beats_ahead <= w_beats_ahead
-                     + (aw_sent ? {2'd0, aw_length_before} + 6'd1 : 6'd0)
+                     + (aw_offered ? {2'd0, aw_out[3:0]} + 6'd1 : 6'd0)
                      - {5'd0, w_take};
     end
   end

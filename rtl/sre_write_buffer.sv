@@ -17,6 +17,7 @@ module sre_write_buffer #(
   input  logic             out_ready,
   output logic [WIDTH-1:0] out_data,
   output logic             full_next,
+  output logic             empty_next,
   output logic             empty
 );
 
@@ -31,6 +32,7 @@ module sre_write_buffer #(
   assign head_valid_next  = spare_valid_q | in_valid | (head_valid_q & !pop);
   assign spare_valid_next = spare_valid_q ? (!pop | in_valid) : (in_valid & head_valid_q & !pop);
   assign full_next        = head_valid_next & spare_valid_next;
+  assign empty_next       = !head_valid_next & !spare_valid_next;
   assign empty            = !head_valid_q & !spare_valid_q;
 
   always_ff @(posedge clk) begin

@@ -31,6 +31,7 @@ module tb_frame_datapath;
   logic [15:0]  desc_frame;
   logic         walk_done;
   logic         frd_valid;
+  logic         frd_more;
   logic         frd_ready;
   logic [127:0] frd_data;
   logic         mask_rd_en;
@@ -72,6 +73,7 @@ module tb_frame_datapath;
     .desc_frame      (desc_frame),
     .walk_done       (walk_done),
     .frd_valid       (frd_valid),
+    .frd_more        (frd_more),
     .frd_ready       (frd_ready),
     .frd_data        (frd_data),
     .mask_rd_en      (mask_rd_en),
@@ -86,6 +88,7 @@ module tb_frame_datapath;
     .unpack_ready    (unpack_ready),
     .fwr_valid       (fwr_valid),
     .fwr_ready       (fwr_ready),
+    .fwr_empty       (1'b1),
     .fwr_data        (fwr_data),
     .fwr_last        (fwr_last),
     .fwr_discard     (fwr_discard),
@@ -406,10 +409,19 @@ module tb_frame_datapath;
     end
   end
 
+  logic frd_promised = 1'b0;
+
+  function automatic logic frd_offer(int beat);
+    return beat < frames * FRAME_BEATS && (paced ? beat < paced_arrived : $urandom_range(99) < frd_rate);
+  endfunction
+
+  assign frd_more = (frd_valid & !frd_ready) | frd_promised;
+
   always @(negedge clk) begin
     if (!job_running) begin
       desc_valid <= 1'b0;
       frd_valid  <= 1'b0;
+      frd_promised <= 1'b0;
       rq_valid   <= 1'b0;
       walk_done  <= 1'b0;
       fwr_ready  <= 1'b0;
@@ -425,14 +437,19 @@ module tb_frame_datapath;
       end
       walk_done <= desc_next == frames;
 
+      // A promised beat is offered at the next chance, so that frd_more can
+      // announce it a cycle ahead as the read FIFO does
       if (!frd_valid || frd_fire) begin
-        if (frd_next < frames * FRAME_BEATS
-            && (paced ? frd_next < paced_arrived : $urandom_range(99) < frd_rate)) begin
-          frd_valid <= 1'b1;
-          frd_data  <= read_beat[frd_next];
+        if (frd_next < frames * FRAME_BEATS && (frd_promised || frd_offer(frd_next))) begin
+          frd_valid    <= 1'b1;
+          frd_data     <= read_beat[frd_next];
+          frd_promised <= frd_offer(frd_next + 1);
         end else begin
-          frd_valid <= 1'b0;
+          frd_valid    <= 1'b0;
+          frd_promised <= frd_offer(frd_next);
         end
+      end else if (!frd_promised) begin
+        frd_promised <= frd_offer(frd_next + 1);
       end
 
       if (!rq_valid || rq_fire) begin
