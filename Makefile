@@ -740,6 +740,32 @@ signoff-1.2: $(RELEASE_BUILT)
 signoff-2.0: $(RELEASE_BUILT) $(RELEASE_2_0_BUILT)
 	$(call RELEASE_SIGNOFF,ocelot_sre_2_0,release_2_0,check-place check-final clock-report scan-shift port-buffers,base,$(RELEASE_2_0_TREE))
 
+# The 1.0625 GHz grade (release 2.1) is the same layout timed with clk_core at
+# 941.176 ps under that grade's limits. The project scripts of make signoff
+# measure the layout alone and are not run again.
+GRADE_1062_DESIGN  := build/grade_1062/design.json
+GRADE_1062_SIGNOFF := build/signoff/grade_1062
+
+.PHONY: signoff-1062 handoff-1062
+
+$(GRADE_1062_DESIGN): design.json
+	@mkdir -p $(@D)
+	$(call design_at,0.94118,$@)
+
+signoff-1062: $(RESULTS)/6_final.gds $(RELEASE_2_0_DEF) $(GRADE_1062_DESIGN)
+	signoff run signoff/ocelot_sre_1062.toml -j $(CHECK_JOBS) --out $(GRADE_1062_SIGNOFF)
+
+$(GRADE_1062_SIGNOFF)/report.json: $(RESULTS)/6_final.gds
+	$(MAKE) --no-print-directory signoff-1062
+
+# The hand-off set of the 1.0625 GHz grade, from the same layout with that
+# grade's constraints and sign-off run. The layout and its settings are taken
+# as they are, so the other grade's constraints rebuild nothing.
+handoff-1062: $(GRADE_1062_SIGNOFF)/report.json
+	$(MAKE) --no-print-directory handoff -o $(RESULTS)/6_final.gds -o $(SETTINGS) GRADE=1062 \
+	  FUNC_SDC=build/grade_1062/constraints/func.sdc HANDOFF=build/handoff_1062 \
+	  HANDOFF_SIGNOFF=$(GRADE_1062_SIGNOFF) HANDOFF_WORK=$(BUILD)/handoff_1062
+
 # The parasitics and hold reports of the clock report and the hand-off come
 # from the sign-off run on this layout.
 $(SIGNOFF_OUT)/report.json: $(RESULTS)/6_final.gds
