@@ -232,6 +232,14 @@ bench-faults-1.2:
 
 .PHONY: bench-faults bench-faults-1.2
 
+# Bench runs at crossing FIFO depths 6, 8 and 10 and at the clk_core periods of
+# both grades. RUNS picks runs by name, all of design.json by default.
+RUNS ?=
+
+.PHONY: bench-depths
+bench-depths:
+	scripts/bench_depths.sh build/bench_depths $(RUNS)
+
 # Proofs about mutants that the benches do not catch (tests/proofs/cases.txt).
 # Each case runs alone, so that make -j runs them side by side, and the target
 # fails when any case ends otherwise than its expected outcome.

@@ -3,7 +3,9 @@
 // Self-checking top-level testbench of Ocelot-SRE
 // ============================================================================
 
-module ocelot_sre_tb;
+module ocelot_sre_tb #(
+  parameter int CROSSING_FIFO_DEPTH = 6
+);
 
   timeunit 1ns;
   timeprecision 1ps;
@@ -233,7 +235,16 @@ module ocelot_sre_tb;
     end
   end
 
+  // The design's parameters stay at their defaults in the sign-off build, which
+  // also runs this bench on netlists that have none. Only a build that defines
+  // SRE_TB_SETS_DEPTH passes the depth on.
+`ifdef SRE_TB_SETS_DEPTH
+  ocelot_sre #(
+    .CROSSING_FIFO_DEPTH (CROSSING_FIFO_DEPTH)
+  ) dut (
+`else
   ocelot_sre dut (
+`endif
     .clk_core       (clk_core),
     .clk_cfg        (clk_cfg),
     .clk_noc        (clk_noc),
@@ -568,6 +579,17 @@ module ocelot_sre_tb;
     hub.fabric_salt = seed;
 
     $timeformat(-9, 1, " ns", 0);
+    // Crossing FIFO depth
+    $display("%0t crossing FIFO depth %0d", $time, CROSSING_FIFO_DEPTH);
+`ifdef SRE_TB_SETS_DEPTH
+    if (dut.CROSSING_FIFO_DEPTH != CROSSING_FIFO_DEPTH)
+      fail($sformatf("CROSSING_FIFO_DEPTH is %0d in the design, %0d in the bench", dut.CROSSING_FIFO_DEPTH, CROSSING_FIFO_DEPTH));
+`else
+    if (CROSSING_FIFO_DEPTH != 6) begin
+      fail($sformatf("CROSSING_FIFO_DEPTH %0d asked for, but this build leaves the design at 6", CROSSING_FIFO_DEPTH));
+      finish_bench();
+    end
+`endif
     runs = new();
     clocks_on = 1'b1;
     runs.power_on_reset();
