@@ -392,6 +392,8 @@ module ocelot_sre_tb #(
   sre_tb_csr_master csr (
     .clk         (csr_clock),
     .rst_ctl_n   (rst_ctl_n),
+    .rst_core_n  (rst_core_n),
+    .scan_mode   (scan_mode),
     .judge       (judge),
     .csr_awvalid (csr_awvalid),
     .csr_awready (csr_awready),

@@ -6,6 +6,8 @@
 module sre_tb_csr_master (
   input  logic        clk,
   input  logic        rst_ctl_n,
+  input  logic        rst_core_n,
+  input  logic        scan_mode,
   input  logic        judge,
 
   output logic        csr_awvalid,
@@ -32,6 +34,9 @@ module sre_tb_csr_master (
 
   localparam int LAG_CYCLES   = 3;
 
+  // A request launched at a rising edge appears this long after it
+  localparam realtime LAUNCH_NS = 0.001;
+
   localparam int ORDER_TOGETHER     = 0;
   localparam int ORDER_ADDRESS_LEAD = 1;
   localparam int ORDER_DATA_LEAD    = 2;
@@ -41,6 +46,12 @@ module sre_tb_csr_master (
   int      errors            = 0;
   realtime write_response_ns = 0.0;
   event    write_taken_event;
+
+  // A request raised just after a rising edge instead of at a falling edge,
+  // so that the next rising edge is the first to sample it
+  bit      launch_after_rise = 1'b0;
+  realtime launch_edge_ns    = -1.0;
+  event    launch_event;
 
   initial begin
     csr_awvalid = 1'b0;
@@ -128,6 +139,16 @@ module sre_tb_csr_master (
     {awready, wready, bvalid, bresp, arready, rvalid, rdata, rresp} = u_sampler.at_edge();
   endfunction
 
+  task automatic launch();
+    if (launch_after_rise) begin
+      @(posedge clk);
+      launch_edge_ns = $realtime;
+      #(LAUNCH_NS);
+    end else begin
+      @(negedge clk);
+    end
+  endtask
+
   // --------------------------------------------------------------------------
   // Write channel
   // --------------------------------------------------------------------------
@@ -146,13 +167,14 @@ module sre_tb_csr_master (
       cycles         = 0;
       write_response = 2'b11;
 
-      @(negedge clk);
+      launch();
       csr_awaddr = write_address;
       csr_wdata  = write_data;
       csr_wstrb  = write_strobe;
       csr_bready = 1'b1;
       if (write_order != ORDER_DATA_LEAD) csr_awvalid = 1'b1;
       if (write_order != ORDER_ADDRESS_LEAD) csr_wvalid = 1'b1;
+      if (launch_after_rise) -> launch_event;
 
       while (!response_done) begin
         @(posedge clk);
@@ -161,8 +183,8 @@ module sre_tb_csr_master (
         if (csr_awvalid && awready === 1'b1) address_done = 1'b1;
         if (csr_wvalid && wready === 1'b1) data_done = 1'b1;
         if (address_done && data_done && (csr_awvalid || csr_wvalid)) -> write_taken_event;
-        if (bvalid === 1'b1 && csr_bready) begin
-          if (!(address_done && data_done)) fail($sformatf("write response at %h before address and data were taken", write_address));
+        // A response ahead of the transfer is the response monitor's error, and the request stays up
+        if (bvalid === 1'b1 && csr_bready && address_done && data_done) begin
           write_response    = bresp;
           write_response_ns = $realtime;
           response_done     = 1'b1;
@@ -201,18 +223,18 @@ module sre_tb_csr_master (
       read_data     = '0;
       read_response = 2'b11;
 
-      @(negedge clk);
+      launch();
       csr_araddr  = read_address;
       csr_arvalid = 1'b1;
       csr_rready  = 1'b1;
+      if (launch_after_rise) -> launch_event;
 
       while (!data_done) begin
         @(posedge clk);
         sample();
         cycles++;
         if (csr_arvalid && arready === 1'b1) address_done = 1'b1;
-        if (rvalid === 1'b1 && csr_rready) begin
-          if (!address_done) fail($sformatf("read data at %h before the address was taken", read_address));
+        if (rvalid === 1'b1 && csr_rready && address_done) begin
           if ($isunknown({rdata, rresp})) fail($sformatf("read of %h returns unknown bits", read_address));
           read_data     = rdata;
           read_response = rresp;
@@ -228,6 +250,82 @@ module sre_tb_csr_master (
         if (data_done) csr_rready = 1'b0;
       end
       read_replies++;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Responses against transfers
+  // --------------------------------------------------------------------------
+
+  // Each handshake seen at the pins counts once, and every response must
+  // answer one counted transfer. The responses of an edge answer transfers of
+  // earlier edges, so they are judged before that edge's handshakes count.
+  int addresses_written  = 0;
+  int data_written       = 0;
+  int writes_answered    = 0;
+  int addresses_read     = 0;
+  int reads_answered     = 0;
+  bit stray_write        = 1'b0;
+  bit stray_read         = 1'b0;
+  int core_release_edges = 100;
+
+  always @(posedge clk) begin
+    logic [40:0] outputs;
+    bit          write_owed;
+    bit          read_owed;
+    bit          aw_fire;
+    bit          w_fire;
+    bit          ar_fire;
+
+    outputs = u_sampler.at_edge();
+    aw_fire = csr_awvalid && outputs[40] === 1'b1;
+    w_fire  = csr_wvalid && outputs[39] === 1'b1;
+    ar_fire = csr_arvalid && outputs[35] === 1'b1;
+
+    if (rst_ctl_n !== 1'b1) begin
+      addresses_written = 0;
+      data_written      = 0;
+      writes_answered   = 0;
+      addresses_read    = 0;
+      reads_answered    = 0;
+      stray_write       = 1'b0;
+      stray_read        = 1'b0;
+    end else begin
+      write_owed = addresses_written > writes_answered && data_written > writes_answered;
+      read_owed  = addresses_read > reads_answered;
+      if (outputs[38] === 1'b1 && !write_owed) begin
+        if (judge && !stray_write)
+          fail($sformatf("write response with no write transfer owed (%0d addresses and %0d data taken, %0d answered)",
+                         addresses_written, data_written, writes_answered));
+        stray_write = 1'b1;
+      end else if (outputs[38] === 1'b1 && csr_bready) begin
+        writes_answered++;
+      end
+      if (outputs[38] !== 1'b1) stray_write = 1'b0;
+      if (outputs[34] === 1'b1 && !read_owed) begin
+        if (judge && !stray_read)
+          fail($sformatf("read response with no read transfer owed (%0d addresses taken, %0d answered)",
+                         addresses_read, reads_answered));
+        stray_read = 1'b1;
+      end else if (outputs[34] === 1'b1 && csr_rready) begin
+        reads_answered++;
+      end
+      if (outputs[34] !== 1'b1) stray_read = 1'b0;
+
+      if (aw_fire) addresses_written++;
+      if (w_fire) data_written++;
+      if (ar_fire) addresses_read++;
+    end
+
+    // The readies rise on the second edge after a core reset ends, outside scan mode
+    if (rst_core_n !== 1'b1) core_release_edges = 0;
+    else if (core_release_edges < 100) core_release_edges++;
+    if (judge && (aw_fire || w_fire || ar_fire)) begin
+      if (rst_core_n !== 1'b1)
+        fail($sformatf("AXI4-Lite transfer taken with rst_core_n asserted (aw %b w %b ar %b)", aw_fire, w_fire, ar_fire));
+      else if (!scan_mode && core_release_edges <= 2)
+        fail($sformatf("AXI4-Lite transfer taken on edge %0d after the core reset release (aw %b w %b ar %b)",
+                       core_release_edges, aw_fire, w_fire, ar_fire));
     end
   end
 

@@ -57,13 +57,17 @@ class sre_tb_runs;
     reg_write(REG_TABLE_INDEX, 32'd0);
     for (int i = 0; i < table_length; i++) reg_write(REG_TABLE_DATA, table_entries[i]);
     reg_write(REG_TABLE_LEN, 32'(table_length));
+    describe_table();
+  endtask
+
+  function void describe_table();
     hub.forget_frames();
     for (int i = 0; i < table_length; i++) begin
       for (int f = 0; f < entry_frames(table_entries[i]); f++) begin
         hub.describe_frame(entry_start(table_entries[i]) + f, entry_class(table_entries[i]), entry_region(table_entries[i]));
       end
     end
-  endtask
+  endfunction
 
   task load_masks(int first_class, int count);
     reg_write(REG_MASK_INDEX, 32'(first_class) << 5);
@@ -1855,6 +1859,75 @@ class sre_tb_runs;
     check_snapshot(status);
     wait_released();
     acks.set_region(10, 8.0);
+    run_snapshot();
+
+    requests_across_core_reset();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // AXI4-Lite request held across the start of a core reset
+  // --------------------------------------------------------------------------
+
+  // The request rises just after a clk_ctl_out rising edge, and rst_core_n
+  // falls before the next one, which the slave still gets. The master sees
+  // every ready low there and keeps the request up through the reset.
+  localparam int HELD_OFFSETS = 6;
+
+  task request_across_core_reset(bit is_write, logic [31:0] entry, realtime offset, int reset_cycles);
+    logic [31:0] data;
+    logic [1:0]  response;
+    string       what;
+
+    what = $sformatf("%s held with rst_core_n asserted %0.3f ns after the edge for %0d cycles",
+                     is_write ? "TABLE_DATA write" : "ID read", offset, reset_cycles);
+    csr.launch_after_rise = 1'b1;
+    fork
+      begin
+        if (is_write) csr.write(REG_TABLE_DATA, entry, 4'hf, response);
+        else csr.read(REG_ID, data, response);
+      end
+      begin
+        @(csr.launch_event);
+        #(csr.launch_edge_ns + offset - $realtime);
+        set_reset(RESET_CORE, 1'b0);
+        #(real'(reset_cycles) * core_period);
+        set_reset(RESET_CORE, 1'b1);
+      end
+    join
+    csr.launch_after_rise = 1'b0;
+    last_image_bits = 0;
+
+    if (response !== OKAY) fail($sformatf("%s: answered %b", what, response));
+    if (!is_write && data !== 32'h5352_0001) fail($sformatf("%s: ID reads %h", what, data));
+    wait_released();
+  endtask
+
+  task requests_across_core_reset();
+    realtime     offsets [HELD_OFFSETS];
+    int          lengths [3] = '{6, 30, 13};
+    logic [31:0] index;
+
+    offsets = '{0.001, 0.35 * core_period, core_period - 0.001, core_period + 0.001,
+                1.6 * core_period, 2.0 * core_period - 0.002};
+
+    note("A TABLE_DATA write or an ID read held across the start of a core reset is taken and answered once");
+    table_length = 0;
+    for (int k = 0; k < HELD_OFFSETS; k++) add_entry(4000 + 10 * k, 1, (k % 2 == 0) ? 0 : 6, 20 + k);
+    reg_write(REG_TABLE_INDEX, 32'd0);
+    /* verilator unroll_disable */
+    for (int k = 0; k < HELD_OFFSETS; k++) begin
+      request_across_core_reset(1'b1, table_entries[k], offsets[k], lengths[k % 3]);
+      reg_read(REG_TABLE_INDEX, index);
+      if (index !== 32'(k + 1)) begin
+        fail($sformatf("TABLE_INDEX reads %0d after TABLE_DATA write %0d held across a core reset, expected %0d", index, k, k + 1));
+        reg_write(REG_TABLE_INDEX, 32'(k + 1));
+      end
+      request_across_core_reset(1'b0, 32'h0, offsets[k], lengths[(k + 1) % 3]);
+    end
+
+    // The entries must sit at their own indices
+    reg_write(REG_TABLE_LEN, 32'(table_length));
+    describe_table();
     run_snapshot();
   endtask
 
