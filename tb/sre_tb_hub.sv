@@ -39,9 +39,19 @@ module sre_tb_hub
   // --------------------------------------------------------------------------
 
   int     read_latency     = 6;
+  int     read_spread      = 0;
   int     response_latency = 4;
   int     read_queue_depth = 4;
   int     stall_percent    = 0;
+
+  // Commands overlap by default. A serial hub takes a command only once no
+  // read or write beat of an earlier one is left to transfer, and in the
+  // second serial mode also once every frame write has been answered.
+  localparam int COMMANDS_OVERLAP   = 0;
+  localparam int COMMANDS_SERIAL    = 1;
+  localparam int COMMANDS_ANSWERED  = 2;
+
+  int     command_mode     = COMMANDS_OVERLAP;
 
   int     errors           = 0;
   longint cycle            = 0;
@@ -244,7 +254,7 @@ module sre_tb_hub
       if (frame_class.exists(frame) && frame_class[frame] >= 8 && region_frozen[frame_region[frame]] !== 1'b1)
         fail($sformatf("block RAM frame %0d read before region %0d is frozen", frame, frame_region[frame]));
       read_queue.push_back(frame);
-      read_due.push_back(cycle + read_latency);
+      read_due.push_back(cycle + read_latency + (read_spread > 0 ? $urandom_range(read_spread) : 0));
     end else begin
       write_log.push_back(frame);
       writes_outstanding++;
@@ -363,7 +373,12 @@ module sre_tb_hub
       end
 
       // A valid stays up until its transfer, with the same data
-      next_cmd_ready = read_queue.size() < read_queue_depth && !stall();
+      case (command_mode)
+        COMMANDS_SERIAL:   next_cmd_ready = read_queue.size() == 0 && write_queue.size() == 0 && !stall();
+        COMMANDS_ANSWERED: next_cmd_ready = read_queue.size() == 0 && write_queue.size() == 0
+                                            && writes_outstanding == 0 && !stall();
+        default:           next_cmd_ready = read_queue.size() < read_queue_depth && !stall();
+      endcase
       if (!(frm_rd_valid && !read_fire)) begin
         if (read_queue.size() > 0 && cycle >= read_due[0] && !stall()) begin
           next_rd_valid = 1'b1;

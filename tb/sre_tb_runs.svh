@@ -1619,6 +1619,93 @@ class sre_tb_runs;
     ddr.stall_percent = 0;
     change_core_period(core_period / 3.0);
     run_snapshot();
+
+    restores_with_serial_hub();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Restore with a hub that executes one command at a time
+  // --------------------------------------------------------------------------
+
+  localparam longint SERIAL_BASE = 40'h00_0d00_0000;
+
+  // Image beats at the base, as an earlier snapshot would have left them
+  function void place_image(int bits);
+    for (int j = 0; j < (bits + BEAT_BITS - 1) / BEAT_BITS; j++)
+      ddr.memory_set(image_base + 16 * j, {$urandom, $urandom, $urandom, $urandom});
+  endfunction
+
+  // A job that the ports hold up is reported, then ended by the reset of one
+  // port, so that the run goes on
+  task wait_job_or_reset(output logic [31:0] status, output bit ended, input realtime limit_ns, input int port,
+                         input string what);
+    realtime deadline;
+    string   ports;
+    deadline = $realtime + limit_ns;
+    reg_read(REG_STATUS, status);
+    while ((status[0] !== 1'b0 || status[1] !== 1'b1) && $realtime < deadline) begin
+      #(20.0);
+      reg_read(REG_STATUS, status);
+    end
+    ended = status[0] === 1'b0 && status[1] === 1'b1;
+    if (!ended) begin
+      ports = $sformatf("frm_cmd_valid %b write %b, frm_rd_valid %b ready %b, noc_awvalid %b noc_wvalid %b",
+                        frm_cmd_valid, frm_cmd_write, frm_rd_valid, frm_rd_ready, noc_awvalid, noc_wvalid);
+      fail($sformatf("%s: job still running after %0.0f ns, STATUS %h (%s, hub has %0d read and %0d write beats left)",
+                     what, limit_ns, status, ports, hub.read_queue.size() * FRAME_BEATS - hub.read_beat,
+                     hub.write_queue.size() * FRAME_BEATS - hub.write_beat));
+      set_reset(port, 1'b0);
+      #(RESET_NS);
+      set_reset(port, 1'b1);
+    end
+    wait_job(status);
+  endtask
+
+  task serial_restore(int mode, int restore_bits, realtime limit_ns, string what);
+    logic [31:0] status;
+    bit          ended;
+
+    hub.command_mode = mode;
+    hub.read_latency = 0;
+    hub.read_spread  = 2;
+    reg_write(REG_RESTORE_BITS, 32'(restore_bits));
+    predict_restore(restore_bits);
+    start_job(OP_RESTORE);
+    wait_job_or_reset(status, ended, limit_ns, RESET_CFG, what);
+    if (ended) begin
+      check_restore(status, restore_bits);
+      expect_value($sformatf("status code of %s", what), int'(status[7:4]), CODE_DONE);
+    end
+    wait_released();
+    hub.command_mode = hub.COMMANDS_OVERLAP;
+    hub.read_latency = 6;
+    hub.read_spread  = 0;
+  endtask
+
+  task restores_with_serial_hub();
+    set_base(SERIAL_BASE);
+
+    note("Restore of one full-mask frame with a hub that takes a command only once no beat is left to transfer");
+    for (int b = 0; b < FRAME_BEATS; b++) masks[0][b] = '1;
+    load_masks(0, 1);
+    table_length = 0;
+    add_entry(16'h16, 1, 0, 0);
+    load_table();
+    place_image(2880);
+    mutate_fabric(3);
+    serial_restore(hub.COMMANDS_SERIAL, 2880, 10000.0, "one-frame restore with a serial hub");
+
+    note("Restore of 12 frames of five classes with a hub that also waits for each frame write response");
+    table_length = 0;
+    add_entry(16'h120, 3, 0, 12);
+    add_entry(16'h140, 2, 1, 13);
+    add_entry(16'h160, 4, 12, 14);
+    add_entry(16'h180, 1, 3, 15);
+    add_entry(16'h1a0, 2, 2, 16);
+    load_table();
+    place_image(int'(table_bits()));
+    mutate_fabric(3);
+    serial_restore(hub.COMMANDS_ANSWERED, int'(table_bits()), 20000.0, "12-frame restore with a hub that waits for responses");
   endtask
 
   // The clock changes between jobs, after a falling edge, so no phase is cut short
