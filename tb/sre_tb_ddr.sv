@@ -54,6 +54,14 @@ module sre_tb_ddr
   int      response_batch    = 0;
   realtime response_hold_ns  = 400.0;
 
+  // AWREADY only in a cycle with WVALID high, as AXI4 lets a slave wait for
+  // WVALID before it accepts the address
+  bit      aw_waits_for_w    = 1'b0;
+
+  // A master must offer the beats of a burst without waiting for AWREADY, and
+  // an address for each beat it offers. Either wait ends within this bound.
+  localparam int OFFER_WAIT_CYCLES = 100;
+
   int      errors            = 0;
   longint  cycle             = 0;
 
@@ -125,8 +133,13 @@ module sre_tb_ddr
   int      core_reset_edges = 0;
   bit      reset_reported   = 1'b0;
 
+  int      address_wait     = 0;
+  int      beat_wait        = 0;
+  logic    awready_q        = 1'b0;
+
+  assign noc_awready = awready_q && (!aw_waits_for_w || noc_wvalid === 1'b1);
+
   initial begin
-    noc_awready = 1'b0;
     noc_wready  = 1'b0;
     noc_bvalid  = 1'b0;
     noc_bresp   = OKAY;
@@ -206,13 +219,15 @@ module sre_tb_ddr
   logic         held_ar = 1'b0;
   logic [47:0]  held_ar_payload;
 
+  // A beat held from before a core reset may still need its address, which
+  // is then offered in the reset
   function automatic void check_offers(bit in_core_reset);
     if (held_aw && (awvalid !== 1'b1 || {awaddr, awlen} !== held_aw_payload)) fail("write address withdrawn or changed before it was taken");
     if (held_w && (wvalid !== 1'b1 || {wdata, wstrb, wlast} !== held_w_payload)) fail("write beat withdrawn or changed before it was taken");
     if (held_ar && (arvalid !== 1'b1 || {araddr, arlen} !== held_ar_payload)) fail("read address withdrawn or changed before it was taken");
     if (in_core_reset) begin
       if ({bready, rready} !== 2'b00) fail($sformatf("AXI4 ready high in core reset (bready %b rready %b)", bready, rready));
-      if (awvalid === 1'b1 && !held_aw) fail("write address offered in core reset");
+      if (awvalid === 1'b1 && !held_aw && !(held_w && aw_address.size() == 0)) fail("write address offered in core reset");
       if (wvalid === 1'b1 && !held_w) fail("write beat offered in core reset");
       if (arvalid === 1'b1 && !held_ar) fail("read address offered in core reset");
     end
@@ -288,7 +303,7 @@ module sre_tb_ddr
       if (judge && core_reset_edges == 0 && $isunknown({awvalid, wvalid, bready, arvalid, rready}))
         fail("AXI4 valid or ready unknown");
 
-      aw_fire = awvalid === 1'b1 && noc_awready;
+      aw_fire = awvalid === 1'b1 && awready_q && (!aw_waits_for_w || wvalid === 1'b1);
       w_fire  = wvalid === 1'b1 && noc_wready;
       b_fire  = noc_bvalid && bready === 1'b1;
       ar_fire = arvalid === 1'b1 && noc_arready;
@@ -296,6 +311,17 @@ module sre_tb_ddr
 
       hold_offers(aw_fire, w_fire, ar_fire);
       if (aw_fire || w_fire || b_fire || ar_fire || r_fire) last_transfer_ns = $realtime;
+
+      // Order of address and data offers
+      if (awvalid === 1'b1 && !aw_fire && wvalid !== 1'b1 && aw_address.size() == 0) address_wait++;
+      else address_wait = 0;
+      if (judge && address_wait == OFFER_WAIT_CYCLES)
+        fail($sformatf("noc_awvalid high and noc_wvalid low for %0d cycles with no burst owing beats: the master waits for AWREADY before WVALID",
+                       OFFER_WAIT_CYCLES));
+      if (wvalid === 1'b1 && awvalid !== 1'b1 && aw_address.size() == 0) beat_wait++;
+      else beat_wait = 0;
+      if (judge && beat_wait == OFFER_WAIT_CYCLES)
+        fail($sformatf("write beat offered for %0d cycles with no burst address accepted or offered", OFFER_WAIT_CYCLES));
 
       // Write address
       if (aw_fire) begin
@@ -408,7 +434,7 @@ module sre_tb_ddr
   end
 
   always @(negedge clk_noc) begin
-    noc_awready = next_awready;
+    awready_q   = next_awready;
     noc_wready  = next_wready;
     noc_bvalid  = next_bvalid;
     noc_bresp   = next_bresp;

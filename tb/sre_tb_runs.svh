@@ -1267,6 +1267,94 @@ class sre_tb_runs;
     ddr.response_batch = 0;
     change_core_period(core_period / 2.0);
     run_snapshot();
+
+    snapshots_with_address_after_data();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Snapshot with an AXI4 slave that waits for WVALID before AWREADY
+  // --------------------------------------------------------------------------
+
+  localparam longint  AW_AFTER_W_BASE = 40'h00_0e00_0000;
+  localparam realtime OFFER_LIMIT_NS  = 5000.0;
+
+  task snapshot_with_address_after_data(string what);
+    logic [31:0] status;
+    bit          ended;
+    predict_snapshot();
+    start_job(OP_SNAPSHOT);
+    wait_job_or_reset(status, ended, 10000.0, RESET_NOC, what);
+    if (ended) begin
+      check_snapshot(status);
+      expect_value($sformatf("status code of %s", what), int'(status[7:4]), CODE_DONE);
+    end
+    wait_released();
+  endtask
+
+  // rst_core_n falls half a clk_noc cycle after a write beat appears, so the
+  // beat, and perhaps its address, are held through the reset
+  task core_reset_on_write_beat(int beat);
+    logic [31:0] status;
+    realtime     deadline;
+    string       what;
+
+    what = $sformatf("rst_core_n with image beat %0d on offer", beat);
+    predict_snapshot();
+    expected_code = CODE_CORE_RESET;
+    start_job(OP_SNAPSHOT);
+    deadline = $realtime + OFFER_LIMIT_NS;
+    do @(negedge clk_noc);
+    while (!(noc_wvalid === 1'b1 && ddr.data_beats == beat) && $realtime < deadline);
+    if (noc_wvalid !== 1'b1 || ddr.data_beats != beat) begin
+      fail($sformatf("%s: beat not offered within %0.0f ns (%0d beats taken, noc_awvalid %b noc_wvalid %b)",
+                     what, OFFER_LIMIT_NS, ddr.data_beats, noc_awvalid, noc_wvalid));
+      set_reset(RESET_NOC, 1'b0);
+      #(RESET_NS);
+      set_reset(RESET_NOC, 1'b1);
+      wait_job(status);
+      wait_released();
+      return;
+    end
+    set_reset(RESET_CORE, 1'b0);
+    #(RESET_NS);
+    set_reset(RESET_CORE, 1'b1);
+    last_image_bits = 0;
+    wait_released();
+    reg_read(REG_STATUS, status);
+    check_snapshot(status);
+  endtask
+
+  task snapshots_with_address_after_data();
+    watchdog_ns        = $realtime + 80000.0;
+    hub.read_latency   = 0;
+    ddr.latency_ns     = 0.0;
+    ddr.aw_waits_for_w = 1'b1;
+    set_base(AW_AFTER_W_BASE);
+    fill_class_bits(2, 48);
+    load_masks(2, 1);
+
+    note("Snapshot of two frames, 18 beats, with an AXI4 slave that raises AWREADY only with WVALID high");
+    table_length = 0;
+    add_entry(40, 2, 2, 3);
+    load_table();
+    snapshot_with_address_after_data("two-frame snapshot with AWREADY after WVALID");
+
+    note("Snapshot of 63 beats, the last burst of 15, with AWREADY only with WVALID high");
+    table_length = 0;
+    add_entry(40, 2, 2, 3);
+    add_entry(1000, 2, 0, 4);
+    load_table();
+    snapshot_with_address_after_data("63-beat snapshot with AWREADY after WVALID");
+
+    note("rst_core_n with a write beat on offer, first, mid-burst and first of the second burst, AWREADY only with WVALID high");
+    core_reset_on_write_beat(0);
+    core_reset_on_write_beat(7);
+    core_reset_on_write_beat(16);
+
+    ddr.aw_waits_for_w = 1'b0;
+    ddr.latency_ns     = 100.0;
+    hub.read_latency   = 6;
+    run_snapshot();
   endtask
 
   // --------------------------------------------------------------------------
