@@ -695,7 +695,10 @@ class sre_tb_runs;
     set_reset(RESET_NOC, 1'b0);
     #(6.0);
     judge = 1'b1;
-    #(24.0);
+    // At power-on the release comes 30.25 ns after the clocks start, at least
+    // 250 ps from a rising edge of every clock at both clk_core periods. A
+    // release on an edge is taken on that edge or the next by event order alone.
+    #(24.25);
     set_reset(RESET_CORE, 1'b1);
     set_reset(RESET_CFG, 1'b1);
     set_reset(RESET_NOC, 1'b1);
