@@ -57,13 +57,17 @@ class sre_tb_runs;
     reg_write(REG_TABLE_INDEX, 32'd0);
     for (int i = 0; i < table_length; i++) reg_write(REG_TABLE_DATA, table_entries[i]);
     reg_write(REG_TABLE_LEN, 32'(table_length));
+    describe_table();
+  endtask
+
+  function void describe_table();
     hub.forget_frames();
     for (int i = 0; i < table_length; i++) begin
       for (int f = 0; f < entry_frames(table_entries[i]); f++) begin
         hub.describe_frame(entry_start(table_entries[i]) + f, entry_class(table_entries[i]), entry_region(table_entries[i]));
       end
     end
-  endtask
+  endfunction
 
   task load_masks(int first_class, int count);
     reg_write(REG_MASK_INDEX, 32'(first_class) << 5);
@@ -691,7 +695,10 @@ class sre_tb_runs;
     set_reset(RESET_NOC, 1'b0);
     #(6.0);
     judge = 1'b1;
-    #(24.0);
+    // At power-on the release comes 30.25 ns after the clocks start, at least
+    // 250 ps from a rising edge of every clock at both clk_core periods. A
+    // release on an edge is taken on that edge or the next by event order alone.
+    #(24.25);
     set_reset(RESET_CORE, 1'b1);
     set_reset(RESET_CFG, 1'b1);
     set_reset(RESET_NOC, 1'b1);
@@ -1263,6 +1270,94 @@ class sre_tb_runs;
     ddr.response_batch = 0;
     change_core_period(core_period / 2.0);
     run_snapshot();
+
+    snapshots_with_address_after_data();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Snapshot with an AXI4 slave that waits for WVALID before AWREADY
+  // --------------------------------------------------------------------------
+
+  localparam longint  AW_AFTER_W_BASE = 40'h00_0e00_0000;
+  localparam realtime OFFER_LIMIT_NS  = 5000.0;
+
+  task snapshot_with_address_after_data(string what);
+    logic [31:0] status;
+    bit          ended;
+    predict_snapshot();
+    start_job(OP_SNAPSHOT);
+    wait_job_or_reset(status, ended, 10000.0, RESET_NOC, what);
+    if (ended) begin
+      check_snapshot(status);
+      expect_value($sformatf("status code of %s", what), int'(status[7:4]), CODE_DONE);
+    end
+    wait_released();
+  endtask
+
+  // rst_core_n falls half a clk_noc cycle after a write beat appears, so the
+  // beat, and perhaps its address, are held through the reset
+  task core_reset_on_write_beat(int beat);
+    logic [31:0] status;
+    realtime     deadline;
+    string       what;
+
+    what = $sformatf("rst_core_n with image beat %0d on offer", beat);
+    predict_snapshot();
+    expected_code = CODE_CORE_RESET;
+    start_job(OP_SNAPSHOT);
+    deadline = $realtime + OFFER_LIMIT_NS;
+    do @(negedge clk_noc);
+    while (!(noc_wvalid === 1'b1 && ddr.data_beats == beat) && $realtime < deadline);
+    if (noc_wvalid !== 1'b1 || ddr.data_beats != beat) begin
+      fail($sformatf("%s: beat not offered within %0.0f ns (%0d beats taken, noc_awvalid %b noc_wvalid %b)",
+                     what, OFFER_LIMIT_NS, ddr.data_beats, noc_awvalid, noc_wvalid));
+      set_reset(RESET_NOC, 1'b0);
+      #(RESET_NS);
+      set_reset(RESET_NOC, 1'b1);
+      wait_job(status);
+      wait_released();
+      return;
+    end
+    set_reset(RESET_CORE, 1'b0);
+    #(RESET_NS);
+    set_reset(RESET_CORE, 1'b1);
+    last_image_bits = 0;
+    wait_released();
+    reg_read(REG_STATUS, status);
+    check_snapshot(status);
+  endtask
+
+  task snapshots_with_address_after_data();
+    watchdog_ns        = $realtime + 80000.0;
+    hub.read_latency   = 0;
+    ddr.latency_ns     = 0.0;
+    ddr.aw_waits_for_w = 1'b1;
+    set_base(AW_AFTER_W_BASE);
+    fill_class_bits(2, 48);
+    load_masks(2, 1);
+
+    note("Snapshot of two frames, 18 beats, with an AXI4 slave that raises AWREADY only with WVALID high");
+    table_length = 0;
+    add_entry(40, 2, 2, 3);
+    load_table();
+    snapshot_with_address_after_data("two-frame snapshot with AWREADY after WVALID");
+
+    note("Snapshot of 63 beats, the last burst of 15, with AWREADY only with WVALID high");
+    table_length = 0;
+    add_entry(40, 2, 2, 3);
+    add_entry(1000, 2, 0, 4);
+    load_table();
+    snapshot_with_address_after_data("63-beat snapshot with AWREADY after WVALID");
+
+    note("rst_core_n with a write beat on offer, first, mid-burst and first of the second burst, AWREADY only with WVALID high");
+    core_reset_on_write_beat(0);
+    core_reset_on_write_beat(7);
+    core_reset_on_write_beat(16);
+
+    ddr.aw_waits_for_w = 1'b0;
+    ddr.latency_ns     = 100.0;
+    hub.read_latency   = 6;
+    run_snapshot();
   endtask
 
   // --------------------------------------------------------------------------
@@ -1615,6 +1710,93 @@ class sre_tb_runs;
     ddr.stall_percent = 0;
     change_core_period(core_period / 3.0);
     run_snapshot();
+
+    restores_with_serial_hub();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Restore with a hub that executes one command at a time
+  // --------------------------------------------------------------------------
+
+  localparam longint SERIAL_BASE = 40'h00_0d00_0000;
+
+  // Image beats at the base, as an earlier snapshot would have left them
+  function void place_image(int bits);
+    for (int j = 0; j < (bits + BEAT_BITS - 1) / BEAT_BITS; j++)
+      ddr.memory_set(image_base + 16 * j, {$urandom, $urandom, $urandom, $urandom});
+  endfunction
+
+  // A job that the ports hold up is reported, then ended by the reset of one
+  // port, so that the run goes on
+  task wait_job_or_reset(output logic [31:0] status, output bit ended, input realtime limit_ns, input int port,
+                         input string what);
+    realtime deadline;
+    string   ports;
+    deadline = $realtime + limit_ns;
+    reg_read(REG_STATUS, status);
+    while ((status[0] !== 1'b0 || status[1] !== 1'b1) && $realtime < deadline) begin
+      #(20.0);
+      reg_read(REG_STATUS, status);
+    end
+    ended = status[0] === 1'b0 && status[1] === 1'b1;
+    if (!ended) begin
+      ports = $sformatf("frm_cmd_valid %b write %b, frm_rd_valid %b ready %b, noc_awvalid %b noc_wvalid %b",
+                        frm_cmd_valid, frm_cmd_write, frm_rd_valid, frm_rd_ready, noc_awvalid, noc_wvalid);
+      fail($sformatf("%s: job still running after %0.0f ns, STATUS %h (%s, hub has %0d read and %0d write beats left)",
+                     what, limit_ns, status, ports, hub.read_queue.size() * FRAME_BEATS - hub.read_beat,
+                     hub.write_queue.size() * FRAME_BEATS - hub.write_beat));
+      set_reset(port, 1'b0);
+      #(RESET_NS);
+      set_reset(port, 1'b1);
+    end
+    wait_job(status);
+  endtask
+
+  task serial_restore(int mode, int restore_bits, realtime limit_ns, string what);
+    logic [31:0] status;
+    bit          ended;
+
+    hub.command_mode = mode;
+    hub.read_latency = 0;
+    hub.read_spread  = 2;
+    reg_write(REG_RESTORE_BITS, 32'(restore_bits));
+    predict_restore(restore_bits);
+    start_job(OP_RESTORE);
+    wait_job_or_reset(status, ended, limit_ns, RESET_CFG, what);
+    if (ended) begin
+      check_restore(status, restore_bits);
+      expect_value($sformatf("status code of %s", what), int'(status[7:4]), CODE_DONE);
+    end
+    wait_released();
+    hub.command_mode = hub.COMMANDS_OVERLAP;
+    hub.read_latency = 6;
+    hub.read_spread  = 0;
+  endtask
+
+  task restores_with_serial_hub();
+    set_base(SERIAL_BASE);
+
+    note("Restore of one full-mask frame with a hub that takes a command only once no beat is left to transfer");
+    for (int b = 0; b < FRAME_BEATS; b++) masks[0][b] = '1;
+    load_masks(0, 1);
+    table_length = 0;
+    add_entry(16'h16, 1, 0, 0);
+    load_table();
+    place_image(2880);
+    mutate_fabric(3);
+    serial_restore(hub.COMMANDS_SERIAL, 2880, 10000.0, "one-frame restore with a serial hub");
+
+    note("Restore of 12 frames of five classes with a hub that also waits for each frame write response");
+    table_length = 0;
+    add_entry(16'h120, 3, 0, 12);
+    add_entry(16'h140, 2, 1, 13);
+    add_entry(16'h160, 4, 12, 14);
+    add_entry(16'h180, 1, 3, 15);
+    add_entry(16'h1a0, 2, 2, 16);
+    load_table();
+    place_image(int'(table_bits()));
+    mutate_fabric(3);
+    serial_restore(hub.COMMANDS_ANSWERED, int'(table_bits()), 20000.0, "12-frame restore with a hub that waits for responses");
   endtask
 
   // The clock changes between jobs, after a falling edge, so no phase is cut short
@@ -1855,6 +2037,75 @@ class sre_tb_runs;
     check_snapshot(status);
     wait_released();
     acks.set_region(10, 8.0);
+    run_snapshot();
+
+    requests_across_core_reset();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // AXI4-Lite request held across the start of a core reset
+  // --------------------------------------------------------------------------
+
+  // The request rises just after a clk_ctl_out rising edge, and rst_core_n
+  // falls before the next one, which the slave still gets. The master sees
+  // every ready low there and keeps the request up through the reset.
+  localparam int HELD_OFFSETS = 6;
+
+  task request_across_core_reset(bit is_write, logic [31:0] entry, realtime offset, int reset_cycles);
+    logic [31:0] data;
+    logic [1:0]  response;
+    string       what;
+
+    what = $sformatf("%s held with rst_core_n asserted %0.3f ns after the edge for %0d cycles",
+                     is_write ? "TABLE_DATA write" : "ID read", offset, reset_cycles);
+    csr.launch_after_rise = 1'b1;
+    fork
+      begin
+        if (is_write) csr.write(REG_TABLE_DATA, entry, 4'hf, response);
+        else csr.read(REG_ID, data, response);
+      end
+      begin
+        @(csr.launch_event);
+        #(csr.launch_edge_ns + offset - $realtime);
+        set_reset(RESET_CORE, 1'b0);
+        #(real'(reset_cycles) * core_period);
+        set_reset(RESET_CORE, 1'b1);
+      end
+    join
+    csr.launch_after_rise = 1'b0;
+    last_image_bits = 0;
+
+    if (response !== OKAY) fail($sformatf("%s: answered %b", what, response));
+    if (!is_write && data !== 32'h5352_0001) fail($sformatf("%s: ID reads %h", what, data));
+    wait_released();
+  endtask
+
+  task requests_across_core_reset();
+    realtime     offsets [HELD_OFFSETS];
+    int          lengths [3] = '{6, 30, 13};
+    logic [31:0] index;
+
+    offsets = '{0.001, 0.35 * core_period, core_period - 0.001, core_period + 0.001,
+                1.6 * core_period, 2.0 * core_period - 0.002};
+
+    note("A TABLE_DATA write or an ID read held across the start of a core reset is taken and answered once");
+    table_length = 0;
+    for (int k = 0; k < HELD_OFFSETS; k++) add_entry(4000 + 10 * k, 1, (k % 2 == 0) ? 0 : 6, 20 + k);
+    reg_write(REG_TABLE_INDEX, 32'd0);
+    /* verilator unroll_disable */
+    for (int k = 0; k < HELD_OFFSETS; k++) begin
+      request_across_core_reset(1'b1, table_entries[k], offsets[k], lengths[k % 3]);
+      reg_read(REG_TABLE_INDEX, index);
+      if (index !== 32'(k + 1)) begin
+        fail($sformatf("TABLE_INDEX reads %0d after TABLE_DATA write %0d held across a core reset, expected %0d", index, k, k + 1));
+        reg_write(REG_TABLE_INDEX, 32'(k + 1));
+      end
+      request_across_core_reset(1'b0, 32'h0, offsets[k], lengths[(k + 1) % 3]);
+    end
+
+    // The entries must sit at their own indices
+    reg_write(REG_TABLE_LEN, 32'(table_length));
+    describe_table();
     run_snapshot();
   endtask
 
