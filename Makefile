@@ -130,7 +130,7 @@ clean:
 # Checks
 # ------------------------------------------------------------------------------
 SIGNOFF_CONFIG := signoff/ocelot_sre_1250.toml
-SIGNOFF_OUT    := build/signoff/release_3_0
+SIGNOFF_OUT    := build/signoff/release_3_1
 CHECK_JOBS     := 8
 SETTINGS       := $(BUILD)/objects/asap7/$(DESIGN)/base/vars.tcl
 

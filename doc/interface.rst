@@ -156,7 +156,8 @@ clk_ctl_out is clk_core divided by two. It rises on a rising edge of clk_core, a
 high and low phase lasts exactly one clk_core period. From the third clk_core edge after
 rst_core_n is asserted, clk_ctl_out holds low, and it rises again on the third clk_core
 rising edge after rst_core_n is released. Before that third edge after the assertion it
-may complete one more phase, and the AXI4-Lite readies are already low then. clk_cfg and
+may complete one more phase, and the AXI4-Lite readies fall without waiting for it
+(section 3.2). clk_cfg and
 clk_noc are independent of clk_core and of each other.
 
 3.2 Reset of each domain
@@ -203,8 +204,14 @@ accepts nothing while rst_core_n is asserted, since its clock is stopped. Its ou
 hold the values they had at the last clk_ctl_out edge, and no transfer can complete until
 the clock runs again. Its readies fall with the core's synchronized reset without a clock
 edge, and rise again on the second clk_ctl_out rising edge after that reset ends, because
-a reset synchronizer of the clk_ctl domain passes it on. A command write that was waiting for the core gets SLVERR after the
-reset ends. Its table entry or mask beat may have been stored, but TABLE_INDEX and
+a reset synchronizer of the clk_ctl domain passes it on. The slave takes a request only on
+a clk_ctl_out edge at which it drives the ready high at its pin, so a request that the
+master holds across a core reset is taken once, after the readies rise again, and gets one
+response. On a clk_ctl_out rising edge one clk_core period or more after the assertion the
+readies are low at the master. On an edge less than one clk_core period after it the fall
+races the edge: the slave then takes nothing, while a master that samples the readies
+through a long input delay may still see one high and count its request as taken. A command write that was waiting for the core
+gets SLVERR after the reset ends. Its table entry or mask beat may have been stored, but TABLE_INDEX and
 MASK_INDEX do not advance, so writing it again is safe. The outside AXI4-Lite master must be
 reset with rst_ctl_n, because a transfer in progress is forgotten by the slave. A command
 that the core has not executed when rst_ctl_n is asserted is withdrawn. Each reset must
@@ -219,7 +226,8 @@ Before that, the port's ready outputs stay low and the access waits.
 
 Each port side counts what it owes the partner: read beats of frame read commands sent
 (24 each), write beats of frame write commands sent (24 each), frame write responses,
-AXI4 write beats of write bursts sent, AXI4 write responses and AXI4 read beats. These
+AXI4 write beats of write bursts whose address has been offered, AXI4 write responses and
+AXI4 read beats. These
 counts are cleared only by the port's own reset, which also resets the partner. When a
 job ends early, or after rst_core_n ends, the port side completes what it owes before
 status is posted or a new job can start:
@@ -232,7 +240,8 @@ status is posted or a new job can start:
 - owed frame read beats and frame write responses are accepted and discarded.
 
 Commands and bursts that were not yet offered are dropped. One already offered is held
-until the partner takes it, and then counts as owed like any other.
+until the partner takes it, and then counts as owed like any other. The write beats of a
+burst are owed from the offer of its address.
 
 After rst_core_n the release waits until both port sides owe nothing. The AXI4 master
 side reports this on the third clk_noc edge after the edge of its last owed transfer, and
@@ -384,8 +393,9 @@ A double error in a snapshot is counted in DERR_COUNT and its frame address is k
 ERR_FRAME. The beat is saved as read, without correction, and the job continues.
 
 Image beats are written in INCR bursts of 16 beats, except the last burst of the image,
-which has 1 to 16 beats. The first write beat of a burst is offered only after its write
-address has been accepted. At most eight write bursts are outstanding. BASE is 4 KB aligned,
+which has 1 to 16 beats. The write beats of a burst may be offered from the cycle in which
+its write address is offered, before AWREADY, and an address on offer is held until it is
+taken. At most eight write bursts are outstanding. BASE is 4 KB aligned,
 so no burst crosses a 4 KB boundary. The job ends after the write response of the last
 burst.
 

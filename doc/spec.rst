@@ -120,6 +120,34 @@ carries the discard flag, and the restore stops with that frame's address. Corre
 beat and encoding it again would turn an uncorrectable error into a valid codeword that the
 fabric could no longer detect.
 
+A restore stalls stages 1 to 8 and the merge register together, from one register decided a
+cycle ahead, when the stream buffer runs short, when the write buffer fills, or, within a
+frame, when a beat waits on the write side and the read FIFO shows no beat for the next
+cycle. The last cause keeps gaps out of the stages while a frame is open, because a hub
+may take a frame's write command only after its last read beat (Interface and Register
+Description, section 4.1). The block then holds the whole frame before any write beat of
+it leaves, as listed in the following table for CROSSING_FIFO_DEPTH D.
+
+=============================== ============
+Place                           Beats
+=============================== ============
+Frame port input skid queue     2
+Read FIFO                       D
+Stages 1 to 8, merge register   9
+Write buffer                    2
+Write FIFO                      D
+Total                           13 + 2D
+=============================== ============
+
+Gaps can enter the stages only while nothing waits on the write side, and each later beat
+pushes one out, so at most one gap is left when the write side fills. The block therefore
+holds at least 12 + 2D beats, 24 at D = 6, and a hub that takes the write command only
+after the frame's read still gets all 24 read beats. A hub that returns read
+beats only as write beats arrive still receives every write beat, since the stages move on
+without a beat whenever the write side is empty, at a lower rate. The read FIFO reports a
+second entry behind its head from its Gray pointers, so a beat alone in it waits one cycle
+before it is popped, which the rate of section 8.5 absorbs.
+
 2.3 Staging banks and the NoC path
 ----------------------------------
 
@@ -134,7 +162,11 @@ of an 8-beat return queue, from which both the drain and the unpacker read. Neit
 SRAM latency nor the depth of the crossing FIFOs sets the rate.
 
 The AXI4 master writes INCR bursts of 16 beats, with a final burst of 1 to 16 beats, and
-keeps at most eight bursts outstanding in each direction (section 8.5).
+keeps at most eight bursts outstanding in each direction (section 8.5). The write beats of a
+burst may leave from the cycle in which its address is offered, because the NoC may wait
+for WVALID before it raises AWREADY. The owed beats of a burst are counted from that offer,
+so a flush completes every burst whose address is on offer with zero beats, while the
+address stays on offer until it is taken.
 
 2.4 Job control
 ---------------
@@ -673,6 +705,12 @@ No. Hazard                                         Handling
                                                    new job
 10  The packed image rarely ends on a beat, bank   The tail is padded, drained and written with a
     or burst boundary                              short final burst
+11  A hub may take a frame's write command only    Within a frame, with a beat on the write side,
+    after the frame's last read beat               the stages advance only with a beat, so at least
+                                                   12 + 2 x CROSSING_FIFO_DEPTH beats are held
+12  The NoC may wait for WVALID before AWREADY     Write beats leave once their address is offered
+13  clk_ctl_out can rise once after rst_core_n     Each AXI4-Lite capture takes exactly the terms
+    clears the AXI4-Lite readies                   of its ready pin
 === ============================================== ===================================================
 
 11. Power and area recovery
@@ -1215,22 +1253,7 @@ power-799`` gives their figures at 799 ps with the sign-off command, with a 0.1%
 clock and so slightly more power. A bench that releases its resets away from a clock edge,
 or a monitor that accepts either edge for a release that meets one, would close them.
 
-12.7 AXI4-Lite capture in a core reset
---------------------------------------
-
-The review of this plan found that the AXI4-Lite slave takes a request on its registered
-ready alone (arready_q, awready_q, wready_q), while the ready at the pin is also gated by
-core_live, which falls without a clock edge when rst_core_n is asserted. On the last rising
-edge of clk_ctl_out in a core reset the slave can therefore take a read address, write
-address or write data that the master, seeing the ready low, still holds. After the reset
-the slave answers it, and takes the same request a second time. The case needs a request
-raised in the last clk_ctl_out phase before the clock stops, and exists in every release
-since 1.0. The fix gates each capture with the same core_live as the pin, and the test is a
-reset_core case with a read and a write raised in that phase. The function at the ports
-must stay that of release 2.0 and the bench is locked in this release, so the fix and its
-test are left for a release that may change both.
-
-12.8 Results
+12.7 Results
 ------------
 
 The release 3.0 layout's figures against the plan are listed in the following table, from
