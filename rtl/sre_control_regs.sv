@@ -95,19 +95,21 @@ module sre_control_regs
     .rst_out_n (core_live)
   );
 
-  // Each capture below takes exactly the terms of its ready pin, since clk_ctl
-  // can still rise once after rst_core_n falls, with the pins already low.
+  // Each capture below takes the ready and core_live terms of its pin, since
+  // clk_ctl can still rise once after rst_core_n falls, with the pins already
+  // low. rst_n stays off the captures: a capture in the first cycle of this
+  // domain's reset is cleared with the domain, and its master is reset too.
   logic awready_live;
   logic wready_live;
   logic arready_live;
 
-  assign awready_live = awready_q & rst_n & core_live;
-  assign wready_live  = wready_q & rst_n & core_live;
-  assign arready_live = arready_q & rst_n & core_live;
+  assign awready_live = awready_q & core_live;
+  assign wready_live  = wready_q & core_live;
+  assign arready_live = arready_q & core_live;
 
-  assign csr_awready = awready_live;
-  assign csr_wready  = wready_live;
-  assign csr_arready = arready_live;
+  assign csr_awready = awready_live & rst_n;
+  assign csr_wready  = wready_live & rst_n;
+  assign csr_arready = arready_live & rst_n;
   assign csr_bvalid  = bvalid_q & rst_n;
   assign csr_rvalid  = rvalid_q & rst_n;
   assign csr_irq     = irq_q & rst_n;
