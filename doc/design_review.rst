@@ -14,7 +14,8 @@ and repair in both modes) were reviewed in the same way (rows L1 to L6), and so 
 (rows S1 to S4), and the change was withdrawn after it. The restore check of release 1.2
 was reviewed the same way before its RTL was frozen (rows E1 to E10), and the power and area
 recovery plan of release 2.0 before its first layout (rows P1 to P7), and the plan of the
-1.25 GHz grade before the first layout of release 3.0 (rows G1 to G6). Each
+1.25 GHz grade before the first layout of release 3.0 (rows G1 to G6), and the port
+mends of releases 2.1 and 3.1 before their layout (rows F1 to F7). Each
 finding below names a failing case that was worked through the plan, the fix that the
 specification now carries, and the test or run that covers it. Bench runs are named by
 their plusargs (``test=workload`` and so on), unit runs by their testbench. Runs records
@@ -168,9 +169,10 @@ The findings are listed in the following table. Severity is S (serious) or M (mi
      - A W beat offered before its AW, then rst_core_n alone: the AW was never offered and
        was dropped, and two address-less beats would join the next job's first burst.
      - S
-     - Already handled by the design, which offers a burst's first W beat only after its AW
-       is accepted. The interface now states it.
-     - ``tb_noc_master`` protocol monitor (AW before W) and core reset during an offer
+     - A burst's W beats leave only once its AW is on offer, and an AW on offer is held
+       until taken, so the rest of that burst counts as owed and is sent as zero beats.
+     - ``tb_noc_master`` protocol monitor (W beat before its AW is offered) and core reset
+       during an offer; ``test=noc_error`` case of rst_core_n with a write beat on offer
    * - V2
      - A slow region released before it had frozen raised its late acknowledge just after a
        second trigger, counted as frozen, then ran its memory ports while its block RAM
@@ -401,9 +403,8 @@ The findings are listed in the following table. Severity is S (serious) or M (mi
        any time up to and including the cycle that posts the status.
      - ``test=hazard`` restore check case j (a trigger at each of 24 cycles around the end
        of a failed check); ``make bench-faults-1.2`` rows post_cycle and end_trigger. The
-       interface description does not state the last cycle at which a trigger is still
-       taken by the job, so the case accepts either outcome 1 to 5 cycles before the
-       interrupt. Open.
+       interface description states the last edge (section 8), but the case still
+       accepts either outcome 1 to 5 cycles before the interrupt. Open.
    * - E5
      - A trigger during a check that overlaps a release falls under two rules: the
        release rows start a snapshot, the job rows start nothing.
@@ -547,11 +548,11 @@ The findings are listed in the following table. Severity is S (serious) or M (mi
        read address that the master still holds, answers it after the reset and takes it
        again.
      - S
-     - Not fixed in release 3.0, whose function at the ports must stay that of release
-       2.0 and whose bench is locked. The specification gives the fix (the same core_live
-       on each capture) and the test it needs (a reset_core case with a read and a write
-       raised in that phase), and the defect is listed as open.
-     - None yet; listed in the README and the integration notes
+     - Each capture takes exactly the terms of its ready pin (registered ready, rst_n and
+       core_live), from releases 2.1 and 3.1 on.
+     - ``test=reset_core`` case of a TABLE_DATA write or an ID read held across the start
+       of a core reset (six offsets, three lengths, both grades); ``make bench-faults``
+       rows csr_write_capture, csr_data_capture and csr_read_capture
    * - G3
      - The core stage budget divided 606 ps by 1.05 (577 ps), where section 8.1 keeps
        0.929 of the remaining time (563 ps).
@@ -584,3 +585,59 @@ The findings are listed in the following table. Severity is S (serious) or M (mi
      - M
      - Both figures are now given for each grade.
      - Interface and Register Description, sections 2.1 and 3.3
+   * - F1
+     - A restore whose stages stall on a missing read beat within a frame, whatever the
+       write side holds, hangs with a hub that returns read beats only as write beats
+       arrive, or one that returns the next frame's first beat and then waits for the
+       last write beat of the frame before.
+     - S
+     - The stages stall on a missing beat only while a beat waits on the write side, so
+       they move on without a beat whenever the write side is empty.
+     - Probe runs of run 027 with a hub that returns read beat 8 + i of a frame only after
+       write beat i (workload, images and ecc complete); the second hub was not run. The
+       capacity derivation of Block Specification, section 2.2
+   * - F2
+     - The AXI4-Lite readies fall without a clock edge. On a clk_ctl_out rising edge less
+       than one clk_core period after rst_core_n is asserted, the capture can see
+       core_live low while a master with a long input delay still sees the ready high, so
+       that master counts a request as taken that the slave never answers. RTL simulation
+       cannot show it.
+     - S
+     - Not mended. Interface and Register Description, section 3.2, and the integration
+       notes state the window. Readies that change only on clock edges would close it,
+       but would take a request on that edge while rst_core_n is asserted.
+     - None; listed as a limit
+   * - F3
+     - The unit benches and proof scopes were not changed with the RTL: the datapath bench
+       left frd_more open, and the NoC slave model failed every write beat before its
+       address.
+     - S
+     - The datapath bench announces its next beat a cycle ahead as the read FIFO does, the
+       slave model holds early beats until their address is taken, and the proof scopes
+       take the new inputs as free inputs.
+     - ``make unit``; ``make proofs``
+   * - F4
+     - A beat alone in the read FIFO is popped a cycle later than before, which leaves one
+       more entry in use at depth 6 and could cost the rate.
+     - M
+     - Measured. The rate stays 24.00 clk_cfg cycles a frame in both jobs at depths 6, 8
+       and 10 at both grades, and with a hub latency of 40 clk_cfg cycles.
+     - ``make bench-depths`` (FIGURE lines of test=workload); run 027
+   * - F5
+     - The new stall cone runs from the read FIFO's pointers across units into the stall
+       register, and the capture gates share the AND gate of the worst setup path.
+     - M
+     - Timed in the layout of releases 2.1 and 3.1.
+     - Sign-off slack of run 027
+   * - F6
+     - The capacity figure of the plan counted 2 beats of margin per depth step instead of
+       4, and left out the gap that can stay in the stages.
+     - M
+     - The derivation gives 13 + 2D places and at least 12 + 2D beats held.
+     - Block Specification, section 2.2
+   * - F7
+     - Depth now also decides whether a hub that runs one command at a time completes:
+       below 6 it would hang.
+     - M
+     - Every legal depth (6 to 10) holds a frame. The hazard table lists it.
+     - Block Specification, section 10, hazard 11; ``test=hazard`` at depths 6, 8 and 10

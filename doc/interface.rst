@@ -633,6 +633,10 @@ TABLE_LEN, BASE or RESTORE_BITS write at a trigger  The snapshot takes the old o
 ACK_TIMEOUT write during a job or a release         A job's block RAM waits use the value of its start, and a release loads the
                                                     current value at each region
 Trigger before the previous release has finished    As "trigger during a release"
+Trigger at the end of a job                         A trigger first sampled high two or more clk_core edges before the edge that
+                                                    posts the status is taken by the ending job, and a later one starts a
+                                                    snapshot. csr_irq, if enabled, rises on the first clk_ctl_out rising edge
+                                                    after the posting edge, one or two clk_core cycles later
 Read of a frame whose write is outstanding          The read waits for the write response
 Register read during a job                          Returns the current value; counts may change between reads
 rst_ctl_n during a job                              The job continues; registers return to reset values
