@@ -48,13 +48,6 @@ from   = ["frz_ack"]
 reason = "region acknowledges are asynchronous, each bit through its own two-stage synchronizer"
 
 [[crossing]]
-scheme = "other"
-from   = ["rst_core_n"]
-to     = ["u_control_regs.write_address_valid", "u_control_regs.write_data_valid", "u_control_regs.read_address_valid"]
-modes  = ["func"]
-reason = "the AXI4-Lite captures take core_live as their ready pins do; its fall can meet only the last clk_ctl rising edge after rst_core_n, after which clk_ctl stops until the reset has ended, so a flag that this edge leaves unsettled resolves long before its loads next sample it"
-
-[[crossing]]
 scheme = "reset"
 from   = ["rst_core_n", "rst_ctl_n", "rst_cfg_n", "rst_noc_n"]
 modes  = ["func"]
