@@ -1316,3 +1316,28 @@ Static IR drop              1.48% (799)  1.6%         3%           3%
 
 Release 3.0's power figures are those of ``make power-799``. The setup and hold plans are
 those of the trial layouts on the mended RTL (run 027).
+
+13.2 Results
+------------
+
+The layout's figures against the plan are listed in the following table, from the
+sign-off runs and the project checks of run 027, at each grade.
+
+=========================== ============ ============ ============ ============
+Figure                      Planned 3.1  Release 3.1  Bound 2.1    Release 2.1
+=========================== ============ ============ ============ ============
+Setup slack at SS, ps       +30          +32.4        0            +145.5
+Hold slack at FF, ps        +10          +7.4         0            +7.4
+Hold cells, share of area   4.0%         2.76%        10%          2.76%
+SLVT share                               5.69%        28%          5.69%
+Cell area, um2              10,050       9,903.8      10,300       9,903.8
+Synthesized cells           47,487       47,380       47,550       47,380
+Power, mW                   35.4         35.16        32.5         31.21
+Macro power, mW             20.2         19.96        18.0         17.31
+Static IR drop              1.6%         1.76%        3%           1.52%
+=========================== ============ ============ ============ ============
+
+Every bound is met at both grades. The hold slack came out 2.6 ps below its plan, on the
+path from a staging write data register of pair b01 to u_stage_b0, which is timed through
+the SRAM's typical-only view. The hold cells take 1.18 points less of the cell area than
+in release 3.0 (4,158 cells), and the IR drop at 800 ps stays 1.24 points inside its limit.
