@@ -34,6 +34,7 @@ No. Commit       Stage reached                WNS (ps)  TNS (ps)  Hold    Overfl
 024 353af98      Plan trials at 800 ps        +47.2     0         +10.5   2 tracks n/a   10049 um2
 025 7f24af3      Clean clone, release 3.0     +33.0     0         +10.6   1 track  0     10016 um2
 026 e29154d      Hold trace, proofs, coverage +33.0     0         +10.6   1 track  0     10016 um2
+027 634f8cf      Port mends, clean clone      +32.4     0         +7.4    n/a      0     9904 um2
 === ============ ============================ ========= ========= ======= ======== ===== =========
 
 Run 001 and 002 are recorded in the trial placement record. Run 004 is the first whole
@@ -84,6 +85,11 @@ gave SIGNOFF PASS in the first clone. Run 026 kept the layout of run
 detailed routing, decided the proofs of mutants 9, 12 and 96, traced the ten branches
 that coverage leaves unreached at 800 ps, and repeated the power check at 800 ps, which
 failed on the same bench race.
+Run 027 mended three defects at the ports (the AXI4-Lite captures in a core reset, a
+restore with a hub that runs one command at a time, write beats before AWREADY), added a
+bench case for each, moved the bench's reset release off every clock edge, and built one
+layout in three trials, which gives releases 3.1 and 2.1 at the two grades. Both
+sign-offs gave SIGNOFF PASS in a clean clone, and the power check ran at 800 ps.
 
 From run 005 on, WNS, TNS and hold are the sign-off command's worst figures over
 both modes and all three corners, the DRC count is the rule deck's markers of classes that
