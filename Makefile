@@ -767,11 +767,16 @@ $(GRADE_1062_SIGNOFF)/report.json: $(RESULTS)/6_final.gds
 	$(MAKE) --no-print-directory signoff-1062
 
 # The hand-off set of the 1.0625 GHz grade, from the same layout with that
-# grade's constraints and sign-off run. The layout and its settings are taken
-# as they are, so the other grade's constraints rebuild nothing.
-handoff-1062: $(GRADE_1062_SIGNOFF)/report.json
-	$(MAKE) --no-print-directory handoff -o $(RESULTS)/6_final.gds -o $(SETTINGS) GRADE=1062 \
-	  FUNC_SDC=build/grade_1062/constraints/func.sdc HANDOFF=build/handoff_1062 \
+# grade's constraints and sign-off run. Only the views take the other grade's
+# functional constraints, so the layout's own inputs stay as they are.
+GRADE_1062_SDC := build/grade_1062/constraints/func.sdc
+
+$(GRADE_1062_SDC): constraints/grade_1062.sdc constraints/func.sdc
+	@mkdir -p $(@D)
+	cat $^ > $@
+
+handoff-1062: $(GRADE_1062_SIGNOFF)/report.json $(GRADE_1062_SDC)
+	$(MAKE) --no-print-directory handoff HANDOFF=build/handoff_1062 HANDOFF_FUNC_SDC=$(GRADE_1062_SDC) \
 	  HANDOFF_SIGNOFF=$(GRADE_1062_SIGNOFF) HANDOFF_WORK=$(BUILD)/handoff_1062
 
 # The parasitics and hold reports of the clock report and the hand-off come
@@ -787,6 +792,7 @@ HANDOFF          := build/handoff
 HANDOFF_LAYOUT   := $(RESULTS)
 HANDOFF_SIGNOFF  := $(SIGNOFF_OUT)
 HANDOFF_SETTINGS := $(SETTINGS)
+HANDOFF_FUNC_SDC := $(FUNC_SDC)
 HANDOFF_WORK     := $(BUILD)/handoff
 HANDOFF_MODES    := func shift
 HANDOFF_CORNERS  := SS TT FF
@@ -839,9 +845,11 @@ $(HANDOFF)/hold/%.rpt: $(HANDOFF_SIGNOFF)/report.json
 # them without the input drivers.
 HANDOFF_SCRIPTS := flow/handoff_load.tcl $(HANDOFF_SETTINGS) $(HANDOFF_SIGNOFF)/report.json
 
-$(HANDOFF)/sdc/%.sdc: $(HANDOFF_LAYOUT)/6_final.gds flow/handoff_sdc.tcl $(HANDOFF_SCRIPTS) $(FUNC_SDC) constraints/shift.sdc
+handoff_mode_sdc = $(if $(filter func,$(1)),$(HANDOFF_FUNC_SDC),constraints/$(1).sdc)
+
+$(HANDOFF)/sdc/%.sdc: $(HANDOFF_LAYOUT)/6_final.gds flow/handoff_sdc.tcl $(HANDOFF_SCRIPTS) $(HANDOFF_FUNC_SDC) constraints/shift.sdc
 	@mkdir -p $(@D) $(HANDOFF_WORK)
-	$(call HANDOFF_ENV,$*) HANDOFF_SDC=$(call mode_sdc,$(call view_mode,$*)) HANDOFF_SDC_OUT=$@ \
+	$(call HANDOFF_ENV,$*) HANDOFF_SDC=$(call handoff_mode_sdc,$(call view_mode,$*)) HANDOFF_SDC_OUT=$@ \
 	  $(TIMING_EXE) -no_init -threads $(THREADS) -exit flow/handoff_sdc.tcl > $(HANDOFF_WORK)/sdc_$*.log 2>&1 \
 	  || { tail -3 $(HANDOFF_WORK)/sdc_$*.log; rm -f $@; exit 1; }
 	grep '^PASS' $(HANDOFF_WORK)/sdc_$*.log
@@ -934,9 +942,9 @@ $(READBACK)/hold_%.pass: $(HANDOFF)/hold/%.rpt $(HANDOFF)/sdc/%.sdc scripts/hold
 
 # The layout tool's model leaves the drivers out even when the constraints
 # set them, so the fault view comes from OpenROAD, which counts them in.
-$(READBACK)/driving_cell_func_SS.lib: tests/cases/view_driving_cell.tcl $(FUNC_SDC) $(HANDOFF_SCRIPTS)
+$(READBACK)/driving_cell_func_SS.lib: tests/cases/view_driving_cell.tcl $(HANDOFF_FUNC_SDC) $(HANDOFF_SCRIPTS)
 	@mkdir -p $(@D)
-	$(call HANDOFF_ENV,func_SS) HANDOFF_SDC=$(FUNC_SDC) HANDOFF_LIB_OUT=$@ \
+	$(call HANDOFF_ENV,func_SS) HANDOFF_SDC=$(HANDOFF_FUNC_SDC) HANDOFF_LIB_OUT=$@ \
 	  $(TIMING_EXE) -no_init -threads $(THREADS) -exit tests/cases/view_driving_cell.tcl > $(READBACK)/driving_cell.log 2>&1 \
 	  || { tail -3 $(READBACK)/driving_cell.log; rm -f $@; exit 1; }
 
