@@ -775,6 +775,10 @@ $(GRADE_1062_SDC): constraints/grade_1062.sdc constraints/func.sdc
 	@mkdir -p $(@D)
 	cat $^ > $@
 
+# The flow writes every exported variable into the settings file, so the
+# hand-off's own variables stay out of the environment.
+unexport HANDOFF HANDOFF_WORK HANDOFF_SIGNOFF HANDOFF_FUNC_SDC
+
 handoff-1062: $(GRADE_1062_SIGNOFF)/report.json $(GRADE_1062_SDC)
 	$(MAKE) --no-print-directory handoff HANDOFF=build/handoff_1062 HANDOFF_FUNC_SDC=$(GRADE_1062_SDC) \
 	  HANDOFF_SIGNOFF=$(GRADE_1062_SIGNOFF) HANDOFF_WORK=$(BUILD)/handoff_1062
