@@ -16,75 +16,120 @@ The behaviour at the ports is defined in the Ocelot-SRE Interface and Register
 Description, and the block's organization in the Ocelot-SRE Block Specification. This
 document gives what the top level needs to place, connect, power and time the block.
 
-The hand-off is that of release 3.0, the 1.25 GHz grade of the block: clk_core at 800 ps
-and clk_ctl at 1,600 ps, with every other clock and every port budget in ps as in release
-2.0. Release 3.0 is the RTL of release 2.0, synthesized again for 800 ps and laid out from
-synthesis, and run 025 checked it under the limits of the 1.25 GHz grade, where it is not
-signed off: power and IR drop stay open at 800 ps (section 12). It keeps the pins
-of release 2.0 (layer, position, size and order on every edge), the outline, the supply
-pins, the obstructions and the keep-out of sections 3 and 4, and the ports, modes and
-function, so the top takes either grade in the same place. Placement, clock trees and
-logic are rebuilt. The figures below are those of run 025 unless a figure names another
-run.
+One layout serves both speed grades of the block. It is built from commit 634f8cf for
+clk_core at 800 ps and signed off twice: at 1.25 GHz as release 3.1 (clk_core 800 ps,
+clk_ctl 1,600 ps) and at 1.0625 GHz as release 2.1 (clk_core 941.176 ps, clk_ctl
+1,882.353 ps). Every other clock and every port budget in ps is the same in both grades.
+The layout keeps the pins of release 2.0 (layer, position, size and order on every edge),
+the outline, the supply pins, the obstructions and the keep-out of sections 3 and 4, so
+the top takes either grade in the place of release 2.0. The figures below are those of
+run 027.
 
 1.1 Views and grades
 --------------------
 
-Each grade has its own layout and its own views, as listed in the following table. The
-release 2.0 layout misses setup by 102.6 ps at SS with clk_core at 800 ps (Block
-Specification, section 12.2), so its views serve only the 1.0625 GHz grade.
+Each grade has its own sign-off configuration and its own hand-off set, as listed in the
+following table. Both rows are the layout of commit 634f8cf, and both sign-off runs of run
+027 passed all 30 of their checks.
 
-=========== ============ ============ ========= ================================================
-Grade       clk_core     clk_ctl      Release   Views
-=========== ============ ============ ========= ================================================
-1.25 GHz    800 ps       1,600 ps     3.0       ``make handoff`` at commit 7f24af3, run 025
-1.0625 GHz  941.176 ps   1,882.353 ps 2.0       ``make handoff`` at commit 0b296f1, run 023
-=========== ============ ============ ========= ================================================
+=========== ============ ============ ======= ======================== =================================
+Grade       clk_core     clk_ctl      Release Sign-off                 Hand-off set
+=========== ============ ============ ======= ======================== =================================
+1.25 GHz    800 ps       1,600 ps     3.1     ``make signoff``         ``make handoff``, in
+                                              (ocelot_sre_1250)        ``build/handoff``
+1.0625 GHz  941.176 ps   1,882.353 ps 2.1     ``make signoff-1062``    ``make handoff-1062``, in
+                                              (ocelot_sre_1062)        ``build/handoff_1062``
+=========== ============ ============ ======= ======================== =================================
 
-``make releases`` rebuilds the release 2.0 layout from commit 0b296f1 in
-``build/releases/2.0`` and compares it byte for byte with run 023, and ``make signoff-2.0``
-runs its sign-off. Sections 2 to 12 give the 1.25 GHz grade, with the release 2.0 figure
+A path that meets 800 ps meets 941.176 ps on the same clock trees, and every hold check and
+every bound that does not follow the period is the same in both grades. Pins, abstract,
+clock trees, scan chains and port buffers are those of the one layout, and the timing views
+of the two grades hold the same arcs apart from the minimum period of clk_core. The
+constraints, the bounds that follow the period, the slacks at the pins, power and IR drop
+follow the grade. Sections 2 to 12 give the 1.25 GHz grade, with the 1.0625 GHz figure
 beside it where the two differ.
 
 1.2 Changes for the top level
 -----------------------------
 
-What release 3.0 changes for the top level, against release 2.0, is listed in the
-following table.
+What the two releases change for the top level is listed in the following table: release
+3.1 against release 3.0 (run 025) and release 2.1 against release 2.0 (run 023). Timing is
+at SS unless a row names another corner.
 
-========================= ===========================================================
-Item                      Change
-========================= ===========================================================
-Pins and abstract         None. The frozen check of the sign-off compared pins, pin
-                          order and outline with the release 2.0 layout (section 3)
-Ports, modes              None
-Clocks                    clk_core 941.176 to 800 ps, clk_ctl and clk_ctl_out 1,882.353
-                          to 1,600 ps; the clk_ctl setup uncertainty that the top gives
-                          the AXI4-Lite inputs 56.48 to 48 ps (sections 2.5 and 5.1)
-Port budgets              None in ps (section 7); the asynchronous inputs' bounds follow
-                          the clk_core period, 941 to 800 ps
-Pin capacitances          Within -0.57 to +0.09 fF of release 2.0 on every input; the
-                          largest change is frm_wr_ready, 1.36 to 0.79 fF, now behind a
-                          BUFx3. Output load limits unchanged (section 3.4)
-Port timing at the pins   At SS in the read-back's ports: late clock-to-output arcs 10
-                          to 53 ps shorter (csr_rdata[0] 628.9 to 584.7 ps), early ones 8
-                          to 37 ps shorter, input setup arcs 16 to 46 ps longer, input
-                          hold arcs 14 to 37 ps shorter, and the arc from rst_ctl_n to
-                          csr_bvalid 174.0 to 401.0 ps under its wider bound (section 2.4)
-clk_ctl_out timing        Rise at the pin 9 to 17 ps earlier: late 426.9, 309.1 and 240.8
-                          ps at SS, TT and FF, against 443.6, 321.2 and 250.2 (section 5.2)
-Clock insertion and skew  New trees: clk_core 292.1 to 289.4 ps at SS, scan_clk skew at
-                          SS 43.6 to 49.5 ps (section 5.2)
-Power on the workload     30.97 to 35.28 mW at TT (macros 17.41 to 20.14 mW), at 799 ps,
-                          since the sign-off power run at 800 ps fails (section 12)
-Static IR drop            2.25% to 1.48% on VDD and 2.28% to 1.28% on VSS, at 799 ps,
-                          which leaves the top 10.6 and 12.0 mV of its 21.0 mV (section 9)
-Timing views              Rebuilt from the new layout, read back as before
-========================= ===========================================================
-
-Release 2.0 changed, against release 1.2, the power on the workload (60.2 to 31.0 mW),
-the IR drop (1.48% to 2.25%), the port buffers (each data port within 7.1 um of its
-buffer) and the clock trees; its integration notes are those of commit 0b296f1.
+======================== ======================================== ========================================
+Item                     Release 3.1 against release 3.0          Release 2.1 against release 2.0
+======================== ======================================== ========================================
+Sign-off                 SIGNOFF PASS at 800 ps, power and IR     SIGNOFF PASS, as before
+                         drop included, where release 3.0 left
+                         both open
+Layout                   Rebuilt from synthesis on the mended     The 1.25 GHz layout, timed at
+                         RTL, with new placement, clock trees     941.176 ps, with new placement, clock
+                         and logic                                trees and logic
+Pins and abstract        None. The frozen check compared pins,    The same
+                         pin order and outline with the release
+                         2.0 layout (section 3)
+Ports, modes, clocks     None                                     None
+Port budgets and bounds  None (section 7)                         None in ps. The bounds from rst_core_n
+                                                                  and rst_ctl_n to the AXI4-Lite outputs
+                                                                  widened from 941.176 ps to 1,084.7 and
+                                                                  1,882.353 ps (section 7)
+AXI4-Lite slave          A request is taken only on a             The same
+                         clk_ctl_out edge at which its ready is
+                         high at the pin, so a request held
+                         across the start of a core reset is
+                         taken once, after the readies rise
+                         again (Interface and Register
+                         Description, section 3.2). The master
+                         may raise a request while rst_core_n
+                         is asserted, within the limit of
+                         section 12
+Restore                  The block holds a whole frame before     The same
+                         the hub takes the frame's write
+                         command, so a configuration hub that
+                         takes one command at a time completes
+                         (Block Specification, section 2.2)
+AXI4 master              Write beats may be offered from the      The same
+                         cycle in which their burst's address
+                         is offered, before AWREADY, and are
+                         owed from that offer (Interface and
+                         Register Description, sections 3.3 and
+                         5.2)
+Pin capacitances         Within -0.64 and +0.09 fF of release     Within -0.64 and +0.08 fF of release
+                         3.0 on every input. frm_cmd_ready 1.38   2.0 on every input. frm_cmd_ready 1.38
+                         to 0.74 fF behind a BUFx2 in place of    to 0.74 fF and frm_wr_ready 1.36 to
+                         a BUFx6f, frm_wr_ready 0.79 to 0.72 fF   0.72 fF behind a BUFx2 in place of a
+                         behind a BUFx2 in place of a BUFx3.      BUFx6f, rst_ctl_n and rst_noc_n 0.88
+                         Output load limits unchanged (section    and 0.82 to 0.73 fF behind a BUFx2 in
+                         3.4)                                     place of a BUFx3. Output load limits
+                                                                  unchanged
+Port timing at the pins  In the read-back's rows (section 2.4):   In the read-back's rows: clock-to-output
+                         clock-to-output arcs 11 to 73 ps         arcs 42 ps shorter to 35 ps longer
+                         longer (csr_rdata[0] 584.7 to 636.6      (csr_rdata[0] 628.9 to 636.6 ps), input
+                         ps), input setup arcs 49 to 62 ps        setup arcs 3 to 26 ps shorter, input
+                         shorter, input hold arcs 26 to 32 ps     hold arcs 2 to 12 ps longer, and the
+                         longer, and the arc from rst_ctl_n to    arc from rst_ctl_n to csr_bvalid 174.0
+                         csr_bvalid 401.0 to 708.9 ps under its   to 708.9 ps under its wider bound
+                         bound of 1,600 ps
+clk_ctl_out timing       Rise at the pin 11 to 23 ps later: late  Rise at the pin 3 to 6 ps later: late
+                         449.5, 325.4 and 253.3 ps at SS, TT and  449.5, 325.4 and 253.3 ps at SS, TT and
+                         FF, against 426.9, 309.1 and 240.8       FF, against 443.6, 321.2 and 250.2
+                         (section 5.2)
+Clock insertion and skew New trees: clk_core latest 289.4 to      New trees: clk_core latest 292.1 to
+                         285.0 ps, clk_core skew 43.1 to 55.3 ps  285.0 ps, clk_core skew 44.2 to 55.3 ps
+                         and scan_clk skew 49.5 to 66.8 ps        and scan_clk skew 43.6 to 66.8 ps
+                         (section 5.2)
+Scan chains              Chains 3 to 5 hold 1056 registers and    The same
+                         give the value shifted in, where they
+                         held 1057 and inverted it (section 8)
+Power on the workload    35.28 mW at 799 ps to 35.16 mW at 800    30.97 to 31.21 mW at TT (macros 17.41
+                         ps, at TT (macros 20.14 to 19.96 mW)     to 17.31 mW)
+Static IR drop           1.48% to 1.59% on VDD and 1.28% to       2.25% to 1.37% on VDD and 2.28% to
+                         1.76% on VSS, which leaves the top 9.8   1.52% on VSS, which leaves the top 11.4
+                         and 8.7 mV of its 21.0 mV (section 9)    and 10.3 mV of its 21.0 mV
+Timing views             Rebuilt from the new layout, read back   Rebuilt from the 1.25 GHz layout under
+                         as before                                the 941.176 ps constraints, read back
+                                                                  as before
+======================== ======================================== ========================================
 
 2. Hand-off views
 =================
@@ -92,10 +137,12 @@ buffer) and the clock trees; its integration notes are those of commit 0b296f1.
 2.1 Contents
 ------------
 
-``make handoff`` builds the views listed in the following table into ``build/handoff``.
-Nothing built is kept in the repository. They are taken from the release 3.0 layout and its
-sign-off run. In run 025 every view was written and read back from a clean checkout, and
-``make handoff`` ended with exit status 0.
+``make handoff`` builds the views of the 1.25 GHz grade that are listed in the following
+table into ``build/handoff``, from the layout and the sign-off run of that grade. ``make
+handoff-1062`` builds the same files for the 1.0625 GHz grade into ``build/handoff_1062``,
+from the same layout with the 941.176 ps constraints and the sign-off run of that grade.
+Nothing built is kept in the repository. In run 027 each command wrote every view of its
+set, read each one back and listed the set at the end.
 
 ============================== ==============================================================
 File                           Content
@@ -109,10 +156,14 @@ sdc/MODE_CORNER.sdc            Standalone constraints of each mode at each corne
 hold/MODE_CORNER.rpt           Hold report of each mode and corner from the sign-off run
 ============================== ==============================================================
 
-The parasitics are those that the sign-off command extracted for its own timing. ASAP7 has
-one set of extraction rules, so the three files are identical. Both modes have their own
-timing views, because the shift mode times every register on scan_clk through the clock
-multiplexers and holds every clock gate open.
+The two sets hold the same layout, abstract, netlist, parasitics, shift-mode views and hold
+reports, apart from time stamps. Their functional views differ only in the minimum period
+of clk_core, and their functional constraints in the clk_core period, the setup
+uncertainties and the bounds that follow the period. The parasitics are those that the
+sign-off command extracted for its own timing. ASAP7 has one set of extraction rules, so
+the three files of a set are identical. Both modes have their own timing views, because the
+shift mode times every register on scan_clk through the clock multiplexers and holds every
+clock gate open.
 
 2.2 Timing views
 ----------------
@@ -167,24 +218,25 @@ clk_ctl_out budgets need no reference register, because they count from that clo
 port. The files are in ps and fF.
 
 The read-back times every port path endpoint with these files and compares it with the
-slacks that the sign-off constraints give in the same session. In run 025 the 1,805
-endpoints of each functional file and the 1,940 of each shift file agreed within 0.01 ps.
+slacks that the sign-off constraints give in the same session. In run 027 the 1,805
+endpoints of each functional file and the 1,940 of each shift file agreed within 0.01 ps,
+in both sets.
 
 2.4 Read-back
 -------------
 
 ``make views-readback`` reads every view back, and ``make handoff`` runs it last. It goes on
 past a failed view, so that every view, hold report and fault case is reported. For one
-input and one output of each interface, and for the sign-off's tightest output path at SS
-in each mode, which runs from a reset through a combinational arc (rst_ctl_n to
-csr_bvalid in the functional mode, rst_core_n to csr_awready in the shift mode), it times
-the routed block flat with the standalone constraints. It then times the view alone in a
-top of its own, with the same clocks, drivers, loads, port delays and port bounds, and
-compares the slacks. In the functional mode it also compares the early and late arrivals
-of both edges of clk_ctl_out at the block's pin, through the view's arc, with those of flat
-timing. The top applies the block's derates to everything but the block, whose library cell
-takes a derate of 1.0 as section 2.5 asks. The abstract is read back against the routed
-layout, pin by pin, with the checks of section 3.
+input and one output of each interface, and for one path of each mode that runs from a
+reset through a combinational arc (rst_ctl_n to csr_bvalid in the functional mode,
+rst_core_n to csr_awready in the shift mode), it times the routed block flat with the
+standalone constraints. It then times the view alone in a top of its own, with the same
+clocks, drivers, loads, port delays and port bounds, and compares the slacks. In the
+functional mode it also compares the early and late arrivals of both edges of clk_ctl_out
+at the block's pin, through the view's arc, with those of flat timing. The top applies the
+block's derates to everything but the block, whose library cell takes a derate of 1.0 as
+section 2.5 asks. The abstract is read back against the routed layout, pin by pin, with the
+checks of section 3.
 
 A view passes when every slack and arrival lies within 3 ps of flat timing. The scan ports
 are held to 10 ps, because the view lumps each port's net into its pin capacitance, where
@@ -194,55 +246,48 @@ shared path runs from the clk_core pin through the divider to the point where cl
 leaves the clk_ctl tree, so the view reads these slacks pessimistic by the credit. Each flat
 path's credit, less the credit that the top still gives, is therefore taken off its flat
 slack before the comparison (column Credit, and Diff is View less Flat plus Credit). The
-following excerpt is the functional view at SS in run 025 (slack and arrival in ps).
+following excerpt is the functional view of the 1.25 GHz grade at SS in run 027 (slack and
+arrival in ps).
 
 ::
 
    Port                             Check       View arc      Flat  Credit      View    Diff  Result
-   frame    frm_rd_data[0]          setup           92.4     327.3     0.0     327.2    -0.1  PASS
-   frame    frm_wr_data[0]          max            355.7     464.0     0.0     464.7     0.7  PASS
-   noc      noc_rdata[0]            hold             3.7     119.9     0.0     120.9     1.0  PASS
-   control  csr_wdata[0]            setup           -2.3     394.3    16.4     379.0     1.1  PASS
-   control  csr_wdata[0]            hold           103.7     273.8    16.4     259.9     2.5  PASS
-   control  csr_rdata[0]            max            584.7     603.9    16.4     589.6     2.1  PASS
-   freeze   frz_clk_en[0]           max            432.0     134.3     0.0     135.4     1.1  PASS
-   reset    rst_ctl_n>csr_bvalid    max            401.0     447.7     0.0     447.4    -0.3  PASS
-   clock    clk_ctl_out             rise late      425.7     426.9     0.0     425.7    -1.2  PASS
+   frame    frm_rd_data[0]          setup           30.2     394.6     0.0     394.6    -0.0  PASS
+   frame    frm_wr_data[0]          max            428.2     386.7     0.0     386.9     0.3  PASS
+   noc      noc_rdata[0]            hold            29.2     102.0     0.0     102.9     0.9  PASS
+   control  csr_wdata[0]            setup          -51.2     421.3    17.2     405.0     0.9  PASS
+   control  csr_wdata[0]            hold           136.0     262.0    17.2     246.9     2.0  PASS
+   control  csr_rdata[0]            max            636.6     572.6    17.2     557.0     1.6  PASS
+   freeze   frz_clk_en[0]           max            442.5     107.5     0.0     108.2     0.8  PASS
+   reset    rst_ctl_n>csr_bvalid    max            708.9     139.6     0.0     139.7     0.0  PASS
+   clock    clk_ctl_out             rise late      448.5     449.5     0.0     448.5    -1.0  PASS
 
-Every row of every view passed at every corner in run 025, as in runs 016, 018, 021 and
-023 on the earlier layouts. In the layout of release 1.0
-the shift-mode views failed on scan_in[0], whose pin reached its first cell over about
-106 um of wire along the south edge. The view lumped that net into its pin capacitance, so
-its setup slack read pessimistic and its hold slack optimistic. The ECO of release 1.1
-puts a buffer beside the pin, and the rows now agree. The scan_in[0] rows of run 012 and
-run 016 are given in the following table (slack in ps, Diff is View less Flat).
+The functional view of the 1.0625 GHz grade gives the same view arcs and credits. The
+slacks of the paths that are timed against clk_core or clk_ctl_out, or bounded by a period,
+follow the grade, as the following rows of that view at SS show.
 
-====== ====== ============ ============ ========== ============ ============ ==========
-Corner Check  Flat, 1.0    View, 1.0    Diff, 1.0  Flat, 1.1    View, 1.1    Diff, 1.1
-====== ====== ============ ============ ========== ============ ============ ==========
-SS     setup  5386.4       5366.1       -20.3      5414.8       5414.7       -0.0
-SS     hold   137.3        155.6        +18.4      117.8        119.4        +1.5
-TT     setup  5477.6       5462.8       -14.9      5496.3       5496.4       +0.0
-TT     hold   99.6         113.1        +13.5      78.2         79.1         +0.8
-FF     setup  5525.3       5514.9       -10.4      5544.0       5544.1       +0.1
-FF     hold   71.8         81.8         +10.0      54.7         55.3         +0.6
-====== ====== ============ ============ ========== ============ ============ ==========
+::
 
-The buffer drives the long net in place of the top's driver, so the path became faster:
-setup gained 18 to 28 ps and hold lost 17 to 21 ps, with 54.7 ps left at FF.
+   Port                             Check       View arc      Flat  Credit      View    Diff  Result
+   control  csr_wdata[0]            setup          -51.2     695.2    17.2     678.9     0.9  PASS
+   control  csr_rdata[0]            max            636.6     846.5    17.2     830.9     1.6  PASS
+   freeze   frz_clk_en[0]           max            442.5     244.4     0.0     245.2     0.8  PASS
+   reset    rst_ctl_n>csr_bvalid    max            708.9     422.0     0.0     422.0     0.0  PASS
+
+Every row of every view passed at every corner in both sets in run 027.
 
 Each hold report of the hand-off is read back against the worst hold slack of its mode and
 corner that the sign-off run records. The report's worst slack, removal checks left out,
 must equal that figure as the report rounds it, and every clock that the report times
-must be defined in the standalone constraints of its mode. In run 025 all six reports
-agreed, at 29.9, 19.0 and 10.6 ps at SS, TT and FF in both modes.
+must be defined in the standalone constraints of its mode. In run 027 all six reports of
+each set agreed, at 21.1, 14.4 and 7.4 ps at SS, TT and FF in both modes.
 
 Nine fault cases must each fail on their own line: the SS view given as the FF view, a view
 written with the input drivers counted in, a missing view, a view whose delay arcs are left
 underated, a view without the clk_ctl_out arc, the FF hold report given as the SS one, the
 shift-mode hold report given as the functional one, and for the edit of section 2.2, a
 view edited twice and a model that does not mark its early timing groups. All nine failed
-as required in run 025.
+as required in both sets in run 027.
 
 2.5 Use at the top level
 ------------------------
@@ -262,7 +307,7 @@ The views need the following at the top level.
   at 1), and the clk_ctl setup uncertainty on the inputs: 48 ps in the 1.25 GHz grade,
   56.48 ps in the 1.0625 GHz grade.
 - The AXI4-Lite slacks read pessimistic by the block's clock reconvergence credit, which
-  only flat timing gives (16.4, 11.5 and 8.8 ps at SS, TT and FF in run 025).
+  only flat timing gives (17.2, 12.0 and 9.1 ps at SS, TT and FF in both grades, run 027).
 - The views leave out path exceptions with ``-through`` or ``-to``, and no view holds a
   bound. The top level must give again the bounds that start or end at the block's ports
   (the resets, the freeze acknowledges and the scan ports in the functional mode), as the
@@ -274,10 +319,11 @@ The views need the following at the top level.
 3.1 Pin map
 -----------
 
-The pins stand on the edges listed in the following table, as placed in run 012, kept by
-the ECOs of releases 1.1 and 1.2, placed again from the release 1.2 layout in release 2.0
-and kept in release 3.0, as its frozen check confirmed against the release 2.0 layout. Positions run from the south-west corner of the die, along the edge, in um. Every signal pin is
-0.024 um wide and 0.084 um deep, at the die edge.
+The pins stand on the edges listed in the following table, in the places of release 2.0,
+which the frozen check of both sign-off runs of run 027 confirmed against the release 2.0
+layout. Positions run from the south-west corner of the die, along the edge, in um, as the
+abstract of run 027 gives them. Every signal pin is 0.024 um wide and 0.084 um deep, at the
+die edge.
 
 =========================================== ====== ===== ===== ==================
 Pins                                        Edge   Layer Count Position (um)
@@ -293,7 +339,7 @@ Other noc_* (handshakes, lengths, strobes)  East   M4    47    106.4 to 183.2
 clk_noc, rst_noc_n                          East   M4    2     120.9, 122.3
 clk_ctl_out, clk_core, scan_clk             North  M5    3     94.09, 102.06, 110.03
 csr_*, rst_ctl_n                            North  M5    106   2.0 to 12.1
-csr_bresp[0], csr_rresp[0] (constant 0)     North  M5    2     183.1, 183.2
+csr_rresp[0], csr_bresp[0] (constant 0)     North  M5    2     183.1, 183.2
 frz_ack, frz_clk_en                         South  M5    128   0.8 to 17.3
 rst_core_n, scan_mode, dbg_trig             South  M5    3     8.3 to 10.6
 scan_en                                     South  M5    1     77.5
@@ -338,89 +384,86 @@ keep-out.
 3.4 Port loads and drives
 -------------------------
 
-Every data port has a buffer of its own within 7.1 um of its pin (Block Specification,
-section 9), so an input presents one buffer input and a short net, and an output is driven
-by one buffer. The pin capacitance of each input and the largest load that each output
-allows in the typical functional view are listed in the following table, with the cell at
-the pin, as ``make port-table`` writes them. The clock ports are driven by the clock trees
-and have no port buffer. The slow view gives rst_core_n a capacitance 6% lower and the fast
-view 9% higher (1.50, 1.60 and 1.75 fF at SS, TT and FF). Against release
-2.0 (run 023), every input's capacitance lies within -0.57 and +0.09 fF: frm_wr_ready fell
-from 1.36 to 0.79 fF behind a BUFx3 in place of a BUFx6f, and rst_ctl_n and rst_noc_n by
-0.10 fF each behind a BUFx2 in place of a BUFx3. Every output's load limit and cell are
-unchanged.
+Every data port has a buffer of its own within 7.1 um of its pin in run 027 (Block
+Specification, section 9), so an input presents one buffer input and a short net, and an
+output is driven by one buffer. The pin capacitance of each input and the largest load that
+each output allows in the typical functional view are listed in the following table, with
+the cell at the pin, as ``make port-table`` writes them from the set of the 1.25 GHz grade.
+The views of the 1.0625 GHz grade give the same figures. The clock ports are driven by the
+clock trees and have no port buffer. The slow view gives rst_core_n a capacitance 6% lower
+and the fast view 9% higher (1.51, 1.61 and 1.76 fF at SS, TT and FF).
 
-.. Generated by scripts/port_table.py from the views and netlist of run 025.
+.. Generated by scripts/port_table.py from the views and netlist of run 027.
 
 ============== ====== ===== ============= ============= ===============
 Port           Dir.   Count Pin cap. (fF) Max load (fF) Cell at the pin
 ============== ====== ===== ============= ============= ===============
 clk_cfg        input  1     0.84          n/a           clock tree
-clk_core       input  1     0.91          n/a           clock tree
+clk_core       input  1     0.90          n/a           clock tree
 clk_ctl_out    output 1     n/a           n/a           clock tree
-clk_noc        input  1     0.80          n/a           clock tree
-csr_araddr     input  12    0.70 to 0.81  n/a           BUFx2
+clk_noc        input  1     0.79          n/a           clock tree
+csr_araddr     input  12    0.70 to 0.82  n/a           BUFx2
 csr_arready    output 1     n/a           184.3         BUFx6f
 csr_arvalid    input  1     0.78          n/a           BUFx2
-csr_awaddr     input  12    0.74 to 0.86  n/a           BUFx2
+csr_awaddr     input  12    0.75 to 0.88  n/a           BUFx2
 csr_awready    output 1     n/a           184.3         BUFx6f
-csr_awvalid    input  1     0.92          n/a           BUFx2
-csr_bready     input  1     0.89          n/a           BUFx2
+csr_awvalid    input  1     0.91          n/a           BUFx2
+csr_bready     input  1     0.86          n/a           BUFx2
 csr_bresp      output 2     n/a           92.2 to 184.3 BUFx2, BUFx4
 csr_bvalid     output 1     n/a           92.2          BUFx2
 csr_irq        output 1     n/a           92.2          BUFx2
 csr_rdata      output 32    n/a           92.2          BUFx2
-csr_rready     input  1     0.78          n/a           BUFx2
+csr_rready     input  1     0.85          n/a           BUFx2
 csr_rresp      output 2     n/a           92.2 to 184.3 BUFx2, BUFx4
 csr_rvalid     output 1     n/a           92.2          BUFx2
 csr_wdata      input  32    0.73 to 0.92  n/a           BUFx2
 csr_wready     output 1     n/a           184.3         BUFx6f
-csr_wstrb      input  4     0.76 to 0.84  n/a           BUFx2
-csr_wvalid     input  1     0.75          n/a           BUFx2
-dbg_trig       input  1     0.80          n/a           BUFx2
+csr_wstrb      input  4     0.76 to 0.88  n/a           BUFx2
+csr_wvalid     input  1     0.81          n/a           BUFx2
+dbg_trig       input  1     0.79          n/a           BUFx2
 frm_cmd_frame  output 16    n/a           92.2          BUFx2
-frm_cmd_ready  input  1     1.38          n/a           BUFx6f
+frm_cmd_ready  input  1     0.74          n/a           BUFx2
 frm_cmd_valid  output 1     n/a           92.2          BUFx2
 frm_cmd_write  output 1     n/a           92.2          BUFx2
 frm_rd_data    input  128   0.69 to 0.79  n/a           BUFx2
 frm_rd_ready   output 1     n/a           92.2          BUFx2
-frm_rd_valid   input  1     0.70          n/a           BUFx2
+frm_rd_valid   input  1     0.69          n/a           BUFx2
 frm_wr_data    output 128   n/a           92.2          BUFx2
 frm_wr_discard output 1     n/a           92.2          BUFx2
 frm_wr_last    output 1     n/a           92.2          BUFx2
-frm_wr_ready   input  1     0.79          n/a           BUFx3
+frm_wr_ready   input  1     0.72          n/a           BUFx2
 frm_wr_valid   output 1     n/a           92.2          BUFx2
 frm_wrsp_ready output 1     n/a           92.2          BUFx2
 frm_wrsp_valid input  1     0.70          n/a           BUFx2
-frz_ack        input  64    0.70 to 1.47  n/a           BUFx2
+frz_ack        input  64    0.70 to 1.56  n/a           BUFx2
 frz_clk_en     output 64    n/a           92.2          BUFx2
 noc_araddr     output 40    n/a           92.2 to 184.3 BUFx2, BUFx4
 noc_arlen      output 8     n/a           92.2 to 184.3 BUFx2, BUFx4
-noc_arready    input  1     0.72          n/a           BUFx2
+noc_arready    input  1     0.75          n/a           BUFx2
 noc_arvalid    output 1     n/a           92.2          BUFx2
 noc_awaddr     output 40    n/a           92.2 to 184.3 BUFx2, BUFx4
 noc_awlen      output 8     n/a           92.2 to 184.3 BUFx2, BUFx4
-noc_awready    input  1     0.76          n/a           BUFx2
+noc_awready    input  1     0.74          n/a           BUFx2
 noc_awvalid    output 1     n/a           92.2          BUFx2
 noc_bready     output 1     n/a           92.2          BUFx2
-noc_bresp      input  2     0.77 to 0.81  n/a           BUFx2
-noc_bvalid     input  1     0.78          n/a           BUFx2
-noc_rdata      input  128   0.71 to 1.06  n/a           BUFx2
+noc_bresp      input  2     0.78 to 0.81  n/a           BUFx2
+noc_bvalid     input  1     0.77          n/a           BUFx2
+noc_rdata      input  128   0.72 to 1.00  n/a           BUFx2
 noc_rready     output 1     n/a           92.2          BUFx2
-noc_rresp      input  2     0.72 to 0.90  n/a           BUFx2
-noc_rvalid     input  1     0.87          n/a           BUFx2
+noc_rresp      input  2     0.71 to 0.92  n/a           BUFx2
+noc_rvalid     input  1     0.85          n/a           BUFx2
 noc_wdata      output 128   n/a           92.2          BUFx2
 noc_wlast      output 1     n/a           92.2          BUFx2
-noc_wready     input  1     0.73          n/a           BUFx2
+noc_wready     input  1     0.74          n/a           BUFx2
 noc_wstrb      output 16    n/a           92.2          BUFx2
 noc_wvalid     output 1     n/a           92.2          BUFx2
 rst_cfg_n      input  1     0.69          n/a           BUFx2
-rst_core_n     input  1     1.60          n/a           BUFx6f
-rst_ctl_n      input  1     0.78          n/a           BUFx2
-rst_noc_n      input  1     0.72          n/a           BUFx2
-scan_clk       input  1     12.41         n/a           clock tree
+rst_core_n     input  1     1.61          n/a           BUFx6f
+rst_ctl_n      input  1     0.73          n/a           BUFx2
+rst_noc_n      input  1     0.73          n/a           BUFx2
+scan_clk       input  1     11.90         n/a           clock tree
 scan_en        input  1     0.73          n/a           BUFx4
-scan_in        input  16    0.80 to 1.38  n/a           BUFx4
+scan_in        input  16    0.79 to 1.35  n/a           BUFx4
 scan_mode      input  1     0.95          n/a           BUFx4
 scan_out       output 16    n/a           184.3         BUFx4
 ============== ====== ===== ============= ============= ===============
@@ -440,7 +483,7 @@ cells out of it and route nothing there below M8.
 -----------------------
 
 The clocks are listed in the following table, with the period of each grade. Only
-clk_core and the clocks divided from it change between the grades.
+clk_core and the clocks divided from it differ between the grades.
 
 ============ ========================================= ========== ========== ==============
 Clock        Source                                    1.25 GHz   1.0625 GHz Mode
@@ -463,43 +506,39 @@ uncertainty is 8 ps on every clock in both.
 
 For balancing at the top level, the insertion delay from each clock port to the block's
 registers is given in the following table, as late arrivals with derates from the clock
-report of run 025 (``make clock-report`` on the release 3.0 layout, with the sign-off
-extraction of each corner). clk_ctl counts from the clk_core port through the divider. The
-scan_clk row is that of shift mode, in which scan_clk reaches every register through the
-four tree multiplexers and is judged as one domain over all 16,945 sinks, with each tree's
-share listed only as information.
+report of run 027 (``make clock-report`` on the layout, with the sign-off extraction of
+each corner). Both grades share the clock trees and these figures. clk_ctl counts from the
+clk_core port through the divider. The scan_clk row is that of shift mode, in which
+scan_clk reaches every register through the four tree multiplexers and is judged as one
+domain over all 16,942 sinks, with each tree's share listed only as information.
 
 ============ ======== ======== ======== ======== ======== ======== ======== ======== ========
 Clock        SS mean  SS max   SS skew  TT mean  TT max   TT skew  FF mean  FF max   FF skew
 ============ ======== ======== ======== ======== ======== ======== ======== ======== ========
-clk_core     262.0    289.4    43.1     199.2    213.7    28.2     166.3    176.1    24.0
-clk_ctl      275.1    278.2    11.5     206.6    208.9    9.3      170.0    171.8    8.1
-clk_cfg      167.8    171.3    19.1     127.9    130.6    13.9     106.6    109.1    11.0
-clk_noc      159.4    166.1    12.4     120.3    126.8    11.8     100.2    106.8    12.7
-scan_clk     299.1    326.6    49.5     227.9    241.2    35.1     189.9    203.9    34.8
+clk_core     244.8    285.0    55.3     188.5    216.4    40.5     158.9    180.4    32.9
+clk_ctl      259.0    263.0    10.6     193.5    196.4    8.1      158.6    160.9    6.8
+clk_cfg      162.4    165.9    16.1     125.6    128.0    11.4     106.5    108.9    9.4
+clk_noc      166.8    176.6    20.2     124.8    133.1    16.3     102.6    110.3    14.4
+scan_clk     279.0    316.5    66.8     214.4    244.1    50.1     180.1    204.7    39.1
 ============ ======== ======== ======== ======== ======== ======== ======== ======== ========
 
 Every row lies within the skew and insertion limits of the Block Specification, section
-8.4, and the clock report passed in both modes at every corner in run 025. Against release
-2.0 (run 023), the clk_core mean arrival fell by 5.8 ps at SS and the scan_clk skew at SS
-rose from 43.6 to 49.5 ps. The clk_core tree sets the latest scan_clk arrival at every
-corner. Each SRAM clock pin follows a clock gate that stands in for a leaf buffer of the
-clk_core tree and arrives within 3.9 ps of its leaf's registers at SS and 1.9 ps at FF, as
-the tree stage of the flow timed them.
+8.4, and the clock report passed in both modes at every corner in run 027. The clk_core
+tree sets the latest scan_clk arrival at every corner.
 
-The arrival of clk_ctl_out at its own output port, early and late, is given in the
-following table in ps, from the read-back of run 025 with the sign-off extraction, with
-release 2.0 (run 023) in brackets. The functional views carry the same arrivals in their
-clk_ctl_out arc, within 1.2 ps. The reset bound of section 7 rests on the early arrival,
-which the clock report holds at 200 ps or more at every corner (370.9, 269.5 and 210.7 ps
-in run 025).
+The arrival of the rising edge of clk_ctl_out at its own output port, early and late, is
+given in the following table in ps, from the read-back of run 027 with the sign-off
+extraction. The rising edge arrives at the same time in both grades, and the functional
+views carry the same arrivals in their clk_ctl_out arc, within 1.0 ps. The reset bound of
+section 7 rests on the early arrival, which the clock report holds at 200 ps or more at
+every corner (390.3, 283.6 and 221.7 ps in run 027).
 
-=========== ================ ================ ================
-Arrival     SS               TT               FF
-=========== ================ ================ ================
-Early       372.0 (387.0)    270.6 (281.4)    211.8 (220.2)
-Late        426.9 (443.6)    309.1 (321.2)    240.8 (250.2)
-=========== ================ ================ ================
+=========== ========== ========== ==========
+Arrival     SS         TT         FF
+=========== ========== ========== ==========
+Early       391.3      284.6      222.7
+Late        449.5      325.4      253.3
+=========== ========== ========== ==========
 
 6. Resets
 =========
@@ -508,8 +547,8 @@ Each domain has its own active-low reset port, which may be asserted asynchronou
 is released through a two-stage synchronizer on its own clock, as listed in the following
 table. Each reset must be held low for at least two cycles of the slowest clock of the
 block, 3.2 ns of clk_ctl in functional operation in the 1.25 GHz grade (3.8 ns in the
-1.0625 GHz grade). Its effect reaches the ports of its domain
-within four edges of its clock after assertion and ends two edges after release.
+1.0625 GHz grade). Its effect reaches the ports of its domain within four edges of its
+clock after assertion and ends two edges after release.
 
 ============ =========== ============================================================
 Reset        Clock       Reset with it at the top level
@@ -522,7 +561,10 @@ rst_noc_n    clk_noc     The NoC access unit
 
 clk_core must run while rst_core_n is released, because clk_ctl_out starts again only on
 clk_core edges after that release (Interface and Register Description, section 3.1), and
-the AXI4-Lite readies rise on the second clk_ctl_out edge after it. The effect of each
+the AXI4-Lite readies rise on the second clk_ctl_out edge after it. The AXI4-Lite slave
+takes a request only on a clk_ctl_out edge at which its ready is high at the pin, so the
+master may hold a request across a core reset and gets one response to it after the
+readies rise (section 12 gives the limit at the start of the reset). The effect of each
 reset alone is given in the Interface and Register Description, sections 3.2 and 3.3. In
 shift mode each synchronized reset follows its port, and the reset synchronizers are the
 only registers outside the scan chains.
@@ -545,12 +587,24 @@ Debug trigger       clk_core    470          0
 =================== =========== ============ ============ ============ ============ =========
 
 The budgets are the same in ps in both grades. frz_ack and the four resets are asynchronous
-and bounded to one clk_core period inside the block, 800 ps in the 1.25 GHz grade. The
-combinational paths from rst_core_n and rst_ctl_n to the AXI4-Lite outputs are bounded
-inside the block to 952 ps and 1,600 ps in the 1.25 GHz grade: a clk_core period plus the
-least clk_ctl_out latency to its pin (200 ps) less the clk_ctl setup uncertainty, and one
-clk_ctl period (Block Specification, section 12.4). In shift mode every timed port has 4000 ps each way, 40% of the scan_clk period, and
-a load of 4 fF except the AXI4 and freeze ports.
+and bounded inside the block, with clock latency ignored, as listed in the following table.
+The path from rst_core_n to the AXI4-Lite outputs takes a clk_core period plus the least
+clk_ctl_out latency to its pin (200 ps) less the clk_ctl setup uncertainty, and the path
+from rst_ctl_n one clk_ctl period (Block Specification, section 12.1). Both bounds include
+the 750 ps output budget.
+
+=================================================== ============ ============
+Paths                                               1.25 GHz     1.0625 GHz
+=================================================== ============ ============
+rst_core_n to the AXI4-Lite readies and valids      952 ps       1,084.7 ps
+rst_ctl_n to the AXI4-Lite readies and valids       1,600 ps     1,882.353 ps
+Every other path from frz_ack and the resets        800 ps       941.176 ps
+=================================================== ============ ============
+
+In the 1.25 GHz grade the tightest output path of the sign-off at SS is the bounded path
+from rst_core_n to csr_wready, at +32.4 ps. In the 1.0625 GHz grade it is the path to
+noc_araddr[17], at +157.6 ps (run 027). In shift mode every timed port has 4000 ps each
+way, 40% of the scan_clk period, and a load of 4 fF except the AXI4 and freeze ports.
 
 8. Scan
 =======
@@ -558,66 +612,63 @@ a load of 4 fF except the AXI4 and freeze ports.
 The block has 16 scan chains, from scan_in[i] to scan_out[i], shifted on scan_clk with
 scan_mode and scan_en at 1. Each chain is ordered by clock domain, and a lockup latch on the
 launching clock stands at each change of domain. Within each run between lockup latches the
-registers are ordered by clock leaf (Block Specification, section 9). The chains of
-release 3.0 are listed in the following table, from the scan trace of ``make scan-shift``
-in run 025, and are the same as in release 2.0. Release 1.2 had the same lengths with eight
-lockup latches, four of them for the restore check's registers that its ECO added.
+registers are ordered by clock leaf (Block Specification, section 9). The chains are listed
+in the following table, from the scan shift check of ``make signoff`` in run 027, which
+traced every chain and shifted a pattern through each in simulation.
 
 ============= ========== ============= ==============================================
 Chains        Length     Lockup latch  Output
 ============= ========== ============= ==============================================
-0, 2 to 5     1057       none          Inverted
+0, 2          1057       none          Inverted
 1             1057       1             Inverted
-6, 9 to 13,   1056       none          The value shifted in
-15
+3 to 6, 9 to  1056       none          The value shifted in
+13, 15
 7, 8, 14      1056       1 each        The value shifted in
 ============= ========== ============= ==============================================
 
-The four lockup latches are DLLx1 and DLLx3 cells named scan_lockup_0 to scan_lockup_3.
+The four lockup latches are DLLx1 and DLLx2 cells named scan_lockup_0 to scan_lockup_3.
 The shift budgets are those of section 7 for the shift mode, with 300 ps of setup and 8 ps
 of hold uncertainty on scan_clk, at a 10 ns period.
 
 9. Static IR drop
 =================
 
-The sign-off IR check of the 1.25 GHz configuration could not run at 800 ps, since it takes
-its activity from the power run, which fails on the bench race of section 12. The same
-check with clk_core at 799 ps (``make power-799``, on the layout of run 025) fed each rail
-from the whole length of its M9 straps at 0.70 V and found the worst drops inside the
-block that are listed in the following table, with what is left to the top level of each
-rail and the release 2.0 figure of run 023.
+The sign-off IR check of each grade feeds each rail from the whole length of its M9 straps
+at 0.70 V. The worst drops inside the block that it found in run 027 are listed in the
+following table, with what is left to the top level of each rail.
 
-===== ========== ========= =================================== ================== ============
-Rail  Drop (mV)  Drop (%)  Worst point, at (x, y) in um        Left for top (mV)  Release 2.0
-===== ========== ========= =================================== ================== ============
-VDD   10.4       1.48      a clk_cfg leaf buffer of the frame  10.6 (1.52%)       15.8 mV,
-                           port at (10.9, 10.0)                                   2.25%
-VSS   9.0        1.28      a row's VSS rail at (72.1, 116.1)   12.0 (1.72%)       15.9 mV,
-                                                                                  2.28%
-===== ========== ========= =================================== ================== ============
+===== ================ ================= ================ =================
+Rail  Drop, 1.25 GHz   Left for top,     Drop, 1.0625 GHz Left for top,
+                       1.25 GHz                           1.0625 GHz
+===== ================ ================= ================ =================
+VDD   11.2 mV (1.59%)  9.8 mV (1.41%)    9.6 mV (1.37%)   11.4 mV (1.63%)
+VSS   12.3 mV (1.76%)  8.7 mV (1.24%)    10.7 mV (1.52%)  10.3 mV (1.48%)
+===== ================ ================= ================ =================
+
+In both grades the worst VDD point is the register u_mask_cache.read_data_q[34] at (72.5,
+118.0) um and the worst VSS point the register u_staging_banks.wr_free_q[0] at (89.5,
+139.9) um.
 
 The limit is 3% of the supply on each rail, 21.0 mV, for the block and the top together.
 The drops add, so the top level may lose no more than the column "Left for top" between its
-supply and the block's M9 straps. The block's figure rests on a total power of 35.28 mW at
-799 ps and on the SRAM power estimate of 1.41 mW in every macro. The power grid is that of
-release 2.0. The worst VDD point moved from a large clk_core tree buffer beside an SRAM
-halo near the middle of the die to a clk_cfg leaf buffer of the frame port's output
-registers near the south-west corner, so the worst drop fell although the power rose, and
-the top's share grew from 5.2 to 10.6 mV.
+supply and the block's M9 straps, and a top that takes either grade keeps to the 1.25 GHz
+figures. The block's figures rest on a total power of 35.16 mW in the 1.25 GHz grade and
+31.21 mW in the 1.0625 GHz grade, and on an SRAM power estimate of 1.41 and 1.2 mW in
+every macro. The power grid is that of release 2.0.
 
 10. Restore check
 =================
 
 A restore first checks the table and masks against RESTORE_BITS (Interface and Register
 Description, section 5.3), and freezes the fabric only when the check passes. The check
-takes 24 clk_core cycles for each table entry, and a full table of 256 entries took 6,158
-cycles (4.9 us at 800 ps, 5.8 us at 941.176 ps) from the CTRL write response to the fall
-of the freeze enables in the bench, in releases 1.2, 2.0 and 3.0 alike. The bound is 32 x TABLE_LEN + 32 cycles. A restore
-that fails the check raises csr_irq, if enabled, after the same time and the end of the job,
-14 cycles later for a full table, with STATUS.CODE 5 or 8, no region frozen, no image beat
-read and no frame read or written. The fabric therefore keeps its state, and software can
-correct the table, masks or length and start the restore again. A top that times a restore
-must allow for the check ahead of the first AXI4 read.
+takes 24 clk_core cycles for each table entry. A full table of 256 entries takes 6,158
+cycles (4.9 us at 800 ps, 5.8 us at 941.176 ps) from the CTRL write response to the fall of
+the freeze enables, in the bench of both sign-off runs of run 027. The bound is 32 x
+TABLE_LEN + 32 cycles. A restore that fails the check raises csr_irq, if enabled, after
+the same time and the end of the job, with STATUS.CODE 5 or 8, no region frozen, no image
+beat read and no frame read or written. The fabric therefore keeps its state, and software
+can correct the table, masks or length and start the restore again. A top that times a
+restore must allow for the check ahead of the first AXI4 read.
 
 11. Typical-only SRAM views
 ===========================
@@ -631,18 +682,21 @@ timing views do not rest on these views.
 12. Limits and open items
 =========================
 
-The following limits and open items apply to the hand-off of release 3.0.
+The following limits and open items apply to the hand-off of both grades.
 
-- Release 3.0 is not signed off. The sign-off power run at 800 ps fails on a race of the
-  locked bench, which releases its resets at 30.0 ns, on a clk_core rising edge at that
-  period (Block Specification, section 12.6). The power and IR figures of sections 1.2 and
-  9 come from the same check with clk_core at 799 ps, which the check accepts as the
-  signed-off period within its tolerance; the sign-off configuration runs it at 800 ps, as
-  the grade asks.
-- On the last rising edge of clk_ctl_out in a core reset, the AXI4-Lite slave can take a
-  read address, write address or write data whose ready is already low at the pin, and
-  take it again after the reset (Block Specification, section 12.7). Until a release fixes
-  it, the top's master must not raise a request while rst_core_n is asserted.
+- rst_core_n is asynchronous, and the AXI4-Lite readies fall with the core's synchronized
+  reset without a clock edge. On a clk_ctl_out rising edge less than one clk_core period
+  after the assertion, that fall races the edge. The slave then takes nothing, while a
+  master that samples the readies through a long input delay may still see one high and
+  count its request as taken, and that request gets no response (Interface and Register
+  Description, section 3.2, and Ocelot-SRE Design Review, row F2). On an edge one clk_core
+  period or more after the assertion the readies are low at the master. RTL simulation
+  cannot show the window, and no run has timed it.
+- The three AXI4-Lite capture flags take core_live on a data input, which the reset scheme
+  of the sign-off's crossings check refuses. Both sign-off configurations list them as a
+  crossing of their own, with the reason that the fall of core_live can meet only the last
+  clk_ctl rising edge after rst_core_n is asserted, after which clk_ctl stops until the
+  reset has ended. The sign-off takes that entry without verifying its structure.
 - The views keep three constraints for the top level that a timing view cannot carry: the
   clk_ctl_out clock definition, the AXI4-Lite multicycles and the clk_ctl setup
   uncertainty (section 2.5). The AXI4-Lite arcs read pessimistic by the block's clock
@@ -658,5 +712,5 @@ The following limits and open items apply to the hand-off of release 3.0.
 - The sign-off rule deck ran on 97 of the die's 484 windows in each draw, as the sign-off
   command samples them, and the rest rests on the router's own check. ASAP7 has no LVS
   deck, so LVS traced metal to cell pins only.
-- The power and the top's IR budget rest on the workload's SRAM access share (8.1% of the
-  macro cycles in the release 1.2 bench), which another workload changes.
+- The power and the top's IR budget rest on the workload's SRAM access share, which another
+  workload changes. The sign-off runs use the bench's own seed.
