@@ -1297,7 +1297,8 @@ every hold check and every bound that does not follow the period is unchanged.
 
 The planned figures and the bounds that each sign-off configuration holds as goals are
 listed in the following table. The 1.25 GHz bounds are those of release 3.0 (section 12.5),
-since the mends add about 90 synthesized cells, within its margin of 153. The 1.0625 GHz
+since the trial syntheses of the mended RTL came within 100 cells of release 3.0's count,
+inside its margin of 153. The 1.0625 GHz
 bounds on power and macro power are those of release 2.0, and the size bounds those of the
 layout they share.
 

@@ -106,6 +106,69 @@ such path. In trial b the power run passed at 800 ps for the first time (35.03 m
 releases 2.1 and 3.1. Its worst hold path runs from a staging write data register to
 u_stage_b0 (+7.4 ps, an estimate through an SRAM view).
 
+Release runs
+============
+
+A clean clone (build folder empty) of the release commit ran ``make releases`` (11 files
+identical to runs 018, 021 and 023), the layout of trial c (synthesized netlist
+b946e1f21e43, final DEF bd394f576ae4, routed netlist d6fd80120a5c), both sign-offs with
+``--record``, then ``make signoff``, ``make signoff-1062``, ``make handoff``, ``make
+handoff-1062`` and both release sign-offs. ``make signoff`` gave::
+
+   PASS  frozen       3 of 3 items passed, 106 s
+   PASS  crossings    7 of 7 items passed, 159 s
+           note: listed with a reason, and not verified: other/rst_core_n
+   PASS  bench        18 of 18 items passed, 349 s
+   PASS  power        6 of 6 items passed, 479 s
+   PASS  ir           2 of 2 items passed, 605 s
+   PASS  gatesim      24 of 24 items passed, 657 s
+   PASS  drc          3 of 3 items passed, 820 s
+   PASS  mutants      2 of 2 items passed, 887 s
+   PASS  goals        11 of 11 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS ocelot_sre_1250: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+and every project script passed with its fault cases: hold cells 2.76% of the cell area
+(6 buffers and 4,152 delay cells), SLVT 5.69% of the cells, the clock report in both modes
+at every corner (clk_core skew 55.3 ps and insertion 285.0 ps at SS, scan_clk as one domain
+66.8, 50.1 and 39.1 ps at SS, TT and FF, clk_ctl_out early at its pin 390.3, 283.6 and
+221.7 ps against 200), 16 chains of 1056 to 1057 registers shifted, and all 940 data ports
+within 7.1 um of their buffers. ``make signoff-1062`` gave ``SIGNOFF PASS ocelot_sre_1062:
+30 passed``, with setup +145.5 ps at SS and 31.21 mW. The release sign-offs gave ``SIGNOFF
+PASS ocelot_sre_1250: 30 passed`` and ``SIGNOFF PASS ocelot_sre_1062: 30 passed``. ``make handoff`` and ``make
+handoff-1062`` ended with exit status 0, every view within its tolerance of flat timing,
+the six hold reports equal to their sign-off runs, and the nine fault cases failing on
+their own lines.
+
+The first ``make handoff-1062`` overrode the functional constraints for the whole
+hand-off and marked the layout as made with ``-o``. The hand-off's read-back is a make of
+its own, which does not inherit ``-o``, so that make rebuilt the layout from synthesis
+with the 941.176 ps constraints while the first release sign-off ran. Both were stopped.
+The target now gives the views alone their constraints, the hand-off's variables are no
+longer exported into the settings file that the views source, and the layout was built
+again: its synthesized netlist, final DEF and routed netlist were identical to the first
+build. ``make signoff-1062``, both release sign-offs and ``make handoff-1062`` then ran
+again on it.
+
+Figures of the layout beside release 3.0 (run 025):
+
+============================== ============ ============ ============
+Figure                         Release 3.0  Release 3.1  Release 2.1
+============================== ============ ============ ============
+Setup slack, func SS, ps       +33.0        +32.4        +145.5
+Setup slack, func TT, FF, ps   +74.9, +96.8 +75.8, +99.0 +208.5, +231.7
+Hold slack, FF, TT, SS, ps     +10.6, +19.0, +7.4, +14.4,  the same
+                               +29.9        +21.1
+Power, mW                      35.28 (799)  35.16        31.21
+Macro power, mW                20.14 (799)  19.96        17.31
+Static IR drop                 1.48% (799)  1.76%        1.52%
+Cell area, um2                 10,015.9     9,903.8      9,903.8
+Synthesized cells              47,397       47,380       47,380
+Hold cells                     6,328        4,158        4,158
+Logic cells, sign-off count    47,284       47,269       47,269
+Wire length, um                488,807      487,049      487,049
+============================== ============ ============ ============
+
 Not checked
 ===========
 

@@ -44,7 +44,7 @@ reason = "the chip takes release 2.1 in place of release 2.0 without a change at
 # ------------------------------------------------------------------
 # Planned figures
 # ------------------------------------------------------------------
-# Bounds of the block specification, section 13.3, set before the layout
+# Bounds of the block specification, section 13.1, set before the layout
 # of releases 2.1 and 3.1
 
 [[goal]]

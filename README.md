@@ -16,16 +16,17 @@ length, and ends before it freezes anything when they disagree. The specificatio
 
 This is **release 3.1**, the 1.25 GHz grade (clk_core 800 ps, clk_ctl 1,600 ps), and
 **release 2.1**, the 1.0625 GHz grade (clk_core 941.176 ps), both on the layout built from
-commit 634f8cf. Every later commit changes only documents, the sign-off configurations'
-crossing entry and goals, `runs/signoff.csv`, the pictures and the run records, none of
-which the layout reads, and the figures below are those of that layout. The plan is
+commit 634f8cf. The later commits change the sign-off configurations' crossing entry and
+comments, `runs/signoff.csv`, the hand-off target of the 1.0625 GHz grade, documents, the
+pictures and the run records, none of which the layout reads, and the figures below are
+those of that layout. The plan is
 section 13 of the Block Specification, and the runs are run 027
 (`runs/027_port_mends.rst`).
 
 | Grade | clk_core | Release | Layout commit | Sign-off |
 |---|---|---|---|---|
-| 1.25 GHz | 800 ps | 3.1 | 634f8cf | SIGNOFF PASS (`make signoff`, 30 passed); release sign-off RELEASE_31; run 027 |
-| 1.0625 GHz | 941.176 ps | 2.1 | 634f8cf | SIGNOFF PASS (`make signoff-1062`, 30 passed); release sign-off RELEASE_21; run 027 |
+| 1.25 GHz | 800 ps | 3.1 | 634f8cf | SIGNOFF PASS (`make signoff`, 30 passed); release sign-off SIGNOFF PASS (30 passed); run 027 |
+| 1.0625 GHz | 941.176 ps | 2.1 | 634f8cf | SIGNOFF PASS (`make signoff-1062`, 30 passed); release sign-off SIGNOFF PASS (30 passed); run 027 |
 
 Earlier releases: 3.0 (1.25 GHz) is 7f24af3, 2.0 is 0b296f1, 1.2 is 5b18245, 1.1 is 418f2a4
 and 1.0 is e6780b9, all but 3.0 of the 1.0625 GHz grade. Releases 1.0 to 2.1 and 3.0 have
@@ -49,10 +50,14 @@ start), with the sign-off command 1.6d:
   940 data ports.
 - `make signoff-1062`: `SIGNOFF PASS ocelot_sre_1062: 30 passed`, the same layout under
   the 1.0625 GHz limits.
-- RELEASE_LINES
+- The release sign-offs (`signoff run signoff/ocelot_sre_1250.toml --release` and the same
+  for `ocelot_sre_1062.toml`, in the clone at commit d964f87): `SIGNOFF PASS
+  ocelot_sre_1250: 30 passed` and `SIGNOFF PASS ocelot_sre_1062: 30 passed`, the lock, the frozen check and the record
+  of `runs/signoff.csv` passed in both.
 - `make handoff`: exit status 0, every view read back within its tolerance, all six hold
   reports equal to the sign-off run, and all nine fault cases failing on their own lines.
-  HANDOFF_1062_LINE
+  `make handoff-1062` did the same for the 1.0625 GHz views, which carry clk_core at
+  941.176 ps.
 - `make hold-classes`, `make cell-kinds` and `make port-table` passed with their fault
   cases (4,158 hold cells in 8 classes, worst 10.6 ps at FF on the SRAM input buses).
 - In the working checkout: `make bench-depths` (72 runs at depths 6, 8 and 10 and both
