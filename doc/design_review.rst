@@ -573,12 +573,11 @@ The findings are listed in the following table. Severity is S (serious) or M (mi
        design description with period_ns of 0.799 and target_ns of 0.8 would let the
        sign-off run pass them.
      - S
-     - Not taken. The power run at 800 ps fails on a race of the locked bench and stays as
-       a listed miss, since a failing run is not moved to a period at which it passes.
-       The figures at 799 ps come from the sign-off command by ``make power-799``, and the
-       bench fix waits for a release that may change the bench.
-     - Power and IR checks of the sign-off run of release 3.0 (open rows);
-       ``make power-799``
+     - Not taken. The design description keeps 800 ps. The bench releases its resets at
+       30.25 ns, off every clock edge, from releases 2.1 and 3.1 on, and release 3.0 was
+       measured at 799 ps by ``make power-799``.
+     - Power and IR checks of the sign-off runs of run 027 at 800 ps; ``make power-799``
+       for release 3.0
    * - G6
      - The interface description still gave clk_core at 1.0625 GHz only, and 7.71 ns for
        the release bound, which is 7.0 ns at the 1.25 GHz grade.

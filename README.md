@@ -62,7 +62,7 @@ start), with the sign-off command 1.6d:
   cases (4,158 hold cells in 8 classes, worst 10.6 ps at FF on the SRAM input buses).
 - In the working checkout: `make bench-depths` (72 runs at depths 6, 8 and 10 and both
   periods), `make bench-faults` (9 of 9 faults caught, 5 of them new), `make unit` and
-  `make proofs` (12 of 12) passed, and `.ci/run` passed with an empty HOME in another clean
+  `make bench-faults-1.2` (12 of 12), `make proofs` (12 of 12) passed, and `.ci/run` passed with an empty HOME in another clean
   clone of commit 75fa076 (7 steps).
 
 ### Changed since release 3.0
