@@ -29,15 +29,15 @@ section 13 of the Block Specification, and the runs are run 027
 | 1.0625 GHz | 941.176 ps | 2.1 | 634f8cf | SIGNOFF PASS (`make signoff-1062`, 30 passed); release sign-off SIGNOFF PASS (30 passed); run 027 |
 
 Earlier releases: 3.0 (1.25 GHz) is 7f24af3, 2.0 is 0b296f1, 1.2 is 5b18245, 1.1 is 418f2a4
-and 1.0 is e6780b9, all but 3.0 of the 1.0625 GHz grade. Releases 1.0 to 2.1 and 3.0 have
+and 1.0 is e6780b9, all but 3.0 of the 1.0625 GHz grade. Releases 1.0 to 2.0 and 3.0 have
 the three port defects that releases 2.1 and 3.1 mend. `make releases` rebuilt releases 1.0,
 1.1, 1.2 and 2.0 byte for byte in a clean clone in run 027 (11 files). The ECO stages,
 scripts and bench patches of releases 1.1 and 1.2 are in the tree of commit 5b18245, where
 `make releases` runs them, outside the build of this layout and outside CI, which needs
 none of them.
 
-Closed in run 027, in a clean clone of the layout's commit (build folder empty at the
-start), with the sign-off command 1.6d:
+Closed in run 027, in a clean clone whose build folder started empty, at the commits from
+634f8cf to d964f87, with the sign-off command 1.6d:
 
 - `make releases`: 11 files identical to runs 018, 021 and 023.
 - `make final`: synthesized netlist b946e1f21e43, final DEF bd394f576ae4 and routed
@@ -52,8 +52,8 @@ start), with the sign-off command 1.6d:
   the 1.0625 GHz limits.
 - The release sign-offs (`signoff run signoff/ocelot_sre_1250.toml --release` and the same
   for `ocelot_sre_1062.toml`, in the clone at commit d964f87): `SIGNOFF PASS
-  ocelot_sre_1250: 30 passed` and `SIGNOFF PASS ocelot_sre_1062: 30 passed`, the lock, the frozen check and the record
-  of `runs/signoff.csv` passed in both.
+  ocelot_sre_1250: 30 passed` and `SIGNOFF PASS ocelot_sre_1062: 30 passed`. The lock, the
+  frozen check and the record of `runs/signoff.csv` passed in both.
 - `make handoff`: exit status 0, every view read back within its tolerance, all six hold
   reports equal to the sign-off run, and all nine fault cases failing on their own lines.
   `make handoff-1062` did the same for the 1.0625 GHz views, which carry clk_core at
@@ -61,9 +61,10 @@ start), with the sign-off command 1.6d:
 - `make hold-classes`, `make cell-kinds` and `make port-table` passed with their fault
   cases (4,158 hold cells in 8 classes, worst 10.6 ps at FF on the SRAM input buses).
 - In the working checkout: `make bench-depths` (72 runs at depths 6, 8 and 10 and both
-  periods), `make bench-faults` (9 of 9 faults caught, 5 of them new), `make unit` and
-  `make bench-faults-1.2` (12 of 12), `make proofs` (12 of 12) passed, and `.ci/run` passed with an empty HOME in another clean
-  clone of commit 75fa076 (7 steps).
+  periods), `make bench-faults` (9 of 9 faults caught, 5 of them new), `make
+  bench-faults-1.2` (12 of 12), `make unit` and `make proofs` (12 of 12) passed.
+- `.ci/run` passed with an empty HOME in other clean clones of commits 75fa076 and
+  90e530b (7 steps each).
 
 ### Changed since release 3.0
 
