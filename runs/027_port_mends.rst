@@ -150,6 +150,9 @@ again: its synthesized netlist, final DEF and routed netlist were identical to t
 build. ``make signoff-1062``, both release sign-offs and ``make handoff-1062`` then ran
 again on it.
 
+``.ci/run`` passed with an empty HOME in clean clones of commits 75fa076 and 90e530b, 7
+steps each in about 12 minutes.
+
 Figures of the layout beside release 3.0 (run 025):
 
 ============================== ============ ============ ============
