@@ -663,12 +663,12 @@ A restore first checks the table and masks against RESTORE_BITS (Interface and R
 Description, section 5.3), and freezes the fabric only when the check passes. The check
 takes 24 clk_core cycles for each table entry. A full table of 256 entries takes 6,158
 cycles (4.9 us at 800 ps, 5.8 us at 941.176 ps) from the CTRL write response to the fall of
-the freeze enables, in the bench of both sign-off runs of run 027. The bound is 32 x
-TABLE_LEN + 32 cycles. A restore that fails the check raises csr_irq, if enabled, after
-the same time and the end of the job, with STATUS.CODE 5 or 8, no region frozen, no image
-beat read and no frame read or written. The fabric therefore keeps its state, and software
-can correct the table, masks or length and start the restore again. A top that times a
-restore must allow for the check ahead of the first AXI4 read.
+the freeze enables, in the bench of both sign-off runs of run 027, within the bound that
+section 5.3 gives for a passing or a failing check. A restore that fails the check ends
+with STATUS.CODE 5 or 8, no region frozen, no image beat read and no frame read or
+written. The fabric therefore keeps its state, and software can correct the table, masks
+or length and start the restore again. A top that times a restore must allow for the check
+ahead of the first AXI4 read.
 
 11. Typical-only SRAM views
 ===========================

@@ -305,6 +305,7 @@ committed or discarded the frame. The hub executes read commands in order and wr
 commands in order, but may overlap a read with a write. Read beats of successive read
 commands return in command order, and write beats are sent in write-command order. The
 block sends a write beat only after the write command of that frame has been accepted.
+The hub never holds up a command behind one that it accepted later.
 
 The block never sends a read command for a frame while a write command for the same frame
 is outstanding (its response not yet received). At most eight frame writes are
@@ -636,7 +637,9 @@ Trigger before the previous release has finished    As "trigger during a release
 Trigger at the end of a job                         A trigger first sampled high two or more clk_core edges before the edge that
                                                     posts the status is taken by the ending job, and a later one starts a
                                                     snapshot. csr_irq, if enabled, rises on the first clk_ctl_out rising edge
-                                                    after the posting edge, one or two clk_core cycles later
+                                                    after the posting edge, one or two clk_core cycles later, unless a
+                                                    snapshot that a trigger starts has cleared STATUS.DONE before that edge.
+                                                    STATUS.CODE of the ending job stays readable until that snapshot ends
 Read of a frame whose write is outstanding          The read waits for the write response
 Register read during a job                          Returns the current value; counts may change between reads
 rst_ctl_n during a job                              The job continues; registers return to reset values
