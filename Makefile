@@ -440,6 +440,33 @@ $(CLOCK_DIR)/fault_ctl_out.pass: $(LAYOUT_DIR)/6_final.gds $(SIGNOFF_OUT)/report
 	touch $@
 
 # ------------------------------------------------------------------------------
+# AXI4-Lite readies at a core reset
+# ------------------------------------------------------------------------------
+# The fall of rst_core_n against the clk_ctl rising edge, at each corner in a
+# session of its own. The figures do not depend on the clk_core period, so the
+# 1.25 GHz constraints serve both grades. The turned case delays every pin fall
+# by 1,000 ps, which must pass, so that the verdict is seen to follow the
+# figures.
+READY_DIR    = $(BUILD)/ready_window
+READY_WINDOW = READY_SETTINGS=$(SETTINGS) READY_CORNER=$(1) READY_SDC=$(FUNC_SDC) \
+  READY_DEF=$(LAYOUT_DIR)/6_final.def READY_SPEF=$(call CLOCK_RC,$(1)) $(2) \
+  $(TIMING_EXE) -no_init -threads $(THREADS) -exit flow/ready_window.tcl > $(READY_DIR)/$(3).log 2>&1
+
+READY_RUN = $(call READY_WINDOW,$(1),,$(1)) || failed=1; \
+	  sed -n '/^Corner/,$$p' $(READY_DIR)/$(1).log; \
+	  grep -q '^PASS\|^FAIL' $(READY_DIR)/$(1).log || { echo "FAIL  no verdict at the $(1) corner"; failed=1; };
+
+.PHONY: ready-window
+ready-window: $(LAYOUT_DIR)/6_final.gds $(SIGNOFF_OUT)/report.json $(SETTINGS) flow/ready_window.tcl
+	@mkdir -p $(READY_DIR)
+	@failed=0; \
+	$(foreach corner,$(VIEW_CORNERS),$(call READY_RUN,$(corner))) \
+	if ! $(call READY_WINDOW,fast,READY_PIN_DELAY=1000,turned); then \
+	  echo "FAIL  turned case: the fast corner with pin falls 1,000 ps later did not pass"; failed=1; \
+	else grep '^PASS' $(READY_DIR)/turned.log; fi; \
+	exit $$failed
+
+# ------------------------------------------------------------------------------
 # Scan shift
 # ------------------------------------------------------------------------------
 # Trace and shift of every chain, then the fault case, which must fail

@@ -603,9 +603,15 @@ The findings are listed in the following table. Severity is S (serious) or M (mi
        cannot show it.
      - S
      - Not mended. Interface and Register Description, section 3.2, and the integration
-       notes state the window. Readies that change only on clock edges would close it,
-       but would take a request on that edge while rst_core_n is asserted.
-     - None; listed as a limit
+       notes give the window and the rule for the top (assert rst_core_n only while the
+       master offers no request, or with rst_ctl_n). Readies that change only on clock
+       edges would close it, but would take a request on that edge while rst_core_n is
+       asserted.
+     - ``make ready-window`` (run 028) times the readies and the captures against the
+       edge at every corner. It also finds the opposite case: the captures' inputs fall
+       later than the pins, so for an assertion from up to 200 ps before to 310 ps after
+       the launching clk_core edge (SS) the slave takes a request whose ready is already
+       low at the pin, and answers it twice. It fails at SS, TT and FF. Open.
    * - F3
      - The unit benches and proof scopes were not changed with the RTL: the datapath bench
        left frd_more open, and the NoC slave model failed every write beat before its

@@ -685,13 +685,14 @@ timing views do not rest on these views.
 The following limits and open items apply to the hand-off of both grades.
 
 - rst_core_n is asynchronous, and the AXI4-Lite readies fall with the core's synchronized
-  reset without a clock edge. On a clk_ctl_out rising edge less than one clk_core period
-  after the assertion, that fall races the edge. The slave then takes nothing, while a
-  master that samples the readies through a long input delay may still see one high and
-  count its request as taken, and that request gets no response (Interface and Register
-  Description, section 3.2, and Ocelot-SRE Design Review, row F2). On an edge one clk_core
-  period or more after the assertion the readies are low at the master. RTL simulation
-  cannot show the window, and no run has timed it.
+  reset without a clock edge. For an assertion from up to 200 ps before to 310 ps after
+  the clk_core edge that launches a clk_ctl_out rising edge, the slave can take a request
+  on that edge with its ready already low at the pin, and answers it twice once the master
+  offers it again. A master that samples the readies more than 118 to 299 ps ahead of its
+  edge can instead count a request as taken that the slave never answers (Interface and
+  Register Description, section 3.2, Ocelot-SRE Design Review, row F2, and run 028).
+  Assert rst_core_n only while the AXI4-Lite master offers no request, or assert rst_ctl_n
+  with it.
 - The three AXI4-Lite capture flags take core_live on a data input, which the reset scheme
   of the sign-off's crossings check refuses. Both sign-off configurations list them as a
   crossing of their own, with the reason that the fall of core_live can meet only the last

@@ -208,14 +208,25 @@ a reset synchronizer of the clk_ctl domain passes it on. The slave takes a reque
 a clk_ctl_out edge at which it drives the ready high at its pin, so a request that the
 master holds across a core reset is taken once, after the readies rise again, and gets one
 response. On a clk_ctl_out rising edge one clk_core period or more after the assertion the
-readies are low at the master. On an edge less than one clk_core period after it the fall
-races the edge: the slave then takes nothing, while a master that samples the readies
-through a long input delay may still see one high and count its request as taken. A command write that was waiting for the core
-gets SLVERR after the reset ends. Its table entry or mask beat may have been stored, but TABLE_INDEX and
-MASK_INDEX do not advance, so writing it again is safe. The outside AXI4-Lite master must be
-reset with rst_ctl_n, because a transfer in progress is forgotten by the slave. A command
-that the core has not executed when rst_ctl_n is asserted is withdrawn. Each reset must
-be held low for at least two cycles of the slowest clock of the block.
+readies are low at the master. A command write that was waiting for the core gets SLVERR
+after the reset ends. Its table entry or mask beat may have been stored, but TABLE_INDEX
+and MASK_INDEX do not advance, so writing it again is safe. The outside AXI4-Lite master
+must be reset with rst_ctl_n, because a transfer in progress is forgotten by the slave. A
+command that the core has not executed when rst_ctl_n is asserted is withdrawn. Each reset
+must be held low for at least two cycles of the slowest clock of the block.
+
+In the layout, an assertion near a clk_ctl_out rising edge breaks the rule that the slave
+takes a request only with its ready high at the pin (run 028). The readies fall at the
+pins 85 to 166 ps after rst_core_n (FF to SS), the inputs of the slave's captures 155 to
+390 ps after it, and the capture registers take each edge 65 to 230 ps ahead of the
+clk_ctl_out pin. For an assertion from up to 200 ps before to 310 ps after the clk_core
+edge that launches a clk_ctl_out rising edge (80 and 170 ps at FF), the slave can take a
+request on that edge with its ready already low at the pin, and then answer the same
+request a second time when the master offers it again after the reset. A master that
+samples the readies more than 118 ps (FF) to 299 ps (SS) ahead of its clk_ctl_out edge can
+instead see a ready high on an edge at which the slave takes nothing, and then wait for a
+response that never comes. The top must therefore assert rst_core_n only while its
+AXI4-Lite master offers no request, or assert rst_ctl_n with it.
 
 An access in the first cycle after a reset ends is handled normally once the port's
 synchronized reset has been released (two edges of its clock after the reset port rises).

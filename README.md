@@ -121,12 +121,16 @@ report excerpts are in `runs/`.
 
 ### Open items and limits
 
-- rst_core_n is asynchronous, and the AXI4-Lite readies fall without a clock edge. On a
-  clk_ctl_out rising edge less than one clk_core period after the assertion, the slave
-  takes nothing if core_live reaches its captures first, while a master with a long input
-  delay may still see a ready high and count its request as taken (review row F2,
-  Interface and Register Description, section 3.2). RTL simulation cannot show it, and no
-  run has timed it.
+- rst_core_n is asynchronous, and the AXI4-Lite readies fall without a clock edge. `make
+  ready-window` (run 028) times them against the slave's captures at every corner and
+  fails at SS, TT and FF: for an assertion from up to 200 ps before to 310 ps after the
+  clk_core edge that launches a clk_ctl_out rising edge (SS), the captures' inputs fall
+  after the edge while the pins are already low, so the slave takes a request that the
+  master offers again and answers it twice. A master that samples the readies more than
+  118 to 299 ps ahead of its edge can instead count a request as taken that the slave
+  never answers (review row F2). The interface description and the integration notes tell
+  the top to assert rst_core_n only while the master offers no request, or with rst_ctl_n.
+  RTL simulation cannot show either case.
 - The three AXI4-Lite capture flags take core_live on a data input, which the sign-off's
   reset scheme refuses. They are listed in `signoff/ocelot_sre.captures.toml` as a crossing
   of their own with its reason, which the sign-off takes without verifying its structure.
@@ -204,6 +208,7 @@ machine.
 | `make signoff-1062`, `make handoff-1062` | The whole sign-off of the 1.0625 GHz grade on the same layout, and its hand-off set |
 | `make signoff-1.0`, `make signoff-1.1`, `make signoff-1.2`, `make signoff-2.0` | The sign-off and project scripts of the earlier releases, with their own RTL, bench and constraints, on the layouts of `make releases` |
 | `make check-final`, `make clock-report`, `make scan-shift`, `make port-buffers` | Each project script alone, with its fault cases, on the 1.25 GHz layout |
+| `make ready-window` | The fall of the AXI4-Lite readies and of the slave's captures after rst_core_n against the clk_ctl_out edge, at every corner, with a turned case that must pass |
 | `make power-799`, `make bench-1062` | The sign-off power and IR checks with clk_core at 799 ps, as release 3.0 was measured, and the sign-off bench with clk_core at 941.176 ps |
 | `make bench-depths` | Every bench run at CROSSING_FIFO_DEPTH 6, 8 and 10 at both clk_core periods (`RUNS=...` picks runs) |
 | `make path-breakdown` | Failing setup paths at SS by class and hold at FF, under the grade's constraints, with its fault case |
