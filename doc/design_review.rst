@@ -604,9 +604,8 @@ The findings are listed in the following table. Severity is S (serious) or M (mi
      - S
      - Not mended. Interface and Register Description, section 3.2, and the integration
        notes give the window and the rule for the top (assert rst_core_n only while the
-       master offers no request, or with rst_ctl_n). Readies that change only on clock
-       edges would close it, but would take a request on that edge while rst_core_n is
-       asserted.
+       master offers no request). Readies that change only on clock edges would close it,
+       but would take a request on that edge while rst_core_n is asserted.
      - ``make ready-window`` (run 028) times the readies and the captures against the
        edge at every corner. It also finds the opposite case: the captures' inputs fall
        later than the pins, so for an assertion from up to 200 ps before to 310 ps after

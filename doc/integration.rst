@@ -691,8 +691,7 @@ The following limits and open items apply to the hand-off of both grades.
   offers it again. A master that samples the readies more than 118 to 299 ps ahead of its
   edge can instead count a request as taken that the slave never answers (Interface and
   Register Description, section 3.2, Ocelot-SRE Design Review, row F2, and run 028).
-  Assert rst_core_n only while the AXI4-Lite master offers no request, or assert rst_ctl_n
-  with it.
+  Assert rst_core_n only while the AXI4-Lite master offers no request.
 - The three AXI4-Lite capture flags take core_live on a data input, which the reset scheme
   of the sign-off's crossings check refuses. Both sign-off configurations list them as a
   crossing of their own, with the reason that the fall of core_live can meet only the last

@@ -226,7 +226,7 @@ request a second time when the master offers it again after the reset. A master 
 samples the readies more than 118 ps (FF) to 299 ps (SS) ahead of its clk_ctl_out edge can
 instead see a ready high on an edge at which the slave takes nothing, and then wait for a
 response that never comes. The top must therefore assert rst_core_n only while its
-AXI4-Lite master offers no request, or assert rst_ctl_n with it.
+AXI4-Lite master offers no request.
 
 An access in the first cycle after a reset ends is handled normally once the port's
 synchronized reset has been released (two edges of its clock after the reset port rises).

@@ -129,7 +129,7 @@ report excerpts are in `runs/`.
   master offers again and answers it twice. A master that samples the readies more than
   118 to 299 ps ahead of its edge can instead count a request as taken that the slave
   never answers (review row F2). The interface description and the integration notes tell
-  the top to assert rst_core_n only while the master offers no request, or with rst_ctl_n.
+  the top to assert rst_core_n only while the master offers no request.
   RTL simulation cannot show either case.
 - The three AXI4-Lite capture flags take core_live on a data input, which the sign-off's
   reset scheme refuses. They are listed in `signoff/ocelot_sre.captures.toml` as a crossing
