@@ -475,6 +475,7 @@ module ocelot_sre_tb #(
   realtime     first_fall_ns        = -1.0;
   realtime     first_rise_ns        = -1.0;
   realtime     irq_rise_ns          = -1.0;
+  realtime     irq_first_rise_ns    = -1.0;
   realtime     enables_left_high_ns = -1.0;
   logic [63:0] enables_before       = '1;
 
@@ -482,7 +483,10 @@ module ocelot_sre_tb #(
   always @(posedge frm_wr_valid) write_beat_offers++;
   always @(posedge noc_arvalid) read_address_offers++;
   always @(posedge noc_awvalid) write_address_offers++;
-  always @(posedge csr_irq) irq_rise_ns = $realtime;
+  always @(posedge csr_irq) begin
+    irq_rise_ns = $realtime;
+    if (irq_first_rise_ns < 0.0) irq_first_rise_ns = $realtime;
+  end
 
   always @(frz_clk_en) begin
     if ((enables_before & ~frz_clk_en) != '0) begin
@@ -502,6 +506,7 @@ module ocelot_sre_tb #(
     enable_falls         = 0;
     first_fall_ns        = -1.0;
     first_rise_ns        = -1.0;
+    irq_first_rise_ns    = -1.0;
   endfunction
 
   function automatic bit enables_high_since(realtime since);

@@ -2550,10 +2550,21 @@ class sre_tb_runs;
     check_round_trip();
   endtask
 
-  // A trigger sampled FREEZE_LAG_CYCLES + IRQ_LAG_CYCLES or more before
-  // csr_irq has frozen the regions before DONE, and one sampled once csr_irq
-  // is high meets no job. Either outcome is taken in between.
   localparam int FREEZE_LAG_CYCLES = 4;
+
+  // Offsets of the trigger from csr_irq of the same failed check without one.
+  // csr_irq rises one or two cycles after the edge that posts the status, so
+  // with csr_irq at cycle I the posting edge is I - 1 or I - 2, and the ending
+  // job takes a trigger first sampled two or more edges before it. A trigger
+  // at I - 3 is two edges ahead of I - 1 but only one ahead of I - 2, and no
+  // port tells the two apart, so that offset alone allows either outcome.
+  localparam int TAKEN_LAST_OFFSET   = -4;
+  localparam int STARTS_FIRST_OFFSET = -2;
+
+  // The trigger passes the input register before it can clear DONE, so a
+  // trigger sampled at I - 1 or later leaves DONE set at the edge of csr_irq
+  localparam int IRQ_KEPT_FIRST_OFFSET = -1;
+
   localparam int POST_STEPS        = 24;
   localparam int POST_LEAD         = 21;
   localparam int TRIGGER_CYCLES    = 20;
@@ -2617,6 +2628,8 @@ class sre_tb_runs;
     logic [31:0] status;
     string       what;
     bit          started;
+    int          irq_edge;
+    string       outcome;
 
     what = $sformatf("trigger %0d cycles from csr_irq of a failed check", offset);
     reg_write(REG_RESTORE_BITS, 32'(restore_bits));
@@ -2628,15 +2641,23 @@ class sre_tb_runs;
     reg_read(REG_STATUS, first);
     wait_job(status);
 
-    started = command_offers != 0 || write_address_offers != 0;
-    if (started) note($sformatf("%s: a snapshot started after DONE", what));
-    else note($sformatf("%s: taken by the running job", what));
+    started  = command_offers != 0 || write_address_offers != 0;
+    irq_edge = (irq_first_rise_ns >= 0.0) ? cycles_since_start(irq_first_rise_ns) : -1;
+    if (started) outcome = "a snapshot started after DONE";
+    else outcome = "taken by the ending job";
+    if (irq_edge == reference) outcome = {outcome, $sformatf(", csr_irq rose at cycle %0d", irq_edge)};
+    else outcome = {outcome, ", csr_irq did not rise for the ending job"};
+    note($sformatf("%s: %s", what, outcome));
     if (freeze_monitor.trigger_latency < 0 || freeze_monitor.trigger_latency > FREEZE_LAG_CYCLES)
       fail($sformatf("%s: trigger to freeze %0d cycles", what, freeze_monitor.trigger_latency));
-    if (started && offset <= -(IRQ_LAG_CYCLES + FREEZE_LAG_CYCLES))
-      fail($sformatf("%s: a snapshot started, although the trigger froze the regions before DONE", what));
-    if (!started && offset >= 0)
-      fail($sformatf("%s: no snapshot started, although csr_irq was already high", what));
+    if (started && offset <= TAKEN_LAST_OFFSET)
+      fail($sformatf("%s: a snapshot started, although the trigger came at least two edges before the status was posted", what));
+    if (!started && offset >= STARTS_FIRST_OFFSET)
+      fail($sformatf("%s: taken by the ending job, although the trigger came less than two edges before the status was posted", what));
+    if (irq_edge >= 0 && irq_edge < reference)
+      fail($sformatf("%s: csr_irq rose at cycle %0d, before cycle %0d", what, irq_edge, reference));
+    else if ((!started || offset >= IRQ_KEPT_FIRST_OFFSET) && irq_edge != reference)
+      fail($sformatf("%s: csr_irq did not rise at cycle %0d for the ending job", what, reference));
 
     if (started) begin
       if (first[0] !== 1'b1 || int'(first[7:4]) != CODE_LENGTH_ERROR)
