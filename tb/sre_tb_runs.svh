@@ -2431,7 +2431,7 @@ class sre_tb_runs;
 
   int    check_cycles = -1;
   int    image_table  = -1;
-  string check_cases  = "abcdefghijkl";
+  string check_cases  = "abcdefghijklm";
 
   function bit case_selected(byte letter);
     for (int i = 0; i < check_cases.len(); i++) if (check_cases[i] == letter) return 1'b1;
@@ -2901,6 +2901,25 @@ class sre_tb_runs;
       next_restore(3);
       reset_in_check(length, RESET_NOC, CODE_NOC_RESET, "rst_noc_n during a passing check");
       next_restore(3);
+    end
+
+    // With every region released, only the trigger freezes, and the passed check leaves the enables low
+    if (case_selected("m")) begin
+      note("A trigger during a passing check with no release in progress");
+      next_restore(3);
+      reg_write(REG_TRIG_CTRL, 32'h1);
+      triggered_check(int'(table_bits()), CODE_DONE, 1'b0, "a trigger during a passing check");
+      note($sformatf("a trigger during a passing check: enables fell %0d cycles after the CTRL response, the check alone freezes at %0d",
+                     cycles_since_start(first_fall_ns), check_cycles));
+      count = activity() + write_address_offers;
+      check_release_after_done("a trigger during a passing check");
+      wait_released();
+      check_quiet_after("a trigger during a passing check");
+      if (activity() + write_address_offers != count)
+        fail($sformatf("a trigger during a passing check: enables or ports moved after DONE (falls %0d, rises of frm_cmd_valid %0d, noc_awvalid %0d)",
+                       enable_falls, command_offers, write_address_offers));
+      reg_expect(REG_IMAGE_BITS, 32'(last_image_bits));
+      reg_write(REG_TRIG_CTRL, 32'h0);
     end
   endtask
 
