@@ -2431,7 +2431,7 @@ class sre_tb_runs;
 
   int    check_cycles = -1;
   int    image_table  = -1;
-  string check_cases  = "abcdefghijklm";
+  string check_cases  = "abcdefghijklmn";
 
   function bit case_selected(byte letter);
     for (int i = 0; i < check_cases.len(); i++) if (check_cases[i] == letter) return 1'b1;
@@ -2737,6 +2737,61 @@ class sre_tb_runs;
     check_quiet_after(what);
   endtask
 
+  // Parameters written during a check, which the next restore then takes
+  localparam longint WRITTEN_BASE = 40'h00_0c10_0000;
+
+  task check_with_written_parameters(int restore_bits, int code, string what);
+    logic [31:0] status;
+    int          counts [CLASSES];
+    int          entry_bits;
+    realtime     written_ns;
+    realtime     check_end_ns;
+
+    count_class_bits(counts);
+    entry_bits = entry_frames(table_entries[0]) * counts[entry_class(table_entries[0])];
+    mutate_fabric(3);
+    reg_write(REG_RESTORE_BITS, 32'(restore_bits));
+    reg_write(REG_IRQ_STATUS, 32'h1);
+    predict_restore(restore_bits);
+    expect_value($sformatf("predicted code of %s", what), expected_code, code);
+    start_job(OP_RESTORE, 1'b0);
+    reg_write(REG_TABLE_LEN, 32'd1);
+    reg_write(REG_BASE_LO, WRITTEN_BASE[31:0]);
+    reg_write(REG_BASE_HI, {24'h0, WRITTEN_BASE[39:32]});
+    reg_write(REG_RESTORE_BITS, 32'(entry_bits));
+    written_ns = csr.write_response_ns;
+    wait_job(status);
+
+    // A failed check posts its status one or two cycles ahead of csr_irq
+    check_end_ns = (code == CODE_DONE) ? first_fall_ns : irq_rise_ns - real'(IRQ_LAG_CYCLES) * core_period;
+    note($sformatf("%s: last write answered at cycle %0d, check ended at cycle %0d", what,
+                   cycles_since_start(written_ns), cycles_since_start(check_end_ns)));
+    if (check_end_ns < ctrl_response_ns || written_ns >= check_end_ns)
+      fail($sformatf("%s: the writes were not all answered within the check", what));
+    if (code == CODE_DONE) begin
+      check_restore(status, restore_bits);
+      expect_value($sformatf("status code of %s", what), int'(status[7:4]), code);
+      check_round_trip();
+    end else begin
+      check_ended_in_check(status, code, error_frame_before, 0, what);
+    end
+    reg_expect(REG_TABLE_LEN, 32'd1);
+    reg_expect(REG_BASE_LO, WRITTEN_BASE[31:0]);
+    reg_expect(REG_BASE_HI, {24'h0, WRITTEN_BASE[39:32]});
+    reg_expect(REG_RESTORE_BITS, 32'(entry_bits));
+    wait_released();
+
+    // One entry, the written base and its length
+    table_length = 1;
+    image_base   = WRITTEN_BASE;
+    predict_restore(entry_bits);
+    start_job(OP_RESTORE);
+    wait_job(status);
+    check_restore(status, entry_bits);
+    expect_value($sformatf("status code of the restore after %s", what), int'(status[7:4]), CODE_DONE);
+    wait_released();
+  endtask
+
   task test_restore_check();
     logic [31:0] held [256];
     int          length;
@@ -2920,6 +2975,23 @@ class sre_tb_runs;
                        enable_falls, command_offers, write_address_offers));
       reg_expect(REG_IMAGE_BITS, 32'(last_image_bits));
       reg_write(REG_TRIG_CTRL, 32'h0);
+    end
+
+    // Each check keeps the table, base and length of its start
+    if (case_selected("n")) begin
+      note("Writes of TABLE_LEN, BASE and RESTORE_BITS during a passing check");
+      next_restore(3);
+      length = int'(table_bits());
+      check_with_written_parameters(length, CODE_DONE, "writes during a passing check");
+      next_restore(3);
+
+      note("Writes of TABLE_LEN, BASE and RESTORE_BITS during a failing check");
+      check_with_written_parameters(length + 1, CODE_LENGTH_ERROR, "writes during a failing check");
+      next_restore(3);
+
+      note("rst_noc_n during a failing check");
+      reset_in_check(length + 1, RESET_NOC, CODE_NOC_RESET, "rst_noc_n during a failing check");
+      next_restore(3);
     end
   endtask
 
