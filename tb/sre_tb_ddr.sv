@@ -58,6 +58,10 @@ module sre_tb_ddr
   // WVALID before it accepts the address
   bit      aw_waits_for_w    = 1'b0;
 
+  // AWREADY only on the edge that takes a WLAST beat, so the slave takes every
+  // beat of a burst before its address
+  bit      aw_waits_for_last = 1'b0;
+
   // A master must offer the beats of a burst without waiting for AWREADY, and
   // an address for each beat it offers. Either wait ends within this bound.
   localparam int OFFER_WAIT_CYCLES = 100;
@@ -75,6 +79,7 @@ module sre_tb_ddr
   int      read_beats         = 0;
   int      max_writes_out     = 0;
   int      max_reads_out      = 0;
+  int      max_early_beats    = 0;
   realtime last_transfer_ns   = -1.0e6;
   longint  written_address [$];
   beat_t   written_data    [$];
@@ -100,6 +105,7 @@ module sre_tb_ddr
     read_beats         = 0;
     max_writes_out     = 0;
     max_reads_out      = 0;
+    max_early_beats    = 0;
     written_address.delete();
     written_data.delete();
   endfunction
@@ -122,6 +128,11 @@ module sre_tb_ddr
   int      writes_out = 0;
   bit      b_draining = 1'b0;
 
+  // Beats taken ahead of their burst's address
+  logic [127:0] early_data   [$];
+  logic [15:0]  early_strobe [$];
+  logic         early_last   [$];
+
   longint  ar_address [$];
   int      ar_beats   [$];
   int      ar_number  [$];
@@ -137,7 +148,8 @@ module sre_tb_ddr
   int      beat_wait        = 0;
   logic    awready_q        = 1'b0;
 
-  assign noc_awready = awready_q && (!aw_waits_for_w || noc_wvalid === 1'b1);
+  assign noc_awready = awready_q && (!aw_waits_for_w || noc_wvalid === 1'b1)
+                       && (!aw_waits_for_last || (noc_wvalid === 1'b1 && noc_wlast === 1'b1 && noc_wready));
 
   initial begin
     noc_wready  = 1'b0;
@@ -159,6 +171,9 @@ module sre_tb_ddr
     b_number.delete();
     writes_out = 0;
     b_draining = 1'b0;
+    early_data.delete();
+    early_strobe.delete();
+    early_last.delete();
     ar_address.delete();
     ar_beats.delete();
     ar_number.delete();
@@ -242,6 +257,38 @@ module sre_tb_ddr
     held_ar_payload = {araddr, arlen};
   endfunction
 
+  function automatic void take_write_beat(logic [127:0] data, logic [15:0] strobe, logic last);
+    longint address;
+    if (aw_address.size() == 0) begin
+      fail("write beat taken with no burst address left to take it");
+      return;
+    end
+    address = aw_address[0] + w_beat * 16;
+    if ($isunknown({strobe, last})) fail("write beat with unknown strobe or last");
+    if (last !== (w_beat == aw_beats[0] - 1))
+      fail($sformatf("WLAST %b on beat %0d of a %0d-beat burst", last, w_beat, aw_beats[0]));
+    if (strobe === 16'hffff) begin
+      memory_set(address, data);
+      written_address.push_back(address);
+      written_data.push_back(data);
+      data_beats++;
+    end else if (strobe === 16'h0000) begin
+      if (data !== '0) fail($sformatf("write beat with no strobes carries data %h", data));
+      empty_beats++;
+    end else begin
+      fail($sformatf("write strobes %h", strobe));
+    end
+    w_beat++;
+    if (w_beat == aw_beats[0]) begin
+      b_due.push_back($realtime + latency_ns);
+      b_number.push_back(aw_number[0]);
+      void'(aw_address.pop_front());
+      void'(aw_beats.pop_front());
+      void'(aw_number.pop_front());
+      w_beat = 0;
+    end
+  endfunction
+
   function automatic void check_burst(string kind, longint address, int beats, longint expected);
     if (address[3:0] != 0) fail($sformatf("%s address %h not beat aligned", kind, address));
     if ((address & 4095) + beats * 16 > 4096) fail($sformatf("%s burst at %h of %0d beats crosses 4 KB", kind, address, beats));
@@ -303,7 +350,8 @@ module sre_tb_ddr
       if (judge && core_reset_edges == 0 && $isunknown({awvalid, wvalid, bready, arvalid, rready}))
         fail("AXI4 valid or ready unknown");
 
-      aw_fire = awvalid === 1'b1 && awready_q && (!aw_waits_for_w || wvalid === 1'b1);
+      aw_fire = awvalid === 1'b1 && awready_q && (!aw_waits_for_w || wvalid === 1'b1)
+                && (!aw_waits_for_last || (wvalid === 1'b1 && wlast === 1'b1 && noc_wready));
       w_fire  = wvalid === 1'b1 && noc_wready;
       b_fire  = noc_bvalid && bready === 1'b1;
       ar_fire = arvalid === 1'b1 && noc_arready;
@@ -341,31 +389,15 @@ module sre_tb_ddr
       end
 
       // Write data
-      if (w_fire) begin
-        address = aw_address[0] + w_beat * 16;
-        if ($isunknown({wstrb, wlast})) fail("write beat with unknown strobe or last");
-        if (wlast !== (w_beat == aw_beats[0] - 1))
-          fail($sformatf("WLAST %b on beat %0d of a %0d-beat burst", wlast, w_beat, aw_beats[0]));
-        if (wstrb === 16'hffff) begin
-          memory_set(address, wdata);
-          written_address.push_back(address);
-          written_data.push_back(wdata);
-          data_beats++;
-        end else if (wstrb === 16'h0000) begin
-          if (wdata !== '0) fail($sformatf("write beat with no strobes carries data %h", wdata));
-          empty_beats++;
-        end else begin
-          fail($sformatf("write strobes %h", wstrb));
-        end
-        w_beat++;
-        if (w_beat == aw_beats[0]) begin
-          b_due.push_back($realtime + latency_ns);
-          b_number.push_back(aw_number[0]);
-          void'(aw_address.pop_front());
-          void'(aw_beats.pop_front());
-          void'(aw_number.pop_front());
-          w_beat = 0;
-        end
+      if (w_fire && aw_address.size() == 0) begin
+        early_data.push_back(wdata);
+        early_strobe.push_back(wstrb);
+        early_last.push_back(wlast);
+        if (early_data.size() > max_early_beats) max_early_beats = early_data.size();
+      end else if (w_fire) begin
+        while (early_data.size() > 0)
+          take_write_beat(early_data.pop_front(), early_strobe.pop_front(), early_last.pop_front());
+        take_write_beat(wdata, wstrb, wlast);
       end
 
       // Write response
@@ -410,7 +442,7 @@ module sre_tb_ddr
       // Outputs for the next cycle
       next_awready = !stall();
       next_arready = !stall();
-      next_wready  = aw_address.size() > 0 && !stall();
+      next_wready  = (aw_address.size() > 0 || aw_waits_for_last) && !stall();
       if (!(noc_bvalid && !b_fire)) begin
         if (b_due.size() > 0 && $realtime >= b_due[0] && response_released() && !stall()) begin
           next_bvalid = 1'b1;
@@ -429,7 +461,7 @@ module sre_tb_ddr
           next_rvalid = 1'b0;
         end
       end
-      next_busy = aw_address.size() > 0 || b_due.size() > 0 || ar_address.size() > 0;
+      next_busy = aw_address.size() > 0 || early_data.size() > 0 || b_due.size() > 0 || ar_address.size() > 0;
     end
   end
 

@@ -1092,6 +1092,114 @@ class sre_tb_runs;
       wait_released();
       acks.set_region(r, 4.0);
     end
+
+    trigger_after_core_reset();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Trigger while a core reset's owed transfers are still open
+  // --------------------------------------------------------------------------
+
+  // What the ports owe, as the hub and the DDR model hold it
+  function string owed_transfers();
+    string items [$];
+    string text;
+    int    beats;
+    if (hub.read_queue.size() > 0)
+      items.push_back($sformatf("%0d frame read beats", hub.read_queue.size() * FRAME_BEATS - hub.read_beat));
+    if (hub.write_queue.size() > 0)
+      items.push_back($sformatf("%0d frame write beats", hub.write_queue.size() * FRAME_BEATS - hub.write_beat));
+    if (hub.response_queue.size() > 0) items.push_back($sformatf("%0d frame write responses", hub.response_queue.size()));
+    beats = ddr.early_data.size() - ddr.w_beat;
+    foreach (ddr.aw_beats[i]) beats += ddr.aw_beats[i];
+    if (beats > 0) items.push_back($sformatf("%0d AXI4 write beats", beats));
+    if (noc_awvalid === 1'b1) items.push_back("an offered AXI4 write address");
+    if (ddr.b_due.size() > 0) items.push_back($sformatf("%0d AXI4 write responses", ddr.b_due.size()));
+    beats = -ddr.r_beat;
+    foreach (ddr.ar_beats[i]) beats += ddr.ar_beats[i];
+    if (beats > 0) items.push_back($sformatf("%0d AXI4 read beats", beats));
+    text = "";
+    foreach (items[i]) text = (i == 0) ? items[i] : {text, ", ", items[i]};
+    return text;
+  endfunction
+
+  // The first frame command after the reset, with what the ports still owe
+  // once that edge's transfers are done. The logs start again there, since
+  // every earlier transfer belongs to the job that the reset ended.
+  task wait_first_command(output realtime offered_ns, output string owed, input realtime limit_ns);
+    realtime deadline;
+    deadline = $realtime + limit_ns;
+    do @(negedge clk_cfg);
+    while (frm_cmd_valid !== 1'b1 && $realtime < deadline);
+    offered_ns = $realtime;
+    owed       = owed_transfers();
+    hub.clear_logs();
+    ddr.new_job(image_base);
+  endtask
+
+  task trigger_after_core_reset();
+    logic [31:0] status;
+    realtime     released_ns;
+    realtime     offered_ns;
+    string       owed;
+    string       first_owed;
+    string       what;
+
+    // Full masks fill staging bank A at frame 46 of 64, so image bursts drain
+    // while the walk still reads frames
+    what = "trigger on the fourth clk_core edge after rst_core_n";
+    fill_class(0, 100);
+    load_masks(0, 1);
+    table_length = 0;
+    add_entry(2000, 64, 0, 14);
+    load_table();
+    reg_write(REG_IRQ_ENABLE, 32'h1);
+    irq_enabled = 1'b1;
+    reg_write(REG_TRIG_CTRL, 32'h1);
+    // The hub takes every command at once, so none is left on offer at the reset
+    hub.read_queue_depth = 16;
+
+    note("A trigger on the fourth clk_core edge after rst_core_n, with the owed transfers of the reset still open");
+    predict_snapshot();
+    start_job(OP_SNAPSHOT);
+    wait_traffic(50, 6);
+    while (hub.read_queue.size() == 0 || hub.read_beat < 4) @(posedge clk_cfg);
+    set_reset(RESET_CORE, 1'b0);
+    #(RESET_NS);
+    @(negedge clk_core);
+    set_reset(RESET_CORE, 1'b1);
+    released_ns = $realtime;
+    last_image_bits = 0;
+    clear_activity();
+
+    // dbg_trig is first sampled on the third edge, so the fourth sees the rising edge
+    repeat (3) @(posedge clk_core);
+    @(negedge clk_core);
+    owed = owed_transfers();
+    if (owed == "") fail($sformatf("%s: nothing owed at the trigger", what));
+    fork
+      drive_trigger();
+      wait_first_command(offered_ns, first_owed, 3000.0);
+    join
+    if (frm_cmd_valid !== 1'b1) begin
+      fail($sformatf("%s: no frame command within 3000 ns of the release (enables %h)", what, frz_clk_en));
+      wait_released();
+    end else begin
+      note($sformatf("%s: %s owed at the trigger, first frame command %0.1f ns after the release", what, owed,
+                     offered_ns - released_ns));
+      if (first_owed != "") fail($sformatf("%s: first frame command offered with %s still owed", what, first_owed));
+      if (frz_clk_en !== '0) fail($sformatf("%s: enables %h while the snapshot runs", what, frz_clk_en));
+      wait_job(status);
+      check_snapshot(status);
+      check_release_after_done(what);
+      wait_released();
+      expect_value($sformatf("freeze enable falls after the release of rst_core_n in %s", what), enable_falls, 0);
+    end
+
+    hub.read_queue_depth = 4;
+    reg_write(REG_TRIG_CTRL, 32'h0);
+    reg_write(REG_IRQ_ENABLE, 32'h0);
+    irq_enabled = 1'b0;
   endtask
 
   // --------------------------------------------------------------------------
@@ -1354,7 +1462,18 @@ class sre_tb_runs;
     core_reset_on_write_beat(7);
     core_reset_on_write_beat(16);
 
-    ddr.aw_waits_for_w = 1'b0;
+    ddr.aw_waits_for_w    = 1'b0;
+    ddr.aw_waits_for_last = 1'b1;
+    note("Snapshot of 63 beats, the last burst of 15, with an AXI4 slave that raises AWREADY only with a WLAST beat");
+    table_length = 0;
+    add_entry(40, 2, 2, 3);
+    add_entry(1000, 2, 0, 4);
+    load_table();
+    snapshot_with_address_after_data("63-beat snapshot with AWREADY only with WLAST");
+    note($sformatf("63-beat snapshot with AWREADY only with WLAST: %0d bursts, up to %0d beats taken ahead of their address",
+                   ddr.write_bursts, ddr.max_early_beats));
+    ddr.aw_waits_for_last = 1'b0;
+
     ddr.latency_ns     = 100.0;
     hub.read_latency   = 6;
     run_snapshot();
@@ -2213,7 +2332,41 @@ class sre_tb_runs;
     check_restore(status, last_image_bits);
     wait_released();
 
+    start_in_port_reset(noc_side);
     abort_then_trigger(noc_side);
+  endtask
+
+  // The start reaches the core with the port's reset asserted
+  localparam realtime RESET_LEAD_NS = 10.0;
+  localparam realtime RESET_TAIL_NS = 40.0;
+
+  task start_in_port_reset(bit noc_side);
+    logic [31:0] status;
+    logic [31:0] at_release;
+    int          port;
+    string       what;
+
+    port = noc_side ? RESET_NOC : RESET_CFG;
+    what = $sformatf("a snapshot started while %s is held low", noc_side ? "rst_noc_n" : "rst_cfg_n");
+
+    note($sformatf("A snapshot started while %s is held low, released %0.0f ns after the CTRL response", noc_side ? "rst_noc_n" : "rst_cfg_n",
+                   RESET_TAIL_NS));
+    predict_snapshot();
+    expected_code = noc_side ? CODE_NOC_RESET : CODE_CFG_RESET;
+    set_reset(port, 1'b0);
+    #(RESET_LEAD_NS);
+    start_job(OP_SNAPSHOT);
+    reg_read(REG_STATUS, at_release);
+    #(ctrl_response_ns + RESET_TAIL_NS - $realtime);
+    set_reset(port, 1'b1);
+    wait_job(status);
+    check_snapshot(status);
+    note($sformatf("%s: STATUS %h in the reset, %0d frames read, %0d image beats written", what, at_release,
+                   hub.read_log.size(), ddr.data_beats));
+    wait_released();
+
+    note("The next snapshot runs normally");
+    run_snapshot();
   endtask
 
   // The port's reset lands at each core cycle from the last frame read beat
