@@ -53,6 +53,16 @@ module sre_tb_hub
 
   int     command_mode     = COMMANDS_OVERLAP;
 
+  // Read beats paced by write beats, as in a hub that shares one buffer
+  // between the two channels. A read waits only on the last write that the
+  // hub took before it, so no command waits on one taken later.
+  localparam int READS_FREE        = 0;
+  localparam int READS_AFTER_BEATS = 1;
+  localparam int READS_AFTER_WRITE = 2;
+
+  int     read_pacing      = READS_FREE;
+  int     paced_cycles     = 0;
+
   int     errors           = 0;
   longint cycle            = 0;
 
@@ -121,6 +131,7 @@ module sre_tb_hub
     discard_log.delete();
     read_start.delete();
     write_start.delete();
+    paced_cycles = 0;
   endfunction
 
   function automatic void fail(string text);
@@ -142,6 +153,9 @@ module sre_tb_hub
   longint response_due   [$];
   int     pending_write  [int];
   int     writes_outstanding = 0;
+  int     read_after     [$];
+  int     writes_taken   = 0;
+  int     writes_received = 0;
 
   int     reset_edges      = 0;
   int     release_edges    = 0;
@@ -167,10 +181,28 @@ module sre_tb_hub
     response_due.delete();
     pending_write.delete();
     writes_outstanding = 0;
+    read_after.delete();
+    writes_taken    = 0;
+    writes_received = 0;
   endfunction
 
   function automatic bit stall();
     return stall_percent > 0 && $urandom_range(99) < stall_percent;
+  endfunction
+
+  function automatic bit write_beat_received(int write, int beat);
+    return write < writes_received || (write == writes_received && write_beat > beat);
+  endfunction
+
+  // Beat 8 + i after write beat i, or beat 0 and then the rest after the
+  // write's last beat
+  function automatic bit read_beat_allowed();
+    if (read_after[0] < 0) return 1'b1;
+    case (read_pacing)
+      READS_AFTER_BEATS: return read_beat < 8 || write_beat_received(read_after[0], read_beat - 8);
+      READS_AFTER_WRITE: return read_beat == 0 || write_beat_received(read_after[0], FRAME_BEATS - 1);
+      default:           return 1'b1;
+    endcase
   endfunction
 
   // --------------------------------------------------------------------------
@@ -255,8 +287,10 @@ module sre_tb_hub
         fail($sformatf("block RAM frame %0d read before region %0d is frozen", frame, frame_region[frame]));
       read_queue.push_back(frame);
       read_due.push_back(cycle + read_latency + (read_spread > 0 ? $urandom_range(read_spread) : 0));
+      read_after.push_back(writes_taken - 1);
     end else begin
       write_log.push_back(frame);
+      writes_taken++;
       writes_outstanding++;
       if (writes_outstanding > 8) fail($sformatf("%0d frame writes outstanding", writes_outstanding));
       if (!pending_write.exists(frame)) pending_write[frame] = 0;
@@ -294,6 +328,7 @@ module sre_tb_hub
       response_queue.push_back(frame);
       response_due.push_back(cycle + response_latency);
       write_beat = 0;
+      writes_received++;
     end
   endfunction
 
@@ -360,6 +395,7 @@ module sre_tb_hub
         if (read_beat == FRAME_BEATS) begin
           void'(read_queue.pop_front());
           void'(read_due.pop_front());
+          void'(read_after.pop_front());
           read_beat = 0;
         end
       end
@@ -380,7 +416,8 @@ module sre_tb_hub
         default:           next_cmd_ready = read_queue.size() < read_queue_depth && !stall();
       endcase
       if (!(frm_rd_valid && !read_fire)) begin
-        if (read_queue.size() > 0 && cycle >= read_due[0] && !stall()) begin
+        if (read_queue.size() > 0 && cycle >= read_due[0] && !read_beat_allowed()) paced_cycles++;
+        if (read_queue.size() > 0 && cycle >= read_due[0] && read_beat_allowed() && !stall()) begin
           next_rd_valid = 1'b1;
           next_rd_data  = read_value(read_queue[0], read_beat);
         end else begin

@@ -1831,6 +1831,7 @@ class sre_tb_runs;
     run_snapshot();
 
     restores_with_serial_hub();
+    restores_with_paced_hub();
   endtask
 
   // --------------------------------------------------------------------------
@@ -1916,6 +1917,50 @@ class sre_tb_runs;
     place_image(int'(table_bits()));
     mutate_fabric(3);
     serial_restore(hub.COMMANDS_ANSWERED, int'(table_bits()), 20000.0, "12-frame restore with a hub that waits for responses");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Restore with a hub that paces read beats on write beats
+  // --------------------------------------------------------------------------
+
+  task paced_restore(int pacing, string what);
+    logic [31:0] status;
+    bit          ended;
+    int          bits;
+
+    hub.read_pacing = pacing;
+    bits = int'(table_bits());
+    place_image(bits);
+    mutate_fabric(3);
+    reg_write(REG_RESTORE_BITS, 32'(bits));
+    predict_restore(bits);
+    start_job(OP_RESTORE);
+    wait_job_or_reset(status, ended, 20000.0, RESET_CFG, what);
+    if (ended) begin
+      check_restore(status, bits);
+      expect_value($sformatf("status code of %s", what), int'(status[7:4]), CODE_DONE);
+      note($sformatf("%s: %0.2f clk_cfg cycles a frame, a due read beat held %0d cycles for a write beat", what,
+                     mean_rate(what, hub.write_start), hub.paced_cycles));
+    end
+    wait_released();
+    hub.read_pacing = hub.READS_FREE;
+  endtask
+
+  task restores_with_paced_hub();
+    set_base(SERIAL_BASE);
+    table_length = 0;
+    add_entry(16'h120, 3, 0, 12);
+    add_entry(16'h140, 2, 1, 13);
+    add_entry(16'h160, 4, 12, 14);
+    add_entry(16'h180, 1, 3, 15);
+    add_entry(16'h1a0, 2, 2, 16);
+    load_table();
+
+    note("Restore of 12 frames with a hub that returns read beat 8 + i of a frame only after write beat i of the write it took before the read");
+    paced_restore(hub.READS_AFTER_BEATS, "12-frame restore with read beats after write beats");
+
+    note("Restore of 12 frames with a hub that returns the first read beat of a frame, and the rest only after the last write beat of the write it took before the read");
+    paced_restore(hub.READS_AFTER_WRITE, "12-frame restore with read beats after a whole write");
   endtask
 
   // The clock changes between jobs, after a falling edge, so no phase is cut short
