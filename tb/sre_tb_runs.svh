@@ -1092,6 +1092,114 @@ class sre_tb_runs;
       wait_released();
       acks.set_region(r, 4.0);
     end
+
+    trigger_after_core_reset();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Trigger while a core reset's owed transfers are still open
+  // --------------------------------------------------------------------------
+
+  // What the ports owe, as the hub and the DDR model hold it
+  function string owed_transfers();
+    string items [$];
+    string text;
+    int    beats;
+    if (hub.read_queue.size() > 0)
+      items.push_back($sformatf("%0d frame read beats", hub.read_queue.size() * FRAME_BEATS - hub.read_beat));
+    if (hub.write_queue.size() > 0)
+      items.push_back($sformatf("%0d frame write beats", hub.write_queue.size() * FRAME_BEATS - hub.write_beat));
+    if (hub.response_queue.size() > 0) items.push_back($sformatf("%0d frame write responses", hub.response_queue.size()));
+    beats = ddr.early_data.size() - ddr.w_beat;
+    foreach (ddr.aw_beats[i]) beats += ddr.aw_beats[i];
+    if (beats > 0) items.push_back($sformatf("%0d AXI4 write beats", beats));
+    if (noc_awvalid === 1'b1) items.push_back("an offered AXI4 write address");
+    if (ddr.b_due.size() > 0) items.push_back($sformatf("%0d AXI4 write responses", ddr.b_due.size()));
+    beats = -ddr.r_beat;
+    foreach (ddr.ar_beats[i]) beats += ddr.ar_beats[i];
+    if (beats > 0) items.push_back($sformatf("%0d AXI4 read beats", beats));
+    text = "";
+    foreach (items[i]) text = (i == 0) ? items[i] : {text, ", ", items[i]};
+    return text;
+  endfunction
+
+  // The first frame command after the reset, with what the ports still owe
+  // once that edge's transfers are done. The logs start again there, since
+  // every earlier transfer belongs to the job that the reset ended.
+  task wait_first_command(output realtime offered_ns, output string owed, input realtime limit_ns);
+    realtime deadline;
+    deadline = $realtime + limit_ns;
+    do @(negedge clk_cfg);
+    while (frm_cmd_valid !== 1'b1 && $realtime < deadline);
+    offered_ns = $realtime;
+    owed       = owed_transfers();
+    hub.clear_logs();
+    ddr.new_job(image_base);
+  endtask
+
+  task trigger_after_core_reset();
+    logic [31:0] status;
+    realtime     released_ns;
+    realtime     offered_ns;
+    string       owed;
+    string       first_owed;
+    string       what;
+
+    // Full masks fill staging bank A at frame 46 of 64, so image bursts drain
+    // while the walk still reads frames
+    what = "trigger on the fourth clk_core edge after rst_core_n";
+    fill_class(0, 100);
+    load_masks(0, 1);
+    table_length = 0;
+    add_entry(2000, 64, 0, 14);
+    load_table();
+    reg_write(REG_IRQ_ENABLE, 32'h1);
+    irq_enabled = 1'b1;
+    reg_write(REG_TRIG_CTRL, 32'h1);
+    // The hub takes every command at once, so none is left on offer at the reset
+    hub.read_queue_depth = 16;
+
+    note("A trigger on the fourth clk_core edge after rst_core_n, with the owed transfers of the reset still open");
+    predict_snapshot();
+    start_job(OP_SNAPSHOT);
+    wait_traffic(50, 6);
+    while (hub.read_queue.size() == 0 || hub.read_beat < 4) @(posedge clk_cfg);
+    set_reset(RESET_CORE, 1'b0);
+    #(RESET_NS);
+    @(negedge clk_core);
+    set_reset(RESET_CORE, 1'b1);
+    released_ns = $realtime;
+    last_image_bits = 0;
+    clear_activity();
+
+    // dbg_trig is first sampled on the third edge, so the fourth sees the rising edge
+    repeat (3) @(posedge clk_core);
+    @(negedge clk_core);
+    owed = owed_transfers();
+    if (owed == "") fail($sformatf("%s: nothing owed at the trigger", what));
+    fork
+      drive_trigger();
+      wait_first_command(offered_ns, first_owed, 3000.0);
+    join
+    if (frm_cmd_valid !== 1'b1) begin
+      fail($sformatf("%s: no frame command within 3000 ns of the release (enables %h)", what, frz_clk_en));
+      wait_released();
+    end else begin
+      note($sformatf("%s: %s owed at the trigger, first frame command %0.1f ns after the release", what, owed,
+                     offered_ns - released_ns));
+      if (first_owed != "") fail($sformatf("%s: first frame command offered with %s still owed", what, first_owed));
+      if (frz_clk_en !== '0) fail($sformatf("%s: enables %h while the snapshot runs", what, frz_clk_en));
+      wait_job(status);
+      check_snapshot(status);
+      check_release_after_done(what);
+      wait_released();
+      expect_value($sformatf("freeze enable falls after the release of rst_core_n in %s", what), enable_falls, 0);
+    end
+
+    hub.read_queue_depth = 4;
+    reg_write(REG_TRIG_CTRL, 32'h0);
+    reg_write(REG_IRQ_ENABLE, 32'h0);
+    irq_enabled = 1'b0;
   endtask
 
   // --------------------------------------------------------------------------
@@ -1354,7 +1462,18 @@ class sre_tb_runs;
     core_reset_on_write_beat(7);
     core_reset_on_write_beat(16);
 
-    ddr.aw_waits_for_w = 1'b0;
+    ddr.aw_waits_for_w    = 1'b0;
+    ddr.aw_waits_for_last = 1'b1;
+    note("Snapshot of 63 beats, the last burst of 15, with an AXI4 slave that raises AWREADY only with a WLAST beat");
+    table_length = 0;
+    add_entry(40, 2, 2, 3);
+    add_entry(1000, 2, 0, 4);
+    load_table();
+    snapshot_with_address_after_data("63-beat snapshot with AWREADY only with WLAST");
+    note($sformatf("63-beat snapshot with AWREADY only with WLAST: %0d bursts, up to %0d beats taken ahead of their address",
+                   ddr.write_bursts, ddr.max_early_beats));
+    ddr.aw_waits_for_last = 1'b0;
+
     ddr.latency_ns     = 100.0;
     hub.read_latency   = 6;
     run_snapshot();
@@ -1712,6 +1831,7 @@ class sre_tb_runs;
     run_snapshot();
 
     restores_with_serial_hub();
+    restores_with_paced_hub();
   endtask
 
   // --------------------------------------------------------------------------
@@ -1797,6 +1917,50 @@ class sre_tb_runs;
     place_image(int'(table_bits()));
     mutate_fabric(3);
     serial_restore(hub.COMMANDS_ANSWERED, int'(table_bits()), 20000.0, "12-frame restore with a hub that waits for responses");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Restore with a hub that paces read beats on write beats
+  // --------------------------------------------------------------------------
+
+  task paced_restore(int pacing, string what);
+    logic [31:0] status;
+    bit          ended;
+    int          bits;
+
+    hub.read_pacing = pacing;
+    bits = int'(table_bits());
+    place_image(bits);
+    mutate_fabric(3);
+    reg_write(REG_RESTORE_BITS, 32'(bits));
+    predict_restore(bits);
+    start_job(OP_RESTORE);
+    wait_job_or_reset(status, ended, 20000.0, RESET_CFG, what);
+    if (ended) begin
+      check_restore(status, bits);
+      expect_value($sformatf("status code of %s", what), int'(status[7:4]), CODE_DONE);
+      note($sformatf("%s: %0.2f clk_cfg cycles a frame, a due read beat held %0d cycles for a write beat", what,
+                     mean_rate(what, hub.write_start), hub.paced_cycles));
+    end
+    wait_released();
+    hub.read_pacing = hub.READS_FREE;
+  endtask
+
+  task restores_with_paced_hub();
+    set_base(SERIAL_BASE);
+    table_length = 0;
+    add_entry(16'h120, 3, 0, 12);
+    add_entry(16'h140, 2, 1, 13);
+    add_entry(16'h160, 4, 12, 14);
+    add_entry(16'h180, 1, 3, 15);
+    add_entry(16'h1a0, 2, 2, 16);
+    load_table();
+
+    note("Restore of 12 frames with a hub that returns read beat 8 + i of a frame only after write beat i of the write it took before the read");
+    paced_restore(hub.READS_AFTER_BEATS, "12-frame restore with read beats after write beats");
+
+    note("Restore of 12 frames with a hub that returns the first read beat of a frame, and the rest only after the last write beat of the write it took before the read");
+    paced_restore(hub.READS_AFTER_WRITE, "12-frame restore with read beats after a whole write");
   endtask
 
   // The clock changes between jobs, after a falling edge, so no phase is cut short
@@ -2213,7 +2377,41 @@ class sre_tb_runs;
     check_restore(status, last_image_bits);
     wait_released();
 
+    start_in_port_reset(noc_side);
     abort_then_trigger(noc_side);
+  endtask
+
+  // The start reaches the core with the port's reset asserted
+  localparam realtime RESET_LEAD_NS = 10.0;
+  localparam realtime RESET_TAIL_NS = 40.0;
+
+  task start_in_port_reset(bit noc_side);
+    logic [31:0] status;
+    logic [31:0] at_release;
+    int          port;
+    string       what;
+
+    port = noc_side ? RESET_NOC : RESET_CFG;
+    what = $sformatf("a snapshot started while %s is held low", noc_side ? "rst_noc_n" : "rst_cfg_n");
+
+    note($sformatf("A snapshot started while %s is held low, released %0.0f ns after the CTRL response", noc_side ? "rst_noc_n" : "rst_cfg_n",
+                   RESET_TAIL_NS));
+    predict_snapshot();
+    expected_code = noc_side ? CODE_NOC_RESET : CODE_CFG_RESET;
+    set_reset(port, 1'b0);
+    #(RESET_LEAD_NS);
+    start_job(OP_SNAPSHOT);
+    reg_read(REG_STATUS, at_release);
+    #(ctrl_response_ns + RESET_TAIL_NS - $realtime);
+    set_reset(port, 1'b1);
+    wait_job(status);
+    check_snapshot(status);
+    note($sformatf("%s: STATUS %h in the reset, %0d frames read, %0d image beats written", what, at_release,
+                   hub.read_log.size(), ddr.data_beats));
+    wait_released();
+
+    note("The next snapshot runs normally");
+    run_snapshot();
   endtask
 
   // The port's reset lands at each core cycle from the last frame read beat
@@ -2431,7 +2629,7 @@ class sre_tb_runs;
 
   int    check_cycles = -1;
   int    image_table  = -1;
-  string check_cases  = "abcdefghijkl";
+  string check_cases  = "abcdefghijklmn";
 
   function bit case_selected(byte letter);
     for (int i = 0; i < check_cases.len(); i++) if (check_cases[i] == letter) return 1'b1;
@@ -2550,10 +2748,21 @@ class sre_tb_runs;
     check_round_trip();
   endtask
 
-  // A trigger sampled FREEZE_LAG_CYCLES + IRQ_LAG_CYCLES or more before
-  // csr_irq has frozen the regions before DONE, and one sampled once csr_irq
-  // is high meets no job. Either outcome is taken in between.
   localparam int FREEZE_LAG_CYCLES = 4;
+
+  // Offsets of the trigger from csr_irq of the same failed check without one.
+  // csr_irq rises one or two cycles after the edge that posts the status, so
+  // with csr_irq at cycle I the posting edge is I - 1 or I - 2, and the ending
+  // job takes a trigger first sampled two or more edges before it. A trigger
+  // at I - 3 is two edges ahead of I - 1 but only one ahead of I - 2, and no
+  // port tells the two apart, so that offset alone allows either outcome.
+  localparam int TAKEN_LAST_OFFSET   = -4;
+  localparam int STARTS_FIRST_OFFSET = -2;
+
+  // The trigger passes the input register before it can clear DONE, so a
+  // trigger sampled at I - 1 or later leaves DONE set at the edge of csr_irq
+  localparam int IRQ_KEPT_FIRST_OFFSET = -1;
+
   localparam int POST_STEPS        = 24;
   localparam int POST_LEAD         = 21;
   localparam int TRIGGER_CYCLES    = 20;
@@ -2617,6 +2826,8 @@ class sre_tb_runs;
     logic [31:0] status;
     string       what;
     bit          started;
+    int          irq_edge;
+    string       outcome;
 
     what = $sformatf("trigger %0d cycles from csr_irq of a failed check", offset);
     reg_write(REG_RESTORE_BITS, 32'(restore_bits));
@@ -2628,15 +2839,23 @@ class sre_tb_runs;
     reg_read(REG_STATUS, first);
     wait_job(status);
 
-    started = command_offers != 0 || write_address_offers != 0;
-    if (started) note($sformatf("%s: a snapshot started after DONE", what));
-    else note($sformatf("%s: taken by the running job", what));
+    started  = command_offers != 0 || write_address_offers != 0;
+    irq_edge = (irq_first_rise_ns >= 0.0) ? cycles_since_start(irq_first_rise_ns) : -1;
+    if (started) outcome = "a snapshot started after DONE";
+    else outcome = "taken by the ending job";
+    if (irq_edge == reference) outcome = {outcome, $sformatf(", csr_irq rose at cycle %0d", irq_edge)};
+    else outcome = {outcome, ", csr_irq did not rise for the ending job"};
+    note($sformatf("%s: %s", what, outcome));
     if (freeze_monitor.trigger_latency < 0 || freeze_monitor.trigger_latency > FREEZE_LAG_CYCLES)
       fail($sformatf("%s: trigger to freeze %0d cycles", what, freeze_monitor.trigger_latency));
-    if (started && offset <= -(IRQ_LAG_CYCLES + FREEZE_LAG_CYCLES))
-      fail($sformatf("%s: a snapshot started, although the trigger froze the regions before DONE", what));
-    if (!started && offset >= 0)
-      fail($sformatf("%s: no snapshot started, although csr_irq was already high", what));
+    if (started && offset <= TAKEN_LAST_OFFSET)
+      fail($sformatf("%s: a snapshot started, although the trigger came at least two edges before the status was posted", what));
+    if (!started && offset >= STARTS_FIRST_OFFSET)
+      fail($sformatf("%s: taken by the ending job, although the trigger came less than two edges before the status was posted", what));
+    if (irq_edge >= 0 && irq_edge < reference)
+      fail($sformatf("%s: csr_irq rose at cycle %0d, before cycle %0d", what, irq_edge, reference));
+    else if ((!started || offset >= IRQ_KEPT_FIRST_OFFSET) && irq_edge != reference)
+      fail($sformatf("%s: csr_irq did not rise at cycle %0d for the ending job", what, reference));
 
     if (started) begin
       if (first[0] !== 1'b1 || int'(first[7:4]) != CODE_LENGTH_ERROR)
@@ -2714,6 +2933,61 @@ class sre_tb_runs;
     check_ended_in_check(status, code, int'(error_frame), 0, what);
     if (status[2] !== 1'b1) fail($sformatf("STATUS %h after %s, RELEASED low", status, what));
     check_quiet_after(what);
+  endtask
+
+  // Parameters written during a check, which the next restore then takes
+  localparam longint WRITTEN_BASE = 40'h00_0c10_0000;
+
+  task check_with_written_parameters(int restore_bits, int code, string what);
+    logic [31:0] status;
+    int          counts [CLASSES];
+    int          entry_bits;
+    realtime     written_ns;
+    realtime     check_end_ns;
+
+    count_class_bits(counts);
+    entry_bits = entry_frames(table_entries[0]) * counts[entry_class(table_entries[0])];
+    mutate_fabric(3);
+    reg_write(REG_RESTORE_BITS, 32'(restore_bits));
+    reg_write(REG_IRQ_STATUS, 32'h1);
+    predict_restore(restore_bits);
+    expect_value($sformatf("predicted code of %s", what), expected_code, code);
+    start_job(OP_RESTORE, 1'b0);
+    reg_write(REG_TABLE_LEN, 32'd1);
+    reg_write(REG_BASE_LO, WRITTEN_BASE[31:0]);
+    reg_write(REG_BASE_HI, {24'h0, WRITTEN_BASE[39:32]});
+    reg_write(REG_RESTORE_BITS, 32'(entry_bits));
+    written_ns = csr.write_response_ns;
+    wait_job(status);
+
+    // A failed check posts its status one or two cycles ahead of csr_irq
+    check_end_ns = (code == CODE_DONE) ? first_fall_ns : irq_rise_ns - real'(IRQ_LAG_CYCLES) * core_period;
+    note($sformatf("%s: last write answered at cycle %0d, check ended at cycle %0d", what,
+                   cycles_since_start(written_ns), cycles_since_start(check_end_ns)));
+    if (check_end_ns < ctrl_response_ns || written_ns >= check_end_ns)
+      fail($sformatf("%s: the writes were not all answered within the check", what));
+    if (code == CODE_DONE) begin
+      check_restore(status, restore_bits);
+      expect_value($sformatf("status code of %s", what), int'(status[7:4]), code);
+      check_round_trip();
+    end else begin
+      check_ended_in_check(status, code, error_frame_before, 0, what);
+    end
+    reg_expect(REG_TABLE_LEN, 32'd1);
+    reg_expect(REG_BASE_LO, WRITTEN_BASE[31:0]);
+    reg_expect(REG_BASE_HI, {24'h0, WRITTEN_BASE[39:32]});
+    reg_expect(REG_RESTORE_BITS, 32'(entry_bits));
+    wait_released();
+
+    // One entry, the written base and its length
+    table_length = 1;
+    image_base   = WRITTEN_BASE;
+    predict_restore(entry_bits);
+    start_job(OP_RESTORE);
+    wait_job(status);
+    check_restore(status, entry_bits);
+    expect_value($sformatf("status code of the restore after %s", what), int'(status[7:4]), CODE_DONE);
+    wait_released();
   endtask
 
   task test_restore_check();
@@ -2879,6 +3153,42 @@ class sre_tb_runs;
       reset_in_check(length + 1, RESET_CFG, CODE_CFG_RESET, "rst_cfg_n during a failing check");
       next_restore(3);
       reset_in_check(length, RESET_NOC, CODE_NOC_RESET, "rst_noc_n during a passing check");
+      next_restore(3);
+    end
+
+    // With every region released, only the trigger freezes, and the passed check leaves the enables low
+    if (case_selected("m")) begin
+      note("A trigger during a passing check with no release in progress");
+      next_restore(3);
+      reg_write(REG_TRIG_CTRL, 32'h1);
+      triggered_check(int'(table_bits()), CODE_DONE, 1'b0, "a trigger during a passing check");
+      note($sformatf("a trigger during a passing check: enables fell %0d cycles after the CTRL response, the check alone freezes at %0d",
+                     cycles_since_start(first_fall_ns), check_cycles));
+      count = activity() + write_address_offers;
+      check_release_after_done("a trigger during a passing check");
+      wait_released();
+      check_quiet_after("a trigger during a passing check");
+      if (activity() + write_address_offers != count)
+        fail($sformatf("a trigger during a passing check: enables or ports moved after DONE (falls %0d, rises of frm_cmd_valid %0d, noc_awvalid %0d)",
+                       enable_falls, command_offers, write_address_offers));
+      reg_expect(REG_IMAGE_BITS, 32'(last_image_bits));
+      reg_write(REG_TRIG_CTRL, 32'h0);
+    end
+
+    // Each check keeps the table, base and length of its start
+    if (case_selected("n")) begin
+      note("Writes of TABLE_LEN, BASE and RESTORE_BITS during a passing check");
+      next_restore(3);
+      length = int'(table_bits());
+      check_with_written_parameters(length, CODE_DONE, "writes during a passing check");
+      next_restore(3);
+
+      note("Writes of TABLE_LEN, BASE and RESTORE_BITS during a failing check");
+      check_with_written_parameters(length + 1, CODE_LENGTH_ERROR, "writes during a failing check");
+      next_restore(3);
+
+      note("rst_noc_n during a failing check");
+      reset_in_check(length + 1, RESET_NOC, CODE_NOC_RESET, "rst_noc_n during a failing check");
       next_restore(3);
     end
   endtask
