@@ -2751,13 +2751,14 @@ class sre_tb_runs;
   localparam int FREEZE_LAG_CYCLES = 4;
 
   // Offsets of the trigger from csr_irq of the same failed check without one.
-  // csr_irq rises one or two cycles after the edge that posts the status, so
-  // with csr_irq at cycle I the posting edge is I - 1 or I - 2, and the ending
-  // job takes a trigger first sampled two or more edges before it. A trigger
-  // at I - 3 is two edges ahead of I - 1 but only one ahead of I - 2, and no
-  // port tells the two apart, so that offset alone allows either outcome.
+  // csr_irq rises one or two cycles after the edge that posts the status, and
+  // the ending job takes a trigger first sampled two or more edges before that
+  // edge. In zero-delay simulation clk_ctl rises after the clk_core registers
+  // have taken the same edge, so csr_irq can also rise on the posting edge
+  // itself. With csr_irq at cycle I the posting edge is then I, I - 1 or I - 2,
+  // and no port tells them apart, so offsets -3 and -2 allow either outcome.
   localparam int TAKEN_LAST_OFFSET   = -4;
-  localparam int STARTS_FIRST_OFFSET = -2;
+  localparam int STARTS_FIRST_OFFSET = -1;
 
   // The trigger passes the input register before it can clear DONE, so a
   // trigger sampled at I - 1 or later leaves DONE set at the edge of csr_irq
