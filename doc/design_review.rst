@@ -402,9 +402,11 @@ The findings are listed in the following table. Severity is S (serious) or M (mi
      - The end of the job releases when the job's freeze or a trigger froze the regions at
        any time up to and including the cycle that posts the status.
      - ``test=hazard`` restore check case j (a trigger at each of 24 cycles around the end
-       of a failed check); ``make bench-faults-1.2`` rows post_cycle and end_trigger. The
-       interface description states the last edge (section 8), but the case still
-       accepts either outcome 1 to 5 cycles before the interrupt. Open.
+       of a failed check); ``make bench-faults-1.2`` rows post_cycle and end_trigger. With
+       csr_irq at cycle I, the case requires the ending job to take a trigger at I - 4 or
+       earlier and a snapshot to start from one at I - 1 or later, and allows either at
+       I - 3 and I - 2, since zero-delay simulation can raise csr_irq on the posting edge.
+       csr_irq must rise for the ending job where section 8 says it does (run 028).
    * - E5
      - A trigger during a check that overlaps a release falls under two rules: the
        release rows start a snapshot, the job rows start nothing.
@@ -413,8 +415,8 @@ The findings are listed in the following table. Severity is S (serious) or M (mi
        only while no job runs.
      - ``test=hazard`` restore check case k (a trigger during a failing check, and during a
        failing and a passing check that meet a release); ``make bench-faults-1.2`` rows
-       release_row and busy_check. A trigger during a passing check with no release in
-       progress has no case.
+       release_row and busy_check. Case m: a trigger during a passing check with no
+       release in progress (run 028).
    * - E6
      - The walk's own code 8 hides a broken check, since the earlier length cases accept
        any prefix of the walk. After a passed check the walk's length checks cannot be
@@ -453,9 +455,10 @@ The findings are listed in the following table. Severity is S (serious) or M (mi
      - The interface description states each.
      - ``test=restore_check`` for the bound and RELEASED; case l for rst_cfg_n during a
        passing and a failing check and rst_noc_n during a passing one; ``make
-       bench-faults-1.2`` row check_reset. Writes of the job parameters during a check,
-       rst_noc_n during a failing check, and a port reset between a failed check and its
-       status have no case.
+       bench-faults-1.2`` row check_reset. Case n: writes of the job parameters during a
+       passing and a failing check, and rst_noc_n during a failing check (run 028, ``make
+       bench-faults`` row live_check_length). A port reset between the failure of a check
+       and its status has no case, since the interface gives no instant for that failure.
    * - P1
      - An SRAM clock gate in place of the leaf buffer copy arrives late at the macro pin.
        Release 1.2 needed BUFx12f and BUFx16f in SLVT there (about 29 ps at SS), and an
@@ -592,9 +595,11 @@ The findings are listed in the following table. Severity is S (serious) or M (mi
      - S
      - The stages stall on a missing beat only while a beat waits on the write side, so
        they move on without a beat whenever the write side is empty.
-     - Probe runs of run 027 with a hub that returns read beat 8 + i of a frame only after
-       write beat i (workload, images and ecc complete); the second hub was not run. The
-       capacity derivation of Block Specification, section 2.2
+     - ``test=hazard``: a 12-frame restore with each of the two hubs (run 028, 24.00
+       and 74.67 clk_cfg cycles a frame at 800 ps); ``make bench-faults`` row
+       any_beat_stall puts the first rule back, and the second hub's case catches it. On
+       this design the first hub never has to hold a beat. The capacity derivation of
+       Block Specification, section 2.2
    * - F2
      - The AXI4-Lite readies fall without a clock edge. On a clk_ctl_out rising edge less
        than one clk_core period after rst_core_n is asserted, the capture can see
