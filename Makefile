@@ -22,6 +22,7 @@ RTL_FILES := $(wildcard rtl/*_pkg.sv) $(filter-out %_pkg.sv,$(wildcard rtl/*.sv)
 # flow and the project checks read ahead of the functional constraints.
 GRADE     := 1250
 FUNC_SDC  := $(BUILD)/constraints/func.sdc
+GRADE_1062_SDC := build/grade_1062/constraints/func.sdc
 SDC_FILES := $(FUNC_SDC)
 mode_sdc   = $(if $(filter func,$(1)),$(FUNC_SDC),constraints/$(1).sdc)
 
@@ -442,26 +443,29 @@ $(CLOCK_DIR)/fault_ctl_out.pass: $(LAYOUT_DIR)/6_final.gds $(SIGNOFF_OUT)/report
 # ------------------------------------------------------------------------------
 # AXI4-Lite readies at a core reset
 # ------------------------------------------------------------------------------
-# The fall of rst_core_n against the clk_ctl rising edge, at each corner in a
-# session of its own. The figures do not depend on the clk_core period, so the
-# 1.25 GHz constraints serve both grades. The turned case delays every pin fall
-# by 1,000 ps, which must pass, so that the verdict is seen to follow the
-# figures.
+# The fall of rst_core_n against the clk_ctl rising edge, through the reset
+# synchronizers' asynchronous clears, which the sign-off's timing does not
+# follow. Each corner runs in a session of its own, under the 1.25 GHz
+# constraints and, for the bound that follows the period, the 1.0625 GHz ones at
+# SS and FF. The turned case delays every pin fall by 1,000 ps and must pass, so
+# that the capture verdict is seen to follow the figures.
 READY_DIR    = $(BUILD)/ready_window
-READY_WINDOW = READY_SETTINGS=$(SETTINGS) READY_CORNER=$(1) READY_SDC=$(FUNC_SDC) \
-  READY_DEF=$(LAYOUT_DIR)/6_final.def READY_SPEF=$(call CLOCK_RC,$(1)) $(2) \
-  $(TIMING_EXE) -no_init -threads $(THREADS) -exit flow/ready_window.tcl > $(READY_DIR)/$(3).log 2>&1
+READY_WINDOW = READY_SETTINGS=$(SETTINGS) READY_CORNER=$(1) READY_SDC=$(2) \
+  READY_DEF=$(LAYOUT_DIR)/6_final.def READY_SPEF=$(call CLOCK_RC,$(1)) $(3) \
+  $(TIMING_EXE) -no_init -threads $(THREADS) -exit flow/ready_window.tcl > $(READY_DIR)/$(4).log 2>&1
 
-READY_RUN = $(call READY_WINDOW,$(1),,$(1)) || failed=1; \
-	  sed -n '/^Corner/,$$p' $(READY_DIR)/$(1).log; \
-	  grep -q '^PASS\|^FAIL' $(READY_DIR)/$(1).log || { echo "FAIL  no verdict at the $(1) corner"; failed=1; };
+READY_RUN = $(call READY_WINDOW,$(1),$(2),,$(3)) || failed=1; \
+	  sed -n '/^Corner/,$$p' $(READY_DIR)/$(3).log; \
+	  grep -q '^PASS\|^FAIL' $(READY_DIR)/$(3).log || { echo "FAIL  no verdict in $(3)"; failed=1; };
 
 .PHONY: ready-window
-ready-window: $(LAYOUT_DIR)/6_final.gds $(SIGNOFF_OUT)/report.json $(SETTINGS) flow/ready_window.tcl
+ready-window: $(LAYOUT_DIR)/6_final.gds $(SIGNOFF_OUT)/report.json $(SETTINGS) $(FUNC_SDC) $(GRADE_1062_SDC) \
+  flow/ready_window.tcl
 	@mkdir -p $(READY_DIR)
 	@failed=0; \
-	$(foreach corner,$(VIEW_CORNERS),$(call READY_RUN,$(corner))) \
-	if ! $(call READY_WINDOW,fast,READY_PIN_DELAY=1000,turned); then \
+	$(foreach corner,$(VIEW_CORNERS),$(call READY_RUN,$(corner),$(FUNC_SDC),$(corner))) \
+	$(foreach corner,slow fast,$(call READY_RUN,$(corner),$(GRADE_1062_SDC),$(corner)_1062)) \
+	if ! $(call READY_WINDOW,fast,$(FUNC_SDC),READY_PIN_DELAY=1000,turned); then \
 	  echo "FAIL  turned case: the fast corner with pin falls 1,000 ps later did not pass"; failed=1; \
 	else grep '^PASS' $(READY_DIR)/turned.log; fi; \
 	exit $$failed
@@ -745,7 +749,7 @@ $(foreach release,2.0 3.0,$(eval $(call TRACE_RULES,$(release))))
 # frozen check), then runs the sign-off command on the 1.25 GHz grade and every
 # project script that covers a target the command does not measure. Each runs
 # even when an earlier one fails, and any failure fails the target.
-PROJECT_CHECKS := check-place check-final clock-report scan-shift port-buffers
+PROJECT_CHECKS := check-place check-final clock-report scan-shift port-buffers ready-window
 
 .PHONY: signoff signoff-1.0 signoff-1.1 signoff-1.2 signoff-2.0 handoff
 
@@ -796,7 +800,6 @@ $(GRADE_1062_SIGNOFF)/report.json: $(RESULTS)/6_final.gds
 # The hand-off set of the 1.0625 GHz grade, from the same layout with that
 # grade's constraints and sign-off run. Only the views take the other grade's
 # functional constraints, so the layout's own inputs stay as they are.
-GRADE_1062_SDC := build/grade_1062/constraints/func.sdc
 
 $(GRADE_1062_SDC): constraints/grade_1062.sdc constraints/func.sdc
 	@mkdir -p $(@D)

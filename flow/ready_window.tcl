@@ -8,11 +8,13 @@
 #   READY_CORNER, READY_SDC        corner and the functional constraints
 #   READY_DEF, READY_SPEF          final layout and its parasitics
 #   READY_PIN_DELAY                optional: ps added to every pin arrival, to
-#                                  see the verdict turn
+#                                  see the capture verdict turn (the bound is
+#                                  then not judged)
 # Times count from the clk_core edge at the clk_core port that launches a
 # clk_ctl rising edge, and t is the fall of rst_core_n at its port. The script
-# exits 1 when the slave can take a request on an edge at which the ready is low
-# at its pin, or when a figure cannot be measured.
+# exits 1 when the functional path misses the constraints' bound from rst_core_n
+# to a ready, when the slave can take a request on an edge at which the ready is
+# low at its pin, or when a figure cannot be measured.
 
 proc fail {message} {
   puts "FAIL  $message"
@@ -63,6 +65,25 @@ eval [join $kept "\n"]
 read_spef $::env(READY_SPEF)
 set_propagated_clock [all_clocks]
 
+# The readies and the captures fall through the asynchronous clears of the
+# core reset synchronizer and of core_live's synchronizer. The timer skips clear
+# arcs unless told, and each synchronizer's scan multiplexer also has an arc from
+# rst_core_n that scan_mode = 0 makes false, so every path must pass both clears.
+sta::set_preset_clr_arcs_enabled 1
+set through {}
+foreach register {u_clock_reset.u_core_reset_sync.stage2 u_control_regs.u_core_live_sync.stage2} {
+  set cell {}
+  foreach candidate [get_cells $register*] {
+    if {[llength [get_pins -of_objects $candidate -filter "is_clock"]]} {
+      lappend cell $candidate
+    }
+  }
+  if {[llength $cell] != 1} {
+    fail "no single synchronizer register $register"
+  }
+  lappend through [get_pins -of_objects $cell -filter "direction == output"]
+}
+
 set pin_delay 0.0
 if {[info exists ::env(READY_PIN_DELAY)]} {
   set pin_delay $::env(READY_PIN_DELAY)
@@ -82,7 +103,8 @@ set captures {
 }
 
 proc fall_arrival {from to delay} {
-  set ends [find_timing_paths -fall_from $from -fall_to $to -path_delay $delay]
+  set ends [find_timing_paths -fall_from $from -through [lindex $::through 0] \
+    -through [lindex $::through 1] -fall_to $to -path_delay $delay]
   if {[llength $ends] != 1} {
     fail "no $delay path from a fall of rst_core_n to a fall of [get_full_name $to]"
   }
@@ -90,9 +112,9 @@ proc fall_arrival {from to delay} {
   set arrival [get_property [lindex [get_property $end points] end] arrival]
   set slack [get_property $end slack]
   if {$delay eq "max"} {
-    return [list $arrival [expr {$arrival + $slack}]]
+    return [list $arrival [expr {$arrival + $slack}] $slack]
   }
-  list $arrival [expr {$arrival - $slack}]
+  list $arrival [expr {$arrival - $slack}] $slack
 }
 
 set ctl_out [sta::get_port_pin [lindex [get_ports clk_ctl_out] 0]]
@@ -101,8 +123,8 @@ set pin_early [get_property $ctl_out arrival_min_rise]
 
 puts "Corner $corner, ps from the clk_core edge that launches the clk_ctl rising edge"
 puts ""
-puts [format "%-12s %15s %15s %15s %6s %5s %15s %8s %8s" ready "pin fall" "capture D fall" \
-  "capture clock" setup hold "clk_ctl_out" "lose >" "twice <"]
+puts [format "%-12s %15s %8s %15s %15s %6s %5s %15s %8s %8s" ready "pin fall" "bound" \
+  "capture D fall" "capture clock" setup hold "clk_ctl_out" "lose >" "twice <"]
 
 set failed 0
 set windows {}
@@ -115,12 +137,13 @@ foreach {port register} $captures {
   set clock [get_pins -of_objects $cell -filter "is_clock"]
   set ready [get_ports $port]
 
-  set_max_delay $bound -ignore_clock_latency -fall_from $rst -to [list $data $ready]
+  # The ready keeps the constraints' bound, whose slack is reported
+  set_max_delay $bound -ignore_clock_latency -fall_from $rst -to $data
   set_min_delay 0      -ignore_clock_latency -fall_from $rst -to [list $data $ready]
 
   lassign [fall_arrival $rst $data max] data_late required_late
   lassign [fall_arrival $rst $data min] data_early required_early
-  lassign [fall_arrival $rst $ready max] ready_late -
+  lassign [fall_arrival $rst $ready max] ready_late - bound_slack
   lassign [fall_arrival $rst $ready min] ready_early -
   set ready_late  [expr {$ready_late + $pin_delay}]
   set ready_early [expr {$ready_early + $pin_delay}]
@@ -139,9 +162,14 @@ foreach {port register} $captures {
   set lose  [expr {$pin_early - $ready_late - $capture_late - $hold + $data_early}]
   set twice [expr {$pin_late - $ready_early - $capture_early + $setup + $data_late}]
 
-  puts [format "%-12s %7.1f %7.1f %7.1f %7.1f %7.1f %7.1f %6.1f %5.1f %7.1f %7.1f %8.1f %8.1f" \
-    $port $ready_early $ready_late $data_early $data_late $capture_early $capture_late \
+  puts [format "%-12s %7.1f %7.1f %8.1f %7.1f %7.1f %7.1f %7.1f %6.1f %5.1f %7.1f %7.1f %8.1f %8.1f" \
+    $port $ready_early $ready_late $bound_slack $data_early $data_late $capture_early $capture_late \
     $setup $hold $pin_early $pin_late $lose $twice]
+
+  if {$bound_slack < 0 && !$pin_delay} {
+    set failed 1
+    lappend windows [format "%s misses the bound from rst_core_n by %.1f ps" $port [expr {-$bound_slack}]]
+  }
 
   # At the pin itself (m = 0) a capture of a ready that is already low there
   if {$twice > 0} {
@@ -156,7 +184,11 @@ foreach line $windows {
   puts "      $line"
 }
 if {$failed} {
-  puts "FAIL  the slave can take a request on a clk_ctl_out edge at which its ready is low at the pin, at the $corner corner"
+  puts "FAIL  AXI4-Lite readies at a core reset, at the $corner corner"
   exit 1
 }
-puts "PASS  no capture takes a ready that is low at its pin, at the $corner corner"
+if {$pin_delay} {
+  puts "PASS  no capture takes a ready that is low at its pin, with pin falls $pin_delay ps later, at the $corner corner"
+} else {
+  puts "PASS  every ready meets its bound and no capture takes a ready that is low at its pin, at the $corner corner"
+}
