@@ -609,13 +609,19 @@ The findings are listed in the following table. Severity is S (serious) or M (mi
      - S
      - Not mended. Interface and Register Description, section 3.2, and the integration
        notes give the window and the rule for the top (assert rst_core_n only while the
-       master offers no request). Readies that change only on clock edges would close it,
-       but would take a request on that edge while rst_core_n is asserted.
-     - ``make ready-window`` (run 028) times the readies and the captures against the
-       edge at every corner. It also finds the opposite case: the captures' inputs fall
-       later than the pins, so for an assertion from up to 200 ps before to 310 ps after
-       the launching clk_core edge (SS) the slave takes a request whose ready is already
-       low at the pin, and answers it twice. It fails at SS, TT and FF. Open.
+       master offers no request). Readies that change only on clk_ctl edges, each capture
+       taking exactly the registered ready of its pin, would close both windows, but a
+       ready could then stay high through the reset while clk_ctl_out is stopped, and a
+       request be taken on the first edge after it. That changes section 3.2 and has not
+       been planned or reviewed.
+     - ``make ready-window`` (run 028) times the readies and the captures through the
+       synchronizers' asynchronous clears at every corner, which the sign-off's timing
+       does not follow. The readies reach the pins up to 776 ps after rst_core_n at SS,
+       573.7 ps over the bound of Block Specification, section 12.1. It also finds the
+       opposite case: the captures' inputs fall later than the pins, so for an assertion
+       from 810 to 127 ps before the launching clk_core edge (SS) the slave takes a
+       request whose ready is already low at the pin, and answers it twice. It fails at
+       SS, TT and FF. Open.
    * - F3
      - The unit benches and proof scopes were not changed with the RTL: the datapath bench
        left frd_more open, and the NoC slave model failed every write beat before its

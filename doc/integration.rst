@@ -685,13 +685,18 @@ timing views do not rest on these views.
 The following limits and open items apply to the hand-off of both grades.
 
 - rst_core_n is asynchronous, and the AXI4-Lite readies fall with the core's synchronized
-  reset without a clock edge. For an assertion from up to 200 ps before to 310 ps after
-  the clk_core edge that launches a clk_ctl_out rising edge, the slave can take a request
-  on that edge with its ready already low at the pin, and answers it twice once the master
-  offers it again. A master that samples the readies more than 118 to 299 ps ahead of its
-  edge can instead count a request as taken that the slave never answers (Interface and
-  Register Description, section 3.2, Ocelot-SRE Design Review, row F2, and run 028).
-  Assert rst_core_n only while the AXI4-Lite master offers no request.
+  reset without a clock edge, through the asynchronous clears of two reset synchronizers.
+  They reach the pins up to 776 ps after rst_core_n at SS, where the constraints allow 202
+  ps (a miss of 573.7 ps at 1.25 GHz and 441.0 ps at 1.0625 GHz, which the sign-off's
+  timing does not see, since it takes no path through an asynchronous clear). For an
+  assertion from 810 to 127 ps before the clk_core edge that launches a clk_ctl_out rising
+  edge (SS), the slave can take a request on that edge with its ready already low at the
+  pin, and answers it twice once the master offers it again. A master that samples the
+  readies more than 36 to 90 ps ahead of its edge can instead count a request as taken
+  that the slave never answers (Interface and Register Description, section 3.2, Ocelot-
+  SRE Design Review, row F2, and run 028). Assert rst_core_n only while the AXI4-Lite
+  master offers no request, from the clk_ctl_out edge before the assertion until the reset
+  has ended.
 - The three AXI4-Lite capture flags take core_live on a data input, which the reset scheme
   of the sign-off's crossings check refuses. Both sign-off configurations list them as a
   crossing of their own, with the reason that the fall of core_live can meet only the last

@@ -215,18 +215,23 @@ must be reset with rst_ctl_n, because a transfer in progress is forgotten by the
 command that the core has not executed when rst_ctl_n is asserted is withdrawn. Each reset
 must be held low for at least two cycles of the slowest clock of the block.
 
-In the layout, an assertion near a clk_ctl_out rising edge breaks the rule that the slave
-takes a request only with its ready high at the pin (run 028). The readies fall at the
-pins 85 to 166 ps after rst_core_n (FF to SS), the inputs of the slave's captures 155 to
-390 ps after it, and the capture registers take each edge 65 to 230 ps ahead of the
-clk_ctl_out pin. For an assertion from up to 200 ps before to 310 ps after the clk_core
-edge that launches a clk_ctl_out rising edge (80 and 170 ps at FF), the slave can take a
-request on that edge with its ready already low at the pin, and then answer the same
-request a second time when the master offers it again after the reset. A master that
-samples the readies more than 118 ps (FF) to 299 ps (SS) ahead of its clk_ctl_out edge can
-instead see a ready high on an edge at which the slave takes nothing, and then wait for a
-response that never comes. The top must therefore assert rst_core_n only while its
-AXI4-Lite master offers no request.
+The layout keeps neither rule near a clk_ctl_out rising edge (run 028). The readies fall
+through the asynchronous clears of two reset synchronizers, and reach the pins 301 to 400
+ps (FF) and 577 to 776 ps (SS) after rst_core_n, where the constraints allow 202 ps, so a
+master that uses the whole input budget of 750 ps can still see a ready high on an edge
+one clk_core period after the assertion. The inputs of the slave's captures fall 371 to
+499 ps (FF) and 734 to 1,000 ps (SS) after rst_core_n, and the capture registers take each
+edge 65 to 230 ps ahead of the clk_ctl_out pin. For an assertion from 810 to 127 ps (SS)
+or 377 to 48 ps (FF) before the clk_core edge that launches a clk_ctl_out rising edge, the
+slave can take a request on that edge with its ready already low at the pin, and then
+answer the same request a second time when the master offers it again after the reset. A
+master that samples the readies more than 36 ps (FF) to 90 ps (SS) ahead of its
+clk_ctl_out edge can instead see a ready high on an edge at which the slave takes nothing,
+and then wait for a response that never comes. These figures carry no credit for the path
+that the pins and the captures share, so on one die the windows are narrower, and only a
+longer input delay exposes a master. The top must therefore assert rst_core_n only while
+its AXI4-Lite master offers no request: no AWVALID, WVALID or ARVALID high from the
+clk_ctl_out edge before the assertion until the reset has ended.
 
 An access in the first cycle after a reset ends is handled normally once the port's
 synchronized reset has been released (two edges of its clock after the reset port rises).

@@ -710,7 +710,8 @@ No. Hazard                                         Handling
                                                    12 + 2 x CROSSING_FIFO_DEPTH beats are held
 12  The NoC may wait for WVALID before AWREADY     Write beats leave once their address is offered
 13  clk_ctl_out can rise once after rst_core_n     Each AXI4-Lite capture takes exactly the terms
-    clears the AXI4-Lite readies                   of its ready pin
+    clears the AXI4-Lite readies                   of its ready pin. In the layout this holds only
+                                                   away from a clk_ctl_out edge (section 13.2)
 === ============================================== ===================================================
 
 11. Power and area recovery
@@ -1037,6 +1038,7 @@ period. The master is reset with rst_ctl_n
 and samples nothing while it is asserted, and each reset lasts at least two cycles of the
 slowest clock, so the paths from rst_ctl_n to the same outputs are bounded by one clk_ctl
 period less the output budget. The RTL and the function at the ports are unchanged.
+Section 13.2 gives what the sign-off's timing of these bounds leaves out.
 
 12.2 Release 2.0 under the 1.25 GHz constraints
 -----------------------------------------------
@@ -1338,7 +1340,15 @@ Macro power, mW             20.2         19.96        18.0         17.31
 Static IR drop              1.6%         1.76%        3%           1.52%
 =========================== ============ ============ ============ ============
 
-Every bound is met at both grades. The hold slack came out 2.6 ps below its plan, on the
+Every bound that the sign-off times is met at both grades. The sign-off's timing takes no
+path through an asynchronous clear, so it timed the bound of section 12.1 on rst_core_n to
+the AXI4-Lite outputs only through the reset synchronizers' scan multiplexers, whose arcs
+from rst_core_n scan_mode = 0 makes false. Through the clears, that path misses the bound
+by 573.7 ps at SS in the 1.25 GHz grade and 441.0 ps in the 1.0625 GHz grade, and the
+slave's captures fall later than the pins (make ready-window, run 028). Interface and
+Register Description, section 3.2, gives the windows and the rule for the top.
+
+The hold slack came out 2.6 ps below its plan, on the
 path from a staging write data register of pair b01 to u_stage_b0, which is timed through
 the SRAM's typical-only view. The hold cells take 1.18 points less of the cell area than
 in release 3.0 (4,158 cells), and the IR drop at 800 ps stays 1.24 points inside its limit.

@@ -121,7 +121,8 @@ set ctl_out [sta::get_port_pin [lindex [get_ports clk_ctl_out] 0]]
 set pin_late  [get_property $ctl_out arrival_max_rise]
 set pin_early [get_property $ctl_out arrival_min_rise]
 
-puts "Corner $corner, ps from the clk_core edge that launches the clk_ctl rising edge"
+puts [format "Corner %s, clk_core %.3f ps, ps from the clk_core edge that launches the clk_ctl rising edge" \
+  $corner [get_property [get_clocks clk_core] period]]
 puts ""
 puts [format "%-12s %15s %8s %15s %15s %6s %5s %15s %8s %8s" ready "pin fall" "bound" \
   "capture D fall" "capture clock" setup hold "clk_ctl_out" "lose >" "twice <"]

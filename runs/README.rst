@@ -35,6 +35,7 @@ No. Commit       Stage reached                WNS (ps)  TNS (ps)  Hold    Overfl
 025 7f24af3      Clean clone, release 3.0     +33.0     0         +10.6   1 track  0     10016 um2
 026 e29154d      Hold trace, proofs, coverage +33.0     0         +10.6   1 track  0     10016 um2
 027 634f8cf      Port mends, clean clone      +32.4     0         +7.4    n/a      0     9904 um2
+028 2b564d2      Bench gaps, reset window     +32.4     0         +7.4    n/a      0     9904 um2
 === ============ ============================ ========= ========= ======= ======== ===== =========
 
 Run 001 and 002 are recorded in the trial placement record. Run 004 is the first whole
@@ -90,6 +91,10 @@ restore with a hub that runs one command at a time, write beats before AWREADY),
 bench case for each, moved the bench's reset release off every clock edge, and built one
 layout in three trials, which gives releases 3.1 and 2.1 at the two grades. Both
 sign-offs gave SIGNOFF PASS in a clean clone, and the power check ran at 800 ps.
+Run 028 closed the bench gaps of review rows E4, E5, E10 and F1 on the same layout, and
+found with ``make ready-window`` that the path from rst_core_n through the reset
+synchronizers' asynchronous clears to the AXI4-Lite readies misses its bound by 573.7 ps
+at SS, which the sign-off's timing, and so the row's WNS, does not include.
 
 From run 005 on, WNS, TNS and hold are the sign-off command's worst figures over
 both modes and all three corners, the DRC count is the rule deck's markers of classes that

@@ -16,17 +16,25 @@ length, and ends before it freezes anything when they disagree. The specificatio
 
 This is **release 3.1**, the 1.25 GHz grade (clk_core 800 ps, clk_ctl 1,600 ps), and
 **release 2.1**, the 1.0625 GHz grade (clk_core 941.176 ps), both on the layout built from
-commit 634f8cf. The later commits change the sign-off configurations' crossing entry and
-comments, `runs/signoff.csv`, the hand-off target of the 1.0625 GHz grade, documents, the
-pictures and the run records, none of which the layout reads, and the figures below are
-those of that layout. The plan is
-section 13 of the Block Specification, and the runs are run 027
-(`runs/027_port_mends.rst`).
+commit 634f8cf. The later commits change the bench, the sign-off configurations' crossing
+entry and comments, `runs/signoff.csv`, the hand-off target of the 1.0625 GHz grade, the
+project checks, documents, the pictures and the run records, none of which the layout
+reads, and the figures below are those of that layout. The plan is section 13 of the Block
+Specification, and the runs are runs 027 (`runs/027_port_mends.rst`) and 028
+(`runs/028_bench_gaps_ready_window.rst`).
+
+**Neither grade is signed off.** The sign-off command gives SIGNOFF PASS at both grades
+with the bench of run 028, but the project check `make ready-window`, which stands in for
+timing that the command does not do, fails: the path from rst_core_n through the reset
+synchronizers' asynchronous clears to the AXI4-Lite readies misses the constraints' bound
+by 573.7 ps at SS (441.0 ps in the 1.0625 GHz grade), and the slave can take a request
+whose ready is already low at its pin. Both rows stand in `signoff/pending`, and the
+interface description gives the rule that a top must keep (Open items and limits below).
 
 | Grade | clk_core | Release | Layout commit | Sign-off |
 |---|---|---|---|---|
-| 1.25 GHz | 800 ps | 3.1 | 634f8cf | SIGNOFF PASS (`make signoff`, 30 passed); release sign-off SIGNOFF PASS (30 passed); run 027 |
-| 1.0625 GHz | 941.176 ps | 2.1 | 634f8cf | SIGNOFF PASS (`make signoff-1062`, 30 passed); release sign-off SIGNOFF PASS (30 passed); run 027 |
+| 1.25 GHz | 800 ps | 3.1 | 634f8cf | Command SIGNOFF PASS (`make signoff`, 30 passed, run 028); `make ready-window` FAIL; not signed off |
+| 1.0625 GHz | 941.176 ps | 2.1 | 634f8cf | Command SIGNOFF PASS (`make signoff-1062`, 30 passed, run 028); `make ready-window` FAIL; not signed off |
 
 Earlier releases: 3.0 (1.25 GHz) is 7f24af3, 2.0 is 0b296f1, 1.2 is 5b18245, 1.1 is 418f2a4
 and 1.0 is e6780b9, all but 3.0 of the 1.0625 GHz grade. Releases 1.0 to 2.0 and 3.0 have
@@ -35,6 +43,19 @@ the three port defects that releases 2.1 and 3.1 mend. `make releases` rebuilt r
 scripts and bench patches of releases 1.1 and 1.2 are in the tree of commit 5b18245, where
 `make releases` runs them, outside the build of this layout and outside CI, which needs
 none of them.
+
+Run 028 ran in the working checkout on the layout of run 027, with the sign-off command
+1.6d, with the bench and RTL of commit 2b564d2:
+
+- `make signoff`: `SIGNOFF PASS ocelot_sre_1250: 30 passed`, with coverage of 98.98% of
+  lines and 98.69% of branches (8 branches not reached) and mutants as before, and the
+  project checks of run 027 passed again (ready-window joined them after this run).
+- `make signoff-1062`: `SIGNOFF PASS ocelot_sre_1062: 30 passed`.
+- `make ready-window`: FAIL at SS, TT and FF (bound slack -573.7, -332.7 and -197.6 ps at
+  1.25 GHz, -441.0 and -64.9 ps at SS and FF at 1.0625 GHz; the slave can take a request
+  whose ready is low at its pin), and the turned case passed.
+- `make bench-depths` (72 of 72 runs), `make bench-faults` (12 of 12) and `make
+  bench-faults-1.2` (12 of 12) passed.
 
 Closed in run 027, in a clean clone whose build folder started empty, at the commits from
 634f8cf to d964f87, with the sign-off command 1.6d:
@@ -121,24 +142,28 @@ report excerpts are in `runs/`.
 
 ### Open items and limits
 
-- rst_core_n is asynchronous, and the AXI4-Lite readies fall without a clock edge. `make
-  ready-window` (run 028) times them against the slave's captures at every corner and
-  fails at SS, TT and FF: for an assertion from up to 200 ps before to 310 ps after the
-  clk_core edge that launches a clk_ctl_out rising edge (SS), the captures' inputs fall
-  after the edge while the pins are already low, so the slave takes a request that the
-  master offers again and answers it twice. A master that samples the readies more than
-  118 to 299 ps ahead of its edge can instead count a request as taken that the slave
-  never answers (review row F2). The interface description and the integration notes tell
-  the top to assert rst_core_n only while the master offers no request.
-  RTL simulation cannot show either case.
+- rst_core_n is asynchronous, and the AXI4-Lite readies fall without a clock edge, through
+  the asynchronous clears of two reset synchronizers, which the sign-off's timing does not
+  follow (a 'tool:' row in `signoff/pending`). `make ready-window` (run 028) times them
+  and fails at SS, TT and FF: the readies reach the pins up to 776 ps after rst_core_n at
+  SS, 573.7 ps over the constraints' bound (441.0 ps in the 1.0625 GHz grade), and for an
+  assertion from 810 to 127 ps before the clk_core edge that launches a clk_ctl_out rising
+  edge (SS) the captures' inputs are still high at the edge while the pins are already
+  low, so the slave takes a request that the master offers again and answers it twice. A
+  master that samples the readies more than 36 to 90 ps ahead of its edge can instead
+  count a request as taken that the slave never answers (review row F2). The interface
+  description and the integration notes tell the top to assert rst_core_n only while the
+  master offers no request. The mend, readies that change only on clk_ctl edges, changes
+  the port's reset behaviour and has not been planned. RTL simulation cannot show either
+  case.
 - The three AXI4-Lite capture flags take core_live on a data input, which the sign-off's
   reset scheme refuses. They are listed in `signoff/ocelot_sre.captures.toml` as a crossing
   of their own with its reason, which the sign-off takes without verifying its structure.
-- A hub that returns read beats only as write beats arrive gets 80 clk_cfg cycles a frame
-  in the probe of run 027, against 36 with release 3.0, since a restore's stages move on
-  without a beat only while nothing waits on the write side. The interface gives no rate
-  for such a hub. A hub that returns the next frame's first beat and then waits for the
-  last write beat of the frame before was not run.
+- A hub that returns the rest of a frame's read beats only after the last write beat of
+  the write it took before the read gets 74.67 clk_cfg cycles a frame at 800 ps (80.00 at
+  941.176 ps), against 24.00 for a hub that returns read beat 8 + i after write beat i
+  (run 028). The interface gives no rate for such hubs. On this design the hub of read
+  beat 8 + i never has to hold a beat, so its case shows only that the mode does no harm.
 - Mutant survivors 9, 12 and 96 stand as in releases 1.2 to 3.0. Each has a decided proof
   that it is equal to the RTL (fill_pad, settle_short, abort_shadow), and `make proofs`
   passes all 12 cases on the mended RTL (run 027). The proofs hold scan_en at 0, so they do
@@ -146,11 +171,10 @@ report excerpts are in `runs/`.
   the proof of mutant 96 is sensitive to the engine's heuristics.
 - The repair after detailed routing pads endpoints that meet its hold margin narrowly
   (run 026). The layout keeps those cells (2.76% of the cell area against 10%).
-- The bench cases for review rows E4, E5 and E10 leave out a trigger during a passing
-  check with no release in progress, writes of the job parameters during a check,
-  rst_noc_n during a failing check, and a port reset between a failed check and its status.
-  The interface description states the last edge at which a job that ends takes a trigger
-  (section 8), but case j accepts either outcome 1 to 5 cycles before the interrupt.
+- A port reset between the failure of a restore check and its status has no bench case,
+  since the interface gives no instant for that failure. Case j allows either outcome for
+  a trigger 3 or 2 cycles before csr_irq, since zero-delay simulation can raise csr_irq on
+  the posting edge itself.
 - With the SRAM clock gated, a macro's output holds its last word instead of turning
   unknown after an edge without ce in simulation, so a reader that took rd_out in the wrong
   cycle would no longer show as an unknown value in the bench.
@@ -168,10 +192,10 @@ report excerpts are in `runs/`.
   credit. The views' clock tree path arcs carry no derate.
 - The RTL check rests on random simulation for part of its compare points, and the
   crossings check does not search shift mode, as the sign-off command notes.
-- Coverage lists 10 branches as not reached at 800 ps, the ten that run 026 traced: four
-  reachable that no bench case drives (a trigger just after a core reset, a snapshot
-  started in a frame port reset, AWREADY given only with WLAST), two reached only at
-  941 ps, and four argued unreachable from the RTL without a proof.
+- Coverage lists 8 branches as not reached at 800 ps (run 028): two of the AXI4 master
+  that need an address offered on the edge at which a burst closes, which no bench case
+  drives, two reached only at 941 ps, and four argued unreachable from the RTL without a
+  proof (run 026).
 
 ## Hand-off
 
