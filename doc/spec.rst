@@ -1344,8 +1344,10 @@ Every bound that the sign-off times is met at both grades. The sign-off's timing
 path through an asynchronous clear, so it timed the bound of section 12.1 on rst_core_n to
 the AXI4-Lite outputs only through the reset synchronizers' scan multiplexers, whose arcs
 from rst_core_n scan_mode = 0 makes false. Through the clears, that path misses the bound
-by 573.7 ps at SS in the 1.25 GHz grade and 441.0 ps in the 1.0625 GHz grade, and the
-slave's captures fall later than the pins (make ready-window, run 028). Interface and
+by 573.7 ps at SS in the 1.25 GHz grade and 441.0 ps in the 1.0625 GHz grade, the paths
+to the slave's capture registers miss their bound of one clk_core period by up to 229.5
+ps, and the captures fall later than the pins (make ready-window, run 028). Every other
+path from a reset port meets its bound through the clears. Interface and
 Register Description, section 3.2, gives the windows and the rule for the top.
 
 The hold slack came out 2.6 ps below its plan, on the

@@ -90,6 +90,20 @@ and the captures share, so on one die the windows are narrower (the reviewer put
 take at 440 to 473 ps wide at SS). The turned case, with every pin fall 1,000 ps later,
 passes.
 
+A survey at SS with the clear arcs enabled, in a session of its own, took the worst paths
+from each reset port against the constraints' bounds. Besides the three readies, the paths
+from rst_core_n to the capture registers miss their bound of one clk_core period by up to
+229.5 ps (read_address_valid). Every other reset path meets its bound, the closest being
+rst_noc_n to the NoC master's port reset register at +4.2 ps and rst_ctl_n to csr_bvalid
+at +38.4 ps::
+
+   rst_core_n csr_arready                                                    -573.7
+   rst_core_n u_control_regs.read_address_valid$_DFF_P_/D                    -229.5
+   rst_core_n u_control_regs.write_address_valid$_DFFE_PP_/D                 -215.7
+   rst_ctl_n  csr_bvalid                                                       38.4
+   rst_cfg_n  u_frame_port.cfg_link_rst_q$_DFF_P_/D                           221.4
+   rst_noc_n  u_noc_master.noc_port_rst_q$_DFF_P_/D                             4.2
+
 The layout is unchanged. No choice of path delays removes both windows while the readies
 fall without a clock edge. Readies that change only on clk_ctl edges, each capture taking
 exactly the registered ready of its pin, would remove them, but a ready could then stay

@@ -146,16 +146,17 @@ report excerpts are in `runs/`.
   the asynchronous clears of two reset synchronizers, which the sign-off's timing does not
   follow (a 'tool:' row in `signoff/pending`). `make ready-window` (run 028) times them
   and fails at SS, TT and FF: the readies reach the pins up to 776 ps after rst_core_n at
-  SS, 573.7 ps over the constraints' bound (441.0 ps in the 1.0625 GHz grade), and for an
-  assertion from 810 to 127 ps before the clk_core edge that launches a clk_ctl_out rising
-  edge (SS) the captures' inputs are still high at the edge while the pins are already
-  low, so the slave takes a request that the master offers again and answers it twice. A
-  master that samples the readies more than 36 to 90 ps ahead of its edge can instead
-  count a request as taken that the slave never answers (review row F2). The interface
-  description and the integration notes tell the top to assert rst_core_n only while the
-  master offers no request. The mend, readies that change only on clk_ctl edges, changes
-  the port's reset behaviour and has not been planned. RTL simulation cannot show either
-  case.
+  SS, 573.7 ps over the constraints' bound (441.0 ps in the 1.0625 GHz grade), the paths
+  to the slave's capture registers miss their bound of one clk_core period by up to 229.5
+  ps, and for an assertion from 810 to 127 ps before the clk_core edge that launches a
+  clk_ctl_out rising edge (SS) the captures' inputs are still high at the edge while the
+  pins are already low, so the slave takes a request that the master offers again and
+  answers it twice. A master that samples the readies more than 36 to 90 ps ahead of its
+  edge can instead count a request as taken that the slave never answers (review row F2).
+  The interface description and the integration notes tell the top to assert rst_core_n
+  only while the master offers no request. The mend, readies that change only on clk_ctl
+  edges, changes the port's reset behaviour and has not been planned. RTL simulation
+  cannot show either case.
 - The three AXI4-Lite capture flags take core_live on a data input, which the sign-off's
   reset scheme refuses. They are listed in `signoff/ocelot_sre.captures.toml` as a crossing
   of their own with its reason, which the sign-off takes without verifying its structure.
