@@ -156,9 +156,10 @@ clk_ctl_out is clk_core divided by two. It rises on a rising edge of clk_core, a
 high and low phase lasts exactly one clk_core period. From the third clk_core edge after
 rst_core_n is asserted, clk_ctl_out holds low, and it rises again on the third clk_core
 rising edge after rst_core_n is released. Before that third edge after the assertion it
-may complete one more phase, and the AXI4-Lite readies fall without waiting for it
-(section 3.2). clk_cfg and
-clk_noc are independent of clk_core and of each other.
+may still rise once, and the AXI4-Lite readies fall without waiting for it (section 3.2).
+An assertion within the setup and hold window of a clk_core edge can be taken one edge
+later, so that clk_ctl_out holds low from the fourth edge and may rise twice before it.
+clk_cfg and clk_noc are independent of clk_core and of each other.
 
 3.2 Reset of each domain
 ------------------------
