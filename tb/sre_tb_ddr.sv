@@ -62,6 +62,14 @@ module sre_tb_ddr
   // beat of a burst before its address
   bit      aw_waits_for_last = 1'b0;
 
+  // AWREADY held high and WREADY paced by a repeating pattern (bit i in
+  // cycle i), a gap after each WLAST beat and seeded low cycles
+  bit          paced_writes       = 1'b0;
+  logic [15:0] wready_pattern     = 16'h0001;
+  int          pattern_cycles     = 1;
+  int          wlast_gap_cycles   = 0;
+  int          wready_low_percent = 0;
+
   // A master must offer the beats of a burst without waiting for AWREADY, and
   // an address for each beat it offers. Either wait ends within this bound.
   localparam int OFFER_WAIT_CYCLES = 100;
@@ -83,6 +91,10 @@ module sre_tb_ddr
   realtime last_transfer_ns   = -1.0e6;
   longint  written_address [$];
   beat_t   written_data    [$];
+
+  // New write addresses offered just after an edge that took a WLAST beat,
+  // by the bursts that owed beats at that edge (1, 2, 3 or more)
+  int      offers_after_last [1:3];
 
   beat_t   memory [longint];
 
@@ -106,6 +118,9 @@ module sre_tb_ddr
     max_writes_out     = 0;
     max_reads_out      = 0;
     max_early_beats    = 0;
+    pace_cycle         = 0;
+    gap_left           = 0;
+    offers_after_last  = '{0, 0, 0};
     written_address.delete();
     written_data.delete();
   endfunction
@@ -143,6 +158,11 @@ module sre_tb_ddr
   int      release_edges    = 0;
   int      core_reset_edges = 0;
   bit      reset_reported   = 1'b0;
+
+  int      pace_cycle       = 0;
+  int      gap_left         = 0;
+  bit      last_taken       = 1'b0;
+  int      owed_at_last     = 0;
 
   int      address_wait     = 0;
   int      beat_wait        = 0;
@@ -183,6 +203,15 @@ module sre_tb_ddr
 
   function automatic bit stall();
     return stall_percent > 0 && $urandom_range(99) < stall_percent;
+  endfunction
+
+  function automatic bit paced_wready();
+    bit ready;
+    ready = wready_pattern[pace_cycle % pattern_cycles] && gap_left == 0
+            && !(wready_low_percent > 0 && $urandom_range(99) < wready_low_percent);
+    pace_cycle++;
+    if (gap_left > 0) gap_left--;
+    return ready;
   endfunction
 
   function automatic bit response_released();
@@ -330,6 +359,7 @@ module sre_tb_ddr
       // Two edges of synchronizer, then the boundary register
       if (judge && reset_edges >= 4 && !reset_reported) check_port_idle("in AXI4 master reset");
       clear_channels();
+      last_taken = 1'b0;
       held_aw = 1'b0;
       held_w  = 1'b0;
       held_ar = 1'b0;
@@ -356,6 +386,10 @@ module sre_tb_ddr
       b_fire  = noc_bvalid && bready === 1'b1;
       ar_fire = arvalid === 1'b1 && noc_arready;
       r_fire  = noc_rvalid && rready === 1'b1;
+
+      // Address offers after WLAST
+      if (last_taken && awvalid === 1'b1 && !held_aw) offers_after_last[owed_at_last > 3 ? 3 : owed_at_last]++;
+      last_taken = 1'b0;
 
       hold_offers(aw_fire, w_fire, ar_fire);
       if (aw_fire || w_fire || b_fire || ar_fire || r_fire) last_transfer_ns = $realtime;
@@ -389,6 +423,11 @@ module sre_tb_ddr
       end
 
       // Write data
+      if (w_fire && wlast === 1'b1) begin
+        last_taken   = aw_address.size() > 0;
+        owed_at_last = aw_address.size();
+        gap_left     = wlast_gap_cycles;
+      end
       if (w_fire && aw_address.size() == 0) begin
         early_data.push_back(wdata);
         early_strobe.push_back(wstrb);
@@ -440,9 +479,10 @@ module sre_tb_ddr
       end
 
       // Outputs for the next cycle
-      next_awready = !stall();
+      next_awready = paced_writes || !stall();
       next_arready = !stall();
-      next_wready  = (aw_address.size() > 0 || aw_waits_for_last) && !stall();
+      if (paced_writes) next_wready = paced_wready() && aw_address.size() > 0;
+      else next_wready = (aw_address.size() > 0 || aw_waits_for_last) && !stall();
       if (!(noc_bvalid && !b_fire)) begin
         if (b_due.size() > 0 && $realtime >= b_due[0] && response_released() && !stall()) begin
           next_bvalid = 1'b1;

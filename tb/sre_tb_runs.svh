@@ -1380,6 +1380,7 @@ class sre_tb_runs;
     run_snapshot();
 
     snapshots_with_address_after_data();
+    snapshots_with_paced_beats();
   endtask
 
   // --------------------------------------------------------------------------
@@ -1477,6 +1478,66 @@ class sre_tb_runs;
     ddr.latency_ns     = 100.0;
     hub.read_latency   = 6;
     run_snapshot();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Snapshots with an AXI4 slave that paces write beats
+  // --------------------------------------------------------------------------
+
+  localparam longint PACED_BASE = 40'h00_0e10_0000;
+
+  int paced_offers [1:3];
+
+  // Images of 41, 54 and 63 beats, three or four bursts each
+  task paced_snapshots(string what, logic [15:0] pattern, int cycles, int gap, int low_percent);
+    int offers [1:3];
+
+    ddr.wready_pattern     = pattern;
+    ddr.pattern_cycles     = cycles;
+    ddr.wlast_gap_cycles   = gap;
+    ddr.wready_low_percent = low_percent;
+    offers = '{0, 0, 0};
+    /* verilator unroll_disable */
+    for (int image = 0; image < 3; image++) begin
+      table_length = 0;
+      case (image)
+        0: begin
+          add_entry(40, 2, 2, 3);
+          add_entry(1000, 1, 0, 4);
+        end
+        1: begin
+          add_entry(1000, 2, 0, 4);
+          add_entry(40, 1, 2, 3);
+        end
+        default: begin
+          add_entry(40, 2, 2, 3);
+          add_entry(1000, 2, 0, 4);
+        end
+      endcase
+      load_table();
+      run_snapshot();
+      for (int owed = 1; owed <= 3; owed++) offers[owed] += ddr.offers_after_last[owed];
+    end
+    for (int owed = 1; owed <= 3; owed++) paced_offers[owed] += offers[owed];
+    note($sformatf("%s: %0d write addresses offered just after a WLAST beat, with 1, 2 and 3 or more bursts owing beats at that edge %0d, %0d and %0d times",
+                   what, offers[1] + offers[2] + offers[3], offers[1], offers[2], offers[3]));
+  endtask
+
+  task snapshots_with_paced_beats();
+    set_base(PACED_BASE);
+    paced_offers     = '{0, 0, 0};
+    ddr.paced_writes = 1'b1;
+
+    note("Snapshots of 41, 54 and 63 beats with AWREADY high and WREADY paced, so a new write address can meet a WLAST beat");
+    paced_snapshots("WREADY one cycle in two", 16'b01, 2, 0, 0);
+    paced_snapshots("WREADY two cycles in three", 16'b011, 3, 0, 0);
+    paced_snapshots("WREADY one cycle in four", 16'b0001, 4, 0, 0);
+    paced_snapshots("WREADY low for four cycles after each WLAST", 16'b1, 1, 4, 0);
+    paced_snapshots("WREADY low in 40 percent of cycles, seeded", 16'b1, 1, 0, 40);
+
+    ddr.paced_writes = 1'b0;
+    if (paced_offers[1] + paced_offers[2] + paced_offers[3] == 0)
+      fail("paced write beats: no write address was offered just after an edge that took a WLAST beat");
   endtask
 
   // --------------------------------------------------------------------------
