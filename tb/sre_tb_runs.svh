@@ -1523,6 +1523,27 @@ class sre_tb_runs;
                    what, offers[1] + offers[2] + offers[3], offers[1], offers[2], offers[3]));
   endtask
 
+  // Eight write bursts outstanding hold the next address until a response
+  // returns, which a long response latency lets meet a WLAST beat.
+  task long_paced_snapshot();
+    int offers;
+
+    ddr.wready_pattern     = 16'b01;
+    ddr.pattern_cycles     = 2;
+    ddr.wlast_gap_cycles   = 0;
+    ddr.wready_low_percent = 0;
+    ddr.latency_ns         = 300.0;
+    table_length = 0;
+    add_entry(1000, 8, 0, 4);
+    load_table();
+    run_snapshot();
+    ddr.latency_ns = 100.0;
+    offers = ddr.offers_after_last[1] + ddr.offers_after_last[2] + ddr.offers_after_last[3];
+    for (int owed = 1; owed <= 3; owed++) paced_offers[owed] += ddr.offers_after_last[owed];
+    note($sformatf("Eight frames with WREADY one cycle in two and 300 ns to each response: %0d write addresses offered just after a WLAST beat, with 1, 2 and 3 or more bursts owing beats at that edge %0d, %0d and %0d times",
+                   offers, ddr.offers_after_last[1], ddr.offers_after_last[2], ddr.offers_after_last[3]));
+  endtask
+
   task snapshots_with_paced_beats();
     set_base(PACED_BASE);
     paced_offers     = '{0, 0, 0};
@@ -1534,6 +1555,7 @@ class sre_tb_runs;
     paced_snapshots("WREADY one cycle in four", 16'b0001, 4, 0, 0);
     paced_snapshots("WREADY low for four cycles after each WLAST", 16'b1, 1, 4, 0);
     paced_snapshots("WREADY low in 40 percent of cycles, seeded", 16'b1, 1, 0, 40);
+    long_paced_snapshot();
 
     ddr.paced_writes = 1'b0;
     if (paced_offers[1] + paced_offers[2] + paced_offers[3] == 0)
