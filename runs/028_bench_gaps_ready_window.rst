@@ -29,6 +29,13 @@ A helper who did not write the RTL wrote the cases from the specification:
   slave that raises AWREADY only with WLAST.
 - Two hub modes that pace read beats on write beats (row F1), each with a 12-frame
   restore, at 24.00 and 74.67 clk_cfg cycles a frame at 800 ps (80.00 at 941.176 ps).
+- A DDR mode that holds AWREADY high and paces WREADY, with a monitor of new write
+  addresses offered on the edge after a WLAST beat. Images of 41 to 63 beats never gave
+  one, since the master then offers the next address two edges after the WLAST edge, and
+  the case's check failed on them at every depth and period. An image of eight frames
+  with WREADY one cycle in two and 300 ns to each write response gives three, each with
+  one burst owing beats, since eight outstanding bursts hold the next address until a
+  response returns. No setting gave two bursts owing beats at that edge.
 
 ``make bench-depths`` passed 72 of 72 runs (depths 6, 8 and 10, both periods). ``make
 bench-faults`` caught 12 of 12 faults, three of them new (live_check_length in case n,
@@ -36,11 +43,12 @@ any_beat_stall in the second hub's restore, freeze_not_quiet in the trigger afte
 reset). ``make bench-faults-1.2`` caught 12 of 12; busy_check is now caught by case j,
 ahead of the case written for it. The hazard run takes about 4% more simulated time.
 
-Coverage at 800 ps leaves 8 branches unreached, against 10 in run 026: the trigger just
-after a core reset and the start in a port reset now reach theirs. The stimulus with
-AWREADY only on WLAST does not reach sre_noc_master_axi.sv lines 324 and 325, since the
-RTL of run 027 counts owed bursts from the address offer, and that case needs an address
-offered on the edge at which a burst closes.
+Coverage at 800 ps leaves 6 branches unreached, against 10 in run 026: the trigger just
+after a core reset, the start in a port reset and the address offered as a burst closes
+now reach theirs. The stimulus with AWREADY only on WLAST alone did not reach the last,
+since the RTL of run 027 counts owed bursts from the address offer. The branch for two
+bursts owing beats at that edge (sre_noc_master_axi.sv line 325) stays unreached, as run
+026 argued.
 
 AXI4-Lite readies at a core reset
 =================================
@@ -117,8 +125,8 @@ the miss and the sign-off's blind spot ('tool:').
 Sign-off
 ========
 
-``make signoff`` and ``make signoff-1062`` ran in the working checkout with the bench and
-RTL of commit 2b564d2, before ``ready-window`` joined the project checks::
+``make signoff`` and ``make signoff-1062`` first ran in the working checkout with the bench
+and RTL of commit 2b564d2, before ``ready-window`` joined the project checks::
 
    PASS  bench        18 of 18 items passed, 541 s
    PASS  coverage     3 of 3 items passed, 544 s
@@ -128,10 +136,14 @@ RTL of commit 2b564d2, before ``ready-window`` joined the project checks::
    SIGNOFF PASS ocelot_sre_1062: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
 The layout's figures are those of run 027. Coverage rose to 98.98% of lines and 98.69% of
-branches, and the mutant scores stayed at 93.3% and 95%. The project checks of run 027
-(placed and final-layout checks, clock report, scan shift, port buffers) passed again.
-The gate-level hazard run took 23 to 25 s of its 40 s budget in run 027, and its simulated
-time grew by about 4%.
+branches, and the mutant scores stayed at 93.3% and 95%. Both ran again with the paced
+WREADY case (commit 98650d4). ``make signoff`` gave ``SIGNOFF PASS ocelot_sre_1250: 30
+passed``, coverage of 99.19% of lines and 99.02% of branches and the same mutant scores,
+and every project check but ``ready-window`` passed again (placed and final-layout checks,
+clock report, scan shift, port buffers), so the target ended with ``FAIL ready-window on
+the 1.25 GHz layout``. ``make signoff-1062`` gave ``SIGNOFF PASS ocelot_sre_1062: 30
+passed``. Its gate-level runs of hazard took 24.5 to 26.0 s and those of noc_error 10.3 to
+11.5 s of their 40 s budget.
 
 Not checked
 ===========
@@ -144,4 +156,5 @@ Not checked
   the reset bound were left as they are, since either edit would rebuild the layout; the
   reviewer noted that an assertion inside a clk_core edge's setup window can give two more
   clk_ctl rising edges.
-- No release sign-off (--release), hand-off or CI run was repeated on the new bench.
+- No release sign-off (--release) or hand-off was repeated; the layout and its views are
+  those of run 027.

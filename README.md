@@ -47,15 +47,16 @@ none of them.
 Run 028 ran in the working checkout on the layout of run 027, with the sign-off command
 1.6d, with the bench and RTL of commit 2b564d2:
 
-- `make signoff`: `SIGNOFF PASS ocelot_sre_1250: 30 passed`, with coverage of 98.98% of
-  lines and 98.69% of branches (8 branches not reached) and mutants as before, and the
-  project checks of run 027 passed again (ready-window joined them after this run).
+- `make signoff`: `SIGNOFF PASS ocelot_sre_1250: 30 passed`, with coverage of 99.19% of
+  lines and 99.02% of branches (6 branches not reached) and mutant scores of 93.3% and
+  95%, and every project check but `ready-window` passed.
 - `make signoff-1062`: `SIGNOFF PASS ocelot_sre_1062: 30 passed`.
 - `make ready-window`: FAIL at SS, TT and FF (bound slack -573.7, -332.7 and -197.6 ps at
   1.25 GHz, -441.0 and -64.9 ps at SS and FF at 1.0625 GHz; the slave can take a request
   whose ready is low at its pin), and the turned case passed.
 - `make bench-depths` (72 of 72 runs), `make bench-faults` (12 of 12) and `make
   bench-faults-1.2` (12 of 12) passed.
+- `.ci/run` passed with an empty HOME in a clean clone of commit e830ff5 (7 steps).
 
 Closed in run 027, in a clean clone whose build folder started empty, at the commits from
 634f8cf to d964f87, with the sign-off command 1.6d:
@@ -193,10 +194,10 @@ report excerpts are in `runs/`.
   credit. The views' clock tree path arcs carry no derate.
 - The RTL check rests on random simulation for part of its compare points, and the
   crossings check does not search shift mode, as the sign-off command notes.
-- Coverage lists 8 branches as not reached at 800 ps (run 028): two of the AXI4 master
-  that need an address offered on the edge at which a burst closes, which no bench case
-  drives, two reached only at 941 ps, and four argued unreachable from the RTL without a
-  proof (run 026).
+- Coverage lists 6 branches as not reached at 800 ps (run 028): two reached only at 941
+  ps, and four argued unreachable from the RTL without a proof, one of them the AXI4
+  master's address offer on a burst's last beat with two bursts owing beats, which no
+  pacing of the slave produced (run 026 and run 028).
 
 ## Hand-off
 
