@@ -45,7 +45,7 @@ scripts and bench patches of releases 1.1 and 1.2 are in the tree of commit 5b18
 none of them.
 
 Run 028 ran in the working checkout on the layout of run 027, with the sign-off command
-1.6d, with the bench and RTL of commit 2b564d2:
+1.6d, with the bench and RTL of commit 98650d4:
 
 - `make signoff`: `SIGNOFF PASS ocelot_sre_1250: 30 passed`, with coverage of 99.19% of
   lines and 99.02% of branches (6 branches not reached) and mutant scores of 93.3% and
@@ -54,8 +54,8 @@ Run 028 ran in the working checkout on the layout of run 027, with the sign-off 
 - `make ready-window`: FAIL at SS, TT and FF (bound slack -573.7, -332.7 and -197.6 ps at
   1.25 GHz, -441.0 and -64.9 ps at SS and FF at 1.0625 GHz; the slave can take a request
   whose ready is low at its pin), and the turned case passed.
-- `make bench-depths` (72 of 72 runs), `make bench-faults` (12 of 12) and `make
-  bench-faults-1.2` (12 of 12) passed.
+- `make bench-depths` (72 of 72 runs) and `make bench-faults` (12 of 12) passed, and `make
+  bench-faults-1.2` (12 of 12) at commit 2b564d2, whose restore check cases are the same.
 - `.ci/run` passed with an empty HOME in a clean clone of commit e830ff5 (7 steps).
 
 Closed in run 027, in a clean clone whose build folder started empty, at the commits from
