@@ -11,7 +11,7 @@ that the slave can take a request whose ready is already low at the pin.
 Bench
 =====
 
-A helper who did not write the RTL wrote the cases from the specification:
+The cases were written from the specification by an author other than the RTL's:
 
 - Case j of the restore check (row E4) now accepts only the outcomes that section 8 of
   the interface description gives for a trigger at the end of a job. With csr_irq at
