@@ -145,6 +145,12 @@ the 1.25 GHz layout``. ``make signoff-1062`` gave ``SIGNOFF PASS ocelot_sre_1062
 passed``. Its gate-level runs of hazard took 24.5 to 26.0 s and those of noc_error 10.3 to
 11.5 s of their 40 s budget.
 
+CI
+==
+
+``.ci/run`` passed with an empty HOME in clean clones of commits e830ff5 and 24ba8c2, 7
+steps each in about 13 minutes.
+
 Not checked
 ===========
 

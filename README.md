@@ -56,7 +56,8 @@ Run 028 ran in the working checkout on the layout of run 027, with the sign-off 
   whose ready is low at its pin), and the turned case passed.
 - `make bench-depths` (72 of 72 runs) and `make bench-faults` (12 of 12) passed, and `make
   bench-faults-1.2` (12 of 12) at commit 2b564d2, whose restore check cases are the same.
-- `.ci/run` passed with an empty HOME in a clean clone of commit e830ff5 (7 steps).
+- `.ci/run` passed with an empty HOME in clean clones of commits e830ff5 and 24ba8c2 (7
+  steps each).
 
 Closed in run 027, in a clean clone whose build folder started empty, at the commits from
 634f8cf to d964f87, with the sign-off command 1.6d:
