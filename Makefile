@@ -296,7 +296,7 @@ CLOCK_STAMPS := $(foreach mode,$(CLOCK_MODES),$(foreach corner,$(VIEW_CORNERS),$
 cts:          $(RESULTS)/4_cts.odb
 route:        $(RESULTS)/5_route.odb
 final:        $(RESULTS)/6_final.gds
-clock-report: $(CLOCK_STAMPS) $(CLOCK_DIR)/fault.pass $(CLOCK_DIR)/fault_shift.pass $(CLOCK_DIR)/fault_ctl_out.pass
+clock-report: $(CLOCK_STAMPS) $(CLOCK_DIR)/fault.pass $(CLOCK_DIR)/fault_shift.pass
 	@for stamp in $(CLOCK_STAMPS); do sed -n '/^Clock trees/,$$p' $${stamp%.pass}.log; done
 
 $(BUILD)/cts.sum: $(RESULTS)/3_place.odb FORCE
@@ -431,24 +431,15 @@ $(CLOCK_DIR)/fault_shift.pass: $(LAYOUT_DIR)/6_final.gds $(SIGNOFF_OUT)/report.j
 	grep -E '^scan_clk .* FAIL$$' $(CLOCK_DIR)/fault_shift.log
 	touch $@
 
-# The forwarded clock's fault case asks clk_ctl_out for 1,000 ps of latency at
-# its pin, which its line must fail.
-$(CLOCK_DIR)/fault_ctl_out.pass: $(LAYOUT_DIR)/6_final.gds $(SIGNOFF_OUT)/report.json $(SETTINGS) flow/clock_report.tcl
-	@mkdir -p $(@D)
-	@if $(call CLOCK_REPORT,func,fast,$(CLOCK_LIMITS) CLOCK_CTL_OUT_LEAST=1000,$(CLOCK_DIR)/fault_ctl_out.log); then \
-	  echo "FAIL  fault case: the clock report passed 1,000 ps of clk_ctl_out latency"; exit 1; fi
-	grep -E '^clk_ctl_out .* FAIL' $(CLOCK_DIR)/fault_ctl_out.log
-	touch $@
-
 # ------------------------------------------------------------------------------
-# AXI4-Lite readies at a core reset
+# AXI4-Lite readies at a reset
 # ------------------------------------------------------------------------------
-# The fall of rst_core_n against the clk_ctl rising edge, through the reset
-# synchronizers' asynchronous clears, which the sign-off's timing does not
-# follow. Each corner runs in a session of its own, under the 1.25 GHz
-# constraints and, for the bound that follows the period, the 1.0625 GHz ones at
-# SS and FF. The turned case delays every pin fall by 1,000 ps and must pass, so
-# that the capture verdict is seen to follow the figures.
+# Paths from rst_core_n into the slave and from rst_ctl_n to its outputs,
+# through the reset synchronizers' asynchronous clears, which the sign-off's
+# timing does not follow. Each corner runs in a session of its own, under the
+# 1.25 GHz constraints and, for the bound that follows the period, the 1.0625
+# GHz ones at SS and FF. The fault case takes rst_ctl_n, which reaches the
+# outputs, for rst_core_n and must fail.
 READY_DIR    = $(BUILD)/ready_window
 READY_WINDOW = READY_SETTINGS=$(SETTINGS) READY_CORNER=$(1) READY_SDC=$(2) \
   READY_DEF=$(LAYOUT_DIR)/6_final.def READY_SPEF=$(call CLOCK_RC,$(1)) $(3) \
@@ -465,9 +456,9 @@ ready-window: $(LAYOUT_DIR)/6_final.gds $(SIGNOFF_OUT)/report.json $(SETTINGS) $
 	@failed=0; \
 	$(foreach corner,$(VIEW_CORNERS),$(call READY_RUN,$(corner),$(FUNC_SDC),$(corner))) \
 	$(foreach corner,slow fast,$(call READY_RUN,$(corner),$(GRADE_1062_SDC),$(corner)_1062)) \
-	if ! $(call READY_WINDOW,fast,$(FUNC_SDC),READY_PIN_DELAY=1000,turned); then \
-	  echo "FAIL  turned case: the fast corner with pin falls 1,000 ps later did not pass"; failed=1; \
-	else grep '^PASS' $(READY_DIR)/turned.log; fi; \
+	if $(call READY_WINDOW,fast,$(FUNC_SDC),READY_CORE_RESET=rst_ctl_n,fault); then \
+	  echo "FAIL  fault case: rst_ctl_n taken as the core reset passed"; failed=1; \
+	else grep -m 3 '^FAIL  path' $(READY_DIR)/fault.log | sed 's/^/  fault case: /'; fi; \
 	exit $$failed
 
 # ------------------------------------------------------------------------------

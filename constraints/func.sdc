@@ -128,19 +128,10 @@ set_output_delay {*}$outside -min 0   $noc_outputs
 set_max_delay $core_period -ignore_clock_latency -from [get_ports {frz_ack* rst_core_n rst_ctl_n rst_cfg_n rst_noc_n}]
 set_false_path -hold -from [get_ports {frz_ack* rst_core_n rst_ctl_n rst_cfg_n rst_noc_n}]
 
-# rst_core_n and rst_ctl_n clear the AXI4-Lite readies and valids through
-# their synchronizers' asynchronous clear. After rst_core_n is asserted,
-# clk_ctl_out can still rise on the second clk_core edge, at least one clk_core
-# period later, and the readies must be low at the master by that edge as
-# clk_ctl_out brings it to its pin. That takes at least ctl_out_least ps from
-# the clk_core port, which the clock report holds at every corner, so the bound
-# is one clk_core period and that latency, less the setup uncertainty. The
-# master is reset with rst_ctl_n, samples nothing while it is asserted, and a
-# reset lasts at least two cycles of the slowest clock, so the valids need
-# only be low one clk_ctl period after that assertion.
-set ctl_out_least 200
-set_max_delay [expr {$core_period + $ctl_out_least - $ctl_uncertainty}] -ignore_clock_latency \
-  -from [get_ports rst_core_n] -to $csr_outputs
+# rst_ctl_n clears the AXI4-Lite readies and valids through its synchronizer's
+# asynchronous clear. The master is reset with rst_ctl_n, samples nothing while
+# it is asserted, and a reset lasts at least two cycles of the slowest clock, so
+# the outputs need only be low one clk_ctl period after the assertion.
 set_max_delay $ctl_period -ignore_clock_latency -from [get_ports rst_ctl_n] -to $csr_outputs
 
 # ----------------------------------------------------------------------------

@@ -15,7 +15,8 @@ and repair in both modes) were reviewed in the same way (rows L1 to L6), and so 
 was reviewed the same way before its RTL was frozen (rows E1 to E10), and the power and area
 recovery plan of release 2.0 before its first layout (rows P1 to P7), and the plan of the
 1.25 GHz grade before the first layout of release 3.0 (rows G1 to G6), and the port
-mends of releases 2.1 and 3.1 before their layout (rows F1 to F7). Each
+mends of releases 2.1 and 3.1 before their layout (rows F1 to F7), and the AXI4-Lite readies
+and captures that change only on clk_ctl edges before their layout (rows K1 to K10). Each
 finding below names a failing case that was worked through the plan, the fix that the
 specification now carries, and the test or run that covers it. Bench runs are named by
 their plusargs (``test=workload`` and so on), unit runs by their testbench. Runs records
@@ -551,11 +552,11 @@ The findings are listed in the following table. Severity is S (serious) or M (mi
        read address that the master still holds, answers it after the reset and takes it
        again.
      - S
-     - Each capture takes exactly the terms of its ready pin (registered ready, rst_n and
-       core_live), from releases 2.1 and 3.1 on.
+     - Each ready pin is its registered ready and the synchronized rst_ctl_n alone, and
+       each capture takes the registered ready (rows F2 and K1 to K10).
      - ``test=reset_core`` case of a TABLE_DATA write or an ID read held across the start
-       of a core reset (six offsets, three lengths, both grades); ``make bench-faults``
-       rows csr_write_capture, csr_data_capture and csr_read_capture
+       of a core reset; ``make bench-faults`` rows awready_async, wready_async and
+       arready_async
    * - G3
      - The core stage budget divided 606 ps by 1.05 (577 ps), where section 8.1 keeps
        0.929 of the remaining time (563 ps).
@@ -607,21 +608,14 @@ The findings are listed in the following table. Severity is S (serious) or M (mi
        that master counts a request as taken that the slave never answers. RTL simulation
        cannot show it.
      - S
-     - Not mended. Interface and Register Description, section 3.2, and the integration
-       notes give the window and the rule for the top (assert rst_core_n only while the
-       master offers no request). Readies that change only on clk_ctl edges, each capture
-       taking exactly the registered ready of its pin, would close both windows, but a
-       ready could then stay high through the reset while clk_ctl_out is stopped, and a
-       request be taken on the first edge after it. That changes section 3.2 and has not
-       been planned or reviewed.
-     - ``make ready-window`` (run 028) times the readies and the captures through the
-       synchronizers' asynchronous clears at every corner, which the sign-off's timing
-       does not follow. The readies reach the pins up to 776 ps after rst_core_n at SS,
-       573.7 ps over the bound of Block Specification, section 12.1. It also finds the
-       opposite case: the captures' inputs fall later than the pins, so for an assertion
-       from 810 to 127 ps before the launching clk_core edge (SS) the slave takes a
-       request whose ready is already low at the pin, and answers it twice. It fails at
-       SS, TT and FF. Open.
+     - The readies change only on clk_ctl edges and each capture takes the registered
+       ready of its pin, so the slave takes a request exactly when the master sees it
+       taken, at any instant of the reset (rows K1 to K10). The rule for the top is
+       withdrawn.
+     - ``make ready-window`` at SS, TT and FF of both grades (no path from rst_core_n to
+       an AXI4-Lite output or a clk_ctl register but core_ready_q); ``make ready-sim``,
+       routed netlist with SS and FF delays (it failed 45 of 192 cases at each corner on
+       the layout of commit 634f8cf); run 029
    * - F3
      - The unit benches and proof scopes were not changed with the RTL: the datapath bench
        left frd_more open, and the NoC slave model failed every write beat before its
@@ -656,3 +650,89 @@ The findings are listed in the following table. Severity is S (serious) or M (mi
      - M
      - Every legal depth (6 to 10) holds a frame. The hazard table lists it.
      - Block Specification, section 10, hazard 11; ``test=hazard`` at depths 6, 8 and 10
+   * - K1
+     - The slave still takes requests on the clk_ctl_out edges after rst_core_n is asserted
+       and before clk_ctl_out stops, while the core is already in reset. A TABLE_DATA write
+       on offer is taken on such an edge.
+     - S
+     - Kept, and stated in Interface and Register Description, section 3.2: a request can
+       be taken on each of those edges (one, or two for an assertion in a clk_core edge's
+       setup and hold window), at most one on each channel, and is answered once after the
+       reset. The proposed fix, a core reset asserted from the divider's synchronizer chain
+       after the last clk_ctl_out edge, would make the core reset synchronous, need
+       clk_core through every core reset and at power-on, and move every core reset effect
+       of section 3.2. It was not taken.
+     - ``test=reset_core`` (requests held across the start of a core reset, a request
+       offered while clk_ctl_out still runs and one offered while it is stopped);
+       ``make ready-sim``
+   * - K2
+     - A command write taken on such an edge, or waiting for the core, gets SLVERR if the
+       slave sampled the core's reset before the clock stopped, and is otherwise executed
+       after the release with OKAY. The plan gave only the first outcome.
+     - M
+     - Section 3.2 gives both outcomes, and that TABLE_INDEX and MASK_INDEX advance only
+       with OKAY.
+     - ``test=reset_core``; ``make ready-sim`` checks TABLE_INDEX against each response
+   * - K3
+     - A pulse of rst_core_n between two clk_core edges resets the core but never stops
+       the divider.
+     - S
+     - Outside the interface: each reset must be held low for at least two cycles of the
+       slowest clock (section 3.2), which both synchronizers of rst_core_n see. No change.
+     - None. The minimum width is the top's to keep.
+   * - K4
+     - At a release inside a clk_core edge's window the divider's synchronizer can release
+       one edge before the core's, so a request held on a ready that stayed high is taken
+       on the first clk_ctl_out edge while the core's synchronized reset is still low.
+     - S
+     - Stated in section 3.2: a command write taken there gets SLVERR, since the slave
+       samples the core's reset on that edge, and a register access is answered normally.
+       Clearing the readies while the clock is stopped would need an asynchronous clear or
+       a clk_core term at the pins, the kind of path that this change removes. Not taken.
+     - None. Zero-delay and routed-delay simulation resolve both synchronizers alike.
+   * - K5
+     - core_ready_q is a one-register synchronizer, and where the clock does not stop after
+       it samples the fall its loads have less than a clk_ctl period to resolve.
+     - M
+     - Kept from release 1.0. ``make ready-window`` records the setup slack from
+       core_ready_q to its loads at every corner (over 1.2 ns at TT in run 029).
+     - ``make ready-window``; sign-off crossings check
+   * - K6
+     - With the readies registered, a ready pin that changes before the clk_ctl_out edge
+       reaches the master would again split master and slave.
+     - M
+     - The constraints keep the AXI4-Lite output budgets at clk_ctl_out with a minimum of
+       0 ps, so the output hold check covers it.
+     - Sign-off slack (output hold in both modes at SS and FF, both grades)
+   * - K7
+     - The planned structural check looked only at the outputs and the capture flags, so
+       a second path from rst_core_n into the clk_ctl domain would pass.
+     - M
+     - ``make ready-window`` fails on any path from rst_core_n, through a clear or not, to
+       an AXI4-Lite output or to any clk_ctl register but core_ready_q. It needs the
+       layout, so it runs in ``make signoff`` and not in CI.
+     - ``make ready-window`` and its fault case (rst_ctl_n taken as the core reset)
+   * - K8
+     - The routed-delay run needs a step, response and state checks and a time-out, and
+       cannot show metastability.
+     - M
+     - 32 offsets 50 ps apart over a clk_ctl_out period, masters that sample at their edge
+       and 750 ps ahead, three kinds of request, one response per request taken, TABLE_INDEX
+       and BASE_LO read back, a 400 ns time-out. Timing checks are reported, not judged,
+       and flip-flops take their D value at the clock edge.
+     - ``make ready-sim``, part of ``make signoff``
+   * - K9
+     - Power-on and scan of the reset path are not stated in the plan.
+     - M
+     - Unchanged by this change. The divider and core_ready_q are reset and scanned as
+       before.
+     - ``make xcheck``; ``make scan-shift``
+   * - K10
+     - A capture on the clk_ctl_out edge at which rst_ctl_n is asserted could leave a
+       request that the master never made.
+     - M
+     - Unchanged by this change: the registered local reset clears every capture, ready,
+       response and command register before a captured write can execute, and the master
+       is reset with rst_ctl_n.
+     - tb_control_regs (control reset while idle and with a command in flight);
+       ``test=reset_ctl``

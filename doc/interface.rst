@@ -156,9 +156,9 @@ clk_ctl_out is clk_core divided by two. It rises on a rising edge of clk_core, a
 high and low phase lasts exactly one clk_core period. From the third clk_core edge after
 rst_core_n is asserted, clk_ctl_out holds low, and it rises again on the third clk_core
 rising edge after rst_core_n is released. Before that third edge after the assertion it
-may still rise once, and the AXI4-Lite readies fall without waiting for it (section 3.2).
-An assertion within the setup and hold window of a clk_core edge can be taken one edge
-later, so that clk_ctl_out holds low from the fourth edge and may rise twice before it.
+may still rise once. An assertion within the setup and hold window of a clk_core edge can
+be taken one edge later, so that clk_ctl_out holds low from the fourth edge and may rise
+twice before it.
 clk_cfg and clk_noc are independent of clk_core and of each other.
 
 3.2 Reset of each domain
@@ -200,39 +200,36 @@ rst_noc_n    Resets the AXI4 master side and clears its owed transfers. The NoC 
 No port accepts a transfer while its own domain or the core domain is in reset: every
 ready output of that port is low, and no new transfer is offered. A transfer that was
 already offered when rst_core_n was asserted stays offered until the partner takes it,
-because AXI4 and the frame port forbid withdrawing a valid. The AXI4-Lite slave also
-accepts nothing while rst_core_n is asserted, since its clock is stopped. Its outputs then
-hold the values they had at the last clk_ctl_out edge, and no transfer can complete until
-the clock runs again. Its readies fall with the core's synchronized reset without a clock
-edge, and rise again on the second clk_ctl_out rising edge after that reset ends, because
-a reset synchronizer of the clk_ctl domain passes it on. The slave takes a request only on
-a clk_ctl_out edge at which it drives the ready high at its pin, so a request that the
-master holds across a core reset is taken once, after the readies rise again, and gets one
-response. On a clk_ctl_out rising edge one clk_core period or more after the assertion the
-readies are low at the master. A command write that was waiting for the core gets SLVERR
-after the reset ends. Its table entry or mask beat may have been stored, but TABLE_INDEX
-and MASK_INDEX do not advance, so writing it again is safe. The outside AXI4-Lite master
+because AXI4 and the frame port forbid withdrawing a valid. The outside AXI4-Lite master
 must be reset with rst_ctl_n, because a transfer in progress is forgotten by the slave. A
 command that the core has not executed when rst_ctl_n is asserted is withdrawn. Each reset
 must be held low for at least two cycles of the slowest clock of the block.
 
-The layout keeps neither rule near a clk_ctl_out rising edge (run 028). The readies fall
-through the asynchronous clears of two reset synchronizers, and reach the pins 301 to 400
-ps (FF) and 577 to 776 ps (SS) after rst_core_n, where the constraints allow 202 ps, so a
-master that uses the whole input budget of 750 ps can still see a ready high on an edge
-one clk_core period after the assertion. The inputs of the slave's captures fall 371 to
-499 ps (FF) and 734 to 1,000 ps (SS) after rst_core_n, and the capture registers take each
-edge 65 to 230 ps ahead of the clk_ctl_out pin. For an assertion from 810 to 127 ps (SS)
-or 377 to 48 ps (FF) before the clk_core edge that launches a clk_ctl_out rising edge, the
-slave can take a request on that edge with its ready already low at the pin, and then
-answer the same request a second time when the master offers it again after the reset. A
-master that samples the readies more than 36 ps (FF) to 90 ps (SS) ahead of its
-clk_ctl_out edge can instead see a ready high on an edge at which the slave takes nothing,
-and then wait for a response that never comes. These figures carry no credit for the path
-that the pins and the captures share, so on one die the windows are narrower, and only a
-longer input delay exposes a master. The top must therefore assert rst_core_n only while
-its AXI4-Lite master offers no request: no AWVALID, WVALID or ARVALID high from the
-clk_ctl_out edge before the assertion until the reset has ended.
+The AXI4-Lite slave and its register bank belong to the clk_ctl domain, which rst_core_n
+does not reset, and the slave takes requests on the few clk_ctl_out edges that still come
+after rst_core_n is asserted. Its readies are registers, so they change only just after a
+clk_ctl_out rising edge, and the slave takes a request exactly on an edge at which the
+master sees its ready high. The slave samples the core's synchronized reset on each
+clk_ctl_out rising edge and withdraws its readies on the next. A request can therefore be
+taken on each rising edge that comes after the assertion before clk_ctl_out stops (one,
+or two for an assertion within the setup and hold window of a clk_core edge, section
+3.1), at most one request on each channel, because each ready is withdrawn for the cycle
+after it is offered. While clk_ctl_out is stopped, the slave's outputs hold the values of
+the last edge and no transfer can complete. A ready that was high at that edge stays high,
+and a request that the master holds is then taken on the first clk_ctl_out rising edge
+after the release. A ready that was withdrawn rises again on the second rising edge after
+the release, so a held request is taken on the third.
+
+Each request that the slave takes is answered once, after the reset ends when the clock
+has stopped first. A register read or write is answered normally. A command write (CTRL
+start, IRQ_STATUS clear, TABLE_DATA or MASK_DATA3) that is taken on one of these edges, or
+that was waiting for the core when rst_core_n was asserted, gets SLVERR after the reset
+ends if the slave sampled the core's reset before the clock stopped. Otherwise it is
+executed once after the release and gets OKAY. A command write taken on the first edge
+after the release also gets SLVERR when the core's reset synchronizer releases one
+clk_core edge after the divider's. A command answered with SLVERR may have stored its
+table entry or mask beat, but TABLE_INDEX and MASK_INDEX advance only with OKAY, so writing
+it again is safe.
 
 An access in the first cycle after a reset ends is handled normally once the port's
 synchronized reset has been released (two edges of its clock after the reset port rises).

@@ -709,9 +709,9 @@ No. Hazard                                         Handling
     after the frame's last read beat               the stages advance only with a beat, so at least
                                                    12 + 2 x CROSSING_FIFO_DEPTH beats are held
 12  The NoC may wait for WVALID before AWREADY     Write beats leave once their address is offered
-13  clk_ctl_out can rise once after rst_core_n     Each AXI4-Lite capture takes exactly the terms
-    clears the AXI4-Lite readies                   of its ready pin. In the layout this holds only
-                                                   away from a clk_ctl_out edge (section 13.2)
+13  rst_core_n falls at any instant against the   The AXI4-Lite readies and their captures change
+    clk_ctl_out edge at which the AXI4-Lite        only on clk_ctl edges, and the core reset enters
+    master and slave both sample a ready           the slave through one register
 === ============================================== ===================================================
 
 11. Power and area recovery
@@ -1012,33 +1012,21 @@ clk_cfg and clk_noc to and from clk_core              one clk_core   Gray pointe
                                                       period         one cycle of the fastest clock
 scan_in and scan_out in functional mode               one clk_core   Timed only in shift mode
                                                       period
-rst_core_n to the AXI4-Lite readies and valids        one clk_core   clk_ctl_out reaches its pin 200 ps or
-                                                      period and     more after the edge, less 48 ps of
-                                                      152 ps         uncertainty (new, see below)
-rst_ctl_n to the AXI4-Lite readies and valids         one clk_ctl    The master is reset with it (new, see
+rst_ctl_n to the AXI4-Lite readies and valids         one clk_ctl    The master is reset with it (see
                                                       period         below)
 ===================================================== ============== ==========================================
 
-Release 2.0 bounded the paths from rst_core_n and rst_ctl_n through the synchronizers'
-asynchronous clear to the AXI4-Lite readies and valids like every other path from a reset,
-by one clk_core period less the 750 ps output budget, with clock latency ignored. That left
-191 ps at 1.0625 GHz and leaves 50 ps at 1.25 GHz, against an arrival of about 170 ps.
-The divider's reset passes a two-stage synchronizer, so after rst_core_n is asserted
-clk_ctl_out can still rise on the second clk_core edge, one clk_core period or more after
-the assertion, and the readies must be low at the master on that edge (Interface and
-Register Description, section 3.1). The master sees that edge when clk_ctl_out reaches its
-pin, about 390 ps after the edge at the clk_core port at SS. The constraints cannot count that
-latency in a bound on an asynchronous input, so they take the least early arrival of
-clk_ctl_out at its pin as 200 ps and bound these paths by one clk_core period and that
-latency, less the 48 ps setup uncertainty of clk_ctl_out, and less the output budget: 202
-ps at the pin. The project's clock report holds the early arrival of clk_ctl_out at its pin
-to at least 200 ps at every corner (219.2 ps at FF, 280.4 at TT and 385.9 at SS on the
-release 2.0 layout). Every other path from rst_core_n keeps the bound of one clk_core
-period. The master is reset with rst_ctl_n
-and samples nothing while it is asserted, and each reset lasts at least two cycles of the
-slowest clock, so the paths from rst_ctl_n to the same outputs are bounded by one clk_ctl
-period less the output budget. The RTL and the function at the ports are unchanged.
-Section 13.2 gives what the sign-off's timing of these bounds leaves out.
+Release 2.0 bounded the paths from rst_ctl_n through its synchronizer's asynchronous
+clear to the AXI4-Lite readies and valids like every other path from a reset, by one
+clk_core period less the 750 ps output budget. The master is reset with rst_ctl_n and
+samples nothing while it is asserted, and each reset lasts at least two cycles of the
+slowest clock, so these paths are now bounded by one clk_ctl period less the output
+budget. From releases 2.1 and 3.1 on, no path from rst_core_n reaches an AXI4-Lite output
+or any register of the clk_ctl domain but the one that samples the core's synchronized
+reset (section 13), so those outputs need no bound on rst_core_n. The sign-off's timing
+takes no path through an asynchronous clear and meets the rst_ctl_n bound on the reset
+synchronizer's scan multiplexer alone, so ``make ready-window`` times it through the clear
+(section 13.2).
 
 12.2 Release 2.0 under the 1.25 GHz constraints
 -----------------------------------------------
@@ -1282,11 +1270,24 @@ hold cell, and skew, clock-to-output and data path lengths are no worse than in 
 ========================
 
 Releases 2.1 and 3.1 carry three mends at the ports, each described where its unit is: the
-AXI4-Lite captures take exactly the terms of their ready pins (Interface and Register
-Description, section 3.2), a restore holds a whole frame before the hub takes the frame's
+AXI4-Lite readies and their captures change only on clk_ctl edges (Interface and Register
+Description, section 3.2, and below), a restore holds a whole frame before the hub takes the frame's
 write command (section 2.2), and the AXI4 master offers write beats once their address is
 offered (section 2.3). The pins, pin order, outline, eFuse keep-out and power grid are
 those of release 2.0, and the flow is that of release 3.0.
+
+The AXI4-Lite readies are registers of the clk_ctl domain and reach their pins through
+an AND with the synchronized rst_ctl_n alone, and each capture takes its request on the
+registered ready. The slave therefore takes a request exactly on the clk_ctl_out edge at
+which the master sees the ready high, whatever the instant of a reset. The core reset
+enters the slave through one register that samples the core's synchronized reset on each
+clk_ctl rising edge, and the readies, command issue, refusal and drop take that register.
+It is a one-register synchronizer of an asynchronous fall. Its loads have the clk_ctl
+period less their own path to resolve, or the whole reset where clk_ctl stops after the
+sampling edge. ``make ready-window`` checks the structure on the layout at every corner:
+no path from rst_core_n, through a clear or not, ends at an AXI4-Lite output or at any
+other clk_ctl register, each ready pin takes only its ready register and the rst_ctl_n
+synchronizer, and each capture takes its ready register and no register with a clear.
 
 One layout, built for the 1.25 GHz grade, serves both grades. Release 3.1 is that layout
 under the limits of the 1.25 GHz grade, and release 2.1 the same layout timed with clk_core

@@ -10,8 +10,6 @@
 #   CLOCK_SKEW_LIMIT                      largest skew within a domain, ps
 #   CLOCK_INSERTION_LIMIT                 largest insertion delay, ps
 #   CLOCK_CTL_INSERTION_LIMIT             the same for clk_ctl from clk_core
-#   CLOCK_CTL_OUT_LEAST                   optional: least early arrival of clk_ctl_out
-#                                         at its pin, in place of the constraints'
 # The script exits 1 when a figure is over its limit or cannot be measured.
 
 proc fail {message} {
@@ -265,25 +263,11 @@ foreach divider [dict keys $::dividers] {
     [get_property $clock_pin arrival_max_rise] "" "" "" "" "" "clock source, not a sink"]
 }
 
-# clk_ctl_out at its pin, whose least latency the bound on the paths from
-# rst_core_n to the AXI4-Lite outputs counts on
+# clk_ctl_out at its pin, which no limit covers
 if {$mode eq "func"} {
-  if {![info exists ::ctl_out_least]} {
-    fail "the constraints set no ctl_out_least"
-  }
-  set least $::ctl_out_least
-  if {[info exists ::env(CLOCK_CTL_OUT_LEAST)]} {
-    set least $::env(CLOCK_CTL_OUT_LEAST)
-  }
   set driver [get_pins -of_objects [get_nets clk_ctl_out] -filter "direction == output"]
-  set early [get_property $driver arrival_min_rise]
-  set result PASS
-  if {$early < $least} {
-    set result FAIL
-    set failed 1
-  }
-  puts [format "%-10s %6d %9.1f %7s %7s %7s %7s %9s  %s" clk_ctl_out 1 $early "" "" "" "" \
-    ">= $least" "$result, early arrival at the pin"]
+  puts [format "%-10s %6d %9.1f %7s %7s %7s %7s %9s  %s" clk_ctl_out 1 \
+    [get_property $driver arrival_min_rise] "" "" "" "" "" "early arrival at the pin, not a sink"]
 }
 
 puts ""

@@ -1,20 +1,18 @@
 # ==============================================================================
 # ready_window.tcl
-# AXI4-Lite readies and captures at a core reset
+# AXI4-Lite readies and captures at a reset, through the clears
 # ==============================================================================
 
 # Settings come from the environment:
 #   READY_SETTINGS                 the flow's settings in Tcl
 #   READY_CORNER, READY_SDC        corner and the functional constraints
 #   READY_DEF, READY_SPEF          final layout and its parasitics
-#   READY_PIN_DELAY                optional: ps added to every pin arrival, to
-#                                  see the capture verdict turn (the bound is
-#                                  then not judged)
-# Times count from the clk_core edge at the clk_core port that launches a
-# clk_ctl rising edge, and t is the fall of rst_core_n at its port. The script
-# exits 1 when the functional path misses the constraints' bound from rst_core_n
-# to a ready, when the slave can take a request on an edge at which the ready is
-# low at its pin, or when a figure cannot be measured.
+#   READY_CORE_RESET               optional: the port taken as rst_core_n, for
+#                                  the fault case
+# The script exits 1 when a path from rst_core_n reaches an AXI4-Lite output or
+# a capture flag, when a ready pin or a capture flag takes any register but its
+# ready register and the rst_ctl_n synchronizer, when the fall of rst_ctl_n
+# misses its bound at an AXI4-Lite output, or when a figure cannot be measured.
 
 proc fail {message} {
   puts "FAIL  $message"
@@ -44,152 +42,198 @@ foreach lef [list $::env(TECH_LEF) $::env(SC_LEF) {*}$::env(ADDITIONAL_LEFS)] {
 }
 read_def $::env(READY_DEF)
 
-# The constraints take hold off the reset ports, and the early fall of
-# rst_core_n is what the captures race, so that one line is left out here.
 set ::clock_tree_built 1
-set handle [open $::env(READY_SDC)]
-set kept {}
-set dropped 0
-foreach line [split [read $handle] "\n"] {
-  if {[string match "set_false_path -hold -from *rst_core_n*" $line]} {
-    incr dropped
-    continue
-  }
-  lappend kept $line
-}
-close $handle
-if {$dropped != 1} {
-  fail "expected one hold exception on rst_core_n in the constraints, found $dropped"
-}
-eval [join $kept "\n"]
+source $::env(READY_SDC)
 read_spef $::env(READY_SPEF)
 set_propagated_clock [all_clocks]
 
-# The readies and the captures fall through the asynchronous clears of the
-# core reset synchronizer and of core_live's synchronizer. The timer skips clear
-# arcs unless told, and each synchronizer's scan multiplexer also has an arc from
-# rst_core_n that scan_mode = 0 makes false, so every path must pass both clears.
+# The timer skips clear arcs unless told. Each reset synchronizer's scan
+# multiplexer also passes its reset port on an arc that scan_mode = 0 makes
+# false, so a bound is judged only on the path through the clear.
 sta::set_preset_clr_arcs_enabled 1
-set through {}
-foreach register {u_clock_reset.u_core_reset_sync.stage2 u_control_regs.u_core_live_sync.stage2} {
-  set cell {}
-  foreach candidate [get_cells $register*] {
-    if {[llength [get_pins -of_objects $candidate -filter "is_clock"]]} {
-      lappend cell $candidate
+
+proc single_register {name} {
+  set found {}
+  foreach cell [get_cells -quiet $name*] {
+    if {[llength [get_pins -of_objects $cell -filter "is_clock"]]} {
+      lappend found $cell
     }
   }
-  if {[llength $cell] != 1} {
-    fail "no single synchronizer register $register"
+  if {[llength $found] != 1} {
+    fail "no single register $name"
   }
-  lappend through [get_pins -of_objects $cell -filter "direction == output"]
+  return $found
 }
 
-set pin_delay 0.0
-if {[info exists ::env(READY_PIN_DELAY)]} {
-  set pin_delay $::env(READY_PIN_DELAY)
-}
-
-# ------------------------------------------------------------------------------
-# Arrivals
-# ------------------------------------------------------------------------------
-# Checks of known bounds on the paths from rst_core_n give the arrival at each
-# end, and the captures' setup and hold times as the gap to the bound.
-set bound 2000.0
-set rst [get_ports rst_core_n]
-set captures {
-  csr_awready u_control_regs.write_address_valid
-  csr_wready  u_control_regs.write_data_valid
-  csr_arready u_control_regs.read_address_valid
-}
-
-proc fall_arrival {from to delay} {
-  set ends [find_timing_paths -fall_from $from -through [lindex $::through 0] \
-    -through [lindex $::through 1] -fall_to $to -path_delay $delay]
-  if {[llength $ends] != 1} {
-    fail "no $delay path from a fall of rst_core_n to a fall of [get_full_name $to]"
+proc register_pin {cell name} {
+  set pin [get_pins -quiet -of_objects $cell -filter "lib_pin_name == $name"]
+  if {[llength $pin] != 1} {
+    fail "register [get_full_name $cell] has no pin $name"
   }
-  set end [lindex $ends 0]
-  set arrival [get_property [lindex [get_property $end points] end] arrival]
-  set slack [get_property $end slack]
-  if {$delay eq "max"} {
-    return [list $arrival [expr {$arrival + $slack}] $slack]
-  }
-  list $arrival [expr {$arrival - $slack}] $slack
+  return $pin
 }
 
-set ctl_out [sta::get_port_pin [lindex [get_ports clk_ctl_out] 0]]
-set pin_late  [get_property $ctl_out arrival_max_rise]
-set pin_early [get_property $ctl_out arrival_min_rise]
+set core_reset rst_core_n
+if {[info exists ::env(READY_CORE_RESET)]} {
+  set core_reset $::env(READY_CORE_RESET)
+}
+set ctl_sync [single_register u_clock_reset.u_ctl_reset_sync.stage2]
+set ctl_sync_out [get_pins -of_objects $ctl_sync -filter "direction == output"]
+set outputs [get_ports -filter "direction == output" csr_*]
+if {[llength $outputs] != 42} {
+  fail "expected 42 AXI4-Lite output bits, found [llength $outputs]"
+}
 
-puts [format "Corner %s, clk_core %.3f ps, ps from the clk_core edge that launches the clk_ctl rising edge" \
-  $corner [get_property [get_clocks clk_core] period]]
+set channels {
+  csr_awready u_control_regs.awready_q u_control_regs.write_address_valid
+  csr_wready  u_control_regs.wready_q  u_control_regs.write_data_valid
+  csr_arready u_control_regs.arready_q u_control_regs.read_address_valid
+}
+
+puts [format "Corner %s, clk_core %.3f ps, clk_ctl %.3f ps" $corner \
+  [get_property [get_clocks clk_core] period] [get_property [get_clocks clk_ctl] period]]
 puts ""
-puts [format "%-12s %15s %8s %15s %15s %6s %5s %15s %8s %8s" ready "pin fall" "bound" \
-  "capture D fall" "capture clock" setup hold "clk_ctl_out" "lose >" "twice <"]
 
 set failed 0
-set windows {}
-foreach {port register} $captures {
-  set cell [get_cells $register*]
-  if {[llength $cell] != 1 || ![llength [get_pins -of_objects $cell -filter "is_clock"]]} {
-    fail "no single capture register $register"
+
+# ------------------------------------------------------------------------------
+# No path from the core reset
+# ------------------------------------------------------------------------------
+# The core reset may reach the slave only through the clk_ctl register that
+# samples the core's synchronized reset, so no path from rst_core_n, through a
+# clear or not, may end at an AXI4-Lite output or at any other clk_ctl register.
+set ends $outputs
+set flags {}
+foreach {port ready flag} $channels {
+  set cell [single_register $flag]
+  lappend flags $cell
+  lappend ends [register_pin $cell D]
+}
+set sampler [single_register u_control_regs.core_ready_q]
+set sampler_data [register_pin $sampler D]
+foreach pin [all_registers -clock clk_ctl -data_pins] {
+  if {$pin ne $sampler_data} {
+    lappend ends $pin
   }
-  set data  [get_pins -of_objects $cell -filter "lib_pin_name == D"]
-  set clock [get_pins -of_objects $cell -filter "is_clock"]
-  set ready [get_ports $port]
+}
+set_max_delay 100000 -ignore_clock_latency -from [get_ports $core_reset] -to $ends
+set paths [find_timing_paths -from [get_ports $core_reset] -to $ends -path_delay max \
+  -unconstrained -group_path_count 1000 -endpoint_path_count 1]
+foreach path $paths {
+  set end [get_full_name [get_property $path endpoint]]
+  set arrival [get_property [lindex [get_property $path points] end] arrival]
+  puts [format "FAIL  path from %s to %s, %.1f ps" $core_reset $end $arrival]
+  set failed 1
+}
+puts [format "%-52s %d" "clk_ctl data pins and outputs, core_ready_q aside" [llength $ends]]
+puts [format "%-52s %d" "paths from $core_reset to them" [llength $paths]]
 
-  # The ready keeps the constraints' bound, whose slack is reported
-  set_max_delay $bound -ignore_clock_latency -fall_from $rst -to $data
-  set_min_delay 0      -ignore_clock_latency -fall_from $rst -to [list $data $ready]
-
-  lassign [fall_arrival $rst $data max] data_late required_late
-  lassign [fall_arrival $rst $data min] data_early required_early
-  lassign [fall_arrival $rst $ready max] ready_late - bound_slack
-  lassign [fall_arrival $rst $ready min] ready_early -
-  set ready_late  [expr {$ready_late + $pin_delay}]
-  set ready_early [expr {$ready_early + $pin_delay}]
-  set setup [expr {$bound - $required_late}]
-  set hold  $required_early
-  if {$setup <= 0 || $setup > 200 || $hold < -100 || $hold > 100} {
-    fail "$register: setup $setup ps and hold $hold ps from the bounds are not credible"
+# ------------------------------------------------------------------------------
+# Registers of each ready pin and capture flag
+# ------------------------------------------------------------------------------
+# A pin takes its ready register and the rst_ctl_n synchronizer. A capture flag
+# takes its ready register and no reset synchronizer, so that it changes only
+# on the edge at which the master sees the same ready.
+proc start_registers {pin} {
+  set cells {}
+  foreach start [get_fanin -to $pin -flat -startpoints_only] {
+    if {[llength [get_ports -quiet [get_full_name $start]]]} {
+      continue
+    }
+    lappend cells [get_full_name [get_cells -of_objects $start]]
   }
-  set capture_late  [get_property $clock arrival_max_rise]
-  set capture_early [get_property $clock arrival_min_rise]
-
-  # A master that samples the pin m ps before its clk_ctl_out edge (its input
-  # delay, up to the 750 ps budget) can see a ready high that the capture saw
-  # low when m is over the first figure, and a ready low that the capture saw
-  # high when m is under the second.
-  set lose  [expr {$pin_early - $ready_late - $capture_late - $hold + $data_early}]
-  set twice [expr {$pin_late - $ready_early - $capture_early + $setup + $data_late}]
-
-  puts [format "%-12s %7.1f %7.1f %8.1f %7.1f %7.1f %7.1f %7.1f %6.1f %5.1f %7.1f %7.1f %8.1f %8.1f" \
-    $port $ready_early $ready_late $bound_slack $data_early $data_late $capture_early $capture_late \
-    $setup $hold $pin_early $pin_late $lose $twice]
-
-  if {$bound_slack < 0 && !$pin_delay} {
-    set failed 1
-    lappend windows [format "%s misses the bound from rst_core_n by %.1f ps" $port [expr {-$bound_slack}]]
-  }
-
-  # At the pin itself (m = 0) a capture of a ready that is already low there
-  if {$twice > 0} {
-    set failed 1
-    lappend windows [format "%s low at its pin while the capture takes, for t from %.1f to %.1f ps" \
-      $port [expr {$capture_early - $setup - $data_late}] [expr {$pin_late - $ready_early}]]
-  }
+  lsort -unique $cells
 }
 
 puts ""
-foreach line $windows {
-  puts "      $line"
+puts [format "%-12s %-40s %s" pin "ready register" "other registers (pin), with a clear (capture)"]
+foreach {port ready flag} $channels {
+  set ready_cell [get_full_name [single_register $ready]]
+  set sync_cell  [get_full_name $ctl_sync]
+
+  set pin_registers [start_registers [get_ports $port]]
+  set others [lsearch -all -inline -not -exact \
+    [lsearch -all -inline -not -exact $pin_registers $ready_cell] $sync_cell]
+  puts [format "%-12s %-40s %s" $port $ready_cell [expr {[llength $others] ? $others : "none"}]]
+  if {[lsearch -exact $pin_registers $ready_cell] < 0 || [llength $others]} {
+    puts "FAIL  $port does not take exactly $ready_cell and $sync_cell"
+    set failed 1
+  }
+
+  set flag_cell [single_register $flag]
+  set flag_registers [start_registers [register_pin $flag_cell D]]
+  set syncs {}
+  foreach name $flag_registers {
+    if {[llength [get_pins -quiet -of_objects [get_cells $name] -filter "lib_pin_name =~ *RESET* || lib_pin_name =~ *SET*"]]} {
+      lappend syncs $name
+    }
+  }
+  puts [format "%-12s %-40s %s" "  capture" [expr {[lsearch -exact $flag_registers $ready_cell] < 0 ? "missing" : $ready_cell}] \
+    [expr {[llength $syncs] ? $syncs : "no register with a clear"}]]
+  if {[lsearch -exact $flag_registers $ready_cell] < 0 || [llength $syncs]} {
+    puts "FAIL  [get_full_name $flag_cell] does not take $ready_cell without a register with a clear"
+    set failed 1
+  }
 }
+
+# ------------------------------------------------------------------------------
+# Fall of rst_ctl_n through the clear
+# ------------------------------------------------------------------------------
+# The constraints bound rst_ctl_n to the AXI4-Lite outputs, and the sign-off's
+# timing meets that bound on the scan multiplexer's arc alone.
+puts ""
+puts [format "%-12s %12s %12s" output "arrival ps" "slack ps"]
+set worst ""
+set names {}
+foreach output $outputs {
+  lappend names [get_full_name $output]
+}
+foreach port [lsort $names] {
+  set path [find_timing_paths -fall_from [get_ports rst_ctl_n] -through $ctl_sync_out \
+    -to [get_ports $port] -path_delay max]
+  if {[llength $path] != 1} {
+    continue
+  }
+  set arrival [get_property [lindex [get_property $path points] end] arrival]
+  set slack [get_property $path slack]
+  if {$worst eq "" || $slack < [lindex $worst 2]} {
+    set worst [list $port $arrival $slack]
+  }
+  if {$slack < 0} {
+    puts [format "%-12s %12.1f %12.1f" $port $arrival $slack]
+    set failed 1
+  }
+}
+if {$worst eq ""} {
+  fail "no path from a fall of rst_ctl_n through the clear of [get_full_name $ctl_sync] to an output"
+}
+puts [format "%-12s %12.1f %12.1f  worst" {*}$worst]
+
+# ------------------------------------------------------------------------------
+# Core reset into the slave
+# ------------------------------------------------------------------------------
+# core_ready_q samples the core's synchronized reset, which falls through the
+# core reset synchronizer's clear at any time. Its loads resolve in what the
+# clk_ctl period leaves them, given here for the record.
+set core_sync [single_register u_clock_reset.u_core_reset_sync.stage2]
+set path [find_timing_paths -fall_from [get_ports rst_core_n] \
+  -through [get_pins -of_objects $core_sync -filter "direction == output"] \
+  -to [register_pin $sampler D] -path_delay max -unconstrained]
+if {[llength $path] != 1} {
+  fail "no path from rst_core_n through the core reset synchronizer's clear to core_ready_q"
+}
+set arrival [get_property [lindex [get_property $path points] end] arrival]
+set loads [find_timing_paths -from $sampler -path_delay max -group_path_count 1]
+if {[llength $loads] != 1} {
+  fail "no timed path from core_ready_q"
+}
+puts ""
+puts [format "%-44s %.1f ps" "rst_core_n to core_ready_q, through the clear" $arrival]
+puts [format "%-44s %.1f ps" "core_ready_q to its loads, setup slack" [get_property $loads slack]]
+
+puts ""
 if {$failed} {
-  puts "FAIL  AXI4-Lite readies at a core reset, at the $corner corner"
+  puts "FAIL  AXI4-Lite readies and captures at a reset, at the $corner corner"
   exit 1
 }
-if {$pin_delay} {
-  puts "PASS  no capture takes a ready that is low at its pin, with pin falls $pin_delay ps later, at the $corner corner"
-} else {
-  puts "PASS  every ready meets its bound and no capture takes a ready that is low at its pin, at the $corner corner"
-}
+puts "PASS  no path from rst_core_n, each ready and capture on its register, rst_ctl_n within its bound, at the $corner corner"

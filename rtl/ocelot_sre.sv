@@ -167,7 +167,6 @@ module ocelot_sre #(
     .clk              (ctl_clk),
     .rst_n            (rst_ctl_sync_n),
     .core_ready       (rst_core_sync_n),
-    .scan_mode        (scan_mode),
     .scan_en          (scan_en),
     .csr_awvalid      (csr_awvalid),
     .csr_awready      (csr_awready),

@@ -9,7 +9,6 @@ module sre_control_regs
   input  logic         clk,
   input  logic         rst_n,
   input  logic         core_ready,
-  input  logic         scan_mode,
   input  logic         scan_en,
 
   // ---------------------------------------------------------------------------
@@ -72,9 +71,9 @@ module sre_control_regs
   // The clock of this domain stops while the core is in reset, so a power-on
   // reset of both domains never clocks these registers. Each valid, ready and
   // the interrupt is therefore also held low by the synchronized reset itself,
-  // which asserts without a clock edge. The readies also fall with the core's
-  // synchronized reset, because clk_ctl can still give one edge after rst_core_n
-  // falls, and no transfer may be accepted while the core is in reset.
+  // which asserts without a clock edge while the master is held in reset too.
+  // The core reset reaches the readies only through core_ready_q, so that they
+  // change only on clk_ctl edges and each capture takes the ready at its pin.
   logic awready_q;
   logic wready_q;
   logic arready_q;
@@ -82,34 +81,9 @@ module sre_control_regs
   logic rvalid_q;
   logic irq_q;
 
-  // core_live follows the core's synchronized reset through a reset
-  // synchronizer of this domain. The readies thus fall with the core reset but
-  // rise only from this domain's registers, because a release on the clk_core
-  // edge between two clk_ctl edges would leave too little time to the port.
-  logic core_live;
-
-  sre_reset_sync u_core_live_sync (
-    .clk       (clk),
-    .rst_in_n  (core_ready),
-    .scan_mode (scan_mode),
-    .rst_out_n (core_live)
-  );
-
-  // Each capture below takes the ready and core_live terms of its pin, since
-  // clk_ctl can still rise once after rst_core_n falls, with the pins already
-  // low. rst_n stays off the captures: a capture in the first cycle of this
-  // domain's reset is cleared with the domain, and its master is reset too.
-  logic awready_live;
-  logic wready_live;
-  logic arready_live;
-
-  assign awready_live = awready_q & core_live;
-  assign wready_live  = wready_q & core_live;
-  assign arready_live = arready_q & core_live;
-
-  assign csr_awready = awready_live & rst_n;
-  assign csr_wready  = wready_live & rst_n;
-  assign csr_arready = arready_live & rst_n;
+  assign csr_awready = awready_q & rst_n;
+  assign csr_wready  = wready_q & rst_n;
+  assign csr_arready = arready_q & rst_n;
   assign csr_bvalid  = bvalid_q & rst_n;
   assign csr_rvalid  = rvalid_q & rst_n;
   assign csr_irq     = irq_q & rst_n;
@@ -165,8 +139,8 @@ module sre_control_regs
   // Local reset and core readiness
   // ---------------------------------------------------------------------------
   // core_ready falls asynchronously with rst_core_n, so it is registered once,
-  // as the local reset is. clk_ctl stops soon after, and the first edge after
-  // the core reset still sees it low.
+  // as the local reset is. Its loads have a full clk_ctl period to resolve, or
+  // the whole core reset where clk_ctl stops after the sampling edge.
   logic rst_q;
   logic core_ready_q;
 
@@ -203,13 +177,13 @@ module sre_control_regs
       wready_q  <= !wready_q & !write_data_valid & core_ready_q;
 
       if (awready_q) begin
-        write_address_valid <= csr_awvalid & awready_live;
+        write_address_valid <= csr_awvalid;
       end else if (write_done) begin
         write_address_valid <= 1'b0;
       end
 
       if (wready_q) begin
-        write_data_valid <= csr_wvalid & wready_live;
+        write_data_valid <= csr_wvalid;
       end else if (write_done) begin
         write_data_valid <= 1'b0;
       end
@@ -548,7 +522,7 @@ module sre_control_regs
       arready_q <= !arready_q & !read_address_valid & !rvalid_q & core_ready_q;
 
       if (arready_q) begin
-        read_address_valid <= csr_arvalid & arready_live;
+        read_address_valid <= csr_arvalid;
       end else begin
         read_address_valid <= 1'b0;
       end

@@ -3,7 +3,7 @@
 # Sign-off configuration of the 1.0625 GHz grade, release 2.1
 # ------------------------------------------------------------------
 
-include  = ["signoff/ocelot_sre.limits.toml", "signoff/ocelot_sre.captures.toml", "signoff/ocelot_sre.common.toml"]
+include  = ["signoff/ocelot_sre.limits.toml", "signoff/ocelot_sre.common.toml"]
 design   = "$design"
 patience = 3
 

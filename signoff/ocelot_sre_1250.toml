@@ -3,7 +3,7 @@
 # Sign-off configuration of release 3.0, the 1.25 GHz grade
 # ------------------------------------------------------------------
 
-include  = ["signoff/ocelot_sre_1250.limits.toml", "signoff/ocelot_sre.captures.toml", "signoff/ocelot_sre.common.toml"]
+include  = ["signoff/ocelot_sre_1250.limits.toml", "signoff/ocelot_sre.common.toml"]
 design   = "$design"
 patience = 3
 

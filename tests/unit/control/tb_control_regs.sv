@@ -121,7 +121,6 @@ module tb_control_regs;
     .clk              (ctl_clk),
     .rst_n            (rst_ctl_sync_n),
     .core_ready       (core_ready),
-    .scan_mode        (scan_mode),
     .scan_en          (scan_en),
     .csr_awvalid      (csr_awvalid),
     .csr_awready      (csr_awready),
@@ -848,6 +847,7 @@ module tb_control_regs;
   // Core not ready: nothing accepted
   // ---------------------------------------------------------------------------
   task automatic test_core_not_ready();
+    int responses;
     @(posedge clk_core);
     core_enable <= 1'b0;
     wait_ctl(3);
@@ -889,8 +889,9 @@ module tb_control_regs;
     check(executed.size() == previous_count + 1, "no command repeated after the core reset");
     check_all_registers("after a command met a core reset");
 
-    // No address or data is accepted while the core is not ready, even on the
-    // edge where it falls; the write waits and completes once the core is back
+    // The readies change only on clk_ctl edges. Readies offered before the
+    // core's ready falls take a write on the next edge, which gets SLVERR, and
+    // nothing is accepted from the edge after that until the core is back.
     ack_delay = 2;
     previous_count = executed.size();
     do next_edge(); while (edge_awready !== 1'b0 || edge_wready !== 1'b0);
@@ -902,6 +903,25 @@ module tb_control_regs;
     csr_bready  <= 1'b1;
     #200;
     core_enable = 1'b0;
+    next_edge();
+    check(edge_awready && edge_wready, "write taken on the edge after the core's ready falls");
+    csr_awvalid <= 1'b0;
+    csr_wvalid  <= 1'b0;
+    responses = 0;
+    repeat (6) begin
+      next_edge();
+      check(!edge_awready && !edge_wready, "no address or data accepted while the core is not ready");
+      if (edge_bvalid) begin
+        responses++;
+        check(edge_bresp == SLVERR, "write taken as the core's ready fell gets SLVERR");
+      end
+    end
+    check(responses == 1, "write taken as the core's ready fell gets one response");
+
+    // A write offered while the core is not ready waits and completes once
+    csr_awvalid <= 1'b1;
+    csr_wvalid  <= 1'b1;
+    csr_wdata   <= 32'hBAD0_0003;
     repeat (6) begin
       next_edge();
       check(!edge_awready && !edge_wready, "no address or data accepted while the core is not ready");
