@@ -311,6 +311,21 @@ detailed_placement
 # ------------------------------------------------------------------------------
 estimate_parasitics -placement
 repair_timing_helper
+
+# scan_mode and scan_en are constant under case analysis in both modes, so
+# repair takes their nets as untimed, and a delay cell sized onto one of them
+# can drive a long wire far over the slew limit that sign-off judges there.
+# Their nets are repaired for slew and load with the case analysis lifted.
+foreach mode {func shift} {
+  set_mode $mode
+  unset_case_analysis [get_ports {scan_mode scan_en}]
+}
+repair_design
+set_mode shift
+set_case_analysis 1 [get_ports {scan_mode scan_en}]
+set_mode func
+set_case_analysis 0 [get_ports {scan_mode scan_en}]
+
 detailed_placement
 check_placement -verbose
 
