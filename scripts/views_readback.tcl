@@ -36,7 +36,7 @@ set samples [dict create \
   shift [list \
     scan     in  scan_in\[0\]     {max min} \
     scan     out scan_out\[0\]    {max min} \
-    reset    through {rst_core_n csr_awready} {max min}]]
+    reset    through {rst_ctl_n csr_awready} {max min}]]
 
 # Clocks that the block forwards to an output port, with the clock port that
 # they come from
