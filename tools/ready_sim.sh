@@ -33,7 +33,7 @@ corners=("$@")
 [[ ${#corners[@]} -eq 0 ]] && corners=(slow fast)
 
 mkdir -p build
-work=$(readlink -f build)/ready_sim
+work=$(readlink -f build)/${READY_WORK:-ready_sim}
 mkdir -p "$work"
 
 # ------------------------------------------------------------------------------

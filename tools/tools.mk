@@ -44,6 +44,10 @@ XCHECK_CMD   := $(TOOLS_DIR)xcheck.sh
 # swapped-input case, which must fail, and --timed adds fast-corner delays.
 SCAN_SHIFT_CMD := $(TOOLS_DIR)scan_shift.sh
 
+# AXI4-Lite requests held across a core reset, on the routed netlist with the
+# delays of the corners named on its command line
+READY_SIM_CMD := $(TOOLS_DIR)ready_sim.sh
+
 # ------------------------------------------------------------------------------
 # Timing views
 # ------------------------------------------------------------------------------
