@@ -461,6 +461,20 @@ ready-window: $(LAYOUT_DIR)/6_final.gds $(SIGNOFF_OUT)/report.json $(SETTINGS) $
 	else grep -m 3 '^FAIL  path' $(READY_DIR)/fault.log | sed 's/^/  fault case: /'; fi; \
 	exit $$failed
 
+# AXI4-Lite requests held across a core reset at 32 instants over a clk_ctl_out
+# period, simulated on the routed netlist with the sign-off's delays, at SS and
+# FF in the 1.25 GHz grade and at SS in the 1.0625 GHz grade
+READY_SIM = READY_NETLIST=$(LAYOUT_DIR)/6_final.v READY_DEF=$(LAYOUT_DIR)/6_final.def \
+  READY_PARASITICS=$(SIGNOFF_OUT)/parasitics READY_SETTINGS=$(SETTINGS) READY_SDC=$(1) \
+  READY_WORK=$(2) $(READY_SIM_CMD) $(3)
+
+.PHONY: ready-sim
+ready-sim: $(LAYOUT_DIR)/6_final.gds $(SIGNOFF_OUT)/report.json $(SETTINGS) $(FUNC_SDC) $(GRADE_1062_SDC)
+	@failed=0; \
+	$(call READY_SIM,$(FUNC_SDC),ready_sim,slow fast) || failed=1; \
+	$(call READY_SIM,$(GRADE_1062_SDC),ready_sim_1062,slow) || failed=1; \
+	exit $$failed
+
 # ------------------------------------------------------------------------------
 # Scan shift
 # ------------------------------------------------------------------------------
@@ -740,7 +754,7 @@ $(foreach release,2.0 3.0,$(eval $(call TRACE_RULES,$(release))))
 # frozen check), then runs the sign-off command on the 1.25 GHz grade and every
 # project script that covers a target the command does not measure. Each runs
 # even when an earlier one fails, and any failure fails the target.
-PROJECT_CHECKS := check-place check-final clock-report scan-shift port-buffers ready-window
+PROJECT_CHECKS := check-place check-final clock-report scan-shift port-buffers ready-window ready-sim
 
 .PHONY: signoff signoff-1.0 signoff-1.1 signoff-1.2 signoff-2.0 handoff
 
