@@ -260,14 +260,13 @@ module sre_tb_csr_master (
   // Each handshake seen at the pins counts once, and every response must
   // answer one counted transfer. The responses of an edge answer transfers of
   // earlier edges, so they are judged before that edge's handshakes count.
-  int addresses_written  = 0;
-  int data_written       = 0;
-  int writes_answered    = 0;
-  int addresses_read     = 0;
-  int reads_answered     = 0;
-  bit stray_write        = 1'b0;
-  bit stray_read         = 1'b0;
-  int core_release_edges = 100;
+  int addresses_written = 0;
+  int data_written      = 0;
+  int writes_answered   = 0;
+  int addresses_read    = 0;
+  int reads_answered    = 0;
+  bit stray_write       = 1'b0;
+  bit stray_read        = 1'b0;
 
   always @(posedge clk) begin
     logic [40:0] outputs;
@@ -317,16 +316,119 @@ module sre_tb_csr_master (
       if (ar_fire) addresses_read++;
     end
 
-    // The readies rise on the second edge after a core reset ends, outside scan mode
-    if (rst_core_n !== 1'b1) core_release_edges = 0;
-    else if (core_release_edges < 100) core_release_edges++;
-    if (judge && (aw_fire || w_fire || ar_fire)) begin
-      if (rst_core_n !== 1'b1)
-        fail($sformatf("AXI4-Lite transfer taken with rst_core_n asserted (aw %b w %b ar %b)", aw_fire, w_fire, ar_fire));
-      else if (!scan_mode && core_release_edges <= 2)
-        fail($sformatf("AXI4-Lite transfer taken on edge %0d after the core reset release (aw %b w %b ar %b)",
-                       core_release_edges, aw_fire, w_fire, ar_fire));
+    check_core_reset_transfers({aw_fire, w_fire, ar_fire});
+  end
+
+  // --------------------------------------------------------------------------
+  // Transfers around a core reset
+  // --------------------------------------------------------------------------
+
+  // Channels in the order aw, w, ar
+  localparam int CHANNELS   = 3;
+  localparam int MANY_EDGES = 100;
+
+  // Edges are counted from the assertion while rst_core_n is low, and from the
+  // release after it. The readies that the last edge before the release left
+  // are those that were held while clk_ctl_out was stopped.
+  int         core_reset_edges   = 0;
+  int         core_release_edges = MANY_EDGES;
+  int         reset_transfers [CHANNELS];
+  logic [2:0] readies_after_rise = 3'b000;
+  logic [2:0] readies_held       = 3'b000;
+
+  // Edges of the last transfer of each channel. The reset edge counts from the
+  // assertion and is 0 outside a core reset, the release edge from the release.
+  int         write_reset_edge   = 0;
+  int         write_release_edge = MANY_EDGES;
+  realtime    write_edge_ns      = -1.0;
+  int         read_reset_edge    = 0;
+  int         read_release_edge  = MANY_EDGES;
+  realtime    read_edge_ns       = -1.0;
+
+  function automatic string channel_name(int channel);
+    if (channel == 0) return "AW";
+    if (channel == 1) return "W";
+    return "AR";
+  endfunction
+
+  always @(posedge clk) begin
+    #(LAUNCH_NS);
+    readies_after_rise = {csr_awready, csr_wready, csr_arready};
+  end
+
+  always @(posedge rst_core_n) readies_held = readies_after_rise;
+
+  function automatic void check_core_reset_transfers(logic [2:0] fired);
+    if (rst_core_n !== 1'b1) begin
+      if (core_reset_edges == 0) begin
+        for (int c = 0; c < CHANNELS; c++) reset_transfers[c] = 0;
+      end
+      core_reset_edges++;
+      core_release_edges = 0;
+    end else begin
+      core_reset_edges = 0;
+      if (core_release_edges < MANY_EDGES) core_release_edges++;
     end
+
+    if (fired[2] || fired[1]) begin
+      write_reset_edge   = core_reset_edges;
+      write_release_edge = core_release_edges;
+      write_edge_ns      = $realtime;
+    end
+    if (fired[0]) begin
+      read_reset_edge   = core_reset_edges;
+      read_release_edge = core_release_edges;
+      read_edge_ns      = $realtime;
+    end
+    if (!judge || fired == 3'b000) return;
+
+    // Only the edges before clk_ctl_out stops, and one request a channel
+    if (rst_core_n !== 1'b1) begin
+      if (core_reset_edges > 2)
+        fail($sformatf("AXI4-Lite transfer on edge %0d after the core reset assertion (aw %b w %b ar %b)",
+                       core_reset_edges, fired[2], fired[1], fired[0]));
+      for (int c = 0; c < CHANNELS; c++) begin
+        if (fired[CHANNELS - 1 - c]) begin
+          reset_transfers[c]++;
+          if (reset_transfers[c] > 1)
+            fail($sformatf("%s transfer %0d in one core reset, on edge %0d after the assertion",
+                           channel_name(c), reset_transfers[c], core_reset_edges));
+        end
+      end
+      return;
+    end
+
+    // A held ready takes a request on the first edge after the release, a withdrawn one from the third
+    if (scan_mode || core_release_edges > 2) return;
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (fired[CHANNELS - 1 - c] && readies_held[CHANNELS - 1 - c] !== 1'b1)
+        fail($sformatf("%s transfer on edge %0d after the core reset release, with its ready withdrawn when clk_ctl_out stopped",
+                       channel_name(c), core_release_edges));
+    end
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Readies move only at rising edges
+  // --------------------------------------------------------------------------
+
+  // The bench runs without delays, so a ready register moves in the time step
+  // of its edge. The check runs a picosecond later, once that edge is recorded.
+  realtime rise_ns = -1.0;
+
+  always @(posedge clk) rise_ns = $realtime;
+
+  task automatic check_ready_move(logic [2:0] readies, realtime moved);
+    #(LAUNCH_NS);
+    if (rise_ns != moved)
+      fail($sformatf("AXI4-Lite readies moved to %b (aw, w, ar) at %0.3f ns, away from a rising edge of the slave's clock (last at %0.3f ns)",
+                     readies, moved, rise_ns));
+  endtask
+
+  always @(csr_awready or csr_wready or csr_arready) begin
+    if (judge && rst_ctl_n === 1'b1 && !scan_mode && !$isunknown({csr_awready, csr_wready, csr_arready}))
+      fork
+        check_ready_move({csr_awready, csr_wready, csr_arready}, $realtime);
+      join_none
   end
 
   // --------------------------------------------------------------------------
