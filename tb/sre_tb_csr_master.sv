@@ -47,10 +47,19 @@ module sre_tb_csr_master (
   realtime write_response_ns = 0.0;
   event    write_taken_event;
 
-  // A request raised just after a rising edge instead of at a falling edge,
-  // so that the next rising edge is the first to sample it
-  bit      launch_after_rise = 1'b0;
-  realtime launch_edge_ns    = -1.0;
+  // Request launch
+  localparam int LAUNCH_AT_FALL    = 0;
+  localparam int LAUNCH_AFTER_RISE = 1;
+  localparam int LAUNCH_NOW        = 2;
+
+  // LAUNCH_AFTER_RISE raises a request just after a rising edge, so that the
+  // next rising edge is the first to sample it. With launch_ready at 0 or 1 it
+  // waits for an edge after which the channel's readies read that value.
+  // LAUNCH_NOW raises it at once, also while the clock is stopped.
+  int      launch_mode     = LAUNCH_AT_FALL;
+  int      launch_ready    = -1;
+  int      launch_attempts = 8;
+  realtime launch_edge_ns  = -1.0;
   event    launch_event;
 
   initial begin
@@ -139,14 +148,33 @@ module sre_tb_csr_master (
     {awready, wready, bvalid, bresp, arready, rvalid, rdata, rresp} = u_sampler.at_edge();
   endfunction
 
-  task automatic launch();
-    if (launch_after_rise) begin
-      @(posedge clk);
-      launch_edge_ns = $realtime;
-      #(LAUNCH_NS);
-    end else begin
-      @(negedge clk);
-    end
+  function automatic logic readies_of(bit is_write);
+    if (!is_write) return csr_arready;
+    return (csr_awready === csr_wready) ? csr_awready : 1'bx;
+  endfunction
+
+  function automatic string channels_of(bit is_write);
+    if (is_write) return "write";
+    return "read";
+  endfunction
+
+  task automatic launch(bit is_write);
+    int edges;
+    case (launch_mode)
+      LAUNCH_NOW: launch_edge_ns = $realtime;
+      LAUNCH_AFTER_RISE: begin
+        edges = 0;
+        do begin
+          @(posedge clk);
+          launch_edge_ns = $realtime;
+          #(LAUNCH_NS);
+          edges++;
+        end while (launch_ready >= 0 && readies_of(is_write) !== 1'(launch_ready) && edges < launch_attempts);
+        if (launch_ready >= 0 && readies_of(is_write) !== 1'(launch_ready))
+          fail($sformatf("%s readies never read %0d after %0d edges", channels_of(is_write), launch_ready, edges));
+      end
+      default: @(negedge clk);
+    endcase
   endtask
 
   // --------------------------------------------------------------------------
@@ -167,14 +195,14 @@ module sre_tb_csr_master (
       cycles         = 0;
       write_response = 2'b11;
 
-      launch();
+      launch(1'b1);
       csr_awaddr = write_address;
       csr_wdata  = write_data;
       csr_wstrb  = write_strobe;
       csr_bready = 1'b1;
       if (write_order != ORDER_DATA_LEAD) csr_awvalid = 1'b1;
       if (write_order != ORDER_ADDRESS_LEAD) csr_wvalid = 1'b1;
-      if (launch_after_rise) -> launch_event;
+      if (launch_mode != LAUNCH_AT_FALL) -> launch_event;
 
       while (!response_done) begin
         @(posedge clk);
@@ -223,11 +251,11 @@ module sre_tb_csr_master (
       read_data     = '0;
       read_response = 2'b11;
 
-      launch();
+      launch(1'b0);
       csr_araddr  = read_address;
       csr_arvalid = 1'b1;
       csr_rready  = 1'b1;
-      if (launch_after_rise) -> launch_event;
+      if (launch_mode != LAUNCH_AT_FALL) -> launch_event;
 
       while (!data_done) begin
         @(posedge clk);

@@ -2290,70 +2290,172 @@ class sre_tb_runs;
   endtask
 
   // --------------------------------------------------------------------------
-  // AXI4-Lite request held across the start of a core reset
+  // AXI4-Lite requests across a core reset
   // --------------------------------------------------------------------------
 
-  // The request rises just after a clk_ctl_out rising edge, and rst_core_n
-  // falls before the next one, which the slave still gets. The master sees
-  // every ready low there and keeps the request up through the reset.
-  localparam int HELD_OFFSETS = 6;
+  // Assertion instants after the launch edge of a held request, as clk_core
+  // rising edges to wait for and a delay after the last of them
+  localparam int HELD_OFFSETS = 12;
 
-  task request_across_core_reset(bit is_write, logic [31:0] entry, realtime offset, int reset_cycles);
+  // TABLE_INDEX as the answers so far leave it, the writes answered OKAY and
+  // SLVERR, and the reads taken in the reset and after it
+  int held_index = 0;
+  int held_answers [2];
+  int held_reads [2];
+
+  function string response_name(logic [1:0] response);
+    if (response === OKAY) return "OKAY";
+    if (response === SLVERR) return "SLVERR";
+    return $sformatf("%b", response);
+  endfunction
+
+  function string request_name(bit is_write);
+    if (is_write) return "TABLE_DATA write";
+    return "ID read";
+  endfunction
+
+  function int responses_seen(bit is_write);
+    return is_write ? csr.writes_answered : csr.reads_answered;
+  endfunction
+
+  function bit taken_after(bit is_write, realtime released_ns);
+    return (is_write ? csr.write_edge_ns : csr.read_edge_ns) > released_ns;
+  endfunction
+
+  function string taken_at(bit is_write, realtime released_ns);
+    int reset_edge;
+    int release_edge;
+    reset_edge   = is_write ? csr.write_reset_edge : csr.read_reset_edge;
+    release_edge = is_write ? csr.write_release_edge : csr.read_release_edge;
+    if (reset_edge > 0) return $sformatf("on edge %0d after the assertion", reset_edge);
+    if (taken_after(is_write, released_ns)) return $sformatf("on edge %0d after the release", release_edge);
+    return "before the assertion";
+  endfunction
+
+  // One response. A TABLE_DATA write moves TABLE_INDEX only with OKAY, and
+  // only one taken on the first edge after the release may still be refused
+  // there.
+  task check_reset_request(string what, bit is_write, logic [1:0] response, logic [31:0] data,
+                           int responses, realtime released_ns);
+    logic [31:0] index;
+    int          expected;
+
+    if (responses_seen(is_write) - responses != 1)
+      fail($sformatf("%s: %0d responses", what, responses_seen(is_write) - responses));
+
+    if (!is_write) begin
+      if (response !== OKAY) fail($sformatf("%s: answered %b", what, response));
+      if (data !== 32'h5352_0001) fail($sformatf("%s: ID reads %h", what, data));
+      return;
+    end
+
+    if (response !== OKAY && response !== SLVERR) fail($sformatf("%s: answered %b", what, response));
+    if (response === SLVERR && csr.write_reset_edge == 0 && taken_after(1'b1, released_ns) && csr.write_release_edge > 1)
+      fail($sformatf("%s: SLVERR for a write taken on edge %0d after the release", what, csr.write_release_edge));
+    expected = held_index + ((response === OKAY) ? 1 : 0);
+    reg_read(REG_TABLE_INDEX, index);
+    if (index !== 32'(expected)) begin
+      fail($sformatf("%s: TABLE_INDEX reads %0d after %s, expected %0d", what, index, response_name(response), expected));
+      reg_write(REG_TABLE_INDEX, 32'(expected));
+    end
+    held_index = expected;
+  endtask
+
+  // The request rises just after a clk_ctl_out rising edge at which its
+  // readies were offered or withdrawn, and the master holds it through the reset
+  task held_request(bit is_write, bit ready, int edges, realtime delay, int reset_cycles);
     logic [31:0] data;
     logic [1:0]  response;
+    int          responses;
+    realtime     asserted_ns;
+    realtime     released_ns;
     string       what;
 
-    what = $sformatf("%s held with rst_core_n asserted %0.3f ns after the edge for %0d cycles",
-                     is_write ? "TABLE_DATA write" : "ID read", offset, reset_cycles);
-    csr.launch_after_rise = 1'b1;
+    responses        = responses_seen(is_write);
+    csr.launch_mode  = csr.LAUNCH_AFTER_RISE;
+    csr.launch_ready = int'(ready);
     fork
       begin
-        if (is_write) csr.write(REG_TABLE_DATA, entry, 4'hf, response);
+        if (is_write) csr.write(REG_TABLE_DATA, table_entries[held_index % table_length], 4'hf, response);
         else csr.read(REG_ID, data, response);
       end
       begin
         @(csr.launch_event);
-        #(csr.launch_edge_ns + offset - $realtime);
+        if (edges == 0) #(csr.launch_edge_ns + delay - $realtime);
+        repeat (edges) @(posedge clk_core);
+        if (edges > 0) #(delay);
         set_reset(RESET_CORE, 1'b0);
+        asserted_ns = $realtime;
         #(real'(reset_cycles) * core_period);
         set_reset(RESET_CORE, 1'b1);
+        released_ns = $realtime;
       end
     join
-    csr.launch_after_rise = 1'b0;
-    last_image_bits = 0;
+    csr.launch_mode  = csr.LAUNCH_AT_FALL;
+    csr.launch_ready = -1;
+    last_image_bits  = 0;
+    repeat (4) @(posedge clk_ctl_out);
 
-    if (response !== OKAY) fail($sformatf("%s: answered %b", what, response));
-    if (!is_write && data !== 32'h5352_0001) fail($sformatf("%s: ID reads %h", what, data));
+    what = $sformatf("%s offered with ready %0d, rst_core_n asserted %0.3f ns after the edge for %0d cycles",
+                     request_name(is_write), ready, asserted_ns - csr.launch_edge_ns, reset_cycles);
+    note($sformatf("%s: %s, taken %s", what, response_name(response), taken_at(is_write, released_ns)));
+    if (is_write) held_answers[(response === OKAY) ? 0 : 1]++;
+    else held_reads[taken_after(1'b0, released_ns) ? 1 : 0]++;
+    check_reset_request(what, is_write, response, data, responses, released_ns);
     wait_released();
   endtask
 
-  task requests_across_core_reset();
-    realtime     offsets [HELD_OFFSETS];
-    int          lengths [3] = '{6, 30, 13};
-    logic [31:0] index;
+  // Table entries that refused writes left unwritten
+  task finish_reset_table();
+    while (held_index < table_length) begin
+      reg_write(REG_TABLE_DATA, table_entries[held_index]);
+      held_index++;
+    end
+    reg_write(REG_TABLE_LEN, 32'(table_length));
+    describe_table();
+    run_snapshot();
+  endtask
 
-    offsets = '{0.001, 0.35 * core_period, core_period - 0.001, core_period + 0.001,
-                1.6 * core_period, 2.0 * core_period - 0.002};
+  task requests_across_core_reset();
+    int      edges [HELD_OFFSETS] = '{0, 0, 0, 0, 0, 1, 1, 1, 1, 1, 1, 2};
+    realtime delays [HELD_OFFSETS];
+    int      lengths [3] = '{6, 30, 13};
+
+    // A delay of zero lands on a clk_core edge, where a simulation without
+    // delays stands for the setup and hold window of that edge
+    delays = '{0.001, 0.25 * core_period, 0.5 * core_period, 0.75 * core_period, core_period - 0.001,
+               0.0, 0.001, 0.25 * core_period, 0.5 * core_period, 0.75 * core_period, core_period - 0.001, 0.0};
 
     note("A TABLE_DATA write or an ID read held across the start of a core reset is taken and answered once");
     table_length = 0;
     for (int k = 0; k < HELD_OFFSETS; k++) add_entry(4000 + 10 * k, 1, (k % 2 == 0) ? 0 : 6, 20 + k);
     reg_write(REG_TABLE_INDEX, 32'd0);
+    held_index   = 0;
+    held_answers = '{0, 0};
+    held_reads   = '{0, 0};
     /* verilator unroll_disable */
     for (int k = 0; k < HELD_OFFSETS; k++) begin
-      request_across_core_reset(1'b1, table_entries[k], offsets[k], lengths[k % 3]);
-      reg_read(REG_TABLE_INDEX, index);
-      if (index !== 32'(k + 1)) begin
-        fail($sformatf("TABLE_INDEX reads %0d after TABLE_DATA write %0d held across a core reset, expected %0d", index, k, k + 1));
-        reg_write(REG_TABLE_INDEX, 32'(k + 1));
+      for (int ready = 1; ready >= 0; ready--) begin
+        held_request(1'b1, 1'(ready), edges[k], delays[k], lengths[(2 * k + ready) % 3]);
+        held_request(1'b0, 1'(ready), edges[k], delays[k], lengths[(2 * k + ready + 1) % 3]);
       end
-      request_across_core_reset(1'b0, 32'h0, offsets[k], lengths[(k + 1) % 3]);
     end
 
+    // Both answers of the write, and both places of the read. Without delays
+    // the slave always samples the core's reset on the clk_ctl_out edge after
+    // the assertion, so a write taken in the reset is always refused, and OKAY
+    // comes from writes taken on the first edge after the release. A write
+    // taken in the reset and then executed, and the refusal on the first edge
+    // after the release for a late core reset synchronizer, are not reached.
+    note($sformatf("held TABLE_DATA writes: %0d OKAY, %0d SLVERR; held ID reads: %0d taken in the reset, %0d after it",
+                   held_answers[0], held_answers[1], held_reads[0], held_reads[1]));
+    if (held_answers[0] == 0) fail("no held TABLE_DATA write was answered OKAY");
+    if (held_answers[1] == 0) fail("no held TABLE_DATA write was answered SLVERR");
+    if (held_reads[0] == 0) fail("no held ID read was taken in the core reset");
+    if (held_reads[1] == 0) fail("no held ID read was taken after the core reset");
+
     // The entries must sit at their own indices
-    reg_write(REG_TABLE_LEN, 32'(table_length));
-    describe_table();
-    run_snapshot();
+    finish_reset_table();
   endtask
 
   task test_reset_ctl();
