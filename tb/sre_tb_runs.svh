@@ -2287,6 +2287,7 @@ class sre_tb_runs;
     run_snapshot();
 
     requests_across_core_reset();
+    requests_in_core_reset();
   endtask
 
   // --------------------------------------------------------------------------
@@ -2455,6 +2456,75 @@ class sre_tb_runs;
     if (held_reads[1] == 0) fail("no held ID read was taken after the core reset");
 
     // The entries must sit at their own indices
+    finish_reset_table();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // AXI4-Lite requests raised in a core reset
+  // --------------------------------------------------------------------------
+
+  // rst_core_n falls half a clk_core period after a clk_ctl_out rising edge,
+  // away from every edge, so clk_ctl_out rises once more and then stops
+  task requests_in_core_reset_at(bit stopped);
+    logic [31:0] data;
+    logic [1:0]  write_response;
+    logic [1:0]  read_response;
+    int          write_responses;
+    int          read_responses;
+    realtime     asserted_ns;
+    realtime     released_ns;
+    string       what;
+
+    if (stopped) what = "while clk_ctl_out is stopped";
+    else what = "on the clk_ctl_out edge after the assertion";
+    write_responses = responses_seen(1'b1);
+    read_responses  = responses_seen(1'b0);
+
+    @(posedge clk_ctl_out);
+    #(0.5 * core_period);
+    set_reset(RESET_CORE, 1'b0);
+    asserted_ns = $realtime;
+    if (stopped) begin
+      repeat (4) @(posedge clk_core);
+      csr.launch_mode = csr.LAUNCH_NOW;
+    end else begin
+      csr.launch_mode = csr.LAUNCH_AFTER_RISE;
+    end
+    fork
+      csr.write(REG_TABLE_DATA, table_entries[held_index % table_length], 4'hf, write_response);
+      csr.read(REG_ID, data, read_response);
+      begin
+        #(asserted_ns + RESET_NS - $realtime);
+        if (csr.launch_edge_ns <= asserted_ns || csr.rise_ns > csr.launch_edge_ns || !(csr_awvalid && csr_wvalid && csr_arvalid))
+          fail($sformatf("requests %s: launched at %0.3f ns, last clk_ctl_out rise at %0.3f ns, valids %b%b%b",
+                         what, csr.launch_edge_ns, csr.rise_ns, csr_awvalid, csr_wvalid, csr_arvalid));
+        set_reset(RESET_CORE, 1'b1);
+        released_ns = $realtime;
+      end
+    join
+    csr.launch_mode = csr.LAUNCH_AT_FALL;
+    last_image_bits = 0;
+    repeat (4) @(posedge clk_ctl_out);
+
+    note($sformatf("TABLE_DATA write offered %s: %s, taken %s", what, response_name(write_response), taken_at(1'b1, released_ns)));
+    note($sformatf("ID read offered %s: %s, taken %s", what, response_name(read_response), taken_at(1'b0, released_ns)));
+    if (!taken_after(1'b1, released_ns)) fail($sformatf("TABLE_DATA write offered %s: taken before the release", what));
+    if (!taken_after(1'b0, released_ns)) fail($sformatf("ID read offered %s: taken before the release", what));
+    check_reset_request($sformatf("ID read offered %s", what), 1'b0, read_response, data, read_responses, released_ns);
+    check_reset_request($sformatf("TABLE_DATA write offered %s", what), 1'b1, write_response, 32'h0,
+                        write_responses, released_ns);
+    wait_released();
+  endtask
+
+  task requests_in_core_reset();
+    note("A TABLE_DATA write and an ID read offered after the assertion of a core reset are taken after the release and answered once");
+    table_length = 0;
+    add_entry(4200, 1, 0, 40);
+    add_entry(4210, 1, 6, 41);
+    reg_write(REG_TABLE_INDEX, 32'd0);
+    held_index = 0;
+    requests_in_core_reset_at(1'b0);
+    requests_in_core_reset_at(1'b1);
     finish_reset_table();
   endtask
 
