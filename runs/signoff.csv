@@ -36,19 +36,19 @@ ocelot_sre_1250,bench_restore_check_cycles,6158
 ocelot_sre_1250,bench_restore_cycles_per_frame,24
 ocelot_sre_1250,bench_snapshot_cycles_per_frame,24
 ocelot_sre_1250,bench_trigger_to_freeze_cycles,3
-ocelot_sre_1250,cell_area_um2,9903.84
+ocelot_sre_1250,cell_area_um2,10053
 ocelot_sre_1250,core_area_um2,44466.2
 ocelot_sre_1250,die_area_um2,46306.7
-ocelot_sre_1250,excepted_endpoints,3157
-ocelot_sre_1250,exceptions,20
-ocelot_sre_1250,hold_slack_ns,0.007391
-ocelot_sre_1250,max_delays_ns,3.352
+ocelot_sre_1250,excepted_endpoints,3116
+ocelot_sre_1250,exceptions,19
+ocelot_sre_1250,hold_slack_ns,0.009843
+ocelot_sre_1250,max_delays_ns,2.4
 ocelot_sre_1250,period_ns,0.8
-ocelot_sre_1250,power_mw,35.162
-ocelot_sre_1250,setup_slack_ns,0.032446
-ocelot_sre_1250,synth_cells,47380
-ocelot_sre_1250,timed_endpoints,71538
-ocelot_sre_1250,wire_length_um,487049
+ocelot_sre_1250,power_mw,34.9395
+ocelot_sre_1250,setup_slack_ns,0.05284
+ocelot_sre_1250,synth_cells,47335
+ocelot_sre_1250,timed_endpoints,71532
+ocelot_sre_1250,wire_length_um,514949
 ocelot_sre_1_2,bench_restore_check_cycles,6158
 ocelot_sre_1_2,bench_restore_cycles_per_frame,24
 ocelot_sre_1_2,bench_snapshot_cycles_per_frame,24
