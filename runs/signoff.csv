@@ -19,19 +19,19 @@ ocelot_sre_1062,bench_restore_check_cycles,6158
 ocelot_sre_1062,bench_restore_cycles_per_frame,24
 ocelot_sre_1062,bench_snapshot_cycles_per_frame,24
 ocelot_sre_1062,bench_trigger_to_freeze_cycles,3
-ocelot_sre_1062,cell_area_um2,9903.84
+ocelot_sre_1062,cell_area_um2,10053
 ocelot_sre_1062,core_area_um2,44466.2
 ocelot_sre_1062,die_area_um2,46306.7
-ocelot_sre_1062,excepted_endpoints,3157
-ocelot_sre_1062,exceptions,20
-ocelot_sre_1062,hold_slack_ns,0.007391
-ocelot_sre_1062,max_delays_ns,3.90822
+ocelot_sre_1062,excepted_endpoints,3116
+ocelot_sre_1062,exceptions,19
+ocelot_sre_1062,hold_slack_ns,0.009843
+ocelot_sre_1062,max_delays_ns,2.82353
 ocelot_sre_1062,period_ns,0.941176
-ocelot_sre_1062,power_mw,31.2126
-ocelot_sre_1062,setup_slack_ns,0.145516
-ocelot_sre_1062,synth_cells,47380
-ocelot_sre_1062,timed_endpoints,71538
-ocelot_sre_1062,wire_length_um,487049
+ocelot_sre_1062,power_mw,30.9936
+ocelot_sre_1062,setup_slack_ns,0.162442
+ocelot_sre_1062,synth_cells,47335
+ocelot_sre_1062,timed_endpoints,71532
+ocelot_sre_1062,wire_length_um,514949
 ocelot_sre_1250,bench_restore_check_cycles,6158
 ocelot_sre_1250,bench_restore_cycles_per_frame,24
 ocelot_sre_1250,bench_snapshot_cycles_per_frame,24
