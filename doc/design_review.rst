@@ -536,15 +536,13 @@ The findings are listed in the following table. Severity is S (serious) or M (mi
        With an assertion 10 ps before a fall, that rise comes 810 ps later, and the bound
        lets a handshake complete then.
      - S
-     - The paths from rst_core_n are bounded by one clk_core period and 200 ps, the least
-       latency of clk_ctl_out at its pin, less its 48 ps of uncertainty. The clock report
-       holds that latency at every corner, with a fault case at 1,000 ps. Only the paths
-       from rst_ctl_n, whose master is reset with it, keep one clk_ctl period. The
-       interface sentence on the readies in the last phase stays as in release 2.0.
-     - Sign-off slack of release 3.0 (output paths from rst_core_n at SS, TT and FF; +33.0
-       ps at SS in run 025); the clock report in both modes at every corner (clk_ctl_out
-       at least 210.7 ps early at its pin in run 025); the release 2.0 layout under the
-       new bound (+35.3 ps at SS) in the run record of the plan
+     - In release 3.0 the paths from rst_core_n were bounded by one clk_core period and
+       200 ps, the least latency of clk_ctl_out at its pin, less its 48 ps of uncertainty.
+       From releases 2.1 and 3.1 on, no path runs from rst_core_n to the AXI4-Lite outputs
+       and the readies change only on clk_ctl edges (rows F2 and K1 to K10), so that bound
+       is gone. The paths from rst_ctl_n, whose master is reset with it, keep one clk_ctl
+       period.
+     - Sign-off slack of release 3.0 (run 025); ``make ready-window`` from run 029
    * - G2
      - The AXI4-Lite slave takes a request on arready_q, awready_q or wready_q alone while
        the pin's ready is also gated by core_live. With rst_core_n asserted 700 ps before

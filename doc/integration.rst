@@ -16,21 +16,21 @@ The behaviour at the ports is defined in the Ocelot-SRE Interface and Register
 Description, and the block's organization in the Ocelot-SRE Block Specification. This
 document gives what the top level needs to place, connect, power and time the block.
 
-One layout serves both speed grades of the block. It is built from commit 634f8cf for
+One layout serves both speed grades of the block. It is built from commit 8a17a33 for
 clk_core at 800 ps and signed off twice: at 1.25 GHz as release 3.1 (clk_core 800 ps,
 clk_ctl 1,600 ps) and at 1.0625 GHz as release 2.1 (clk_core 941.176 ps, clk_ctl
 1,882.353 ps). Every other clock and every port budget in ps is the same in both grades.
 The layout keeps the pins of release 2.0 (layer, position, size and order on every edge),
 the outline, the supply pins, the obstructions and the keep-out of sections 3 and 4, so
 the top takes either grade in the place of release 2.0. The figures below are those of
-run 027.
+run 029.
 
 1.1 Views and grades
 --------------------
 
 Each grade has its own sign-off configuration and its own hand-off set, as listed in the
-following table. Both rows are the layout of commit 634f8cf, and both sign-off runs of run
-027 passed all 30 of their checks.
+following table. Both rows are the layout of commit 8a17a33, and both sign-off runs of run
+029 passed (SIGNOFF PASS).
 
 =========== ============ ============ ======= ======================== =================================
 Grade       clk_core     clk_ctl      Release Sign-off                 Hand-off set
@@ -54,7 +54,9 @@ beside it where the two differ.
 
 What the two releases change for the top level is listed in the following table: release
 3.1 against release 3.0 (run 025) and release 2.1 against release 2.0 (run 023). Timing is
-at SS unless a row names another corner.
+at SS unless a row names another corner. The hand-off of run 027, on the layout of commit
+634f8cf, is withdrawn: at a core reset its AXI4-Lite slave and master could disagree on a
+transfer.
 
 ======================== ======================================== ========================================
 Item                     Release 3.1 against release 3.0          Release 2.1 against release 2.0
@@ -69,20 +71,19 @@ Pins and abstract        None. The frozen check compared pins,    The same
                          pin order and outline with the release
                          2.0 layout (section 3)
 Ports, modes, clocks     None                                     None
-Port budgets and bounds  None (section 7)                         None in ps. The bounds from rst_core_n
-                                                                  and rst_ctl_n to the AXI4-Lite outputs
-                                                                  widened from 941.176 ps to 1,084.7 and
-                                                                  1,882.353 ps (section 7)
-AXI4-Lite slave          A request is taken only on a             The same
-                         clk_ctl_out edge at which its ready is
-                         high at the pin, so a request held
-                         across the start of a core reset is
-                         taken once, after the readies rise
-                         again (Interface and Register
-                         Description, section 3.2). The master
-                         may raise a request while rst_core_n
-                         is asserted, within the limit of
-                         section 12
+Port budgets and bounds  No bound from rst_core_n to the          None in ps. No bound from rst_core_n to
+                         AXI4-Lite outputs, since no path runs    the AXI4-Lite outputs, and the bound
+                         there (section 7)                        from rst_ctl_n widened from 941.176 ps
+                                                                  to 1,882.353 ps (section 7)
+AXI4-Lite slave          The readies change only just after a     The same
+                         clk_ctl_out rising edge, and a request
+                         is taken exactly on an edge at which
+                         the master sees its ready high, at any
+                         instant of a core reset. A request can
+                         still be taken on the clk_ctl_out edges
+                         before the clock stops and is answered
+                         once after the reset (Interface and
+                         Register Description, section 3.2)
 Restore                  The block holds a whole frame before     The same
                          the hub takes the frame's write
                          command, so a configuration hub that
@@ -94,38 +95,41 @@ AXI4 master              Write beats may be offered from the      The same
                          owed from that offer (Interface and
                          Register Description, sections 3.3 and
                          5.2)
-Pin capacitances         Within -0.64 and +0.09 fF of release     Within -0.64 and +0.08 fF of release
-                         3.0 on every input. frm_cmd_ready 1.38   2.0 on every input. frm_cmd_ready 1.38
-                         to 0.74 fF behind a BUFx2 in place of    to 0.74 fF and frm_wr_ready 1.36 to
-                         a BUFx6f, frm_wr_ready 0.79 to 0.72 fF   0.72 fF behind a BUFx2 in place of a
-                         behind a BUFx2 in place of a BUFx3.      BUFx6f, rst_ctl_n and rst_noc_n 0.88
-                         Output load limits unchanged (section    and 0.82 to 0.73 fF behind a BUFx2 in
-                         3.4)                                     place of a BUFx3. Output load limits
-                                                                  unchanged
-Port timing at the pins  In the read-back's rows (section 2.4):   In the read-back's rows: clock-to-output
-                         clock-to-output arcs 11 to 73 ps         arcs 42 ps shorter to 35 ps longer
-                         longer (csr_rdata[0] 584.7 to 636.6      (csr_rdata[0] 628.9 to 636.6 ps), input
-                         ps), input setup arcs 49 to 62 ps        setup arcs 3 to 26 ps shorter, input
-                         shorter, input hold arcs 26 to 32 ps     hold arcs 2 to 12 ps longer, and the
-                         longer, and the arc from rst_ctl_n to    arc from rst_ctl_n to csr_bvalid 174.0
-                         csr_bvalid 401.0 to 708.9 ps under its   to 708.9 ps under its wider bound
+Pin capacitances         frm_cmd_ready 1.38 to 0.80 fF behind a   frm_cmd_ready 1.38 to 0.80 fF behind a
+                         BUFx3 in place of a BUFx6f,              BUFx3 in place of a BUFx6f, rst_core_n
+                         frm_wr_ready 0.79 to 1.36 fF behind a    0.98 fF behind a BUFx3 in place of a
+                         BUFx6f in place of a BUFx3, rst_core_n   BUFx6f, rst_ctl_n 0.88 to 0.81 fF
+                         0.98 fF behind a BUFx3 in place of a     behind a BUFx2 and rst_noc_n 0.82 to
+                         BUFx6f, rst_noc_n 1.21 fF behind a       1.21 fF behind a BUFx4f, each in place
+                         BUFx4f in place of a BUFx2. The other    of a BUFx3. The other inputs keep their
+                         inputs keep their cells and were not     cells and were not compared port by
+                         compared port by port (section 3.4)      port
+Output load limits       csr_awready, csr_wready and csr_arready  The same
+                         allow 92.2 fF behind a BUFx2, where
+                         release 3.0 allowed 184.3 fF behind a
+                         BUFx6f. Every other limit unchanged
+                         (section 3.4)
+Port timing at the pins  In the read-back's rows (section 2.4):   In the read-back's rows: csr_rdata[0]
+                         csr_rdata[0] clock-to-output 584.7 to    clock-to-output 628.9 to 623.7 ps, and
+                         623.7 ps, and the arc from rst_ctl_n to  the arc from rst_ctl_n to csr_bvalid
+                         csr_bvalid 401.0 to 378.7 ps under its   174.0 to 378.7 ps under its wider bound
                          bound of 1,600 ps
-clk_ctl_out timing       Rise at the pin 11 to 23 ps later: late  Rise at the pin 3 to 6 ps later: late
-                         449.5, 325.4 and 253.3 ps at SS, TT and  449.5, 325.4 and 253.3 ps at SS, TT and
-                         FF, against 426.9, 309.1 and 240.8       FF, against 443.6, 321.2 and 250.2
-                         (section 5.2)
+clk_ctl_out timing       Rise at the pin 0.8 to 1.2 ps later:     Rise at the pin 8.6 to 15.5 ps earlier:
+                         late 428.1, 310.0 and 241.6 ps at SS,    late 428.1, 310.0 and 241.6 ps at SS,
+                         TT and FF, against 426.9, 309.1 and      TT and FF, against 443.6, 321.2 and
+                         240.8 (section 5.2)                      250.2
 Clock insertion and skew New trees: clk_core latest 289.4 to      New trees: clk_core latest 292.1 to
-                         285.0 ps, clk_core skew 43.1 to 55.3 ps  285.0 ps, clk_core skew 44.2 to 55.3 ps
-                         and scan_clk skew 49.5 to 66.8 ps        and scan_clk skew 43.6 to 66.8 ps
+                         296.6 ps, clk_core skew 43.1 to 61.5 ps  296.6 ps, clk_core skew 44.2 to 61.5 ps
+                         and scan_clk skew 49.5 to 66.6 ps        and scan_clk skew 43.6 to 66.6 ps
                          (section 5.2)
 Scan chains              Chains 3 to 5 hold 1056 registers and    The same
                          give the value shifted in, where they
                          held 1057 and inverted it (section 8)
-Power on the workload    35.28 mW at 799 ps to 35.16 mW at 800    30.97 to 31.21 mW at TT (macros 17.41
+Power on the workload    35.28 mW at 799 ps to 34.94 mW at 800    30.97 to 30.99 mW at TT (macros 17.41
                          ps, at TT (macros 20.14 to 19.96 mW)     to 17.31 mW)
-Static IR drop           1.48% to 1.59% on VDD and 1.28% to       2.25% to 1.37% on VDD and 2.28% to
-                         1.76% on VSS, which leaves the top 9.8   1.52% on VSS, which leaves the top 11.4
-                         and 8.7 mV of its 21.0 mV (section 9)    and 10.3 mV of its 21.0 mV
+Static IR drop           1.48% to 1.93% on VDD and 1.28% to       2.25% to 1.65% on VDD and 2.28% to
+                         1.83% on VSS, which leaves the top 7.5   1.56% on VSS, which leaves the top 9.4
+                         and 8.2 mV of its 21.0 mV (section 9)    and 10.0 mV of its 21.0 mV
 Timing views             Rebuilt from the new layout, read back   Rebuilt from the 1.25 GHz layout under
                          as before                                the 941.176 ps constraints, read back
                                                                   as before
@@ -141,7 +145,7 @@ Timing views             Rebuilt from the new layout, read back   Rebuilt from t
 table into ``build/handoff``, from the layout and the sign-off run of that grade. ``make
 handoff-1062`` builds the same files for the 1.0625 GHz grade into ``build/handoff_1062``,
 from the same layout with the 941.176 ps constraints and the sign-off run of that grade.
-Nothing built is kept in the repository. In run 027 each command wrote every view of its
+Nothing built is kept in the repository. In run 029 each command wrote every view of its
 set, read each one back and listed the set at the end.
 
 ============================== ==============================================================
@@ -185,8 +189,8 @@ timing does, so that the registers behind clock gates are timed in shift mode.
 Every arc of a view carries the block's 5% derates, late 1.05 and early 0.95, as the
 constraints apply them in flat timing. The model that the layout tool writes derates its
 setup and hold arcs itself but leaves its delay arcs underated. These are the arcs from a
-clock to an output and the combinational arcs from rst_core_n and rst_ctl_n to the
-AXI4-Lite outputs, and each is written as an early and a late timing group, the early one
+clock to an output and the combinational arcs from rst_ctl_n to the AXI4-Lite outputs,
+and each is written as an early and a late timing group, the early one
 marked by an sdf_cond. ``make handoff`` edits every view after it is written and scales the
 early group of each delay arc by the early derate and the late group by the late derate.
 The timer derates every cell and net delay of a path by the same factor, and no port path
@@ -218,8 +222,8 @@ clk_ctl_out budgets need no reference register, because they count from that clo
 port. The files are in ps and fF.
 
 The read-back times every port path endpoint with these files and compares it with the
-slacks that the sign-off constraints give in the same session. In run 027 the 1,805
-endpoints of each functional file and the 1,940 of each shift file agreed within 0.01 ps,
+slacks that the sign-off constraints give in the same session. In run 029 the 1,789
+endpoints of each functional file and the 1,936 of each shift file agreed within 0.01 ps,
 in both sets.
 
 2.4 Read-back
@@ -229,7 +233,7 @@ in both sets.
 past a failed view, so that every view, hold report and fault case is reported. For one
 input and one output of each interface, and for one path of each mode that runs from a
 reset through a combinational arc (rst_ctl_n to csr_bvalid in the functional mode,
-rst_core_n to csr_awready in the shift mode), it times the routed block flat with the
+rst_ctl_n to csr_awready in the shift mode), it times the routed block flat with the
 standalone constraints. It then times the view alone in a top of its own, with the same
 clocks, drivers, loads, port delays and port bounds, and compares the slacks. In the
 functional mode it also compares the early and late arrivals of both edges of clk_ctl_out
@@ -246,21 +250,21 @@ shared path runs from the clk_core pin through the divider to the point where cl
 leaves the clk_ctl tree, so the view reads these slacks pessimistic by the credit. Each flat
 path's credit, less the credit that the top still gives, is therefore taken off its flat
 slack before the comparison (column Credit, and Diff is View less Flat plus Credit). The
-following excerpt is the functional view of the 1.25 GHz grade at SS in run 027 (slack and
+following excerpt is the functional view of the 1.25 GHz grade at SS in run 029 (slack and
 arrival in ps).
 
 ::
 
    Port                             Check       View arc      Flat  Credit      View    Diff  Result
-   frame    frm_rd_data[0]          setup           30.2     394.6     0.0     394.6    -0.0  PASS
-   frame    frm_wr_data[0]          max            428.2     386.7     0.0     386.9     0.3  PASS
-   noc      noc_rdata[0]            hold            29.2     102.0     0.0     102.9     0.9  PASS
-   control  csr_wdata[0]            setup          -51.2     421.3    17.2     405.0     0.9  PASS
-   control  csr_wdata[0]            hold           136.0     262.0    17.2     246.9     2.0  PASS
-   control  csr_rdata[0]            max            636.6     572.6    17.2     557.0     1.6  PASS
-   freeze   frz_clk_en[0]           max            442.5     107.5     0.0     108.2     0.8  PASS
-   reset    rst_ctl_n>csr_bvalid    max            708.9     139.6     0.0     139.7     0.0  PASS
-   clock    clk_ctl_out             rise late      448.5     449.5     0.0     448.5    -1.0  PASS
+   frame    frm_rd_data[0]          setup           63.4     367.9     0.0     367.8    -0.1  PASS
+   frame    frm_wr_data[0]          max            382.5     424.6     0.0     426.1     1.5  PASS
+   noc      noc_rdata[0]            hold            44.6      86.2     0.0      87.3     1.1  PASS
+   control  csr_wdata[0]            setup          -61.0     451.6    17.1     435.3     0.7  PASS
+   control  csr_wdata[0]            hold           153.1     227.3    17.1     212.0     1.8  PASS
+   control  csr_rdata[0]            max            623.7     567.6    17.1     551.9     1.4  PASS
+   freeze   frz_clk_en[0]           max            437.8     119.3     0.0     119.6     0.3  PASS
+   reset    rst_ctl_n>csr_bvalid    max            378.7     469.5     0.0     469.7     0.1  PASS
+   clock    clk_ctl_out             rise late      428.1     428.8     0.0     428.1    -0.8  PASS
 
 The functional view of the 1.0625 GHz grade gives the same view arcs and credits. The
 slacks of the paths that are timed against clk_core or clk_ctl_out, or bounded by a period,
@@ -269,25 +273,25 @@ follow the grade, as the following rows of that view at SS show.
 ::
 
    Port                             Check       View arc      Flat  Credit      View    Diff  Result
-   control  csr_wdata[0]            setup          -51.2     695.2    17.2     678.9     0.9  PASS
-   control  csr_rdata[0]            max            636.6     846.5    17.2     830.9     1.6  PASS
-   freeze   frz_clk_en[0]           max            442.5     244.4     0.0     245.2     0.8  PASS
-   reset    rst_ctl_n>csr_bvalid    max            708.9     422.0     0.0     422.0     0.0  PASS
+   control  csr_wdata[0]            setup          -61.0     725.5    17.1     709.2     0.7  PASS
+   control  csr_rdata[0]            max            623.7     841.5    17.1     825.8     1.4  PASS
+   freeze   frz_clk_en[0]           max            437.8     256.2     0.0     256.5     0.3  PASS
+   reset    rst_ctl_n>csr_bvalid    max            378.7     751.9     0.0     752.0     0.1  PASS
 
-Every row of every view passed at every corner in both sets in run 027.
+Every row of every view passed at every corner in both sets in run 029.
 
 Each hold report of the hand-off is read back against the worst hold slack of its mode and
 corner that the sign-off run records. The report's worst slack, removal checks left out,
 must equal that figure as the report rounds it, and every clock that the report times
-must be defined in the standalone constraints of its mode. In run 027 all six reports of
-each set agreed, at 21.1, 14.4 and 7.4 ps at SS, TT and FF in both modes.
+must be defined in the standalone constraints of its mode. In run 029 all six reports of
+each set agreed, at 27.8, 16.5 and 9.8 ps at SS, TT and FF in both modes.
 
 Nine fault cases must each fail on their own line: the SS view given as the FF view, a view
 written with the input drivers counted in, a missing view, a view whose delay arcs are left
 underated, a view without the clk_ctl_out arc, the FF hold report given as the SS one, the
 shift-mode hold report given as the functional one, and for the edit of section 2.2, a
 view edited twice and a model that does not mark its early timing groups. All nine failed
-as required in both sets in run 027.
+as required in both sets in run 029.
 
 2.5 Use at the top level
 ------------------------
@@ -307,7 +311,7 @@ The views need the following at the top level.
   at 1), and the clk_ctl setup uncertainty on the inputs: 48 ps in the 1.25 GHz grade,
   56.48 ps in the 1.0625 GHz grade.
 - The AXI4-Lite slacks read pessimistic by the block's clock reconvergence credit, which
-  only flat timing gives (17.2, 12.0 and 9.1 ps at SS, TT and FF in both grades, run 027).
+  only flat timing gives (17.1, 11.9 and 9.0 ps at SS, TT and FF in both grades, run 029).
 - The views leave out path exceptions with ``-through`` or ``-to``, and no view holds a
   bound. The top level must give again the bounds that start or end at the block's ports
   (the resets, the freeze acknowledges and the scan ports in the functional mode), as the
@@ -320,9 +324,9 @@ The views need the following at the top level.
 -----------
 
 The pins stand on the edges listed in the following table, in the places of release 2.0,
-which the frozen check of both sign-off runs of run 027 confirmed against the release 2.0
+which the frozen check of both sign-off runs of run 029 confirmed against the release 2.0
 layout. Positions run from the south-west corner of the die, along the edge, in um, as the
-abstract of run 027 gives them. Every signal pin is 0.024 um wide and 0.084 um deep, at the
+abstract of run 029 gives them. Every signal pin is 0.024 um wide and 0.084 um deep, at the
 die edge.
 
 =========================================== ====== ===== ===== ==================
@@ -384,45 +388,45 @@ keep-out.
 3.4 Port loads and drives
 -------------------------
 
-Every data port has a buffer of its own within 7.1 um of its pin in run 027 (Block
+Every data port has a buffer of its own within 7.1 um of its pin in run 029 (Block
 Specification, section 9), so an input presents one buffer input and a short net, and an
 output is driven by one buffer. The pin capacitance of each input and the largest load that
 each output allows in the typical functional view are listed in the following table, with
 the cell at the pin, as ``make port-table`` writes them from the set of the 1.25 GHz grade.
 The views of the 1.0625 GHz grade give the same figures. The clock ports are driven by the
-clock trees and have no port buffer. The slow view gives rst_core_n a capacitance 6% lower
-and the fast view 9% higher (1.51, 1.61 and 1.76 fF at SS, TT and FF).
+clock trees and have no port buffer. The slow view gives rst_core_n a capacitance 4% lower
+and the fast view 7% higher (0.94, 0.98 and 1.04 fF at SS, TT and FF).
 
-.. Generated by scripts/port_table.py from the views and netlist of run 027.
+.. Generated by scripts/port_table.py from the views and netlist of run 029.
 
 ============== ====== ===== ============= ============= ===============
 Port           Dir.   Count Pin cap. (fF) Max load (fF) Cell at the pin
 ============== ====== ===== ============= ============= ===============
 clk_cfg        input  1     0.84          n/a           clock tree
-clk_core       input  1     0.90          n/a           clock tree
+clk_core       input  1     0.92          n/a           clock tree
 clk_ctl_out    output 1     n/a           n/a           clock tree
 clk_noc        input  1     0.79          n/a           clock tree
-csr_araddr     input  12    0.70 to 0.82  n/a           BUFx2
-csr_arready    output 1     n/a           184.3         BUFx6f
-csr_arvalid    input  1     0.78          n/a           BUFx2
-csr_awaddr     input  12    0.75 to 0.88  n/a           BUFx2
-csr_awready    output 1     n/a           184.3         BUFx6f
-csr_awvalid    input  1     0.91          n/a           BUFx2
-csr_bready     input  1     0.86          n/a           BUFx2
+csr_araddr     input  12    0.70 to 0.81  n/a           BUFx2
+csr_arready    output 1     n/a           92.2          BUFx2
+csr_arvalid    input  1     0.77          n/a           BUFx2
+csr_awaddr     input  12    0.75 to 0.90  n/a           BUFx2
+csr_awready    output 1     n/a           92.2          BUFx2
+csr_awvalid    input  1     0.86          n/a           BUFx2
+csr_bready     input  1     0.83          n/a           BUFx2
 csr_bresp      output 2     n/a           92.2 to 184.3 BUFx2, BUFx4
 csr_bvalid     output 1     n/a           92.2          BUFx2
 csr_irq        output 1     n/a           92.2          BUFx2
 csr_rdata      output 32    n/a           92.2          BUFx2
-csr_rready     input  1     0.85          n/a           BUFx2
+csr_rready     input  1     0.83          n/a           BUFx2
 csr_rresp      output 2     n/a           92.2 to 184.3 BUFx2, BUFx4
 csr_rvalid     output 1     n/a           92.2          BUFx2
 csr_wdata      input  32    0.73 to 0.92  n/a           BUFx2
-csr_wready     output 1     n/a           184.3         BUFx6f
-csr_wstrb      input  4     0.76 to 0.88  n/a           BUFx2
-csr_wvalid     input  1     0.81          n/a           BUFx2
-dbg_trig       input  1     0.79          n/a           BUFx2
+csr_wready     output 1     n/a           92.2          BUFx2
+csr_wstrb      input  4     0.73 to 0.87  n/a           BUFx2
+csr_wvalid     input  1     0.84          n/a           BUFx2
+dbg_trig       input  1     0.74          n/a           BUFx2
 frm_cmd_frame  output 16    n/a           92.2          BUFx2
-frm_cmd_ready  input  1     0.74          n/a           BUFx2
+frm_cmd_ready  input  1     0.80          n/a           BUFx3
 frm_cmd_valid  output 1     n/a           92.2          BUFx2
 frm_cmd_write  output 1     n/a           92.2          BUFx2
 frm_rd_data    input  128   0.69 to 0.79  n/a           BUFx2
@@ -431,40 +435,40 @@ frm_rd_valid   input  1     0.69          n/a           BUFx2
 frm_wr_data    output 128   n/a           92.2          BUFx2
 frm_wr_discard output 1     n/a           92.2          BUFx2
 frm_wr_last    output 1     n/a           92.2          BUFx2
-frm_wr_ready   input  1     0.72          n/a           BUFx2
+frm_wr_ready   input  1     1.36          n/a           BUFx6f
 frm_wr_valid   output 1     n/a           92.2          BUFx2
 frm_wrsp_ready output 1     n/a           92.2          BUFx2
 frm_wrsp_valid input  1     0.70          n/a           BUFx2
-frz_ack        input  64    0.70 to 1.56  n/a           BUFx2
+frz_ack        input  64    0.71 to 1.53  n/a           BUFx2
 frz_clk_en     output 64    n/a           92.2          BUFx2
 noc_araddr     output 40    n/a           92.2 to 184.3 BUFx2, BUFx4
 noc_arlen      output 8     n/a           92.2 to 184.3 BUFx2, BUFx4
-noc_arready    input  1     0.75          n/a           BUFx2
+noc_arready    input  1     0.73          n/a           BUFx2
 noc_arvalid    output 1     n/a           92.2          BUFx2
 noc_awaddr     output 40    n/a           92.2 to 184.3 BUFx2, BUFx4
 noc_awlen      output 8     n/a           92.2 to 184.3 BUFx2, BUFx4
-noc_awready    input  1     0.74          n/a           BUFx2
+noc_awready    input  1     0.75          n/a           BUFx2
 noc_awvalid    output 1     n/a           92.2          BUFx2
 noc_bready     output 1     n/a           92.2          BUFx2
-noc_bresp      input  2     0.78 to 0.81  n/a           BUFx2
-noc_bvalid     input  1     0.77          n/a           BUFx2
-noc_rdata      input  128   0.72 to 1.00  n/a           BUFx2
+noc_bresp      input  2     0.77 to 0.81  n/a           BUFx2
+noc_bvalid     input  1     0.79          n/a           BUFx2
+noc_rdata      input  128   0.72 to 1.02  n/a           BUFx2
 noc_rready     output 1     n/a           92.2          BUFx2
-noc_rresp      input  2     0.71 to 0.92  n/a           BUFx2
-noc_rvalid     input  1     0.85          n/a           BUFx2
+noc_rresp      input  2     0.71 to 0.93  n/a           BUFx2
+noc_rvalid     input  1     0.86          n/a           BUFx2
 noc_wdata      output 128   n/a           92.2          BUFx2
 noc_wlast      output 1     n/a           92.2          BUFx2
-noc_wready     input  1     0.74          n/a           BUFx2
+noc_wready     input  1     0.75          n/a           BUFx2
 noc_wstrb      output 16    n/a           92.2          BUFx2
 noc_wvalid     output 1     n/a           92.2          BUFx2
 rst_cfg_n      input  1     0.69          n/a           BUFx2
-rst_core_n     input  1     1.61          n/a           BUFx6f
-rst_ctl_n      input  1     0.73          n/a           BUFx2
-rst_noc_n      input  1     0.73          n/a           BUFx2
-scan_clk       input  1     11.90         n/a           clock tree
+rst_core_n     input  1     0.98          n/a           BUFx3
+rst_ctl_n      input  1     0.81          n/a           BUFx2
+rst_noc_n      input  1     1.21          n/a           BUFx4f
+scan_clk       input  1     12.47         n/a           clock tree
 scan_en        input  1     0.73          n/a           BUFx4
-scan_in        input  16    0.79 to 1.35  n/a           BUFx4
-scan_mode      input  1     0.95          n/a           BUFx4
+scan_in        input  16    0.80 to 1.30  n/a           BUFx4
+scan_mode      input  1     0.94          n/a           BUFx4
 scan_out       output 16    n/a           184.3         BUFx4
 ============== ====== ===== ============= ============= ===============
 
@@ -506,38 +510,36 @@ uncertainty is 8 ps on every clock in both.
 
 For balancing at the top level, the insertion delay from each clock port to the block's
 registers is given in the following table, as late arrivals with derates from the clock
-report of run 027 (``make clock-report`` on the layout, with the sign-off extraction of
+report of run 029 (``make clock-report`` on the layout, with the sign-off extraction of
 each corner). Both grades share the clock trees and these figures. clk_ctl counts from the
 clk_core port through the divider. The scan_clk row is that of shift mode, in which
 scan_clk reaches every register through the four tree multiplexers and is judged as one
-domain over all 16,942 sinks, with each tree's share listed only as information.
+domain over all 16,940 sinks, with each tree's share listed only as information.
 
 ============ ======== ======== ======== ======== ======== ======== ======== ======== ========
 Clock        SS mean  SS max   SS skew  TT mean  TT max   TT skew  FF mean  FF max   FF skew
 ============ ======== ======== ======== ======== ======== ======== ======== ======== ========
-clk_core     244.8    285.0    55.3     188.5    216.4    40.5     158.9    180.4    32.9
-clk_ctl      259.0    263.0    10.6     193.5    196.4    8.1      158.6    160.9    6.8
-clk_cfg      162.4    165.9    16.1     125.6    128.0    11.4     106.5    108.9    9.4
-clk_noc      166.8    176.6    20.2     124.8    133.1    16.3     102.6    110.3    14.4
-scan_clk     279.0    316.5    66.8     214.4    244.1    50.1     180.1    204.7    39.1
+clk_core     251.6    296.6    61.5     193.7    234.6    53.7     163.2    202.5    51.3
+clk_ctl      271.1    273.7    4.6      203.7    205.6    4.4      167.4    170.1    5.7
+clk_cfg      156.5    162.7    10.5     118.8    125.2    11.7     99.1     105.5    12.9
+clk_noc      167.1    172.6    11.3     125.9    131.9    10.8     104.2    110.7    10.9
+scan_clk     286.2    335.3    66.6     219.4    268.9    64.6     183.9    232.9    62.5
 ============ ======== ======== ======== ======== ======== ======== ======== ======== ========
 
 Every row lies within the skew and insertion limits of the Block Specification, section
-8.4, and the clock report passed in both modes at every corner in run 027. The clk_core
+8.4, and the clock report passed in both modes at every corner in run 029. The clk_core
 tree sets the latest scan_clk arrival at every corner.
 
 The arrival of the rising edge of clk_ctl_out at its own output port, early and late, is
-given in the following table in ps, from the read-back of run 027 with the sign-off
+given in the following table in ps, from the read-back of run 029 with the sign-off
 extraction. The rising edge arrives at the same time in both grades, and the functional
-views carry the same arrivals in their clk_ctl_out arc, within 1.0 ps. The reset bound of
-section 7 rests on the early arrival, which the clock report holds at 200 ps or more at
-every corner (390.3, 283.6 and 221.7 ps in run 027).
+views carry the same arrivals in their clk_ctl_out arc, within 1.0 ps.
 
 =========== ========== ========== ==========
 Arrival     SS         TT         FF
 =========== ========== ========== ==========
-Early       391.3      284.6      222.7
-Late        449.5      325.4      253.3
+Early       373.3      271.5      212.7
+Late        428.1      310.0      241.6
 =========== ========== ========== ==========
 
 6. Resets
@@ -560,11 +562,10 @@ rst_noc_n    clk_noc     The NoC access unit
 ============ =========== ============================================================
 
 clk_core must run while rst_core_n is released, because clk_ctl_out starts again only on
-clk_core edges after that release (Interface and Register Description, section 3.1), and
-the AXI4-Lite readies rise on the second clk_ctl_out edge after it. The AXI4-Lite slave
-takes a request only on a clk_ctl_out edge at which its ready is high at the pin, so the
-master may hold a request across a core reset and gets one response to it after the
-readies rise (section 12 gives the limit at the start of the reset). The effect of each
+clk_core edges after that release (Interface and Register Description, section 3.1). The
+AXI4-Lite slave takes a request exactly on a clk_ctl_out edge at which the master sees its
+ready high, so the master may hold a request across a core reset at any instant and gets
+one response to it. The effect of each
 reset alone is given in the Interface and Register Description, sections 3.2 and 3.3. In
 shift mode each synchronized reset follows its port, and the reset synchronizers are the
 only registers outside the scan chains.
@@ -588,22 +589,20 @@ Debug trigger       clk_core    470          0
 
 The budgets are the same in ps in both grades. frz_ack and the four resets are asynchronous
 and bounded inside the block, with clock latency ignored, as listed in the following table.
-The path from rst_core_n to the AXI4-Lite outputs takes a clk_core period plus the least
-clk_ctl_out latency to its pin (200 ps) less the clk_ctl setup uncertainty, and the path
-from rst_ctl_n one clk_ctl period (Block Specification, section 12.1). Both bounds include
-the 750 ps output budget.
+The path from rst_ctl_n to the AXI4-Lite outputs takes one clk_ctl period, which includes
+the 750 ps output budget (Block Specification, section 12.1). No path runs from rst_core_n
+to the AXI4-Lite outputs.
 
 =================================================== ============ ============
 Paths                                               1.25 GHz     1.0625 GHz
 =================================================== ============ ============
-rst_core_n to the AXI4-Lite readies and valids      952 ps       1,084.7 ps
 rst_ctl_n to the AXI4-Lite readies and valids       1,600 ps     1,882.353 ps
 Every other path from frz_ack and the resets        800 ps       941.176 ps
 =================================================== ============ ============
 
-In the 1.25 GHz grade the tightest output path of the sign-off at SS is the bounded path
-from rst_core_n to csr_wready, at +32.4 ps. In the 1.0625 GHz grade it is the path to
-noc_araddr[17], at +157.6 ps (run 027). In shift mode every timed port has 4000 ps each
+In the 1.25 GHz grade the tightest output path of the sign-off at SS is the path to
+frz_clk_en[16], at +84.8 ps (run 029). In the 1.0625 GHz grade it is the path to
+noc_wdata[93], at +162.4 ps (run 029). In shift mode every timed port has 4000 ps each
 way, 40% of the scan_clk period, and a load of 4 fF except the AXI4 and freeze ports.
 
 8. Scan
@@ -613,7 +612,7 @@ The block has 16 scan chains, from scan_in[i] to scan_out[i], shifted on scan_cl
 scan_mode and scan_en at 1. Each chain is ordered by clock domain, and a lockup latch on the
 launching clock stands at each change of domain. Within each run between lockup latches the
 registers are ordered by clock leaf (Block Specification, section 9). The chains are listed
-in the following table, from the scan shift check of ``make signoff`` in run 027, which
+in the following table, from the scan shift check of ``make signoff`` in run 029, which
 traced every chain and shifted a pattern through each in simulation.
 
 ============= ========== ============= ==============================================
@@ -634,26 +633,25 @@ of hold uncertainty on scan_clk, at a 10 ns period.
 =================
 
 The sign-off IR check of each grade feeds each rail from the whole length of its M9 straps
-at 0.70 V. The worst drops inside the block that it found in run 027 are listed in the
+at 0.70 V. The worst drops inside the block that it found in run 029 are listed in the
 following table, with what is left to the top level of each rail.
 
 ===== ================ ================= ================ =================
 Rail  Drop, 1.25 GHz   Left for top,     Drop, 1.0625 GHz Left for top,
                        1.25 GHz                           1.0625 GHz
 ===== ================ ================= ================ =================
-VDD   11.2 mV (1.59%)  9.8 mV (1.41%)    9.6 mV (1.37%)   11.4 mV (1.63%)
-VSS   12.3 mV (1.76%)  8.7 mV (1.24%)    10.7 mV (1.52%)  10.3 mV (1.48%)
+VDD   13.5 mV (1.93%)  7.5 mV (1.07%)    11.6 mV (1.65%)  9.4 mV (1.35%)
+VSS   12.8 mV (1.83%)  8.2 mV (1.17%)    11.0 mV (1.56%)  10.0 mV (1.44%)
 ===== ================ ================= ================ =================
 
-In both grades the worst VDD point is the register u_mask_cache.read_data_q[34] at (72.5,
-118.0) um and the worst VSS point the register u_staging_banks.wr_free_q[0] at (89.5,
-139.9) um.
+In both grades the worst point of both rails is the clock leaf buffer
+clkbuf_leaf_16__018235_ at (72.5, 121.8) um on VDD and (72.5, 121.5) um on VSS.
 
 The limit is 3% of the supply on each rail, 21.0 mV, for the block and the top together.
 The drops add, so the top level may lose no more than the column "Left for top" between its
 supply and the block's M9 straps, and a top that takes either grade keeps to the 1.25 GHz
-figures. The block's figures rest on a total power of 35.16 mW in the 1.25 GHz grade and
-31.21 mW in the 1.0625 GHz grade, and on an SRAM power estimate of 1.41 and 1.2 mW in
+figures. The block's figures rest on a total power of 34.94 mW in the 1.25 GHz grade and
+30.99 mW in the 1.0625 GHz grade, and on an SRAM power estimate of 1.41 and 1.2 mW in
 every macro. The power grid is that of release 2.0.
 
 10. Restore check
@@ -663,7 +661,7 @@ A restore first checks the table and masks against RESTORE_BITS (Interface and R
 Description, section 5.3), and freezes the fabric only when the check passes. The check
 takes 24 clk_core cycles for each table entry. A full table of 256 entries takes 6,158
 cycles (4.9 us at 800 ps, 5.8 us at 941.176 ps) from the CTRL write response to the fall of
-the freeze enables, in the bench of both sign-off runs of run 027, within the bound that
+the freeze enables, in the bench of both sign-off runs of run 029, within the bound that
 section 5.3 gives for a passing or a failing check. A restore that fails the check ends
 with STATUS.CODE 5 or 8, no region frozen, no image beat read and no frame read or
 written. The fabric therefore keeps its state, and software can correct the table, masks
@@ -684,24 +682,11 @@ timing views do not rest on these views.
 
 The following limits and open items apply to the hand-off of both grades.
 
-- rst_core_n is asynchronous, and the AXI4-Lite readies fall with the core's synchronized
-  reset without a clock edge, through the asynchronous clears of two reset synchronizers.
-  They reach the pins up to 776 ps after rst_core_n at SS, where the constraints allow 202
-  ps (a miss of 573.7 ps at 1.25 GHz and 441.0 ps at 1.0625 GHz, which the sign-off's
-  timing does not see, since it takes no path through an asynchronous clear). For an
-  assertion from 810 to 127 ps before the clk_core edge that launches a clk_ctl_out rising
-  edge (SS), the slave can take a request on that edge with its ready already low at the
-  pin, and answers it twice once the master offers it again. A master that samples the
-  readies more than 36 to 90 ps ahead of its edge can instead count a request as taken
-  that the slave never answers (Interface and Register Description, section 3.2, Ocelot-
-  SRE Design Review, row F2, and run 028). Assert rst_core_n only while the AXI4-Lite
-  master offers no request, from the clk_ctl_out edge before the assertion until the reset
-  has ended.
-- The three AXI4-Lite capture flags take core_live on a data input, which the reset scheme
-  of the sign-off's crossings check refuses. Both sign-off configurations list them as a
-  crossing of their own, with the reason that the fall of core_live can meet only the last
-  clk_ctl rising edge after rst_core_n is asserted, after which clk_ctl stops until the
-  reset has ended. The sign-off takes that entry without verifying its structure.
+- The arcs of the views from rst_ctl_n to the AXI4-Lite readies and valids run through
+  the reset synchronizer's scan multiplexer, which scan_mode = 0 makes false: 378.7 ps at
+  SS to csr_bvalid, where the fall through the synchronizer's asynchronous clear takes
+  667.8 ps to csr_rvalid (``make ready-window``, run 029), within the bound of section 7.
+  The master is reset with rst_ctl_n, so the top times nothing across these arcs.
 - The views keep three constraints for the top level that a timing view cannot carry: the
   clk_ctl_out clock definition, the AXI4-Lite multicycles and the clk_ctl setup
   uncertainty (section 2.5). The AXI4-Lite arcs read pessimistic by the block's clock

@@ -197,8 +197,9 @@ rst_noc_n    Resets the AXI4 master side and clears its owed transfers. The NoC 
              rst_noc_n is asserted, ends with code 3.
 ============ ====================================================================
 
-No port accepts a transfer while its own domain or the core domain is in reset: every
-ready output of that port is low, and no new transfer is offered. A transfer that was
+No port accepts a transfer while its own domain is in reset, and the frame port and the
+AXI4 master accept none while the core domain is in reset either: every ready output of
+the port is low, and no new transfer is offered. A transfer that was
 already offered when rst_core_n was asserted stays offered until the partner takes it,
 because AXI4 and the frame port forbid withdrawing a valid. The outside AXI4-Lite master
 must be reset with rst_ctl_n, because a transfer in progress is forgotten by the slave. A
@@ -217,8 +218,10 @@ or two for an assertion within the setup and hold window of a clk_core edge, sec
 after it is offered. While clk_ctl_out is stopped, the slave's outputs hold the values of
 the last edge and no transfer can complete. A ready that was high at that edge stays high,
 and a request that the master holds is then taken on the first clk_ctl_out rising edge
-after the release. A ready that was withdrawn rises again on the second rising edge after
-the release, so a held request is taken on the third.
+after the release. A ready that the slave withdrew for the core reset rises again on the
+second rising edge after the release, so a held request is taken on the third. A ready
+that was low for its own off cycle, where the slave had not sampled the core's reset
+before the clock stopped, rises on the first edge after the release.
 
 Each request that the slave takes is answered once, after the reset ends when the clock
 has stopped first. A register read or write is answered normally. A command write (CTRL

@@ -639,7 +639,9 @@ not touch and firm, so that no later repair removes, resizes or moves it. A scan
 keeps the stitching's own buffer at the chain's last register and gains a port buffer. In
 the layout of release 1.0 the repair after the clock tree had removed three scan input
 buffers, which release 1.1 placed again by an ECO. The limit is checked for every data port
-on the final layout.
+on the final layout. scan_mode and scan_en are constant under case analysis in both modes,
+so timing repair takes their nets as untimed. The repair after the clock tree therefore
+also repairs their nets for slew and load with the case analysis lifted.
 
 Release 1.2 adds the restore check (section 2.5) by a functional ECO on the release 1.1
 database, which keeps its floorplan, pins, clock trees and every start cell in place. The
@@ -1325,33 +1327,32 @@ those of the trial layouts on the mended RTL (run 027).
 ------------
 
 The layout's figures against the plan are listed in the following table, from the
-sign-off runs and the project checks of run 027, at each grade.
+sign-off runs and the project checks of run 029, at each grade.
 
 =========================== ============ ============ ============ ============
 Figure                      Planned 3.1  Release 3.1  Bound 2.1    Release 2.1
 =========================== ============ ============ ============ ============
-Setup slack at SS, ps       +30          +32.4        0            +145.5
-Hold slack at FF, ps        +10          +7.4         0            +7.4
-Hold cells, share of area   4.0%         2.76%        10%          2.76%
-SLVT share                               5.69%        28%          5.69%
-Cell area, um2              10,050       9,903.8      10,300       9,903.8
-Synthesized cells           47,487       47,380       47,550       47,380
-Power, mW                   35.4         35.16        32.5         31.21
+Setup slack at SS, ps       +30          +52.8        0            +162.4
+Hold slack at FF, ps        +10          +9.8         0            +9.8
+Hold cells, share of area   4.0%         3.76%        10%          3.76%
+SLVT share                               3.32%        28%          3.32%
+Cell area, um2              10,050       10,053.0     10,300       10,053.0
+Synthesized cells           47,487       47,335       47,550       47,335
+Power, mW                   35.4         34.94        32.5         30.99
 Macro power, mW             20.2         19.96        18.0         17.31
-Static IR drop              1.6%         1.76%        3%           1.52%
+Static IR drop              1.6%         1.93%        3%           1.65%
 =========================== ============ ============ ============ ============
 
-Every bound that the sign-off times is met at both grades. The sign-off's timing takes no
-path through an asynchronous clear, so it timed the bound of section 12.1 on rst_core_n to
-the AXI4-Lite outputs only through the reset synchronizers' scan multiplexers, whose arcs
-from rst_core_n scan_mode = 0 makes false. Through the clears, that path misses the bound
-by 573.7 ps at SS in the 1.25 GHz grade and 441.0 ps in the 1.0625 GHz grade, the paths
-to the slave's capture registers miss their bound of one clk_core period by up to 229.5
-ps, and the captures fall later than the pins (make ready-window, run 028). Every other
-path from a reset port meets its bound through the clears. Interface and
-Register Description, section 3.2, gives the windows and the rule for the top.
+Every bound that the sign-off times is met at both grades. The worst setup path at every
+corner is the debug trigger's input to its register, under its 470 ps budget, and the worst
+hold path is a scan shift path at FF, at 9.8 ps just under the 10 ps margin of the repair
+after routing. The cell area came out 3.0 um2 over its plan and 247 um2 inside its bound, and the
+IR drop 0.33 points over its plan and 1.07 points inside its limit.
 
-The hold slack came out 2.6 ps below its plan, on the
-path from a staging write data register of pair b01 to u_stage_b0, which is timed through
-the SRAM's typical-only view. The hold cells take 1.18 points less of the cell area than
-in release 3.0 (4,158 cells), and the IR drop at 800 ps stays 1.24 points inside its limit.
+``make ready-window`` finds no path from rst_core_n to an AXI4-Lite output or to a clk_ctl
+register but core_ready_q at any corner of either grade, each ready pin and capture on its
+own ready register, and the fall of rst_ctl_n through its synchronizer's clear at the
+outputs within its bound, with 182.2 ps to spare at SS in the 1.25 GHz grade (csr_rvalid,
+667.8 ps). The loads of core_ready_q have 1,039.8 ps of setup slack at SS in the 1.25 GHz
+grade. ``make ready-sim`` passes all 192 cases at SS and FF in the 1.25 GHz grade and at
+SS in the 1.0625 GHz grade.
