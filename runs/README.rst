@@ -36,6 +36,7 @@ No. Commit       Stage reached                WNS (ps)  TNS (ps)  Hold    Overfl
 026 e29154d      Hold trace, proofs, coverage +33.0     0         +10.6   1 track  0     10016 um2
 027 634f8cf      Port mends, clean clone      +32.4     0         +7.4    n/a      0     9904 um2
 028 2b564d2      Bench gaps, reset window     +32.4     0         +7.4    n/a      0     9904 um2
+029 8a17a33      AXI4-Lite readies, layout    +52.8     0         +9.8    n/a      0     10053 um2
 === ============ ============================ ========= ========= ======= ======== ===== =========
 
 Run 001 and 002 are recorded in the trial placement record. Run 004 is the first whole
@@ -95,6 +96,12 @@ Run 028 closed the bench gaps of review rows E4, E5, E10 and F1 on the same layo
 found with ``make ready-window`` that the path from rst_core_n through the reset
 synchronizers' asynchronous clears to the AXI4-Lite readies misses its bound by 573.7 ps
 at SS, which the sign-off's timing, and so the row's WNS, does not include.
+Run 029 made the AXI4-Lite readies and their captures change only on clk_ctl edges, so
+that master and slave agree on every transfer at a core reset, checked the structure with
+``make ready-window`` and the transfers with a simulation of the routed netlist with its
+delays (``make ready-sim``), and laid the block out again. The first build failed the
+sign-off's slew check on the scan_mode net, which the post-CTS repair now mends, and the
+second gave SIGNOFF PASS at both grades.
 
 From run 005 on, WNS, TNS and hold are the sign-off command's worst figures over
 both modes and all three corners, the DRC count is the rule deck's markers of classes that

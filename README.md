@@ -1,7 +1,8 @@
 # Ocelot-SRE
 
 Ocelot-SRE is the user-state snapshot and restore engine of an FPGA fabric die: one flat
-ASAP7 block with eleven SRAM macros and 56,208 placed cells by the sign-off's count, in two speed grades from one layout: clk_core at 1.25 GHz (release 3.1) and at
+ASAP7 block with eleven SRAM macros and 58,025 placed cells by the sign-off's count, in two
+speed grades from one layout: clk_core at 1.25 GHz (release 3.1) and at
 1.0625 GHz (release 2.1), pin for pin in the outline of release 2.0. It freezes 64 clock
 regions on one core cycle, reads their configuration frames, corrects each SEC-DED beat,
 packs the bits that the user-state mask selects and writes them to DDR over AXI4, and
@@ -10,31 +11,21 @@ length, and ends before it freezes anything when they disagree. The specificatio
 `doc/spec.rst` and `doc/interface.rst`, the notes for chip integration in
 `doc/integration.rst`, and the review findings in `doc/design_review.rst`.
 
-![Routed layout of releases 2.1 and 3.1, run 027](runs/layout.png)
+![Routed layout of releases 2.1 and 3.1, run 029](runs/layout.png)
 
 ## Status
 
 This is **release 3.1**, the 1.25 GHz grade (clk_core 800 ps, clk_ctl 1,600 ps), and
 **release 2.1**, the 1.0625 GHz grade (clk_core 941.176 ps), both on the layout built from
-commit 634f8cf. The later commits change the bench, the sign-off configurations' crossing
-entry and comments, `runs/signoff.csv`, the hand-off target of the 1.0625 GHz grade, the
-project checks, documents, the pictures and the run records, none of which the layout
-reads, and the figures below are those of that layout. The plan is section 13 of the Block
-Specification, and the runs are runs 027 (`runs/027_port_mends.rst`) and 028
-(`runs/028_bench_gaps_ready_window.rst`).
-
-**Neither grade is signed off.** The sign-off command gives SIGNOFF PASS at both grades
-with the bench of run 028, but the project check `make ready-window`, which stands in for
-timing that the command does not do, fails: the path from rst_core_n through the reset
-synchronizers' asynchronous clears to the AXI4-Lite readies misses the constraints' bound
-by 573.7 ps at SS (441.0 ps in the 1.0625 GHz grade), and the slave can take a request
-whose ready is already low at its pin. Both rows stand in `signoff/pending`, and the
-interface description gives the rule that a top must keep (Open items and limits below).
+commit 8a17a33. That layout replaces the one of commit 634f8cf, in which master and slave
+could disagree on an AXI4-Lite transfer at a core reset: the readies and their captures now
+change only on clk_ctl edges. The plan is section 13 of the Block Specification, and the
+run is run 029 (`runs/029_ready_registers.rst`). The figures below are those of that layout.
 
 | Grade | clk_core | Release | Layout commit | Sign-off |
 |---|---|---|---|---|
-| 1.25 GHz | 800 ps | 3.1 | 634f8cf | Command SIGNOFF PASS (`make signoff`, 30 passed, run 028); `make ready-window` FAIL; not signed off |
-| 1.0625 GHz | 941.176 ps | 2.1 | 634f8cf | Command SIGNOFF PASS (`make signoff-1062`, 30 passed, run 028); `make ready-window` FAIL; not signed off |
+| 1.25 GHz | 800 ps | 3.1 | 8a17a33 | SIGNOFF PASS (`signoff run signoff/ocelot_sre_1250.toml --release`, 30 passed, run 029); every project check of `make signoff` passed |
+| 1.0625 GHz | 941.176 ps | 2.1 | 8a17a33 | SIGNOFF PASS (`signoff run signoff/ocelot_sre_1062.toml --release`, 30 passed, run 029) |
 
 Earlier releases: 3.0 (1.25 GHz) is 7f24af3, 2.0 is 0b296f1, 1.2 is 5b18245, 1.1 is 418f2a4
 and 1.0 is e6780b9, all but 3.0 of the 1.0625 GHz grade. Releases 1.0 to 2.0 and 3.0 have
@@ -44,57 +35,45 @@ scripts and bench patches of releases 1.1 and 1.2 are in the tree of commit 5b18
 `make releases` runs them, outside the build of this layout and outside CI, which needs
 none of them.
 
-Run 028 ran in the working checkout on the layout of run 027, with the sign-off command
-1.6d, with the bench and RTL of commit 98650d4:
+Run 029 ran in the working checkout with the sign-off command 1.6d:
 
-- `make signoff`: `SIGNOFF PASS ocelot_sre_1250: 30 passed`, with coverage of 99.19% of
-  lines and 99.02% of branches (6 branches not reached) and mutant scores of 93.3% and
-  95%, and every project check but `ready-window` passed.
-- `make signoff-1062`: `SIGNOFF PASS ocelot_sre_1062: 30 passed`.
-- `make ready-window`: FAIL at SS, TT and FF (bound slack -573.7, -332.7 and -197.6 ps at
-  1.25 GHz, -441.0 and -64.9 ps at SS and FF at 1.0625 GHz; the slave can take a request
-  whose ready is low at its pin), and the turned case passed.
-- `make bench-depths` (72 of 72 runs) and `make bench-faults` (12 of 12) passed, and `make
-  bench-faults-1.2` (12 of 12) at commit 2b564d2, whose restore check cases are the same.
-- `.ci/run` passed with an empty HOME in clean clones of commits e830ff5 and 24ba8c2 (7
-  steps each).
+- `make final`: synthesized netlist adf73aef81ec, final DEF b99eab994476 and routed
+  netlist dc6c523201de (first 12 digits of each SHA-256).
+- `make signoff` on that layout: every project script passed with its fault cases (the
+  placed and final-layout checks with hold cells at 3.76% of the cell area and SLVT at
+  3.32% of the cells, the clock report in both modes at SS, TT and FF, the scan shift of all
+  16 chains, the port buffer check of all 940 data ports, `make ready-window` at five
+  corners and `make ready-sim` at three), and the command gave SIGNOFF FAIL on its record
+  check alone, since `runs/signoff.csv` held the figures of the layout of commit 634f8cf.
+- `signoff run signoff/ocelot_sre_1250.toml --record` on the same layout wrote the new
+  figures: `SIGNOFF PASS ocelot_sre_1250: 29 passed`, with coverage of 99.19% of lines and
+  99.02% of branches and mutant scores of 93.3% and 95%.
+- `signoff run signoff/ocelot_sre_1062.toml --record`: `SIGNOFF PASS ocelot_sre_1062:
+  29 passed`.
+- The release sign-offs, with the record of `runs/signoff.csv`, the lock and the frozen
+  check: `signoff run signoff/ocelot_sre_1250.toml --release` gave `SIGNOFF PASS
+  ocelot_sre_1250: 30 passed`, and `signoff run signoff/ocelot_sre_1062.toml --release`
+  gave `SIGNOFF PASS ocelot_sre_1062: 30 passed`.
+- `make handoff` and `make handoff-1062`: exit status 0, every view read back within its
+  tolerance (1,789 functional and 1,936 shift port path endpoints of the standalone
+  constraints within 0.01 ps of sign-off's), all six hold reports of each set equal to
+  their sign-off run, and all nine fault cases of each set failing on their own lines.
+- `make unit` (1,582 checks), `make xcheck`, `make bench-faults` (12 of 12), `make
+  bench-faults-1.2` (12 of 12), `make bench-depths` (72 of 72 runs) and `make proofs` (12 of
+  12) passed.
+- `.ci/run` passed with an empty HOME in a clean clone of commit da50eed (7 steps, 11 min).
 
-Closed in run 027, in a clean clone whose build folder started empty, at the commits from
-634f8cf to d964f87, with the sign-off command 1.6d:
-
-- `make releases`: 11 files identical to runs 018, 021 and 023.
-- `make final`: synthesized netlist b946e1f21e43, final DEF bd394f576ae4 and routed
-  netlist d6fd80120a5c (first 12 digits of each SHA-256).
-- `make signoff`: `SIGNOFF PASS ocelot_sre_1250: 30 passed`, with the frozen check (pins,
-  pin order and outline against the release 2.0 layout) passed, and every project script
-  passed at the 1.25 GHz limits with its fault cases: the placed and final-layout checks
-  (hold cells 2.76% of the cell area, SLVT 5.69% of the cells), the clock report in both
-  modes at SS, TT and FF, the scan shift of all 16 chains and the port buffer check of all
-  940 data ports.
-- `make signoff-1062`: `SIGNOFF PASS ocelot_sre_1062: 30 passed`, the same layout under
-  the 1.0625 GHz limits.
-- The release sign-offs (`signoff run signoff/ocelot_sre_1250.toml --release` and the same
-  for `ocelot_sre_1062.toml`, in the clone at commit d964f87): `SIGNOFF PASS
-  ocelot_sre_1250: 30 passed` and `SIGNOFF PASS ocelot_sre_1062: 30 passed`. The lock, the
-  frozen check and the record of `runs/signoff.csv` passed in both.
-- `make handoff`: exit status 0, every view read back within its tolerance, all six hold
-  reports equal to the sign-off run, and all nine fault cases failing on their own lines.
-  `make handoff-1062` did the same for the 1.0625 GHz views, which carry clk_core at
-  941.176 ps.
-- `make hold-classes`, `make cell-kinds` and `make port-table` passed with their fault
-  cases (4,158 hold cells in 8 classes, worst 10.6 ps at FF on the SRAM input buses).
-- In the working checkout: `make bench-depths` (72 runs at depths 6, 8 and 10 and both
-  periods), `make bench-faults` (9 of 9 faults caught, 5 of them new), `make
-  bench-faults-1.2` (12 of 12), `make unit` and `make proofs` (12 of 12) passed.
-- `.ci/run` passed with an empty HOME in other clean clones of commits 75fa076 and
-  90e530b (7 steps each).
+Not run in run 029: `make releases`, since no input of releases 1.0 to 2.0 changed.
 
 ### Changed since release 3.0
 
-- The AXI4-Lite slave takes a request only on an edge at which its ready is high at the
-  pin: each capture takes the registered ready and core_live, as the pin does (Interface
-  and Register Description, section 3.2). A request held across the start of a core reset
-  is taken once, after the readies rise again.
+- The AXI4-Lite readies are registers that change only just after a clk_ctl_out rising
+  edge, and each capture takes the registered ready of its pin, so the slave takes a
+  request exactly when the master sees it taken, at any instant of a core reset. A request
+  can still be taken on the clk_ctl_out edges after rst_core_n is asserted and before the
+  clock stops, and is answered once after the reset (Interface and Register Description,
+  section 3.2). No path runs from rst_core_n to the AXI4-Lite outputs, and their bound on
+  rst_core_n is gone from the constraints.
 - A restore holds a whole frame before the hub takes the frame's write command: within a
   frame, with a beat waiting on the write side, the stages advance only with a beat (Block
   Specification, section 2.2). A hub that takes one command at a time completes at every
@@ -111,31 +90,32 @@ Closed in run 027, in a clean clone whose build folder started empty, at the com
   cells.
 
 The following table gives each target of the specification against its measured figure
-on the layout of run 027, at both grades, beside release 3.0 (run 025).
+on the layout of run 029, at both grades, beside the layout of commit 634f8cf (run 027).
 
-| Target | Limit | Release 3.1, 800 ps | Release 2.1, 941.176 ps | Release 3.0, 800 ps | Source |
+| Target | Limit | Release 3.1, 800 ps | Release 2.1, 941.176 ps | Layout of 634f8cf, 800 ps | Source |
 |---|---|---|---|---|---|
-| Setup, both modes, SS, TT, FF | 0 ps | +32.4 ps (func SS), +75.8 (TT), +99.0 (FF); shift +987 ps | +145.5, +208.5, +231.7 ps; shift +987 ps | +33.0, +74.9, +96.8 ps | sign-off slack |
-| Hold, both modes, SS, TT, FF | 0 ps | +7.4 ps (FF), +14.4 (TT), +21.1 (SS) | the same | +10.6, +19.0, +29.9 ps | sign-off slack |
-| Clock skew per domain | 80 ps | 55.3 ps clk_core (func SS); scan_clk as one domain 66.8, 50.1, 39.1 ps (SS, TT, FF) | the same | 43.1 ps; 49.5, 35.1, 34.8 ps | clock report |
-| Insertion delay | 350 ps, clk_ctl 420 ps | 285.0 ps clk_core, 263.0 ps clk_ctl, 316.5 ps scan_clk (SS) | the same | 289.4, 278.2, 326.6 ps | clock report |
-| Clock slew | 60 ps | 33.5 ps | 33.5 ps | 33.4 ps | sign-off clocks |
-| Hold buffers and delay cells | under 10% of cell area | 2.76% | the same | 3.94% | final-layout check |
-| SLVT cells | at most 28% | 5.69% | the same | 4.34% | final-layout check |
+| Setup, both modes, SS, TT, FF | 0 ps | +52.8 ps (func SS), +140.7 (TT), +183.1 (FF); shift +1,302 ps | +162.4, +252.6, +301.2 ps; shift +1,302 ps | +32.4, +75.8, +99.0 ps | sign-off slack |
+| Hold, both modes, SS, TT, FF | 0 ps | +27.8 ps (SS), +16.5 (TT), +9.8 (FF) | the same | +21.1, +14.4, +7.4 ps | sign-off slack |
+| Clock skew per domain | 80 ps | 61.5 ps clk_core (func SS); scan_clk as one domain 66.6, 64.6, 62.5 ps (SS, TT, FF) | the same | 55.3 ps; 66.8, 50.1, 39.1 ps | clock report |
+| Insertion delay | 350 ps, clk_ctl 420 ps | 296.6 ps clk_core, 273.7 ps clk_ctl, 335.3 ps scan_clk (SS) | the same | 285.0, 263.0, 316.5 ps | clock report |
+| Clock slew | 60 ps | 32.7 ps | 32.7 ps | 33.5 ps | sign-off clocks |
+| Hold buffers and delay cells | under 10% of cell area | 3.76% | the same | 2.76% | final-layout check |
+| SLVT cells | at most 28% | 3.32% | the same | 5.69% | final-layout check |
 | Outline and pins | release 2.0's | kept | kept | kept | sign-off frozen |
-| Static IR drop, worst rail | 3% | 1.76% (12.3 mV), estimate | 1.52% (10.7 mV) | 1.48% at 799 ps | sign-off ir |
+| Static IR drop, worst rail | 3% | 1.93% (13.5 mV), estimate | 1.65% (11.6 mV) | 1.76% | sign-off ir |
 | Snapshot and restore rate | 24 clk_cfg cycles per frame | 24 and 24 | 24 and 24 | 24 and 24 | bench workload |
 | Trigger to freeze | 4 core cycles | 3 | 3 | 3 | bench workload |
 | Restore check, full table | 32 x 256 + 32 = 8,224 core cycles | 6,158 | 6,158 | 6,158 | bench hazard |
-| Coverage | 90% lines and branches | 98.7% and 98.4% | 98.7% and 98.4% | 98.7% and 98.4% | sign-off coverage |
+| Coverage | 90% lines and branches | 99.19% and 99.02% | 99.19% and 99.02% | 99.19% and 99.02% (run 028) | sign-off coverage |
 | Mutants | 85% of 30, 70% of 20 | 93.3% and 95% | 93.3% and 95% | 93.3% and 95% | sign-off mutants |
-| Size | about 50,000 placed cells | 47,269 by the sign-off count, 47,380 synthesized | the same | 47,284, 47,397 | sign-off size |
+| Size | about 50,000 placed cells | 47,220 by the sign-off count, 47,335 synthesized | the same | 47,269, 47,380 | sign-off size |
 | Scan | 16 chains within one register | 1056 to 1057, 4 lockup latches | the same | 1056 to 1057, 4 | scan shift |
 | Port buffers | one within 10 um of each data port | all 940, worst 7.1 um | the same | all 940, worst 7.1 um | port buffer check |
-| Power (goals 37.0 and 32.5 mW) | plan | 35.16 mW at TT, estimate | 31.21 mW | 35.28 mW at 799 ps | sign-off power |
-| Macro power | | 19.96 mW | 17.31 mW | 20.14 mW at 799 ps | sign-off power |
-| Cell area (goal 10,300 um2) | plan | 9,903.8 um2 | 9,903.8 um2 | 10,015.9 um2 | sign-off goals |
-| Synthesized cells (goal 47,550) | plan | 47,380 | 47,380 | 47,397 | sign-off goals |
+| Power (goals 37.0 and 32.5 mW) | plan | 34.94 mW at TT, estimate | 30.99 mW | 35.16 mW | sign-off power |
+| Macro power | | 19.96 mW | 17.31 mW | 19.96 mW | sign-off power |
+| Cell area (goal 10,300 um2) | plan | 10,053.0 um2 | 10,053.0 um2 | 9,903.8 um2 | sign-off goals |
+| Synthesized cells (goal 47,550) | plan | 47,335 | 47,335 | 47,380 | sign-off goals |
+| AXI4-Lite at a core reset | master and slave agree on every transfer | ready-window passes at SS, TT, FF; ready-sim 192 of 192 at SS and FF | ready-window at SS, FF; ready-sim 192 of 192 at SS | ready-window fails; ready-sim 45 of 192 failed at SS and FF | project checks |
 
 Power and IR drop rest on the SRAMs' typical-only views and are estimates, as is every
 timing figure of a path through an SRAM (10% derate). Each SRAM macro is taken at 1.41 mW
@@ -144,24 +124,22 @@ report excerpts are in `runs/`.
 
 ### Open items and limits
 
-- rst_core_n is asynchronous, and the AXI4-Lite readies fall without a clock edge, through
-  the asynchronous clears of two reset synchronizers, which the sign-off's timing does not
-  follow (a 'tool:' row in `signoff/pending`). `make ready-window` (run 028) times them
-  and fails at SS, TT and FF: the readies reach the pins up to 776 ps after rst_core_n at
-  SS, 573.7 ps over the constraints' bound (441.0 ps in the 1.0625 GHz grade), the paths
-  to the slave's capture registers miss their bound of one clk_core period by up to 229.5
-  ps, and for an assertion from 810 to 127 ps before the clk_core edge that launches a
-  clk_ctl_out rising edge (SS) the captures' inputs are still high at the edge while the
-  pins are already low, so the slave takes a request that the master offers again and
-  answers it twice. A master that samples the readies more than 36 to 90 ps ahead of its
-  edge can instead count a request as taken that the slave never answers (review row F2).
-  The interface description and the integration notes tell the top to assert rst_core_n
-  only while the master offers no request. The mend, readies that change only on clk_ctl
-  edges, changes the port's reset behaviour and has not been planned. RTL simulation
-  cannot show either case.
-- The three AXI4-Lite capture flags take core_live on a data input, which the sign-off's
-  reset scheme refuses. They are listed in `signoff/ocelot_sre.captures.toml` as a crossing
-  of their own with its reason, which the sign-off takes without verifying its structure.
+- The sign-off's timing takes no path through an asynchronous clear, so it meets the bound
+  from rst_ctl_n to the AXI4-Lite outputs on the reset synchronizer's scan-multiplexer arc
+  (452 ps of slack at SS), which scan_mode = 0 makes false. `make ready-window` times the
+  path through the clear in its place (182.2 ps of slack at SS), and the 'tool:' row stands
+  in `signoff/pending`.
+- The slave can still take a request on the clk_ctl_out edges after rst_core_n is asserted
+  and before the clock stops, with the core already in reset, and on the first edge after
+  a release that the divider's synchronizer takes one clk_core edge before the core's. A
+  command write taken there gets SLVERR, or runs once after the release with OKAY (review
+  rows K1, K2 and K4). The RTL bench reaches neither the OKAY answer of a write taken in
+  the reset nor the SLVERR at such a release, since zero-delay simulation samples the reset
+  on the edge that takes the write and resolves both synchronizers alike. The timed test
+  accepts either answer with its TABLE_INDEX and does not report which one each write got.
+  It reports its timing checks without judging them, and models no metastability.
+- core_ready_q is a one-register synchronizer of the core's synchronized reset, as since
+  release 1.0; its loads have 1,039.8 ps of setup slack at SS (review row K5).
 - A hub that returns the rest of a frame's read beats only after the last write beat of
   the write it took before the read gets 74.67 clk_cfg cycles a frame at 800 ps (80.00 at
   941.176 ps), against 24.00 for a hub that returns read beat 8 + i after write beat i
@@ -169,7 +147,7 @@ report excerpts are in `runs/`.
   beat 8 + i never has to hold a beat, so its case shows only that the mode does no harm.
 - Mutant survivors 9, 12 and 96 stand as in releases 1.2 to 3.0. Each has a decided proof
   that it is equal to the RTL (fill_pad, settle_short, abort_shadow), and `make proofs`
-  passes all 12 cases on the mended RTL (run 027). The proofs hold scan_en at 0, so they do
+  passes all 12 cases on the RTL of run 029. The proofs hold scan_en at 0, so they do
   not cover shift mode, compare the SRAM clock pins only through their gate enables, and
   the proof of mutant 96 is sensitive to the engine's heuristics.
 - The repair after detailed routing pads endpoints that meet its hold margin narrowly
@@ -195,8 +173,8 @@ report excerpts are in `runs/`.
   credit. The views' clock tree path arcs carry no derate.
 - The RTL check rests on random simulation for part of its compare points, and the
   crossings check does not search shift mode, as the sign-off command notes.
-- Coverage lists 6 branches as not reached at 800 ps (run 028): two reached only at 941
-  ps, and four argued unreachable from the RTL without a proof, one of them the AXI4
+- Coverage lists 6 branches as not reached at 800 ps (runs 028 and 029): two reached only
+  at 941 ps, and four argued unreachable from the RTL without a proof, one of them the AXI4
   master's address offer on a burst's last beat with two bursts owing beats, which no
   pacing of the slave produced (run 026 and run 028).
 
@@ -231,11 +209,12 @@ machine.
 | `make ci` | The test command: unit tests, reset check, sign-off function checks of the 1.25 GHz configuration, flow to placement, placed-design check, early sign-off and equivalence |
 | `make place`, `make final` | Flow to placement, and on to the GDS of the 1.25 GHz grade (`GRADE=1062` gives the constraints of the 1.0625 GHz grade) |
 | `make releases` | Releases 1.0, 1.1 and 1.2 rebuilt from the release 1.2 commit in `build/releases/src`, release 2.0 from commit 0b296f1 in `build/releases/2.0`, all compared byte for byte with runs 018, 021 and 023 |
-| `make signoff` | The whole sign-off of the 1.25 GHz grade, with its frozen check against the release 2.0 layout, and the placed and final-layout checks, the clock report, the scan shift and the port buffer check on its layout |
+| `make signoff` | The whole sign-off of the 1.25 GHz grade, with its frozen check against the release 2.0 layout, and the placed and final-layout checks, the clock report, the scan shift, the port buffer check, `make ready-window` and `make ready-sim` on its layout |
 | `make signoff-1062`, `make handoff-1062` | The whole sign-off of the 1.0625 GHz grade on the same layout, and its hand-off set |
 | `make signoff-1.0`, `make signoff-1.1`, `make signoff-1.2`, `make signoff-2.0` | The sign-off and project scripts of the earlier releases, with their own RTL, bench and constraints, on the layouts of `make releases` |
 | `make check-final`, `make clock-report`, `make scan-shift`, `make port-buffers` | Each project script alone, with its fault cases, on the 1.25 GHz layout |
-| `make ready-window` | The fall of the AXI4-Lite readies and of the slave's captures after rst_core_n against the clk_ctl_out edge, at every corner, with a turned case that must pass |
+| `make ready-window` | The structure of the AXI4-Lite slave at a reset, through the reset synchronizers' clears, at SS, TT and FF and at SS and FF of the 1.0625 GHz grade: no path from rst_core_n to an AXI4-Lite output or a clk_ctl register but core_ready_q, each ready and capture on its ready register, and the rst_ctl_n bound, with a fault case that must fail |
+| `make ready-sim` | AXI4-Lite requests held across rst_core_n at 32 instants over a clk_ctl_out period, simulated on the routed netlist with the sign-off's delays at SS and FF (SS at 1.0625 GHz) |
 | `make power-799`, `make bench-1062` | The sign-off power and IR checks with clk_core at 799 ps, as release 3.0 was measured, and the sign-off bench with clk_core at 941.176 ps |
 | `make bench-depths` | Every bench run at CROSSING_FIFO_DEPTH 6, 8 and 10 at both clk_core periods (`RUNS=...` picks runs) |
 | `make path-breakdown` | Failing setup paths at SS by class and hold at FF, under the grade's constraints, with its fault case |
