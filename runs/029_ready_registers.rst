@@ -177,7 +177,7 @@ a scan shift path at FF at 9.8 ps.
 Other runs: ``make unit`` (1,582 checks), ``make xcheck``, ``make bench-faults`` (12 of 12),
 ``make bench-faults-1.2`` (12 of 12), ``make bench-depths`` (72 of 72) and ``make proofs``
 (12 of 12) passed. ``.ci/run`` passed
-with an empty HOME in a clean clone of commit da50eed (7 steps, 11 min).
+with an empty HOME in clean clones of commits da50eed and 852666b (7 steps, 11 min each).
 
 ``make handoff`` and ``make handoff-1062`` ended with exit status 0 (12 minutes each): every
 view agreed with flat timing within its tolerance, the 1,789 functional and 1,936 shift port

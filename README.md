@@ -61,7 +61,8 @@ Run 029 ran in the working checkout with the sign-off command 1.6d:
 - `make unit` (1,582 checks), `make xcheck`, `make bench-faults` (12 of 12), `make
   bench-faults-1.2` (12 of 12), `make bench-depths` (72 of 72 runs) and `make proofs` (12 of
   12) passed.
-- `.ci/run` passed with an empty HOME in a clean clone of commit da50eed (7 steps, 11 min).
+- `.ci/run` passed with an empty HOME in clean clones of commits da50eed and 852666b (7
+  steps, 11 min each).
 
 Not run in run 029: `make releases`, since no input of releases 1.0 to 2.0 changed.
 
